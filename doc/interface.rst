@@ -1,0 +1,328 @@
+Gorgona-IFD interface
+=====================
+
+The block has three clock domains and four interfaces: the sample bus from the
+channelizer, the AHB-Lite slave and its interrupt, the report stream, and scan.
+Arithmetic, result words and reset behaviour are given in the specification
+(Gorgona-IFD specification); this document gives what is seen at the ports and
+registers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_sample``
+     - in
+     - 1
+     - 
+     - west
+     - sample clock, 80 MHz
+   * - ``rst_sample_n``
+     - in
+     - 1
+     - async
+     - west
+     - sample domain reset, active low
+   * - ``smp_data``
+     - in
+     - 24
+     - ``clk_sample``
+     - west
+     - I in 23:12, Q in 11:0, signed
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk_sample``
+     - west
+     - sample valid
+   * - ``smp_start``
+     - in
+     - 1
+     - ``clk_sample``
+     - west
+     - first sample of a snapshot
+   * - ``smp_ready``
+     - out
+     - 1
+     - ``clk_sample``
+     - west
+     - block accepts samples
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - south
+     - core clock, 115 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``HCLK``
+     - in
+     - 1
+     - 
+     - south
+     - fabric clock, 50 MHz
+   * - ``HRESETn``
+     - in
+     - 1
+     - ``HCLK``
+     - south
+     - fabric reset, active low, released on an HCLK edge
+   * - ``HSEL``, ``HADDR[11:0]``, ``HTRANS[1:0]``, ``HWRITE``, ``HSIZE[2:0]``,
+       ``HWDATA[31:0]``, ``HREADY``
+     - in
+     - 
+     - ``HCLK``
+     - south
+     - AHB-Lite address and data phase
+   * - ``HREADYOUT``, ``HRESP``, ``HRDATA[31:0]``
+     - out
+     - 
+     - ``HCLK``
+     - south
+     - AHB-Lite response
+   * - ``irq``
+     - out
+     - 1
+     - ``HCLK``
+     - south
+     - interrupt, active high level
+   * - ``rpt_data``
+     - out
+     - 32
+     - ``HCLK``
+     - south
+     - report word
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``HCLK``
+     - south
+     - report word valid
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``HCLK``
+     - south
+     - receiver accepts the word
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - south
+     - scan shift enable, holds clock gates open and macros disabled
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     - per chain
+     - south
+     - scan chains 0 to 7
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``smp_data``, ``smp_valid``, ``smp_start``
+     - ``clk_sample``
+     - input delay 5.0 ns
+   * - ``smp_ready``
+     - ``clk_sample``
+     - output delay 5.0 ns
+   * - AHB inputs, ``HRESETn``
+     - ``HCLK``
+     - input delay 9.0 ns
+   * - ``HREADYOUT``, ``HRESP``, ``HRDATA``, ``irq``
+     - ``HCLK``
+     - output delay 10.0 ns
+   * - ``rpt_ready``
+     - ``HCLK``
+     - input delay 3.5 ns
+   * - ``rpt_data``, ``rpt_valid``
+     - ``HCLK``
+     - output delay 4.0 ns
+   * - every port in ``shift``
+     - its clock at 40 ns
+     - 10 ns in and out
+
+Budgets count from the mean clock arrival at the port registers. Every port is
+driven by ``sg13g2_buf_4`` and loads 10 fF. Every output is driven from a
+register.
+
+Sample bus
+----------
+
+A sample is accepted at a ``clk_sample`` edge where ``smp_valid`` and
+``smp_ready`` are both high. ``smp_ready`` is a registered output. It is high only
+while a run is capturing, the core does not hold the buffers and no complete
+snapshot waits for the core. Once 512 samples of a snapshot are accepted,
+``smp_ready`` is low from the next cycle until the core has released the buffers.
+
+.. list-table:: Sample bus cases
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - valid sample with ``smp_start`` while ``smp_ready`` is high
+     - sample 0 of a new snapshot, code phase latched
+   * - valid sample without ``smp_start`` before a snapshot opens
+     - dropped
+   * - ``smp_start`` in mid-snapshot
+     - the snapshot restarts at that sample, with its code phase
+   * - ``smp_valid`` low inside a snapshot
+     - nothing written, the snapshot waits
+   * - sample offered while ``smp_ready`` is low
+     - ignored
+   * - run ends or core reset while a snapshot is open
+     - ``smp_ready`` falls, the partial snapshot is discarded
+   * - ``rst_sample_n`` asserted
+     - ``smp_ready`` low, partial snapshot discarded
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``HADDR[11:0]`` when ``HSEL``, ``HTRANS[1]`` and ``HREADY`` are
+high. Accesses must be 32 bits wide (``HSIZE`` = 2) and word aligned. Every
+access completes with no wait state, except that an ERROR response takes two
+cycles (``HREADYOUT`` low then high, ``HRESP`` high in both). While ``HRESETn``
+is low, ``HREADYOUT`` is high and ``HRESP`` low. A transfer in the first cycle
+after ``HRESETn`` is released is served normally.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x49464401
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000004
+     - [1] IRQ_EN, [2] RPT_EN, other bits read 0
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0x00000000
+     - [0] RUN, [1] DONE (W1C), [2] ABORT (W1C), [3] CORE_RESET,
+       [4] REPORTING
+   * - 0x00C
+     - GAIN
+     - RW
+     - 0x00000040
+     - [11:0] G
+   * - 0x010
+     - RUNCFG
+     - RW
+     - 0x00000000
+     - [2:0] NLOG, [12:8] SYMP (P = 32 + SYMP)
+   * - 0x014
+     - START
+     - WO
+     - 
+     - any write starts a run, reads 0
+   * - 0x100 + 4 k
+     - RESULT k (k = 0 to 44)
+     - RO
+     - 0x00000000
+     - result word k
+
+Other addresses read 0 and ignore writes, with an OKAY response. Writes to
+read-only registers are ignored. STATUS bits:
+
+- RUN is set by an accepted START. It clears when the last report word is
+  accepted, at DONE when RPT_EN was 0 at START, or when the run is aborted.
+- DONE is set when result word 44 arrives, and cleared by writing 1 or by START.
+- ABORT is set when the core is seen in reset while RUN is set and REPORTING is
+  clear, and cleared by writing 1 or by START.
+- CORE_RESET is 1 while the HCLK domain sees the core in reset.
+- REPORTING is 1 while the report stream sends the run's words.
+
+``irq`` is high while IRQ_EN is 1 and DONE or ABORT is 1.
+
+.. list-table:: AHB responses
+   :header-rows: 1
+
+   * - Access
+     - Response
+   * - ``HSIZE`` not 2, or ``HADDR[1:0]`` not 0
+     - ERROR, write ignored, read data 0
+   * - write to START while RUN is 1
+     - ERROR, ignored
+   * - write to START while CORE_RESET is 1
+     - ERROR, ignored
+   * - every other access
+     - OKAY
+
+Ordering cases
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - GAIN or RUNCFG write during a run, including the cycle after START
+     - the register changes, the run keeps the values copied at START, the new
+       values apply at the next START
+   * - CTRL write during a run
+     - IRQ_EN applies at once, RPT_EN at the next START
+   * - START while RUN is 1 (a run or its report in progress)
+     - ERROR, the run in progress is unchanged
+   * - AHB read of RESULT k while the core transfers results
+     - each register changes in one HCLK edge, so the read returns either the
+       previous run's word or the new one, never a mixture; which one is free.
+       Results of a run are complete when DONE is 1
+   * - report back-pressure while a new run would finish
+     - cannot occur, because START is refused until the report ends
+   * - write 1 to DONE in the cycle DONE is set
+     - DONE ends set (the set wins)
+   * - access to START while the core is in reset
+     - ERROR, see above
+   * - read of STATUS in the cycle a report word is accepted
+     - returns the value before that edge
+
+Report stream
+-------------
+
+After DONE, when RPT_EN was 1 at START, the block sends result words 0 to 44 in
+order. ``rpt_valid`` and ``rpt_data`` are registered. A word is accepted at an
+HCLK edge where ``rpt_valid`` and ``rpt_ready`` are high. Once ``rpt_valid`` is
+high, it and ``rpt_data`` hold until the word is accepted, however long
+``rpt_ready`` stays low. ``HRESETn`` drops ``rpt_valid`` and ends the report.
+A core reset does not affect a report in progress.
+
+Scan
+----
+
+In ``shift`` (``scan_mode`` and ``scan_en`` high) chain k shifts from
+``scan_in[k]`` to ``scan_out[k]`` on the rising edge of its clock: chains 0 to 5
+on ``clk_core``, chain 6 on ``clk_sample``, chain 7 on ``HCLK``. In ``func``
+both scan inputs are 0 and ``scan_out`` is 0.

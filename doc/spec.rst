@@ -1,0 +1,513 @@
+Gorgona-IFD specification
+=========================
+
+Gorgona-IFD finds direct-sequence signals hidden below a monitored transponder's
+noise floor, with no knowledge of their spreading code, and estimates their
+symbol period and chip rate. Over a run of N snapshots of 512 complex samples it
+accumulates the lagged autocorrelation of each snapshot and the 32-by-32
+covariance of 32-sample windows that follow the symbol period. The fluctuation of
+the autocorrelation across snapshots peaks at multiples of the symbol period. The
+dominant eigenvector of the covariance is the spreading sequence, and its sign
+changes give the chip rate.
+
+The block is one flat level, ``gorgona_ifd``, in IHP SG13G2. It holds eight SRAM
+macros and about 30,000 standard cells. There is one detector per ASIC. Ports and
+registers are given in the interface specification (Gorgona-IFD interface).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - ``clk_core``
+     - 8.70 ns (115 MHz)
+     - 0.25 ns
+     - operand feed, lanes, covariance store, accumulator update, eigen solver,
+       peak search, sequencer
+   * - ``clk_sample``
+     - 12.5 ns (80 MHz)
+     - 0.35 ns
+     - capture stage, write ports of the capture buffers
+   * - ``HCLK``
+     - 20.0 ns (50 MHz)
+     - 0.5 ns
+     - AHB-Lite slave, register file, result registers, interrupt, report stream
+
+The three clocks are asynchronous to each other. Hold uncertainty is 50 ps on
+every clock, checked at the slow and fast corners. Timing is closed at the slow
+corner (1.08 V, 125 C) with 5% on-chip variation.
+
+The timing modes are ``func`` and ``shift``. In ``shift`` every clock runs at
+40 ns (25 MHz), ``scan_mode`` and ``scan_en`` are 1, and every clock gate is held
+open by ``scan_en``. In ``func`` both are 0.
+
+Each domain has its own active-low reset, asserted asynchronously.
+``rst_core_n`` and ``rst_sample_n`` are released through a two-stage synchronizer
+in their own domain. ``HRESETn`` is released on an HCLK edge by the system, as
+AHB-Lite requires, so it drives the HCLK registers directly and is timed as an
+HCLK input with recovery and removal checks. The core also holds a synchronized
+copy of ``HRESETn``, and the HCLK domain a synchronized copy of ``rst_core_n``,
+both asserted asynchronously, so that each side sees the other in reset.
+``scan_mode`` bypasses every reset synchronizer.
+
+Data flow
+---------
+
+The channelizer offers 512-sample snapshots on the sample bus. The capture stage
+scales each sample by the run's gain and writes it into both capture buffers.
+Ownership of the buffers then passes to the core, which runs two phases over the
+snapshot: the lag phase forms R(tau) for lags 0 to 255 and hands each lag to the
+accumulator update, and the covariance phase adds the snapshot's window
+covariance into the covariance store. When the core releases the buffers the next
+snapshot can be captured. After the last snapshot of the run the eigen solver runs
+16 power iterations on the covariance store while the peak search scans the
+accumulator words. The 45 result words then move to the HCLK domain, where they
+can be read over AHB and are sent once on the report stream.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - capture
+     - ``ifd_capture``
+     - sample
+     - snapshot handshake, gain scaling with saturation, code-phase count,
+       writes both capture buffers
+   * - capture buffers
+     - ``ifd_sample_buffer``
+     - sample / core
+     - two ``RM_IHPSG13_2P_512x32`` macros written identically, port B of
+       buffer 0 reads the sample, port B of buffer 1 the lagged sample
+   * - core
+     - ``ifd_core``
+     - core
+     - groups the core units below
+   * - operand feed
+     - ``ifd_operand_feed``
+     - core
+     - read sequencing of both B ports, lag delay chain, column caches
+   * - lanes
+     - ``ifd_lane`` (``LANES`` copies)
+     - core
+     - pipelined complex multiply-accumulate ``a * conj(b)``
+   * - covariance store
+     - ``ifd_cov_store``
+     - core
+     - four ``RM_IHPSG13_1P_512x32`` macros as two banks, read-modify-write
+   * - accumulator update
+     - ``ifd_accumulator``
+     - core
+     - two ``RM_IHPSG13_1P_256x64`` macros, sequential squarer
+   * - eigen solver
+     - ``ifd_eigen``
+     - core
+     - power iteration on the lanes, block-floating normalization, V0 and V1
+   * - peak search
+     - ``ifd_peak``
+     - core
+     - fluctuation statistic, eight largest local maxima, symbol period
+   * - sequencer
+     - ``ifd_sequencer``
+     - core
+     - run control, phase timing, cycle counters, result transfer
+   * - bus slave
+     - ``ifd_ahb_slave``
+     - HCLK
+     - AHB-Lite registers, run flag, result registers, interrupt
+   * - report
+     - ``ifd_report``
+     - HCLK
+     - 32-bit valid/ready stream of each run's results
+   * - crossings
+     - ``ifd_sync``, ``ifd_reset_sync``
+     - both sides
+     - two-stage synchronizers
+   * - clock gate
+     - ``ifd_clock_gate``
+     - any
+     - wrapper of ``sg13g2_slgcp_1``, test enable on ``scan_en``
+   * - memories
+     - ``ifd_sram_2p512x32``, ``ifd_sram_1p512x32``, ``ifd_sram_1p256x64``
+     - 
+     - macro wrappers with the data-out register
+
+``LANES`` (package ``ifd_pkg``) sets the number of lanes, planned 4 and accepted
+3 to 5. The snapshot period bound of 36,864 core cycles holds for ``LANES`` of 4
+and 5 (see `Throughput`_).
+
+Arithmetic
+----------
+
+Every operation below is exact integer arithmetic on two's complement values.
+``a >> k`` on a signed value is an arithmetic shift (rounding towards minus
+infinity). ``sat_w(v)`` clamps v to the signed w-bit range. The bit length
+``bl(v)`` of a signed value is the number of bits of v when v >= 0 and of -v-1
+when v < 0, so a value fits a signed w-bit word exactly when bl(v) <= w-1. For an
+unsigned value ``bl`` is its ordinary bit length. ``conj`` negates the imaginary
+part.
+
+Run parameters
+~~~~~~~~~~~~~~
+
+A run uses three parameters, copied at START (see `Run control`_):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Range
+     - Meaning
+   * - G (gain)
+     - 0 to 4095
+     - sample scale, 64 is unity
+   * - NLOG
+     - 0 to 7
+     - the run has N = 2^NLOG snapshots
+   * - P (symbol period)
+     - 32 to 63
+     - window step in samples, P = 32 + SYMP
+
+Capture
+~~~~~~~
+
+The sample bus carries I in ``smp_data[23:12]`` and Q in ``smp_data[11:0]``, both
+signed 12-bit. Each part is scaled as
+
+    part16 = sat(floor(part12 * G / 64))
+
+where ``sat`` clamps to the symmetric range -32767 to 32767. Because -32768 never
+occurs, every product of two parts is below 2^30 in magnitude. Sample n of a
+snapshot (n = 0 to 511) is x[n] = I16 + j Q16. The capture buffers hold it at
+address n as ``{I16, Q16}`` (I in bits 31:16).
+
+Lag products
+~~~~~~~~~~~~
+
+For every lag tau from 0 to 255:
+
+    R(tau) = sum over n = tau .. 511 of x[n] * conj(x[n - tau])
+
+Products with n < tau are not formed (no wrap). Both parts of R are below 2^40 in
+magnitude. The lag result handed to the accumulator update is
+
+    Rs(tau) = (Re R >> 9) + j (Im R >> 9)
+
+whose parts fit 32 bits without saturation.
+
+Accumulator words
+~~~~~~~~~~~~~~~~~
+
+For every lag the accumulator keeps a complex sum S1 (32-bit parts) and an
+unsigned 64-bit sum of squares S2. With q = (Re Rs)^2 + (Im Rs)^2 (below 2^63):
+
+- first snapshot of a run: S1 = Rs, S2 = q.
+- later snapshots: Re S1 = sat_32(Re S1 + Re Rs), Im S1 likewise, and
+  S2 = min(S2 + q, 2^64 - 1).
+
+``u_accmean`` holds ``{Re S1, Im S1}`` (Re in bits 63:32) and ``u_accsq`` holds S2,
+both at address tau.
+
+Covariance windows
+~~~~~~~~~~~~~~~~~~
+
+The windows follow the symbol period P and start at the same code phase in every
+snapshot of a run. The capture stage counts ``clk_sample`` cycles modulo P from
+the accepted ``smp_start`` sample of the run's first snapshot, whose count is 0.
+The count at the accepted ``smp_start`` sample of snapshot k is its code phase
+d_k (d_0 = 0). This assumes that the channelizer delivers one sample per
+``clk_sample`` cycle while it streams, so that cycles count sample times. The
+windows of snapshot k start at
+
+    off = (P - d_k) mod P,   s_m = off + m * P,   m = 0 .. M-1,
+    M = min(16, floor((480 - off) / P) + 1)
+
+so every window of 32 samples lies inside the snapshot. M is 7 to 16. For rows i
+and columns j from 0 to 31 the snapshot adds
+
+    V(i, j) = sum over m = 0 .. M-1 of x[s_m + i] * conj(x[s_m + j])
+    Cc(i, j) = (Re V >> 4) + j (Im V >> 4)
+
+whose parts fit 32 bits.
+
+Covariance store
+~~~~~~~~~~~~~~~~
+
+Entry C(i, j) has 32-bit parts. The first snapshot of a run writes C = Cc, and
+later snapshots write sat_32(C + Cc) for each part. Entry (i, j) lives in bank
+b = (i + j) mod 2 at address 16 i + floor(j / 2). Bank 0 is ``u_cov_re0`` (real
+parts) and ``u_cov_im0`` (imaginary parts), bank 1 is ``u_cov_re1`` and
+``u_cov_im1``.
+
+The store exponent is tracked while the store is written. Bmax is the largest
+``bl`` of every part of every value written to the store during the run, over
+all snapshots, and
+
+    eC = max(0, Bmax - 15).
+
+Eigen solve
+~~~~~~~~~~~
+
+The solver reads the store as 16-bit mantissas Cm(i, j) = (Re C >> eC) + j
+(Im C >> eC). The start vector is v[j] = s_j * 16384 + j 0, where s_j is -1 when
+bit j of the constant 0x6A09E667 is 1 and +1 otherwise. Each of 16 iterations
+computes, for i from 0 to 31,
+
+    y[i] = sum over j = 0 .. 31 of v[j] * conj(Cm(j, i))
+
+exactly (parts below 2^37). It then normalizes the whole vector with one shift:
+Bv is the largest ``bl`` of the 64 parts of y, sv = Bv - 15, and each part of the
+new v is y >> sv when sv >= 0 and y << -sv when sv < 0. Every part of v then fits
+16 bits, and the largest has a bit length of exactly 15 unless y is zero. The
+result is v after the 16th iteration, with that iteration's shift sv16 (-15 to
+22). Since C is Hermitian up to rounding, conj(Cm(j, i)) equals Cm(i, j) up to
+rounding, and the iteration is the power iteration v <- C v.
+
+Fluctuation and peaks
+~~~~~~~~~~~~~~~~~~~~~
+
+For every lag tau from 1 to 255 the fluctuation statistic is
+
+    A = (Re S1)^2 + (Im S1)^2
+    F(tau) = max(0, S2 - (A >> NLOG))
+
+which is N times the variance of Rs over the run, up to rounding, and lies below
+2^64. For the neighbour test only, F(0) = F(256) = 0. Lag tau is a local maximum
+when F(tau) > F(tau - 1) and F(tau) >= F(tau + 1).
+
+The peak list holds the eight local maxima with the largest F, in descending
+order of F, and among equal values the smaller lag first. Slots beyond the number
+of local maxima hold lag 0 and value 0. With Ftop the value in slot 0, the peak
+shift is ps = max(0, bl(Ftop) - 24), and each slot reports its mantissa
+F >> ps (24 bits).
+
+The symbol period T is the smallest lag among the slots whose lag is not 0 and
+whose value is at least Ftop >> 1. T is 0 when Ftop is 0.
+
+Chip rate
+~~~~~~~~~
+
+For j from 1 to 31, d_j = Re v[j] * Re v[j-1] + Im v[j] * Im v[j-1], taken on
+the final eigenvector. A sign change lies at j when d_j < 0. K is the number of
+sign changes. The chip length L is the smallest distance between two consecutive
+sign changes, or 0 when K < 2. The chip rate is 1/L chips per sample.
+
+Result words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Contents
+   * - 0
+     - SUMMARY
+     - [7:0] T, [15:8] L, [23:16] K, [31:24] ps
+   * - 1 to 8
+     - PEAK0 to PEAK7
+     - [31:24] lag, [23:0] mantissa of the slot
+   * - 9
+     - EIGEXP
+     - [7:0] eC, [15:8] sv16 (two's complement), [31:16] 0
+   * - 10 to 41
+     - EIGVEC0 to EIGVEC31
+     - [31:16] Re v[j], [15:0] Im v[j]
+   * - 42
+     - SOLVE_CYCLES
+     - core cycles of the eigen solve
+   * - 43
+     - RMW_ISSUE
+     - core cycle stamp at which the run's last covariance read-modify-write
+       loaded its address register
+   * - 44
+     - RMW_WRITE
+     - core cycle stamp of that read-modify-write's write-back
+
+Words 0 to 41 follow from the arithmetic above and are reproduced exactly by the
+reference model. Words 42 to 44 follow from the pipeline. The cycle stamps come
+from a free-running 32-bit count of ``clk_core`` cycles that ``rst_core_n``
+clears. RMW_WRITE - RMW_ISSUE is 4 (see `Covariance store pipeline`_).
+SOLVE_CYCLES counts the core cycles from the first store read of the first
+iteration to the write of the last normalized entry, and is below 10,000.
+
+Run control
+-----------
+
+A write to the START register starts a run (see the interface specification for
+when it is refused). At START the HCLK domain copies GAIN and RUNCFG into holding
+registers that stay unchanged until the next START, sets the run flag and raises
+the start request. The core, when idle, copies the holding registers under the
+request's synchronizer, acknowledges and begins the run. A GAIN or RUNCFG write
+during a run therefore takes effect at the next START, and a write in the cycle
+after START cannot reach the run being started.
+
+The core runs N snapshots, then the solve and the peak search, then sends the 45
+result words one at a time over a request and acknowledge handshake, each word
+with its index. The HCLK domain stores word k in result register k while the run
+flag is set, and sets DONE when word 44 arrives. The run flag clears when the last
+report word is accepted, or at DONE when the report is disabled.
+
+Capture handshake
+~~~~~~~~~~~~~~~~~
+
+Ownership of the capture buffers passes by a four-phase handshake between three
+levels, each crossing through an ``ifd_sync``:
+
+- ``cap_enable`` (core to sample) is raised when the run begins and falls when
+  the core takes the run's last snapshot. ``rst_core_n`` clears it.
+- ``full`` (sample to core) rises after the 512th sample of a snapshot is
+  written, and falls when the sample side sees ``busy``.
+- ``busy`` (core to sample) rises when the core takes a full buffer, and falls
+  only after the core's last read of the buffer and after it has seen ``full``
+  low.
+
+The sample side raises ``smp_ready`` only when it sees ``cap_enable`` high,
+``busy`` low and ``full`` low. Its copy of ``busy`` resets to 1, so after a lone
+sample reset nothing is captured until the core is seen idle. When the sample
+side sees ``cap_enable`` rise it loads G and P from the core's run copy, which is
+stable while ``cap_enable`` is high. When it sees ``cap_enable`` low it drops
+``smp_ready`` and discards a partial snapshot. The snapshot's code phase d_k
+travels with ``full`` and is held while ``full`` or ``busy`` is high.
+
+A core that is idle, aborting or outside a run takes any full buffer and releases
+it without reading. The core reads a buffer only while it holds ``busy``, so no
+address is read and written at once.
+
+Snapshot sequence
+~~~~~~~~~~~~~~~~~
+
+A snapshot starts with a valid sample that carries ``smp_start`` while
+``smp_ready`` is high, and ends with the 512th valid sample, after which
+``smp_ready`` falls in the next cycle. A valid sample without ``smp_start`` while
+no snapshot is open is dropped. ``smp_start`` on a valid sample inside an open
+snapshot restarts the snapshot at that sample, with a new code phase. A cycle
+without ``smp_valid`` writes nothing, so samples of a snapshot are packed.
+
+Lag phase
+~~~~~~~~~
+
+Lags are formed in groups of ``LANES``. For group g the sample port of buffer 0
+reads x[n] for n = g LANES to 511 and broadcasts it to every lane. The lagged
+port of buffer 1 reads x[n - g LANES], and the lag delay chain hands lane k the
+lagged sample delayed by k cycles, so lane k accumulates R(g LANES + k). The
+first k cycles of lane k are masked, so stale chain values never count. Cycles in
+which every lane would be masked are skipped, so group g takes 512 - g LANES
+cycles and groups follow each other with no bubble. Lanes beyond lag 255 in the
+last group are masked and write nothing. At the end of each group every lane's
+R passes to a holding register, and the accumulator update takes the lags one at
+a time, at least 51 cycles each.
+
+Covariance phase
+~~~~~~~~~~~~~~~~
+
+Lane k owns column j = c LANES + k of column set c, and holds x[s_m + j] for the
+M windows in its column cache. The caches of a set are filled between sets from
+both read ports, in LANES M / 2 cycles rounded up. For each row i the sample port
+reads x[s_m + i] for m = 0 to M-1, broadcast to every lane, and each lane
+accumulates V(i, j). At the end of the row each lane passes its sum to a holding
+register, and the store adds Cc(i, j) by read-modify-write during the next row.
+The writes of a row issue on consecutive cycles, grouped by bank, so that on each
+bank every read of a row comes before its first write-back. Lanes beyond column
+31 in the last set are masked.
+
+Covariance store pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-modify-write runs as follows: address register loaded (edge 0), macro
+read (edge 1), data-out register (edge 2), bank select and the two 32-bit
+saturating adds into the write register (edge 3), write-back (edge 4). Bank
+select plus the 32-bit add is the only logic in its cycle, and write-back is four
+cycles after the address register, within the specification's limit of five.
+Each entry is written once per snapshot, so the pipeline has no read-after-write
+hazard and no bypass.
+
+Eigen schedule
+~~~~~~~~~~~~~~
+
+Each cycle v[j] is broadcast from the current eigenvector register, and two lanes
+form rows i and i+1, which read C(j, i) and C(j, i+1) from the two banks at once.
+An iteration takes 16 x 32 cycles plus the pipeline drain and the normalization,
+and 16 iterations stay below 10,000 cycles for every ``LANES``. The peak search
+runs alongside, over lags 1 to 255 from the accumulator macros.
+
+Throughput
+~~~~~~~~~~
+
+The snapshot period is measured at the ports, between the accepted ``smp_start``
+samples of consecutive snapshots of a gap-free stream, in core cycles. It is the
+capture of 512 samples (about 740 core cycles with the crossings), the lag phase,
+the covariance phase and the release. With four lanes the lag phase takes
+sum over g = 0 .. 63 of (512 - 4 g) = 24,704 cycles and the covariance phase
+8 x (32 + 32 x 16) = 4,352 cycles, about 29,800 in all against the limit of
+36,864. With five lanes the figure is about 24,600 and with three about 39,700,
+which exceeds the limit.
+
+Resets
+------
+
+Each reset is asserted asynchronously and must be held for at least the length
+below, with the clocks named running, so that every synchronizer and handshake it
+touches sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Seen by the other domains as
+   * - ``rst_sample_n``
+     - 2 cycles of ``clk_sample`` (25 ns)
+     - capture state, ``smp_ready``, ``full``, the partial snapshot
+     - ``full`` low
+   * - ``rst_core_n``
+     - 2 cycles of ``HCLK`` (40 ns)
+     - the run, the lanes and registers of the core, ``busy``, ``cap_enable``,
+       the cycle stamp count
+     - HCLK: core in reset, run aborted; sample side: ``cap_enable`` low
+   * - ``HRESETn``
+     - 2 cycles of ``HCLK`` (40 ns)
+     - registers, run flag, result registers, report stream
+     - core: the run in progress is aborted
+
+A lone ``rst_sample_n`` during capture discards the partial snapshot. During
+processing it does not disturb the core, which keeps the buffer it holds, ends
+the snapshot normally and releases the buffer. The next snapshot is captured
+once the sample side sees ``busy`` low after its release.
+
+A lone ``rst_core_n`` aborts the run. The sample side sees ``cap_enable`` fall,
+drops ``smp_ready`` and discards a partial snapshot. A full buffer waiting for
+the core is taken and released once the core leaves reset. The HCLK domain sees
+the core in reset: it clears the run flag, sets ABORT, drops the start request
+and refuses START with an ERROR response while the core is seen in reset. A
+report already in progress continues, because its words are in the HCLK domain.
+The covariance and accumulator macros are not cleared, and the next run
+overwrites them with its first snapshot.
+
+A lone ``HRESETn`` clears the register file, the run flag and the result
+registers and stops the report stream. The core sees it and aborts the run in
+progress, so no results of that run reach the HCLK domain. The capture stage sees
+``cap_enable`` fall as for a core reset.
+
+The minimum lengths cover the case where the request of a run crosses as the
+other side enters reset: the request is dropped at the first HCLK edge of the
+reset, and the core's synchronizer, held in reset, samples it low on release.
+
+Scan
+----
+
+Full scan with eight chains. Chains 0 to 5 hold ``clk_core`` registers, chain 6
+``clk_sample`` registers and chain 7 ``HCLK`` registers, so no chain mixes clocks
+and none needs a lock-up latch. Registers are swapped to scan registers after the
+floorplan and stitched by location after the first global placement. No chain
+ends on a synchronizer's first stage. The macros are not in the chains, and their
+enables are held off while ``scan_en`` is 1. ``scan_out`` is driven low in the
+RTL and rewired by the flow.
