@@ -222,7 +222,9 @@ The windows follow the symbol period P and start at the same code phase in every
 snapshot of a run. The capture stage counts ``clk_sample`` cycles modulo P from
 the accepted ``smp_start`` sample of the run's first snapshot, whose count is 0.
 The count at the accepted ``smp_start`` sample of snapshot k is its code phase
-d_k (d_0 = 0). This assumes that the channelizer delivers one sample per
+d_k (d_0 = 0). A snapshot restarted before the run's first snapshot is complete
+moves the origin to the restarting sample, and after a lone ``rst_sample_n`` the
+origin is the next accepted ``smp_start``. This assumes that the channelizer delivers one sample per
 ``clk_sample`` cycle while it streams, so that cycles count sample times. The
 windows of snapshot k start at
 
@@ -256,7 +258,7 @@ Eigen solve
 ~~~~~~~~~~~
 
 The solver reads the store as 16-bit mantissas Cm(i, j) = (Re C >> eC) + j
-(Im C >> eC). The start vector is v[j] = s_j * 16384 + j 0, where s_j is -1 when
+(Im C >> eC). The start vector is v[j] = (s_j * 16384, 0), where s_j is -1 when
 bit j of the constant 0x6A09E667 is 1 and +1 otherwise. Each of 16 iterations
 computes, for i from 0 to 31,
 

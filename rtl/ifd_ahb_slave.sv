@@ -1,0 +1,285 @@
+module ifd_ahb_slave #(
+  parameter int WORDS = 45
+) (
+  input  logic                   HCLK,
+  input  logic                   HRESETn,
+  input  logic                   scan_en,
+  input  logic                   HSEL,
+  input  logic [11:0]            HADDR,
+  input  logic [1:0]             HTRANS,
+  input  logic                   HWRITE,
+  input  logic [2:0]             HSIZE,
+  input  logic [31:0]            HWDATA,
+  input  logic                   HREADY,
+  output logic                   HREADYOUT,
+  output logic                   HRESP,
+  output logic [31:0]            HRDATA,
+  output logic                   irq,
+  input  logic                   core_in_reset,
+  output logic                   start_req,
+  input  logic                   start_ack,
+  output logic [11:0]            hold_gain,
+  output logic [2:0]             hold_nlog,
+  output logic [4:0]             hold_symp,
+  input  logic                   res_req,
+  input  logic [5:0]             res_index,
+  input  logic [31:0]            res_data,
+  output logic                   res_ack,
+  output logic                   report_start,
+  input  logic                   reporting,
+  input  logic                   report_last,
+  output logic [WORDS-1:0][31:0] results
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4946_4401;
+  localparam logic [9:0]  ADDR_ID = 10'h000;
+  localparam logic [9:0]  ADDR_CTRL = 10'h001;
+  localparam logic [9:0]  ADDR_STATUS = 10'h002;
+  localparam logic [9:0]  ADDR_GAIN = 10'h003;
+  localparam logic [9:0]  ADDR_RUNCFG = 10'h004;
+  localparam logic [9:0]  ADDR_START = 10'h005;
+  localparam logic [3:0]  RESULT_PAGE = 4'h1;
+  localparam logic [5:0]  LAST_WORD = 6'(WORDS - 1);
+
+  // address phase
+  logic       transfer;
+  logic       bad_access;
+  logic       start_refused;
+  logic       error;
+  logic       data_read;
+  logic       data_write;
+  logic       data_start;
+  logic [9:0] data_addr;
+
+  logic       run;
+  logic       done;
+  logic       abort;
+  logic       irq_en;
+  logic       rpt_en;
+
+  assign transfer = HSEL & HTRANS[1] & HREADY;
+  assign bad_access = (HSIZE != 3'b010) | (HADDR[1:0] != 2'b00);
+  assign start_refused = HWRITE & (HADDR[11:2] == ADDR_START) & (run | data_start | core_in_reset);
+  assign error = bad_access | start_refused;
+
+  always_ff @(posedge HCLK or negedge HRESETn) begin
+    if (!HRESETn) begin
+      data_read <= 1'b0;
+      data_write <= 1'b0;
+      data_start <= 1'b0;
+      data_addr <= 10'd0;
+    end else begin
+      data_read <= transfer & ~HWRITE & ~error;
+      data_write <= transfer & HWRITE & ~error;
+      data_start <= transfer & HWRITE & ~error & (HADDR[11:2] == ADDR_START);
+      data_addr <= HADDR[11:2];
+    end
+  end
+
+  // two-cycle ERROR response
+  always_ff @(posedge HCLK or negedge HRESETn) begin
+    if (!HRESETn) begin
+      HREADYOUT <= 1'b1;
+      HRESP <= 1'b0;
+    end else begin
+      HREADYOUT <= ~(transfer & error);
+      HRESP <= (transfer & error) | ~HREADYOUT;
+    end
+  end
+
+  // control and configuration registers
+  logic [11:0] gain;
+  logic [2:0]  nlog;
+  logic [4:0]  symp;
+
+  always_ff @(posedge HCLK or negedge HRESETn) begin
+    if (!HRESETn) begin
+      irq_en <= 1'b0;
+      rpt_en <= 1'b1;
+      gain <= 12'h040;
+      nlog <= 3'd0;
+      symp <= 5'd0;
+    end else if (data_write) begin
+      if (data_addr == ADDR_CTRL) begin
+        irq_en <= HWDATA[1];
+        rpt_en <= HWDATA[2];
+      end
+      if (data_addr == ADDR_GAIN) begin
+        gain <= HWDATA[11:0];
+      end
+      if (data_addr == ADDR_RUNCFG) begin
+        nlog <= HWDATA[2:0];
+        symp <= HWDATA[12:8];
+      end
+    end
+  end
+
+  // run copy, held for the core from START to the next START
+  logic run_rpt_en;
+
+  always_ff @(posedge HCLK or negedge HRESETn) begin
+    if (!HRESETn) begin
+      hold_gain <= 12'd0;
+      hold_nlog <= 3'd0;
+      hold_symp <= 5'd0;
+      run_rpt_en <= 1'b0;
+    end else if (data_start) begin
+      hold_gain <= gain;
+      hold_nlog <= nlog;
+      hold_symp <= symp;
+      run_rpt_en <= rpt_en;
+    end
+  end
+
+  // start request, raised only once the previous acknowledge is seen low
+  logic start_pending;
+
+  always_ff @(posedge HCLK or negedge HRESETn) begin
+    if (!HRESETn) begin
+      start_pending <= 1'b0;
+      start_req <= 1'b0;
+    end else if (core_in_reset) begin
+      start_pending <= 1'b0;
+      start_req <= 1'b0;
+    end else if (start_req & start_ack) begin
+      start_pending <= 1'b0;
+      start_req <= 1'b0;
+    end else begin
+      if (data_start) begin
+        start_pending <= 1'b1;
+      end
+      if (start_pending & ~start_ack) begin
+        start_req <= 1'b1;
+      end
+    end
+  end
+
+  // result words from the core
+  logic             store;
+  logic             last_stored;
+  logic [WORDS-1:0] word_enable;
+
+  assign store = res_req & ~res_ack & run & ~reporting;
+  assign last_stored = store & (res_index == LAST_WORD);
+
+  // the report starts at the edge that sets DONE, so no abort can fall between the two
+  assign report_start = last_stored & run_rpt_en;
+
+  always_ff @(posedge HCLK or negedge HRESETn) begin
+    if (!HRESETn) begin
+      res_ack <= 1'b0;
+    end else if (res_req & ~res_ack) begin
+      res_ack <= 1'b1;
+    end else if (~res_req & res_ack) begin
+      res_ack <= 1'b0;
+    end
+  end
+
+  // each result word is loaded through its own clock gate, which saves the hold multiplexers
+  for (genvar k = 0; k < WORDS; k++) begin : g_result
+    logic        word_clock;
+    logic [31:0] word_q;
+
+    assign word_enable[k] = store & (res_index == 6'(k));
+
+    ifd_clock_gate u_gate (
+      .clk     (HCLK),
+      .enable  (word_enable[k]),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge HRESETn) begin
+      if (!HRESETn) begin
+        word_q <= 32'd0;
+      end else begin
+        word_q <= res_data;
+      end
+    end
+
+    assign results[k] = word_q;
+  end
+
+  // status
+  logic abort_set;
+  logic write_status;
+  logic run_next;
+  logic done_next;
+  logic abort_next;
+  logic irq_en_next;
+
+  assign abort_set = core_in_reset & run & ~reporting;
+  assign write_status = data_write & (data_addr == ADDR_STATUS);
+
+  always_comb begin
+    run_next = run;
+    if (data_start) begin
+      run_next = 1'b1;
+    end else if (abort_set | report_last | (last_stored & ~run_rpt_en)) begin
+      run_next = 1'b0;
+    end
+
+    // a set wins over a clear in the same cycle
+    done_next = done;
+    if (last_stored) begin
+      done_next = 1'b1;
+    end else if (data_start | (write_status & HWDATA[1])) begin
+      done_next = 1'b0;
+    end
+
+    abort_next = abort;
+    if (abort_set) begin
+      abort_next = 1'b1;
+    end else if (data_start | (write_status & HWDATA[2])) begin
+      abort_next = 1'b0;
+    end
+
+    irq_en_next = irq_en;
+    if (data_write & (data_addr == ADDR_CTRL)) begin
+      irq_en_next = HWDATA[1];
+    end
+  end
+
+  always_ff @(posedge HCLK or negedge HRESETn) begin
+    if (!HRESETn) begin
+      run <= 1'b0;
+      done <= 1'b0;
+      abort <= 1'b0;
+      irq <= 1'b0;
+    end else begin
+      run <= run_next;
+      done <= done_next;
+      abort <= abort_next;
+      irq <= irq_en_next & (done_next | abort_next);
+    end
+  end
+
+  // read data, selected by the data phase address
+  logic [31:0] read_word;
+
+  always_comb begin
+    read_word = 32'd0;
+    case (data_addr)
+      ADDR_ID: read_word = ID_VALUE;
+      ADDR_CTRL: read_word = {29'd0, rpt_en, irq_en, 1'b0};
+      ADDR_STATUS: read_word = {27'd0, reporting, core_in_reset, abort, done, run};
+      ADDR_GAIN: read_word = {20'd0, gain};
+      ADDR_RUNCFG: read_word = {19'd0, symp, 5'd0, nlog};
+      default: begin
+        for (int k = 0; k < WORDS; k++) begin
+          if (data_addr == {RESULT_PAGE, 6'(k)}) begin
+            read_word = results[k];
+          end
+        end
+      end
+    endcase
+  end
+
+  assign HRDATA = data_read ? read_word : 32'd0;
+
+  // HTRANS[0] and the upper write data bits carry nothing for this slave
+  logic unused_inputs;
+
+  assign unused_inputs = ^{HTRANS[0], HWDATA[31:13]};
+
+endmodule

@@ -1,0 +1,199 @@
+module ifd_capture (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [23:0] smp_data,
+  input  logic        smp_valid,
+  input  logic        smp_start,
+  output logic        smp_ready,
+  input  logic        cap_enable,
+  input  logic        busy,
+  input  logic [11:0] run_gain,
+  input  logic [4:0]  run_symp,
+  output logic        full,
+  output logic [5:0]  snap_phase,
+  output logic        write_en,
+  output logic [8:0]  write_addr,
+  output logic [31:0] write_data
+);
+
+  localparam logic [8:0] LAST_BUT_ONE = 9'd510;
+
+  // run parameters, taken from the core's run copy as cap_enable is seen rising
+  logic        cap_enable_q;
+  logic        run_begin;
+  logic [11:0] gain;
+  logic [5:0]  period_last;
+
+  assign run_begin = cap_enable & ~cap_enable_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_enable_q <= 1'b0;
+      gain <= 12'd0;
+      period_last <= 6'd31;
+    end else begin
+      cap_enable_q <= cap_enable;
+      if (run_begin) begin
+        gain <= run_gain;
+        period_last <= {1'b0, run_symp} + 6'd31;
+      end
+    end
+  end
+
+  // snapshot framing at the port
+  logic       accept;
+  logic       start_accept;
+  logic       sample_accept;
+  logic       complete;
+  logic       snapshot_open;
+  logic [8:0] next_index;
+  logic       last_sample;
+  logic       done;
+
+  assign accept = smp_valid & smp_ready & cap_enable;
+  assign start_accept = accept & smp_start;
+  assign sample_accept = accept & ~smp_start & snapshot_open;
+  assign complete = sample_accept & last_sample;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_open <= 1'b0;
+      next_index <= 9'd0;
+      last_sample <= 1'b0;
+    end else begin
+      snapshot_open <= cap_enable & (start_accept | (snapshot_open & ~complete));
+      if (start_accept) begin
+        next_index <= 9'd1;
+        last_sample <= 1'b0;
+      end else if (sample_accept) begin
+        next_index <= next_index + 9'd1;
+        last_sample <= (next_index == LAST_BUT_ONE);
+      end
+    end
+  end
+
+  // smp_ready stays low from the 512th sample until the core has released the buffers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_ready <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      smp_ready <= cap_enable & ~busy & ~done & ~complete;
+      if (complete) begin
+        done <= 1'b1;
+      end else if (full & busy) begin
+        done <= 1'b0;
+      end
+    end
+  end
+
+  // code phase, counted in sample clock cycles modulo P
+  logic [5:0] phase_count;
+  logic [5:0] start_phase;
+  logic       first_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_count <= 6'd0;
+      start_phase <= 6'd0;
+      first_done <= 1'b0;
+    end else begin
+      if (start_accept & ~first_done) begin
+        phase_count <= 6'd1;
+      end else if (phase_count == period_last) begin
+        phase_count <= 6'd0;
+      end else begin
+        phase_count <= phase_count + 6'd1;
+      end
+
+      // every restart before the first complete snapshot moves the phase origin
+      if (start_accept) begin
+        start_phase <= first_done ? phase_count : 6'd0;
+      end
+
+      if (run_begin) begin
+        first_done <= 1'b0;
+      end else if (complete) begin
+        first_done <= 1'b1;
+      end
+    end
+  end
+
+  // port registers
+  logic              port_valid;
+  logic              port_last;
+  logic [8:0]        port_addr;
+  logic signed [11:0] port_i;
+  logic signed [11:0] port_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_last <= 1'b0;
+    end else begin
+      port_valid <= start_accept | sample_accept;
+      port_last <= complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_addr <= start_accept ? 9'd0 : next_index;
+    port_i <= smp_data[23:12];
+    port_q <= smp_data[11:0];
+  end
+
+  // gain scaling, floor(part * G / 64) clamped to +-32767
+  logic signed [24:0] product_i;
+  logic signed [24:0] product_q;
+  logic [15:0]        scaled_i;
+  logic [15:0]        scaled_q;
+
+  function automatic logic [15:0] saturate(input logic signed [18:0] shifted);
+    if (shifted > 19'sd32767) begin
+      return 16'h7fff;
+    end else if (shifted < -19'sd32767) begin
+      return 16'h8001;
+    end else begin
+      return shifted[15:0];
+    end
+  endfunction
+
+  assign product_i = port_i * $signed({1'b0, gain});
+  assign product_q = port_q * $signed({1'b0, gain});
+  assign scaled_i = saturate(19'(product_i >>> 6));
+  assign scaled_q = saturate(19'(product_q >>> 6));
+
+  // write port of both capture buffers
+  logic write_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_en <= 1'b0;
+      write_last <= 1'b0;
+    end else begin
+      write_en <= port_valid;
+      write_last <= port_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= port_addr;
+    write_data <= {scaled_i, scaled_q};
+  end
+
+  // full rises at the edge that writes the 512th sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full <= 1'b0;
+      snap_phase <= 6'd0;
+    end else begin
+      if (write_en & write_last) begin
+        full <= 1'b1;
+        snap_phase <= start_phase;
+      end else if (busy) begin
+        full <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+module ifd_sram_1p512x32 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        en,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic [31:0] macro_dout;
+  logic [31:0] rdata_q;
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (en & ~scan_en),
+    .A_WEN       (we),
+    .A_REN       (~we),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+  // data-out holds between reads, so the register loads every cycle and
+  // nothing sits between the macro pins and its input
+  always_ff @(posedge clk) begin
+    rdata_q <= macro_dout;
+  end
+
+  assign rdata = rdata_q;
+
+endmodule
