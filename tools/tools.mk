@@ -1,0 +1,13 @@
+# synthesis, layout, simulation and equivalence tools of this flow
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+SYNTH_RUN = gatesyn tools/synth.tcl
+PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+EQUIV_RUN = tools/equiv.sh
+
+# the router's database format is its own, so pictures are drawn from DEF by OpenROAD
+IMAGE_RUN = openroad -no_init -no_splash -exit
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
