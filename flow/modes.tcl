@@ -1,0 +1,2 @@
+source flow/load.tcl
+check_setup -verbose -unconstrained_endpoints -no_clock -loops

@@ -1,0 +1,63 @@
+# floorplan
+set core_utilization 0.56
+set core_aspect 1.3
+set core_margin 10.08
+set macro_pin_halo 40.0
+set macro_gap 10.08
+set band_a_share 0.62
+# rows from north to south, west to east: key, master, side that the pins face
+set macro_rows {
+  upper {
+    capbuf1 RM_IHPSG13_2P_512x32_c2_bm_bist S
+    cov_re0 RM_IHPSG13_1P_512x32_c2_bm_bist S
+    cov_im0 RM_IHPSG13_1P_512x32_c2_bm_bist S
+  }
+  middle {
+    capbuf0 RM_IHPSG13_2P_512x32_c2_bm_bist N
+    cov_re1 RM_IHPSG13_1P_512x32_c2_bm_bist N
+    cov_im1 RM_IHPSG13_1P_512x32_c2_bm_bist N
+  }
+  accumulator {
+    accmean RM_IHPSG13_1P_256x64_c2_bm_bist S
+    accsq RM_IHPSG13_1P_256x64_c2_bm_bist S
+  }
+}
+set west_ports {clk_sample rst_sample_n smp_data[*] smp_valid smp_start smp_ready}
+set south_interfaces {
+  {HCLK HRESETn HSEL HADDR[*] HTRANS[*] HWRITE HSIZE[*] HWDATA[*] HREADY HREADYOUT HRESP HRDATA[*] irq}
+  {rpt_data[*] rpt_valid rpt_ready}
+  {clk_core rst_core_n}
+  {scan_en scan_mode scan_in[*] scan_out[*]}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# scan flops that replace the synthesized ones
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# scan chains by clock port
+set scan_chains {
+  clk_core {0 1 2 3 4 5}
+  clk_sample {6}
+  HCLK {7}
+}
+set sync_first_stage {*.stage1*}
+
+# power grid
+set rail_width 0.44
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+
+# placement and routing
+set signal_layers Metal2-Metal5
+set supply_top_layer TopMetal1
+set place_density 0.60
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
