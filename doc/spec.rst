@@ -50,9 +50,12 @@ Each domain has its own active-low reset, asserted asynchronously.
 ``rst_core_n`` and ``rst_sample_n`` are released through a two-stage synchronizer
 in their own domain. ``HRESETn`` is released on an HCLK edge by the system, as
 AHB-Lite requires, so it drives the HCLK registers directly and is timed as an
-HCLK input with recovery and removal checks. The core also holds a synchronized
-copy of ``HRESETn``, and the HCLK domain a synchronized copy of ``rst_core_n``,
-both asserted asynchronously, so that each side sees the other in reset.
+HCLK input with recovery and removal checks. The HCLK domain holds a
+synchronized copy of ``rst_core_n``, asserted asynchronously, so that it sees the
+core in reset. The core sees the HCLK domain in reset through a register that
+samples ``HRESETn`` on HCLK and clears a synchronizer in the core domain. The
+register is there because the port's 9 ns input budget leaves no room for the
+one-period bound of a crossing.
 ``scan_mode`` bypasses every reset synchronizer.
 
 Data flow
@@ -412,9 +415,10 @@ Covariance phase
 
 Lane k owns column j = c LANES + k of column set c, and holds x[s_m + j] for the
 M windows in its column cache. The caches of a set are filled between sets from
-both read ports, in LANES M / 2 cycles rounded up. For each row i the sample port
-reads x[s_m + i] for m = 0 to M-1, broadcast to every lane, and each lane
-accumulates V(i, j). At the end of the row each lane passes its sum to a holding
+both read ports, in 32 cycles (48 with five lanes). For each row i the sample port
+reads x[s_m + i] for m = 0 to 15, broadcast to every lane, and each lane
+accumulates V(i, j), with the windows from M on masked, so a row takes 16 cycles
+whatever M is. At the end of the row each lane passes its sum to a holding
 register, and the store adds Cc(i, j) by read-modify-write during the next row.
 The writes of a row issue on consecutive cycles, grouped by bank, so that on each
 bank every read of a row comes before its first write-back. Lanes beyond column

@@ -1,0 +1,327 @@
+module ifd_accumulator
+  import ifd_pkg::chain_lane;
+#(
+  parameter int LANES = ifd_pkg::LANES
+) (
+  input  logic                    clk_core,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    abort,
+  input  logic                    lag_start,
+  input  logic                    first_snapshot,
+  input  logic                    hold_ready,
+  input  logic [63:0]             hold_word,
+  output logic                    hold_shift,
+  output logic                    busy,
+  input  logic                    flux_start,
+  input  logic [2:0]              nlog,
+  output logic                    flux_valid,
+  output logic [63:0]             flux_value,
+  output logic                    flux_done
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ISSUE,
+    WAIT,
+    MAGNITUDE,
+    SQUARE,
+    SHIFT,
+    ADD_LOW,
+    ADD_HIGH
+  } state_t;
+
+  state_t     state;
+  logic [5:0] step;
+  logic       flux_mode;
+  logic [7:0] lag;
+
+  // lag jobs of the holding chain
+  logic       pending;
+  logic [2:0] position;
+  logic [8:0] group_base;
+  logic [8:0] job_base;
+  logic [2:0] position_lane;
+  logic [8:0] position_lag;
+
+  always_comb begin
+    position_lane = '0;
+    for (int p = 0; p < LANES; p++) begin
+      if (position == 3'(p)) begin
+        position_lane = 3'(chain_lane(p, LANES));
+      end
+    end
+  end
+
+  assign position_lag = job_base + 9'(position_lane);
+
+  // operands
+  logic [63:0]        mean_rdata;
+  logic [63:0]        square_rdata;
+  logic signed [31:0] lag_re;
+  logic signed [31:0] lag_im;
+  logic signed [31:0] square_source_re;
+  logic signed [31:0] square_source_im;
+  logic [31:0]        abs_re;
+  logic [31:0]        abs_im;
+
+  assign lag_re = hold_word[63:32];
+  assign lag_im = hold_word[31:0];
+  assign square_source_re = flux_mode ? mean_rdata[63:32] : lag_re;
+  assign square_source_im = flux_mode ? mean_rdata[31:0] : lag_im;
+  assign abs_re = square_source_re[31] ? 32'(-square_source_re) : square_source_re;
+  assign abs_im = square_source_im[31] ? 32'(-square_source_im) : square_source_im;
+
+  // radix-2 sum of two squares, multiplier bits taken from the low product word
+  logic [31:0] multiplicand_re;
+  logic [31:0] multiplicand_im;
+  logic [31:0] multiplier_im;
+  logic [32:0] product_high;
+  logic [31:0] product_low;
+  logic        carry;
+  logic [33:0] partial;
+
+  assign partial = 34'(product_high)
+                 + (product_low[0] ? 34'(multiplicand_re) : 34'd0)
+                 + (multiplier_im[0] ? 34'(multiplicand_im) : 34'd0);
+
+  // saturating mean sums and the two halves of the square sum
+  logic signed [32:0] mean_re_sum;
+  logic signed [32:0] mean_im_sum;
+  logic [31:0]        mean_re_new;
+  logic [31:0]        mean_im_new;
+  logic [32:0]        low_sum;
+  logic [32:0]        high_sum;
+  logic [32:0]        low_difference;
+  logic [32:0]        high_difference;
+
+  assign mean_re_sum = 33'($signed(mean_rdata[63:32])) + 33'(lag_re);
+  assign mean_im_sum = 33'($signed(mean_rdata[31:0])) + 33'(lag_im);
+
+  always_comb begin
+    mean_re_new = mean_re_sum[31:0];
+    mean_im_new = mean_im_sum[31:0];
+    if (mean_re_sum[32] != mean_re_sum[31]) begin
+      mean_re_new = mean_re_sum[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+    end
+    if (mean_im_sum[32] != mean_im_sum[31]) begin
+      mean_im_new = mean_im_sum[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+    end
+  end
+
+  assign low_sum = 33'(square_rdata[31:0]) + 33'(product_low);
+  assign high_sum = 33'(square_rdata[63:32]) + 33'(product_high[31:0]) + 33'(carry);
+  assign low_difference = 33'(square_rdata[31:0]) - 33'(product_low);
+  assign high_difference = 33'(square_rdata[63:32]) - 33'(product_high[31:0]) - 33'(carry);
+
+  // macro commands
+  logic       command_en;
+  logic       command_we;
+  logic [7:0] command_addr;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      step         <= '0;
+      flux_mode    <= 1'b0;
+      lag          <= '0;
+      pending      <= 1'b0;
+      position     <= '0;
+      group_base   <= '0;
+      job_base     <= '0;
+      command_en   <= 1'b0;
+      command_we   <= 1'b0;
+      command_addr <= '0;
+      hold_shift   <= 1'b0;
+      flux_valid   <= 1'b0;
+      flux_done    <= 1'b0;
+    end else begin
+      command_en <= 1'b0;
+      command_we <= 1'b0;
+      hold_shift <= 1'b0;
+      flux_valid <= 1'b0;
+      flux_done  <= 1'b0;
+
+      if (lag_start) begin
+        group_base <= '0;
+      end
+      if (hold_ready) begin
+        pending    <= 1'b1;
+        position   <= '0;
+        job_base   <= group_base;
+        group_base <= group_base + 9'(LANES);
+      end
+
+      if (abort) begin
+        state     <= IDLE;
+        pending   <= 1'b0;
+        flux_mode <= 1'b0;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (flux_start) begin
+              flux_mode <= 1'b1;
+              lag       <= 8'd1;
+              state     <= ISSUE;
+            end else if (pending && !hold_ready && !hold_shift) begin
+              if (position_lag > 9'd255) begin
+                // lanes past lag 255 write nothing
+                hold_shift <= 1'b1;
+                position   <= position + 3'd1;
+                if (position == 3'(LANES - 1)) begin
+                  pending <= 1'b0;
+                end
+              end else begin
+                lag   <= position_lag[7:0];
+                state <= ISSUE;
+              end
+            end
+          end
+          ISSUE: begin
+            command_en   <= 1'b1;
+            command_addr <= lag;
+            step         <= '0;
+            state        <= flux_mode ? WAIT : MAGNITUDE;
+          end
+          WAIT: begin
+            // read data reaches the data-out registers three cycles after the issue
+            step <= step + 6'd1;
+            if (step == 6'd1) begin
+              state <= MAGNITUDE;
+            end
+          end
+          MAGNITUDE: begin
+            step  <= '0;
+            state <= SQUARE;
+          end
+          SQUARE: begin
+            step <= step + 6'd1;
+            if (step == 6'd31) begin
+              step  <= '0;
+              state <= (flux_mode && nlog != 3'd0) ? SHIFT : ADD_LOW;
+            end
+          end
+          SHIFT: begin
+            step <= step + 6'd1;
+            if (step == 6'(nlog - 3'd1)) begin
+              state <= ADD_LOW;
+            end
+          end
+          ADD_LOW: begin
+            state <= ADD_HIGH;
+          end
+          ADD_HIGH: begin
+            if (flux_mode) begin
+              flux_valid <= 1'b1;
+              if (lag == 8'd255) begin
+                flux_done <= 1'b1;
+                flux_mode <= 1'b0;
+                state     <= IDLE;
+              end else begin
+                lag   <= lag + 8'd1;
+                state <= ISSUE;
+              end
+            end else begin
+              command_en   <= 1'b1;
+              command_we   <= 1'b1;
+              command_addr <= lag;
+              hold_shift   <= 1'b1;
+              position     <= position + 3'd1;
+              if (position == 3'(LANES - 1)) begin
+                pending <= 1'b0;
+              end
+              state <= IDLE;
+            end
+          end
+          default: state <= IDLE;
+        endcase
+      end
+    end
+  end
+
+  assign busy = pending | (state != IDLE) | hold_ready | hold_shift;
+
+  // datapath
+  always_ff @(posedge clk_core) begin
+    case (state)
+      MAGNITUDE: begin
+        multiplicand_re <= abs_re;
+        multiplicand_im <= abs_im;
+        multiplier_im   <= abs_im;
+        product_low     <= abs_re;
+        product_high    <= '0;
+      end
+      SQUARE, SHIFT: begin
+        if (state == SHIFT) begin
+          product_high <= {1'b0, product_high[32:1]};
+          product_low  <= {product_high[0], product_low[31:1]};
+        end else begin
+          product_high <= partial[33:1];
+          product_low  <= {partial[0], product_low[31:1]};
+        end
+        multiplier_im <= {1'b0, multiplier_im[31:1]};
+      end
+      ADD_LOW: begin
+        if (flux_mode) begin
+          product_low <= low_difference[31:0];
+          carry       <= low_difference[32];
+        end else if (first_snapshot) begin
+          carry <= 1'b0;
+        end else begin
+          product_low <= low_sum[31:0];
+          carry       <= low_sum[32];
+        end
+        // the multiplicands are free now and hold the new mean for the write
+        if (first_snapshot) begin
+          multiplicand_re <= lag_re;
+          multiplicand_im <= lag_im;
+        end else begin
+          multiplicand_re <= mean_re_new;
+          multiplicand_im <= mean_im_new;
+        end
+      end
+      ADD_HIGH: begin
+        if (flux_mode) begin
+          if (high_difference[32]) begin
+            product_high <= '0;
+            product_low  <= '0;
+          end else begin
+            product_high <= {1'b0, high_difference[31:0]};
+          end
+        end else if (!first_snapshot) begin
+          if (high_sum[32]) begin
+            product_high <= {1'b0, 32'hFFFF_FFFF};
+            product_low  <= 32'hFFFF_FFFF;
+          end else begin
+            product_high <= {1'b0, high_sum[31:0]};
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign flux_value = {product_high[31:0], product_low};
+
+  ifd_sram_1p256x64 u_accmean (
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .en      (command_en),
+    .we      (command_we),
+    .addr    (command_addr),
+    .wdata   ({multiplicand_re, multiplicand_im}),
+    .rdata   (mean_rdata)
+  );
+
+  ifd_sram_1p256x64 u_accsq (
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .en      (command_en),
+    .we      (command_we),
+    .addr    (command_addr),
+    .wdata   ({product_high[31:0], product_low}),
+    .rdata   (square_rdata)
+  );
+
+endmodule
