@@ -22,8 +22,8 @@ MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPS
 export DESIGN_TOP LANES SYNTH_DIR SYNTH_THREADS FUNC_SDC
 export RTL_FILES := $(RTL_FILES)
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-export TECH_LEF = $(STDCELL)/lef/sg13g2_tech.lef
-export SC_LEF = $(STDCELL)/lef/sg13g2_stdcell.lef
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(MACROS:%=$(KIT)/lef/%.lef)
 export SLOW_STDCELL_LIB = $(STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SLOW_MACRO_LIBS = $(MACROS:%=$(KIT)/lib/%_slow_1p08V_125C.lib)
@@ -34,7 +34,8 @@ export RESULTS_DIR = $(FLOW_DIR)
 export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: all kit synth floorplan grid scan place detail check equiv clean-flow versions FORCE
+.PHONY: all kit synth floorplan grid scan place detail check equiv clean-flow versions FORCE \
+	model-test bench early ci picture
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -122,3 +123,27 @@ versions:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(STAMPS)
+
+# reference model and generated cases
+PYTEST = python3 -m pytest -q -p no:cacheprovider
+model-test:
+	$(PYTEST) model/test_model.py
+	python3 model/gen_cases.py --check
+
+# sign-off checks that need only the sources
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+SIGNOFF_JOBS ?= 8
+BENCH_CHECKS ?= lock,design,bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+
+# constraints and taps on the placed design
+early: $(FLOW_DIR)/5_detail.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
+
+# continuous integration: model, bench, flow through placement, checks, equivalence, early sign-off
+ci: model-test bench detail check equiv early
+
+# layout picture for the documents, drawn from the placed DEF
+picture: $(FLOW_DIR)/5_detail.odb flow/image.tcl
+	IMAGE_OUT=doc/images/placed.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }

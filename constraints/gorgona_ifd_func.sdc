@@ -41,22 +41,9 @@ set_output_delay {*}$bus_side -max 4.0 [get_ports {rpt_data[*] rpt_valid}]
 set_output_delay {*}$bus_side -min 0.0 [get_ports {rpt_data[*] rpt_valid}]
 
 # scan ports
-# the chains idle while scan_en is low, and their ports get a quarter of each chain's own clock period
-set core_side [at_mean_arrival clk_core]
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay {*}$core_side -max 2.2 $core_scan_in
-set_input_delay {*}$core_side -min 0.0 $core_scan_in
-set_output_delay {*}$core_side -max 2.2 $core_scan_out
-set_output_delay {*}$core_side -min 0.0 $core_scan_out
-set_input_delay {*}$sample_side -max 3.1 [get_ports {scan_in[6]}]
-set_input_delay {*}$sample_side -min 0.0 [get_ports {scan_in[6]}]
-set_output_delay {*}$sample_side -max 3.1 [get_ports {scan_out[6]}]
-set_output_delay {*}$sample_side -min 0.0 [get_ports {scan_out[6]}]
-set_input_delay {*}$bus_side -max 5.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$bus_side -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$bus_side -max 5.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$bus_side -min 0.0 [get_ports {scan_out[7]}]
+# scan_en is 0 here, so scan_in reaches no register, and scan_out is gated low by scan_mode
+# scan data carries no function while scan_en is low, so scan_in is held at 0 like scan_en
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # crossings
 # every clock is asynchronous to the others, so each crossing below has its own bound

@@ -106,7 +106,17 @@ dict for {chain_id entry} [lsort -stride 2 -integer -index 0 $chains] {
       odb::dbNet_destroy $old
     }
   }
-  $out_port connect $net
+  # scan_out is gated by scan_mode, so it stays low in func and needs no port budget there
+  set gate_master [[ord::get_db] findMaster $scan_out_gate]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain_id"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain_id"]
+  [$gate findITerm X] connect $gated
+  $out_port connect $gated
+  lassign [[lindex $order end] getLocation] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
 
   puts $report [format "chain %d %s %d flops from %s to %s" $chain_id $clock [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]

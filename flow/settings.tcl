@@ -47,6 +47,7 @@ set scan_chains {
   HCLK {7}
 }
 set sync_first_stage {*.stage1*}
+set scan_out_gate sg13g2_and2_1
 
 # power grid
 set rail_width 0.44

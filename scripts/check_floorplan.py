@@ -345,6 +345,8 @@ def main():
                 return None
         return None
 
+    scan_out_gate = settings["scan_out_gate"]
+
     def through_buffers(net):
         """Readers of a net, looking through the buffers and inverter pairs that repair added."""
         found, queue = [], [(net, 0)]
@@ -356,6 +358,9 @@ def main():
                     queue.append((net_of.get((owner, "X")), inversions))
                 elif owner != "PIN" and re.search(r"_inv_", master):
                     queue.append((net_of.get((owner, "Y")), inversions + 1))
+                elif owner != "PIN" and master == scan_out_gate and pin == "A" \
+                        and _driven_by(net_of.get((owner, "B")), "scan_mode", driver_of, net_of, design, lef_pins):
+                    queue.append((net_of.get((owner, "X")), inversions))
                 elif inversions % 2 == 0:
                     found.append((owner, pin))
         return found
