@@ -507,6 +507,82 @@ The minimum lengths cover the case where the request of a run crosses as the
 other side enters reset: the request is dropped at the first HCLK edge of the
 reset, and the core's synchronizer, held in reset, samples it low on release.
 
+Floorplan
+---------
+
+The outline is a rectangle of width to height 1.3, sized so that standard cells
+and macros fill 56% of the core, counted after scan insertion and before the
+clock tree. The figures below come from the placed design of run R3 and are
+fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - macro area (2 x 150,649, 4 x 79,720, 2 x 93,181 um2)
+     - 806,541 um2
+   * - standard-cell area after scan insertion
+     - 887,055 um2
+   * - core area, (887,055 + 806,541) / 0.56
+     - 3,024,279 um2
+   * - core, 404 rows of 3.78 um by 1980.48 um
+     - 1980.48 x 1527.12 um
+   * - core margin
+     - 10.08 um
+
+The macros stand in three rows. Every macro carries its signal pins on the edge
+at y = 0 of its LEF, so R0 faces them south and MX north, and the floorplan
+script takes each orientation from the LEF's pin edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros, west to east
+     - Orientation
+     - Faces
+   * - upper
+     - ``u_capbuf1``, ``u_cov_re0``, ``u_cov_im0``
+     - R0, pins south
+     - band A
+   * - middle
+     - ``u_capbuf0``, ``u_cov_re1``, ``u_cov_im1``
+     - MX, pins north
+     - band A
+   * - accumulator
+     - ``u_accmean``, ``u_accsq``
+     - R0, pins south
+     - band B
+
+Band A, between the upper and middle rows, holds the capture stage at its west
+end, the operand feed, the lanes, the covariance read-modify-write path and the
+eigenvector registers, so every lane reads both capture buffers and both banks
+within the band. The middle row is aligned on its pin faces, and the 28.43 um
+pocket behind the shorter covariance macros holds a hard placement blockage.
+The middle and accumulator rows form a wall of 338.5 um. Band B, below it,
+holds the accumulator update, the peak search, the sequencer, the crossings,
+the AHB slave and the report stream, next to the south pins.
+
+The upper and middle rows end 1,549 um from the west core edge and the
+accumulator row at 1,589 um, leaving free east ends of about 430 and 390 um.
+Signals between the bands pass there. Results move one 32-bit word at a time
+and lane results one lag at a time, so few wires cross: 152 nets have pins on
+both sides of the wall in the placed design of run R3. Facing pin edges keep a
+40 um hard halo, and soft blockages cap the 10.08 um gaps between the macros of
+a row.
+
+Pins are placed by interface: the sample bus on the west edge, facing the
+channelizer, and the AHB-Lite slave, interrupt, report stream, core clock and
+reset, and scan on the south edge.
+
+Signals route on Metal2 to Metal5. The power grid has Metal1 rails, Metal5
+straps of 2.2 um at a 20 um pitch over the macros, joined to their vertical
+Metal4 supply pins, and vertical TopMetal1 straps of 2.2 um at a 75.6 um pitch,
+which carry the block's supply pins. TopMetal2 belongs to the chip grid and is
+not drawn. The block is one level, so no flat timing across a hierarchy is
+needed.
+
 Scan
 ----
 

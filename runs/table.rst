@@ -1,0 +1,57 @@
+Runs
+====
+
+One row for each run that reached a stage. Timing is at the slow corner
+(1.08 V, 125 C) in func with derates and uncertainty, from the flow's own
+reports. Before the clock tree the clocks are ideal, so hold is shown only as a
+sign of what the tree and repair must fix. Area is standard-cell area over the
+core, macros aside: the synthesized netlist's, and once placed the movable
+area after scan and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - R1
+     - 80a9efd
+     - synthesis at 3, 4, 5 lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,024 / 43,534 / 50,014
+     - 682,347 / 761,132 / 868,569
+     - `lanes <r01_lanes.rst>`_
+   * - R2
+     - c0cd6f6
+     - detailed placement
+     - -0.539
+     - -1.078
+     - -0.491
+     - 
+     - 
+     - 43,831
+     - 744,589 synthesized
+     - `first placement <r02_first_placement.rst>`_
+   * - R3
+     - 0faf37c
+     - detailed placement
+     - +1.130
+     - 0.000
+     - -0.571
+     - 
+     - 
+     - 43,534
+     - 761,132 synthesized, 928,082 placed
+     - `reset crossing and scan ports <r03_reset_and_scan.rst>`_
