@@ -54,12 +54,6 @@ set_max_delay 8.70 -ignore_clock_latency -from [get_ports {rst_core_n rst_sample
 # the synchronizers take the release, so hold is not checked on these ports
 set_false_path -hold -from [get_ports {rst_core_n rst_sample_n}]
 
-# HRESETn into the core
-# hclk_active samples HRESETn on HCLK and clears the core's synchronizer of it, which takes the release on clk_core
-set_max_delay 8.70 -ignore_clock_latency -from [get_cells hclk_active*] -to [get_pins {u_rst_hclk_core.stage*/RESET_B}]
-# that synchronizer takes the release, so hold into it is not checked
-set_false_path -hold -from [get_cells hclk_active*] -to [get_pins {u_rst_hclk_core.stage*/RESET_B}]
-
 # synchronized levels
 # every two-flop synchronizer resolves in its first stage, so the path into it is only bounded to one core period
 set_max_delay 8.70 -ignore_clock_latency -to [get_pins {u_sync_*.stage1*/D}]

@@ -53,9 +53,9 @@ AHB-Lite requires, so it drives the HCLK registers directly and is timed as an
 HCLK input with recovery and removal checks. The HCLK domain holds a
 synchronized copy of ``rst_core_n``, asserted asynchronously, so that it sees the
 core in reset. The core sees the HCLK domain in reset through a register that
-samples ``HRESETn`` on HCLK and clears a synchronizer in the core domain. The
-register is there because the port's 9 ns input budget leaves no room for the
-one-period bound of a crossing.
+samples ``HRESETn`` on HCLK, followed by a two-stage synchronizer in the core
+domain. The register is there because the port's 9 ns input budget leaves no
+room for the one-period bound of a crossing.
 ``scan_mode`` bypasses every reset synchronizer.
 
 Data flow

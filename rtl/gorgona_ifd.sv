@@ -60,19 +60,19 @@ module gorgona_ifd #(
     .rst_n_out (core_seen_n)
   );
 
-  // HRESETn sampled on HCLK before it crosses
-  // the port carries a 9 ns input budget, more than the one-period bound of a crossing, so the core takes the reset from this register
+  // HRESETn sampled on HCLK, then synchronized into the core
+  // the port carries a 9 ns input budget, more than the one-period bound of a crossing, so the core takes the reset state from this register
   logic hclk_active;
 
   always_ff @(posedge HCLK) begin
     hclk_active <= HRESETn;
   end
 
-  ifd_reset_sync u_rst_hclk_core (
-    .clk       (clk_core),
-    .rst_n_in  (hclk_active),
-    .scan_mode (scan_mode),
-    .rst_n_out (hclk_seen_n)
+  ifd_sync u_sync_hclk_active (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .d     (hclk_active),
+    .q     (hclk_seen_n)
   );
 
   // core to sample side
