@@ -5,9 +5,15 @@ PNR_THREADS ?= 8
 
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+export PNR_HOOKS = tools/pnr_hooks.tcl
 EQUIV_RUN = tools/equiv.sh
 
 # the router's database format is its own, so pictures are drawn from DEF by OpenROAD
 IMAGE_RUN = openroad -no_init -no_splash -exit
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# gate-level simulation of the netlist checks
+GATE_SIM = tools/gate_sim.sh
+SIM_THREADS ?= 4
+export SIM_THREADS

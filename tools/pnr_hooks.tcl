@@ -1,0 +1,19 @@
+# estimates take the extraction rules, so placement and global routes read as the extraction will
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# clock trees with leaf clusters, a trunk buffer distance, a skew bound, and the latencies set on
+# macro clock pins built in as skew
+proc build_clock_trees {cluster_size buffer_distance max_skew} {
+  clock_tree_synthesis -sink_clustering_size $cluster_size \
+    -distance_between_buffers $buffer_distance \
+    -max_skew $max_skew \
+    -latency_as_skew
+}
+
+# setup, hold and limits repaired on extracted wires, with routing and extraction again after each round
+proc repair_routed {setup_margin hold_margin rules seed} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -route_args [list -or_seed $seed]
+}
