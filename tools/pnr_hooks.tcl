@@ -13,7 +13,9 @@ proc build_clock_trees {cluster_size buffer_distance max_skew} {
 }
 
 # setup, hold and limits repaired on extracted wires, with routing and extraction again after each round
+# the test controls are constants under case analysis, so their nets are named for the limit repair
 proc repair_routed {setup_margin hold_margin rules seed} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -route_args [list -or_seed $seed]
+    -extract_args [list -ext_model_file $rules] -route_args [list -or_seed $seed] \
+    -design_args [list -case_ports]
 }
