@@ -28,6 +28,7 @@ export ADDITIONAL_LEFS = $(MACROS:%=$(KIT)/lef/%.lef)
 export SLOW_STDCELL_LIB = $(STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SLOW_MACRO_LIBS = $(MACROS:%=$(KIT)/lib/%_slow_1p08V_125C.lib)
 export SLOW_LIB_FILES = $(SLOW_STDCELL_LIB) $(SLOW_MACRO_LIBS)
+export FAST_LIB_FILES = $(STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACROS:%=$(KIT)/lib/%_fast_1p32V_m55C.lib)
 export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
 export NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 export RESULTS_DIR = $(FLOW_DIR)
@@ -35,7 +36,7 @@ export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place detail check equiv clean-flow versions FORCE \
-	model-test bench early ci picture
+	model-test bench early ci picture cts groute route final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -79,6 +80,13 @@ $(eval $(call stage,scan,flow/scan_swap.tcl,$(FLOW_DIR)/2_grid.odb,3_scan,FLOW_I
 $(eval $(call stage,place,flow/place.tcl flow/scan_stitch.tcl,$(FLOW_DIR)/3_scan.odb,4_place,FLOW_INPUT_DB=$(FLOW_DIR)/3_scan.odb))
 $(eval $(call stage,detail,flow/detail.tcl flow/report.tcl,$(FLOW_DIR)/4_place.odb,5_detail,FLOW_INPUT_DB=$(FLOW_DIR)/4_place.odb))
 
+# clock tree to fill, timed in both modes at both corners
+SCENE_SCRIPTS = flow/load_scenes.tcl flow/procs.tcl $(PNR_HOOKS)
+$(eval $(call stage,cts,flow/cts.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/5_detail.odb,6_cts,FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb))
+$(eval $(call stage,groute,flow/groute.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/6_cts.odb,7_groute,FLOW_INPUT_DB=$(FLOW_DIR)/6_cts.odb))
+$(eval $(call stage,route,flow/route.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/7_groute.odb,8_route,FLOW_INPUT_DB=$(FLOW_DIR)/7_groute.odb))
+$(eval $(call stage,fill,flow/fill.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_route.odb,9_final,FLOW_INPUT_DB=$(FLOW_DIR)/8_route.odb))
+
 # placed timing in both modes, each in its own session
 REPORTS = $(FLOW_DIR)/reports
 $(REPORTS)/5_detail_%.summary: $(FLOW_DIR)/5_detail.odb flow/report.tcl
@@ -104,6 +112,25 @@ grid: $(FLOW_DIR)/2_grid.odb
 scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
 detail: $(FLOW_DIR)/5_detail.odb $(REPORTS)/5_detail_func.summary $(REPORTS)/5_detail_shift.summary $(FLOW_DIR)/placed.png
+cts: $(FLOW_DIR)/6_cts.odb
+groute: $(FLOW_DIR)/7_groute.odb
+route: $(FLOW_DIR)/8_route.odb
+final: $(FLOW_DIR)/9_final.odb $(REPORTS)/9_final.summary
+
+# extracted timing of the final layout
+$(REPORTS)/9_final.summary: $(FLOW_DIR)/9_final.odb flow/final_report.tcl $(SCENE_SCRIPTS)
+	FLOW_INPUT_DB=$< $(PNR_RUN) -log $(FLOW_DIR)/final_report.log flow/final_report.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/final_report.log; exit 1; }
+	flow/check_log.sh $(FLOW_DIR)/final_report.log
+
+# layout stream, the routed DEF merged with the kit's cell layouts
+GDS = $(FLOW_DIR)/$(DESIGN_TOP).gds
+CELL_GDS = $(KIT_ROOT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACROS:%=$(KIT)/gds/%.gds)
+gds: $(GDS)
+$(GDS): $(FLOW_DIR)/9_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(FLOW_DIR)/9_final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(CELL_GDS)" > $(FLOW_DIR)/gds.log 2>&1 || { tail $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/gds.log
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_detail.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
@@ -137,6 +164,10 @@ BENCH_CHECKS ?= lock,design,bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
+# whole sign-off of the routed block, from a clean checkout
+signoff: final gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
 # constraints and taps on the placed design
 early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
@@ -147,3 +178,49 @@ ci: model-test bench detail check equiv early
 # layout picture for the documents, drawn from the placed DEF
 picture: $(FLOW_DIR)/5_detail.odb flow/image.tcl
 	IMAGE_OUT=doc/images/placed.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
+
+# own checks of netlists and layouts
+CHECKS = $(BUILD)/checks
+CHECK_NETLIST ?= $(FLOW_DIR)/5_detail.v
+PLACED_DEF ?= $(FLOW_DIR)/5_detail.def
+TREE_DEF ?= $(FLOW_DIR)/6_cts.def
+CELL_MODELS = $(STDCELL)/verilog/sg13g2_udp.v $(STDCELL)/verilog/sg13g2_stdcell.v \
+	$(KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(MACROS:%=$(KIT)/verilog/%.v)
+FAULTS = $(CHECKS)/faults
+
+.PHONY: scan-sim reset-sim figures own-checks own-faults
+own-checks: scan-sim reset-sim figures
+
+scan-sim: $(KIT)/manifest.txt
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --settings flow/settings.tcl --cells $(CELL_MODELS) \
+	  --bench scripts/scan_shift_tb.sv --simulator $(GATE_SIM) --work $(CHECKS)/scan
+
+reset-sim: $(KIT)/manifest.txt
+	python3 scripts/reset_known.py $(CHECK_NETLIST) --cells $(CELL_MODELS) \
+	  --bench scripts/reset_known_tb.sv --simulator $(GATE_SIM) --work $(CHECKS)/reset
+
+figures: PNR_THREADS = 4
+figures: $(KIT)/manifest.txt
+	python3 scripts/layout_figures.py --placed-def $(PLACED_DEF) --tree-def $(TREE_DEF) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --interface doc/interface.rst \
+	  --timer "$(PNR_RUN)" --work $(CHECKS)/layout --out $(CHECKS)/figures.txt
+
+# each check seen to fail on a bad input made from the placed design
+own-faults: $(KIT)/manifest.txt
+	@mkdir -p $(FAULTS)
+	for fault in scan_enable_cut reset_cut unparsed; do \
+	  sed -f tests/own/$$fault.sed $(FLOW_DIR)/5_detail.v > $(FAULTS)/$$fault.v; \
+	  ! cmp -s $(FLOW_DIR)/5_detail.v $(FAULTS)/$$fault.v || { echo "own-faults: $$fault.sed changed nothing"; exit 1; }; \
+	done
+	sed -f tests/own/outline.sed $(PLACED_DEF) > $(FAULTS)/outline.def
+	scripts/expect_failure.sh "SCAN chain 7 length .* errors [1-9]" \
+	  $(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(FAULTS)/scan_enable_cut.v CHECKS=$(FAULTS)
+	scripts/expect_failure.sh "unparsed" \
+	  $(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(FAULTS)/unparsed.v CHECKS=$(FAULTS)
+	scripts/expect_failure.sh "RESET unknown HRESP" \
+	  $(MAKE) --no-print-directory reset-sim CHECK_NETLIST=$(FAULTS)/reset_cut.v CHECKS=$(FAULTS)
+	scripts/expect_failure.sh "FAIL, utilization; outline ratio; pin edges: smp_valid on N" \
+	  $(MAKE) --no-print-directory figures PLACED_DEF=$(FAULTS)/outline.def CHECKS=$(FAULTS)
+	scripts/expect_failure.sh "no clock tree on clk_core" \
+	  $(MAKE) --no-print-directory figures TREE_DEF=$(PLACED_DEF) CHECKS=$(FAULTS)

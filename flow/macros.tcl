@@ -63,7 +63,7 @@ set free_height [expr {$core_y1 - $core_y0 - [dict get $row_depth upper] - [dict
 set band_a [expr {floor($band_a_share * $free_height / $row_height) * $row_height}]
 set middle_top [expr {$core_y1 - [dict get $row_depth upper] - $band_a}]
 set middle_top [expr {$core_y0 + floor(($middle_top - $core_y0) / $row_height) * $row_height}]
-set accumulator_top [expr {$middle_top - [dict get $row_depth middle]}]
+set accumulator_top [expr {$middle_top - [dict get $row_depth middle] - $macro_row_gap}]
 
 # placement
 dict for {row members} $macro_rows {
@@ -127,7 +127,18 @@ dict for {row boxes} $row_boxes {
     }
   }
 }
-cut_rows -halo_width_x 1 -halo_width_y 1
+# the back faces of the middle and accumulator rows are kept apart, because both carry full-height supply stripes on Metal4
+set wall_x1 $core_x0
+foreach entry $placed_macros {
+  lassign $entry inst row
+  if {$row in {middle accumulator}} {
+    set wall_x1 [expr {max($wall_x1, double([[$inst getBBox] xMax]) / $dbu)}]
+  }
+}
+create_blockage -region [list $core_x0 $accumulator_top $wall_x1 [expr {$accumulator_top + $macro_row_gap}]]
+
+# rows keep clear of the macros' nBuLay and NWell, whose spacing rules reach about 3.2 um
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
 # legality
 set checked {}

@@ -4,6 +4,8 @@ set core_aspect 1.3
 set core_margin 10.08
 set macro_pin_halo 40.0
 set macro_gap 10.08
+set macro_row_gap 3.78
+set macro_row_halo 4.0
 set band_a_share 0.62
 # rows from north to south, west to east: key, master, side that the pins face
 set macro_rows {
@@ -62,3 +64,32 @@ set signal_layers Metal2-Metal5
 set supply_top_layer TopMetal1
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set extraction_rules IHP_rcx_patterns.rules
+
+# clock tree
+set cts_cluster_size 8
+set cts_buffer_distance 800
+set cts_max_skew 0.15
+set macro_clock_advance 0.6
+set clock_sink_reach 200
+set clock_sink_buffer sg13g2_buf_8
+
+# repair after the tree
+set setup_margin 0.05
+set slew_margin 10
+set hold_uncertainty 0.05
+set hold_margin 0.05
+set macro_hold_margin 0.1
+set buffer_chain_length 4
+
+# global route
+set global_route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# detailed route
+set route_seed 1
+set antenna_rounds 4
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

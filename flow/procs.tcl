@@ -1,0 +1,172 @@
+# worst setup and hold slack of every scene, on one line
+proc report_scenes {label} {
+  set fields {}
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    lappend fields [format "%s %.3f/%.3f" $name [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+  }
+  puts "slack $label (setup/hold ns): [join $fields {, }]"
+}
+
+# register clock arrival of each clock at the slow corner
+proc report_clock_latencies {file} {
+  set out [open $file w]
+  foreach clock {clk_core clk_sample HCLK} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[string match RM_* [get_property [$pin instance] ref_name]]} continue
+      lappend times [get_property $pin arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $out [format "%-10s registers %5d latency %.3f to %.3f ns, mean %.3f" $clock [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+# each macro clock pin against the registers that capture its data-out
+proc report_macro_clocks {file} {
+  set out [open $file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach port {A B} {
+      set clock_pin [get_pins -quiet "[$inst getName]/${port}_CLK"]
+      if {$clock_pin eq ""} continue
+      set capture {}
+      foreach data_out [get_pins -quiet "[$inst getName]/${port}_DOUT*"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $data_out] -filter "direction == input"] {
+          set register_clock [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "name == CLK"]
+          if {$register_clock ne ""} { lappend capture [get_property $register_clock arrival_max_rise] }
+        }
+      }
+      set line [format "%-44s %s_CLK %.3f ns" [$inst getName] $port [get_property $clock_pin arrival_max_rise]]
+      if {[llength $capture]} {
+        append line [format ", %d capture registers %.3f to %.3f ns" [llength $capture] \
+          [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture]]
+      }
+      puts $out $line
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+# worst hold slack into each macro, at the fast corner of both modes
+proc report_hold_at_macros {file} {
+  set out [open $file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach scene {fast shift_fast} {
+      set paths [find_timing_paths -path_delay min -scene $scene -to [get_pins "[$inst getName]/*"] -group_path_count 1]
+      if {![llength $paths]} continue
+      set path [lindex $paths 0]
+      puts $out [format "%-44s %-10s hold %.3f ns at %s" [$inst getName] $scene [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+# series chains of repair buffers, each driving the next alone, are taken out
+# setup repair can string dozens of them along a side path and then fail on it
+proc remove_buffer_chains {least_length} {
+  set block [ord::get_db_block]
+  set next {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output eq "" || $output eq "NULL"} continue
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [llength [$output getBTerms]] == 0} {
+      set load [[lindex $loads 0] getInst]
+      if {[string match rebuffer* [$load getName]]} { dict set next [$inst getName] [$load getName] }
+    }
+  }
+  set heads [dict keys $next]
+  foreach follower [dict values $next] {
+    set heads [lsearch -all -inline -not -exact $heads $follower]
+  }
+  set names {}
+  foreach head $heads {
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+    if {[llength $chain] >= $least_length} { lappend names {*}$chain }
+  }
+  puts "buffer chains: [llength $names] buffers in chains of $least_length or more"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}
+
+# clock pins of the macros' functional ports
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {A_CLK B_CLK} {
+      set pin [get_pins -quiet "[$inst getName]/$name"]
+      if {$pin ne ""} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
+# run a repair with a wider hold margin into the macros
+# the margin is raised for the repair alone by a hold uncertainty on the macro clock pins, then taken off again
+proc with_macro_hold_margin {script} {
+  set pins [macro_clock_pins]
+  set extra [expr {$::hold_uncertainty + $::macro_hold_margin - $::hold_margin}]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $extra $pins
+  }
+  set_mode func
+  uplevel #0 $script
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_clock_uncertainty -hold $pins
+  }
+  set_mode func
+}
+
+# extracted parasitics into the timer, by way of a SPEF file
+proc read_extraction {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# a register that the tree left far from its leaf buffer gets a buffer of its own beside it
+# the tree can give a lone sink behind a macro row a leaf on the other side, and the long wire slows its edge
+proc buffer_far_clock_sinks {reach cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set sink [$inst findITerm CLK]
+    if {$sink eq "NULL" || [$sink getNet] eq "NULL"} continue
+    set driver ""
+    foreach iterm [[$sink getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$sink getAvgXY] found sink_x sink_y
+    if {abs($driver_x - $sink_x) + abs($driver_y - $sink_y) > $reach * $dbu} {
+      lappend far [list [$inst getName] [expr {$sink_x / double($dbu)}] [expr {$sink_y / double($dbu)}]]
+    }
+  }
+  foreach entry $far {
+    lassign $entry name x y
+    set pin [get_pins "[string map {[ \\[ ] \\]} $name]/CLK"]
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+      -buffer_name clock_reach -net_name clock_reach
+  }
+  puts "clock sinks over $reach um from their driver: [llength $far] buffered"
+}
