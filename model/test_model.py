@@ -31,7 +31,7 @@ def test_bit_length():
     assert [bl(value) for value in (0, -1, 1, 32767, -32768, 32768, -32769)] == [0, 0, 1, 15, 15, 16, 16]
 
 
-def test_saturation():
+def test_saturate_function():
     assert sat(1 << 31, 32) == (1 << 31) - 1
     assert sat(-(1 << 31) - 5, 32) == -(1 << 31)
     assert sat(123, 32) == 123
