@@ -306,8 +306,11 @@ Ordering cases
      - DONE ends set (the set wins)
    * - access to START while the core is in reset
      - ERROR, see above
-   * - read of STATUS in the cycle a report word is accepted
-     - returns the value before that edge
+   * - read of STATUS while a report word is accepted
+     - a read returns the register as it stands in its data phase: a read
+       whose data phase ends on the accepting edge returns the value before
+       that edge, and one whose address phase ends on it returns the value
+       after it
 
 Report stream
 -------------

@@ -40,6 +40,7 @@ module ifd_peak (
   logic [63:0] last_value;
   logic        rising;
   logic        maximum;
+  logic        value_greater;
   logic        candidate_wins;
   logic        arrival;
   logic        final_insert;
@@ -47,7 +48,10 @@ module ifd_peak (
   assign arrival = (state == SCAN) && flux_valid;
   assign rising = flux_value > last_value;
   assign maximum = (lag != 8'd1) && last_rising && !rising;
-  assign candidate_wins = candidate_value > slot_value[0];
+  assign value_greater = candidate_value > slot_value[0];
+
+  // equal values keep the smaller lag ahead, also for a slot that an insertion pushes down
+  assign candidate_wins = value_greater || ((candidate_value == slot_value[0]) && (candidate_lag < slot_lag[0]));
 
   // lag 255 is a maximum when it rose, since the value past it counts as 0
   assign final_insert = (state == SCAN) && !insert_pending && final_pending && last_rising;
@@ -136,7 +140,7 @@ module ifd_peak (
         end
         THRESHOLD: begin
           step <= step + 3'd1;
-          if (!candidate_wins && slot_lag[0] != 8'd0) begin
+          if (!value_greater && slot_lag[0] != 8'd0) begin
             if (period == 8'd0 || slot_lag[0] < period) begin
               period <= slot_lag[0];
             end
