@@ -36,7 +36,7 @@ export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place detail check equiv clean-flow versions FORCE \
-	model-test bench early ci picture cts groute route final gds signoff
+	model-test bench early ci picture routed-picture cts groute route final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -178,6 +178,10 @@ ci: model-test bench detail check equiv early
 # layout picture for the documents, drawn from the placed DEF
 picture: $(FLOW_DIR)/5_detail.odb flow/image.tcl
 	IMAGE_OUT=doc/images/placed.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
+
+# routed layout picture for the documents
+routed-picture: $(FLOW_DIR)/9_final.odb flow/image.tcl
+	IMAGE_DEF=$(FLOW_DIR)/9_final.def IMAGE_OUT=doc/images/routed.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
 
 # own checks of netlists and layouts
 CHECKS = $(BUILD)/checks

@@ -3,7 +3,11 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/5_detail.def
+set layout $::env(RESULTS_DIR)/5_detail.def
+if {[info exists ::env(IMAGE_DEF)]} {
+  set layout $::env(IMAGE_DEF)
+}
+read_def $layout
 set image $::env(RESULTS_DIR)/placed.png
 if {[info exists ::env(IMAGE_OUT)]} {
   set image $::env(IMAGE_OUT)

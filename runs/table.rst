@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row for each run that reached a stage. Timing is at the slow corner
-(1.08 V, 125 C) in func with derates and uncertainty, from the flow's own
-reports. Before the clock tree the clocks are ideal, so hold is shown only as a
+One row for each run that reached a stage. Up to R3, timing is at the slow
+corner (1.08 V, 125 C) in func with derates and uncertainty, from the flow's own
+reports. From R4 on it is the sign-off command's, with extracted parasitics,
+worst over both modes and the three corners. Overflow counts global-route edges
+over the tracks that are free. Before the clock tree the clocks are ideal, so hold is shown only as a
 sign of what the tree and repair must fix. Area is standard-cell area over the
 core, macros aside: the synthesized netlist's, and once placed the movable
 area after scan and repair.
@@ -55,3 +57,25 @@ area after scan and repair.
      - 43,534
      - 761,132 synthesized, 928,082 placed
      - `reset crossing and scan ports <r03_reset_and_scan.rst>`_
+   * - R4
+     - 2d202bc (before its floorplan change)
+     - GDS, full sign-off
+     - +1.115
+     - 0.000
+     - +0.089
+     - 0
+     - 426
+     - 51,933 placed
+     - 974,411
+     - `first sign-off <r04_first_signoff.rst>`_
+   * - R5
+     - b5c2cfc
+     - GDS, decks
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 53,666 placed
+     - 979,112
+     - `macro spacing <r05_macro_spacing.rst>`_
