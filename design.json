@@ -75,7 +75,7 @@
       "+test=sample_reset",
       "+test=core_reset",
       "+test=bus_reset",
-      "+test=reset_all",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
       "+test=sweep_capture",
       "+test=sweep_release",
       "+test=config",

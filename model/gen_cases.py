@@ -122,6 +122,11 @@ def case_gain100():
     return 100, 1, 31, gain_snapshots()
 
 
+def case_sample_restart():
+    snapshots = [(samples, 0) for samples, phase in gain_snapshots()]
+    return 64, 1, 31, snapshots
+
+
 def case_single():
     snapshots = ds_run(seed=50, period=50, chip=5, phasor=(300, 60), sigma=260, phases=[0])
     return 80, 0, 18, snapshots
@@ -144,6 +149,8 @@ CASES = [
      "P 63 with code phase 1 (M 8 and 7), unity gain, pair of gain100"),
     ("gain100", case_gain100,
      "the snapshots of gain64 at gain 100, floor rounding of negative parts"),
+    ("sample_restart", case_sample_restart,
+     "the snapshots of gain64 with both code phases 0, as after a lone sample reset between them"),
     ("single", case_single,
      "one snapshot (F 0, no peaks), direct-sequence BPSK with chips of 5 samples"),
 ]
