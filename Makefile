@@ -132,6 +132,94 @@ $(GDS): $(FLOW_DIR)/9_final.odb flow/gds.py
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(CELL_GDS)" > $(FLOW_DIR)/gds.log 2>&1 || { tail $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/gds.log
 
+# hand-off views of the final layout, one timing corner a session
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = slow typ fast
+LIB_FILES_slow = $(SLOW_LIB_FILES)
+LIB_FILES_typ = $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MACROS:%=$(KIT)/lib/%_typ_1p20V_25C.lib)
+LIB_FILES_fast = $(FAST_LIB_FILES)
+COMMON_SDC = constraints/$(DESIGN_TOP)_common.sdc
+HANDOFF_SDC = $(HANDOFF)/$(DESIGN_TOP)_func.sdc
+HANDOFF_LEF = $(HANDOFF)/$(DESIGN_TOP).lef
+HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN_TOP)_%.lib)
+HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN_TOP).gds $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDC)
+CHECK_VIEWS = python3 flow/check_views.py --top $(DESIGN_TOP) --def $(FLOW_DIR)/9_final.def \
+	--interface doc/interface.rst --settings flow/settings.tcl --tech-lef $(TECH_LEF) --function-sdc $(FUNC_SDC) --common-sdc $(COMMON_SDC) \
+	--corners $(HANDOFF_CORNERS) --spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(DESIGN_TOP)_$(corner).spef)
+
+VIEWS = --lef $(HANDOFF_LEF) --netlist $(HANDOFF)/$(DESIGN_TOP).v --sdc $(HANDOFF_SDC) --gds $(HANDOFF)/$(DESIGN_TOP).gds \
+	--liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib)
+
+.PHONY: handoff handoff-faults
+handoff: $(HANDOFF)/views.txt
+
+$(HANDOFF)/views.txt: $(HANDOFF_VIEWS) flow/check_views.py doc/interface.rst
+	$(CHECK_VIEWS) $(VIEWS) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# the view checks, each seen to fail on a bad copy of one view
+FAULTS_VIEWS = $(HANDOFF)/faults
+handoff-faults: $(HANDOFF)/views.txt
+	@mkdir -p $(FAULTS_VIEWS)
+	sed -e 's/^\(  PIN\|  END\) smp_valid$$/\1 smp_held/' -e 's/^\(  PIN\|  END\) smp_start$$/\1 smp_valid/' \
+	  -e 's/^\(  PIN\|  END\) smp_held$$/\1 smp_start/' $(HANDOFF_LEF) > $(FAULTS_VIEWS)/order.lef
+	sed '/^  PIN HSEL$$/,/^  END HSEL$$/s/LAYER Metal2 ;/LAYER Metal3 ;/' $(HANDOFF_LEF) > $(FAULTS_VIEWS)/layer.lef
+	sed '/^    LAYER Metal1 ;/{n;d;}' $(HANDOFF_LEF) > $(FAULTS_VIEWS)/open.lef
+	sed '/pin("smp_valid")/{n;s/direction : input/direction : output/;}' $(HANDOFF)/$(DESIGN_TOP)_slow.lib > $(FAULTS_VIEWS)/direction.lib
+	sed '/pin("smp_start")/,/pin("smp_valid")/s/timing_type : setup_rising/timing_type : combinational/' \
+	  $(HANDOFF)/$(DESIGN_TOP)_slow.lib > $(FAULTS_VIEWS)/setup.lib
+	head -n 1000 $(HANDOFF)/$(DESIGN_TOP)_slow.lib > $(FAULTS_VIEWS)/cut.lib
+	cat $(HANDOFF_SDC) $(COMMON_SDC) > $(FAULTS_VIEWS)/drive.sdc
+	sed '0,/^\*END/{/^\*END/d;}' $(HANDOFF)/$(DESIGN_TOP)_slow.spef > $(FAULTS_VIEWS)/open.spef
+	for pair in order.lef:$(HANDOFF_LEF) layer.lef:$(HANDOFF_LEF) open.lef:$(HANDOFF_LEF) \
+	  direction.lib:$(HANDOFF)/$(DESIGN_TOP)_slow.lib setup.lib:$(HANDOFF)/$(DESIGN_TOP)_slow.lib \
+	  drive.sdc:$(HANDOFF_SDC) open.spef:$(HANDOFF)/$(DESIGN_TOP)_slow.spef; do \
+	  ! cmp -s $(FAULTS_VIEWS)/$${pair%%:*} $${pair#*:} || { echo "handoff-faults: $${pair%%:*} changed nothing"; exit 1; }; \
+	done
+	scripts/expect_failure.sh "FAIL  LEF pin order" $(CHECK_VIEWS) $(VIEWS) --lef $(FAULTS_VIEWS)/order.lef
+	scripts/expect_failure.sh "FAIL  LEF pins on the edge and layer.*HSEL" $(CHECK_VIEWS) $(VIEWS) --lef $(FAULTS_VIEWS)/layer.lef
+	scripts/expect_failure.sh "FAIL  LEF Metal1: 0 obstructions" $(CHECK_VIEWS) $(VIEWS) --lef $(FAULTS_VIEWS)/open.lef
+	scripts/expect_failure.sh "FAIL  Liberty slow: .*direction differs \['smp_valid'\]" \
+	  $(CHECK_VIEWS) $(VIEWS) --liberty slow=$(FAULTS_VIEWS)/direction.lib typ=$(HANDOFF)/$(DESIGN_TOP)_typ.lib fast=$(HANDOFF)/$(DESIGN_TOP)_fast.lib
+	scripts/expect_failure.sh "FAIL  Liberty slow: .*smp_start setup/hold" \
+	  $(CHECK_VIEWS) $(VIEWS) --liberty slow=$(FAULTS_VIEWS)/setup.lib typ=$(HANDOFF)/$(DESIGN_TOP)_typ.lib fast=$(HANDOFF)/$(DESIGN_TOP)_fast.lib
+	scripts/expect_failure.sh "FAIL  Liberty slow: OpenSTA reads" \
+	  $(CHECK_VIEWS) $(VIEWS) --liberty slow=$(FAULTS_VIEWS)/cut.lib typ=$(HANDOFF)/$(DESIGN_TOP)_typ.lib fast=$(HANDOFF)/$(DESIGN_TOP)_fast.lib
+	scripts/expect_failure.sh "FAIL  Liberty fast: 1.08 V" \
+	  $(CHECK_VIEWS) $(VIEWS) --liberty slow=$(HANDOFF)/$(DESIGN_TOP)_slow.lib typ=$(HANDOFF)/$(DESIGN_TOP)_typ.lib fast=$(HANDOFF)/$(DESIGN_TOP)_slow.lib
+	scripts/expect_failure.sh "FAIL  SDC" $(CHECK_VIEWS) $(VIEWS) --sdc $(FAULTS_VIEWS)/drive.sdc
+	scripts/expect_failure.sh "FAIL  SPEF slow" $(CHECK_VIEWS) $(VIEWS) --spef slow=$(FAULTS_VIEWS)/open.spef \
+	  typ=$(HANDOFF)/$(DESIGN_TOP)_typ.spef fast=$(HANDOFF)/$(DESIGN_TOP)_fast.spef
+
+# the views take the functional constraints without the port drive, which the timing model would add to every arc
+$(HANDOFF_SDC): $(FUNC_SDC) $(COMMON_SDC)
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell ' $(COMMON_SDC) > $@.common
+	sed -e '\|^source $(COMMON_SDC)$$|{r $@.common' -e 'd;}' $(FUNC_SDC) > $@
+	rm $@.common
+
+$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/9_final.odb $(HANDOFF_SDC) flow/handoff.tcl flow/procs.tcl
+	FLOW_INPUT_DB=$< HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(LIB_FILES_$*)" HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF) \
+	  $(PNR_RUN) -log $(HANDOFF)/views_$*.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(HANDOFF)/views_$*.log; exit 1; }
+	flow/check_log.sh $(HANDOFF)/views_$*.log
+
+$(HANDOFF_LEF): $(FLOW_DIR)/9_final.odb flow/abstract.tcl flow/abstract.py doc/interface.rst
+	@mkdir -p $(HANDOFF)
+	FLOW_INPUT_DB=$< ABSTRACT_LEF=$(HANDOFF)/abstract.lef \
+	  $(PNR_RUN) -log $(HANDOFF)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
+	flow/check_log.sh $(HANDOFF)/abstract.log
+	python3 flow/abstract.py --abstract $(HANDOFF)/abstract.lef --def $(FLOW_DIR)/9_final.def --tech-lef $(TECH_LEF) \
+	  --interface doc/interface.rst --out $@
+
+$(HANDOFF)/$(DESIGN_TOP).v: $(FLOW_DIR)/9_final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_DIR)/9_final.v $@
+
+$(HANDOFF)/$(DESIGN_TOP).gds: $(GDS)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_detail.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
 

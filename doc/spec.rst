@@ -512,8 +512,9 @@ Floorplan
 
 The outline is a rectangle of width to height 1.3, sized so that standard cells
 and macros fill 56% of the core, counted after scan insertion and before the
-clock tree. The figures below come from the placed design of run R3 and are
-fixed at RTL freeze.
+clock tree. The figures below were derived on the placed design of run R3 and
+are fixed in the flow's settings at RTL freeze. The floorplan stage stops if a
+later netlist would fill more than 60% of the fixed core.
 
 .. list-table::
    :header-rows: 1

@@ -20,20 +20,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline
+# outline, frozen
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite CoreSite]
   if {$site ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_target / $core_height / $site_width) * $site_width}]
-initialize_floorplan -site CoreSite -core_space $core_margin \
-  -rows [expr {round($core_height / $row_height)}] -sites [expr {round($core_width / $site_width)}]
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 0.001 || abs($sites * $site_width - $core_width) > 0.001} {
+  error "floorplan: core $core_width x $core_height um is not a whole number of rows and sites"
+}
+if {abs($core_width + 2 * $core_margin - $die_width) > 0.001 || abs($core_height + 2 * $core_margin - $die_height) > 0.001} {
+  error "floorplan: die $die_width x $die_height um is not the core with a margin of $core_margin um"
+}
+
+# a design that has outgrown the frozen outline stops here, before any placement is tried
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {$utilization > $core_utilization_limit} {
+  error [format "floorplan: cells and macros fill %.1f%% of the frozen core, over the limit of %.0f%%; the outline must be reopened" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization_limit}]]
+}
+
+initialize_floorplan -site CoreSite -core_space $core_margin -rows $rows -sites $sites
 
 # tracks
 # the platform's tracks miss the cells' 0.48 um grid, so Metal1 to Metal5 get the site's pitches

@@ -1,7 +1,13 @@
 # floorplan
-set core_utilization 0.56
-set core_aspect 1.3
+# the outline is frozen at the figures of 56% utilization after scan insertion
+set core_width 1980.48
+set core_height 1527.12
 set core_margin 10.08
+set die_width 2000.64
+set die_height 1547.28
+set core_utilization 0.56
+set core_utilization_limit 0.60
+set core_aspect 1.3
 set macro_pin_halo 40.0
 set macro_gap 10.08
 set macro_row_gap 3.78
