@@ -1,4 +1,8 @@
 DESIGN_TOP = gorgona_ifd
+
+# installed kit and its OpenROAD platform
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 LANES ?=
 
 RTL_FILES ?= rtl/ifd_pkg.sv $(filter-out rtl/ifd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -248,20 +252,36 @@ model-test:
 # sign-off checks that need only the sources
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 SIGNOFF_JOBS ?= 8
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # whole sign-off of the routed block, from a clean checkout
-signoff: final gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# the own checks run on the final netlist and layout even when the command fails, so every miss is seen
+SIGNOFF_ARGS ?=
+signoff: final gds handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(FLOW_DIR)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory figures TREE_DEF=$(FLOW_DIR)/9_final.def || status=1; \
+	python3 scripts/check_withdrawn.py $(NETLIST) $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v || status=1; \
+	echo "signoff: command and own checks done, status $$status"; \
+	exit $$status
 
 # constraints and taps on the placed design
 early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration: model, bench, flow through placement, checks, equivalence, early sign-off
-ci: model-test bench detail check equiv early
+CI_STAGES = model-test bench detail check equiv early
+ci:
+	@passed=0; failed=0; \
+	for stage in $(CI_STAGES); do \
+	  echo "== make $$stage"; \
+	  if $(MAKE) --no-print-directory $$stage; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: make $$stage failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # layout picture for the documents, drawn from the placed DEF
 picture: $(FLOW_DIR)/5_detail.odb flow/image.tcl
