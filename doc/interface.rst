@@ -328,4 +328,7 @@ Scan
 In ``shift`` (``scan_mode`` and ``scan_en`` high) chain k shifts from
 ``scan_in[k]`` to ``scan_out[k]`` on the rising edge of its clock: chains 0 to 5
 on ``clk_core``, chain 6 on ``clk_sample``, chain 7 on ``HCLK``. In ``func``
-both scan inputs are 0 and ``scan_out`` is 0.
+both scan inputs are 0 and ``scan_out`` is 0. With ``scan_mode`` high and
+``scan_en`` low (capture) the block works as in ``func``, except that each reset
+port asserts and releases the registers it clears directly, without a reset
+synchronizer.

@@ -495,6 +495,7 @@ the core is taken and released once the core leaves reset. The HCLK domain sees
 the core in reset: it clears the run flag, sets ABORT, drops the start request
 and refuses START with an ERROR response while the core is seen in reset. A
 report already in progress continues, because its words are in the HCLK domain.
+The result registers keep their words, since only ``HRESETn`` clears them.
 The covariance and accumulator macros are not cleared, and the next run
 overwrites them with its first snapshot.
 

@@ -117,3 +117,11 @@ reason = "one result word and its index, held from the request until the acknowl
 what = "unread_input"
 names = ["HTRANS[0]", "HWDATA[13]", "HWDATA[14]", "HWDATA[15]", "HWDATA[16]", "HWDATA[17]", "HWDATA[18]", "HWDATA[19]", "HWDATA[20]", "HWDATA[21]", "HWDATA[22]", "HWDATA[23]", "HWDATA[24]", "HWDATA[25]", "HWDATA[26]", "HWDATA[27]", "HWDATA[28]", "HWDATA[29]", "HWDATA[30]", "HWDATA[31]"]
 reason = "HTRANS[0] only tells a sequential from a non-sequential transfer, which the slave treats alike, and no register is wider than 13 bits, so HWDATA[31:13] are not stored"
+
+# the withdrawn 512x64 shape put back into the synthesized netlist must stop the withdrawn-shape check
+[[fault]]
+name = "withdrawn_macro"
+build = "sed -i '0,/RM_IHPSG13_1P_512x32_c2_bm_bist/s//RM_IHPSG13_1P_512x64_c2_bm_bist/' build/synth/gorgona_ifd.v"
+command = "python3 scripts/check_withdrawn.py build/synth/gorgona_ifd.v"
+says = "withdrawn RM_IHPSG13_1P_512x64 shape is named"
+needs = ["build/synth/gorgona_ifd.v"]

@@ -651,6 +651,8 @@ module gorgona_ifd_tb;
     int timeout = snapshots * 20000 + 12000;
     wait_status(STATUS_DONE, STATUS_DONE, timeout, "DONE", status);
     done_stamp = core_stamp;
+    if (snapshots_captured < run_snapshots)
+      fail($sformatf("DONE after %0d of the run's %0d snapshots were sent", snapshots_captured, run_snapshots));
     if (status[2] || status[3]) fail($sformatf("STATUS 0x%02h at DONE", status));
     if (!ctrl[2] && status[0]) fail("RUN is still set at DONE with RPT_EN 0");
     hclk_wait(2);
@@ -753,6 +755,35 @@ module gorgona_ifd_tb;
     for (int k = 0; k < RESULT_WORDS; k++) ahb_expect(ADDR_RESULT + 12'(4 * k), 32'h0);
   endtask
 
+  // results read while they arrive are the old or the new word, never a mixture
+  // RESULT k and RESULT k+1 are read back to back until RESULT k shows its new word, so every register is
+  // read every third HCLK cycle from the time the core offers the word before it until its own word lands
+  task automatic follow_transfer();
+    int k = 0;
+    int polls = 0;
+    int watched [2];
+    while (k < MODEL_WORDS) begin
+      watched[0] = k;
+      watched[1] = (k + 1 < MODEL_WORDS) ? k + 1 : k;
+      pipe_set(0, 1'b0, ADDR_RESULT + 12'(4 * watched[0]), 32'h0);
+      pipe_set(1, 1'b0, ADDR_RESULT + 12'(4 * watched[1]), 32'h0);
+      ahb_run(2);
+      foreach (watched[i])
+        if (pipe_rdata[i] !== previous_results[watched[i]] && pipe_rdata[i] !== expected_word(watched[i])) begin
+          fail($sformatf("RESULT %0d read 0x%08h during the transfer, neither 0x%08h nor 0x%08h",
+                         watched[i], pipe_rdata[i], previous_results[watched[i]], expected_word(watched[i])));
+          return;
+        end
+      if (pipe_rdata[0] === expected_word(k)) begin
+        k++;
+        polls = 0;
+      end else if (++polls > 20000) begin
+        fail($sformatf("RESULT %0d never showed its new word", k));
+        return;
+      end
+    end
+  endtask
+
   // tests
 
   task automatic test_results(string names [$]);
@@ -764,29 +795,14 @@ module gorgona_ifd_tb;
         run_case();
       end else begin
         logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
-        logic [31:0] word;
-        logic [31:0] status;
-        int k = 0;
-        bit done = 1'b0;
         for (int w = 0; w < RESULT_WORDS; w++) previous_results[w] = results[w];
         start_run(ctrl);
         fork
           feed_run();
           begin
-            // results read while they arrive are the old or the new word, never a mixture
             wait (snapshots_captured == case_snapshots);
-            while (!done) begin
-              ahb_read(ADDR_RESULT + 12'(4 * k), word);
-              if (word !== previous_results[k] && word !== expected_word(k))
-                fail($sformatf("RESULT %0d read 0x%08h during the transfer, neither 0x%08h nor 0x%08h",
-                               k, word, previous_results[k], expected_word(k)));
-              k = (k + 1) % MODEL_WORDS;
-              if (k % 8 == 0) begin
-                read_status(status);
-                done = status[1];
-              end
-            end
-            done_stamp = core_stamp;
+            follow_transfer();
+            wait_done(ctrl, 0);
           end
         join
         read_results();
@@ -912,6 +928,52 @@ module gorgona_ifd_tb;
     wait_core_seen();
   endtask
 
+  // a snapshot begun after the run's last one was taken, which the block must ignore
+  task automatic offer_after_last(int count);
+    sample_align();
+    for (int n = 0; n < count; n++) begin
+      smp_valid = 1'b1;
+      smp_start = (n == 0);
+      smp_data = random_next();
+      sample_wait(1);
+    end
+    smp_valid = 1'b0;
+    smp_start = 1'b0;
+  endtask
+
+  // the channelizer goes on with a snapshot that the block gave up, whatever smp_ready says
+  task automatic resume_snapshot(int count);
+    sample_align();
+    repeat (count) begin
+      smp_valid = 1'b1;
+      smp_start = 1'b0;
+      smp_data = random_next();
+      sample_wait(1);
+    end
+    smp_valid = 1'b0;
+    smp_data = 24'h0;
+  endtask
+
+  // the rest of a given-up snapshot, started before START and running on after smp_ready rises, must be
+  // dropped, so the loaded case gives the model's results
+  task automatic resume_into_run(logic [31:0] ctrl, int remaining);
+    fork
+      begin
+        resume_snapshot(remaining + 200);
+        feed_run();
+      end
+      begin
+        sample_wait(remaining / 2);
+        start_run(ctrl);
+        wait_done(ctrl, case_snapshots);
+      end
+    join
+    read_results();
+    check_results();
+    if (ctrl[2]) check_report();
+    clear_flags();
+  endtask
+
   task automatic test_core_reset(string single);
     logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
     bit complete;
@@ -923,6 +985,31 @@ module gorgona_ifd_tb;
     run_case(ctrl);
     total = done_stamp - capture_end_stamp;
     solve_cycles = results[42];
+
+    // core reset after a completed run
+    hclk_align();
+    #0 rst_core_n = 1'b0;
+    hclk_wait(2);
+    expect_status(STATUS_CORE_RESET, 32'h1F, "in a core reset after a completed run");
+    #0 rst_core_n = 1'b1;
+    wait_core_seen();
+    expect_status(32'h0, 32'h1F, "after a core reset outside a run");
+    for (int k = 0; k < RESULT_WORDS; k++) ahb_expect(ADDR_RESULT + 12'(4 * k), results[k]);
+
+    // sixteen snapshots, ended by a core reset in the second
+    case_nlog = 4;
+    case_snapshots = 16;
+    start_run(ctrl);
+    send_snapshot(0, complete);
+    wait_ready(40000, "for the second of sixteen snapshots");
+    expect_status(STATUS_RUN, 32'h1F, "after the first of sixteen snapshots");
+    feed_limit = 200;
+    send_snapshot(0, complete);
+    feed_limit = SAMPLES;
+    core_reset_with_access(1'b0);
+    clear_flags();
+    load_case(single);
+    resume_into_run(ctrl, SAMPLES - 200);
 
     // during capture
     start_run(ctrl);
@@ -1016,15 +1103,7 @@ module gorgona_ifd_tb;
     join
     check_results_cleared("after HRESETn");
     hclk_wait(200);
-    start_run(ctrl);
-    fork
-      feed_run();
-      wait_done(ctrl, 1);
-    join
-    read_results();
-    check_results();
-    check_report();
-    clear_flags();
+    resume_into_run(ctrl, SAMPLES - 250);
 
     // during the solve: the run is aborted and no results arrive
     start_run(ctrl);
@@ -1122,6 +1201,60 @@ module gorgona_ifd_tb;
     sample_wait(20);
     if (smp_ready !== 1'b0) fail("smp_ready is high after all resets");
     run_case(ctrl);
+    scan_capture(single);
+  endtask
+
+  // scan capture, with each reset acting without its synchronizer
+  task automatic scan_capture(string single);
+    logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
+    bit complete;
+
+    load_case(single);
+    scan_mode = 1'b1;
+    all_resets_minimum();
+    hclk_wait(1);
+    check_reset_values();
+    run_case(ctrl);
+
+    // a lone sample reset in capture drops the partial snapshot and the run goes on
+    start_run(ctrl);
+    feed_limit = 150;
+    send_snapshot(0, complete);
+    feed_limit = SAMPLES;
+    sample_reset_pulse(2);
+    wait_ready(200, "after a sample reset in scan capture");
+    fork
+      feed_run();
+      wait_done(ctrl, 1);
+    join
+    read_results();
+    check_results();
+    check_report();
+    clear_flags();
+
+    // a core reset aborts the run, and START in the first cycle after its release is taken
+    start_run(ctrl);
+    feed_limit = 300;
+    send_snapshot(0, complete);
+    feed_limit = SAMPLES;
+    hclk_align();
+    #0 rst_core_n = 1'b0;
+    expect_capture_stopped(6);
+    expect_status(STATUS_ABORT | STATUS_CORE_RESET, 32'h1F, "in a core reset in scan capture");
+    hclk_wait(1);
+    #0 rst_core_n = 1'b1;
+    arm_run(ctrl);
+    ahb_write(ADDR_START, 32'h1);
+    expect_status(STATUS_RUN, 32'h1F, "after START in the first cycle after a core reset in scan capture");
+    fork
+      feed_run();
+      wait_done(ctrl, 1);
+    join
+    read_results();
+    check_results();
+    check_report();
+    clear_flags();
+    scan_mode = 1'b0;
   endtask
 
   // resets swept across the capture handshake, relative to the sample edge that takes the 512th sample
@@ -1250,7 +1383,10 @@ module gorgona_ifd_tb;
     ahb_expect(ADDR_GAIN, second_gain);
     ahb_expect(ADDR_RUNCFG, second_runcfg);
     fork
-      feed_run();
+      begin
+        feed_run();
+        offer_after_last(200);
+      end
       begin
         // IRQ_EN applies at once, RPT_EN at the next START
         ahb_write(ADDR_CTRL, 32'h0);
@@ -1268,13 +1404,18 @@ module gorgona_ifd_tb;
     check_report();
     clear_flags();
 
-    // the next START takes the values written during the run
+    // the next START takes the values written during the run, and the snapshot begun after the last one
+    // of the previous run goes on across it
     load_case(second);
-    arm_run(32'h0);
-    ahb_write(ADDR_START, 32'h1);
     fork
-      feed_run();
       begin
+        resume_snapshot(SAMPLES);
+        feed_run();
+      end
+      begin
+        sample_wait(150);
+        arm_run(32'h0);
+        ahb_write(ADDR_START, 32'h1);
         wait_done(CTRL_IRQ_EN, case_snapshots);
         hclk_wait(200);
       end
@@ -1503,7 +1644,8 @@ module gorgona_ifd_tb;
       "results": return 10000.0;
       "sweep_capture": return 12000.0;
       "sweep_release": return 18000.0;
-      "core_reset", "bus_reset", "config": return 5000.0;
+      "core_reset", "reset_all": return 6000.0;
+      "bus_reset", "config": return 5000.0;
       default: return 3000.0;
     endcase
   endfunction
