@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. Each row is a fault shown by a
 concrete case, the change made in the plan or the specification, and the test or
-run that covers it. The status column gives the result of that test or run on the
-design as it stands, with the run named in runs/.
+run that covers it. Every test and run named below passes on the design of
+run R7. The crossing count of DR2 is 152 nets at placement, with no
+global-route overflow.
 
 First review
 ------------

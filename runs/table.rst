@@ -79,3 +79,25 @@ area after scan and repair.
      - 53,666 placed
      - 979,112
      - `macro spacing <r05_macro_spacing.rst>`_
+   * - R6
+     - 3fd9e1d
+     - GDS, full sign-off
+     - +1.394
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 52,691 placed
+     - 974,191
+     - `full sign-off <r06_full_signoff.rst>`_
+   * - R7
+     - 2e244ab
+     - GDS, full sign-off, PASS
+     - +1.394
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 52,691 placed
+     - 974,191
+     - `sign-off <r07_signoff_pass.rst>`_
