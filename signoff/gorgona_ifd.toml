@@ -125,3 +125,11 @@ build = "sed -i '0,/RM_IHPSG13_1P_512x32_c2_bm_bist/s//RM_IHPSG13_1P_512x64_c2_b
 command = "python3 scripts/check_withdrawn.py build/synth/gorgona_ifd.v"
 says = "withdrawn RM_IHPSG13_1P_512x64 shape is named"
 needs = ["build/synth/gorgona_ifd.v"]
+
+# an accumulator macro turned to face north must stop the floorplan check, which takes the facing from the LEF pin edge
+[[fault]]
+name = "flipped_macro"
+build = "sed -i '/u_accsq.u_macro RM_/s/) N ;/) FS ;/' build/flow/5_detail.def"
+command = "python3 scripts/check_floorplan.py --def build/flow/5_detail.def --settings flow/settings.tcl --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef build/kit/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef build/kit/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef build/kit/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+says = "check_floorplan: FAIL"
+needs = ["build/flow/5_detail.def"]
