@@ -23,7 +23,7 @@ The failures and their causes:
    * - routing, lvs
      - one VDD to VSS short on Metal4 at (20.3, 498.43) um
      - ``u_capbuf0`` abutted ``u_accmean`` and ``u_accsq``, and their
-       full-height Metal4 supply stripes met at the shared edge
+       full-height Metal4 supply stripes met at the common edge
    * - drc
      - NBL.c 13, NBL.d 96, NW.b1 317 markers
      - standard cells within 1 to 3 um of the macros' nBuLay and NWell, with a

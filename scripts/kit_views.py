@@ -35,7 +35,7 @@ def main():
             shutil.copyfile(path, out / view / path.name)
             copied.append(out / view / path.name)
 
-    # a shared file that still describes the withdrawn shape would let it back in
+    # a common file that still describes the withdrawn shape would let it back in
     leaks = [str(path) for path in copied if path.suffix in (".v", ".lef", ".lib") and WITHDRAWN in path.read_text(errors="replace")]
     if leaks:
         sys.exit("kit_views: the withdrawn shape is still described in " + ", ".join(leaks))
