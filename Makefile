@@ -40,7 +40,7 @@ export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place detail check equiv clean-flow versions FORCE \
-	model-test bench early ci picture routed-picture cts groute route final gds signoff
+	model-test bench early ci picture routed-picture drc-extra cts groute route final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -257,6 +257,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # whole sign-off of the routed block, from a clean checkout
+# the kit's extra DRC rules, which the main configuration leaves out above 10,000 cells as a release run does
+drc-extra: gds
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(BUILD)/$(DESIGN_TOP)_extra.toml
+	signoff run $(BUILD)/$(DESIGN_TOP)_extra.toml -j $(SIGNOFF_JOBS) --only drc --out $(BUILD)/signoff/extra
+
 # the own checks run on the final netlist and layout even when the command fails, so every miss is seen
 SIGNOFF_ARGS ?=
 signoff: final gds handoff

@@ -101,3 +101,14 @@ area after scan and repair.
      - 52,691 placed
      - 974,191
      - `sign-off <r07_signoff_pass.rst>`_
+   * - R8
+     - e8239cd
+     - GDS, extra DRC rules
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `extra rules <r08_extra_drc.rst>`_

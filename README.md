@@ -37,7 +37,7 @@ RTL is frozen as of commit 7f807f5, and the outline is fixed in
 | Eigen solve | below 10,000 cycles | 8,383 cycles | R7, workload run |
 | Covariance read-modify-write | 5 cycles | 4 cycles | R7, workload run |
 | Static IR drop | 3% per rail | 0.085% (fed every 120 um on TopMetal2) | R7 |
-| DRC, LVS, antennas, routing | clean | clean (main rules; extra rules left out above 10,000 cells) | R7 |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean too | R7, R8 |
 | Coverage | 90% lines and branches | 98.8% lines, 98.0% branches | R7 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | R7 |
 | Outline | width to height 1.3 at 56% | core 1980.48 x 1527.12 um (1.297), 57.4% before the tree | R7 |
@@ -52,7 +52,7 @@ Open points and known weaknesses:
 - At N = 4 and -3 dB SNR the reference model finds the symbol period for 18 of
   50 random seeds. The committed case uses one fixed seed, and no requirement
   sets a detection rate.
-- The kit's extra DRC rules and its density rules were not run.
+- The kit's density rules were not run.
 
 ## Building and testing
 
