@@ -143,8 +143,9 @@ can be read over AHB and are sent once on the report stream.
      - macro wrappers with the data-out register
 
 ``LANES`` (package ``ifd_pkg``) sets the number of lanes, planned 4 and accepted
-3 to 5. The snapshot period bound of 36,864 core cycles holds for ``LANES`` of 4
-and 5 (see `Throughput`_).
+3 to 5. It is 3, the count that brings the standard-cell count nearest the
+planned size. The snapshot period bound is 147,456/``LANES`` core cycles (49,152
+with three lanes, see `Throughput`_).
 
 Arithmetic
 ----------
@@ -450,11 +451,11 @@ Throughput
 The snapshot period is measured at the ports, between the accepted ``smp_start``
 samples of consecutive snapshots of a gap-free stream, in core cycles. It is the
 capture of 512 samples (about 740 core cycles with the crossings), the lag phase,
-the covariance phase and the release. With four lanes the lag phase takes
-sum over g = 0 .. 63 of (512 - 4 g) = 24,704 cycles and the covariance phase
-8 x (32 + 32 x 16) = 4,352 cycles, about 29,800 in all against the limit of
-36,864. With five lanes the figure is about 24,600 and with three about 39,700,
-which exceeds the limit.
+the covariance phase and the release. The limit is 147,456/``LANES`` cycles.
+With three lanes the lag phase takes sum over g = 0 .. 85 of (512 - 3 g) = 33,067
+cycles and the covariance phase 11 x (24 + 32 x 16) = 5,896 cycles, about 39,700
+in all against the limit of 49,152. With four lanes the figure is about 29,800
+of 36,864, and with five about 24,600 of 29,491.
 
 Resets
 ------

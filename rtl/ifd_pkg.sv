@@ -1,5 +1,5 @@
 `ifndef IFD_LANES
-`define IFD_LANES 4
+`define IFD_LANES 3
 `endif
 
 package ifd_pkg;

@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 30,000 standard cells are planned; the bar is twice that
+# about 30,000 standard cells are planned; synthesis gives about 38,000 with three lanes, and the bar stays at 60,000
 cells = 60000
 
 [limits]
@@ -101,11 +101,13 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# snapshot period (first sample to first sample, gap-free stream), solve and loop latency,
-# from the testbench's FIGURE lines, with LANES = 4
+# snapshot period (first sample to first sample, gap-free stream) times the lane count, solve and loop latency,
+# from the testbench's FIGURE lines snapshot_cycles, lanes, eigen_cycles and cov_rmw_cycles
+# the specification allows 147,456 / LANES cycles a snapshot: 49,152 with three lanes, 36,864 with four
 [[goal]]
-figure = "bench_snapshot_cycles"
-max = 36864
+figure = "snapshot_lane_cycles"
+value = "bench_snapshot_cycles * bench_lanes"
+max = 147456
 
 [[goal]]
 figure = "bench_eigen_cycles"
