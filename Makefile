@@ -39,7 +39,7 @@ export RESULTS_DIR = $(FLOW_DIR)
 export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: all kit synth floorplan grid scan place detail check equiv clean-flow versions FORCE \
+.PHONY: all kit synth floorplan grid scan place detail check power-sources equiv clean-flow versions FORCE \
 	model-test bench early ci picture routed-picture drc-extra cts groute route final gds signoff
 all: detail
 
@@ -231,6 +231,11 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_detail.odb flow/image.tcl
 check: $(FLOW_DIR)/5_detail.odb
 	python3 scripts/check_withdrawn.py $(NETLIST) $(FLOW_DIR)/5_detail.def $(FLOW_DIR)/5_detail.v
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_detail.def --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	python3 scripts/power_sources.py --def $(FLOW_DIR)/2_grid.def --config $(SIGNOFF_CONFIG) --check
+
+# sign-off feed points, written again after a change of the outline or the straps
+power-sources: $(FLOW_DIR)/2_grid.odb
+	python3 scripts/power_sources.py --def $(FLOW_DIR)/2_grid.def --config $(SIGNOFF_CONFIG)
 
 # equivalence of the placed netlist with the RTL
 export EQUIV_DIR = $(BUILD)/equiv

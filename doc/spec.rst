@@ -514,7 +514,8 @@ Floorplan
 
 The outline is a rectangle of width to height 1.3, sized so that standard cells
 and macros fill 56% of the core, counted after scan insertion and before the
-clock tree. The figures below were derived on the placed design of run R3 and
+clock tree. The figures below were derived from the three-lane netlist at the
+floorplan stage of run R10, with every register counted as its scan twin, and
 are fixed in the flow's settings at RTL freeze. The floorplan stage stops if a
 later netlist would fill more than 60% of the fixed core.
 
@@ -526,13 +527,15 @@ later netlist would fill more than 60% of the fixed core.
    * - macro area (2 x 150,649, 4 x 79,720, 2 x 93,181 um2)
      - 806,541 um2
    * - standard-cell area after scan insertion
-     - 887,055 um2
-   * - core area, (887,055 + 806,541) / 0.56
-     - 3,024,279 um2
-   * - core, 404 rows of 3.78 um by 1980.48 um
-     - 1980.48 x 1527.12 um
+     - 800,370 um2
+   * - core area, (800,370 + 806,541) / 0.56
+     - 2,869,484 um2
+   * - core, 393 rows of 3.78 um by 1932.00 um
+     - 1932.00 x 1485.54 um (2,870,063 um2, width to height 1.3005)
    * - core margin
      - 10.08 um
+   * - die
+     - 1952.16 x 1505.70 um (2,939,367 um2)
 
 The macros stand in three rows. Every macro carries its signal pins on the edge
 at y = 0 of its LEF, so R0 faces them south and MX north, and the floorplan
@@ -568,10 +571,10 @@ holds the accumulator update, the peak search, the sequencer, the crossings,
 the AHB slave and the report stream, next to the south pins.
 
 The upper and middle rows end 1,549 um from the west core edge and the
-accumulator row at 1,589 um, leaving free east ends of about 430 and 390 um.
+accumulator row at 1,589 um, leaving free east ends of about 383 and 343 um.
 Signals between the bands pass there. Results move one 32-bit word at a time
-and lane results one lag at a time, so few wires cross: 152 nets have pins on
-both sides of the wall in the placed design of run R3. Facing pin edges keep a
+and lane results one lag at a time, so few wires cross: 150 nets have pins on
+both sides of the wall in the placed design of run R10. Facing pin edges keep a
 40 um hard halo, and soft blockages cap the 10.08 um gaps between the macros of
 a row.
 

@@ -1,10 +1,10 @@
 # floorplan
 # the outline is frozen at the figures of 56% utilization after scan insertion
-set core_width 1980.48
-set core_height 1527.12
+set core_width 1932.00
+set core_height 1485.54
 set core_margin 10.08
-set die_width 2000.64
-set die_height 1547.28
+set die_width 1952.16
+set die_height 1505.70
 set core_utilization 0.56
 set core_utilization_limit 0.60
 set core_aspect 1.3

@@ -35,35 +35,35 @@ reason = "scan flops are swapped in and stitched into eight chains by the layout
 
 # the chip feeds the block only where its horizontal TopMetal2 straps cross the block's TopMetal1 straps
 # the chip's straps are taken every 120 um for each rail, VDD from y = 60 um and VSS from y = 120 um
+# the lists are written by scripts/power_sources.py from the grid's DEF (make power-sources)
 [power]
 sources.VDD = [
-  ["TopMetal1", 61.48, 60.0], ["TopMetal1", 137.08, 60.0], ["TopMetal1", 212.68, 60.0], ["TopMetal1", 288.28, 60.0], ["TopMetal1", 363.88, 60.0], ["TopMetal1", 439.48, 60.0], ["TopMetal1", 515.08, 60.0], ["TopMetal1", 590.68, 60.0], ["TopMetal1", 666.28, 60.0], ["TopMetal1", 741.88, 60.0], ["TopMetal1", 817.48, 60.0], ["TopMetal1", 893.08, 60.0], ["TopMetal1", 968.68, 60.0], ["TopMetal1", 1044.28, 60.0], ["TopMetal1", 1119.88, 60.0], ["TopMetal1", 1195.48, 60.0], ["TopMetal1", 1271.08, 60.0], ["TopMetal1", 1346.68, 60.0], ["TopMetal1", 1422.28, 60.0], ["TopMetal1", 1497.88, 60.0], ["TopMetal1", 1573.48, 60.0], ["TopMetal1", 1649.08, 60.0], ["TopMetal1", 1724.68, 60.0], ["TopMetal1", 1800.28, 60.0], ["TopMetal1", 1875.88, 60.0], ["TopMetal1", 1951.48, 60.0],
-  ["TopMetal1", 61.48, 180.0], ["TopMetal1", 137.08, 180.0], ["TopMetal1", 212.68, 180.0], ["TopMetal1", 288.28, 180.0], ["TopMetal1", 363.88, 180.0], ["TopMetal1", 439.48, 180.0], ["TopMetal1", 515.08, 180.0], ["TopMetal1", 590.68, 180.0], ["TopMetal1", 666.28, 180.0], ["TopMetal1", 741.88, 180.0], ["TopMetal1", 817.48, 180.0], ["TopMetal1", 893.08, 180.0], ["TopMetal1", 968.68, 180.0], ["TopMetal1", 1044.28, 180.0], ["TopMetal1", 1119.88, 180.0], ["TopMetal1", 1195.48, 180.0], ["TopMetal1", 1271.08, 180.0], ["TopMetal1", 1346.68, 180.0], ["TopMetal1", 1422.28, 180.0], ["TopMetal1", 1497.88, 180.0], ["TopMetal1", 1573.48, 180.0], ["TopMetal1", 1649.08, 180.0], ["TopMetal1", 1724.68, 180.0], ["TopMetal1", 1800.28, 180.0], ["TopMetal1", 1875.88, 180.0], ["TopMetal1", 1951.48, 180.0],
-  ["TopMetal1", 61.48, 300.0], ["TopMetal1", 137.08, 300.0], ["TopMetal1", 212.68, 300.0], ["TopMetal1", 288.28, 300.0], ["TopMetal1", 363.88, 300.0], ["TopMetal1", 439.48, 300.0], ["TopMetal1", 515.08, 300.0], ["TopMetal1", 590.68, 300.0], ["TopMetal1", 666.28, 300.0], ["TopMetal1", 741.88, 300.0], ["TopMetal1", 817.48, 300.0], ["TopMetal1", 893.08, 300.0], ["TopMetal1", 968.68, 300.0], ["TopMetal1", 1044.28, 300.0], ["TopMetal1", 1119.88, 300.0], ["TopMetal1", 1195.48, 300.0], ["TopMetal1", 1271.08, 300.0], ["TopMetal1", 1346.68, 300.0], ["TopMetal1", 1422.28, 300.0], ["TopMetal1", 1497.88, 300.0], ["TopMetal1", 1573.48, 300.0], ["TopMetal1", 1649.08, 300.0], ["TopMetal1", 1724.68, 300.0], ["TopMetal1", 1800.28, 300.0], ["TopMetal1", 1875.88, 300.0], ["TopMetal1", 1951.48, 300.0],
-  ["TopMetal1", 61.48, 420.0], ["TopMetal1", 137.08, 420.0], ["TopMetal1", 212.68, 420.0], ["TopMetal1", 288.28, 420.0], ["TopMetal1", 363.88, 420.0], ["TopMetal1", 439.48, 420.0], ["TopMetal1", 515.08, 420.0], ["TopMetal1", 590.68, 420.0], ["TopMetal1", 666.28, 420.0], ["TopMetal1", 741.88, 420.0], ["TopMetal1", 817.48, 420.0], ["TopMetal1", 893.08, 420.0], ["TopMetal1", 968.68, 420.0], ["TopMetal1", 1044.28, 420.0], ["TopMetal1", 1119.88, 420.0], ["TopMetal1", 1195.48, 420.0], ["TopMetal1", 1271.08, 420.0], ["TopMetal1", 1346.68, 420.0], ["TopMetal1", 1422.28, 420.0], ["TopMetal1", 1497.88, 420.0], ["TopMetal1", 1573.48, 420.0], ["TopMetal1", 1649.08, 420.0], ["TopMetal1", 1724.68, 420.0], ["TopMetal1", 1800.28, 420.0], ["TopMetal1", 1875.88, 420.0], ["TopMetal1", 1951.48, 420.0],
-  ["TopMetal1", 61.48, 540.0], ["TopMetal1", 137.08, 540.0], ["TopMetal1", 212.68, 540.0], ["TopMetal1", 288.28, 540.0], ["TopMetal1", 363.88, 540.0], ["TopMetal1", 439.48, 540.0], ["TopMetal1", 515.08, 540.0], ["TopMetal1", 590.68, 540.0], ["TopMetal1", 666.28, 540.0], ["TopMetal1", 741.88, 540.0], ["TopMetal1", 817.48, 540.0], ["TopMetal1", 893.08, 540.0], ["TopMetal1", 968.68, 540.0], ["TopMetal1", 1044.28, 540.0], ["TopMetal1", 1119.88, 540.0], ["TopMetal1", 1195.48, 540.0], ["TopMetal1", 1271.08, 540.0], ["TopMetal1", 1346.68, 540.0], ["TopMetal1", 1422.28, 540.0], ["TopMetal1", 1497.88, 540.0], ["TopMetal1", 1573.48, 540.0], ["TopMetal1", 1649.08, 540.0], ["TopMetal1", 1724.68, 540.0], ["TopMetal1", 1800.28, 540.0], ["TopMetal1", 1875.88, 540.0], ["TopMetal1", 1951.48, 540.0],
-  ["TopMetal1", 61.48, 660.0], ["TopMetal1", 137.08, 660.0], ["TopMetal1", 212.68, 660.0], ["TopMetal1", 288.28, 660.0], ["TopMetal1", 363.88, 660.0], ["TopMetal1", 439.48, 660.0], ["TopMetal1", 515.08, 660.0], ["TopMetal1", 590.68, 660.0], ["TopMetal1", 666.28, 660.0], ["TopMetal1", 741.88, 660.0], ["TopMetal1", 817.48, 660.0], ["TopMetal1", 893.08, 660.0], ["TopMetal1", 968.68, 660.0], ["TopMetal1", 1044.28, 660.0], ["TopMetal1", 1119.88, 660.0], ["TopMetal1", 1195.48, 660.0], ["TopMetal1", 1271.08, 660.0], ["TopMetal1", 1346.68, 660.0], ["TopMetal1", 1422.28, 660.0], ["TopMetal1", 1497.88, 660.0], ["TopMetal1", 1573.48, 660.0], ["TopMetal1", 1649.08, 660.0], ["TopMetal1", 1724.68, 660.0], ["TopMetal1", 1800.28, 660.0], ["TopMetal1", 1875.88, 660.0], ["TopMetal1", 1951.48, 660.0],
-  ["TopMetal1", 61.48, 780.0], ["TopMetal1", 137.08, 780.0], ["TopMetal1", 212.68, 780.0], ["TopMetal1", 288.28, 780.0], ["TopMetal1", 363.88, 780.0], ["TopMetal1", 439.48, 780.0], ["TopMetal1", 515.08, 780.0], ["TopMetal1", 590.68, 780.0], ["TopMetal1", 666.28, 780.0], ["TopMetal1", 741.88, 780.0], ["TopMetal1", 817.48, 780.0], ["TopMetal1", 893.08, 780.0], ["TopMetal1", 968.68, 780.0], ["TopMetal1", 1044.28, 780.0], ["TopMetal1", 1119.88, 780.0], ["TopMetal1", 1195.48, 780.0], ["TopMetal1", 1271.08, 780.0], ["TopMetal1", 1346.68, 780.0], ["TopMetal1", 1422.28, 780.0], ["TopMetal1", 1497.88, 780.0], ["TopMetal1", 1573.48, 780.0], ["TopMetal1", 1649.08, 780.0], ["TopMetal1", 1724.68, 780.0], ["TopMetal1", 1800.28, 780.0], ["TopMetal1", 1875.88, 780.0], ["TopMetal1", 1951.48, 780.0],
-  ["TopMetal1", 61.48, 900.0], ["TopMetal1", 137.08, 900.0], ["TopMetal1", 212.68, 900.0], ["TopMetal1", 288.28, 900.0], ["TopMetal1", 363.88, 900.0], ["TopMetal1", 439.48, 900.0], ["TopMetal1", 515.08, 900.0], ["TopMetal1", 590.68, 900.0], ["TopMetal1", 666.28, 900.0], ["TopMetal1", 741.88, 900.0], ["TopMetal1", 817.48, 900.0], ["TopMetal1", 893.08, 900.0], ["TopMetal1", 968.68, 900.0], ["TopMetal1", 1044.28, 900.0], ["TopMetal1", 1119.88, 900.0], ["TopMetal1", 1195.48, 900.0], ["TopMetal1", 1271.08, 900.0], ["TopMetal1", 1346.68, 900.0], ["TopMetal1", 1422.28, 900.0], ["TopMetal1", 1497.88, 900.0], ["TopMetal1", 1573.48, 900.0], ["TopMetal1", 1649.08, 900.0], ["TopMetal1", 1724.68, 900.0], ["TopMetal1", 1800.28, 900.0], ["TopMetal1", 1875.88, 900.0], ["TopMetal1", 1951.48, 900.0],
-  ["TopMetal1", 61.48, 1020.0], ["TopMetal1", 137.08, 1020.0], ["TopMetal1", 212.68, 1020.0], ["TopMetal1", 288.28, 1020.0], ["TopMetal1", 363.88, 1020.0], ["TopMetal1", 439.48, 1020.0], ["TopMetal1", 515.08, 1020.0], ["TopMetal1", 590.68, 1020.0], ["TopMetal1", 666.28, 1020.0], ["TopMetal1", 741.88, 1020.0], ["TopMetal1", 817.48, 1020.0], ["TopMetal1", 893.08, 1020.0], ["TopMetal1", 968.68, 1020.0], ["TopMetal1", 1044.28, 1020.0], ["TopMetal1", 1119.88, 1020.0], ["TopMetal1", 1195.48, 1020.0], ["TopMetal1", 1271.08, 1020.0], ["TopMetal1", 1346.68, 1020.0], ["TopMetal1", 1422.28, 1020.0], ["TopMetal1", 1497.88, 1020.0], ["TopMetal1", 1573.48, 1020.0], ["TopMetal1", 1649.08, 1020.0], ["TopMetal1", 1724.68, 1020.0], ["TopMetal1", 1800.28, 1020.0], ["TopMetal1", 1875.88, 1020.0], ["TopMetal1", 1951.48, 1020.0],
-  ["TopMetal1", 61.48, 1140.0], ["TopMetal1", 137.08, 1140.0], ["TopMetal1", 212.68, 1140.0], ["TopMetal1", 288.28, 1140.0], ["TopMetal1", 363.88, 1140.0], ["TopMetal1", 439.48, 1140.0], ["TopMetal1", 515.08, 1140.0], ["TopMetal1", 590.68, 1140.0], ["TopMetal1", 666.28, 1140.0], ["TopMetal1", 741.88, 1140.0], ["TopMetal1", 817.48, 1140.0], ["TopMetal1", 893.08, 1140.0], ["TopMetal1", 968.68, 1140.0], ["TopMetal1", 1044.28, 1140.0], ["TopMetal1", 1119.88, 1140.0], ["TopMetal1", 1195.48, 1140.0], ["TopMetal1", 1271.08, 1140.0], ["TopMetal1", 1346.68, 1140.0], ["TopMetal1", 1422.28, 1140.0], ["TopMetal1", 1497.88, 1140.0], ["TopMetal1", 1573.48, 1140.0], ["TopMetal1", 1649.08, 1140.0], ["TopMetal1", 1724.68, 1140.0], ["TopMetal1", 1800.28, 1140.0], ["TopMetal1", 1875.88, 1140.0], ["TopMetal1", 1951.48, 1140.0],
-  ["TopMetal1", 61.48, 1260.0], ["TopMetal1", 137.08, 1260.0], ["TopMetal1", 212.68, 1260.0], ["TopMetal1", 288.28, 1260.0], ["TopMetal1", 363.88, 1260.0], ["TopMetal1", 439.48, 1260.0], ["TopMetal1", 515.08, 1260.0], ["TopMetal1", 590.68, 1260.0], ["TopMetal1", 666.28, 1260.0], ["TopMetal1", 741.88, 1260.0], ["TopMetal1", 817.48, 1260.0], ["TopMetal1", 893.08, 1260.0], ["TopMetal1", 968.68, 1260.0], ["TopMetal1", 1044.28, 1260.0], ["TopMetal1", 1119.88, 1260.0], ["TopMetal1", 1195.48, 1260.0], ["TopMetal1", 1271.08, 1260.0], ["TopMetal1", 1346.68, 1260.0], ["TopMetal1", 1422.28, 1260.0], ["TopMetal1", 1497.88, 1260.0], ["TopMetal1", 1573.48, 1260.0], ["TopMetal1", 1649.08, 1260.0], ["TopMetal1", 1724.68, 1260.0], ["TopMetal1", 1800.28, 1260.0], ["TopMetal1", 1875.88, 1260.0], ["TopMetal1", 1951.48, 1260.0],
-  ["TopMetal1", 61.48, 1380.0], ["TopMetal1", 137.08, 1380.0], ["TopMetal1", 212.68, 1380.0], ["TopMetal1", 288.28, 1380.0], ["TopMetal1", 363.88, 1380.0], ["TopMetal1", 439.48, 1380.0], ["TopMetal1", 515.08, 1380.0], ["TopMetal1", 590.68, 1380.0], ["TopMetal1", 666.28, 1380.0], ["TopMetal1", 741.88, 1380.0], ["TopMetal1", 817.48, 1380.0], ["TopMetal1", 893.08, 1380.0], ["TopMetal1", 968.68, 1380.0], ["TopMetal1", 1044.28, 1380.0], ["TopMetal1", 1119.88, 1380.0], ["TopMetal1", 1195.48, 1380.0], ["TopMetal1", 1271.08, 1380.0], ["TopMetal1", 1346.68, 1380.0], ["TopMetal1", 1422.28, 1380.0], ["TopMetal1", 1497.88, 1380.0], ["TopMetal1", 1573.48, 1380.0], ["TopMetal1", 1649.08, 1380.0], ["TopMetal1", 1724.68, 1380.0], ["TopMetal1", 1800.28, 1380.0], ["TopMetal1", 1875.88, 1380.0], ["TopMetal1", 1951.48, 1380.0],
-  ["TopMetal1", 61.48, 1500.0], ["TopMetal1", 137.08, 1500.0], ["TopMetal1", 212.68, 1500.0], ["TopMetal1", 288.28, 1500.0], ["TopMetal1", 363.88, 1500.0], ["TopMetal1", 439.48, 1500.0], ["TopMetal1", 515.08, 1500.0], ["TopMetal1", 590.68, 1500.0], ["TopMetal1", 666.28, 1500.0], ["TopMetal1", 741.88, 1500.0], ["TopMetal1", 817.48, 1500.0], ["TopMetal1", 893.08, 1500.0], ["TopMetal1", 968.68, 1500.0], ["TopMetal1", 1044.28, 1500.0], ["TopMetal1", 1119.88, 1500.0], ["TopMetal1", 1195.48, 1500.0], ["TopMetal1", 1271.08, 1500.0], ["TopMetal1", 1346.68, 1500.0], ["TopMetal1", 1422.28, 1500.0], ["TopMetal1", 1497.88, 1500.0], ["TopMetal1", 1573.48, 1500.0], ["TopMetal1", 1649.08, 1500.0], ["TopMetal1", 1724.68, 1500.0], ["TopMetal1", 1800.28, 1500.0], ["TopMetal1", 1875.88, 1500.0], ["TopMetal1", 1951.48, 1500.0],
+  ["TopMetal1", 61.48, 60.0], ["TopMetal1", 137.08, 60.0], ["TopMetal1", 212.68, 60.0], ["TopMetal1", 288.28, 60.0], ["TopMetal1", 363.88, 60.0], ["TopMetal1", 439.48, 60.0], ["TopMetal1", 515.08, 60.0], ["TopMetal1", 590.68, 60.0], ["TopMetal1", 666.28, 60.0], ["TopMetal1", 741.88, 60.0], ["TopMetal1", 817.48, 60.0], ["TopMetal1", 893.08, 60.0], ["TopMetal1", 968.68, 60.0], ["TopMetal1", 1044.28, 60.0], ["TopMetal1", 1119.88, 60.0], ["TopMetal1", 1195.48, 60.0], ["TopMetal1", 1271.08, 60.0], ["TopMetal1", 1346.68, 60.0], ["TopMetal1", 1422.28, 60.0], ["TopMetal1", 1497.88, 60.0], ["TopMetal1", 1573.48, 60.0], ["TopMetal1", 1649.08, 60.0], ["TopMetal1", 1724.68, 60.0], ["TopMetal1", 1800.28, 60.0], ["TopMetal1", 1875.88, 60.0],
+  ["TopMetal1", 61.48, 180.0], ["TopMetal1", 137.08, 180.0], ["TopMetal1", 212.68, 180.0], ["TopMetal1", 288.28, 180.0], ["TopMetal1", 363.88, 180.0], ["TopMetal1", 439.48, 180.0], ["TopMetal1", 515.08, 180.0], ["TopMetal1", 590.68, 180.0], ["TopMetal1", 666.28, 180.0], ["TopMetal1", 741.88, 180.0], ["TopMetal1", 817.48, 180.0], ["TopMetal1", 893.08, 180.0], ["TopMetal1", 968.68, 180.0], ["TopMetal1", 1044.28, 180.0], ["TopMetal1", 1119.88, 180.0], ["TopMetal1", 1195.48, 180.0], ["TopMetal1", 1271.08, 180.0], ["TopMetal1", 1346.68, 180.0], ["TopMetal1", 1422.28, 180.0], ["TopMetal1", 1497.88, 180.0], ["TopMetal1", 1573.48, 180.0], ["TopMetal1", 1649.08, 180.0], ["TopMetal1", 1724.68, 180.0], ["TopMetal1", 1800.28, 180.0], ["TopMetal1", 1875.88, 180.0],
+  ["TopMetal1", 61.48, 300.0], ["TopMetal1", 137.08, 300.0], ["TopMetal1", 212.68, 300.0], ["TopMetal1", 288.28, 300.0], ["TopMetal1", 363.88, 300.0], ["TopMetal1", 439.48, 300.0], ["TopMetal1", 515.08, 300.0], ["TopMetal1", 590.68, 300.0], ["TopMetal1", 666.28, 300.0], ["TopMetal1", 741.88, 300.0], ["TopMetal1", 817.48, 300.0], ["TopMetal1", 893.08, 300.0], ["TopMetal1", 968.68, 300.0], ["TopMetal1", 1044.28, 300.0], ["TopMetal1", 1119.88, 300.0], ["TopMetal1", 1195.48, 300.0], ["TopMetal1", 1271.08, 300.0], ["TopMetal1", 1346.68, 300.0], ["TopMetal1", 1422.28, 300.0], ["TopMetal1", 1497.88, 300.0], ["TopMetal1", 1573.48, 300.0], ["TopMetal1", 1649.08, 300.0], ["TopMetal1", 1724.68, 300.0], ["TopMetal1", 1800.28, 300.0], ["TopMetal1", 1875.88, 300.0],
+  ["TopMetal1", 61.48, 420.0], ["TopMetal1", 137.08, 420.0], ["TopMetal1", 212.68, 420.0], ["TopMetal1", 288.28, 420.0], ["TopMetal1", 363.88, 420.0], ["TopMetal1", 439.48, 420.0], ["TopMetal1", 515.08, 420.0], ["TopMetal1", 590.68, 420.0], ["TopMetal1", 666.28, 420.0], ["TopMetal1", 741.88, 420.0], ["TopMetal1", 817.48, 420.0], ["TopMetal1", 893.08, 420.0], ["TopMetal1", 968.68, 420.0], ["TopMetal1", 1044.28, 420.0], ["TopMetal1", 1119.88, 420.0], ["TopMetal1", 1195.48, 420.0], ["TopMetal1", 1271.08, 420.0], ["TopMetal1", 1346.68, 420.0], ["TopMetal1", 1422.28, 420.0], ["TopMetal1", 1497.88, 420.0], ["TopMetal1", 1573.48, 420.0], ["TopMetal1", 1649.08, 420.0], ["TopMetal1", 1724.68, 420.0], ["TopMetal1", 1800.28, 420.0], ["TopMetal1", 1875.88, 420.0],
+  ["TopMetal1", 61.48, 540.0], ["TopMetal1", 137.08, 540.0], ["TopMetal1", 212.68, 540.0], ["TopMetal1", 288.28, 540.0], ["TopMetal1", 363.88, 540.0], ["TopMetal1", 439.48, 540.0], ["TopMetal1", 515.08, 540.0], ["TopMetal1", 590.68, 540.0], ["TopMetal1", 666.28, 540.0], ["TopMetal1", 741.88, 540.0], ["TopMetal1", 817.48, 540.0], ["TopMetal1", 893.08, 540.0], ["TopMetal1", 968.68, 540.0], ["TopMetal1", 1044.28, 540.0], ["TopMetal1", 1119.88, 540.0], ["TopMetal1", 1195.48, 540.0], ["TopMetal1", 1271.08, 540.0], ["TopMetal1", 1346.68, 540.0], ["TopMetal1", 1422.28, 540.0], ["TopMetal1", 1497.88, 540.0], ["TopMetal1", 1573.48, 540.0], ["TopMetal1", 1649.08, 540.0], ["TopMetal1", 1724.68, 540.0], ["TopMetal1", 1800.28, 540.0], ["TopMetal1", 1875.88, 540.0],
+  ["TopMetal1", 61.48, 660.0], ["TopMetal1", 137.08, 660.0], ["TopMetal1", 212.68, 660.0], ["TopMetal1", 288.28, 660.0], ["TopMetal1", 363.88, 660.0], ["TopMetal1", 439.48, 660.0], ["TopMetal1", 515.08, 660.0], ["TopMetal1", 590.68, 660.0], ["TopMetal1", 666.28, 660.0], ["TopMetal1", 741.88, 660.0], ["TopMetal1", 817.48, 660.0], ["TopMetal1", 893.08, 660.0], ["TopMetal1", 968.68, 660.0], ["TopMetal1", 1044.28, 660.0], ["TopMetal1", 1119.88, 660.0], ["TopMetal1", 1195.48, 660.0], ["TopMetal1", 1271.08, 660.0], ["TopMetal1", 1346.68, 660.0], ["TopMetal1", 1422.28, 660.0], ["TopMetal1", 1497.88, 660.0], ["TopMetal1", 1573.48, 660.0], ["TopMetal1", 1649.08, 660.0], ["TopMetal1", 1724.68, 660.0], ["TopMetal1", 1800.28, 660.0], ["TopMetal1", 1875.88, 660.0],
+  ["TopMetal1", 61.48, 780.0], ["TopMetal1", 137.08, 780.0], ["TopMetal1", 212.68, 780.0], ["TopMetal1", 288.28, 780.0], ["TopMetal1", 363.88, 780.0], ["TopMetal1", 439.48, 780.0], ["TopMetal1", 515.08, 780.0], ["TopMetal1", 590.68, 780.0], ["TopMetal1", 666.28, 780.0], ["TopMetal1", 741.88, 780.0], ["TopMetal1", 817.48, 780.0], ["TopMetal1", 893.08, 780.0], ["TopMetal1", 968.68, 780.0], ["TopMetal1", 1044.28, 780.0], ["TopMetal1", 1119.88, 780.0], ["TopMetal1", 1195.48, 780.0], ["TopMetal1", 1271.08, 780.0], ["TopMetal1", 1346.68, 780.0], ["TopMetal1", 1422.28, 780.0], ["TopMetal1", 1497.88, 780.0], ["TopMetal1", 1573.48, 780.0], ["TopMetal1", 1649.08, 780.0], ["TopMetal1", 1724.68, 780.0], ["TopMetal1", 1800.28, 780.0], ["TopMetal1", 1875.88, 780.0],
+  ["TopMetal1", 61.48, 900.0], ["TopMetal1", 137.08, 900.0], ["TopMetal1", 212.68, 900.0], ["TopMetal1", 288.28, 900.0], ["TopMetal1", 363.88, 900.0], ["TopMetal1", 439.48, 900.0], ["TopMetal1", 515.08, 900.0], ["TopMetal1", 590.68, 900.0], ["TopMetal1", 666.28, 900.0], ["TopMetal1", 741.88, 900.0], ["TopMetal1", 817.48, 900.0], ["TopMetal1", 893.08, 900.0], ["TopMetal1", 968.68, 900.0], ["TopMetal1", 1044.28, 900.0], ["TopMetal1", 1119.88, 900.0], ["TopMetal1", 1195.48, 900.0], ["TopMetal1", 1271.08, 900.0], ["TopMetal1", 1346.68, 900.0], ["TopMetal1", 1422.28, 900.0], ["TopMetal1", 1497.88, 900.0], ["TopMetal1", 1573.48, 900.0], ["TopMetal1", 1649.08, 900.0], ["TopMetal1", 1724.68, 900.0], ["TopMetal1", 1800.28, 900.0], ["TopMetal1", 1875.88, 900.0],
+  ["TopMetal1", 61.48, 1020.0], ["TopMetal1", 137.08, 1020.0], ["TopMetal1", 212.68, 1020.0], ["TopMetal1", 288.28, 1020.0], ["TopMetal1", 363.88, 1020.0], ["TopMetal1", 439.48, 1020.0], ["TopMetal1", 515.08, 1020.0], ["TopMetal1", 590.68, 1020.0], ["TopMetal1", 666.28, 1020.0], ["TopMetal1", 741.88, 1020.0], ["TopMetal1", 817.48, 1020.0], ["TopMetal1", 893.08, 1020.0], ["TopMetal1", 968.68, 1020.0], ["TopMetal1", 1044.28, 1020.0], ["TopMetal1", 1119.88, 1020.0], ["TopMetal1", 1195.48, 1020.0], ["TopMetal1", 1271.08, 1020.0], ["TopMetal1", 1346.68, 1020.0], ["TopMetal1", 1422.28, 1020.0], ["TopMetal1", 1497.88, 1020.0], ["TopMetal1", 1573.48, 1020.0], ["TopMetal1", 1649.08, 1020.0], ["TopMetal1", 1724.68, 1020.0], ["TopMetal1", 1800.28, 1020.0], ["TopMetal1", 1875.88, 1020.0],
+  ["TopMetal1", 61.48, 1140.0], ["TopMetal1", 137.08, 1140.0], ["TopMetal1", 212.68, 1140.0], ["TopMetal1", 288.28, 1140.0], ["TopMetal1", 363.88, 1140.0], ["TopMetal1", 439.48, 1140.0], ["TopMetal1", 515.08, 1140.0], ["TopMetal1", 590.68, 1140.0], ["TopMetal1", 666.28, 1140.0], ["TopMetal1", 741.88, 1140.0], ["TopMetal1", 817.48, 1140.0], ["TopMetal1", 893.08, 1140.0], ["TopMetal1", 968.68, 1140.0], ["TopMetal1", 1044.28, 1140.0], ["TopMetal1", 1119.88, 1140.0], ["TopMetal1", 1195.48, 1140.0], ["TopMetal1", 1271.08, 1140.0], ["TopMetal1", 1346.68, 1140.0], ["TopMetal1", 1422.28, 1140.0], ["TopMetal1", 1497.88, 1140.0], ["TopMetal1", 1573.48, 1140.0], ["TopMetal1", 1649.08, 1140.0], ["TopMetal1", 1724.68, 1140.0], ["TopMetal1", 1800.28, 1140.0], ["TopMetal1", 1875.88, 1140.0],
+  ["TopMetal1", 61.48, 1260.0], ["TopMetal1", 137.08, 1260.0], ["TopMetal1", 212.68, 1260.0], ["TopMetal1", 288.28, 1260.0], ["TopMetal1", 363.88, 1260.0], ["TopMetal1", 439.48, 1260.0], ["TopMetal1", 515.08, 1260.0], ["TopMetal1", 590.68, 1260.0], ["TopMetal1", 666.28, 1260.0], ["TopMetal1", 741.88, 1260.0], ["TopMetal1", 817.48, 1260.0], ["TopMetal1", 893.08, 1260.0], ["TopMetal1", 968.68, 1260.0], ["TopMetal1", 1044.28, 1260.0], ["TopMetal1", 1119.88, 1260.0], ["TopMetal1", 1195.48, 1260.0], ["TopMetal1", 1271.08, 1260.0], ["TopMetal1", 1346.68, 1260.0], ["TopMetal1", 1422.28, 1260.0], ["TopMetal1", 1497.88, 1260.0], ["TopMetal1", 1573.48, 1260.0], ["TopMetal1", 1649.08, 1260.0], ["TopMetal1", 1724.68, 1260.0], ["TopMetal1", 1800.28, 1260.0], ["TopMetal1", 1875.88, 1260.0],
+  ["TopMetal1", 61.48, 1380.0], ["TopMetal1", 137.08, 1380.0], ["TopMetal1", 212.68, 1380.0], ["TopMetal1", 288.28, 1380.0], ["TopMetal1", 363.88, 1380.0], ["TopMetal1", 439.48, 1380.0], ["TopMetal1", 515.08, 1380.0], ["TopMetal1", 590.68, 1380.0], ["TopMetal1", 666.28, 1380.0], ["TopMetal1", 741.88, 1380.0], ["TopMetal1", 817.48, 1380.0], ["TopMetal1", 893.08, 1380.0], ["TopMetal1", 968.68, 1380.0], ["TopMetal1", 1044.28, 1380.0], ["TopMetal1", 1119.88, 1380.0], ["TopMetal1", 1195.48, 1380.0], ["TopMetal1", 1271.08, 1380.0], ["TopMetal1", 1346.68, 1380.0], ["TopMetal1", 1422.28, 1380.0], ["TopMetal1", 1497.88, 1380.0], ["TopMetal1", 1573.48, 1380.0], ["TopMetal1", 1649.08, 1380.0], ["TopMetal1", 1724.68, 1380.0], ["TopMetal1", 1800.28, 1380.0], ["TopMetal1", 1875.88, 1380.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 23.68, 120.0], ["TopMetal1", 99.28, 120.0], ["TopMetal1", 174.88, 120.0], ["TopMetal1", 250.48, 120.0], ["TopMetal1", 326.08, 120.0], ["TopMetal1", 401.68, 120.0], ["TopMetal1", 477.28, 120.0], ["TopMetal1", 552.88, 120.0], ["TopMetal1", 628.48, 120.0], ["TopMetal1", 704.08, 120.0], ["TopMetal1", 779.68, 120.0], ["TopMetal1", 855.28, 120.0], ["TopMetal1", 930.88, 120.0], ["TopMetal1", 1006.48, 120.0], ["TopMetal1", 1082.08, 120.0], ["TopMetal1", 1157.68, 120.0], ["TopMetal1", 1233.28, 120.0], ["TopMetal1", 1308.88, 120.0], ["TopMetal1", 1384.48, 120.0], ["TopMetal1", 1460.08, 120.0], ["TopMetal1", 1535.68, 120.0], ["TopMetal1", 1611.28, 120.0], ["TopMetal1", 1686.88, 120.0], ["TopMetal1", 1762.48, 120.0], ["TopMetal1", 1838.08, 120.0], ["TopMetal1", 1913.68, 120.0], ["TopMetal1", 1989.28, 120.0],
-  ["TopMetal1", 23.68, 240.0], ["TopMetal1", 99.28, 240.0], ["TopMetal1", 174.88, 240.0], ["TopMetal1", 250.48, 240.0], ["TopMetal1", 326.08, 240.0], ["TopMetal1", 401.68, 240.0], ["TopMetal1", 477.28, 240.0], ["TopMetal1", 552.88, 240.0], ["TopMetal1", 628.48, 240.0], ["TopMetal1", 704.08, 240.0], ["TopMetal1", 779.68, 240.0], ["TopMetal1", 855.28, 240.0], ["TopMetal1", 930.88, 240.0], ["TopMetal1", 1006.48, 240.0], ["TopMetal1", 1082.08, 240.0], ["TopMetal1", 1157.68, 240.0], ["TopMetal1", 1233.28, 240.0], ["TopMetal1", 1308.88, 240.0], ["TopMetal1", 1384.48, 240.0], ["TopMetal1", 1460.08, 240.0], ["TopMetal1", 1535.68, 240.0], ["TopMetal1", 1611.28, 240.0], ["TopMetal1", 1686.88, 240.0], ["TopMetal1", 1762.48, 240.0], ["TopMetal1", 1838.08, 240.0], ["TopMetal1", 1913.68, 240.0], ["TopMetal1", 1989.28, 240.0],
-  ["TopMetal1", 23.68, 360.0], ["TopMetal1", 99.28, 360.0], ["TopMetal1", 174.88, 360.0], ["TopMetal1", 250.48, 360.0], ["TopMetal1", 326.08, 360.0], ["TopMetal1", 401.68, 360.0], ["TopMetal1", 477.28, 360.0], ["TopMetal1", 552.88, 360.0], ["TopMetal1", 628.48, 360.0], ["TopMetal1", 704.08, 360.0], ["TopMetal1", 779.68, 360.0], ["TopMetal1", 855.28, 360.0], ["TopMetal1", 930.88, 360.0], ["TopMetal1", 1006.48, 360.0], ["TopMetal1", 1082.08, 360.0], ["TopMetal1", 1157.68, 360.0], ["TopMetal1", 1233.28, 360.0], ["TopMetal1", 1308.88, 360.0], ["TopMetal1", 1384.48, 360.0], ["TopMetal1", 1460.08, 360.0], ["TopMetal1", 1535.68, 360.0], ["TopMetal1", 1611.28, 360.0], ["TopMetal1", 1686.88, 360.0], ["TopMetal1", 1762.48, 360.0], ["TopMetal1", 1838.08, 360.0], ["TopMetal1", 1913.68, 360.0], ["TopMetal1", 1989.28, 360.0],
-  ["TopMetal1", 23.68, 480.0], ["TopMetal1", 99.28, 480.0], ["TopMetal1", 174.88, 480.0], ["TopMetal1", 250.48, 480.0], ["TopMetal1", 326.08, 480.0], ["TopMetal1", 401.68, 480.0], ["TopMetal1", 477.28, 480.0], ["TopMetal1", 552.88, 480.0], ["TopMetal1", 628.48, 480.0], ["TopMetal1", 704.08, 480.0], ["TopMetal1", 779.68, 480.0], ["TopMetal1", 855.28, 480.0], ["TopMetal1", 930.88, 480.0], ["TopMetal1", 1006.48, 480.0], ["TopMetal1", 1082.08, 480.0], ["TopMetal1", 1157.68, 480.0], ["TopMetal1", 1233.28, 480.0], ["TopMetal1", 1308.88, 480.0], ["TopMetal1", 1384.48, 480.0], ["TopMetal1", 1460.08, 480.0], ["TopMetal1", 1535.68, 480.0], ["TopMetal1", 1611.28, 480.0], ["TopMetal1", 1686.88, 480.0], ["TopMetal1", 1762.48, 480.0], ["TopMetal1", 1838.08, 480.0], ["TopMetal1", 1913.68, 480.0], ["TopMetal1", 1989.28, 480.0],
-  ["TopMetal1", 23.68, 600.0], ["TopMetal1", 99.28, 600.0], ["TopMetal1", 174.88, 600.0], ["TopMetal1", 250.48, 600.0], ["TopMetal1", 326.08, 600.0], ["TopMetal1", 401.68, 600.0], ["TopMetal1", 477.28, 600.0], ["TopMetal1", 552.88, 600.0], ["TopMetal1", 628.48, 600.0], ["TopMetal1", 704.08, 600.0], ["TopMetal1", 779.68, 600.0], ["TopMetal1", 855.28, 600.0], ["TopMetal1", 930.88, 600.0], ["TopMetal1", 1006.48, 600.0], ["TopMetal1", 1082.08, 600.0], ["TopMetal1", 1157.68, 600.0], ["TopMetal1", 1233.28, 600.0], ["TopMetal1", 1308.88, 600.0], ["TopMetal1", 1384.48, 600.0], ["TopMetal1", 1460.08, 600.0], ["TopMetal1", 1535.68, 600.0], ["TopMetal1", 1611.28, 600.0], ["TopMetal1", 1686.88, 600.0], ["TopMetal1", 1762.48, 600.0], ["TopMetal1", 1838.08, 600.0], ["TopMetal1", 1913.68, 600.0], ["TopMetal1", 1989.28, 600.0],
-  ["TopMetal1", 23.68, 720.0], ["TopMetal1", 99.28, 720.0], ["TopMetal1", 174.88, 720.0], ["TopMetal1", 250.48, 720.0], ["TopMetal1", 326.08, 720.0], ["TopMetal1", 401.68, 720.0], ["TopMetal1", 477.28, 720.0], ["TopMetal1", 552.88, 720.0], ["TopMetal1", 628.48, 720.0], ["TopMetal1", 704.08, 720.0], ["TopMetal1", 779.68, 720.0], ["TopMetal1", 855.28, 720.0], ["TopMetal1", 930.88, 720.0], ["TopMetal1", 1006.48, 720.0], ["TopMetal1", 1082.08, 720.0], ["TopMetal1", 1157.68, 720.0], ["TopMetal1", 1233.28, 720.0], ["TopMetal1", 1308.88, 720.0], ["TopMetal1", 1384.48, 720.0], ["TopMetal1", 1460.08, 720.0], ["TopMetal1", 1535.68, 720.0], ["TopMetal1", 1611.28, 720.0], ["TopMetal1", 1686.88, 720.0], ["TopMetal1", 1762.48, 720.0], ["TopMetal1", 1838.08, 720.0], ["TopMetal1", 1913.68, 720.0], ["TopMetal1", 1989.28, 720.0],
-  ["TopMetal1", 23.68, 840.0], ["TopMetal1", 99.28, 840.0], ["TopMetal1", 174.88, 840.0], ["TopMetal1", 250.48, 840.0], ["TopMetal1", 326.08, 840.0], ["TopMetal1", 401.68, 840.0], ["TopMetal1", 477.28, 840.0], ["TopMetal1", 552.88, 840.0], ["TopMetal1", 628.48, 840.0], ["TopMetal1", 704.08, 840.0], ["TopMetal1", 779.68, 840.0], ["TopMetal1", 855.28, 840.0], ["TopMetal1", 930.88, 840.0], ["TopMetal1", 1006.48, 840.0], ["TopMetal1", 1082.08, 840.0], ["TopMetal1", 1157.68, 840.0], ["TopMetal1", 1233.28, 840.0], ["TopMetal1", 1308.88, 840.0], ["TopMetal1", 1384.48, 840.0], ["TopMetal1", 1460.08, 840.0], ["TopMetal1", 1535.68, 840.0], ["TopMetal1", 1611.28, 840.0], ["TopMetal1", 1686.88, 840.0], ["TopMetal1", 1762.48, 840.0], ["TopMetal1", 1838.08, 840.0], ["TopMetal1", 1913.68, 840.0], ["TopMetal1", 1989.28, 840.0],
-  ["TopMetal1", 23.68, 960.0], ["TopMetal1", 99.28, 960.0], ["TopMetal1", 174.88, 960.0], ["TopMetal1", 250.48, 960.0], ["TopMetal1", 326.08, 960.0], ["TopMetal1", 401.68, 960.0], ["TopMetal1", 477.28, 960.0], ["TopMetal1", 552.88, 960.0], ["TopMetal1", 628.48, 960.0], ["TopMetal1", 704.08, 960.0], ["TopMetal1", 779.68, 960.0], ["TopMetal1", 855.28, 960.0], ["TopMetal1", 930.88, 960.0], ["TopMetal1", 1006.48, 960.0], ["TopMetal1", 1082.08, 960.0], ["TopMetal1", 1157.68, 960.0], ["TopMetal1", 1233.28, 960.0], ["TopMetal1", 1308.88, 960.0], ["TopMetal1", 1384.48, 960.0], ["TopMetal1", 1460.08, 960.0], ["TopMetal1", 1535.68, 960.0], ["TopMetal1", 1611.28, 960.0], ["TopMetal1", 1686.88, 960.0], ["TopMetal1", 1762.48, 960.0], ["TopMetal1", 1838.08, 960.0], ["TopMetal1", 1913.68, 960.0], ["TopMetal1", 1989.28, 960.0],
-  ["TopMetal1", 23.68, 1080.0], ["TopMetal1", 99.28, 1080.0], ["TopMetal1", 174.88, 1080.0], ["TopMetal1", 250.48, 1080.0], ["TopMetal1", 326.08, 1080.0], ["TopMetal1", 401.68, 1080.0], ["TopMetal1", 477.28, 1080.0], ["TopMetal1", 552.88, 1080.0], ["TopMetal1", 628.48, 1080.0], ["TopMetal1", 704.08, 1080.0], ["TopMetal1", 779.68, 1080.0], ["TopMetal1", 855.28, 1080.0], ["TopMetal1", 930.88, 1080.0], ["TopMetal1", 1006.48, 1080.0], ["TopMetal1", 1082.08, 1080.0], ["TopMetal1", 1157.68, 1080.0], ["TopMetal1", 1233.28, 1080.0], ["TopMetal1", 1308.88, 1080.0], ["TopMetal1", 1384.48, 1080.0], ["TopMetal1", 1460.08, 1080.0], ["TopMetal1", 1535.68, 1080.0], ["TopMetal1", 1611.28, 1080.0], ["TopMetal1", 1686.88, 1080.0], ["TopMetal1", 1762.48, 1080.0], ["TopMetal1", 1838.08, 1080.0], ["TopMetal1", 1913.68, 1080.0], ["TopMetal1", 1989.28, 1080.0],
-  ["TopMetal1", 23.68, 1200.0], ["TopMetal1", 99.28, 1200.0], ["TopMetal1", 174.88, 1200.0], ["TopMetal1", 250.48, 1200.0], ["TopMetal1", 326.08, 1200.0], ["TopMetal1", 401.68, 1200.0], ["TopMetal1", 477.28, 1200.0], ["TopMetal1", 552.88, 1200.0], ["TopMetal1", 628.48, 1200.0], ["TopMetal1", 704.08, 1200.0], ["TopMetal1", 779.68, 1200.0], ["TopMetal1", 855.28, 1200.0], ["TopMetal1", 930.88, 1200.0], ["TopMetal1", 1006.48, 1200.0], ["TopMetal1", 1082.08, 1200.0], ["TopMetal1", 1157.68, 1200.0], ["TopMetal1", 1233.28, 1200.0], ["TopMetal1", 1308.88, 1200.0], ["TopMetal1", 1384.48, 1200.0], ["TopMetal1", 1460.08, 1200.0], ["TopMetal1", 1535.68, 1200.0], ["TopMetal1", 1611.28, 1200.0], ["TopMetal1", 1686.88, 1200.0], ["TopMetal1", 1762.48, 1200.0], ["TopMetal1", 1838.08, 1200.0], ["TopMetal1", 1913.68, 1200.0], ["TopMetal1", 1989.28, 1200.0],
-  ["TopMetal1", 23.68, 1320.0], ["TopMetal1", 99.28, 1320.0], ["TopMetal1", 174.88, 1320.0], ["TopMetal1", 250.48, 1320.0], ["TopMetal1", 326.08, 1320.0], ["TopMetal1", 401.68, 1320.0], ["TopMetal1", 477.28, 1320.0], ["TopMetal1", 552.88, 1320.0], ["TopMetal1", 628.48, 1320.0], ["TopMetal1", 704.08, 1320.0], ["TopMetal1", 779.68, 1320.0], ["TopMetal1", 855.28, 1320.0], ["TopMetal1", 930.88, 1320.0], ["TopMetal1", 1006.48, 1320.0], ["TopMetal1", 1082.08, 1320.0], ["TopMetal1", 1157.68, 1320.0], ["TopMetal1", 1233.28, 1320.0], ["TopMetal1", 1308.88, 1320.0], ["TopMetal1", 1384.48, 1320.0], ["TopMetal1", 1460.08, 1320.0], ["TopMetal1", 1535.68, 1320.0], ["TopMetal1", 1611.28, 1320.0], ["TopMetal1", 1686.88, 1320.0], ["TopMetal1", 1762.48, 1320.0], ["TopMetal1", 1838.08, 1320.0], ["TopMetal1", 1913.68, 1320.0], ["TopMetal1", 1989.28, 1320.0],
-  ["TopMetal1", 23.68, 1440.0], ["TopMetal1", 99.28, 1440.0], ["TopMetal1", 174.88, 1440.0], ["TopMetal1", 250.48, 1440.0], ["TopMetal1", 326.08, 1440.0], ["TopMetal1", 401.68, 1440.0], ["TopMetal1", 477.28, 1440.0], ["TopMetal1", 552.88, 1440.0], ["TopMetal1", 628.48, 1440.0], ["TopMetal1", 704.08, 1440.0], ["TopMetal1", 779.68, 1440.0], ["TopMetal1", 855.28, 1440.0], ["TopMetal1", 930.88, 1440.0], ["TopMetal1", 1006.48, 1440.0], ["TopMetal1", 1082.08, 1440.0], ["TopMetal1", 1157.68, 1440.0], ["TopMetal1", 1233.28, 1440.0], ["TopMetal1", 1308.88, 1440.0], ["TopMetal1", 1384.48, 1440.0], ["TopMetal1", 1460.08, 1440.0], ["TopMetal1", 1535.68, 1440.0], ["TopMetal1", 1611.28, 1440.0], ["TopMetal1", 1686.88, 1440.0], ["TopMetal1", 1762.48, 1440.0], ["TopMetal1", 1838.08, 1440.0], ["TopMetal1", 1913.68, 1440.0], ["TopMetal1", 1989.28, 1440.0],
+  ["TopMetal1", 23.68, 120.0], ["TopMetal1", 99.28, 120.0], ["TopMetal1", 174.88, 120.0], ["TopMetal1", 250.48, 120.0], ["TopMetal1", 326.08, 120.0], ["TopMetal1", 401.68, 120.0], ["TopMetal1", 477.28, 120.0], ["TopMetal1", 552.88, 120.0], ["TopMetal1", 628.48, 120.0], ["TopMetal1", 704.08, 120.0], ["TopMetal1", 779.68, 120.0], ["TopMetal1", 855.28, 120.0], ["TopMetal1", 930.88, 120.0], ["TopMetal1", 1006.48, 120.0], ["TopMetal1", 1082.08, 120.0], ["TopMetal1", 1157.68, 120.0], ["TopMetal1", 1233.28, 120.0], ["TopMetal1", 1308.88, 120.0], ["TopMetal1", 1384.48, 120.0], ["TopMetal1", 1460.08, 120.0], ["TopMetal1", 1535.68, 120.0], ["TopMetal1", 1611.28, 120.0], ["TopMetal1", 1686.88, 120.0], ["TopMetal1", 1762.48, 120.0], ["TopMetal1", 1838.08, 120.0], ["TopMetal1", 1913.68, 120.0],
+  ["TopMetal1", 23.68, 240.0], ["TopMetal1", 99.28, 240.0], ["TopMetal1", 174.88, 240.0], ["TopMetal1", 250.48, 240.0], ["TopMetal1", 326.08, 240.0], ["TopMetal1", 401.68, 240.0], ["TopMetal1", 477.28, 240.0], ["TopMetal1", 552.88, 240.0], ["TopMetal1", 628.48, 240.0], ["TopMetal1", 704.08, 240.0], ["TopMetal1", 779.68, 240.0], ["TopMetal1", 855.28, 240.0], ["TopMetal1", 930.88, 240.0], ["TopMetal1", 1006.48, 240.0], ["TopMetal1", 1082.08, 240.0], ["TopMetal1", 1157.68, 240.0], ["TopMetal1", 1233.28, 240.0], ["TopMetal1", 1308.88, 240.0], ["TopMetal1", 1384.48, 240.0], ["TopMetal1", 1460.08, 240.0], ["TopMetal1", 1535.68, 240.0], ["TopMetal1", 1611.28, 240.0], ["TopMetal1", 1686.88, 240.0], ["TopMetal1", 1762.48, 240.0], ["TopMetal1", 1838.08, 240.0], ["TopMetal1", 1913.68, 240.0],
+  ["TopMetal1", 23.68, 360.0], ["TopMetal1", 99.28, 360.0], ["TopMetal1", 174.88, 360.0], ["TopMetal1", 250.48, 360.0], ["TopMetal1", 326.08, 360.0], ["TopMetal1", 401.68, 360.0], ["TopMetal1", 477.28, 360.0], ["TopMetal1", 552.88, 360.0], ["TopMetal1", 628.48, 360.0], ["TopMetal1", 704.08, 360.0], ["TopMetal1", 779.68, 360.0], ["TopMetal1", 855.28, 360.0], ["TopMetal1", 930.88, 360.0], ["TopMetal1", 1006.48, 360.0], ["TopMetal1", 1082.08, 360.0], ["TopMetal1", 1157.68, 360.0], ["TopMetal1", 1233.28, 360.0], ["TopMetal1", 1308.88, 360.0], ["TopMetal1", 1384.48, 360.0], ["TopMetal1", 1460.08, 360.0], ["TopMetal1", 1535.68, 360.0], ["TopMetal1", 1611.28, 360.0], ["TopMetal1", 1686.88, 360.0], ["TopMetal1", 1762.48, 360.0], ["TopMetal1", 1838.08, 360.0], ["TopMetal1", 1913.68, 360.0],
+  ["TopMetal1", 23.68, 480.0], ["TopMetal1", 99.28, 480.0], ["TopMetal1", 174.88, 480.0], ["TopMetal1", 250.48, 480.0], ["TopMetal1", 326.08, 480.0], ["TopMetal1", 401.68, 480.0], ["TopMetal1", 477.28, 480.0], ["TopMetal1", 552.88, 480.0], ["TopMetal1", 628.48, 480.0], ["TopMetal1", 704.08, 480.0], ["TopMetal1", 779.68, 480.0], ["TopMetal1", 855.28, 480.0], ["TopMetal1", 930.88, 480.0], ["TopMetal1", 1006.48, 480.0], ["TopMetal1", 1082.08, 480.0], ["TopMetal1", 1157.68, 480.0], ["TopMetal1", 1233.28, 480.0], ["TopMetal1", 1308.88, 480.0], ["TopMetal1", 1384.48, 480.0], ["TopMetal1", 1460.08, 480.0], ["TopMetal1", 1535.68, 480.0], ["TopMetal1", 1611.28, 480.0], ["TopMetal1", 1686.88, 480.0], ["TopMetal1", 1762.48, 480.0], ["TopMetal1", 1838.08, 480.0], ["TopMetal1", 1913.68, 480.0],
+  ["TopMetal1", 23.68, 600.0], ["TopMetal1", 99.28, 600.0], ["TopMetal1", 174.88, 600.0], ["TopMetal1", 250.48, 600.0], ["TopMetal1", 326.08, 600.0], ["TopMetal1", 401.68, 600.0], ["TopMetal1", 477.28, 600.0], ["TopMetal1", 552.88, 600.0], ["TopMetal1", 628.48, 600.0], ["TopMetal1", 704.08, 600.0], ["TopMetal1", 779.68, 600.0], ["TopMetal1", 855.28, 600.0], ["TopMetal1", 930.88, 600.0], ["TopMetal1", 1006.48, 600.0], ["TopMetal1", 1082.08, 600.0], ["TopMetal1", 1157.68, 600.0], ["TopMetal1", 1233.28, 600.0], ["TopMetal1", 1308.88, 600.0], ["TopMetal1", 1384.48, 600.0], ["TopMetal1", 1460.08, 600.0], ["TopMetal1", 1535.68, 600.0], ["TopMetal1", 1611.28, 600.0], ["TopMetal1", 1686.88, 600.0], ["TopMetal1", 1762.48, 600.0], ["TopMetal1", 1838.08, 600.0], ["TopMetal1", 1913.68, 600.0],
+  ["TopMetal1", 23.68, 720.0], ["TopMetal1", 99.28, 720.0], ["TopMetal1", 174.88, 720.0], ["TopMetal1", 250.48, 720.0], ["TopMetal1", 326.08, 720.0], ["TopMetal1", 401.68, 720.0], ["TopMetal1", 477.28, 720.0], ["TopMetal1", 552.88, 720.0], ["TopMetal1", 628.48, 720.0], ["TopMetal1", 704.08, 720.0], ["TopMetal1", 779.68, 720.0], ["TopMetal1", 855.28, 720.0], ["TopMetal1", 930.88, 720.0], ["TopMetal1", 1006.48, 720.0], ["TopMetal1", 1082.08, 720.0], ["TopMetal1", 1157.68, 720.0], ["TopMetal1", 1233.28, 720.0], ["TopMetal1", 1308.88, 720.0], ["TopMetal1", 1384.48, 720.0], ["TopMetal1", 1460.08, 720.0], ["TopMetal1", 1535.68, 720.0], ["TopMetal1", 1611.28, 720.0], ["TopMetal1", 1686.88, 720.0], ["TopMetal1", 1762.48, 720.0], ["TopMetal1", 1838.08, 720.0], ["TopMetal1", 1913.68, 720.0],
+  ["TopMetal1", 23.68, 840.0], ["TopMetal1", 99.28, 840.0], ["TopMetal1", 174.88, 840.0], ["TopMetal1", 250.48, 840.0], ["TopMetal1", 326.08, 840.0], ["TopMetal1", 401.68, 840.0], ["TopMetal1", 477.28, 840.0], ["TopMetal1", 552.88, 840.0], ["TopMetal1", 628.48, 840.0], ["TopMetal1", 704.08, 840.0], ["TopMetal1", 779.68, 840.0], ["TopMetal1", 855.28, 840.0], ["TopMetal1", 930.88, 840.0], ["TopMetal1", 1006.48, 840.0], ["TopMetal1", 1082.08, 840.0], ["TopMetal1", 1157.68, 840.0], ["TopMetal1", 1233.28, 840.0], ["TopMetal1", 1308.88, 840.0], ["TopMetal1", 1384.48, 840.0], ["TopMetal1", 1460.08, 840.0], ["TopMetal1", 1535.68, 840.0], ["TopMetal1", 1611.28, 840.0], ["TopMetal1", 1686.88, 840.0], ["TopMetal1", 1762.48, 840.0], ["TopMetal1", 1838.08, 840.0], ["TopMetal1", 1913.68, 840.0],
+  ["TopMetal1", 23.68, 960.0], ["TopMetal1", 99.28, 960.0], ["TopMetal1", 174.88, 960.0], ["TopMetal1", 250.48, 960.0], ["TopMetal1", 326.08, 960.0], ["TopMetal1", 401.68, 960.0], ["TopMetal1", 477.28, 960.0], ["TopMetal1", 552.88, 960.0], ["TopMetal1", 628.48, 960.0], ["TopMetal1", 704.08, 960.0], ["TopMetal1", 779.68, 960.0], ["TopMetal1", 855.28, 960.0], ["TopMetal1", 930.88, 960.0], ["TopMetal1", 1006.48, 960.0], ["TopMetal1", 1082.08, 960.0], ["TopMetal1", 1157.68, 960.0], ["TopMetal1", 1233.28, 960.0], ["TopMetal1", 1308.88, 960.0], ["TopMetal1", 1384.48, 960.0], ["TopMetal1", 1460.08, 960.0], ["TopMetal1", 1535.68, 960.0], ["TopMetal1", 1611.28, 960.0], ["TopMetal1", 1686.88, 960.0], ["TopMetal1", 1762.48, 960.0], ["TopMetal1", 1838.08, 960.0], ["TopMetal1", 1913.68, 960.0],
+  ["TopMetal1", 23.68, 1080.0], ["TopMetal1", 99.28, 1080.0], ["TopMetal1", 174.88, 1080.0], ["TopMetal1", 250.48, 1080.0], ["TopMetal1", 326.08, 1080.0], ["TopMetal1", 401.68, 1080.0], ["TopMetal1", 477.28, 1080.0], ["TopMetal1", 552.88, 1080.0], ["TopMetal1", 628.48, 1080.0], ["TopMetal1", 704.08, 1080.0], ["TopMetal1", 779.68, 1080.0], ["TopMetal1", 855.28, 1080.0], ["TopMetal1", 930.88, 1080.0], ["TopMetal1", 1006.48, 1080.0], ["TopMetal1", 1082.08, 1080.0], ["TopMetal1", 1157.68, 1080.0], ["TopMetal1", 1233.28, 1080.0], ["TopMetal1", 1308.88, 1080.0], ["TopMetal1", 1384.48, 1080.0], ["TopMetal1", 1460.08, 1080.0], ["TopMetal1", 1535.68, 1080.0], ["TopMetal1", 1611.28, 1080.0], ["TopMetal1", 1686.88, 1080.0], ["TopMetal1", 1762.48, 1080.0], ["TopMetal1", 1838.08, 1080.0], ["TopMetal1", 1913.68, 1080.0],
+  ["TopMetal1", 23.68, 1200.0], ["TopMetal1", 99.28, 1200.0], ["TopMetal1", 174.88, 1200.0], ["TopMetal1", 250.48, 1200.0], ["TopMetal1", 326.08, 1200.0], ["TopMetal1", 401.68, 1200.0], ["TopMetal1", 477.28, 1200.0], ["TopMetal1", 552.88, 1200.0], ["TopMetal1", 628.48, 1200.0], ["TopMetal1", 704.08, 1200.0], ["TopMetal1", 779.68, 1200.0], ["TopMetal1", 855.28, 1200.0], ["TopMetal1", 930.88, 1200.0], ["TopMetal1", 1006.48, 1200.0], ["TopMetal1", 1082.08, 1200.0], ["TopMetal1", 1157.68, 1200.0], ["TopMetal1", 1233.28, 1200.0], ["TopMetal1", 1308.88, 1200.0], ["TopMetal1", 1384.48, 1200.0], ["TopMetal1", 1460.08, 1200.0], ["TopMetal1", 1535.68, 1200.0], ["TopMetal1", 1611.28, 1200.0], ["TopMetal1", 1686.88, 1200.0], ["TopMetal1", 1762.48, 1200.0], ["TopMetal1", 1838.08, 1200.0], ["TopMetal1", 1913.68, 1200.0],
+  ["TopMetal1", 23.68, 1320.0], ["TopMetal1", 99.28, 1320.0], ["TopMetal1", 174.88, 1320.0], ["TopMetal1", 250.48, 1320.0], ["TopMetal1", 326.08, 1320.0], ["TopMetal1", 401.68, 1320.0], ["TopMetal1", 477.28, 1320.0], ["TopMetal1", 552.88, 1320.0], ["TopMetal1", 628.48, 1320.0], ["TopMetal1", 704.08, 1320.0], ["TopMetal1", 779.68, 1320.0], ["TopMetal1", 855.28, 1320.0], ["TopMetal1", 930.88, 1320.0], ["TopMetal1", 1006.48, 1320.0], ["TopMetal1", 1082.08, 1320.0], ["TopMetal1", 1157.68, 1320.0], ["TopMetal1", 1233.28, 1320.0], ["TopMetal1", 1308.88, 1320.0], ["TopMetal1", 1384.48, 1320.0], ["TopMetal1", 1460.08, 1320.0], ["TopMetal1", 1535.68, 1320.0], ["TopMetal1", 1611.28, 1320.0], ["TopMetal1", 1686.88, 1320.0], ["TopMetal1", 1762.48, 1320.0], ["TopMetal1", 1838.08, 1320.0], ["TopMetal1", 1913.68, 1320.0],
+  ["TopMetal1", 23.68, 1440.0], ["TopMetal1", 99.28, 1440.0], ["TopMetal1", 174.88, 1440.0], ["TopMetal1", 250.48, 1440.0], ["TopMetal1", 326.08, 1440.0], ["TopMetal1", 401.68, 1440.0], ["TopMetal1", 477.28, 1440.0], ["TopMetal1", 552.88, 1440.0], ["TopMetal1", 628.48, 1440.0], ["TopMetal1", 704.08, 1440.0], ["TopMetal1", 779.68, 1440.0], ["TopMetal1", 855.28, 1440.0], ["TopMetal1", 930.88, 1440.0], ["TopMetal1", 1006.48, 1440.0], ["TopMetal1", 1082.08, 1440.0], ["TopMetal1", 1157.68, 1440.0], ["TopMetal1", 1233.28, 1440.0], ["TopMetal1", 1308.88, 1440.0], ["TopMetal1", 1384.48, 1440.0], ["TopMetal1", 1460.08, 1440.0], ["TopMetal1", 1535.68, 1440.0], ["TopMetal1", 1611.28, 1440.0], ["TopMetal1", 1686.88, 1440.0], ["TopMetal1", 1762.48, 1440.0], ["TopMetal1", 1838.08, 1440.0], ["TopMetal1", 1913.68, 1440.0],
 ]
 
 # clock-domain crossings
