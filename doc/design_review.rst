@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. Each row is a fault shown by a
 concrete case, the change made in the plan or the specification, and the test or
 run that covers it. Every test and run named below passes on the design of
-run R7. The crossing count of DR2 is 152 nets at placement, with no
-global-route overflow.
+run R7. The crossing count of DR2 is 152 nets in the placed design of run R3,
+and global routing has shown no overflow from run R4 on.
 
 First review
 ------------
@@ -31,7 +31,7 @@ First review
        script takes the orientation from the LEF's pin edge. The lower row is
        aligned on its pin faces and the pocket holds a hard blockage.
      - floorplan check in CI (orientation from the LEF pin edge, seen to fail
-       on a flipped macro); placed layout picture
+       on a flipped macro) and the placed layout picture
    * - DR2
      - The plan moved the results from band A to band B in parallel (about
        1,430 wires for the eigenvector and lane results) through the only
@@ -41,8 +41,8 @@ First review
      - Results move as one 32-bit word at a time over a request and
        acknowledge handshake, lane results one lag at a time. About 200 wires
        cross.
-     - crossing wire count in the floorplan document; global-route overflow of
-       the first routed run
+     - crossing wire count in the floorplan section of the specification, and
+       global-route overflow of the first routed run
    * - DR3
      - The next capture starts only when the buffers are released, so the
        sustained period was 36,864 cycles plus the capture, while a lane-busy
@@ -61,7 +61,7 @@ First review
      - Four-phase level handshake between ``full`` and ``busy``, the sample
        side's copy of ``busy`` resetting to 1, and an idle core releasing any
        full buffer.
-     - bench runs with each reset alone in mid-traffic and swept over the
+     - testbench runs with each reset alone in mid-traffic and swept over the
        handshake cycles, from a random start state
    * - DR5
      - The gain lived on HCLK but was loaded in the sample domain on a
@@ -71,8 +71,8 @@ First review
      - The core copies the run parameters at START, and the sample side loads
        the gain from the core's copy when it sees the capture enable rise. A
        write during a run applies at the next START.
-     - sign-off crossings check; bench run with GAIN written during a run and
-       between runs
+     - sign-off crossings check, and a testbench run with GAIN written during a
+       run and between runs
    * - DR6
      - With ``HRESETn`` behind a synchronizer the slave stays in reset for two
        HCLK edges after release, and the first two transfers complete OKAY and
@@ -80,8 +80,8 @@ First review
      - high
      - ``HRESETn`` drives the HCLK registers directly and is timed as an HCLK
        input with recovery and removal checks.
-     - bench: AHB write and read in the first cycle after ``HRESETn``;
-       sign-off recovery and removal slack
+     - testbench run with an AHB write and read in the first cycle after
+       ``HRESETn``, and sign-off recovery and removal slack
    * - DR7
      - With three or five lanes the lock-step schedule missed its period,
        lanes past lag 255 or column 31 aliased onto other lags and entries, and
@@ -89,8 +89,8 @@ First review
      - high
      - All-masked cycles are skipped at every lane count, lanes past lag 255 or
        column 31 are masked, and the writes of a row issue grouped by bank.
-     - first synthesis cell count at 3, 4 and 5 lanes; bench and model at the
-       chosen count
+     - first synthesis cell count at 3, 4 and 5 lanes, and the testbench and
+       model at the chosen count
 
 Second review
 -------------
@@ -117,8 +117,9 @@ written after it, so each is settled there and in the reference model.
      - Windows step by the run's symbol period P (32 to 63) and start at the
        same code phase in every snapshot, from a sample-time count kept from
        the run's first snapshot.
-     - model check that a 40-sample code gives T = 40 and its chip length;
-       bench results on cases with P above 32 and nonzero code phases
+     - reference-model test that a 40-sample code gives T = 40 and its chip
+       length, and testbench results on cases with P above 32 and nonzero code
+       phases
    * - SR2
      - A register write right after START could be copied into the run being
        started, or torn, because the core copied the live registers two or
@@ -126,7 +127,7 @@ written after it, so each is settled there and in the reference model.
      - high
      - START copies GAIN and RUNCFG into HCLK holding registers that stay
        unchanged until the next START. The core reads only those.
-     - bench run writing GAIN and RUNCFG in the cycle after START
+     - testbench run writing GAIN and RUNCFG in the cycle after START
    * - SR3
      - With full and busy in a two-phase order, a core discarding a buffer
        could raise busy for one core cycle, shorter than a sample clock
@@ -135,7 +136,7 @@ written after it, so each is settled there and in the reference model.
      - True four-phase order. The sample side drops ``full`` when it sees
        ``busy``, and the core drops ``busy`` only after its last read and after
        it has seen ``full`` low.
-     - bench runs with the core reset swept over the handshake cycles
+     - testbench runs with the core reset swept over the handshake cycles
    * - SR4
      - A snapshot begun during the solve of one run could be completed after
        the next START and counted in the new run with two gains.
@@ -143,11 +144,13 @@ written after it, so each is settled there and in the reference model.
      - A capture enable replaces the run-active level. It falls when the core
        takes the run's last snapshot, and the sample side then drops
        ``smp_ready`` and discards any partial snapshot.
-     - bench run with a partial snapshot at the end of a run and a new START
+     - testbench run with a partial snapshot at the end of a run and a new
+       START
    * - SR5
      - A new run could overwrite results that the report stream had not yet
        sent, mixing two runs in one report.
      - high
      - The HCLK run flag stays set from START until the last report word is
        accepted. START is answered with ERROR and ignored while it is set.
-     - bench run with long report back-pressure and START during the report
+     - testbench run with long report back-pressure and START during the
+       report

@@ -1,11 +1,10 @@
 Gorgona-IFD interface
 =====================
 
-The block has three clock domains and four interfaces: the sample bus from the
-channelizer, the AHB-Lite slave and its interrupt, the report stream, and scan.
-Arithmetic, result words and reset behaviour are given in the specification
-(Gorgona-IFD specification); this document gives what is seen at the ports and
-registers.
+Gorgona-IFD has three clock domains and four interfaces: the sample bus from
+the channelizer, the AHB-Lite slave and its interrupt, the report stream, and
+scan. The arithmetic, the result words and the effect of each reset are given in
+the Gorgona-IFD specification.
 
 Ports
 -----
@@ -298,8 +297,8 @@ Ordering cases
      - ERROR, the run in progress is unchanged
    * - AHB read of RESULT k while the core transfers results
      - each register changes in one HCLK edge, so the read returns either the
-       previous run's word or the new one, never a mixture; which one is free.
-       Results of a run are complete when DONE is 1
+       previous run's word or the new one, never a mixture. Which of the two is
+       returned is free. Results of a run are complete when DONE is 1
    * - report back-pressure while a new run would finish
      - cannot occur, because START is refused until the report ends
    * - write 1 to DONE in the cycle DONE is set
@@ -307,7 +306,7 @@ Ordering cases
    * - access to START while the core is in reset
      - ERROR, see above
    * - read of STATUS while a report word is accepted
-     - a read returns the register as it stands in its data phase: a read
+     - a read returns the register as it stands in its data phase. A read
        whose data phase ends on the accepting edge returns the value before
        that edge, and one whose address phase ends on it returns the value
        after it
@@ -326,9 +325,9 @@ Scan
 ----
 
 In ``shift`` (``scan_mode`` and ``scan_en`` high) chain k shifts from
-``scan_in[k]`` to ``scan_out[k]`` on the rising edge of its clock: chains 0 to 5
-on ``clk_core``, chain 6 on ``clk_sample``, chain 7 on ``HCLK``. In ``func``
-both scan inputs are 0 and ``scan_out`` is 0. With ``scan_mode`` high and
-``scan_en`` low (capture) the block works as in ``func``, except that each reset
-port asserts and releases the registers it clears directly, without a reset
-synchronizer.
+``scan_in[k]`` to ``scan_out[k]`` on the rising edge of its clock. Chains 0 to 5
+shift on ``clk_core``, chain 6 on ``clk_sample`` and chain 7 on ``HCLK``. In
+``func`` both scan inputs are 0 and ``scan_out`` is 0. With ``scan_mode`` high
+and ``scan_en`` low (capture) the block works as in ``func``, except that each
+reset port asserts and releases the registers it clears directly, without a
+reset synchronizer.

@@ -64,10 +64,10 @@ Data flow
 The channelizer offers 512-sample snapshots on the sample bus. The capture stage
 scales each sample by the run's gain and writes it into both capture buffers.
 Ownership of the buffers then passes to the core, which runs two phases over the
-snapshot: the lag phase forms R(tau) for lags 0 to 255 and hands each lag to the
-accumulator update, and the covariance phase adds the snapshot's window
-covariance into the covariance store. When the core releases the buffers the next
-snapshot can be captured. After the last snapshot of the run the eigen solver runs
+snapshot. The lag phase forms R(tau) for lags 0 to 255 and hands each lag to the
+accumulator update. The covariance phase adds the snapshot's window covariance
+into the covariance store. When the core releases the buffers the next snapshot
+can be captured. After the last snapshot of the run the eigen solver runs
 16 power iterations on the covariance store while the peak search scans the
 accumulator words. The 45 result words then move to the HCLK domain, where they
 can be read over AHB and are sent once on the report stream.
@@ -228,9 +228,9 @@ the accepted ``smp_start`` sample of the run's first snapshot, whose count is 0.
 The count at the accepted ``smp_start`` sample of snapshot k is its code phase
 d_k (d_0 = 0). A snapshot restarted before the run's first snapshot is complete
 moves the origin to the restarting sample, and after a lone ``rst_sample_n`` the
-origin is the next accepted ``smp_start``. This assumes that the channelizer delivers one sample per
-``clk_sample`` cycle while it streams, so that cycles count sample times. The
-windows of snapshot k start at
+origin is the next accepted ``smp_start``. The count assumes that the
+channelizer delivers one sample per ``clk_sample`` cycle while it streams, so
+that cycles count sample times. The windows of snapshot k start at
 
     off = (P - d_k) mod P,   s_m = off + m * P,   m = 0 .. M-1,
     M = min(16, floor((480 - off) / P) + 1)
@@ -268,13 +268,13 @@ computes, for i from 0 to 31,
 
     y[i] = sum over j = 0 .. 31 of v[j] * conj(Cm(j, i))
 
-exactly (parts below 2^37). It then normalizes the whole vector with one shift:
-Bv is the largest ``bl`` of the 64 parts of y, sv = Bv - 15, and each part of the
-new v is y >> sv when sv >= 0 and y << -sv when sv < 0. Every part of v then fits
-16 bits, and the largest has a bit length of exactly 15 unless y is zero. The
-result is v after the 16th iteration, with that iteration's shift sv16 (-15 to
-22). Since C is Hermitian up to rounding, conj(Cm(j, i)) equals Cm(i, j) up to
-rounding, and the iteration is the power iteration v <- C v.
+exactly (parts below 2^37). It then normalizes the whole vector with one shift.
+With Bv the largest ``bl`` of the 64 parts of y and sv = Bv - 15, each part of
+the new v is y >> sv when sv >= 0 and y << -sv when sv < 0. Every part of v
+then fits 16 bits, and the largest has a bit length of exactly 15 unless y is
+zero. The result is v after the 16th iteration, with that iteration's shift sv16
+(-15 to 22). Since C is Hermitian up to rounding, conj(Cm(j, i)) equals Cm(i, j)
+up to rounding, and the iteration is the power iteration v <- C v.
 
 Fluctuation and peaks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -452,10 +452,11 @@ The snapshot period is measured at the ports, between the accepted ``smp_start``
 samples of consecutive snapshots of a gap-free stream, in core cycles. It is the
 capture of 512 samples (about 740 core cycles with the crossings), the lag phase,
 the covariance phase and the release. The limit is 147,456/``LANES`` cycles.
-With three lanes the lag phase takes sum over g = 0 .. 85 of (512 - 3 g) = 33,067
-cycles and the covariance phase 11 x (24 + 32 x 16) = 5,896 cycles, about 39,700
-in all against the limit of 49,152. With four lanes the figure is about 29,800
-of 36,864, and with five about 24,600 of 29,491.
+The figures that follow are derived from the phase schedules above. With three
+lanes the lag phase takes sum over g = 0 .. 85 of (512 - 3 g) = 33,067 cycles
+and the covariance phase 11 x (24 + 32 x 16) = 5,896 cycles, about 39,700 in all
+against the limit of 49,152. With four lanes the figure is about 29,800 of
+36,864, and with five about 24,600 of 29,491.
 
 Resets
 ------
@@ -479,7 +480,7 @@ touches sees it.
      - 2 cycles of ``HCLK`` (40 ns)
      - the run, the lanes and registers of the core, ``busy``, ``cap_enable``,
        the cycle stamp count
-     - HCLK: core in reset, run aborted; sample side: ``cap_enable`` low
+     - core in reset and run aborted (HCLK), ``cap_enable`` low (sample side)
    * - ``HRESETn``
      - 2 cycles of ``HCLK`` (40 ns)
      - registers, run flag, result registers, report stream
@@ -492,22 +493,22 @@ once the sample side sees ``busy`` low after its release.
 
 A lone ``rst_core_n`` aborts the run. The sample side sees ``cap_enable`` fall,
 drops ``smp_ready`` and discards a partial snapshot. A full buffer waiting for
-the core is taken and released once the core leaves reset. The HCLK domain sees
-the core in reset: it clears the run flag, sets ABORT, drops the start request
-and refuses START with an ERROR response while the core is seen in reset. A
-report already in progress continues, because its words are in the HCLK domain.
-The result registers keep their words, since only ``HRESETn`` clears them.
-The covariance and accumulator macros are not cleared, and the next run
-overwrites them with its first snapshot.
+the core is taken and released once the core leaves reset. When the HCLK domain
+sees the core in reset, it clears the run flag, sets ABORT and drops the start
+request, and it refuses START with an ERROR response while the core is seen in
+reset. A report already in progress continues, because its words are in the
+HCLK domain. The result registers keep their words, since only ``HRESETn``
+clears them. The covariance and accumulator macros are not cleared, and the next
+run overwrites them with its first snapshot.
 
 A lone ``HRESETn`` clears the register file, the run flag and the result
 registers and stops the report stream. The core sees it and aborts the run in
 progress, so no results of that run reach the HCLK domain. The capture stage sees
 ``cap_enable`` fall as for a core reset.
 
-The minimum lengths cover the case where the request of a run crosses as the
-other side enters reset: the request is dropped at the first HCLK edge of the
-reset, and the core's synchronizer, held in reset, samples it low on release.
+The minimum lengths also cover a run request that crosses while the other side
+enters reset. The request is dropped at the first HCLK edge of the reset, and
+the core's synchronizer, held in reset, samples it low on release.
 
 Floorplan
 ---------
@@ -570,14 +571,14 @@ the AHB slave and the report stream, next to the south pins.
 The upper and middle rows end 1,549 um from the west core edge and the
 accumulator row at 1,589 um, leaving free east ends of about 430 and 390 um.
 Signals between the bands pass there. Results move one 32-bit word at a time
-and lane results one lag at a time, so few wires cross: 152 nets have pins on
-both sides of the wall in the placed design of run R3. Facing pin edges keep a
+and lane results one lag at a time, so few wires cross. In the placed design of
+run R3, 152 nets have pins on both sides of the wall. Facing pin edges keep a
 40 um hard halo, and soft blockages cap the 10.08 um gaps between the macros of
 a row.
 
-Pins are placed by interface: the sample bus on the west edge, facing the
-channelizer, and the AHB-Lite slave, interrupt, report stream, core clock and
-reset, and scan on the south edge.
+Pins are placed by interface. The sample bus is on the west edge, facing the
+channelizer. The AHB-Lite slave, interrupt, report stream, core clock and reset,
+and scan are on the south edge.
 
 Signals route on Metal2 to Metal5. The power grid has Metal1 rails, Metal5
 straps of 2.2 um at a 20 um pitch over the macros, joined to their vertical
@@ -589,10 +590,10 @@ needed.
 Scan
 ----
 
-Full scan with eight chains. Chains 0 to 5 hold ``clk_core`` registers, chain 6
-``clk_sample`` registers and chain 7 ``HCLK`` registers, so no chain mixes clocks
-and none needs a lock-up latch. Registers are swapped to scan registers after the
-floorplan and stitched by location after the first global placement. No chain
-ends on a synchronizer's first stage. The macros are not in the chains, and their
-enables are held off while ``scan_en`` is 1. ``scan_out`` is driven low in the
-RTL and rewired by the flow.
+The block has full scan with eight chains. Chains 0 to 5 hold ``clk_core``
+registers, chain 6 ``clk_sample`` registers and chain 7 ``HCLK`` registers, so
+no chain mixes clocks and none needs a lock-up latch. Registers are swapped to
+scan registers after the floorplan and stitched by location after the first
+global placement. No chain ends on a synchronizer's first stage. The macros are
+not in the chains, and their enables are held off while ``scan_en`` is 1.
+``scan_out`` is driven low in the RTL and rewired by the flow.
