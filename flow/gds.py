@@ -11,9 +11,9 @@ if missing:
 lef_files = [os.path.abspath(path) for path in lefs.split()]
 cell_files = [os.path.abspath(path) for path in cells.split()]
 
-# the technology's reader settings, with the LEFs and layer map given by absolute path
-# the technology file counts relative paths from the DEF's folder, and a LEF that is not found
-# only costs the vias, with a warning
+# reader settings of the technology
+# the LEFs and layer map are given by absolute path, because the technology file counts relative paths
+# from the DEF's folder, and a LEF that is not found only loses its vias, with a warning
 technology = pya.Technology()
 technology.load(os.path.abspath(tech))
 options = technology.load_layout_options

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
   dict lappend domains $source $inst
 }
 
-# order by place: strips across x, each run up its west half and down its east half
+# order by location, in strips across x, each up its west half and down its east half
 set chains {}
 dict for {clock chain_ids} $scan_chains {
   if {![dict exists $domains $clock]} {
@@ -89,7 +89,7 @@ dict for {chain_id entry} [lsort -stride 2 -integer -index 0 $chains] {
     }
   }
 
-  # scan_out is tied low in the RTL: drop the tie and hang the port on the last flop
+  # drop the RTL's tie on scan_out and hang the port on the last flop
   set out_port [$block findBTerm "scan_out\[$chain_id\]"]
   set old [$out_port getNet]
   if {$old ne "NULL"} {

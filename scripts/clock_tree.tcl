@@ -1,4 +1,4 @@
-# clock insertion delay and skew of a DEF at one corner, written as one line per clock
+# required environment
 foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS CORNER_LIBS FUNC_SDC PLATFORM_DIR CHECK_DEF CHECK_CORNER CHECK_OUT} {
   if {![info exists ::env($name)]} {
     puts "clock_tree: ERROR, $name is not set"

@@ -24,7 +24,7 @@ for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?
     name, master, x, y, orient = match.groups()
     components[name] = (master, int(x) / units, int(y) / units)
 
-# wall: from the lowest row's bottom to the top of the middle row
+# wall from the accumulator row's bottom to the middle row's top
 macro_sizes = {"RM_IHPSG13_1P_256x64_c2_bm_bist": 118.78, "RM_IHPSG13_2P_512x32_c2_bm_bist": 219.77}
 low_rows = [y for master, x, y in components.values() if master == args.wall[0]]
 high_rows = sorted(y for master, x, y in components.values() if master == args.wall[1])

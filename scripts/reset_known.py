@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state run of a netlist from X: every defined output must be known once the resets have been applied."""
+"""Four-state run of a netlist from X, in which every defined output must be known once the resets have been applied."""
 
 import argparse
 import sys

@@ -107,7 +107,7 @@ module reset_known_tb;
       end
     end
 
-    // minimum lengths: two clk_sample cycles, two HCLK cycles for the core and the fabric
+    // minimum lengths, two clk_sample cycles for the sample reset and two HCLK cycles for the others
     task automatic pulse(string which);
       case (which)
         "sample": begin

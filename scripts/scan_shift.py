@@ -212,7 +212,7 @@ def trace(netlist, chain):
 
 
 def run_bench(simulator, top, work, libraries, files, plusargs, tool):
-    """Compile and run a gate-level bench; a crash, a time-out or a non-zero exit fails."""
+    """Compile and run a gate-level testbench. A crash, a time-out or a non-zero exit fails."""
     command = simulator.split() + ["--top", top, "--work", str(work)]
     if plusargs:
         command += ["--plusargs", str(plusargs)]
