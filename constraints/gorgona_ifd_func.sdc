@@ -41,8 +41,7 @@ set_output_delay {*}$bus_side -max 4.0 [get_ports {rpt_data[*] rpt_valid}]
 set_output_delay {*}$bus_side -min 0.0 [get_ports {rpt_data[*] rpt_valid}]
 
 # scan ports
-# scan_en is 0 here, so scan_in reaches no register, and scan_out is gated low by scan_mode
-# scan data carries no function while scan_en is low, so scan_in is held at 0 like scan_en
+# scan_in reaches no register while scan_en is 0, so it is held at 0 like scan_en, and scan_out is gated low by scan_mode
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # crossings

@@ -1,5 +1,4 @@
 # clocks
-# every clock shifts at 25 MHz
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_sample -period 40.0 [get_ports clk_sample]
 create_clock -name HCLK -period 40.0 [get_ports HCLK]
