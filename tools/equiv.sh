@@ -1,5 +1,4 @@
 #!/bin/sh
-# prove the placed netlist equal to the RTL, scan held off and its outputs left out
 # usage: tools/equiv.sh NETLIST   (environment as the Makefile exports it)
 set -e
 netlist=$1

@@ -1,6 +1,4 @@
 #!/bin/sh
-# gate-level run of a netlist bench in the simulator, four-state from X, cells without timing
-# usage: gate_sim.sh --top TOP --work DIR [--plusargs FILE] [--lib FILE]... FILE...
 set -e
 usage="usage: gate_sim.sh --top TOP --work DIR [--plusargs FILE] [--lib FILE]... FILE..."
 top=

@@ -3,8 +3,7 @@ proc use_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }
 
-# clock trees with leaf clusters, a trunk buffer distance, a skew bound, and the latencies set on
-# macro clock pins built in as skew
+# clock trees, with the macro clock pin latencies built in as skew
 proc build_clock_trees {cluster_size buffer_distance max_skew} {
   clock_tree_synthesis -sink_clustering_size $cluster_size \
     -distance_between_buffers $buffer_distance \

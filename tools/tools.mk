@@ -1,5 +1,3 @@
-# synthesis, layout, simulation and equivalence tools of this flow
-
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 
