@@ -454,7 +454,7 @@ capture of 512 samples (about 740 core cycles with the crossings), the lag phase
 the covariance phase and the release. The limit is 147,456/``LANES`` cycles.
 The figures that follow are derived from the phase schedules above. With three
 lanes the lag phase takes sum over g = 0 .. 85 of (512 - 3 g) = 33,067 cycles
-and the covariance phase 11 x (24 + 32 x 16) = 5,896 cycles, about 39,700 in all
+and the covariance phase 11 x (32 + 32 x 16) = 5,984 cycles, about 39,800 in all
 against the limit of 49,152. With four lanes the figure is about 29,800 of
 36,864, and with five about 24,600 of 29,491.
 
