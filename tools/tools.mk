@@ -15,3 +15,6 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 GATE_SIM = tools/gate_sim.sh
 SIM_THREADS ?= 4
 export SIM_THREADS
+
+# a constraint command whose object list came back empty
+export PNR_EMPTY_LIST_MESSAGE = does nothing: one of its lists is empty
