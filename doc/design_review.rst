@@ -51,7 +51,8 @@ First review
      - All-masked cycles are skipped (lag phase 24,704 cycles with four lanes),
        and the period is measured at the ports between the first samples of a
        gap-free stream.
-     - workload run, figure ``bench_snapshot_cycles`` against 36,864
+     - workload run, goal ``snapshot_lane_cycles`` (snapshot period times
+       ``LANES``) against 147,456
    * - DR4
      - Snapshot-done and buffer-release were toggles with each end on its own
        reset. A lone sample reset raised ``smp_ready`` while the core still read
@@ -91,6 +92,19 @@ First review
        column 31 are masked, and the writes of a row issue grouped by bank.
      - first synthesis cell count at 3, 4 and 5 lanes, and the testbench and
        model at the chosen count
+   * - DR8
+     - The sign-off limits held the snapshot period at 36,864 cycles for every
+       lane count, while the requirement is 147,456/``LANES``. Three lanes
+       (about 39,700 cycles against their bound of 49,152) come nearest the
+       planned 30,000 cells, but were rejected against 36,864, so the block was
+       closed at four lanes with 43,811 cells and a 3.10 mm2 die (run R7).
+     - medium
+     - The limit is a goal on the snapshot period times the lane count, at
+       most 147,456, from the testbench's figures ``snapshot_cycles`` and
+       ``lanes``. ``LANES`` is 3, the outline is derived again at 56%, and the
+       block is closed again at 38,238 cells and a 2.94 mm2 die.
+     - sign-off goal ``snapshot_lane_cycles`` on the workload run, the outline
+       in the floorplan section of the specification, and the sign-off run R11
 
 Second review
 -------------

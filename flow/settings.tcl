@@ -81,7 +81,8 @@ set clock_sink_reach 200
 set clock_sink_buffer sg13g2_buf_8
 
 # repair after the tree
-set setup_margin 0.05
+# setup repair aims at 1.6 ns, because the sample broadcast to the lanes lost up to 0.4 ns between the placement estimate and extraction
+set setup_margin 1.6
 set slew_margin 10
 set hold_uncertainty 0.05
 set hold_margin 0.05
