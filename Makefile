@@ -138,75 +138,136 @@ $(GDS): $(FLOW_DIR)/9_final.odb flow/gds.py
 
 # hand-off views of the final layout, one timing corner a session
 HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow typ fast
+HANDOFF_TIMING = func_slow func_typ func_fast shift_slow shift_fast
 LIB_FILES_slow = $(SLOW_LIB_FILES)
 LIB_FILES_typ = $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MACROS:%=$(KIT)/lib/%_typ_1p20V_25C.lib)
 LIB_FILES_fast = $(FAST_LIB_FILES)
 COMMON_SDC = constraints/$(DESIGN_TOP)_common.sdc
-HANDOFF_SDC = $(HANDOFF)/$(DESIGN_TOP)_func.sdc
+LIMITS = signoff/$(DESIGN_TOP).limits.toml
+
+HANDOFF_GDS = $(HANDOFF)/$(DESIGN_TOP).gds
 HANDOFF_LEF = $(HANDOFF)/$(DESIGN_TOP).lef
-HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN_TOP)_%.lib)
-HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN_TOP).gds $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDC)
-CHECK_VIEWS = python3 flow/check_views.py --top $(DESIGN_TOP) --def $(FLOW_DIR)/9_final.def \
-	--interface doc/interface.rst --settings flow/settings.tcl --tech-lef $(TECH_LEF) --function-sdc $(FUNC_SDC) --common-sdc $(COMMON_SDC) \
-	--corners $(HANDOFF_CORNERS) --spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(DESIGN_TOP)_$(corner).spef)
+HANDOFF_NETLIST = $(HANDOFF)/$(DESIGN_TOP).v
+HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN_TOP)_%.spef)
+HANDOFF_SDCS = $(HANDOFF_TIMING:%=$(HANDOFF)/$(DESIGN_TOP)_%.sdc)
+HANDOFF_LIBS = $(HANDOFF_TIMING:%=$(HANDOFF)/$(DESIGN_TOP)_%.lib)
+HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 
-VIEWS = --lef $(HANDOFF_LEF) --netlist $(HANDOFF)/$(DESIGN_TOP).v --sdc $(HANDOFF_SDC) --gds $(HANDOFF)/$(DESIGN_TOP).gds \
-	--liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib)
-
-.PHONY: handoff handoff-faults
+.PHONY: handoff handoff-faults handoff-gds handoff-lef handoff-netlist handoff-spef handoff-sdc handoff-liberty
 handoff: $(HANDOFF)/views.txt
+handoff-gds: $(HANDOFF_GDS)
+handoff-lef: $(HANDOFF_LEF)
+handoff-netlist: $(HANDOFF_NETLIST)
+handoff-spef: $(HANDOFF_SPEFS)
+handoff-sdc: $(HANDOFF_SDCS)
+handoff-liberty: $(HANDOFF_LIBS)
 
-$(HANDOFF)/views.txt: $(HANDOFF_VIEWS) flow/check_views.py doc/interface.rst
+CHECK_VIEWS = python3 flow/check_views.py --top $(DESIGN_TOP) --def $(FLOW_DIR)/9_final.def \
+	--interface doc/interface.rst --settings flow/settings.tcl --limits $(LIMITS) --tech-lef $(TECH_LEF) \
+	--views $(HANDOFF_TIMING) --corners $(HANDOFF_CORNERS) \
+	--kit-liberty $(foreach corner,$(HANDOFF_CORNERS),$(LIB_FILES_$(corner):%=$(corner)=%)) \
+	--arrival $(foreach view,$(HANDOFF_TIMING),$(view)=$(HANDOFF_WORK)/arrival_$(view).txt)
+VIEWS = --gds $(HANDOFF_GDS) --lef $(HANDOFF_LEF) --netlist $(HANDOFF_NETLIST) \
+	--spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(DESIGN_TOP)_$(corner).spef) \
+	--sdc $(foreach view,$(HANDOFF_TIMING),$(view)=$(HANDOFF)/$(DESIGN_TOP)_$(view).sdc) \
+	--liberty $(foreach view,$(HANDOFF_TIMING),$(view)=$(HANDOFF)/$(DESIGN_TOP)_$(view).lib)
+
+$(HANDOFF)/views.txt: $(HANDOFF_VIEWS) flow/check_views.py doc/interface.rst $(LIMITS)
 	$(CHECK_VIEWS) $(VIEWS) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@cat $@
 
 # the view checks, each seen to fail on a bad copy of one view
 FAULTS_VIEWS = $(HANDOFF)/faults
-handoff-faults: $(HANDOFF)/views.txt
+FUNC_SLOW_LIB = $(HANDOFF)/$(DESIGN_TOP)_func_slow.lib
+FUNC_SLOW_SDC = $(HANDOFF)/$(DESIGN_TOP)_func_slow.sdc
+SLOW_SPEF = $(HANDOFF)/$(DESIGN_TOP)_slow.spef
+handoff-faults: $(HANDOFF)/views.txt $(HANDOFF_WORK)/budgets_func.sdc
 	@mkdir -p $(FAULTS_VIEWS)
 	sed -e 's/^\(  PIN\|  END\) smp_valid$$/\1 smp_held/' -e 's/^\(  PIN\|  END\) smp_start$$/\1 smp_valid/' \
 	  -e 's/^\(  PIN\|  END\) smp_held$$/\1 smp_start/' $(HANDOFF_LEF) > $(FAULTS_VIEWS)/order.lef
 	sed '/^  PIN HSEL$$/,/^  END HSEL$$/s/LAYER Metal2 ;/LAYER Metal3 ;/' $(HANDOFF_LEF) > $(FAULTS_VIEWS)/layer.lef
 	sed '/^    LAYER Metal1 ;/{n;d;}' $(HANDOFF_LEF) > $(FAULTS_VIEWS)/open.lef
-	sed '/pin("smp_valid")/{n;s/direction : input/direction : output/;}' $(HANDOFF)/$(DESIGN_TOP)_slow.lib > $(FAULTS_VIEWS)/direction.lib
+	sed '/pin("smp_valid")/{n;s/direction : input/direction : output/;}' $(FUNC_SLOW_LIB) > $(FAULTS_VIEWS)/direction.lib
 	sed '/pin("smp_start")/,/pin("smp_valid")/s/timing_type : setup_rising/timing_type : combinational/' \
-	  $(HANDOFF)/$(DESIGN_TOP)_slow.lib > $(FAULTS_VIEWS)/setup.lib
-	head -n 1000 $(HANDOFF)/$(DESIGN_TOP)_slow.lib > $(FAULTS_VIEWS)/cut.lib
-	cat $(HANDOFF_SDC) $(COMMON_SDC) > $(FAULTS_VIEWS)/drive.sdc
-	sed '0,/^\*END/{/^\*END/d;}' $(HANDOFF)/$(DESIGN_TOP)_slow.spef > $(FAULTS_VIEWS)/open.spef
+	  $(FUNC_SLOW_LIB) > $(FAULTS_VIEWS)/setup.lib
+	head -n 1000 $(FUNC_SLOW_LIB) > $(FAULTS_VIEWS)/cut.lib
+	cat $(FUNC_SLOW_SDC) $(COMMON_SDC) > $(FAULTS_VIEWS)/drive.sdc
+	sed '1i source /opt/signoff/sdc.tcl' $(FUNC_SLOW_SDC) > $(FAULTS_VIEWS)/sourced.sdc
+	sed 's/^set_input_delay -clock clk_sample -max [0-9.]* /set_input_delay {*}[at_mean_arrival clk_sample] -max 5.0 /' \
+	  $(FUNC_SLOW_SDC) > $(FAULTS_VIEWS)/helper.sdc
+	cp $(HANDOFF_WORK)/budgets_func.sdc $(FAULTS_VIEWS)/budgets.sdc
+	sed '0,/^\*END/{/^\*END/d;}' $(SLOW_SPEF) > $(FAULTS_VIEWS)/open.spef
 	for pair in order.lef:$(HANDOFF_LEF) layer.lef:$(HANDOFF_LEF) open.lef:$(HANDOFF_LEF) \
-	  direction.lib:$(HANDOFF)/$(DESIGN_TOP)_slow.lib setup.lib:$(HANDOFF)/$(DESIGN_TOP)_slow.lib \
-	  drive.sdc:$(HANDOFF_SDC) open.spef:$(HANDOFF)/$(DESIGN_TOP)_slow.spef; do \
+	  direction.lib:$(FUNC_SLOW_LIB) setup.lib:$(FUNC_SLOW_LIB) drive.sdc:$(FUNC_SLOW_SDC) sourced.sdc:$(FUNC_SLOW_SDC) \
+	  helper.sdc:$(FUNC_SLOW_SDC) budgets.sdc:$(FUNC_SLOW_SDC) open.spef:$(SLOW_SPEF); do \
 	  ! cmp -s $(FAULTS_VIEWS)/$${pair%%:*} $${pair#*:} || { echo "handoff-faults: $${pair%%:*} changed nothing"; exit 1; }; \
 	done
 	scripts/expect_failure.sh "FAIL  LEF pin order" $(CHECK_VIEWS) $(VIEWS) --lef $(FAULTS_VIEWS)/order.lef
 	scripts/expect_failure.sh "FAIL  LEF pins on the edge and layer.*HSEL" $(CHECK_VIEWS) $(VIEWS) --lef $(FAULTS_VIEWS)/layer.lef
 	scripts/expect_failure.sh "FAIL  LEF Metal1: 0 obstructions" $(CHECK_VIEWS) $(VIEWS) --lef $(FAULTS_VIEWS)/open.lef
-	scripts/expect_failure.sh "FAIL  Liberty slow: .*direction differs \['smp_valid'\]" \
-	  $(CHECK_VIEWS) $(VIEWS) --liberty slow=$(FAULTS_VIEWS)/direction.lib typ=$(HANDOFF)/$(DESIGN_TOP)_typ.lib fast=$(HANDOFF)/$(DESIGN_TOP)_fast.lib
-	scripts/expect_failure.sh "FAIL  Liberty slow: .*smp_start setup/hold" \
-	  $(CHECK_VIEWS) $(VIEWS) --liberty slow=$(FAULTS_VIEWS)/setup.lib typ=$(HANDOFF)/$(DESIGN_TOP)_typ.lib fast=$(HANDOFF)/$(DESIGN_TOP)_fast.lib
-	scripts/expect_failure.sh "FAIL  Liberty slow: OpenSTA reads" \
-	  $(CHECK_VIEWS) $(VIEWS) --liberty slow=$(FAULTS_VIEWS)/cut.lib typ=$(HANDOFF)/$(DESIGN_TOP)_typ.lib fast=$(HANDOFF)/$(DESIGN_TOP)_fast.lib
-	scripts/expect_failure.sh "FAIL  Liberty fast: 1.08 V" \
-	  $(CHECK_VIEWS) $(VIEWS) --liberty slow=$(HANDOFF)/$(DESIGN_TOP)_slow.lib typ=$(HANDOFF)/$(DESIGN_TOP)_typ.lib fast=$(HANDOFF)/$(DESIGN_TOP)_slow.lib
-	scripts/expect_failure.sh "FAIL  SDC" $(CHECK_VIEWS) $(VIEWS) --sdc $(FAULTS_VIEWS)/drive.sdc
-	scripts/expect_failure.sh "FAIL  SPEF slow" $(CHECK_VIEWS) $(VIEWS) --spef slow=$(FAULTS_VIEWS)/open.spef \
-	  typ=$(HANDOFF)/$(DESIGN_TOP)_typ.spef fast=$(HANDOFF)/$(DESIGN_TOP)_fast.spef
+	scripts/expect_failure.sh "FAIL  Liberty func_slow: .*direction differs \['smp_valid'\]" \
+	  $(CHECK_VIEWS) $(VIEWS) --liberty func_slow=$(FAULTS_VIEWS)/direction.lib
+	scripts/expect_failure.sh "FAIL  Liberty func_slow: .*smp_start setup/hold" \
+	  $(CHECK_VIEWS) $(VIEWS) --liberty func_slow=$(FAULTS_VIEWS)/setup.lib
+	scripts/expect_failure.sh "FAIL  Liberty func_slow: OpenSTA reads" $(CHECK_VIEWS) $(VIEWS) --liberty func_slow=$(FAULTS_VIEWS)/cut.lib
+	scripts/expect_failure.sh "FAIL  Liberty func_fast: 1.08 V" $(CHECK_VIEWS) $(VIEWS) --liberty func_fast=$(FUNC_SLOW_LIB)
+	scripts/expect_failure.sh "FAIL  Liberty shift_slow: .*scan_in\[[0-7]\] setup/hold to" \
+	  $(CHECK_VIEWS) $(VIEWS) --liberty shift_slow=$(FUNC_SLOW_LIB)
+	scripts/expect_failure.sh "FAIL  SDC func_slow: no port drive" $(CHECK_VIEWS) $(VIEWS) --sdc func_slow=$(FAULTS_VIEWS)/drive.sdc
+	scripts/expect_failure.sh "FAIL  SDC func_slow: .* are not .*source /opt/signoff/sdc.tcl" \
+	  $(CHECK_VIEWS) $(VIEWS) --sdc func_slow=$(FAULTS_VIEWS)/sourced.sdc
+	scripts/expect_failure.sh "FAIL  SDC func_slow: .* are not .*at_mean_arrival" \
+	  $(CHECK_VIEWS) $(VIEWS) --sdc func_slow=$(FAULTS_VIEWS)/helper.sdc
+	scripts/expect_failure.sh "FAIL  SDC func_slow: .* port delays, .* differ \['smp_data" \
+	  $(CHECK_VIEWS) $(VIEWS) --sdc func_slow=$(FAULTS_VIEWS)/budgets.sdc
+	scripts/expect_failure.sh "FAIL  SPEF slow" $(CHECK_VIEWS) $(VIEWS) --spef slow=$(FAULTS_VIEWS)/open.spef
+	scripts/expect_failure.sh "FAIL  SPEF: .*falling from slow to fast" $(CHECK_VIEWS) $(VIEWS) --spef fast=$(SLOW_SPEF)
 
-# the views take the functional constraints without the port drive, which the timing model would add to every arc
-$(HANDOFF_SDC): $(FUNC_SDC) $(COMMON_SDC)
-	@mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell ' $(COMMON_SDC) > $@.common
-	sed -e '\|^source $(COMMON_SDC)$$|{r $@.common' -e 'd;}' $(FUNC_SDC) > $@
-	rm $@.common
+# parasitics: one nominal extraction, with the capacitance scaled to the slow and fast corners by the spread of the
+# kit's max and min rule sets about their nominal one, as the sign-off timing takes them
+SPEF_SCALE_slow = 1.12
+SPEF_SCALE_typ = 1
+SPEF_SCALE_fast = 0.88
+$(HANDOFF_SPEFS) &: $(FLOW_DIR)/9_final.odb flow/handoff_spef.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	FLOW_INPUT_DB=$< HANDOFF_SPEF=$(HANDOFF_WORK)/nominal.spef \
+	  $(PNR_RUN) -log $(HANDOFF_WORK)/spef.log flow/handoff_spef.tcl > /dev/null 2>&1 || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
+	flow/check_log.sh $(HANDOFF_WORK)/spef.log
+	grep -q '^\*C_UNIT 1 PF$$' $(HANDOFF_WORK)/nominal.spef
+	$(foreach corner,$(HANDOFF_CORNERS),sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$(corner)) PF/' \
+	  $(HANDOFF_WORK)/nominal.spef > $(HANDOFF)/$(DESIGN_TOP)_$(corner).spef &&) true
 
-$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/9_final.odb $(HANDOFF_SDC) flow/handoff.tcl flow/procs.tcl
-	FLOW_INPUT_DB=$< HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(LIB_FILES_$*)" HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF) \
-	  $(PNR_RUN) -log $(HANDOFF)/views_$*.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(HANDOFF)/views_$*.log; exit 1; }
-	flow/check_log.sh $(HANDOFF)/views_$*.log
+# each mode's constraints with the budgets as written, read only to measure the clock arrival
+$(HANDOFF_WORK)/budgets_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(COMMON_SDC) flow/handoff_sdc.py
+	@mkdir -p $(HANDOFF_WORK)
+	python3 flow/handoff_sdc.py --constraints $< --out $@
+
+# per mode and corner: the mean register clock arrival, the constraints with it put into the port delays, the timing model
+define handoff_timing
+$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(FLOW_DIR)/9_final.odb $(HANDOFF)/$(DESIGN_TOP)_$(2).spef $(HANDOFF_WORK)/budgets_$(1).sdc \
+  flow/handoff_arrival.tcl flow/handoff_load.tcl
+	FLOW_INPUT_DB=$$< HANDOFF_LIB_FILES="$(LIB_FILES_$(2))" HANDOFF_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/budgets_$(1).sdc HANDOFF_ARRIVAL=$$@ \
+	  $(PNR_RUN) -log $(HANDOFF_WORK)/arrival_$(1)_$(2).log flow/handoff_arrival.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/arrival_$(1)_$(2).log; exit 1; }
+	flow/check_log.sh $(HANDOFF_WORK)/arrival_$(1)_$(2).log
+
+$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc: constraints/$(DESIGN_TOP)_$(1).sdc $(COMMON_SDC) $(HANDOFF_WORK)/arrival_$(1)_$(2).txt \
+  flow/handoff_sdc.py
+	python3 flow/handoff_sdc.py --constraints $$< --arrival $(HANDOFF_WORK)/arrival_$(1)_$(2).txt --out $$@
+
+$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).lib: $(FLOW_DIR)/9_final.odb $(HANDOFF)/$(DESIGN_TOP)_$(2).spef \
+  $(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc flow/handoff.tcl flow/handoff_load.tcl
+	FLOW_INPUT_DB=$$< HANDOFF_VIEW=$(1)_$(2) HANDOFF_LIB_FILES="$(LIB_FILES_$(2))" \
+	  HANDOFF_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef HANDOFF_SDC=$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc HANDOFF_LIB=$$@ \
+	  $(PNR_RUN) -log $(HANDOFF_WORK)/views_$(1)_$(2).log flow/handoff.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/views_$(1)_$(2).log; exit 1; }
+	flow/check_log.sh $(HANDOFF_WORK)/views_$(1)_$(2).log
+endef
+$(foreach view,$(HANDOFF_TIMING),$(eval $(call handoff_timing,$(firstword $(subst _, ,$(view))),$(lastword $(subst _, ,$(view))))))
 
 $(HANDOFF_LEF): $(FLOW_DIR)/9_final.odb flow/abstract.tcl flow/abstract.py doc/interface.rst
 	@mkdir -p $(HANDOFF)
@@ -216,11 +277,11 @@ $(HANDOFF_LEF): $(FLOW_DIR)/9_final.odb flow/abstract.tcl flow/abstract.py doc/i
 	python3 flow/abstract.py --abstract $(HANDOFF)/abstract.lef --def $(FLOW_DIR)/9_final.def --tech-lef $(TECH_LEF) \
 	  --interface doc/interface.rst --out $@
 
-$(HANDOFF)/$(DESIGN_TOP).v: $(FLOW_DIR)/9_final.odb
+$(HANDOFF_NETLIST): $(FLOW_DIR)/9_final.odb
 	@mkdir -p $(HANDOFF)
 	cp $(FLOW_DIR)/9_final.v $@
 
-$(HANDOFF)/$(DESIGN_TOP).gds: $(GDS)
+$(HANDOFF_GDS): $(GDS)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 

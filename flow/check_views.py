@@ -7,6 +7,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 from collections import Counter
 
 import numpy
@@ -16,6 +17,19 @@ OBSTRUCTED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal
 SETUP_TYPES = {"setup_rising", "recovery_rising"}
 HOLD_TYPES = {"hold_rising", "removal_rising"}
 TOLERANCE = 0.005
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "group_path", "set_case_analysis", "set_clock_gating_check",
+    "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition", "set_clock_uncertainty",
+    "set_data_check", "set_disable_timing", "set_drive", "set_driving_cell", "set_false_path", "set_fanout_load",
+    "set_ideal_latency", "set_ideal_network", "set_ideal_transition", "set_input_delay", "set_input_transition",
+    "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_capacitance", "set_max_delay",
+    "set_max_fanout", "set_max_time_borrow", "set_max_transition", "set_min_delay", "set_min_pulse_width",
+    "set_multicycle_path", "set_output_delay", "set_propagated_clock", "set_sense", "set_timing_derate", "set_units",
+}
+OBJECT_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "get_cells", "get_clocks",
+    "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports",
+}
 
 
 class Report:
@@ -28,12 +42,21 @@ class Report:
             self.failures.append(text)
 
 
-def named_files(values):
+def named_files(groups):
+    """{name: path} from NAME=PATH words; a later option overrides an earlier one of the same name."""
     files = {}
-    for value in values:
-        corner, _, path = value.partition("=")
-        files[corner] = path
+    for value in [value for group in groups or [] for value in group]:
+        name, _, path = value.partition("=")
+        files[name] = path
     return files
+
+
+def named_lists(groups):
+    lists = {}
+    for value in [value for group in groups or [] for value in group]:
+        name, _, path = value.partition("=")
+        lists.setdefault(name, []).append(path)
+    return lists
 
 
 def bits(name, width):
@@ -163,6 +186,15 @@ def read_lef(path):
         elif key == "END" and len(words) == 1 and in_obs:
             in_obs = False
     return macro
+
+
+def chain_clocks(path):
+    """{chain: clock port} of the scan_chains setting."""
+    match = re.search(r"^set scan_chains \{(.*?)^\}", open(path).read(), re.S | re.M)
+    if not match:
+        sys.exit(f"check_views: no scan_chains setting in {path}")
+    return {int(chain): clock for clock, chains in re.findall(r"(\S+)\s*\{([^}]*)\}", match.group(1))
+            for chain in chains.split()}
 
 
 def settings_values(path):
@@ -348,42 +380,43 @@ def sta_reads(path, command):
     return result.returncode == 0 and not errors and "cells 1" in output, (errors or output.strip().splitlines()[-1:] or ["no output"])[0]
 
 
-def check_liberty(report, corner, path, top, netlist, used, table, sta):
+def check_liberty(report, view, corner, path, top, netlist, used, timed, clocks, sta):
+    """timed maps each port that must carry arcs in this view to its clock."""
     read, message = sta_reads(path, sta)
-    report.check(read, f"Liberty {corner}: OpenSTA reads {os.path.basename(path)} as one cell ({message})")
+    report.check(read, f"Liberty {view}: OpenSTA reads {os.path.basename(path)} as one cell ({message})")
     try:
         library = parse_liberty(path)
     except (ValueError, IndexError) as error:
-        report.check(False, f"Liberty {corner}: unparsed, {error}")
+        report.check(False, f"Liberty {view}: unparsed, {error}")
         return None
     voltage, temperature = CORNER_CONDITIONS.get(corner, (None, None))
     attributes = library[2]
     report.check(voltage is not None and abs(float(attributes.get("nom_voltage", 0)) - voltage) < 0.001
                  and abs(float(attributes.get("nom_temperature", 999)) - temperature) < 0.001,
-                 f"Liberty {corner}: {attributes.get('nom_voltage')} V, {attributes.get('nom_temperature')} C "
+                 f"Liberty {view}: {attributes.get('nom_voltage')} V, {attributes.get('nom_temperature')} C "
                  f"(wants {voltage} V, {temperature} C)")
     cells = [child for child in library[3] if child[0] == "cell"]
-    report.check(len(cells) == 1 and cells[0][1] == [top], f"Liberty {corner}: cells {[cell[1] for cell in cells]}")
+    report.check(len(cells) == 1 and cells[0][1] == [top], f"Liberty {view}: cells {[cell[1] for cell in cells]}")
     if not cells:
         return None
     pins = liberty_pins(cells[0])
     missing, extra = sorted(set(netlist) - set(pins)), sorted(set(pins) - set(netlist))
     wrong = [name for name in netlist if name in pins and pins[name][0].get("direction") != netlist[name]]
     report.check(not missing and not extra and not wrong,
-                 f"Liberty {corner}: {len(pins)} pins, missing {missing[:4]}, extra {extra[:4]}, direction differs {wrong[:4]}")
+                 f"Liberty {view}: {len(pins)} pins, missing {missing[:4]}, extra {extra[:4]}, direction differs {wrong[:4]}")
     arcs, lacking, clock_ports = Counter(), [], []
     delays = []
     for name, (pin_attributes, children) in pins.items():
         timings = [(child[2].get("related_pin"), child[2].get("timing_type", "combinational"), child)
                    for child in children if child[0] == "timing"]
         arcs.update(kind for _, kind, _ in timings)
-        direction, clock, _ = table.get(name, (None, "", None))
-        if clock == "":
+        if name in clocks:
             clock_ports.append(name)
             if pin_attributes.get("clock") != "true":
                 lacking.append(f"{name} not a clock")
             continue
-        if clock not in netlist:
+        clock = timed.get(name)
+        if clock is None:
             continue
         kinds = {kind for related, kind, _ in timings if related == clock}
         if netlist.get(name) == "input" and name in used:
@@ -398,52 +431,192 @@ def check_liberty(report, corner, path, top, netlist, used, table, sta):
                         if table_group[0] == "cell_rise":
                             values = [float(value) for row in table_group[2].get("values", []) for value in row.split(",")]
                             delays.append(min(values))
-    report.check(not lacking and len(clock_ports) == 3,
-                 f"Liberty {corner}: clocks {clock_ports}; every clocked port read by the logic has its checks or delay: "
-                 f"{len(lacking)} lack them {lacking[:3]}")
+    report.check(not lacking and sorted(clock_ports) == sorted(clocks),
+                 f"Liberty {view}: clocks {clock_ports}; every port timed in this mode and read by the logic "
+                 f"has its checks or delay: {len(lacking)} lack them {lacking[:3]}")
     summary = ", ".join(f"{kind} {count}" for kind, count in sorted(arcs.items()))
-    print(f"      Liberty {corner} arcs: {summary}")
+    print(f"      Liberty {view} arcs: {summary}")
     return arcs, (sum(delays) / len(delays) if delays else None)
 
 
-def check_sdc(report, derived, function_sdc, common_sdc):
-    expected = []
-    for line in open(function_sdc).read().splitlines():
-        if re.match(r"^source\s+\S*" + re.escape(os.path.basename(common_sdc)) + r"\s*$", line):
-            expected += [kept for kept in open(common_sdc).read().splitlines() if not kept.startswith("set_driving_cell")]
-        else:
-            expected.append(line)
-    lines = open(derived).read().splitlines()
-    report.check(lines == expected and not any("set_driving_cell" in line for line in lines),
-                 f"SDC {os.path.basename(derived)}: the functional constraints without the port drive, "
-                 f"{len(lines)} lines, {'as derived' if lines == expected else 'differs from the committed constraints'}")
+def tcl_commands(text):
+    """(line number, words) of each command; a bracketed call stays one word."""
+    commands = []
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        words, depth, word = [], 0, ""
+        for char in line:
+            if char in "[{":
+                depth += 1
+            elif char in "]}":
+                depth -= 1
+            if char.isspace() and depth == 0:
+                if word:
+                    words.append(word)
+                word = ""
+            else:
+                word += char
+        if word:
+            words.append(word)
+        commands.append((number, words))
+    return commands
+
+
+def port_pattern(pattern):
+    """A port name pattern as the timer reads it: * and ? are wild, brackets are bus bits."""
+    return re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern) + "$")
+
+
+def named_ports(word, ports):
+    """Ports that a [get_ports ...] word names."""
+    match = re.fullmatch(r"\[get_ports (?:\{([^}]*)\}|([^\s{}]+))\]", word)
+    if not match:
+        return None
+    found = []
+    for pattern in (match.group(1) or match.group(2)).split():
+        regex = port_pattern(pattern)
+        found += [port for port in ports if regex.match(port)]
+    return found
+
+
+def port_budgets(limits, mode):
+    """[(name patterns, input_ns, output_ns)] of the limits' port entries that hold in a mode."""
+    entries = []
+    for entry in limits.get("timing", {}).get("port", []):
+        if "modes" in entry and mode not in entry["modes"]:
+            continue
+        if "input_ns" in entry or "output_ns" in entry:
+            entries.append(([port_pattern(name) for name in entry["name"]], entry.get("input_ns"), entry.get("output_ns")))
+    return entries
+
+
+def budget_of(entries, port, direction):
+    key = 1 if direction == "input" else 2
+    for entry in entries:
+        if entry[key] is not None and any(regex.match(port) for regex in entry[0]):
+            return entry[key]
+    return None
+
+
+def read_arrival(path):
+    arrivals = {}
+    for line in open(path):
+        match = re.fullmatch(r"(\S+) registers (\d+) early (\S+) late (\S+)", line.strip())
+        if match:
+            arrivals[match.group(1)] = (float(match.group(3)), float(match.group(4)))
+    return arrivals
+
+
+def sdc_reads(path, netlist_path, top, libraries, command):
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write("".join(f"read_liberty {library}\n" for library in libraries)
+                     + f"read_verilog {netlist_path}\nlink_design {top}\nputs SDC-BEGIN\nread_sdc {path}\n"
+                     "puts \"SDC-END clocks [llength [all_clocks]]\"\n")
+    try:
+        result = subprocess.run(command.split() + ["-no_init", "-no_splash", "-exit", script.name],
+                                capture_output=True, text=True, timeout=300)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return False, str(error)
+    finally:
+        os.unlink(script.name)
+    output = result.stdout + result.stderr
+    after = output.split("SDC-BEGIN", 1)[-1]
+    problems = [line for line in after.splitlines() if re.search(r"\b(Error|ERROR|Warning|WARNING)\b", line)]
+    ended = re.search(r"SDC-END clocks (\d+)", after)
+    ok = result.returncode == 0 and not problems and ended is not None and ended.group(1) == "3"
+    return ok, (problems or [ended.group(0) if ended else (output.strip().splitlines() or ["no output"])[-1]])[0]
+
+
+def check_sdc(report, view, path, netlist, netlist_path, clocks, libraries, top, limits, arrival_path, sta):
+    mode = view.split("_")[0]
+    text = open(path).read()
+    commands = tcl_commands(text)
+
+    # plain SDC alone: no file sourced, no variable, no command a chip team's timer lacks
+    foreign = []
+    for number, words in commands:
+        inner = re.findall(r"(?<![\w\]])\[(\w+)", " ".join(words))
+        if words[0] not in SDC_COMMANDS or any(name not in OBJECT_COMMANDS for name in inner) \
+                or any("$" in word or word.startswith("{*}") for word in words):
+            foreign.append(f"line {number} {' '.join(words)[:60]}")
+    report.check(commands and not foreign,
+                 f"SDC {view}: {len(commands)} commands, all plain SDC: {len(foreign)} are not {foreign[:2]}")
+    drive = [number for number, words in commands if words[0] == "set_driving_cell"]
+    report.check(not drive, f"SDC {view}: no port drive, which the timing view would count twice: {len(drive)} set_driving_cell")
+
+    read, message = sdc_reads(path, netlist_path, top, libraries, sta)
+    report.check(read, f"SDC {view}: OpenSTA reads it on the netlist with the kit's {view.split('_')[-1]} Liberty ({message})")
+
+    # port delays: the specification's budget moved by the mean register clock arrival
+    arrivals = read_arrival(arrival_path) if arrival_path and os.path.exists(arrival_path) else {}
+    entries = port_budgets(limits, mode)
+    held, delays, wrong = set(), {}, []
+    for number, words in commands:
+        if words[0] == "set_case_analysis" and len(words) == 3:
+            held.update(named_ports(words[2], netlist) or [])
+        if words[0] not in ("set_input_delay", "set_output_delay"):
+            continue
+        options = dict(zip(words[1:-1:2], words[2:-1:2]))
+        side = "max" if "-max" in options else "min" if "-min" in options else None
+        named = named_ports(words[-1], netlist)
+        if side is None or named is None or "-clock" not in options or "-reference_pin" in options:
+            wrong.append(f"line {number} unparsed")
+            continue
+        direction = "input" if words[0] == "set_input_delay" else "output"
+        clock, value = options["-clock"], float(options["-" + side])
+        early, late = arrivals.get(clock, (None, None))
+        for port in named:
+            delays[(port, side)] = clock
+            budget = budget_of(entries, port, direction)
+            if budget is None or early is None:
+                wrong.append(f"{port} {side}: no budget or arrival")
+                continue
+            shift = {("input", "max"): late, ("input", "min"): early,
+                     ("output", "max"): -early, ("output", "min"): -late}[(direction, side)]
+            expected = budget[1 if side == "max" else 0] + shift
+            if abs(value - expected) > 0.0015:
+                wrong.append(f"{port} {side} {value:.3f}, wants {expected:.3f}")
+    bound = [port for port, direction in netlist.items()
+             if budget_of(entries, port, direction) is not None and port not in held and port not in clocks]
+    unset = [f"{port} {side}" for port in bound for side in ("max", "min") if (port, side) not in delays]
+    report.check(arrivals and delays and not wrong and not unset,
+                 f"SDC {view}: {len(delays)} port delays, each the budget of the limits moved by the mean register "
+                 f"clock arrival ({', '.join(f'{clock} {late:.3f}' for clock, (early, late) in arrivals.items()) or 'none'}): "
+                 f"{len(wrong)} differ {wrong[:2]}, {len(unset)} missing {unset[:2]}")
 
 
 def check_spef(report, corner, path, top, netlist):
-    design, ports, nets, ends, in_ports = None, set(), 0, 0, False
+    design, ports, nets, ends, in_ports, unit, total = None, set(), 0, 0, False, None, 0.0
     try:
         with open(path) as spef:
             for line in spef:
                 if line.startswith("*D_NET"):
                     nets += 1
                     in_ports = False
+                    total += float(line.split()[2])
                 elif line.startswith("*END"):
                     ends += 1
                 elif line.startswith("*DESIGN "):
                     design = line.split(None, 1)[1].strip().strip('"')
+                elif line.startswith("*C_UNIT"):
+                    words = line.split()
+                    unit = float(words[1]) * {"PF": 1.0, "FF": 1e-3}.get(words[2].upper(), float("nan"))
                 elif line.startswith("*PORTS"):
                     in_ports = True
                 elif in_ports and line.strip():
                     words = line.split()
                     if len(words) >= 2 and words[1] in ("I", "O", "B"):
                         ports.add(words[0])
-    except OSError as error:
+    except (OSError, ValueError, IndexError) as error:
         report.check(False, f"SPEF {corner}: {error}")
-        return
+        return None
     missing = sorted(set(netlist) - ports)
     report.check(design == top and nets > 0 and nets == ends and not missing,
                  f"SPEF {corner}: design {design}, {nets} nets each closed ({ends}), "
                  f"{len(ports)} ports, missing {missing[:4]}")
+    return nets, (total * unit if unit else None)
 
 
 def check_gds(report, path, top, die):
@@ -467,16 +640,18 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--liberty", nargs="+", default=[], help="CORNER=FILE")
-    parser.add_argument("--spef", nargs="+", default=[], help="CORNER=FILE")
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--function-sdc", required=True)
-    parser.add_argument("--common-sdc", required=True)
     parser.add_argument("--gds", required=True)
+    parser.add_argument("--liberty", nargs="+", action="append", help="MODE_CORNER=FILE")
+    parser.add_argument("--sdc", nargs="+", action="append", help="MODE_CORNER=FILE")
+    parser.add_argument("--spef", nargs="+", action="append", help="CORNER=FILE")
+    parser.add_argument("--arrival", nargs="+", action="append", help="MODE_CORNER=FILE, the mean register clock arrival")
+    parser.add_argument("--kit-liberty", nargs="+", action="append", help="CORNER=FILE, the kit's cells and macros")
+    parser.add_argument("--views", nargs="+", default=["func_slow", "func_typ", "func_fast", "shift_slow", "shift_fast"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--interface", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
+    parser.add_argument("--limits", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--openroad", default="openroad")
@@ -488,29 +663,54 @@ def main():
     settings = settings_values(args.settings)
     unknown = sorted(set(netlist) ^ set(table))
     report.check(not unknown, f"netlist {len(netlist)} ports against the port table: {len(unknown)} differ {unknown[:4]}")
+    with open(args.limits, "rb") as file:
+        limits = tomllib.load(file)
 
     settings.update(tech_lef=args.tech_lef, openroad=args.openroad)
     macro = check_lef(report, args.lef, args.def_file, netlist, table, order, settings, args.top)
     print(f"      LEF pins: {len(macro['pins'])} ({len(macro['pins']) - 2} signal, VDD and VSS)")
 
-    libraries, spefs = named_files(args.liberty), named_files(args.spef)
-    report.check(sorted(libraries) == sorted(args.corners) and sorted(spefs) == sorted(args.corners),
-                 f"views for the corners {args.corners}: Liberty {sorted(libraries)}, SPEF {sorted(spefs)}")
-    results = {}
-    for corner in args.corners:
-        if corner in libraries:
-            results[corner] = check_liberty(report, corner, libraries[corner], args.top, netlist, used, table, args.sta)
-        if corner in spefs:
-            check_spef(report, corner, spefs[corner], args.top, netlist)
-    arc_sets = {corner: result[0] for corner, result in results.items() if result}
-    report.check(len(arc_sets) == len(args.corners) and len({tuple(sorted(arcs.items())) for arcs in arc_sets.values()}) == 1,
-                 "Liberty: the same arcs at every corner")
-    delays = [results[corner][1] if results.get(corner) else None for corner in ("slow", "typ", "fast")]
-    report.check(None not in delays and delays[0] > delays[1] > delays[2],
-                 "Liberty: least clock-to-output, mean over the outputs, falls from slow to fast: "
-                 + ", ".join("-" if value is None else f"{value:.3f}" for value in delays) + " ns")
+    # ports that carry arcs in each mode: the port table's clocks in func, the chains' in shift
+    clocks = sorted(name for name, (_, clock, _) in table.items() if clock == "")
+    timed = {"func": {name: clock for name, (_, clock, _) in table.items() if clock in netlist},
+             "shift": {}}
+    for chain, clock in chain_clocks(args.settings).items():
+        timed["shift"][f"scan_in[{chain}]"] = clock
+        timed["shift"][f"scan_out[{chain}]"] = clock
 
-    check_sdc(report, args.sdc, args.function_sdc, args.common_sdc)
+    libraries, constraints, spefs = named_files(args.liberty), named_files(args.sdc), named_files(args.spef)
+    arrivals, kit = named_files(args.arrival), named_lists(args.kit_liberty)
+    report.check(sorted(libraries) == sorted(args.views) and sorted(constraints) == sorted(args.views)
+                 and sorted(spefs) == sorted(args.corners),
+                 f"views {args.views}: Liberty {sorted(libraries)}, SDC {sorted(constraints)}; SPEF {sorted(spefs)}")
+    results = {}
+    for view in args.views:
+        mode, corner = view.split("_", 1)
+        if view in libraries:
+            results[view] = check_liberty(report, view, corner, libraries[view], args.top, netlist, used,
+                                          timed.get(mode, {}), clocks, args.sta)
+        if view in constraints:
+            check_sdc(report, view, constraints[view], netlist, args.netlist, clocks, kit.get(corner, []), args.top,
+                      limits, arrivals.get(view), args.sta)
+
+    # each mode alike at every corner, and slower at the slow one
+    for mode in sorted({view.split("_")[0] for view in args.views}):
+        views = [view for view in args.views if view.startswith(mode + "_")]
+        arc_sets = {view: results[view][0] for view in views if results.get(view)}
+        report.check(len(arc_sets) == len(views) and len({tuple(sorted(arcs.items())) for arcs in arc_sets.values()}) == 1,
+                     f"Liberty {mode}: the same arcs at every corner")
+        delays = [results[view][1] if results.get(view) else None for view in views]
+        report.check(None not in delays and all(a > b for a, b in zip(delays, delays[1:])),
+                     f"Liberty {mode}: least clock-to-output, mean over the outputs, falls from slow to fast: "
+                     + ", ".join("-" if value is None else f"{value:.3f}" for value in delays) + " ns")
+
+    extracted = {corner: check_spef(report, corner, spefs[corner], args.top, netlist) for corner in args.corners if corner in spefs}
+    totals = [extracted[corner][1] if extracted.get(corner) else None for corner in args.corners]
+    report.check(None not in totals and len({extracted[corner][0] for corner in args.corners}) == 1
+                 and all(a > b for a, b in zip(totals, totals[1:])),
+                 "SPEF: the same nets at every corner, total capacitance falling from slow to fast: "
+                 + ", ".join("-" if value is None else f"{value:.1f}" for value in totals) + " pF")
+
     die, _ = read_def_pins(args.def_file)
     check_gds(report, args.gds, args.top, die)
 
