@@ -367,12 +367,17 @@ CELL_MODELS = $(STDCELL)/verilog/sg13g2_udp.v $(STDCELL)/verilog/sg13g2_stdcell.
 	$(MACROS:%=$(KIT)/verilog/%.v)
 FAULTS = $(CHECKS)/faults
 
-.PHONY: scan-sim reset-sim figures own-checks own-faults
+.PHONY: scan-sim reset-sim figures own-checks own-faults scan-chains
 own-checks: scan-sim reset-sim figures
 
 scan-sim: $(KIT)/manifest.txt
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --settings flow/settings.tcl --cells $(CELL_MODELS) \
 	  --bench scripts/scan_shift_tb.sv --simulator $(GATE_SIM) --work $(CHECKS)/scan
+
+# ports, length and clock of each chain in the final netlist
+SCAN_SETTINGS ?= flow/settings.tcl
+scan-chains: $(FLOW_DIR)/9_final.odb $(KIT)/manifest.txt
+	python3 scripts/scan_chains.py $(FLOW_DIR)/9_final.v --settings $(SCAN_SETTINGS) --cells $(CELL_MODELS)
 
 reset-sim: $(KIT)/manifest.txt
 	python3 scripts/reset_known.py $(CHECK_NETLIST) --cells $(CELL_MODELS) \
@@ -402,3 +407,6 @@ own-faults: $(KIT)/manifest.txt
 	  $(MAKE) --no-print-directory figures PLACED_DEF=$(FAULTS)/outline.def CHECKS=$(FAULTS)
 	scripts/expect_failure.sh "no clock tree on clk_core" \
 	  $(MAKE) --no-print-directory figures TREE_DEF=$(PLACED_DEF) CHECKS=$(FAULTS)
+	sed -e 's/^  clk_sample {6}$$/  clk_sample {7}/' -e 's/^  HCLK {7}$$/  HCLK {6}/' flow/settings.tcl > $(FAULTS)/swapped_chains.tcl
+	scripts/expect_failure.sh "scan_chains: FAIL, chain 6 is clocked by \['clk_sample'\], wants HCLK" \
+	  $(MAKE) --no-print-directory scan-chains SCAN_SETTINGS=$(FAULTS)/swapped_chains.tcl
