@@ -1,32 +1,40 @@
 Gorgona-IFD integration notes
 =============================
 
-These notes give what the chip top needs to place, feed, clock and program the
-block. Ports, registers and their behaviour are in the interface specification
-(Gorgona-IFD interface), and the function in the specification (Gorgona-IFD
-specification).
+Gorgona-IFD is delivered as one hard block, ``gorgona_ifd``, routed flat in IHP
+SG13G2 with eight SRAM macros of the kit. Signals are routed on Metal2 to
+Metal5 and the supply is brought out on TopMetal1, so the chip can route over
+the block on TopMetal2. Ports, registers and their behaviour are given in the
+interface specification (Gorgona-IFD interface), and the function in the
+specification (Gorgona-IFD specification).
 
-Block outline and pins
-----------------------
+Outline and pins
+----------------
 
-The block is a rectangle of width to height 1.3: a die of 2000.64 x 1547.28 um
-around a core of 1980.48 x 1527.12 um, fixed in the flow's settings since RTL
-freeze. The sample bus pins
-lie on the west edge, facing the channelizer. The AHB-Lite slave, interrupt,
-report stream, core clock and reset and the scan pins lie on the south edge.
-Signal pins are on Metal2 (south edge) and Metal3 (west edge).
+The block is a rectangle of width to height 1.3. The die measures 2000.64 x
+1547.28 um around a core of 1980.48 x 1527.12 um, and the outline has been fixed
+in the flow settings since RTL freeze. The sample bus pins lie on the west edge
+on Metal3, facing the channelizer. The AHB-Lite slave, interrupt, report stream,
+core clock and reset and the scan pins lie on the south edge on Metal2.
+
+The floorplan puts the die corner 1.26 um above the layout origin. The abstract
+has its outline at the origin, and its FOREIGN statement carries the offset of
+the GDS cell (0, -1.26 um).
 
 Supply
 ------
 
 The block has one supply pair, VDD and VSS, on vertical TopMetal1 straps of
-2.2 um at a 75.6 um pitch. It draws no wire on TopMetal2, which belongs to the
-chip grid. The chip must feed the block where its horizontal TopMetal2 straps
-cross the block's TopMetal1 straps, with a strap of each rail at least every
-120 um (VDD and VSS straps alternating 60 um apart). The sign-off IR-drop run
-feeds the block at exactly those crossings. The specification's static IR-drop
-limit of 3% per rail applies to the block alone; the chip grid's own drop comes
-on top of it and must be budgeted at the chip level.
+2.2 um. Each rail has a strap every 75.6 um, and the straps of the two rails
+alternate 37.8 um apart. The block draws no wire on TopMetal2, which belongs to
+the chip grid.
+
+The chip must feed the block where its horizontal TopMetal2 straps cross the
+block's TopMetal1 straps, with a strap of each rail at least every 120 um. The
+block's static IR drop was found with that feed (see Sign-off assumptions). The
+drops of the block and of the chip grid add, so the chip grid's drop at the
+block's supply pins must stay within what the specification's 3% per rail
+leaves over the block's figure.
 
 Clocks and resets
 -----------------
@@ -47,20 +55,62 @@ Clocks and resets
      - 50 MHz, the fabric clock
      - asynchronous to the others
 
-Every crossing inside the block goes through a two-stage synchronizer or a
-handshake, so the chip needs no relation between the clocks. ``rst_core_n`` and
-``rst_sample_n`` may be asserted and released at any time. ``HRESETn`` must be
+Crossings inside the block go through two-stage synchronizers or handshakes,
+so the chip needs no relation between the clocks. ``rst_core_n`` and
+``rst_sample_n`` can be asserted and released at any time. ``HRESETn`` must be
 released on an HCLK edge, as AHB-Lite requires, because it is timed as an HCLK
-input. The minimum reset lengths are given in the specification's Resets
-section. In scan mode the reset ports reach the registers directly.
+input. The minimum reset lengths are given in the specification (Resets). In
+scan mode the reset ports reach the registers directly.
 
 Port timing
 -----------
 
-The port budgets of the interface specification are counted from the mean
-clock arrival at the port registers inside the block. Inputs are modelled as
-driven by ``sg13g2_buf_4`` and outputs as loaded by 10 fF. Every output is
-driven from a register.
+The port budgets of the interface specification (Port timing) count from the
+mean clock arrival at the block's registers of the port's clock. The hand-off
+constraints give the same budgets as delays from the block's clock pins (see
+Timing views and constraints).
+
+Sign-off assumptions
+--------------------
+
+The block's sign-off figures hold for the chip only while the chip meets the
+conditions below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Value at sign-off
+     - Figures that rest on it
+     - Set in
+   * - supply feed
+     - horizontal TopMetal2 straps of the chip every 120 um for each rail, VDD
+       from y = 60 um and VSS from y = 120 um of the layout, joined to the
+       block's TopMetal1 straps at each crossing (338 VDD and 324 VSS points)
+     - static IR drop 0.085% per rail (run R7)
+     - ``signoff/gorgona_ifd.toml``, power sources
+   * - input drive
+     - ``sg13g2_buf_4`` on each input, clock inputs included
+     - port slack, clock arrival at the registers
+     - ``constraints/gorgona_ifd_common.sdc``
+   * - output load
+     - 10 fF on each output
+     - clock-to-output, port slack
+     - ``constraints/gorgona_ifd_common.sdc``
+   * - clock arrival
+     - the chip's registers on the far side of a port are clocked at the mean
+       arrival of that clock at the block's registers
+     - port slack, port budgets
+     - ``constraints/gorgona_ifd_func.sdc`` and ``_shift.sdc``
+   * - on-chip variation
+     - derates of 0.95 early and 1.05 late on cells and nets
+     - all slack
+     - ``constraints/gorgona_ifd_common.sdc``
+
+A chip driver weaker than ``sg13g2_buf_4`` slows the block's inputs and, on a
+clock pin, the whole clock tree of the block. A heavier load slows the outputs.
+Both eat into the port budgets, and the chip must time them with the Liberty
+views.
 
 Programming
 -----------
@@ -69,7 +119,7 @@ A run is started by writing GAIN and RUNCFG, then START. The results are
 complete when STATUS.DONE is set, which raises ``irq`` when CTRL.IRQ_EN is 1.
 With CTRL.RPT_EN at 1 when START is written, the 45 result words are also sent
 on the report stream, and a new START is refused with an ERROR response until
-the last word has been accepted. A receiver that never accepts the stream must
+the last word has been accepted. A receiver that does not accept the stream must
 therefore run with RPT_EN at 0.
 
 Memories
@@ -84,79 +134,235 @@ macros' BIST ports are tied off and their delay pins tied to 1.
 Scan
 ----
 
-Eight chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 5 on
-``clk_core``, chain 6 on ``clk_sample`` and chain 7 on ``HCLK``. Each
-``scan_out`` is gated by ``scan_mode``, so it is low in functional mode. The
-chain lengths of the current layout are printed by ``make scan-sim``.
+The block has full scan in eight chains. Chain k shifts from ``scan_in[k]`` to
+``scan_out[k]`` on the rising edge of its clock. Each chain holds the registers
+of one clock, so no chain needs a lock-up latch, and no chain inverts. The
+macros are not in the chains.
+
+.. list-table:: Scan chains of run R7, four lanes
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Registers
+   * - 0 to 4
+     - ``scan_in[0]`` to ``scan_in[4]``
+     - ``scan_out[0]`` to ``scan_out[4]``
+     - ``clk_core``
+     - 1,162 each
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk_core``
+     - 1,163
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk_sample``
+     - 136
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``HCLK``
+     - 1,551
+
+The chains hold 8,660 registers. Chain 7 is the longest, so a full load takes
+1,551 shift cycles (62 us at 25 MHz). The lengths follow from the final
+netlist. ``make scan-chains`` prints each chain's ports, length and clock, and
+fails when a chain's clock differs from the flow settings or a register is on
+no chain.
+
+Shift runs at 25 MHz (40 ns) on all three clock ports, with ``scan_mode`` and
+``scan_en`` high. In shift each register loads its scan input, the clock gates
+are held open by ``scan_en`` and the macros are disabled. Capture is done with
+``scan_mode`` high and ``scan_en`` low. The block then works as in ``func``,
+except that each reset port asserts and releases its registers directly,
+without the reset synchronizers. In ``func`` both ``scan_mode`` and ``scan_en``
+must be low, and each ``scan_out`` is held low by a gate with ``scan_mode``.
+
+In shift each port has a budget of 10 ns in and out of the 40 ns period,
+counted like the functional budgets from the mean register clock arrival.
+``scan_in[0]`` to ``scan_in[5]``, ``scan_en``, ``scan_mode`` and ``rst_core_n``
+are timed on ``clk_core``, ``scan_in[6]``, ``rst_sample_n`` and the sample bus on
+``clk_sample``, and ``scan_in[7]``, the AHB-Lite and report ports on ``HCLK``.
+The outputs follow the same split. The shift timing views give the chip's scan
+timing at the slow and fast corners.
+
+Metal fill and density
+----------------------
+
+The block fills its free standard-cell sites with the kit's filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) and carries no metal, active or poly
+fill. The chip's fill is made by the chip team at chip level, on the merged
+chip layout with the block's GDS in place, so that fill shapes also go into the
+block's free area and keep their spacing to its wires. The abstract obstructs
+Metal1 to TopMetal1 over the whole block to keep the chip's router out. A fill
+step that works from the abstract alone would leave the block unfilled.
+
+The kit's density rules were not run on the block. They judge the density of
+each layer over the whole chip and its coverage in any 800 x 800 um window of
+the chip, and the block without fill fails them by construction. Its TopMetal1,
+for instance, holds only the supply straps, which cover under 6% of the die
+against the kit's minimum of 25%. The rules are meaningful only after the
+chip's fill, so they belong to the chip's sign-off.
+
+The kit asks for no fill keep-out over its SRAM macros. Their layouts carry no
+nofill marker (datatype 23) on any layer and no NoMetFiller shape, and their
+datasheets give no fill rule. The block adds no keep-out either.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into ``build/handoff`` and
 checks them, and ``make handoff-faults`` shows each check failing on a spoilt
-copy of one view. The timing views are written one corner to a session, because
-a session with several corners loaded gives every view the slow corner's
-clock-to-output.
+copy of one view. The targets in the table build one kind of view each.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Files
+     - Target
      - Made from
      - Checked against
    * - layout
      - ``gorgona_ifd.gds``
+     - ``handoff-gds``
      - the routed DEF merged with the kit's cell and SRAM layouts
      - one top cell, lying inside the die
    * - abstract
      - ``gorgona_ifd.lef``
+     - ``handoff-lef``
      - the router's abstract of the final database, with the pins put in the
        order of the interface specification's port table, the outline moved to
        the origin, and obstructions written over the die
-     - read in OpenROAD; pins equal to the netlist's ports in name and
-       direction, on the edge and layer of their interface and where the
-       layout draws them; pin order; supply straps; obstruction cover
-   * - timing
-     - ``gorgona_ifd_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - the timing model of the final database with extracted parasitics, at
-       slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-     - read in OpenSTA; corner conditions; pins and directions; setup and
-       hold arcs on every clocked input that the logic reads and a
-       clock-to-output arc on every clocked output; the same arcs at each
-       corner; clock-to-output falling from slow to fast
-   * - parasitics
-     - ``gorgona_ifd_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - extraction in each corner's session
-     - design name, every port, every net closed
+     - * read in OpenROAD
+       * pins equal to the netlist's ports in name and direction, on the edge
+         and layer of their interface and where the layout draws them
+       * pin order
+       * supply straps
+       * obstruction cover
    * - netlist
      - ``gorgona_ifd.v``
-     - the final netlist, fill cells included
+     - ``handoff-netlist``
+     - the final netlist, filler cells included
      - ports equal to the port table
+   * - parasitics
+     - ``gorgona_ifd_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - ``handoff-spef``
+     - one extraction of the final layout, its capacitance scaled to the
+       corner
+     - * design name, all ports, each net closed
+       * the same nets at each corner
+       * total capacitance falling from slow to fast
    * - constraints
-     - ``gorgona_ifd_func.sdc``
-     - the functional constraints with the common file written in, less its
-       ``set_driving_cell`` line
-     - line by line against the committed constraints
+     - ``gorgona_ifd_func_slow.sdc``, ``_func_typ.sdc``, ``_func_fast.sdc``,
+       ``_shift_slow.sdc``, ``_shift_fast.sdc``
+     - ``handoff-sdc``
+     - the mode's constraints with the common file written in, without the port
+       drive, and with the port delays resolved at the corner
+     - * SDC commands only, with no file sourced and no variable
+       * no port drive
+       * read by OpenSTA on the netlist with the kit's Liberty of the corner
+       * each port delay equal to the specification's budget moved by the
+         measured clock arrival
+   * - timing
+     - ``gorgona_ifd_func_slow.lib``, ``_func_typ.lib``, ``_func_fast.lib``,
+       ``_shift_slow.lib``, ``_shift_fast.lib``
+     - ``handoff-liberty``
+     - the timing model of the final layout with the SPEF and the constraints
+       of the same mode and corner
+     - * read in OpenSTA
+       * corner conditions
+       * pins and directions
+       * setup and hold arcs on each input timed in the mode that the logic
+         reads, and a clock-to-output arc on each such output
+       * the same arcs at each corner of a mode
+       * clock-to-output falling from slow to fast
 
-The pins are grouped by interface as in the port table, buses from the top bit
-down, with VDD and VSS last. VDD and VSS are the vertical TopMetal1 straps
-alone. Metal1 to Metal5 and TopMetal1 are obstructed over the whole die, except
-for a clearance of the layer's widest spacing rule round each pin, so the chip
-routes over the block on TopMetal2 only.
+The pins of the abstract are grouped by interface as in the port table, buses
+from the top bit down, with VDD and VSS last. VDD and VSS are the vertical
+TopMetal1 straps alone. Metal1 to Metal5 and TopMetal1 are obstructed over the
+whole die, except for a clearance of the layer's widest spacing rule round each
+pin.
 
-The floorplan puts the die corner 1.26 um above the layout's origin. The
-abstract has its outline at the origin, and its FOREIGN statement carries the
-offset of the GDS cell (0, -1.26 um).
+Timing views and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port drive is left out of the views' constraints because the timing model
-would add it to every arc. The views keep the block's own derates (0.95 early,
-1.05 late), so the chip must not derate the block's arcs again. Setup, hold and
-clock-to-output are measured from the clock ports, with the block's clock tree
-included. ``rst_core_n`` and ``rst_sample_n`` carry setup arcs only, from their
-one-period bound, and ``scan_in``, ``scan_out``, ``scan_en`` and ``scan_mode``
-carry none, since the views are of the functional mode. Inputs that the logic
-does not read (``HTRANS[0]`` and ``HWDATA[31:13]``) have no arcs.
+Each timing view is a pair of files for one mode at one corner, the Liberty
+model and the constraints it was written with. The views are written one corner
+to a session, because a session with several corners loaded gives every view
+the slow corner's clock-to-output. The functional mode has views at slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), and the shift
+mode at slow and fast for the chip's scan timing.
 
-The kit's extraction rules hold a single model, so the three SPEF files carry
-the same parasitics, apart from rounding in the last digit.
+Port delays in the hand-off constraints count from the clock edge at the
+block's clock pin, taken as time 0 with no source latency and no drive. Each
+delay is the specification's budget moved by the mean clock arrival at the
+block's registers of that clock (macros aside), measured on the final layout
+at the corner of the file. The outside register is taken to launch late and
+capture early, so an input delay adds the late arrival for setup (``-max``) and
+the early arrival for hold (``-min``), and an output delay subtracts the early
+arrival for setup and the late arrival for hold. Because the arrival at the
+slow corner is more than twice the fast one, one set of numbers cannot serve
+both corners, and each corner has its own file. The arrivals are written at the
+head of the port delays in each file.
+
+.. list-table:: Mean clock arrival at the registers, ns, early and late, run R7, four lanes
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - 6,973
+     - 1.872, 2.109
+     - 1.179, 1.334
+     - 0.796, 0.905
+   * - ``clk_sample``
+     - 136
+     - 0.656, 0.747
+     - 0.415, 0.476
+     - 0.280, 0.323
+   * - ``HCLK``
+     - 1,551
+     - 0.997, 1.134
+     - 0.631, 0.722
+     - 0.425, 0.488
+
+At chip level the block is timed from its Liberty views. Their setup, hold and
+clock-to-output arcs are measured from the clock pins with the block's clock
+tree included, and each clock pin carries the tree's insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The chip's clock tree
+should balance the block's clock pins against the chip's registers with that
+insertion delay, so that the registers facing the block are clocked at the
+block's mean register arrival, as the budgets assume. The chip's
+constraints define the clocks at the chip's ports. The hand-off port delays
+and any clock latency must not be applied at the block's pins as well, because
+the views already count the latency inside the block.
+
+The hand-off constraints serve two purposes. They give the budget that each
+chip path to or from the block must meet, counted from the block's clock pin at
+that corner. With the hand-off netlist, the SPEF of the same corner and the
+kit's Liberty, they also time the block alone as it was signed off, apart from
+the port drive.
+
+The views keep the block's derates (0.95 early, 1.05 late), so the chip must
+not derate the block's arcs again. ``rst_core_n`` and ``rst_sample_n`` carry
+setup arcs only in ``func``, from their one-period bound, and the scan ports
+carry none there. Inputs that the logic does not read (``HTRANS[0]`` and
+``HWDATA[31:13]``) have no arcs.
+
+Parasitics
+~~~~~~~~~~
+
+The flow's extraction rules hold a nominal model only. The typical SPEF is that
+extraction, and the slow and fast SPEF files scale its capacitance by 1.12 and
+0.88 in their ``*C_UNIT`` line. These factors are the spread of the kit's max
+and min rule sets about their nominal one, and the block's sign-off timing
+takes the slow and fast corners the same way. Resistance is nominal at each
+corner.
