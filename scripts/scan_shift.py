@@ -176,10 +176,13 @@ class Netlist:
                 if TRANSPARENT.match(master):
                     queue.append((self.pin_net.get((owner, "X" if "_inv_" not in master else "Y")),
                                   inversions + ("_inv_" in master)))
-                elif re.match(r"sg13g2_and2_\d+$", master):
+                elif re.match(r"sg13g2_n?and2_\d+$", master):
+                    # timing repair may rebuild the scan-out AND as a NAND and an inverter
                     other = self.pin_net.get((owner, "B" if pin == "A" else "A"))
-                    if self.source_port(other)[0] in gate_ports:
-                        queue.append((self.pin_net.get((owner, "X")), inversions))
+                    port, port_inversions = self.source_port(other)
+                    if port in gate_ports and port_inversions % 2 == 0:
+                        inverting = "_nand2_" in master
+                        queue.append((self.pin_net.get((owner, "Y" if inverting else "X")), inversions + inverting))
                 elif pin == SCAN_DATA and self.cells[master]["flop"]:
                     found.append((owner, pin, inversions))
         return found
