@@ -29,7 +29,7 @@ module gorgona_ifd_tb;
   localparam int MIN_LAG_CYCLES = 19994;
   localparam int SOLVE_MIN_CYCLES = 16 * 16 * 32;
   localparam int SOLVE_LIMIT_CYCLES = 10000;
-  localparam int SNAPSHOT_LIMIT_CYCLES = 36864;
+  localparam int SNAPSHOT_LIMIT_CYCLES = 147456 / ifd_pkg::LANES;
   localparam int RMW_LIMIT_CYCLES = 5;
   localparam int RMW_CYCLES = 4;
 
@@ -824,6 +824,7 @@ module gorgona_ifd_tb;
     end
     period = start_edges[1] - start_edges[0];
     $display("FIGURE snapshot_cycles %0d", period);
+    $display("FIGURE lanes %0d", ifd_pkg::LANES);
     $display("FIGURE eigen_cycles %0d", results[42]);
     $display("FIGURE cov_rmw_cycles %0d", results[44] - results[43]);
     if (period > SNAPSHOT_LIMIT_CYCLES) fail($sformatf("snapshot period %0d exceeds %0d", period, SNAPSHOT_LIMIT_CYCLES));
