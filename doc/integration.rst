@@ -11,9 +11,9 @@ specification (Gorgona-IFD specification).
 Outline and pins
 ----------------
 
-The block is a rectangle of width to height 1.3. The die measures 2000.64 x
-1547.28 um around a core of 1980.48 x 1527.12 um, and the outline has been fixed
-in the flow settings since RTL freeze. The sample bus pins lie on the west edge
+The block is a rectangle of width to height 1.3. The die measures 1952.16 x
+1505.70 um around a core of 1932.00 x 1485.54 um, and the outline has been fixed
+in the flow settings since the three-lane RTL freeze. The sample bus pins lie on the west edge
 on Metal3, facing the channelizer. The AHB-Lite slave, interrupt, report stream,
 core clock and reset and the scan pins lie on the south edge on Metal2.
 
@@ -86,8 +86,8 @@ conditions below.
    * - supply feed
      - horizontal TopMetal2 straps of the chip every 120 um for each rail, VDD
        from y = 60 um and VSS from y = 120 um of the layout, joined to the
-       block's TopMetal1 straps at each crossing (338 VDD and 324 VSS points)
-     - static IR drop 0.085% per rail (run R7)
+       block's TopMetal1 straps at each crossing (300 VDD and 312 VSS points)
+     - static IR drop 0.083% per rail (run R12)
      - ``signoff/gorgona_ifd.toml``, power sources
    * - input drive
      - ``sg13g2_buf_4`` on each input, clock inputs included
@@ -139,7 +139,7 @@ The block has full scan in eight chains. Chain k shifts from ``scan_in[k]`` to
 of one clock, so no chain needs a lock-up latch, and no chain inverts. The
 macros are not in the chains.
 
-.. list-table:: Scan chains of run R7, four lanes
+.. list-table:: Scan chains of run R12
    :header-rows: 1
 
    * - Chain
@@ -147,16 +147,16 @@ macros are not in the chains.
      - Output
      - Clock
      - Registers
-   * - 0 to 4
-     - ``scan_in[0]`` to ``scan_in[4]``
-     - ``scan_out[0]`` to ``scan_out[4]``
+   * - 0, 1, 3, 4
+     - ``scan_in[k]``
+     - ``scan_out[k]``
      - ``clk_core``
-     - 1,162 each
-   * - 5
-     - ``scan_in[5]``
-     - ``scan_out[5]``
+     - 1,058 each
+   * - 2, 5
+     - ``scan_in[k]``
+     - ``scan_out[k]``
      - ``clk_core``
-     - 1,163
+     - 1,059 each
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -168,7 +168,7 @@ macros are not in the chains.
      - ``HCLK``
      - 1,551
 
-The chains hold 8,660 registers. Chain 7 is the longest, so a full load takes
+The chains hold 8,037 registers. Chain 7 is the longest, so a full load takes
 1,551 shift cycles (62 us at 25 MHz). The lengths follow from the final
 netlist. ``make scan-chains`` prints each chain's ports, length and clock, and
 fails when a chain's clock differs from the flow settings or a register is on
@@ -310,7 +310,7 @@ slow corner is more than twice the fast one, one set of numbers cannot serve
 both corners, and each corner has its own file. The arrivals are written at the
 head of the port delays in each file.
 
-.. list-table:: Mean clock arrival at the registers, ns, early and late, run R7, four lanes
+.. list-table:: Mean clock arrival at the registers, ns, early and late, run R12
    :header-rows: 1
 
    * - Clock
@@ -319,20 +319,20 @@ head of the port delays in each file.
      - Typical
      - Fast
    * - ``clk_core``
-     - 6,973
-     - 1.872, 2.109
-     - 1.179, 1.334
-     - 0.796, 0.905
+     - 6,350
+     - 1.728, 1.964
+     - 1.078, 1.232
+     - 0.711, 0.816
    * - ``clk_sample``
      - 136
-     - 0.656, 0.747
-     - 0.415, 0.476
-     - 0.280, 0.323
+     - 0.665, 0.754
+     - 0.418, 0.476
+     - 0.283, 0.324
    * - ``HCLK``
      - 1,551
-     - 0.997, 1.134
-     - 0.631, 0.722
-     - 0.425, 0.488
+     - 1.118, 1.267
+     - 0.704, 0.802
+     - 0.472, 0.541
 
 At chip level the block is timed from its Liberty views. Their setup, hold and
 clock-to-output arcs are measured from the clock pins with the block's clock

@@ -112,3 +112,47 @@ area after scan and repair.
      - 
      - 
      - `extra rules <r08_extra_drc.rst>`_
+   * - R9
+     - see record
+     - testbench at three lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `three-lane testbench <r09_bench_three_lanes.rst>`_
+   * - R10
+     - 96c441e
+     - GDS, sign-off timing, three lanes
+     - +0.972
+     - 0.000
+     - +0.084
+     - 0
+     - 
+     - 38,238 synthesized
+     - 
+     - `three lanes <r10_three_lanes.rst>`_
+   * - R11
+     - 95a65c1
+     - GDS, sign-off layout checks
+     - +1.568
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 47,358 placed
+     - 882,568
+     - `three lanes <r10_three_lanes.rst>`_
+   * - R12
+     - e63e9b3
+     - GDS, full sign-off, PASS
+     - +1.568
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 47,358 placed
+     - 882,568
+     - `sign-off at three lanes <r12_signoff_three_lanes.rst>`_
