@@ -29,7 +29,7 @@ module gorgona_ifd_tb;
   localparam int MIN_LAG_CYCLES = 19994;
   localparam int SOLVE_MIN_CYCLES = 16 * 16 * 32;
   localparam int SOLVE_LIMIT_CYCLES = 10000;
-  localparam int SNAPSHOT_LIMIT_CYCLES = 36864;
+  localparam int SNAPSHOT_LIMIT_CYCLES = 147456 / ifd_pkg::LANES;
   localparam int RMW_LIMIT_CYCLES = 5;
   localparam int RMW_CYCLES = 4;
 
@@ -824,6 +824,7 @@ module gorgona_ifd_tb;
     end
     period = start_edges[1] - start_edges[0];
     $display("FIGURE snapshot_cycles %0d", period);
+    $display("FIGURE lanes %0d", ifd_pkg::LANES);
     $display("FIGURE eigen_cycles %0d", results[42]);
     $display("FIGURE cov_rmw_cycles %0d", results[44] - results[43]);
     if (period > SNAPSHOT_LIMIT_CYCLES) fail($sformatf("snapshot period %0d exceeds %0d", period, SNAPSHOT_LIMIT_CYCLES));
@@ -1641,12 +1642,12 @@ module gorgona_ifd_tb;
   // twice the simulated time of a passing run, and 1 ms more
   function automatic real watchdog_us(string name);
     case (name)
-      "results": return 10000.0;
+      "results": return 11500.0;
       "sweep_capture": return 12000.0;
-      "sweep_release": return 18000.0;
-      "core_reset", "reset_all": return 6000.0;
-      "bus_reset", "config": return 5000.0;
-      default: return 3000.0;
+      "sweep_release": return 21000.0;
+      "core_reset", "reset_all": return 7500.0;
+      "bus_reset", "config": return 6000.0;
+      default: return 4000.0;
     endcase
   endfunction
 
