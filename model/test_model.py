@@ -238,6 +238,8 @@ def test_run_rejects_bad_use():
 # throughput figures
 
 def test_phase_cycles():
+    assert ifd_model.lag_phase_cycles(3) == 33067
+    assert ifd_model.cov_phase_cycles(3) == 5896
     assert ifd_model.lag_phase_cycles(4) == 24704
     assert ifd_model.cov_phase_cycles(4) == 4352
 
