@@ -110,6 +110,19 @@ def case_sparse():
     return 64, 2, 20, snapshots
 
 
+def case_faint():
+    # one sample in twenty with parts of at most 3 leaves C between -1 and 2, and the third
+    # iteration's first product is (0, -4096), whose tag rests on the imaginary part alone
+    rng = random.Random(40)
+    samples = []
+    for _ in range(ifd_model.SNAPSHOT):
+        if rng.randrange(20) == 0:
+            samples.append(pack(rng.randint(-3, 3), rng.randint(-3, 3)))
+        else:
+            samples.append(0)
+    return 64, 0, 0, [(samples, 0)]
+
+
 def gain_snapshots():
     return ds_run(seed=63, period=63, chip=3, phasor=(180, -250), sigma=320, phases=[0, 1])
 
@@ -145,6 +158,8 @@ CASES = [
      "equal F at two lag pairs, a plateau, T on a value equal to Ftop >> 1, five local maxima"),
     ("sparse", case_sparse,
      "three impulses per snapshot, three local maxima, five empty slots"),
+    ("faint", case_faint,
+     "sparse input of at most 3 per part, C from -1 to 2, the first product of iteration 3 is (0, -4096)"),
     ("gain64", case_gain64,
      "P 63 with code phase 1 (M 8 and 7), unity gain, pair of gain100"),
     ("gain100", case_gain100,

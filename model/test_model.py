@@ -224,6 +224,15 @@ def test_single_snapshot(results):
     assert result["L"] == 5
 
 
+def test_faint_input(results):
+    result = results["faint"]
+    assert result["eC"] == 0
+    assert {part for row in result["C"] for value in row for part in value} == {-1, 0, 1, 2}
+    first = result["y"][2][0]
+    assert first == (0, -4096)
+    assert bl(first[1]) == max(bl(part) for part in first) == 12
+
+
 def test_run_rejects_bad_use():
     run = ifd_model.Run(64, 1, 0)
     with pytest.raises(ValueError):
