@@ -1684,7 +1684,7 @@ module gorgona_ifd_tb;
     checks_on = 1'b1;
 
     case (test_name)
-      "results": test_results(names.size() > 0 ? names : '{"ds_p32_phase", "gain64", "gain100", "saturation", "ties"});
+      "results": test_results(names.size() > 0 ? names : '{"ds_p32_phase", "gain64", "gain100", "saturation", "ties", "faint"});
       "workload": test_workload(names.size() > 0 ? names[0] : "ds_p40");
       "sample_reset": test_sample_reset("single", "sample_restart");
       "core_reset": test_core_reset("single");
