@@ -708,14 +708,47 @@ module gorgona_ifd_tb;
     if (irq !== 1'b0) fail("irq stays high after DONE and ABORT are cleared");
   endtask
 
-  // one complete run of the loaded case
-  task automatic run_case(logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN);
+  task automatic save_results();
     for (int k = 0; k < RESULT_WORDS; k++) previous_results[k] = results[k];
-    start_run(ctrl);
+  endtask
+
+  // the rest of a started run, fed and waited for
+  task automatic finish_run(logic [31:0] ctrl, int snapshots);
     fork
       feed_run();
-      wait_done(ctrl, case_snapshots);
+      wait_done(ctrl, snapshots);
     join
+  endtask
+
+  // results and report checked, then DONE and ABORT cleared
+  task automatic check_run();
+    read_results();
+    check_results();
+    check_report();
+    clear_flags();
+  endtask
+
+  // a run whose report the receiver holds back
+  task automatic run_report_held(logic [31:0] ctrl);
+    start_run(ctrl);
+    ready_mode = READY_HELD;
+    rpt_ready = 1'b0;
+    finish_run(ctrl, 1);
+  endtask
+
+  // the first samples of snapshot 0, after which the source stops
+  task automatic send_partial(int count);
+    bit complete;
+    feed_limit = count;
+    send_snapshot(0, complete);
+    feed_limit = SAMPLES;
+  endtask
+
+  // one complete run of the loaded case
+  task automatic run_case(logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN);
+    save_results();
+    start_run(ctrl);
+    finish_run(ctrl, case_snapshots);
     read_results();
     check_results();
     if (ctrl[2]) check_report();
@@ -795,7 +828,7 @@ module gorgona_ifd_tb;
         run_case();
       end else begin
         logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
-        for (int w = 0; w < RESULT_WORDS; w++) previous_results[w] = results[w];
+        save_results();
         start_run(ctrl);
         fork
           feed_run();
@@ -805,10 +838,7 @@ module gorgona_ifd_tb;
             wait_done(ctrl, 0);
           end
         join
-        read_results();
-        check_results();
-        check_report();
-        clear_flags();
+        check_run();
       end
     end
   endtask
@@ -863,19 +893,11 @@ module gorgona_ifd_tb;
     // during capture: the partial snapshot is dropped, the run goes on with a new one
     load_case(single);
     start_run(ctrl);
-    feed_limit = 200;
-    send_snapshot(0, complete);
-    feed_limit = SAMPLES;
+    send_partial(200);
     sample_reset_with_access(STATUS_RUN);
     wait_ready(200, "after a sample reset in capture");
-    fork
-      feed_run();
-      wait_done(ctrl, 1);
-    join
-    read_results();
-    check_results();
-    check_report();
-    clear_flags();
+    finish_run(ctrl, 1);
+    check_run();
 
     // during processing: the core ends the snapshot and the next waits for the release
     load_case(pair);
@@ -897,10 +919,7 @@ module gorgona_ifd_tb;
       end
       wait_done(ctrl, 2);
     join
-    read_results();
-    check_results();
-    check_report();
-    clear_flags();
+    check_run();
   endtask
 
   // core reset held while the bus looks at it, then START in the first cycle after its release
@@ -929,29 +948,18 @@ module gorgona_ifd_tb;
     wait_core_seen();
   endtask
 
-  // a snapshot begun after the run's last one was taken, which the block must ignore
-  task automatic offer_after_last(int count);
+  // samples sent whatever smp_ready says, as by a channelizer that begins a snapshot after the run's last one
+  // (with_start 1) or goes on with one that the block gave up, and which the block must ignore
+  task automatic offer_samples(int count, bit with_start);
     sample_align();
     for (int n = 0; n < count; n++) begin
       smp_valid = 1'b1;
-      smp_start = (n == 0);
+      smp_start = with_start && (n == 0);
       smp_data = random_next();
       sample_wait(1);
     end
     smp_valid = 1'b0;
     smp_start = 1'b0;
-  endtask
-
-  // the channelizer goes on with a snapshot that the block gave up, whatever smp_ready says
-  task automatic resume_snapshot(int count);
-    sample_align();
-    repeat (count) begin
-      smp_valid = 1'b1;
-      smp_start = 1'b0;
-      smp_data = random_next();
-      sample_wait(1);
-    end
-    smp_valid = 1'b0;
     smp_data = 24'h0;
   endtask
 
@@ -960,7 +968,7 @@ module gorgona_ifd_tb;
   task automatic resume_into_run(logic [31:0] ctrl, int remaining);
     fork
       begin
-        resume_snapshot(remaining + 200);
+        offer_samples(remaining + 200, 1'b0);
         feed_run();
       end
       begin
@@ -975,17 +983,30 @@ module gorgona_ifd_tb;
     clear_flags();
   endtask
 
+  // an undisturbed run gives the core cycles from the end of capture to DONE and those of the solve
+  longint run_length;
+  int solve_length;
+
+  task automatic reference_run(string name, logic [31:0] ctrl);
+    load_case(name);
+    run_case(ctrl);
+    run_length = done_stamp - capture_end_stamp;
+    solve_length = results[42];
+  endtask
+
+  // a run of one snapshot, left halfway through its solve
+  task automatic run_into_solve(logic [31:0] ctrl);
+    bit complete;
+    start_run(ctrl);
+    send_snapshot(0, complete);
+    core_wait(int'(run_length) - solve_length / 2 - 200);
+  endtask
+
   task automatic test_core_reset(string single);
     logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
     bit complete;
-    longint total;
-    int solve_cycles;
 
-    // a reference run, for the length of each phase
-    load_case(single);
-    run_case(ctrl);
-    total = done_stamp - capture_end_stamp;
-    solve_cycles = results[42];
+    reference_run(single, ctrl);
 
     // core reset after a completed run
     hclk_align();
@@ -1004,9 +1025,7 @@ module gorgona_ifd_tb;
     send_snapshot(0, complete);
     wait_ready(40000, "for the second of sixteen snapshots");
     expect_status(STATUS_RUN, 32'h1F, "after the first of sixteen snapshots");
-    feed_limit = 200;
-    send_snapshot(0, complete);
-    feed_limit = SAMPLES;
+    send_partial(200);
     core_reset_with_access(1'b0);
     clear_flags();
     load_case(single);
@@ -1014,9 +1033,7 @@ module gorgona_ifd_tb;
 
     // during capture
     start_run(ctrl);
-    feed_limit = 300;
-    send_snapshot(0, complete);
-    feed_limit = SAMPLES;
+    send_partial(300);
     core_reset_with_access(1'b0);
     clear_flags();
 
@@ -1029,10 +1046,8 @@ module gorgona_ifd_tb;
     run_case(ctrl);
 
     // during the solve: nothing of the run reaches the result registers
-    start_run(ctrl);
-    send_snapshot(0, complete);
-    core_wait(int'(total) - solve_cycles / 2 - 200);
-    for (int k = 0; k < RESULT_WORDS; k++) previous_results[k] = results[k];
+    run_into_solve(ctrl);
+    save_results();
     core_reset_with_access(1'b0);
     hclk_wait(400);
     for (int k = 0; k < RESULT_WORDS; k++) ahb_expect(ADDR_RESULT + 12'(4 * k), previous_results[k]);
@@ -1040,13 +1055,7 @@ module gorgona_ifd_tb;
     run_case(ctrl);
 
     // during the report, which goes on
-    start_run(ctrl);
-    ready_mode = READY_HELD;
-    rpt_ready = 1'b0;
-    fork
-      feed_run();
-      wait_done(ctrl, 1);
-    join
+    run_report_held(ctrl);
     read_results();
     check_results();
     core_reset_with_access(1'b1);
@@ -1084,20 +1093,12 @@ module gorgona_ifd_tb;
 
   task automatic test_bus_reset(string single);
     logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
-    bit complete;
-    longint total;
-    int solve_cycles;
 
-    load_case(single);
-    run_case(ctrl);
-    total = done_stamp - capture_end_stamp;
-    solve_cycles = results[42];
+    reference_run(single, ctrl);
 
     // during capture
     start_run(ctrl);
-    feed_limit = 250;
-    send_snapshot(0, complete);
-    feed_limit = SAMPLES;
+    send_partial(250);
     fork
       bus_reset_with_access(case_gain);
       expect_capture_stopped(10);
@@ -1107,33 +1108,19 @@ module gorgona_ifd_tb;
     resume_into_run(ctrl, SAMPLES - 250);
 
     // during the solve: the run is aborted and no results arrive
-    start_run(ctrl);
-    send_snapshot(0, complete);
-    core_wait(int'(total) - solve_cycles / 2 - 200);
+    run_into_solve(ctrl);
     bus_reset_with_access(case_gain);
     ready_low_expected = 1'b1;
     report_allowed = 1'b0;
-    core_wait(solve_cycles + 2000);
+    core_wait(solve_length + 2000);
     expect_status(32'h0, 32'h1F, "after HRESETn met a run");
     check_results_cleared("after HRESETn met a run");
     start_run(ctrl);
-    fork
-      feed_run();
-      wait_done(ctrl, 1);
-    join
-    read_results();
-    check_results();
-    check_report();
-    clear_flags();
+    finish_run(ctrl, 1);
+    check_run();
 
     // during the report: rpt_valid falls and the report ends
-    start_run(ctrl);
-    ready_mode = READY_HELD;
-    rpt_ready = 1'b0;
-    fork
-      feed_run();
-      wait_done(ctrl, 1);
-    join
+    run_report_held(ctrl);
     hclk_wait(30);
     if (rpt_valid !== 1'b1) fail("rpt_valid is low with a report due");
     bus_reset_with_access(case_gain);
@@ -1173,7 +1160,6 @@ module gorgona_ifd_tb;
 
   task automatic test_reset_all(string single, string pair);
     logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
-    bit complete;
     int point;
 
     load_case(single);
@@ -1208,7 +1194,6 @@ module gorgona_ifd_tb;
   // scan capture, with each reset acting without its synchronizer
   task automatic scan_capture(string single);
     logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
-    bit complete;
 
     load_case(single);
     scan_mode = 1'b1;
@@ -1219,25 +1204,15 @@ module gorgona_ifd_tb;
 
     // a lone sample reset in capture drops the partial snapshot and the run goes on
     start_run(ctrl);
-    feed_limit = 150;
-    send_snapshot(0, complete);
-    feed_limit = SAMPLES;
+    send_partial(150);
     sample_reset_pulse(2);
     wait_ready(200, "after a sample reset in scan capture");
-    fork
-      feed_run();
-      wait_done(ctrl, 1);
-    join
-    read_results();
-    check_results();
-    check_report();
-    clear_flags();
+    finish_run(ctrl, 1);
+    check_run();
 
     // a core reset aborts the run, and START in the first cycle after its release is taken
     start_run(ctrl);
-    feed_limit = 300;
-    send_snapshot(0, complete);
-    feed_limit = SAMPLES;
+    send_partial(300);
     hclk_align();
     #0 rst_core_n = 1'b0;
     expect_capture_stopped(6);
@@ -1247,14 +1222,8 @@ module gorgona_ifd_tb;
     arm_run(ctrl);
     ahb_write(ADDR_START, 32'h1);
     expect_status(STATUS_RUN, 32'h1F, "after START in the first cycle after a core reset in scan capture");
-    fork
-      feed_run();
-      wait_done(ctrl, 1);
-    join
-    read_results();
-    check_results();
-    check_report();
-    clear_flags();
+    finish_run(ctrl, 1);
+    check_run();
     scan_mode = 1'b0;
   endtask
 
@@ -1351,10 +1320,7 @@ module gorgona_ifd_tb;
         end
         wait_done(ctrl, 2);
       join
-      read_results();
-      check_results();
-      check_report();
-      clear_flags();
+      check_run();
       note($sformatf("the buffer comes back %0d sample cycles after capture", release_delay));
     end
     for (int domain = 0; domain < 3; domain++)
@@ -1386,7 +1352,7 @@ module gorgona_ifd_tb;
     fork
       begin
         feed_run();
-        offer_after_last(200);
+        offer_samples(200, 1'b1);
       end
       begin
         // IRQ_EN applies at once, RPT_EN at the next START
@@ -1400,17 +1366,14 @@ module gorgona_ifd_tb;
         wait_done(ctrl, case_snapshots);
       end
     join
-    read_results();
-    check_results();
-    check_report();
-    clear_flags();
+    check_run();
 
     // the next START takes the values written during the run, and the snapshot begun after the last one
     // of the previous run goes on across it
     load_case(second);
     fork
       begin
-        resume_snapshot(SAMPLES);
+        offer_samples(SAMPLES, 1'b0);
         feed_run();
       end
       begin
@@ -1447,7 +1410,6 @@ module gorgona_ifd_tb;
   task automatic test_bus_errors(string single);
     logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
     logic [31:0] value;
-    bit complete;
 
     check_reset_values();
     for (int k = 45; k < 64; k++) ahb_expect(ADDR_RESULT + 12'(4 * k), 32'h0);
@@ -1550,10 +1512,7 @@ module gorgona_ifd_tb;
         ahb_write(ADDR_START, 32'h1, 1'b1);
       end
     join
-    read_results();
-    check_results();
-    check_report();
-    clear_flags();
+    check_run();
 
     // START while the core is in reset
     hclk_align();
@@ -1573,13 +1532,7 @@ module gorgona_ifd_tb;
     int stall_start;
 
     load_case(single);
-    start_run(ctrl);
-    ready_mode = READY_HELD;
-    rpt_ready = 1'b0;
-    fork
-      feed_run();
-      wait_done(ctrl, 1);
-    join
+    run_report_held(ctrl);
     read_results();
     check_results();
 
