@@ -7,6 +7,7 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 export PNR_HOOKS = tools/pnr_hooks.tcl
 EQUIV_RUN = tools/equiv.sh
+MUTANT_EQUIV_RUN = tools/mutant_equiv.sh
 
 # the router's database format is its own, so pictures are drawn from DEF by OpenROAD
 IMAGE_RUN = openroad -no_init -no_splash -exit
