@@ -40,7 +40,7 @@ export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place detail check equiv clean-flow versions FORCE \
-	model-test bench early ci picture routed-picture drc-extra cts groute route final gds signoff
+	model-test bench mutant-equiv early ci picture routed-picture drc-extra cts groute route final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -249,6 +249,14 @@ model-test:
 	$(PYTEST) model/test_model.py
 	python3 model/gen_cases.py --check
 
+# mutant survivors that no test can tell from the design, each proved equal to it on a patched copy of
+# the RTL, and a mutant that the faint case kills, which the proof must find different
+EQUAL_MUTANTS = peak_clear_in_idle run_nlog_in_idle
+export MUTANT_DIR = $(BUILD)/mutants
+mutant-equiv: $(KIT)/manifest.txt
+	for mutant in $(EQUAL_MUTANTS); do $(MUTANT_EQUIV_RUN) tests/own/mutant_$$mutant.patch || exit 1; done
+	scripts/expect_failure.sh "eigen_length_im_bit11, differs" $(MUTANT_EQUIV_RUN) tests/own/mutant_eigen_length_im_bit11.patch
+
 # sign-off checks that need only the sources
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 SIGNOFF_JOBS ?= 8
@@ -277,8 +285,8 @@ signoff: final gds handoff
 early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
-# continuous integration: model, bench, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench detail check equiv early
+# continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
+CI_STAGES = model-test bench mutant-equiv detail check equiv early
 ci:
 	@passed=0; failed=0; \
 	for stage in $(CI_STAGES); do \
