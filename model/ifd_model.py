@@ -318,7 +318,8 @@ def lag_phase_cycles(lanes):
 
 def cov_phase_cycles(lanes, windows=MAX_WINDOWS):
     sets = -(-DIM // lanes)
-    fill = -(-lanes * windows // 2)
+    # the caches of a set fill in 32 cycles from both read ports, 48 with five lanes
+    fill = 48 if lanes > 4 else 32
     return sets * (fill + DIM * windows)
 
 

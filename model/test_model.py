@@ -248,9 +248,10 @@ def test_run_rejects_bad_use():
 
 def test_phase_cycles():
     assert ifd_model.lag_phase_cycles(3) == 33067
-    assert ifd_model.cov_phase_cycles(3) == 5896
+    assert ifd_model.cov_phase_cycles(3) == 5984
     assert ifd_model.lag_phase_cycles(4) == 24704
     assert ifd_model.cov_phase_cycles(4) == 4352
+    assert ifd_model.cov_phase_cycles(5) == 7 * (48 + 512)
 
 
 # case files

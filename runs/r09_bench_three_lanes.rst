@@ -53,7 +53,7 @@ run of their own on the same sources, because ``make bench`` leaves them out
      - 24.4
      - 40
 
-The model tests also hold the three-lane phase lengths (33,067 and 5,896
+The model tests also hold the three-lane phase lengths (33,067 and 5,984
 cycles), and the watchdogs were raised to twice each run's simulated time at
 three lanes and 1 ms more.
 
