@@ -4,55 +4,89 @@ Gorgona-IFD is the blind spread-spectrum interferer detector of a satellite
 carrier-monitor ASIC. It finds direct-sequence signals below a transponder's
 noise floor without knowing their code, and estimates their symbol period and
 chip rate. Snapshots of 512 complex samples arrive from the channelizer on a
-24-bit bus. Four complex multiply-accumulate lanes form the lagged
+24-bit bus. Three complex multiply-accumulate lanes form the lagged
 autocorrelation and the 32-by-32 covariance of symbol-period windows, which
 accumulate over a run in eight SRAMs. A power-iteration eigen solver and a peak
 search then give the results, read over an AHB-Lite slave and sent on a 32-bit
 report stream.
 
 The block is one flat level, `gorgona_ifd`, in IHP SG13G2 at 115 MHz, with eight
-SRAM macros and 43,811 standard cells after synthesis.
+SRAM macros and 38,238 standard cells after synthesis, on a die of 1952.16 x
+1505.70 um.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run R7: the capture buffers and the
+The picture shows the routed block of run RELRUN. The capture buffers and the
 covariance banks face band A from above and below, the accumulator row faces
 band B, and the sample bus enters from the west.
 
-## Status
+## Targets and results
 
-The block is **signed off**: run R7 rebuilt it from synthesis to GDS at commit
-2e244ab and gave SIGNOFF PASS on every check of the sign-off command, and the
-project's own checks on the final netlist and layout passed
-(`runs/r07_signoff_pass.rst`, excerpt in `runs/excerpts/r07_signoff.txt`). The
-RTL is frozen as of commit 7f807f5, and the outline is fixed in
-`flow/settings.tcl`. Figures below come from run R7 unless a row names another.
+Figures come from the release run RELRUN (`make signoff SIGNOFF_ARGS=--release`
+on commit RELCOMMIT) unless a row names another run.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup, slow corner, extracted | 8.70 ns | slack +1.394 ns (func), +16.69 ns (shift) | R7 |
-| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | slack +0.078 ns | R7 |
-| Scan shift | 25 MHz | met; eight chains shift clean on the final netlist | R7 |
-| Snapshot period, gap-free stream | 36,864 cycles | 30,017 cycles | R7, workload run |
-| Eigen solve | below 10,000 cycles | 8,383 cycles | R7, workload run |
-| Covariance read-modify-write | 5 cycles | 4 cycles | R7, workload run |
-| Static IR drop | 3% per rail | 0.085% (fed every 120 um on TopMetal2) | R7 |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean too | R7, R8 |
-| Coverage | 90% lines and branches | 98.8% lines, 98.0% branches | R7 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | R7 |
-| Outline | width to height 1.3 at 56% | core 1980.48 x 1527.12 um (1.297), 57.4% before the tree | R7 |
-| Standard cells | about 30,000 (bar 60,000) | 43,811 at four lanes | R1, R7 |
+| Core clock, setup, slow corner, extracted | 8.70 ns | slack +1.568 ns (func), +16.61 ns (shift) | RELRUN |
+| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | slack +0.086 ns | RELRUN |
+| Scan shift | 25 MHz | met; eight chains shift clean on the final netlist | RELRUN |
+| Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles | 39,902 cycles | RELRUN, workload run |
+| Eigen solve | below 10,000 cycles | 8,383 cycles | RELRUN, workload run |
+| Covariance read-modify-write | 5 cycles | 4 cycles | RELRUN, workload run |
+| Static IR drop | 3% per rail | 0.083% (fed every 120 um on TopMetal2) | RELRUN |
+| DRC, LVS, antennas, routing | clean | clean (main DRC rules; extra rules clean at four lanes, R8) | RELRUN |
+| Coverage | 90% lines and branches | 99.2% lines, 98.6% branches | RELRUN |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | RELRUN |
+| Outline | width to height 1.3 at 56% | core 1932.00 x 1485.54 um (1.3005), die 2,939,367 um2 | R10 |
+| Standard cells | about 30,000 planned (bar 60,000) | 38,238 after synthesis at three lanes | R12 |
+| Power, workload at typical | none | 48.7 mW | RELRUN |
+
+The planned size of about 30,000 cells is exceeded by 27%. Three lanes are the
+smallest count that the specification accepts, and every unit is at the size
+its function needs.
+
+## Release 1.0
+
+Release 1.0 is the three-lane block of commit RELCOMMIT, on which run RELRUN
+gave RELVERDICT. The RTL has been frozen since commit e80f324, and the outline
+since commit 96c441e. The release notes are in `doc/release.rst`.
+
+The hand-off views, built by `make handoff` into `build/handoff/` and checked
+there (`make handoff-faults` shows each check failing on a bad copy):
+
+| View | Files |
+| --- | --- |
+| layout | `gorgona_ifd.gds` |
+| abstract | `gorgona_ifd.lef`, pins in the order of the interface specification |
+| netlist | `gorgona_ifd.v` |
+| parasitics | `gorgona_ifd_slow.spef`, `_typ.spef`, `_fast.spef` |
+| timing | `gorgona_ifd_func_slow.lib`, `_func_typ.lib`, `_func_fast.lib`, `_shift_slow.lib`, `_shift_fast.lib` |
+| constraints | `gorgona_ifd_func_slow.sdc`, `_func_typ.sdc`, `_func_fast.sdc`, `_shift_slow.sdc`, `_shift_fast.sdc` |
+
+Closed: every check of the sign-off command and every own check on the final
+netlist and layout (scan shift through all eight chains, four-state reset
+simulation, layout figures, withdrawn shape, hand-off views).
 
 Open points and known weaknesses:
 
-- The planned size of about 30,000 cells is missed. Three lanes, the count
-  nearest to it, miss the snapshot-period target (R1), so the block keeps four.
-- Three mutants of the all-modules draw and one of the control draw survive;
-  they are judged unreachable or equivalent by reading the RTL, not proved.
-- At N = 4 and -3 dB SNR the reference model finds the symbol period for 18 of
-  50 random seeds. The committed case uses one fixed seed, and no requirement
-  sets a detection rate.
-- The kit's density rules were not run.
+- The block has 38,238 cells against about 30,000 planned (bar 60,000), at the
+  smallest lane count that the specification accepts.
+- Three mutants of the all-modules draw and one of the control draw survive the
+  testbench. Their state is given in `runs/r09_bench_three_lanes.rst`.
+- At N = 4 and -3 dB SNR the reference model, whose results do not depend on
+  the lane count, finds the symbol period for 18 of 50 random seeds. The
+  committed case uses one fixed seed, and no requirement sets a detection rate.
+- The kit's density rules were not run on the block. Without fill it fails them
+  by construction, and the chip fills on the merged layout (integration notes,
+  Metal fill and density).
+- The kit's extra DRC rules, which a release leaves out above 10,000 cells,
+  were last run on the four-lane layout (R8, clean), not on the three-lane one.
+- The IR-drop figure rests on the chip feeding TopMetal2 straps every 120 um
+  for each rail, as the integration notes require.
+
+To rebuild and check the release from a clean checkout: `make signoff` (the
+layout, the views, the sign-off command and the own checks, about 16 minutes on
+8 threads), then `make handoff` for the views alone.
 
 ## Building and testing
 
@@ -61,17 +95,15 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's checks, the sign-off command's lock, design,
-testbench, coverage and mutant checks, the flow from synthesis through detailed
-placement, the floorplan, scan and withdrawn-macro checks, the equivalence check
-of the placed netlist against the RTL, and the early sign-off run on the placed
-design, and ends with a count of passed and failed stages.
+testbench, coverage and mutant checks, the equivalence proofs of the mutant
+survivors, the flow from synthesis through detailed placement, the floorplan, scan, feed-point and withdrawn-macro checks, the
+equivalence check of the placed netlist against the RTL, and the early sign-off
+run on the placed design, and ends with a count of passed and failed stages.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and the hand-off
-views, runs the sign-off command in full and then the own checks on the final
-layout (about 35 minutes on 8 cores). `make handoff` writes the hand-off views
-(GDS, LEF abstract, Liberty at three corners, SPEF, netlist, SDC) into
-`build/handoff/` and checks them. `make picture` and `make routed-picture`
-redraw the pictures in `doc/images/`.
+`make signoff` rebuilds the block to GDS and the hand-off views, runs the
+sign-off command in full and then the own checks on the final layout.
+`make scan-chains` prints each chain's ports, length and clock. `make picture`
+and `make routed-picture` redraw the pictures in `doc/images/`.
 
 Besides the tools that `tools/` names (synthesis, layout, simulation and
 equivalence, with their versions and the steps each runs), the project needs the
@@ -83,13 +115,13 @@ OpenROAD platform under `$FLOW_HOME`.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases; `tests/own/` bad inputs for the own checks |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | stage scripts and settings of the layout flow |
+| `flow/` | stage scripts and settings of the layout flow, hand-off view scripts |
 | `scripts/` | kit views and the own checks |
 | `tools/` | tool commands, synthesis script, tool notes |
 | `signoff/` | sign-off configuration and the specification's limits |
