@@ -112,8 +112,13 @@ a difference at the ports, and the reading is no proof. The proof in
 ``ifd_core`` came out different, which is to be expected at that scope: the
 lanes' operand registers load in every cycle and take other values in
 WAIT_FULL, so a proof would have to follow the lane pipelines and the length of
-an abort, which is free there. A proof at the top, with the reset lengths of
-the specification, was not made.
+an abort, which is free there. A second proof in ``ifd_core`` that follows the
+sequencer's mode and state and every pipeline, accumulator and holding-control
+register of the three lanes (``tests/own/mutant_mode_lag_in_wait.patch``, run
+by ``make mutant-equiv EQUAL_MUTANTS=mode_lag_in_wait MUTANT_WALL=900``, 2,834
+registers) ended undecided after 900 s in frame 2, so it settles nothing. A
+proof at the top, with the reset lengths of the specification, was not made.
+The survivor stays open.
 
 Not run here: the gate-level runs of the bench at three lanes, and the full
 sign-off. ``runs/signoff.csv`` still records the four-lane snapshot period

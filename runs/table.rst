@@ -156,3 +156,14 @@ area after scan and repair.
      - 47,358 placed
      - 882,568
      - `sign-off at three lanes <r12_signoff_three_lanes.rst>`_
+   * - R13
+     - e63e9b3
+     - GDS, extra DRC rules
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `extra rules at three lanes <r13_extra_drc.rst>`_

@@ -1,0 +1,147 @@
+Gorgona-IFD release 1.0
+=======================
+
+Release 1.0 of Gorgona-IFD is the three-lane block ``gorgona_ifd`` in IHP
+SG13G2 at 115 MHz, with eight SRAM macros of the kit, signed off by run R12 on
+commit e63e9b3. Its function and interfaces are given in the
+specification and the interface specification, and what the chip must provide
+in the integration notes.
+
+Contents
+--------
+
+The release is the repository at the commit of its release run. The hand-off views are not
+committed, because they are rebuilt from it: ``make signoff`` builds the block
+from synthesis to GDS and the views, and runs the sign-off command and the own
+checks, and ``make handoff`` builds and checks the views alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, frozen since commit e80f324
+     - ``rtl/``
+   * - testbench and reference model
+     - ``tb/``, ``model/``, ``tests/cases/``
+   * - constraints, functional and shift
+     - ``constraints/``
+   * - layout flow and settings, outline frozen since commit 96c441e
+     - ``flow/``
+   * - sign-off configuration and limits
+     - ``signoff/``
+   * - run table, run records and recorded figures
+     - ``runs/``
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files in ``build/handoff/``
+     - Target
+   * - layout
+     - ``gorgona_ifd.gds``
+     - ``handoff-gds``
+   * - abstract
+     - ``gorgona_ifd.lef``
+     - ``handoff-lef``
+   * - netlist
+     - ``gorgona_ifd.v``
+     - ``handoff-netlist``
+   * - parasitics
+     - ``gorgona_ifd_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - ``handoff-spef``
+   * - timing, functional
+     - ``gorgona_ifd_func_slow.lib``, ``_func_typ.lib``, ``_func_fast.lib``
+     - ``handoff-liberty``
+   * - timing, shift
+     - ``gorgona_ifd_shift_slow.lib``, ``_shift_fast.lib``
+     - ``handoff-liberty``
+   * - constraints
+     - ``gorgona_ifd_func_slow.sdc``, ``_func_typ.sdc``, ``_func_fast.sdc``,
+       ``_shift_slow.sdc``, ``_shift_fast.sdc``
+     - ``handoff-sdc``
+
+``make handoff`` checks every view against the final database and the
+interface specification, and ``make handoff-faults`` shows each of those
+checks failing on a bad copy of one view. What each check covers is listed in
+the integration notes (Hand-off views).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - setup slack, func, slow corner
+     - 0 ns at 8.70 ns
+     - +1.568 ns
+     - R12
+   * - hold slack, every mode and corner
+     - 0 ns, 50 ps uncertainty
+     - +0.086 ns
+     - R12
+   * - snapshot period
+     - 49,152 cycles
+     - 39,902 cycles
+     - R12
+   * - eigen solve
+     - below 10,000 cycles
+     - 8,383 cycles
+     - R12
+   * - covariance read-modify-write
+     - 5 cycles
+     - 4 cycles
+     - R12
+   * - static IR drop
+     - 3% per rail
+     - 0.083%
+     - R12
+   * - power, workload at typical
+     - 
+     - 48.7 mW
+     - R12
+   * - coverage, lines and branches
+     - 90%
+     - 99.2%, 98.6%
+     - R12
+   * - mutants caught, all modules and control
+     - 26 of 30, 14 of 20
+     - 27 of 30, 19 of 20
+     - R12
+   * - standard cells after synthesis
+     - about 30,000 planned, 60,000 at most
+     - 38,238
+     - R12
+   * - die
+     - width to height 1.3 at 56%
+     - 1952.16 x 1505.70 um
+     - R10
+
+DRC, LVS, antennas and routing are clean, and every check of the sign-off
+command passed. The kit's extra DRC rules, which a release run leaves out above
+10,000 cells, were run on the same GDS in R13 and are clean too. The own checks
+passed on the final netlist and layout: the scan shift through all eight
+chains, the four-state reset simulation, the layout figures, the withdrawn-shape
+check and the hand-off view checks.
+
+Known limitations
+-----------------
+
+- The block has 38,238 standard cells against about 30,000 planned. Three
+  lanes are the smallest count that the specification accepts.
+- Three mutants of the all-modules draw and one of the control draw survive the
+  testbench. The record of run R9 gives the state of each.
+- The kit's density rules were not run on the block, which carries no metal
+  fill. The chip's fill and density check are made on the merged chip layout.
+- The IR-drop figure holds only if the chip feeds TopMetal2 straps every 120 um
+  for each rail over the block's TopMetal1 straps.
+- The reference model finds the symbol period for 18 of 50 random seeds at
+  four snapshots and -3 dB SNR. No requirement sets a detection rate.

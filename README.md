@@ -16,30 +16,30 @@ SRAM macros and 38,238 standard cells after synthesis, on a die of 1952.16 x
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run RELRUN. The capture buffers and the
+The picture shows the routed block of run R12. The capture buffers and the
 covariance banks face band A from above and below, the accumulator row faces
 band B, and the sample bus enters from the west.
 
 ## Targets and results
 
-Figures come from the release run RELRUN (`make signoff SIGNOFF_ARGS=--release`
-on commit RELCOMMIT) unless a row names another run.
+Figures come from the sign-off run R12 (`make signoff SIGNOFF_ARGS=--record` on
+commit e63e9b3, from a clean checkout) unless a row names another run.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup, slow corner, extracted | 8.70 ns | slack +1.568 ns (func), +16.61 ns (shift) | RELRUN |
-| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | slack +0.086 ns | RELRUN |
-| Scan shift | 25 MHz | met; eight chains shift clean on the final netlist | RELRUN |
-| Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles | 39,902 cycles | RELRUN, workload run |
-| Eigen solve | below 10,000 cycles | 8,383 cycles | RELRUN, workload run |
-| Covariance read-modify-write | 5 cycles | 4 cycles | RELRUN, workload run |
-| Static IR drop | 3% per rail | 0.083% (fed every 120 um on TopMetal2) | RELRUN |
-| DRC, LVS, antennas, routing | clean | clean (main DRC rules; extra rules clean at four lanes, R8) | RELRUN |
-| Coverage | 90% lines and branches | 99.2% lines, 98.6% branches | RELRUN |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | RELRUN |
+| Core clock, setup, slow corner, extracted | 8.70 ns | slack +1.568 ns (func), +16.61 ns (shift) | R12 |
+| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | slack +0.086 ns | R12 |
+| Scan shift | 25 MHz | met; eight chains shift clean on the final netlist | R12 |
+| Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles | 39,902 cycles | R12, workload run |
+| Eigen solve | below 10,000 cycles | 8,383 cycles | R12, workload run |
+| Covariance read-modify-write | 5 cycles | 4 cycles | R12, workload run |
+| Static IR drop | 3% per rail | 0.083% (fed every 120 um on TopMetal2) | R12 |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean too | R12, R13 |
+| Coverage | 90% lines and branches | 99.2% lines, 98.6% branches | R12 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | R12 |
 | Outline | width to height 1.3 at 56% | core 1932.00 x 1485.54 um (1.3005), die 2,939,367 um2 | R10 |
 | Standard cells | about 30,000 planned (bar 60,000) | 38,238 after synthesis at three lanes | R12 |
-| Power, workload at typical | none | 48.7 mW | RELRUN |
+| Power, workload at typical | none | 48.7 mW | R12 |
 
 The planned size of about 30,000 cells is exceeded by 27%. Three lanes are the
 smallest count that the specification accepts, and every unit is at the size
@@ -47,8 +47,7 @@ its function needs.
 
 ## Release 1.0
 
-Release 1.0 is the three-lane block of commit RELCOMMIT, on which run RELRUN
-gave RELVERDICT. The RTL has been frozen since commit e80f324, and the outline
+Release 1.0 is the three-lane block signed off by run R12. The RTL has been frozen since commit e80f324, and the outline
 since commit 96c441e. The release notes are in `doc/release.rst`.
 
 The hand-off views, built by `make handoff` into `build/handoff/` and checked
@@ -79,8 +78,6 @@ Open points and known weaknesses:
 - The kit's density rules were not run on the block. Without fill it fails them
   by construction, and the chip fills on the merged layout (integration notes,
   Metal fill and density).
-- The kit's extra DRC rules, which a release leaves out above 10,000 cells,
-  were last run on the four-lane layout (R8, clean), not on the three-lane one.
 - The IR-drop figure rests on the chip feeding TopMetal2 straps every 120 um
   for each rail, as the integration notes require.
 
