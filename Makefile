@@ -197,12 +197,12 @@ handoff-faults: $(HANDOFF)/views.txt $(HANDOFF_WORK)/budgets_func.sdc
 	cat $(FUNC_SLOW_SDC) $(COMMON_SDC) > $(FAULTS_VIEWS)/drive.sdc
 	sed '1i source /opt/signoff/sdc.tcl' $(FUNC_SLOW_SDC) > $(FAULTS_VIEWS)/sourced.sdc
 	sed 's/^set_input_delay -clock clk_sample -max [0-9.]* /set_input_delay {*}[at_mean_arrival clk_sample] -max 5.0 /' \
-	  $(FUNC_SLOW_SDC) > $(FAULTS_VIEWS)/helper.sdc
+	  $(FUNC_SLOW_SDC) > $(FAULTS_VIEWS)/arrival_call.sdc
 	cp $(HANDOFF_WORK)/budgets_func.sdc $(FAULTS_VIEWS)/budgets.sdc
 	sed '0,/^\*END/{/^\*END/d;}' $(SLOW_SPEF) > $(FAULTS_VIEWS)/open.spef
 	for pair in order.lef:$(HANDOFF_LEF) layer.lef:$(HANDOFF_LEF) open.lef:$(HANDOFF_LEF) \
 	  direction.lib:$(FUNC_SLOW_LIB) setup.lib:$(FUNC_SLOW_LIB) drive.sdc:$(FUNC_SLOW_SDC) sourced.sdc:$(FUNC_SLOW_SDC) \
-	  helper.sdc:$(FUNC_SLOW_SDC) budgets.sdc:$(FUNC_SLOW_SDC) open.spef:$(SLOW_SPEF); do \
+	  arrival_call.sdc:$(FUNC_SLOW_SDC) budgets.sdc:$(FUNC_SLOW_SDC) open.spef:$(SLOW_SPEF); do \
 	  ! cmp -s $(FAULTS_VIEWS)/$${pair%%:*} $${pair#*:} || { echo "handoff-faults: $${pair%%:*} changed nothing"; exit 1; }; \
 	done
 	scripts/expect_failure.sh "FAIL  LEF pin order" $(CHECK_VIEWS) $(VIEWS) --lef $(FAULTS_VIEWS)/order.lef
@@ -220,7 +220,7 @@ handoff-faults: $(HANDOFF)/views.txt $(HANDOFF_WORK)/budgets_func.sdc
 	scripts/expect_failure.sh "FAIL  SDC func_slow: .* are not .*source /opt/signoff/sdc.tcl" \
 	  $(CHECK_VIEWS) $(VIEWS) --sdc func_slow=$(FAULTS_VIEWS)/sourced.sdc
 	scripts/expect_failure.sh "FAIL  SDC func_slow: .* are not .*at_mean_arrival" \
-	  $(CHECK_VIEWS) $(VIEWS) --sdc func_slow=$(FAULTS_VIEWS)/helper.sdc
+	  $(CHECK_VIEWS) $(VIEWS) --sdc func_slow=$(FAULTS_VIEWS)/arrival_call.sdc
 	scripts/expect_failure.sh "FAIL  SDC func_slow: .* port delays, .* differ \['smp_data" \
 	  $(CHECK_VIEWS) $(VIEWS) --sdc func_slow=$(FAULTS_VIEWS)/budgets.sdc
 	scripts/expect_failure.sh "FAIL  SPEF slow" $(CHECK_VIEWS) $(VIEWS) --spef slow=$(FAULTS_VIEWS)/open.spef

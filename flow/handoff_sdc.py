@@ -47,7 +47,7 @@ def derive(path, arrivals, root, lines, clocks, objects):
         if line.rstrip().endswith("\\"):
             fail(f"{where}: continued lines are not taken")
 
-        # the project's own files are written in, the sign-off helper is left out
+        # the project's own files are written in, the sign-off command's file is left out
         if words[0] == "source":
             included = Path(words[1])
             if not included.is_absolute():
