@@ -12,9 +12,9 @@ Outline and pins
 ----------------
 
 The block is a rectangle of width to height 1.3. The die measures 1952.16 x
-1505.70 um around a core of 1932.00 x 1485.54 um, and the outline has been fixed
-in the flow settings since the three-lane RTL freeze. The sample bus pins lie on the west edge
-on Metal3, facing the channelizer. The AHB-Lite slave, interrupt, report stream,
+1505.70 um around a core of 1932.00 x 1485.54 um, and the outline has been
+fixed in the flow settings since the three-lane RTL freeze. The sample bus pins
+lie on the west edge on Metal3, facing the channelizer. The AHB-Lite slave, interrupt, report stream,
 core clock and reset and the scan pins lie on the south edge on Metal2.
 
 The floorplan puts the die corner 1.26 um above the layout origin. The abstract

@@ -2,15 +2,15 @@ Gorgona-IFD release 1.0
 =======================
 
 Release 1.0 of Gorgona-IFD is the three-lane block ``gorgona_ifd`` in IHP
-SG13G2 at 115 MHz, with eight SRAM macros of the kit, signed off by run R12 on
-commit e63e9b3. Its function and interfaces are given in the
-specification and the interface specification, and what the chip must provide
-in the integration notes.
+SG13G2 at 115 MHz, with eight SRAM macros of the kit, signed off by the release
+run R14 on commit 503945a with nothing open. Its function and interfaces are
+given in the specification and the interface specification, and what the chip
+must provide in the integration notes.
 
 Contents
 --------
 
-The release is the repository at the commit of its release run. The hand-off views are not
+The release is the repository at commit 503945a. The hand-off views are not
 committed, because they are rebuilt from it: ``make signoff`` builds the block
 from synthesis to GDS and the views, and runs the sign-off command and the own
 checks, and ``make handoff`` builds and checks the views alone.
@@ -83,43 +83,43 @@ Figures
    * - setup slack, func, slow corner
      - 0 ns at 8.70 ns
      - +1.568 ns
-     - R12
+     - R14
    * - hold slack, every mode and corner
      - 0 ns, 50 ps uncertainty
      - +0.086 ns
-     - R12
+     - R14
    * - snapshot period
      - 49,152 cycles
      - 39,902 cycles
-     - R12
+     - R14
    * - eigen solve
      - below 10,000 cycles
      - 8,383 cycles
-     - R12
+     - R14
    * - covariance read-modify-write
      - 5 cycles
      - 4 cycles
-     - R12
+     - R14
    * - static IR drop
      - 3% per rail
      - 0.083%
-     - R12
+     - R14
    * - power, workload at typical
      - 
      - 48.7 mW
-     - R12
+     - R14
    * - coverage, lines and branches
      - 90%
      - 99.2%, 98.6%
-     - R12
+     - R14
    * - mutants caught, all modules and control
      - 26 of 30, 14 of 20
-     - 27 of 30, 19 of 20
-     - R12
+     - 28 of 30, 19 of 20
+     - R14
    * - standard cells after synthesis
      - about 30,000 planned, 60,000 at most
      - 38,238
-     - R12
+     - R14
    * - die
      - width to height 1.3 at 56%
      - 1952.16 x 1505.70 um
@@ -137,8 +137,11 @@ Known limitations
 
 - The block has 38,238 standard cells against about 30,000 planned. Three
   lanes are the smallest count that the specification accepts.
-- Three mutants of the all-modules draw and one of the control draw survive the
-  testbench. The record of run R9 gives the state of each.
+- Two mutants of the all-modules draw and one of the control draw survive the
+  testbench. Two of them are proved equal to the RTL (``make mutant-equiv``).
+  The third (survivor 23, a bit of the lane mode cleared while a run waits for
+  its first snapshot) is neither killed nor proved, since its proof ended
+  undecided. The record of run R9 gives the state of each.
 - The kit's density rules were not run on the block, which carries no metal
   fill. The chip's fill and density check are made on the merged chip layout.
 - The IR-drop figure holds only if the chip feeds TopMetal2 straps every 120 um

@@ -456,7 +456,8 @@ The figures that follow are derived from the phase schedules above. With three
 lanes the lag phase takes sum over g = 0 .. 85 of (512 - 3 g) = 33,067 cycles
 and the covariance phase 11 x (32 + 32 x 16) = 5,984 cycles, about 39,800 in all
 against the limit of 49,152. With four lanes the figure is about 29,800 of
-36,864, and with five about 24,600 of 29,491.
+36,864, and with five about 24,600 of 29,491. The workload run of R12 measures
+39,902 cycles at three lanes.
 
 Resets
 ------

@@ -167,3 +167,14 @@ area after scan and repair.
      - 
      - 
      - `extra rules at three lanes <r13_extra_drc.rst>`_
+   * - R14
+     - 503945a
+     - GDS, release run, PASS
+     - +1.568
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 47,358 placed
+     - 882,568
+     - `release <r14_release.rst>`_
