@@ -51,7 +51,8 @@ its function needs.
 
 Release 1.0 is the three-lane block of commit 503945a, on which the release run
 R14 gave SIGNOFF PASS with nothing open (`runs/r14_release.rst`). The RTL has
-been frozen since commit e80f324, and the outline since commit 96c441e. The release notes are in `doc/release.rst`.
+been frozen since commit e80f324, and the outline since commit 96c441e. The
+release notes are in `doc/release.rst`.
 
 The hand-off views, built by `make handoff` into `build/handoff/` and checked
 there (`make handoff-faults` shows each check failing on a bad copy):
@@ -88,7 +89,7 @@ Open points and known weaknesses:
   for each rail, as the integration notes require.
 
 To rebuild and check the release from a clean checkout: `make signoff` (the
-layout, the views, the sign-off command and the own checks, about 16 minutes on
+layout, the views, the sign-off command and the own checks, about 18 minutes on
 8 threads), then `make handoff` for the views alone.
 
 ## Building and testing
