@@ -116,7 +116,10 @@ an abort, which is free there. A second proof in ``ifd_core`` that follows the
 sequencer's mode and state and every pipeline, accumulator and holding-control
 register of the three lanes (``tests/own/mutant_mode_lag_in_wait.patch``, run
 by ``make mutant-equiv EQUAL_MUTANTS=mode_lag_in_wait MUTANT_WALL=900``, 2,834
-registers) ended undecided after 900 s in frame 2, so it settles nothing. A
+registers) ended undecided after 900 s in frame 2, so it settles nothing. ABC's
+``dprove`` on the same miter (``build/mutants/mutant_mode_lag_in_wait/miter.aig``)
+cut it to 1,570 registers by signal correspondence and ended undecided too,
+after 719 s. A
 proof at the top, with the reset lengths of the specification, was not made.
 The survivor stays open.
 
