@@ -116,3 +116,8 @@ max = 9999
 [[goal]]
 figure = "bench_cov_rmw_cycles"
 max = 5
+
+# outline fixed at RTL freeze from 56% starting utilization, width to height 1.3: die 1952.16 x 1505.70 um
+[[goal]]
+figure = "die_area_um2"
+max = 2939400
