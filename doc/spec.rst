@@ -361,6 +361,29 @@ with its index. The HCLK domain stores word k in result register k while the run
 flag is set, and sets DONE when word 44 arrives. The run flag clears when the last
 report word is accepted, or at DONE when the report is disabled.
 
+Sequencer
+~~~~~~~~~
+
+The sequencer in the core steps through a run. After the start request it waits
+for a full buffer. Each snapshot then passes through the lag phase, the
+covariance phase and the release of its buffer, and the last snapshot is followed
+by the solve, the peak search and the transfer of the result words. The lanes
+take the mode of a phase (lag, covariance or eigen) when the phase begins and
+keep it until the next one begins, so after a solve they stay in the eigen mode
+until the next run takes its first snapshot.
+
+The accumulator and covariance macros are written by the snapshots of a run. An
+abort ends the jobs of every unit at once, but products that are still in the
+lanes' pipeline when it begins can arrive after it ends. They start one more job
+in the unit of the aborted phase: a lag job in the accumulator, or a row of
+read-modify-writes in the covariance store. The eigen solver, idle after an
+abort, drops them. At the specified clock rates they arrive before a new start
+request can reach the core, and the job ends within a few hundred cycles, long
+before a new run's first snapshot is captured. So no job starts while the
+sequencer waits for the first snapshot of a run, and none is under way when it
+takes that snapshot, which then writes every entry of both macro sets without
+using its old value (see `Resets`_).
+
 Capture handshake
 ~~~~~~~~~~~~~~~~~
 

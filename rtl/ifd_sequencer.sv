@@ -244,4 +244,17 @@ module ifd_sequencer
     end
   end
 
+  // macro jobs around the first snapshot
+  logic waiting_first;
+
+  assign waiting_first = state == WAIT_FULL && first_snapshot;
+
+  no_job_starts: assert property (@(posedge clk_core) disable iff (!rst_n || abort)
+    waiting_first |-> !$rose(accumulator_busy) && !$rose(rmw_busy))
+    else $error("a macro job started while the sequencer waited for the first snapshot of a run (specification, Run control, Sequencer)");
+
+  no_job_at_first: assert property (@(posedge clk_core) disable iff (!rst_n || abort)
+    waiting_first && full && !busy |-> !accumulator_busy && !rmw_busy)
+    else $error("a macro job was under way when a run took its first snapshot (specification, Run control, Sequencer)");
+
 endmodule
