@@ -67,7 +67,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 	cat $(SYNTH_DIR)/$(DESIGN_TOP).cells.txt
 
 # layout stages
-FLOW_SCRIPTS = flow/settings.tcl flow/load.tcl
+FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/load.tcl
 
 define stage
 STAMP_FILES_$(1) = $(FLOW_SCRIPTS) $(2) $(SDC_FILES) $(3)
@@ -85,7 +85,7 @@ $(eval $(call stage,place,flow/place.tcl flow/scan_stitch.tcl,$(FLOW_DIR)/3_scan
 $(eval $(call stage,detail,flow/detail.tcl flow/report.tcl,$(FLOW_DIR)/4_place.odb,5_detail,FLOW_INPUT_DB=$(FLOW_DIR)/4_place.odb))
 
 # clock tree to fill, timed in both modes at both corners
-SCENE_SCRIPTS = flow/load_scenes.tcl flow/procs.tcl $(PNR_HOOKS)
+SCENE_SCRIPTS = flow/load_scenes.tcl flow/libraries.tcl flow/procs.tcl $(PNR_HOOKS)
 $(eval $(call stage,cts,flow/cts.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/5_detail.odb,6_cts,FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb))
 $(eval $(call stage,groute,flow/groute.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/6_cts.odb,7_groute,FLOW_INPUT_DB=$(FLOW_DIR)/6_cts.odb))
 $(eval $(call stage,route,flow/route.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/7_groute.odb,8_route,FLOW_INPUT_DB=$(FLOW_DIR)/7_groute.odb))
@@ -231,7 +231,7 @@ handoff-faults: $(HANDOFF)/views.txt $(HANDOFF_WORK)/budgets_func.sdc
 SPEF_SCALE_slow = 1.12
 SPEF_SCALE_typ = 1
 SPEF_SCALE_fast = 0.88
-$(HANDOFF_SPEFS) &: $(FLOW_DIR)/9_final.odb flow/handoff_spef.tcl
+$(HANDOFF_SPEFS) &: $(FLOW_DIR)/9_final.odb flow/handoff_spef.tcl flow/libraries.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	FLOW_INPUT_DB=$< HANDOFF_SPEF=$(HANDOFF_WORK)/nominal.spef \
 	  $(PNR_RUN) -log $(HANDOFF_WORK)/spef.log flow/handoff_spef.tcl > /dev/null 2>&1 || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
@@ -248,7 +248,7 @@ $(HANDOFF_WORK)/budgets_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(COMMON_SDC) flo
 # per mode and corner: the mean register clock arrival, the constraints with it put into the port delays, the timing model
 define handoff_timing
 $(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(FLOW_DIR)/9_final.odb $(HANDOFF)/$(DESIGN_TOP)_$(2).spef $(HANDOFF_WORK)/budgets_$(1).sdc \
-  flow/handoff_arrival.tcl flow/handoff_load.tcl
+  flow/handoff_arrival.tcl flow/handoff_load.tcl flow/libraries.tcl
 	FLOW_INPUT_DB=$$< HANDOFF_LIB_FILES="$(LIB_FILES_$(2))" HANDOFF_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/budgets_$(1).sdc HANDOFF_ARRIVAL=$$@ \
 	  $(PNR_RUN) -log $(HANDOFF_WORK)/arrival_$(1)_$(2).log flow/handoff_arrival.tcl > /dev/null 2>&1 \
@@ -260,7 +260,7 @@ $(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc: constraints/$(DESIGN_TOP)_$(1).sdc $(COM
 	python3 flow/handoff_sdc.py --constraints $$< --arrival $(HANDOFF_WORK)/arrival_$(1)_$(2).txt --out $$@
 
 $(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).lib: $(FLOW_DIR)/9_final.odb $(HANDOFF)/$(DESIGN_TOP)_$(2).spef \
-  $(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc flow/handoff.tcl flow/handoff_load.tcl
+  $(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc flow/handoff.tcl flow/handoff_load.tcl flow/libraries.tcl
 	FLOW_INPUT_DB=$$< HANDOFF_VIEW=$(1)_$(2) HANDOFF_LIB_FILES="$(LIB_FILES_$(2))" \
 	  HANDOFF_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef HANDOFF_SDC=$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc HANDOFF_LIB=$$@ \
 	  $(PNR_RUN) -log $(HANDOFF_WORK)/views_$(1)_$(2).log flow/handoff.tcl > /dev/null 2>&1 \
@@ -269,7 +269,7 @@ $(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).lib: $(FLOW_DIR)/9_final.odb $(HANDOFF)/$(DES
 endef
 $(foreach view,$(HANDOFF_TIMING),$(eval $(call handoff_timing,$(firstword $(subst _, ,$(view))),$(lastword $(subst _, ,$(view))))))
 
-$(HANDOFF_LEF): $(FLOW_DIR)/9_final.odb flow/abstract.tcl flow/abstract.py doc/interface.rst
+$(HANDOFF_LEF): $(FLOW_DIR)/9_final.odb flow/abstract.tcl flow/libraries.tcl flow/abstract.py doc/interface.rst
 	@mkdir -p $(HANDOFF)
 	FLOW_INPUT_DB=$< ABSTRACT_LEF=$(HANDOFF)/abstract.lef \
 	  $(PNR_RUN) -log $(HANDOFF)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
@@ -285,7 +285,7 @@ $(HANDOFF_GDS): $(GDS)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_detail.odb flow/image.tcl
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_detail.odb flow/image.tcl flow/libraries.tcl
 	QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
 
 # checks
@@ -363,11 +363,11 @@ ci:
 	[ $$failed -eq 0 ]
 
 # layout picture for the documents, drawn from the placed DEF
-picture: $(FLOW_DIR)/5_detail.odb flow/image.tcl
+picture: $(FLOW_DIR)/5_detail.odb flow/image.tcl flow/libraries.tcl
 	IMAGE_OUT=doc/images/placed.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
 
 # routed layout picture for the documents
-routed-picture: $(FLOW_DIR)/9_final.odb flow/image.tcl
+routed-picture: $(FLOW_DIR)/9_final.odb flow/image.tcl flow/libraries.tcl
 	IMAGE_DEF=$(FLOW_DIR)/9_final.def IMAGE_OUT=doc/images/routed.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
 
 # own checks of netlists and layouts

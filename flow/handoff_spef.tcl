@@ -1,10 +1,7 @@
 source flow/settings.tcl
+source flow/libraries.tcl
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
+read_libraries
 read_db $::env(FLOW_INPUT_DB)
 
 # nominal parasitics, scaled to the corners afterwards

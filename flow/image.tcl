@@ -1,8 +1,6 @@
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
+source flow/libraries.tcl
+read_libraries
+
 set layout $::env(RESULTS_DIR)/5_detail.def
 if {[info exists ::env(IMAGE_DEF)]} {
   set layout $::env(IMAGE_DEF)

@@ -1,14 +1,7 @@
 source flow/settings.tcl
+source flow/libraries.tcl
 
-# libraries
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
-}
+read_libraries $::env(SLOW_LIB_FILES)
 
 # design
 if {[info exists ::env(FLOW_INPUT_DB)]} {

@@ -1,12 +1,9 @@
 source flow/settings.tcl
+source flow/libraries.tcl
 source $::env(PNR_HOOKS)
 
 # libraries by corner
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
+read_libraries
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib

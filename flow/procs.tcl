@@ -8,9 +8,27 @@ proc report_scenes {label} {
   puts "slack $label (setup/hold ns): [join $fields {, }]"
 }
 
+# report lines into a file and the log
+proc write_report {file lines} {
+  set out [open $file w]
+  foreach line $lines {
+    puts $out $line
+  }
+  close $out
+  puts [join $lines \n]
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  return $macros
+}
+
 # register clock arrival of each clock at the slow corner
 proc report_clock_latencies {file} {
-  set out [open $file w]
+  set lines {}
   foreach clock {clk_core clk_sample HCLK} {
     set times {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -18,18 +36,16 @@ proc report_clock_latencies {file} {
       lappend times [get_property $pin arrival_max_rise]
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $out [format "%-10s registers %5d latency %.3f to %.3f ns, mean %.3f" $clock [llength $times] \
+    lappend lines [format "%-10s registers %5d latency %.3f to %.3f ns, mean %.3f" $clock [llength $times] \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
   }
-  close $out
-  puts [exec cat $file]
+  write_report $file $lines
 }
 
 # each macro clock pin against the registers that capture its data-out
 proc report_macro_clocks {file} {
-  set out [open $file w]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+  set lines {}
+  foreach inst [macro_instances] {
     foreach port {A B} {
       set clock_pin [get_pins -quiet "[$inst getName]/${port}_CLK"]
       if {$clock_pin eq ""} continue
@@ -45,28 +61,25 @@ proc report_macro_clocks {file} {
         append line [format ", %d capture registers %.3f to %.3f ns" [llength $capture] \
           [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture]]
       }
-      puts $out $line
+      lappend lines $line
     }
   }
-  close $out
-  puts [exec cat $file]
+  write_report $file $lines
 }
 
 # worst hold slack into each macro, at the fast corner of both modes
 proc report_hold_at_macros {file} {
-  set out [open $file w]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+  set lines {}
+  foreach inst [macro_instances] {
     foreach scene {fast shift_fast} {
       set paths [find_timing_paths -path_delay min -scene $scene -to [get_pins "[$inst getName]/*"] -group_path_count 1]
       if {![llength $paths]} continue
       set path [lindex $paths 0]
-      puts $out [format "%-44s %-10s hold %.3f ns at %s" [$inst getName] $scene [get_property $path slack] \
+      lappend lines [format "%-44s %-10s hold %.3f ns at %s" [$inst getName] $scene [get_property $path slack] \
         [get_full_name [get_property $path endpoint]]]
     }
   }
-  close $out
-  puts [exec cat $file]
+  write_report $file $lines
 }
 
 # series chains of repair buffers, each driving the next alone, are taken out
@@ -106,8 +119,7 @@ proc remove_buffer_chains {least_length} {
 # clock pins of the macros' functional ports
 proc macro_clock_pins {} {
   set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+  foreach inst [macro_instances] {
     foreach name {A_CLK B_CLK} {
       set pin [get_pins -quiet "[$inst getName]/$name"]
       if {$pin ne ""} { lappend pins $pin }

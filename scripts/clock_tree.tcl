@@ -6,15 +6,8 @@ foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS CORNER_LIBS FUNC_SDC PLATFORM_DIR 
   }
 }
 
-# libraries of the corner
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(CORNER_LIBS) {
-  read_liberty $lib
-}
+source flow/libraries.tcl
+read_libraries $::env(CORNER_LIBS)
 
 read_def $::env(CHECK_DEF)
 read_sdc $::env(FUNC_SDC)
