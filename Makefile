@@ -174,7 +174,7 @@ VIEWS = --gds $(HANDOFF_GDS) --lef $(HANDOFF_LEF) --netlist $(HANDOFF_NETLIST) \
 	--sdc $(foreach view,$(HANDOFF_TIMING),$(view)=$(HANDOFF)/$(DESIGN_TOP)_$(view).sdc) \
 	--liberty $(foreach view,$(HANDOFF_TIMING),$(view)=$(HANDOFF)/$(DESIGN_TOP)_$(view).lib)
 
-$(HANDOFF)/views.txt: $(HANDOFF_VIEWS) flow/check_views.py doc/interface.rst $(LIMITS)
+$(HANDOFF)/views.txt: $(HANDOFF_VIEWS) flow/check_views.py scripts/layout_checks.py doc/interface.rst $(LIMITS)
 	$(CHECK_VIEWS) $(VIEWS) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@cat $@

@@ -9,8 +9,13 @@ import sys
 import tempfile
 import tomllib
 from collections import Counter
+from pathlib import Path
 
 import numpy
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+
+from layout_checks import Report, def_statements, tcl_words
 
 CORNER_CONDITIONS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
 OBSTRUCTED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -30,16 +35,6 @@ OBJECT_COMMANDS = {
     "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "get_cells", "get_clocks",
     "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports",
 }
-
-
-class Report:
-    def __init__(self):
-        self.failures = []
-
-    def check(self, ok, text):
-        print(("pass  " if ok else "FAIL  ") + text)
-        if not ok:
-            self.failures.append(text)
 
 
 def named_files(groups):
@@ -118,30 +113,23 @@ def netlist_ports(path, top):
 
 def read_def_pins(path):
     dbu, die, pins = 1000, None, {}
-    section, statement = False, ""
-    with open(path) as design:
-        for line in design:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                dbu = int(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                die = [int(value) / dbu for value in re.findall(r"-?\d+", line)[:4]]
-            elif line.startswith("PINS "):
-                section = True
-            elif line.startswith("END PINS"):
+    for section, statement in def_statements(path, ("PINS",)):
+        if section is None:
+            if statement.startswith("UNITS DISTANCE MICRONS"):
+                dbu = int(statement.split()[3])
+            elif statement.startswith("DIEAREA"):
+                die = [int(value) / dbu for value in re.findall(r"-?\d+", statement)[:4]]
+            elif statement.startswith("END PINS"):
                 break
-            elif section:
-                statement += " " + line.strip()
-                if not statement.endswith(";"):
-                    continue
-                name = statement.split()[1]
-                shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
-                place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
-                if shape and place and place.group(3) == "N" and "+ USE SIGNAL" in statement:
-                    x, y = int(place.group(1)), int(place.group(2))
-                    corners = [int(value) for value in shape.group(2, 3, 4, 5)]
-                    pins[name] = (shape.group(1), (x + corners[0]) / dbu, (y + corners[1]) / dbu,
-                                  (x + corners[2]) / dbu, (y + corners[3]) / dbu)
-                statement = ""
+            continue
+        name = statement.split()[1]
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if shape and place and place.group(3) == "N" and "+ USE SIGNAL" in statement:
+            x, y = int(place.group(1)), int(place.group(2))
+            corners = [int(value) for value in shape.group(2, 3, 4, 5)]
+            pins[name] = (shape.group(1), (x + corners[0]) / dbu, (y + corners[1]) / dbu,
+                          (x + corners[2]) / dbu, (y + corners[3]) / dbu)
     return die, pins
 
 
@@ -289,21 +277,28 @@ def check_lef(report, lef_path, def_path, netlist, table, order, settings, netli
     return macro
 
 
-def lef_reads(path, tech_lef, top, command):
+def run_script(command, text):
+    """Exit status and output of a Tcl script run in the router or the timer; no status if it could not run."""
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(f"read_lef {tech_lef}\nread_lef {path}\nset master [[ord::get_db] findMaster {top}]\n"
-                     "puts \"pins [llength [$master getMTerms]] obstructions [llength [$master getObstructions]]\"\n")
+        script.write(text)
     try:
         result = subprocess.run(command.split() + ["-no_init", "-no_splash", "-exit", script.name],
                                 capture_output=True, text=True, timeout=300)
     except (OSError, subprocess.TimeoutExpired) as error:
-        return False, str(error)
+        return None, str(error)
     finally:
         os.unlink(script.name)
-    output = result.stdout + result.stderr
+    return result.returncode, result.stdout + result.stderr
+
+
+def lef_reads(path, tech_lef, top, command):
+    status, output = run_script(command, f"read_lef {tech_lef}\nread_lef {path}\nset master [[ord::get_db] findMaster {top}]\n"
+                                "puts \"pins [llength [$master getMTerms]] obstructions [llength [$master getObstructions]]\"\n")
+    if status is None:
+        return False, output
     problems = [line for line in output.splitlines() if re.search(r"\b(ERROR|Error|WARNING)\b", line)]
     found = re.search(r"pins \d+ obstructions \d+", output)
-    return result.returncode == 0 and not problems and bool(found), (problems or [found.group(0) if found else "no answer"])[0]
+    return status == 0 and not problems and bool(found), (problems or [found.group(0) if found else "no answer"])[0]
 
 
 def parse_liberty(path):
@@ -366,18 +361,11 @@ def liberty_pins(cell):
 
 
 def sta_reads(path, command):
-    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(f"read_liberty {path}\nputs \"cells [llength [get_lib_cells */*]]\"\n")
-    try:
-        result = subprocess.run(command.split() + ["-no_init", "-no_splash", "-exit", script.name],
-                                capture_output=True, text=True, timeout=300)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        return False, str(error)
-    finally:
-        os.unlink(script.name)
-    output = result.stdout + result.stderr
+    status, output = run_script(command, f"read_liberty {path}\nputs \"cells [llength [get_lib_cells */*]]\"\n")
+    if status is None:
+        return False, output
     errors = [line for line in output.splitlines() if re.search(r"\b(Error|ERROR)\b", line)]
-    return result.returncode == 0 and not errors and "cells 1" in output, (errors or output.strip().splitlines()[-1:] or ["no output"])[0]
+    return status == 0 and not errors and "cells 1" in output, (errors or output.strip().splitlines()[-1:] or ["no output"])[0]
 
 
 def check_liberty(report, view, corner, path, top, netlist, used, timed, clocks, sta):
@@ -446,21 +434,7 @@ def tcl_commands(text):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        words, depth, word = [], 0, ""
-        for char in line:
-            if char in "[{":
-                depth += 1
-            elif char in "]}":
-                depth -= 1
-            if char.isspace() and depth == 0:
-                if word:
-                    words.append(word)
-                word = ""
-            else:
-                word += char
-        if word:
-            words.append(word)
-        commands.append((number, words))
+        commands.append((number, tcl_words(line)))
     return commands
 
 
@@ -510,22 +484,15 @@ def read_arrival(path):
 
 
 def sdc_reads(path, netlist_path, top, libraries, command):
-    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write("".join(f"read_liberty {library}\n" for library in libraries)
-                     + f"read_verilog {netlist_path}\nlink_design {top}\nputs SDC-BEGIN\nread_sdc {path}\n"
-                     "puts \"SDC-END clocks [llength [all_clocks]]\"\n")
-    try:
-        result = subprocess.run(command.split() + ["-no_init", "-no_splash", "-exit", script.name],
-                                capture_output=True, text=True, timeout=300)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        return False, str(error)
-    finally:
-        os.unlink(script.name)
-    output = result.stdout + result.stderr
+    status, output = run_script(command, "".join(f"read_liberty {library}\n" for library in libraries)
+                                + f"read_verilog {netlist_path}\nlink_design {top}\nputs SDC-BEGIN\nread_sdc {path}\n"
+                                "puts \"SDC-END clocks [llength [all_clocks]]\"\n")
+    if status is None:
+        return False, output
     after = output.split("SDC-BEGIN", 1)[-1]
     problems = [line for line in after.splitlines() if re.search(r"\b(Error|ERROR|Warning|WARNING)\b", line)]
     ended = re.search(r"SDC-END clocks (\d+)", after)
-    ok = result.returncode == 0 and not problems and ended is not None and ended.group(1) == "3"
+    ok = status == 0 and not problems and ended is not None and ended.group(1) == "3"
     return ok, (problems or [ended.group(0) if ended else (output.strip().splitlines() or ["no output"])[-1]])[0]
 
 

@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+from layout_checks import Report, def_statements, tcl_words
+
 UTILIZATION_TOLERANCE = 0.03
 ASPECT_TOLERANCE = 0.01
 SCAN_DATA, SCAN_ENABLE = "SCD", "SCE"
@@ -36,30 +38,9 @@ def tcl_settings(path):
     return settings
 
 
-def tcl_words(text):
-    """Split a Tcl list one level deep."""
-    words, depth, word = [], 0, ""
-    for char in text:
-        if char == "{":
-            if depth:
-                word += char
-            depth += 1
-        elif char == "}":
-            depth -= 1
-            if depth:
-                word += char
-            else:
-                words.append(word)
-                word = ""
-        elif char.isspace() and depth == 0:
-            if word:
-                words.append(word)
-            word = ""
-        else:
-            word += char
-    if word:
-        words.append(word)
-    return words
+def tcl_list(text):
+    """Elements of a Tcl list, without the braces round an element."""
+    return [word[1:-1] if word.startswith("{") and word.endswith("}") else word for word in tcl_words(text)]
 
 
 def read_lef(paths):
@@ -117,30 +98,17 @@ def placed_edge(edge, orient):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "special_layers": set(), "rows": 0}
-    section = None
-    statement = ""
-    for line in open(path):
-        stripped = line.strip()
-        if not section:
-            if stripped.startswith("UNITS DISTANCE MICRONS"):
-                design["dbu"] = int(stripped.split()[3])
-            elif stripped.startswith("DIEAREA"):
-                numbers = [int(value) for value in re.findall(r"-?\d+", stripped)]
+    for section, statement in def_statements(path, ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES")):
+        if section is None:
+            if statement.startswith("UNITS DISTANCE MICRONS"):
+                design["dbu"] = int(statement.split()[3])
+            elif statement.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", statement)]
                 design["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
-            elif stripped.startswith("ROW "):
+            elif statement.startswith("ROW "):
                 design["rows"] += 1
-            for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
-                if stripped.startswith(name + " "):
-                    section = name
-            continue
-        if stripped.startswith("END " + section):
-            section = None
-            continue
-        statement += " " + stripped
-        if not stripped.endswith(";"):
             continue
         words = statement.split()
-        statement = ""
         if section == "COMPONENTS":
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", " ".join(words))
             design["components"][words[1]] = {
@@ -165,16 +133,6 @@ def read_def(path):
             numbers = [int(value) for value in re.findall(r"-?\d+", " ".join(words))]
             design["blockages"].append({"soft": "SOFT" in words, "rect": tuple(numbers[-4:])})
     return design
-
-
-class Report:
-    def __init__(self):
-        self.failures = []
-
-    def check(self, ok, text):
-        print(("pass  " if ok else "FAIL  ") + text)
-        if not ok:
-            self.failures.append(text)
 
 
 def main():
@@ -219,7 +177,7 @@ def main():
 
     # macros, orientation from the LEF pin edge, keep-outs
     halo = float(settings["macro_pin_halo"]) * dbu
-    rows = tcl_words(settings["macro_rows"])
+    rows = tcl_list(settings["macro_rows"])
     expected = {}
     for row, members in zip(rows[0::2], rows[1::2]):
         words = members.split()
@@ -280,7 +238,7 @@ def main():
                 report.check(filled, f"middle row: pocket behind the macro at x {box[0] / dbu:.1f} um holds a hard blockage")
 
     # pins by edge and layer
-    west = tcl_words(settings["west_ports"])
+    west = tcl_list(settings["west_ports"])
     horizontal, vertical = settings["pin_layer_horizontal"], settings["pin_layer_vertical"]
     wrong_side, wrong_layer = [], []
     for name, pin in design["pins"].items():
@@ -366,7 +324,7 @@ def main():
         return found
 
     scan_flops = {name for name, component in cells.items() if SCAN_DATA in lef_pins.get(component["master"], {})}
-    chain_words = tcl_words(settings["scan_chains"])
+    chain_words = tcl_list(settings["scan_chains"])
     chain_clock = {int(chain): clock for clock, chains in zip(chain_words[0::2], chain_words[1::2]) for chain in chains.split()}
     sync_first = settings["sync_first_stage"]
     on_chain = set()

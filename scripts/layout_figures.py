@@ -9,6 +9,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+from layout_checks import def_statements
+
 UTILIZATION = 0.56
 UTILIZATION_BAND = 0.03
 ASPECT = 1.3
@@ -46,48 +48,36 @@ def read_lef(paths):
 
 def read_def(path):
     design = {"rows": [], "components": [], "pins": {}}
-    section, statement = None, ""
-    with open(path) as text:
-        for line in text:
-            stripped = line.strip()
-            if section is None:
-                if stripped.startswith("UNITS DISTANCE MICRONS"):
-                    design["dbu"] = int(stripped.split()[3])
-                elif stripped.startswith("DIEAREA"):
-                    numbers = [int(value) for value in re.findall(r"-?\d+", stripped)]
-                    if len(numbers) != 4:
-                        fail(f"{path}: outline is not a rectangle: {stripped}")
-                    design["die"] = numbers
-                elif stripped.startswith("ROW "):
-                    match = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", stripped)
-                    if not match:
-                        fail(f"{path}: unparsed row: {stripped}")
-                    site, *numbers = match.groups()
-                    design["rows"].append((site, *map(int, numbers)))
-                elif re.match(r"(COMPONENTS|PINS) \d+", stripped):
-                    section = stripped.split()[0]
-                continue
-            if stripped.startswith("END " + section):
-                section = None
-                continue
-            statement += " " + stripped
-            if not stripped.endswith(";"):
-                continue
-            words, statement = statement.split(), ""
-            text_line = " ".join(words)
-            if section == "COMPONENTS":
-                if words[0] != "-" or len(words) < 3:
-                    fail(f"{path}: unparsed component: {text_line[:80]}")
-                placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text_line)
-                design["components"].append((words[1], words[2], placed is not None))
-            else:
-                if words[0] != "-":
-                    fail(f"{path}: unparsed pin: {text_line[:80]}")
-                placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text_line)
-                use = re.search(r"\+ USE (\S+)", text_line)
-                design["pins"][words[1]] = {
-                    "at": (int(placed.group(2)), int(placed.group(3))) if placed else None,
-                    "use": use.group(1) if use else "SIGNAL"}
+    for section, statement in def_statements(path, ("COMPONENTS", "PINS")):
+        if section is None:
+            if statement.startswith("UNITS DISTANCE MICRONS"):
+                design["dbu"] = int(statement.split()[3])
+            elif statement.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", statement)]
+                if len(numbers) != 4:
+                    fail(f"{path}: outline is not a rectangle: {statement}")
+                design["die"] = numbers
+            elif statement.startswith("ROW "):
+                match = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", statement)
+                if not match:
+                    fail(f"{path}: unparsed row: {statement}")
+                site, *numbers = match.groups()
+                design["rows"].append((site, *map(int, numbers)))
+            continue
+        words = statement.split()
+        if section == "COMPONENTS":
+            if words[0] != "-" or len(words) < 3:
+                fail(f"{path}: unparsed component: {statement[:80]}")
+            placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            design["components"].append((words[1], words[2], placed is not None))
+        else:
+            if words[0] != "-":
+                fail(f"{path}: unparsed pin: {statement[:80]}")
+            placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            use = re.search(r"\+ USE (\S+)", statement)
+            design["pins"][words[1]] = {
+                "at": (int(placed.group(2)), int(placed.group(3))) if placed else None,
+                "use": use.group(1) if use else "SIGNAL"}
     for key in ("dbu", "die"):
         if key not in design:
             fail(f"{path}: no {key} line")

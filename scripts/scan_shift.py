@@ -214,6 +214,26 @@ def trace(netlist, chain):
             fail(f"chain {chain}: {owner} has no Q connection")
 
 
+def traced_chains(netlist, expected):
+    """Each chain traced, with the clock ports of its flops, the flop counts on the chains and in the netlist, and the
+    problems found against the expected clocks."""
+    chains, problems = {}, []
+    for chain, wanted in sorted(expected.items()):
+        order, inverted = trace(netlist, chain)
+        clocks = set()
+        for flop in order:
+            port, inversions = netlist.source_port(netlist.pin_net.get((flop, "CLK")))
+            clocks.add(port if inversions % 2 == 0 else f"~{port}")
+        chains[chain] = (order, inverted, clocks)
+        if clocks != {wanted}:
+            problems.append(f"chain {chain} is clocked by {sorted(map(str, clocks))}, wants {wanted}")
+    flops = [name for name, (master, _) in netlist.instances.items() if netlist.cells[master]["flop"]]
+    total = sum(len(order) for order, _, _ in chains.values())
+    if total != len(flops):
+        problems.append(f"{len(flops) - total} flops are on no chain")
+    return chains, total, len(flops), problems
+
+
 def run_bench(simulator, top, work, libraries, files, plusargs, tool):
     """Compile and run a gate-level testbench. A crash, a time-out or a non-zero exit fails."""
     command = simulator.split() + ["--top", top, "--work", str(work)]
@@ -269,28 +289,15 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # chains from the netlist
-    cells = cell_models(args.cells)
-    netlist = Netlist(args.netlist, cells)
+    netlist = Netlist(args.netlist, cell_models(args.cells))
     expected_clock = chain_clocks(args.settings)
-    flops = sorted(name for name, (master, _) in netlist.instances.items() if cells[master]["flop"])
+    chains, chained, flops, problems = traced_chains(netlist, {chain: expected_clock.get(chain) for chain in range(8)})
     plusargs = []
-    total = 0
-    problems = []
-    for chain in range(8):
-        order, inverted = trace(netlist, chain)
-        clocks = set()
-        for flop in order:
-            port, clock_inversions = netlist.source_port(netlist.pin_net.get((flop, "CLK")))
-            clocks.add(port if clock_inversions % 2 == 0 else f"~{port}")
-        total += len(order)
+    for chain, (order, inverted, clocks) in chains.items():
         print(f"chain {chain}: {len(order)} flops, clock {', '.join(sorted(map(str, clocks)))}, "
               f"{'inverting' if inverted else 'not inverting'}, first {order[0] if order else '-'}")
-        if clocks != {expected_clock.get(chain)}:
-            problems.append(f"chain {chain} is clocked by {sorted(map(str, clocks))}, wants {expected_clock.get(chain)}")
         plusargs += [f"+length{chain}={len(order)}", f"+invert{chain}={inverted}"]
-    print(f"{total} flops on the chains, {len(flops)} flops in the netlist")
-    if total != len(flops):
-        problems.append(f"{len(flops) - total} flops are on no chain")
+    print(f"{chained} flops on the chains, {flops} flops in the netlist")
     if problems:
         fail("; ".join(problems))
 
