@@ -922,8 +922,8 @@ module gorgona_ifd_tb;
     check_run();
   endtask
 
-  // core reset held while the bus looks at it, then START in the first cycle after its release
-  task automatic core_reset_with_access(bit in_report);
+  // core reset held while the bus looks at it, with START refused in it
+  task automatic core_reset_seen(bit in_report);
     logic [31:0] status;
     hclk_align();
     #0 rst_core_n = 1'b0;
@@ -941,11 +941,33 @@ module gorgona_ifd_tb;
     if (!in_report) ahb_write(ADDR_START, 32'h1, 1'b1);
     hclk_wait(1);
     #0 rst_core_n = 1'b1;
+  endtask
+
+  // the same, then START in the first cycle after its release
+  task automatic core_reset_with_access(bit in_report);
+    core_reset_seen(in_report);
     if (!in_report) begin
       ahb_write(ADDR_START, 32'h1, 1'b1);
       expect_status(STATUS_ABORT, 32'h1F & ~STATUS_CORE_RESET, "after START was refused");
     end
     wait_core_seen();
+  endtask
+
+  // START tried back to back from the release of a core reset until it is taken
+  task automatic start_when_taken(logic [31:0] ctrl);
+    int refused = 0;
+    arm_run(ctrl);
+    forever begin
+      pipe_set(0, 1'b1, ADDR_START, 32'h1);
+      ahb_run(1);
+      if (!pipe_error[0]) break;
+      if (++refused == 8) begin
+        fail("START is still refused after eight tries behind a core reset");
+        return;
+      end
+    end
+    if (refused == 0) fail("START in the first cycle after a core reset was taken");
+    note($sformatf("START taken after %0d refused", refused));
   endtask
 
   // samples sent whatever smp_ready says, as by a channelizer that begins a snapshot after the run's last one
@@ -965,7 +987,7 @@ module gorgona_ifd_tb;
 
   // the rest of a given-up snapshot, started before START and running on after smp_ready rises, must be
   // dropped, so the loaded case gives the model's results
-  task automatic resume_into_run(logic [31:0] ctrl, int remaining);
+  task automatic resume_run(logic [31:0] ctrl, int remaining);
     fork
       begin
         offer_samples(remaining + 200, 1'b0);
@@ -977,36 +999,79 @@ module gorgona_ifd_tb;
         wait_done(ctrl, case_snapshots);
       end
     join
+  endtask
+
+  task automatic resume_into_run(logic [31:0] ctrl, int remaining);
+    resume_run(ctrl, remaining);
     read_results();
     check_results();
     if (ctrl[2]) check_report();
     clear_flags();
   endtask
 
-  // an undisturbed run gives the core cycles from the end of capture to DONE and those of the solve
-  longint run_length;
+  // an undisturbed run gives the core cycles from the end of capture to the solve, and those of the solve
+  // the solve begins a few cycles after the last covariance write-back (RMW_WRITE)
+  longint solve_begin;
   int solve_length;
 
-  task automatic reference_run(string name, logic [31:0] ctrl);
-    load_case(name);
-    run_case(ctrl);
-    run_length = done_stamp - capture_end_stamp;
+  task automatic take_lengths();
+    solve_begin = longint'(results[44]) - capture_end_stamp;
     solve_length = results[42];
   endtask
 
-  // a run of one snapshot, left halfway through its solve
-  task automatic run_into_solve(logic [31:0] ctrl);
+  // a run of one snapshot, left some eighths of the way through its solve
+  task automatic run_into_solve(logic [31:0] ctrl, int eighths);
     bit complete;
     start_run(ctrl);
     send_snapshot(0, complete);
-    core_wait(int'(run_length) - solve_length / 2 - 200);
+    core_wait(int'(solve_begin) + solve_length * eighths / 8);
+  endtask
+
+  // result registers read back as zero after HRESETn, else as the words of the previous run
+  task automatic check_result_registers(bit cleared, string when);
+    for (int k = 0; k < RESULT_WORDS; k++) begin
+      logic [31:0] word;
+      logic [31:0] expected = cleared ? 32'h0 : previous_results[k];
+      ahb_read(ADDR_RESULT + 12'(4 * k), word);
+      if (word !== expected) begin
+        fail($sformatf("RESULT %0d is 0x%08h %s, 0x%08h expected", k, word, when, expected));
+        break;
+      end
+    end
+  endtask
+
+  // the run started at once after an abort in the solve, checked in full
+  // its result registers are read in its lag phase, after the aborted run would have sent its last word
+  task automatic finish_restarted_run(logic [31:0] ctrl, bit cleared, string when);
+    fork
+      feed_run();
+      begin
+        core_wait(solve_length + 2000);
+        expect_status(STATUS_RUN, 32'h1F, when);
+        if (irq !== 1'b0) fail($sformatf("irq is high %s", when));
+        check_result_registers(cleared, when);
+        wait_done(ctrl, case_snapshots);
+      end
+    join
+    check_run();
   endtask
 
   task automatic test_core_reset(string single);
     logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
     bit complete;
 
-    reference_run(single, ctrl);
+    // during the report, which goes on
+    load_case(single);
+    run_report_held(ctrl);
+    read_results();
+    check_results();
+    take_lengths();
+    core_reset_with_access(1'b1);
+    ready_mode = READY_RANDOM;
+    check_report();
+    expect_status(STATUS_DONE, 32'h1F, "after a report that a core reset met");
+    clear_flags();
+    ready_mode = READY_ALWAYS;
 
     // core reset after a completed run
     hclk_align();
@@ -1040,30 +1105,17 @@ module gorgona_ifd_tb;
     // during the lag phase
     start_run(ctrl);
     send_snapshot(0, complete);
-    core_wait(5000);
+    core_wait(1000);
     core_reset_with_access(1'b0);
     clear_flags();
     run_case(ctrl);
 
-    // during the solve: nothing of the run reaches the result registers
-    run_into_solve(ctrl);
+    // during the solve, three quarters in, with START tried from the release on
+    run_into_solve(ctrl, 6);
     save_results();
-    core_reset_with_access(1'b0);
-    hclk_wait(400);
-    for (int k = 0; k < RESULT_WORDS; k++) ahb_expect(ADDR_RESULT + 12'(4 * k), previous_results[k]);
-    clear_flags();
-    run_case(ctrl);
-
-    // during the report, which goes on
-    run_report_held(ctrl);
-    read_results();
-    check_results();
-    core_reset_with_access(1'b1);
-    ready_mode = READY_RANDOM;
-    check_report();
-    expect_status(STATUS_DONE, 32'h1F, "after a report that a core reset met");
-    clear_flags();
-    ready_mode = READY_ALWAYS;
+    core_reset_seen(1'b0);
+    start_when_taken(ctrl);
+    finish_restarted_run(ctrl, 1'b0, "in the run started after a core reset in the solve");
   endtask
 
   // HRESETn for two cycles, with a write and a read in the first cycle after it
@@ -1080,54 +1132,56 @@ module gorgona_ifd_tb;
     if (pipe_rdata[3] !== gain) fail($sformatf("GAIN written in the first cycle after HRESETn reads 0x%08h", pipe_rdata[3]));
   endtask
 
-  task automatic check_results_cleared(string when);
-    for (int k = 0; k < RESULT_WORDS; k++) begin
-      logic [31:0] word;
-      ahb_read(ADDR_RESULT + 12'(4 * k), word);
-      if (word !== 32'h0) begin
-        fail($sformatf("RESULT %0d is 0x%08h %s", k, word, when));
-        break;
-      end
-    end
-  endtask
-
-  task automatic test_bus_reset(string single);
+  // reset_case has the reset values of GAIN and RUNCFG, so START can be the first transfer after HRESETn
+  task automatic test_bus_reset(string single, string reset_case);
     logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
 
-    reference_run(single, ctrl);
+    load_case(single);
+    run_case(ctrl);
+    take_lengths();
+
+    // during the solve, a quarter in, with START and the interrupt enable as the first transfers after HRESETn
+    run_into_solve(ctrl, 2);
+    load_case(reset_case);
+    bus_reset_pulse(2);
+    arm_run(ctrl);
+    pipe_set(0, 1'b1, ADDR_START, 32'h1);
+    pipe_set(1, 1'b1, ADDR_CTRL, ctrl);
+    pipe_set(2, 1'b0, ADDR_STATUS, 32'h0);
+    pipe_set(3, 1'b0, ADDR_GAIN, 32'h0);
+    pipe_set(4, 1'b0, ADDR_RUNCFG, 32'h0);
+    ahb_run(5);
+    if (pipe_error[0] || pipe_error[1] || pipe_error[2] || pipe_error[3] || pipe_error[4])
+      fail("ERROR on START or the accesses behind it after HRESETn");
+    if (pipe_rdata[2][4:0] !== STATUS_RUN) fail($sformatf("STATUS is 0x%02h after START behind HRESETn, RUN alone expected", pipe_rdata[2]));
+    if (pipe_rdata[3] !== case_gain || pipe_rdata[4] !== case_runcfg())
+      fail($sformatf("GAIN 0x%08h and RUNCFG 0x%08h after HRESETn are not those of case %s", pipe_rdata[3], pipe_rdata[4], case_name));
+    finish_restarted_run(ctrl, 1'b1, "in the run started after HRESETn in the solve");
 
     // during capture
+    load_case(single);
     start_run(ctrl);
     send_partial(250);
     fork
       bus_reset_with_access(case_gain);
       expect_capture_stopped(10);
     join
-    check_results_cleared("after HRESETn");
+    check_result_registers(1'b1, "after HRESETn");
     hclk_wait(200);
-    resume_into_run(ctrl, SAMPLES - 250);
 
-    // during the solve: the run is aborted and no results arrive
-    run_into_solve(ctrl);
-    bus_reset_with_access(case_gain);
-    ready_low_expected = 1'b1;
-    report_allowed = 1'b0;
-    core_wait(solve_length + 2000);
-    expect_status(32'h0, 32'h1F, "after HRESETn met a run");
-    check_results_cleared("after HRESETn met a run");
-    start_run(ctrl);
-    finish_run(ctrl, 1);
-    check_run();
-
-    // during the report: rpt_valid falls and the report ends
-    run_report_held(ctrl);
+    // the rest of the given-up snapshot is dropped, then HRESETn drops rpt_valid and ends the run's report
+    ready_mode = READY_HELD;
+    rpt_ready = 1'b0;
+    resume_run(ctrl, SAMPLES - 250);
+    read_results();
+    check_results();
     hclk_wait(30);
     if (rpt_valid !== 1'b1) fail("rpt_valid is low with a report due");
     bus_reset_with_access(case_gain);
     rpt_ready = 1'b1;
     hclk_wait(100);
     if (report_words.size() != 0) fail("report words were sent after HRESETn");
-    check_results_cleared("after HRESETn in a report");
+    check_result_registers(1'b1, "after HRESETn in a report");
     ready_mode = READY_ALWAYS;
   endtask
 
@@ -1187,6 +1241,7 @@ module gorgona_ifd_tb;
     check_reset_values();
     sample_wait(20);
     if (smp_ready !== 1'b0) fail("smp_ready is high after all resets");
+    load_case(single);
     run_case(ctrl);
     scan_capture(single);
   endtask
@@ -1200,7 +1255,6 @@ module gorgona_ifd_tb;
     all_resets_minimum();
     hclk_wait(1);
     check_reset_values();
-    run_case(ctrl);
 
     // a lone sample reset in capture drops the partial snapshot and the run goes on
     start_run(ctrl);
@@ -1225,6 +1279,18 @@ module gorgona_ifd_tb;
     finish_run(ctrl, 1);
     check_run();
     scan_mode = 1'b0;
+  endtask
+
+  // run ended by a core reset
+  task automatic end_run_by_core_reset();
+    hclk_align();
+    #0 rst_core_n = 1'b0;
+    expect_capture_stopped(6);
+    ready_check_on = 1'b1;
+    hclk_wait(2);
+    #0 rst_core_n = 1'b1;
+    wait_core_seen();
+    clear_flags();
   endtask
 
   // resets swept across the capture handshake, relative to the sample edge that takes the 512th sample
@@ -1291,14 +1357,7 @@ module gorgona_ifd_tb;
     end
 
     // the next run must capture, so any full buffer was released
-    hclk_align();
-    #0 rst_core_n = 1'b0;
-    expect_capture_stopped(6);
-    ready_check_on = 1'b1;
-    hclk_wait(2);
-    #0 rst_core_n = 1'b1;
-    wait_core_seen();
-    clear_flags();
+    end_run_by_core_reset();
   endtask
 
   task automatic test_sweep(string name, bit at_release, int first, int last);
@@ -1310,18 +1369,12 @@ module gorgona_ifd_tb;
       longint end_sample;
       bit complete;
       start_run(ctrl);
-      fork
-        begin
-          send_snapshot(0, complete);
-          end_sample = sample_edges;
-          wait_ready(40000, "for the second snapshot");
-          release_delay = sample_edges - end_sample;
-          send_snapshot(1, complete);
-        end
-        wait_done(ctrl, 2);
-      join
-      check_run();
+      send_snapshot(0, complete);
+      end_sample = sample_edges;
+      wait_ready(40000, "for the second snapshot");
+      release_delay = sample_edges - end_sample;
       note($sformatf("the buffer comes back %0d sample cycles after capture", release_delay));
+      end_run_by_core_reset();
     end
     for (int domain = 0; domain < 3; domain++)
       for (int offset = first; offset <= last; offset++) sweep_point(domain, offset, at_release, release_delay);
@@ -1596,10 +1649,10 @@ module gorgona_ifd_tb;
   function automatic real watchdog_us(string name);
     case (name)
       "results": return 11500.0;
-      "sweep_capture": return 12000.0;
-      "sweep_release": return 21000.0;
-      "core_reset", "reset_all": return 7500.0;
-      "bus_reset", "config": return 6000.0;
+      "sweep_capture": return 8500.0;
+      "sweep_release": return 14000.0;
+      "core_reset", "reset_all": return 6500.0;
+      "bus_reset", "config": return 4500.0;
       default: return 4000.0;
     endcase
   endfunction
@@ -1641,11 +1694,12 @@ module gorgona_ifd_tb;
       "workload": test_workload(names.size() > 0 ? names[0] : "ds_p40");
       "sample_reset": test_sample_reset("single", "sample_restart");
       "core_reset": test_core_reset("single");
-      "bus_reset": test_bus_reset("single");
+      "bus_reset": test_bus_reset("single", "faint");
       "reset_all": test_reset_all("single", "zero");
-      "sweep_capture": test_sweep("single", 1'b0, -2, 8);
-      "sweep_release": test_sweep("zero", 1'b1, -5, 2);
-      "config": test_config("gain64", "single");
+      // each sweep ends at the first point after the handshake settles (full low, or smp_ready high again)
+      "sweep_capture": test_sweep("single", 1'b0, -2, 4);
+      "sweep_release": test_sweep("zero", 1'b1, -5, -1);
+      "config": test_config("single", "gain64");
       "sample_errors": test_sample_errors("sparse");
       "bus_errors": test_bus_errors("single");
       "backpressure": test_backpressure("single");
