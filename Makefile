@@ -40,7 +40,7 @@ export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place detail check power-sources equiv clean-flow versions FORCE \
-	model-test bench mutant-equiv early ci picture routed-picture drc-extra cts groute route final gds signoff
+	model-test bench mutant-equiv assert-faults restart-probe early ci picture routed-picture drc-extra cts groute route final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -323,6 +323,50 @@ mutant-equiv: $(KIT)/manifest.txt
 	for mutant in $(EQUAL_MUTANTS); do $(MUTANT_EQUIV_RUN) tests/own/mutant_$$mutant.patch || exit 1; done
 	scripts/expect_failure.sh "eigen_length_im_bit11, differs" $(MUTANT_EQUIV_RUN) tests/own/mutant_eigen_length_im_bit11.patch
 
+# the sequencer's assertions, each seen to fail in one testbench run on a faulty copy of the RTL
+ASSERT_WORK = $(BUILD)/assert
+BENCH_SIM = $(GATE_SIM) --top $(DESIGN_TOP)_tb --lib $(STDCELL)/verilog/sg13g2_udp.v --lib $(STDCELL)/verilog/sg13g2_stdcell.v
+BENCH_MODELS = $(KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(MACROS:%=$(KIT)/verilog/%.v)
+assert-faults: $(KIT)/manifest.txt
+	@rm -rf $(ASSERT_WORK)
+	for fault in peak_search_at_start peak_search_through_abort; do \
+	  mkdir -p $(ASSERT_WORK)/$$fault && cp -r rtl $(ASSERT_WORK)/$$fault/ && \
+	  patch -s -d $(ASSERT_WORK)/$$fault -p1 < tests/own/assert_$$fault.patch || exit 1; \
+	done
+	echo "+test=backpressure" > $(ASSERT_WORK)/backpressure.args
+	echo "+test=bus_reset" > $(ASSERT_WORK)/bus_reset.args
+	scripts/expect_failure.sh "a macro job started while the sequencer waited for the first snapshot" \
+	  $(BENCH_SIM) --work $(ASSERT_WORK)/peak_search_at_start/sim --plusargs $(ASSERT_WORK)/backpressure.args \
+	  $(BENCH_MODELS) $(RTL_FILES:%=$(ASSERT_WORK)/peak_search_at_start/%) tb/$(DESIGN_TOP)_tb.sv
+	scripts/expect_failure.sh "a macro job was under way when a run took its first snapshot" \
+	  $(BENCH_SIM) --work $(ASSERT_WORK)/peak_search_through_abort/sim --plusargs $(ASSERT_WORK)/bus_reset.args \
+	  $(BENCH_MODELS) $(RTL_FILES:%=$(ASSERT_WORK)/peak_search_through_abort/%) tb/$(DESIGN_TOP)_tb.sv
+
+# the last products of an aborted solve against the first cycle of a run started at once, for the design and
+# survivor 23 at the specified HCLK, and for survivor 23 at an HCLK of 3 ns, where its lag job starts in the wait
+PROBE_WORK = $(BUILD)/probe
+restart-probe: $(KIT)/manifest.txt
+	@rm -rf $(PROBE_WORK)
+	for copy in design mutant; do \
+	  mkdir -p $(PROBE_WORK)/$$copy && cp -r rtl tb $(PROBE_WORK)/$$copy/ && \
+	  patch -s -d $(PROBE_WORK)/$$copy -p1 < tests/own/restart_probe.patch || exit 1; \
+	done
+	patch -s -d $(PROBE_WORK)/mutant -p1 < tests/own/mutant_mode_lag_in_wait.patch
+	printf '+test=restart_probe\n+limit_us=100000\n' > $(PROBE_WORK)/specified.args
+	printf '+test=restart_probe\n+limit_us=100000\n+hclk_ns=3\n' > $(PROBE_WORK)/fast.args
+	for run in design:specified mutant:specified; do \
+	  copy=$${run%%:*}; clock=$${run#*:}; \
+	  $(BENCH_SIM) --work $(PROBE_WORK)/$$copy/sim_$$clock --plusargs $(PROBE_WORK)/$$clock.args $(BENCH_MODELS) \
+	    $(RTL_FILES:%=$(PROBE_WORK)/$$copy/%) $(PROBE_WORK)/$$copy/tb/$(DESIGN_TOP)_tb.sv > $(PROBE_WORK)/$${copy}_$${clock}.log 2>&1 \
+	    || { tail -5 $(PROBE_WORK)/$${copy}_$${clock}.log; exit 1; }; \
+	  echo "== $$copy, $$clock HCLK"; grep '^PROBE' $(PROBE_WORK)/$${copy}_$${clock}.log; \
+	done
+	! $(BENCH_SIM) --work $(PROBE_WORK)/mutant/sim_fast --plusargs $(PROBE_WORK)/fast.args $(BENCH_MODELS) \
+	  $(RTL_FILES:%=$(PROBE_WORK)/mutant/%) $(PROBE_WORK)/mutant/tb/$(DESIGN_TOP)_tb.sv > $(PROBE_WORK)/mutant_fast.log 2>&1
+	grep -q 'a macro job started while the sequencer waited' $(PROBE_WORK)/mutant_fast.log
+	@echo "== mutant, HCLK of 3 ns"; grep '^PROBE' $(PROBE_WORK)/mutant_fast.log
+
 # sign-off checks that need only the sources
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 SIGNOFF_JOBS ?= 8
@@ -352,7 +396,7 @@ early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench mutant-equiv detail check equiv early
+CI_STAGES = model-test bench mutant-equiv assert-faults detail check equiv early
 ci:
 	@passed=0; failed=0; \
 	for stage in $(CI_STAGES); do \
