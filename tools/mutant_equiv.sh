@@ -43,7 +43,7 @@ load() {
   for file in $RTL_FILES; do files="$files $root/$file"; done
   cat <<SCRIPT
 $libs
-read_slang --top $scope $defines $files
+read_slang --ignore-assertions --top $scope $defines $files
 hierarchy -top $scope
 proc
 memory_map
