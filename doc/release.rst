@@ -148,3 +148,22 @@ Known limitations
   for each rail over the block's TopMetal1 straps.
 - The reference model finds the symbol period for 18 of 50 random seeds at
   four snapshots and -3 dB SNR. No requirement sets a detection rate.
+
+Changes after release 1.0
+-------------------------
+
+The block's netlist and layout are those of release 1.0. Later commits changed
+the verification and the scripts around it:
+
+- The sequencer carries two assertions of the rule in the specification (Run
+  control, Sequencer): no accumulator or covariance job starts while a run
+  waits for its first snapshot, and none is under way when it takes that
+  snapshot. Synthesis drops them, and the synthesized netlist is byte-identical
+  to the release's.
+- The testbench aborts a run in its solve by ``HRESETn`` and by ``rst_core_n``
+  and starts the next run at once, and its runs are shorter. Coverage and the
+  mutant figures are unchanged (run R15).
+- The outline is a goal of the locked limits (die area at most 2,939,400 um2),
+  which the release layout meets.
+- The hand-off and layout-check scripts share their library reads and report
+  code. The layout and the views they build are the same as before.

@@ -178,3 +178,14 @@ area after scan and repair.
      - 47,358 placed
      - 882,568
      - `release <r14_release.rst>`_
+   * - R15
+     - 610525e
+     - GDS, recorded sign-off, PASS
+     - +1.568
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 47,358 placed
+     - 882,568
+     - `restart test and bench time <r15_restart_and_bench.rst>`_

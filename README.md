@@ -25,23 +25,29 @@ faces band B, and the sample bus enters from the west.
 Figures come from the release run R14 (`make signoff SIGNOFF_ARGS=--release` on
 commit 503945a, from a clean checkout) unless a row names another run. They
 equal those of the recorded sign-off run R12 (commit e63e9b3), and the release
-run held them to `runs/signoff.csv`.
+run held them to `runs/signoff.csv`. The testbench, coverage and mutant rows come
+from the recorded sign-off run R15 (`make signoff SIGNOFF_ARGS=--record` on
+commit 610525e, from a clean checkout), after the testbench gained the restart
+test and was shortened.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, setup, slow corner, extracted | 8.70 ns | slack +1.568 ns (func), +16.61 ns (shift) | R14 |
 | Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | slack +0.086 ns | R14 |
 | Scan shift | 25 MHz | met; eight chains shift clean on the final netlist | R14 |
-| Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles | 39,902 cycles | R14, workload run |
-| Eigen solve | below 10,000 cycles | 8,383 cycles | R14, workload run |
-| Covariance read-modify-write | 5 cycles | 4 cycles | R14, workload run |
+| Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles | 39,902 cycles | R15, workload run |
+| Eigen solve | below 10,000 cycles | 8,383 cycles | R15, workload run |
+| Covariance read-modify-write | 5 cycles | 4 cycles | R15, workload run |
 | Static IR drop | 3% per rail | 0.083% (fed every 120 um on TopMetal2) | R14 |
 | DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean too | R14, R13 |
-| Coverage | 90% lines and branches | 99.2% lines, 98.6% branches | R14 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | R14 |
-| Outline | width to height 1.3 at 56% | core 1932.00 x 1485.54 um (1.3005), die 2,939,367 um2 | R10 |
+| Coverage | 90% lines and branches | 99.2% lines, 98.6% branches | R15 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | R15 |
+| Outline | width to height 1.3 at 56%, die at most 2,939,400 um2 | core 1932.00 x 1485.54 um (1.3005), die 2,939,367 um2 | R15 |
 | Standard cells | about 30,000 planned (bar 60,000) | 38,238 after synthesis at three lanes | R14 |
 | Power, workload at typical | none | 48.7 mW | R14 |
+
+The twelve testbench runs take 21.4 s together in R15 (29.0 s in R14), within
+the 40 s that the sign-off command allows them.
 
 The planned size of about 30,000 cells is exceeded by 27%. Three lanes are the
 smallest count that the specification accepts, and every unit is at the size
@@ -50,9 +56,11 @@ its function needs.
 ## Release 1.0
 
 Release 1.0 is the three-lane block of commit 503945a, on which the release run
-R14 gave SIGNOFF PASS with nothing open (`runs/r14_release.rst`). The RTL has
-been frozen since commit e80f324, and the outline since commit 96c441e. The
-release notes are in `doc/release.rst`.
+R14 gave SIGNOFF PASS with nothing open (`runs/r14_release.rst`). The RTL's
+logic has been frozen since commit e80f324, and the outline since commit
+96c441e. Commit 3f55bc6 added two assertions to the sequencer. Synthesis drops
+them, and the synthesized netlist is byte-identical to the release's, so the
+release layout stands. The release notes are in `doc/release.rst`.
 
 The hand-off views, built by `make handoff` into `build/handoff/` and checked
 there (`make handoff-faults` shows each check failing on a bad copy):
@@ -77,8 +85,12 @@ Open points and known weaknesses:
 - Two mutants of the all-modules draw and one of the control draw survive the
   testbench. Two of them (6 and 109) are proved equal to the RTL by
   `make mutant-equiv`. Survivor 23, which clears a bit of the lane mode while a
-  run waits for its first snapshot, is neither killed nor proved: its proof
-  ended undecided after 900 s (`runs/r09_bench_three_lanes.rst`).
+  run waits for its first snapshot, is neither killed nor proved. The restart
+  test drives the one path that could show it, and `make restart-probe` finds
+  the lanes empty at least 4 cycles before the mode changes at the specified
+  clocks. Where a faster HCLK opens that window, the mutant's stray lag job
+  writes nothing (`runs/r15_restart_and_bench.rst`). Its proofs ended undecided
+  (`runs/r09_bench_three_lanes.rst`).
 - At N = 4 and -3 dB SNR the reference model, whose results do not depend on
   the lane count, finds the symbol period for 18 of 50 random seeds. The
   committed case uses one fixed seed, and no requirement sets a detection rate.
@@ -100,13 +112,15 @@ The test command, which CI runs, is
 
 It runs the reference model's checks, the sign-off command's lock, design,
 testbench, coverage and mutant checks, the equivalence proofs of the mutant
-survivors, the flow from synthesis through detailed placement, the floorplan, scan, feed-point and withdrawn-macro checks, the
+survivors, the sequencer assertions on faulty copies of the RTL, the flow from synthesis through detailed placement, the floorplan, scan, feed-point and withdrawn-macro checks, the
 equivalence check of the placed netlist against the RTL, and the early sign-off
 run on the placed design, and ends with a count of passed and failed stages.
 
 `make signoff` rebuilds the block to GDS and the hand-off views, runs the
 sign-off command in full and then the own checks on the final layout.
-`make scan-chains` prints each chain's ports, length and clock. `make picture`
+`make scan-chains` prints each chain's ports, length and clock.
+`make restart-probe` prints when the lanes empty after an abort in the solve,
+against the start of the next run. `make picture`
 and `make routed-picture` redraw the pictures in `doc/images/`.
 
 Besides the tools that `tools/` names (synthesis, layout, simulation and
