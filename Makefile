@@ -344,7 +344,8 @@ assert-faults: $(KIT)/manifest.txt
 	  $(BENCH_MODELS) $(RTL_FILES:%=$(ASSERT_WORK)/peak_search_through_abort/%) tb/$(DESIGN_TOP)_tb.sv
 
 # the last products of an aborted solve against the first cycle of a run started at once, for the design and
-# survivor 23 at the specified HCLK, and for survivor 23 at an HCLK of 3 ns, where its lag job starts in the wait
+# survivor 23 at the specified HCLK, and for survivor 23 at an HCLK of 3 ns, where its lag job starts in the wait;
+# then runs started at once after aborts in the lag and covariance phases, which a stray job can follow, checked
 PROBE_WORK = $(BUILD)/probe
 restart-probe: $(KIT)/manifest.txt
 	@rm -rf $(PROBE_WORK)
@@ -366,6 +367,11 @@ restart-probe: $(KIT)/manifest.txt
 	  $(RTL_FILES:%=$(PROBE_WORK)/mutant/%) $(PROBE_WORK)/mutant/tb/$(DESIGN_TOP)_tb.sv > $(PROBE_WORK)/mutant_fast.log 2>&1
 	grep -q 'a macro job started while the sequencer waited' $(PROBE_WORK)/mutant_fast.log
 	@echo "== mutant, HCLK of 3 ns"; grep '^PROBE' $(PROBE_WORK)/mutant_fast.log
+	printf '+test=restart_phases\n+limit_us=100000\n' > $(PROBE_WORK)/phases.args
+	$(BENCH_SIM) --work $(PROBE_WORK)/design/sim_phases --plusargs $(PROBE_WORK)/phases.args $(BENCH_MODELS) \
+	  $(RTL_FILES:%=$(PROBE_WORK)/design/%) $(PROBE_WORK)/design/tb/$(DESIGN_TOP)_tb.sv > $(PROBE_WORK)/design_phases.log 2>&1 \
+	  || { grep 'FAIL\|ERROR' $(PROBE_WORK)/design_phases.log; tail -3 $(PROBE_WORK)/design_phases.log; exit 1; }
+	@echo "== design, restarts after aborts in the lag and covariance phases"; grep '^PROBE' $(PROBE_WORK)/design_phases.log
 
 # sign-off checks that need only the sources
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
@@ -396,7 +402,7 @@ early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench mutant-equiv assert-faults detail check equiv early
+CI_STAGES = model-test bench mutant-equiv assert-faults restart-probe detail check equiv early
 ci:
 	@passed=0; failed=0; \
 	for stage in $(CI_STAGES); do \

@@ -80,6 +80,27 @@ the holding chain and writes nothing. Both reasons keep the mutant invisible at
 the ports, so survivor 23 still survives the draw. The three proof attempts of
 R9 stand as recorded, and the RTL and the draw are unchanged.
 
+Aborts in the lag and covariance phases
+---------------------------------------
+
+The same probe showed the stray job that the Sequencer section now describes.
+When ``HRESETn`` arrives within a few cycles after the last issue of a lag group
+or of a covariance row, the group's or row's sums leave the lanes after the
+abort has ended, in the mode of the aborted phase, and the accumulator or the
+covariance store takes them as one more job before the next run starts. That
+job can still be under way while the next run waits for its first snapshot
+(up to 112 cycles in the accumulator), and it ends long before that snapshot.
+The testbench cannot aim an abort at those cycles from the ports, so
+``make restart-probe``, which runs in CI, also sends ``HRESETn`` from 0 to 5
+cycles before the last issue of a lag group and of a covariance row, starts the
+next run at once and checks it in full against the model::
+
+    PROBE 12 restarts after HRESETn in the lag and covariance phases checked against the model, 9 after a stray job
+
+All twelve runs matched the model, and neither assertion failed. The check is
+the testbench's own comparison of results, report and interrupt; no fault was
+made for this part of the probe alone.
+
 Bench time
 ----------
 
