@@ -112,7 +112,8 @@ The test command, which CI runs, is
 
 It runs the reference model's checks, the sign-off command's lock, design,
 testbench, coverage and mutant checks, the equivalence proofs of the mutant
-survivors, the sequencer assertions on faulty copies of the RTL, the flow from synthesis through detailed placement, the floorplan, scan, feed-point and withdrawn-macro checks, the
+survivors, the sequencer assertions on faulty copies of the RTL, the restart
+probe, the flow from synthesis through detailed placement, the floorplan, scan, feed-point and withdrawn-macro checks, the
 equivalence check of the placed netlist against the RTL, and the early sign-off
 run on the placed design, and ends with a count of passed and failed stages.
 
@@ -120,7 +121,8 @@ run on the placed design, and ends with a count of passed and failed stages.
 sign-off command in full and then the own checks on the final layout.
 `make scan-chains` prints each chain's ports, length and clock.
 `make restart-probe` prints when the lanes empty after an abort in the solve,
-against the start of the next run. `make picture`
+against the start of the next run, and checks runs started at once after
+aborts in the lag and covariance phases. `make picture`
 and `make routed-picture` redraw the pictures in `doc/images/`.
 
 Besides the tools that `tools/` names (synthesis, layout, simulation and
