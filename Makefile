@@ -323,25 +323,26 @@ mutant-equiv: $(KIT)/manifest.txt
 	for mutant in $(EQUAL_MUTANTS); do $(MUTANT_EQUIV_RUN) tests/own/mutant_$$mutant.patch || exit 1; done
 	scripts/expect_failure.sh "eigen_length_im_bit11, differs" $(MUTANT_EQUIV_RUN) tests/own/mutant_eigen_length_im_bit11.patch
 
-# the sequencer's assertions, each seen to fail in one testbench run on a faulty copy of the RTL
+# each RTL assertion seen to fail in one testbench run on a faulty copy of the RTL; tests/own/assert_faults.txt
+# lists each fault's patch, the testbench run and the assertion's message
 ASSERT_WORK = $(BUILD)/assert
+ASSERT_FAULTS = tests/own/assert_faults.txt
 BENCH_SIM = $(GATE_SIM) --top $(DESIGN_TOP)_tb --lib $(STDCELL)/verilog/sg13g2_udp.v --lib $(STDCELL)/verilog/sg13g2_stdcell.v
 BENCH_MODELS = $(KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(MACROS:%=$(KIT)/verilog/%.v)
 assert-faults: $(KIT)/manifest.txt
 	@rm -rf $(ASSERT_WORK)
-	for fault in peak_search_at_start peak_search_through_abort; do \
+	@grep -v '^#' $(ASSERT_FAULTS) | grep -q . || { echo "assert-faults: no faults listed"; exit 1; }
+	grep -v '^#' $(ASSERT_FAULTS) | while read -r fault run message; do \
+	  [ -n "$$fault" ] || continue; \
 	  mkdir -p $(ASSERT_WORK)/$$fault && cp -r rtl $(ASSERT_WORK)/$$fault/ && \
 	  patch -s -d $(ASSERT_WORK)/$$fault -p1 < tests/own/assert_$$fault.patch || exit 1; \
+	  echo "+test=$$run" > $(ASSERT_WORK)/$$fault/run.args; \
+	  echo "== $$fault in $$run"; \
+	  scripts/expect_failure.sh "$$message" \
+	    $(BENCH_SIM) --work $(ASSERT_WORK)/$$fault/sim --plusargs $(ASSERT_WORK)/$$fault/run.args \
+	    $(BENCH_MODELS) $(RTL_FILES:%=$(ASSERT_WORK)/$$fault/%) tb/$(DESIGN_TOP)_tb.sv || exit 1; \
 	done
-	echo "+test=backpressure" > $(ASSERT_WORK)/backpressure.args
-	echo "+test=bus_reset" > $(ASSERT_WORK)/bus_reset.args
-	scripts/expect_failure.sh "a macro job started while the sequencer waited for the first snapshot" \
-	  $(BENCH_SIM) --work $(ASSERT_WORK)/peak_search_at_start/sim --plusargs $(ASSERT_WORK)/backpressure.args \
-	  $(BENCH_MODELS) $(RTL_FILES:%=$(ASSERT_WORK)/peak_search_at_start/%) tb/$(DESIGN_TOP)_tb.sv
-	scripts/expect_failure.sh "a macro job was under way when a run took its first snapshot" \
-	  $(BENCH_SIM) --work $(ASSERT_WORK)/peak_search_through_abort/sim --plusargs $(ASSERT_WORK)/bus_reset.args \
-	  $(BENCH_MODELS) $(RTL_FILES:%=$(ASSERT_WORK)/peak_search_through_abort/%) tb/$(DESIGN_TOP)_tb.sv
 
 # the last products of an aborted solve against the first cycle of a run started at once, for the design and
 # survivor 23 at the specified HCLK, and for survivor 23 at an HCLK of 3 ns, where its lag job starts in the wait;
