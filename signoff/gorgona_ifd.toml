@@ -6,6 +6,37 @@ synth = "build/synth/gorgona_ifd.v"
 def = "build/flow/9_final.def"
 gds = "build/flow/gorgona_ifd.gds"
 
+# release 1.1 targets, against release 1.0 (run R14): power 48.7 mW, cell area 882,568 um2, 38,238 cells
+# after synthesis, setup +1.568 ns, snapshot 39,902, solve 8,383 and read-modify-write 4 cycles
+[[goal]]
+figure = "power_mw"
+max = 42.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 882568
+
+[[goal]]
+figure = "synth_cells"
+max = 38238
+
+# the chip's guard for its clock arrival at this block, stated in the integration notes
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.30
+
+[[goal]]
+figure = "bench_snapshot_cycles"
+max = 39902
+
+[[goal]]
+figure = "bench_eigen_cycles"
+max = 8383
+
+[[goal]]
+figure = "bench_cov_rmw_cycles"
+max = 4
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
