@@ -169,37 +169,71 @@ module ifd_cov_store
 
   assign add_write = stage_valid[2];
 
+  logic [1:0] address_load;
+  logic [1:0] address_clk;
+  logic       write_clk;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      address_load[b] = !abort && ((issue_valid && (issue_bank == b[0])) || (add_write && (stage_bank[2] == b[0])) || eigen_read);
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      command_en   <= '0;
-      command_we   <= '0;
-      command_addr <= '0;
+      command_en <= '0;
+      command_we <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         command_en[b] <= 1'b0;
         command_we[b] <= 1'b0;
         if (!abort) begin
           if (issue_valid && (issue_bank == b[0])) begin
-            command_en[b]   <= 1'b1;
-            command_addr[b] <= issue_addr;
+            command_en[b] <= 1'b1;
           end else if (add_write && (stage_bank[2] == b[0])) begin
-            command_en[b]   <= 1'b1;
-            command_we[b]   <= 1'b1;
-            command_addr[b] <= stage_addr[2];
+            command_en[b] <= 1'b1;
+            command_we[b] <= 1'b1;
           end else if (eigen_read) begin
-            command_en[b]   <= 1'b1;
-            command_addr[b] <= eigen_addr;
+            command_en[b] <= 1'b1;
           end
         end
       end
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (add_write) begin
-      write_re <= new_re;
-      write_im <= new_im;
+  // bank addresses
+  for (genvar b = 0; b < 2; b++) begin : g_address
+    ifd_clock_gate u_address_gate (
+      .clk     (clk_core),
+      .enable  (address_load[b]),
+      .scan_en (scan_en),
+      .gclk    (address_clk[b])
+    );
+
+    always_ff @(posedge address_clk[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        command_addr[b] <= '0;
+      end else if (issue_valid && (issue_bank == 1'(b))) begin
+        command_addr[b] <= issue_addr;
+      end else if (add_write && (stage_bank[2] == 1'(b))) begin
+        command_addr[b] <= stage_addr[2];
+      end else begin
+        command_addr[b] <= eigen_addr;
+      end
     end
+  end
+
+  // write data
+  ifd_clock_gate u_write_gate (
+    .clk     (clk_core),
+    .enable  (add_write),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_re <= new_re;
+    write_im <= new_im;
   end
 
   ifd_sram_1p512x32 u_cov_re0 (
@@ -243,30 +277,63 @@ module ifd_cov_store
   );
 
   // cycle stamps of the last read-modify-write
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  logic issue_stamp_load;
+  logic issue_stamp_clk;
+  logic write_stamp_clk;
+
+  assign issue_stamp_load = issue_valid && !abort;
+
+  ifd_clock_gate u_issue_stamp_gate (
+    .clk     (clk_core),
+    .enable  (issue_stamp_load),
+    .scan_en (scan_en),
+    .gclk    (issue_stamp_clk)
+  );
+
+  ifd_clock_gate u_write_stamp_gate (
+    .clk     (clk_core),
+    .enable  (write_pending),
+    .scan_en (scan_en),
+    .gclk    (write_stamp_clk)
+  );
+
+  always_ff @(posedge issue_stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       rmw_issue_stamp <= '0;
+    end else begin
+      rmw_issue_stamp <= cycle_count;
+    end
+  end
+
+  always_ff @(posedge write_stamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rmw_write_stamp <= '0;
     end else begin
-      if (issue_valid && !abort) begin
-        rmw_issue_stamp <= cycle_count;
-      end
-      if (write_pending) begin
-        rmw_write_stamp <= cycle_count;
-      end
+      rmw_write_stamp <= cycle_count;
     end
   end
 
   // store exponent from the bits used by every written part
   logic [30:0] magnitude_bits;
   logic [5:0]  top_length;
+  logic        magnitude_clear;
+  logic        magnitude_clk;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  assign magnitude_clear = cov_start && first_snapshot;
+
+  ifd_clock_gate u_magnitude_gate (
+    .clk     (clk_core),
+    .enable  (magnitude_clear | write_pending),
+    .scan_en (scan_en),
+    .gclk    (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_bits <= '0;
-    end else if (cov_start && first_snapshot) begin
+    end else if (magnitude_clear) begin
       magnitude_bits <= '0;
-    end else if (write_pending) begin
+    end else begin
       magnitude_bits <= magnitude_bits | (write_re[30:0] ^ {31{write_re[31]}}) | (write_im[30:0] ^ {31{write_im[31]}});
     end
   end
@@ -313,11 +380,18 @@ module ifd_cov_store
   assign odd_re = 16'($signed(bank_re[~odd_pipe[2]]) >>> exponent);
   assign odd_im = 16'($signed(bank_im[~odd_pipe[2]]) >>> exponent);
 
-  always_ff @(posedge clk_core) begin
-    if (eigen_pipe[2]) begin
-      mantissa_even <= {even_re, even_im};
-      mantissa_odd  <= {odd_re, odd_im};
-    end
+  logic mantissa_clk;
+
+  ifd_clock_gate u_mantissa_gate (
+    .clk     (clk_core),
+    .enable  (eigen_pipe[2]),
+    .scan_en (scan_en),
+    .gclk    (mantissa_clk)
+  );
+
+  always_ff @(posedge mantissa_clk) begin
+    mantissa_even <= {even_re, even_im};
+    mantissa_odd  <= {odd_re, odd_im};
   end
 
 endmodule
