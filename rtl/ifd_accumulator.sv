@@ -124,14 +124,10 @@ module ifd_accumulator
       state        <= IDLE;
       step         <= '0;
       flux_mode    <= 1'b0;
-      lag          <= '0;
       pending      <= 1'b0;
       position     <= '0;
-      group_base   <= '0;
-      job_base     <= '0;
       command_en   <= 1'b0;
       command_we   <= 1'b0;
-      command_addr <= '0;
       hold_shift   <= 1'b0;
       flux_valid   <= 1'b0;
       flux_done    <= 1'b0;
@@ -142,14 +138,9 @@ module ifd_accumulator
       flux_valid <= 1'b0;
       flux_done  <= 1'b0;
 
-      if (lag_start) begin
-        group_base <= '0;
-      end
       if (hold_ready) begin
-        pending    <= 1'b1;
-        position   <= '0;
-        job_base   <= group_base;
-        group_base <= group_base + 9'(LANES);
+        pending  <= 1'b1;
+        position <= '0;
       end
 
       if (abort) begin
@@ -161,7 +152,6 @@ module ifd_accumulator
           IDLE: begin
             if (flux_start) begin
               flux_mode <= 1'b1;
-              lag       <= 8'd1;
               state     <= ISSUE;
             end else if (pending && !hold_ready && !hold_shift) begin
               if (position_lag > 9'd255) begin
@@ -172,16 +162,14 @@ module ifd_accumulator
                   pending <= 1'b0;
                 end
               end else begin
-                lag   <= position_lag[7:0];
                 state <= ISSUE;
               end
             end
           end
           ISSUE: begin
-            command_en   <= 1'b1;
-            command_addr <= lag;
-            step         <= '0;
-            state        <= flux_mode ? WAIT : MAGNITUDE;
+            command_en <= 1'b1;
+            step       <= '0;
+            state      <= flux_mode ? WAIT : MAGNITUDE;
           end
           WAIT: begin
             // read data reaches the data-out registers three cycles after the issue
@@ -218,15 +206,13 @@ module ifd_accumulator
                 flux_mode <= 1'b0;
                 state     <= IDLE;
               end else begin
-                lag   <= lag + 8'd1;
                 state <= ISSUE;
               end
             end else begin
-              command_en   <= 1'b1;
-              command_we   <= 1'b1;
-              command_addr <= lag;
-              hold_shift   <= 1'b1;
-              position     <= position + 3'd1;
+              command_en <= 1'b1;
+              command_we <= 1'b1;
+              hold_shift <= 1'b1;
+              position   <= position + 3'd1;
               if (position == 3'(LANES - 1)) begin
                 pending <= 1'b0;
               end
@@ -241,65 +227,193 @@ module ifd_accumulator
 
   assign busy = pending | (state != IDLE) | hold_ready | hold_shift;
 
+  // job bases
+  logic job_clk;
+  logic group_clk;
+
+  ifd_clock_gate u_job_gate (
+    .clk     (clk_core),
+    .enable  (hold_ready),
+    .scan_en (scan_en),
+    .gclk    (job_clk)
+  );
+
+  ifd_clock_gate u_group_gate (
+    .clk     (clk_core),
+    .enable  (lag_start | hold_ready),
+    .scan_en (scan_en),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_base <= '0;
+    end else begin
+      job_base <= group_base;
+    end
+  end
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_base <= '0;
+    end else if (hold_ready) begin
+      group_base <= group_base + 9'(LANES);
+    end else begin
+      group_base <= '0;
+    end
+  end
+
+  // lag of the job and the macro address
+  logic lag_first;
+  logic lag_job;
+  logic lag_next;
+  logic lag_clk;
+  logic address_load;
+  logic address_clk;
+
+  assign lag_first = (state == IDLE) && flux_start;
+  assign lag_job = (state == IDLE) && !flux_start && pending && !hold_ready && !hold_shift && (position_lag <= 9'd255);
+  assign lag_next = (state == ADD_HIGH) && flux_mode && (lag != 8'd255);
+  assign address_load = !abort && ((state == ISSUE) || ((state == ADD_HIGH) && !flux_mode));
+
+  ifd_clock_gate u_lag_gate (
+    .clk     (clk_core),
+    .enable  (!abort && (lag_first || lag_job || lag_next)),
+    .scan_en (scan_en),
+    .gclk    (lag_clk)
+  );
+
+  ifd_clock_gate u_address_gate (
+    .clk     (clk_core),
+    .enable  (address_load),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge lag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag <= '0;
+    end else if (lag_first) begin
+      lag <= 8'd1;
+    end else if (lag_job) begin
+      lag <= position_lag[7:0];
+    end else begin
+      lag <= lag + 8'd1;
+    end
+  end
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_addr <= '0;
+    end else begin
+      command_addr <= lag;
+    end
+  end
+
   // datapath
-  always_ff @(posedge clk_core) begin
+  logic multiplicand_load;
+  logic multiplier_load;
+  logic high_load;
+  logic low_load;
+  logic carry_load;
+  logic multiplicand_clk;
+  logic multiplier_clk;
+  logic high_clk;
+  logic low_clk;
+
+  assign multiplicand_load = (state == MAGNITUDE) || (state == ADD_LOW);
+  assign multiplier_load = (state == MAGNITUDE) || (state == SQUARE) || (state == SHIFT);
+  assign high_load = multiplier_load || ((state == ADD_HIGH) && (flux_mode || !first_snapshot));
+  assign low_load = multiplier_load
+                 || ((state == ADD_LOW) && (flux_mode || !first_snapshot))
+                 || ((state == ADD_HIGH) && (flux_mode ? high_difference[32] : (!first_snapshot && high_sum[32])));
+  assign carry_load = state == ADD_LOW;
+
+  ifd_clock_gate u_multiplicand_gate (
+    .clk     (clk_core),
+    .enable  (multiplicand_load),
+    .scan_en (scan_en),
+    .gclk    (multiplicand_clk)
+  );
+
+  ifd_clock_gate u_multiplier_gate (
+    .clk     (clk_core),
+    .enable  (multiplier_load),
+    .scan_en (scan_en),
+    .gclk    (multiplier_clk)
+  );
+
+  ifd_clock_gate u_high_gate (
+    .clk     (clk_core),
+    .enable  (high_load),
+    .scan_en (scan_en),
+    .gclk    (high_clk)
+  );
+
+  ifd_clock_gate u_low_gate (
+    .clk     (clk_core),
+    .enable  (low_load),
+    .scan_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  always_ff @(posedge multiplicand_clk) begin
+    if (state == MAGNITUDE) begin
+      multiplicand_re <= abs_re;
+      multiplicand_im <= abs_im;
+    end else if (first_snapshot) begin
+      // the multiplicands are free now and hold the new mean for the write
+      multiplicand_re <= lag_re;
+      multiplicand_im <= lag_im;
+    end else begin
+      multiplicand_re <= mean_re_new;
+      multiplicand_im <= mean_im_new;
+    end
+  end
+
+  always_ff @(posedge multiplier_clk) begin
+    if (state == MAGNITUDE) begin
+      multiplier_im <= abs_im;
+    end else begin
+      multiplier_im <= {1'b0, multiplier_im[31:1]};
+    end
+  end
+
+  always_ff @(posedge high_clk) begin
     case (state)
-      MAGNITUDE: begin
-        multiplicand_re <= abs_re;
-        multiplicand_im <= abs_im;
-        multiplier_im   <= abs_im;
-        product_low     <= abs_re;
-        product_high    <= '0;
-      end
-      SQUARE, SHIFT: begin
-        if (state == SHIFT) begin
-          product_high <= {1'b0, product_high[32:1]};
-          product_low  <= {product_high[0], product_low[31:1]};
-        end else begin
-          product_high <= partial[33:1];
-          product_low  <= {partial[0], product_low[31:1]};
-        end
-        multiplier_im <= {1'b0, multiplier_im[31:1]};
-      end
-      ADD_LOW: begin
-        if (flux_mode) begin
-          product_low <= low_difference[31:0];
-          carry       <= low_difference[32];
-        end else if (first_snapshot) begin
-          carry <= 1'b0;
-        end else begin
-          product_low <= low_sum[31:0];
-          carry       <= low_sum[32];
-        end
-        // the multiplicands are free now and hold the new mean for the write
-        if (first_snapshot) begin
-          multiplicand_re <= lag_re;
-          multiplicand_im <= lag_im;
-        end else begin
-          multiplicand_re <= mean_re_new;
-          multiplicand_im <= mean_im_new;
-        end
-      end
-      ADD_HIGH: begin
-        if (flux_mode) begin
-          if (high_difference[32]) begin
-            product_high <= '0;
-            product_low  <= '0;
-          end else begin
-            product_high <= {1'b0, high_difference[31:0]};
-          end
-        end else if (!first_snapshot) begin
-          if (high_sum[32]) begin
-            product_high <= {1'b0, 32'hFFFF_FFFF};
-            product_low  <= 32'hFFFF_FFFF;
-          end else begin
-            product_high <= {1'b0, high_sum[31:0]};
-          end
-        end
-      end
+      MAGNITUDE: product_high <= '0;
+      SQUARE: product_high <= partial[33:1];
+      SHIFT: product_high <= {1'b0, product_high[32:1]};
       default: begin
+        if (flux_mode) begin
+          product_high <= high_difference[32] ? 33'd0 : {1'b0, high_difference[31:0]};
+        end else begin
+          product_high <= high_sum[32] ? {1'b0, 32'hFFFF_FFFF} : {1'b0, high_sum[31:0]};
+        end
       end
     endcase
+  end
+
+  always_ff @(posedge low_clk) begin
+    case (state)
+      MAGNITUDE: product_low <= abs_re;
+      SQUARE: product_low <= {partial[0], product_low[31:1]};
+      SHIFT: product_low <= {product_high[0], product_low[31:1]};
+      ADD_LOW: product_low <= flux_mode ? low_difference[31:0] : low_sum[31:0];
+      default: product_low <= flux_mode ? 32'd0 : 32'hFFFF_FFFF;
+    endcase
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (carry_load) begin
+      if (flux_mode) begin
+        carry <= low_difference[32];
+      end else if (first_snapshot) begin
+        carry <= 1'b0;
+      end else begin
+        carry <= low_sum[32];
+      end
+    end
   end
 
   assign flux_value = {product_high[31:0], product_low};
