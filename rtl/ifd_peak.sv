@@ -73,13 +73,11 @@ module ifd_peak (
     if (!rst_n) begin
       state          <= IDLE;
       step           <= '0;
-      lag            <= '0;
       last_rising    <= 1'b0;
       insert_pending <= 1'b0;
       final_pending  <= 1'b0;
       scan_over      <= 1'b0;
       done           <= 1'b0;
-      period         <= '0;
       shift          <= '0;
     end else if (abort) begin
       state          <= IDLE;
@@ -88,7 +86,6 @@ module ifd_peak (
       done           <= 1'b0;
     end else begin
       if (arrival) begin
-        lag         <= lag + 8'd1;
         last_rising <= rising;
         if (maximum) begin
           insert_pending <= 1'b1;
@@ -109,7 +106,6 @@ module ifd_peak (
         CLEAR: begin
           step <= step + 3'd1;
           if (step == 3'd7) begin
-            lag         <= 8'd1;
             last_rising <= 1'b0;
             scan_over   <= 1'b0;
             state       <= SCAN;
@@ -133,18 +129,12 @@ module ifd_peak (
           end
         end
         PREPARE: begin
-          period <= '0;
           shift  <= (top_length > 7'd24) ? 6'(top_length - 7'd24) : 6'd0;
           step   <= '0;
           state  <= THRESHOLD;
         end
         THRESHOLD: begin
           step <= step + 3'd1;
-          if (!value_greater && slot_lag[0] != 8'd0) begin
-            if (period == 8'd0 || slot_lag[0] < period) begin
-              period <= slot_lag[0];
-            end
-          end
           if (step == 3'd7) begin
             state <= FINISH;
           end
@@ -158,24 +148,102 @@ module ifd_peak (
     end
   end
 
+  // lag count and period
+  logic lag_restart;
+  logic lag_clk;
+  logic period_lower;
+  logic period_clk;
+
+  assign lag_restart = (state == CLEAR) && (step == 3'd7);
+  assign period_lower = (state == THRESHOLD) && !value_greater && (slot_lag[0] != 8'd0) && ((period == 8'd0) || (slot_lag[0] < period));
+
+  ifd_clock_gate u_lag_gate (
+    .clk     (clk_core),
+    .enable  (!abort && (arrival || lag_restart)),
+    .scan_en (scan_en),
+    .gclk    (lag_clk)
+  );
+
+  ifd_clock_gate u_period_gate (
+    .clk     (clk_core),
+    .enable  (!abort && ((state == PREPARE) || period_lower)),
+    .scan_en (scan_en),
+    .gclk    (period_clk)
+  );
+
+  always_ff @(posedge lag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag <= '0;
+    end else if (lag_restart) begin
+      lag <= 8'd1;
+    end else begin
+      lag <= lag + 8'd1;
+    end
+  end
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period <= '0;
+    end else if (state == PREPARE) begin
+      period <= '0;
+    end else begin
+      period <= slot_lag[0];
+    end
+  end
+
   // candidate: a new maximum, then the slot it displaces, then half the top value
-  always_ff @(posedge clk_core) begin
+  logic last_clk;
+  logic candidate_take;
+  logic candidate_lag_clk;
+  logic candidate_value_clk;
+
+  assign candidate_take = (arrival && maximum) || final_insert || ((state == INSERT) && candidate_wins);
+
+  ifd_clock_gate u_last_gate (
+    .clk     (clk_core),
+    .enable  ((state == CLEAR) || arrival),
+    .scan_en (scan_en),
+    .gclk    (last_clk)
+  );
+
+  ifd_clock_gate u_candidate_lag_gate (
+    .clk     (clk_core),
+    .enable  (candidate_take),
+    .scan_en (scan_en),
+    .gclk    (candidate_lag_clk)
+  );
+
+  ifd_clock_gate u_candidate_value_gate (
+    .clk     (clk_core),
+    .enable  (candidate_take || (state == PREPARE)),
+    .scan_en (scan_en),
+    .gclk    (candidate_value_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
     if (state == CLEAR) begin
       last_value <= '0;
-    end else if (arrival) begin
+    end else begin
       last_value <= flux_value;
     end
+  end
 
+  always_ff @(posedge candidate_lag_clk) begin
     if (arrival && maximum) begin
-      candidate_lag   <= lag - 8'd1;
-      candidate_value <= last_value;
+      candidate_lag <= lag - 8'd1;
     end else if (final_insert) begin
-      candidate_lag   <= 8'd255;
+      candidate_lag <= 8'd255;
+    end else begin
+      candidate_lag <= slot_lag[0];
+    end
+  end
+
+  always_ff @(posedge candidate_value_clk) begin
+    if ((arrival && maximum) || final_insert) begin
       candidate_value <= last_value;
-    end else if (state == INSERT && candidate_wins) begin
-      candidate_lag   <= slot_lag[0];
+    end else if ((state == INSERT) && candidate_wins) begin
       candidate_value <= slot_value[0];
-    end else if (state == PREPARE) begin
+    end else begin
       candidate_value <= {1'b0, slot_value[0][63:1]};
     end
   end
