@@ -166,6 +166,7 @@ module gorgona_ifd #(
   ifd_capture u_capture (
     .clk        (clk_sample),
     .rst_n      (rst_sample_sync_n),
+    .scan_en    (scan_en),
     .smp_data   (smp_data),
     .smp_valid  (smp_valid),
     .smp_start  (smp_start),

@@ -1,6 +1,7 @@
 module ifd_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [23:0] smp_data,
   input  logic        smp_valid,
   input  logic        smp_start,
@@ -23,20 +24,32 @@ module ifd_capture (
   logic        run_begin;
   logic [11:0] gain;
   logic [5:0]  period_last;
+  logic        run_clk;
 
   assign run_begin = cap_enable & ~cap_enable_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_enable_q <= 1'b0;
+    end else begin
+      cap_enable_q <= cap_enable;
+    end
+  end
+
+  ifd_clock_gate u_run_gate (
+    .clk     (clk),
+    .enable  (run_begin),
+    .scan_en (scan_en),
+    .gclk    (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
       gain <= 12'd0;
       period_last <= 6'd31;
     end else begin
-      cap_enable_q <= cap_enable;
-      if (run_begin) begin
-        gain <= run_gain;
-        period_last <= {1'b0, run_symp} + 6'd31;
-      end
+      gain <= run_gain;
+      period_last <= {1'b0, run_symp} + 6'd31;
     end
   end
 
@@ -49,6 +62,7 @@ module ifd_capture (
   logic [8:0] next_index;
   logic       last_sample;
   logic       done;
+  logic       index_clk;
 
   assign accept = smp_valid & smp_ready & cap_enable;
   assign start_accept = accept & smp_start;
@@ -58,17 +72,28 @@ module ifd_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_open <= 1'b0;
-      next_index <= 9'd0;
-      last_sample <= 1'b0;
     end else begin
       snapshot_open <= cap_enable & (start_accept | (snapshot_open & ~complete));
-      if (start_accept) begin
-        next_index <= 9'd1;
-        last_sample <= 1'b0;
-      end else if (sample_accept) begin
-        next_index <= next_index + 9'd1;
-        last_sample <= (next_index == LAST_BUT_ONE);
-      end
+    end
+  end
+
+  ifd_clock_gate u_index_gate (
+    .clk     (clk),
+    .enable  (start_accept | sample_accept),
+    .scan_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_index <= 9'd0;
+      last_sample <= 1'b0;
+    end else if (start_accept) begin
+      next_index <= 9'd1;
+      last_sample <= 1'b0;
+    end else begin
+      next_index <= next_index + 9'd1;
+      last_sample <= (next_index == LAST_BUT_ONE);
     end
   end
 
