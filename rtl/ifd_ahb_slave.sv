@@ -91,26 +91,55 @@ module ifd_ahb_slave #(
   logic [11:0] gain;
   logic [2:0]  nlog;
   logic [4:0]  symp;
+  logic        gain_write;
+  logic        runcfg_write;
+  logic        gain_clk;
+  logic        runcfg_clk;
+
+  assign gain_write = data_write & (data_addr == ADDR_GAIN);
+  assign runcfg_write = data_write & (data_addr == ADDR_RUNCFG);
 
   always_ff @(posedge HCLK or negedge HRESETn) begin
     if (!HRESETn) begin
       irq_en <= 1'b0;
       rpt_en <= 1'b1;
-      gain <= 12'h040;
-      nlog <= 3'd0;
-      symp <= 5'd0;
     end else if (data_write) begin
       if (data_addr == ADDR_CTRL) begin
         irq_en <= HWDATA[1];
         rpt_en <= HWDATA[2];
       end
-      if (data_addr == ADDR_GAIN) begin
-        gain <= HWDATA[11:0];
-      end
-      if (data_addr == ADDR_RUNCFG) begin
-        nlog <= HWDATA[2:0];
-        symp <= HWDATA[12:8];
-      end
+    end
+  end
+
+  ifd_clock_gate u_gain_gate (
+    .clk     (HCLK),
+    .enable  (gain_write),
+    .scan_en (scan_en),
+    .gclk    (gain_clk)
+  );
+
+  ifd_clock_gate u_runcfg_gate (
+    .clk     (HCLK),
+    .enable  (runcfg_write),
+    .scan_en (scan_en),
+    .gclk    (runcfg_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge HRESETn) begin
+    if (!HRESETn) begin
+      gain <= 12'h040;
+    end else begin
+      gain <= HWDATA[11:0];
+    end
+  end
+
+  always_ff @(posedge runcfg_clk or negedge HRESETn) begin
+    if (!HRESETn) begin
+      nlog <= 3'd0;
+      symp <= 5'd0;
+    end else begin
+      nlog <= HWDATA[2:0];
+      symp <= HWDATA[12:8];
     end
   end
 
