@@ -294,6 +294,7 @@ module ifd_core
   ifd_eigen u_eigen (
     .clk_core          (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .abort             (abort),
     .start             (solve_start),
     .done              (eigen_done),

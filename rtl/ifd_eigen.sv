@@ -3,6 +3,7 @@ module ifd_eigen
 (
   input  logic                    clk_core,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    abort,
   input  logic                    start,
   output logic                    done,
@@ -53,6 +54,8 @@ module ifd_eigen
   logic [2:0] drain_count;
   logic       swap;
   logic       solving;
+  logic       solve_begin;
+  logic       chip_begin;
 
   // bit length of each new entry and the running top
   logic                         entry_valid;
@@ -107,12 +110,19 @@ module ifd_eigen
   logic [15:0]                  window_re;
   logic [15:0]                  window_im;
 
-  always_ff @(posedge clk_core) begin
-    if (entry_valid) begin
-      stored_re  <= entry_re;
-      stored_im  <= entry_im;
-      stored_top <= next_top;
-    end
+  logic stored_clk;
+
+  ifd_clock_gate u_stored_gate (
+    .clk     (clk_core),
+    .enable  (entry_valid),
+    .scan_en (scan_en),
+    .gclk    (stored_clk)
+  );
+
+  always_ff @(posedge stored_clk) begin
+    stored_re  <= entry_re;
+    stored_im  <= entry_im;
+    stored_top <= next_top;
   end
 
   assign window_re = 16'($signed({stored_re, 15'd0}) >>> stored_top);
@@ -155,11 +165,18 @@ module ifd_eigen
   assign lane_last = last_pipe;
   assign chip_mode = (state == CHIP) || (state == CHIP_DRAIN);
 
-  always_ff @(posedge clk_core) begin
-    if (read_pipe[2] || chip_rotate) begin
-      vector_bcast <= vector_word;
-      vector_prev  <= vector_bcast;
-    end
+  logic broadcast_clk;
+
+  ifd_clock_gate u_broadcast_gate (
+    .clk     (clk_core),
+    .enable  (read_pipe[2] | chip_rotate),
+    .scan_en (scan_en),
+    .gclk    (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    vector_bcast <= vector_word;
+    vector_prev  <= vector_bcast;
   end
 
   // column of each read, for the lane flags
@@ -188,13 +205,7 @@ module ifd_eigen
       first_pipe   <= 1'b0;
       last_pipe    <= 1'b0;
       chip_pipe    <= '0;
-      chip_column  <= '0;
-      chip_changes <= '0;
-      chip_length  <= '0;
-      last_change  <= '0;
-      have_change  <= 1'b0;
       solving      <= 1'b0;
-      solve_cycles <= '0;
       done         <= 1'b0;
     end else if (abort) begin
       state        <= IDLE;
@@ -228,10 +239,6 @@ module ifd_eigen
       last_pipe  <= read_pipe[2] && (column_pipe[2] == 5'd31);
       chip_pipe  <= {chip_pipe[3:0], chip_rotate && (column != 5'd0)};
 
-      if (solving) begin
-        solve_cycles <= solve_cycles + 32'd1;
-      end
-
       case (state)
         IDLE: begin
           if (start) begin
@@ -250,9 +257,8 @@ module ifd_eigen
           end
         end
         ITERATE: begin
-          if (iteration == 4'd0 && pair == 4'd0 && column == 5'd0) begin
-            solving      <= 1'b1;
-            solve_cycles <= '0;
+          if (solve_begin) begin
+            solving <= 1'b1;
           end
           column <= column + 5'd1;
           if (column == 5'd31) begin
@@ -267,12 +273,8 @@ module ifd_eigen
             column <= '0;
             pair   <= '0;
             if (solving && iteration == 4'd15) begin
-              solving     <= 1'b0;
-              have_change <= 1'b0;
-              chip_changes <= '0;
-              chip_length <= '0;
-              chip_column <= '0;
-              state       <= CHIP;
+              solving <= 1'b0;
+              state   <= CHIP;
             end else begin
               if (solving) begin
                 iteration <= iteration + 4'd1;
@@ -300,8 +302,57 @@ module ifd_eigen
         end
         default: state <= IDLE;
       endcase
+    end
+  end
 
-      // sign changes of the final vector, from lane 0's real product
+  // solve cycle counter
+  logic solve_clk;
+
+  assign solve_begin = state == ITERATE && iteration == 4'd0 && pair == 4'd0 && column == 5'd0;
+
+  ifd_clock_gate u_solve_gate (
+    .clk     (clk_core),
+    .enable  (!abort && (solving || solve_begin)),
+    .scan_en (scan_en),
+    .gclk    (solve_clk)
+  );
+
+  always_ff @(posedge solve_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_cycles <= '0;
+    end else if (solve_begin) begin
+      solve_cycles <= '0;
+    end else begin
+      solve_cycles <= solve_cycles + 32'd1;
+    end
+  end
+
+  // sign changes of the final vector, from lane 0's real product
+  logic chip_clk;
+
+  assign chip_begin = state == DRAIN && swap && solving && iteration == 4'd15;
+
+  ifd_clock_gate u_chip_gate (
+    .clk     (clk_core),
+    .enable  (!abort && (chip_begin || chip_pipe[4])),
+    .scan_en (scan_en),
+    .gclk    (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_column  <= '0;
+      chip_changes <= '0;
+      chip_length  <= '0;
+      last_change  <= '0;
+      have_change  <= 1'b0;
+    end else begin
+      if (chip_begin) begin
+        have_change  <= 1'b0;
+        chip_changes <= '0;
+        chip_length  <= '0;
+        chip_column  <= '0;
+      end
       if (chip_pipe[4]) begin
         chip_column <= chip_column + 5'd1;
         if (product_negative) begin
