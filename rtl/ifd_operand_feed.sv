@@ -57,7 +57,6 @@ module ifd_operand_feed
     if (!rst_n) begin
       lag_active      <= 1'b0;
       lag_done        <= 1'b0;
-      group_base      <= '0;
       lag_sample_addr <= '0;
       lag_lagged_addr <= '0;
     end else begin
@@ -66,13 +65,11 @@ module ifd_operand_feed
         lag_active <= 1'b0;
       end else if (lag_start) begin
         lag_active      <= 1'b1;
-        group_base      <= '0;
         lag_sample_addr <= '0;
         lag_lagged_addr <= '0;
       end else if (lag_active) begin
         if (lag_sample_addr == 9'd511) begin
           // all-masked cycles are skipped, so the next group starts at its own lag
-          group_base      <= next_group_base;
           lag_sample_addr <= next_group_base;
           lag_lagged_addr <= '0;
           if (next_group_base > 9'd255) begin
@@ -84,6 +81,29 @@ module ifd_operand_feed
           lag_lagged_addr <= lag_lagged_addr + 9'd1;
         end
       end
+    end
+  end
+
+  // group base, loaded at the start and at each group end
+  logic group_end;
+  logic group_clk;
+
+  assign group_end = lag_active && (lag_sample_addr == 9'd511);
+
+  ifd_clock_gate u_group_gate (
+    .clk     (clk_core),
+    .enable  (!abort && (lag_start || group_end)),
+    .scan_en (scan_en),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_base <= '0;
+    end else if (lag_start) begin
+      group_base <= '0;
+    end else begin
+      group_base <= next_group_base;
     end
   end
 
@@ -113,11 +133,49 @@ module ifd_operand_feed
   assign fill_lane_low = (fill_count[5:4] == 2'd0) ? 3'd1 : 3'd4;
   assign fill_lane_high = 3'd3;
 
+  // phase flags
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      cov_active      <= 1'b0;
-      cov_fill        <= 1'b0;
-      cov_done        <= 1'b0;
+      cov_active <= 1'b0;
+      cov_fill   <= 1'b0;
+      cov_done   <= 1'b0;
+    end else begin
+      cov_done <= 1'b0;
+      if (abort) begin
+        cov_active <= 1'b0;
+        cov_fill   <= 1'b0;
+      end else if (cov_start) begin
+        cov_active <= 1'b1;
+        cov_fill   <= 1'b1;
+      end else if (cov_active && cov_fill) begin
+        if (fill_count == FILL_LAST) begin
+          cov_fill <= 1'b0;
+        end
+      end else if (cov_active) begin
+        if (window == 4'd15 && row == 5'd31) begin
+          if (next_column_base > 6'd31) begin
+            cov_active <= 1'b0;
+            cov_done   <= 1'b1;
+          end else begin
+            cov_fill <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // counters and read addresses, clocked only in the covariance phase
+  logic cov_clk;
+
+  ifd_clock_gate u_cov_gate (
+    .clk     (clk_core),
+    .enable  (!abort && (cov_start || cov_active)),
+    .scan_en (scan_en),
+    .gclk    (cov_clk)
+  );
+
+  always_ff @(posedge cov_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fill_count      <= '0;
       column_base     <= '0;
       row             <= '0;
@@ -125,56 +183,43 @@ module ifd_operand_feed
       window_start    <= '0;
       cov_sample_addr <= '0;
       cov_lagged_addr <= '0;
-    end else begin
-      cov_done <= 1'b0;
-      if (abort) begin
-        cov_active <= 1'b0;
-        cov_fill   <= 1'b0;
-      end else if (cov_start) begin
-        cov_active      <= 1'b1;
-        cov_fill        <= 1'b1;
-        fill_count      <= '0;
-        column_base     <= '0;
+    end else if (cov_start) begin
+      fill_count      <= '0;
+      column_base     <= '0;
+      cov_sample_addr <= 9'(cov_offset);
+      cov_lagged_addr <= 9'(cov_offset) + 9'd2;
+    end else if (cov_fill) begin
+      fill_count <= fill_count + 6'd1;
+      if (fill_count[3:0] == 4'd15) begin
+        cov_sample_addr <= set_base + 9'(fill_lane_low);
+        cov_lagged_addr <= set_base + 9'(fill_lane_high);
+      end else begin
+        cov_sample_addr <= cov_sample_addr + 9'(period);
+        cov_lagged_addr <= cov_lagged_addr + 9'(period);
+      end
+      if (fill_count == FILL_LAST) begin
+        row             <= '0;
+        window          <= '0;
+        window_start    <= 10'(cov_offset);
         cov_sample_addr <= 9'(cov_offset);
-        cov_lagged_addr <= 9'(cov_offset) + 9'd2;
-      end else if (cov_active && cov_fill) begin
-        fill_count <= fill_count + 6'd1;
-        if (fill_count[3:0] == 4'd15) begin
-          cov_sample_addr <= set_base + 9'(fill_lane_low);
-          cov_lagged_addr <= set_base + 9'(fill_lane_high);
-        end else begin
-          cov_sample_addr <= cov_sample_addr + 9'(period);
-          cov_lagged_addr <= cov_lagged_addr + 9'(period);
-        end
-        if (fill_count == FILL_LAST) begin
-          cov_fill        <= 1'b0;
-          row             <= '0;
-          window          <= '0;
-          window_start    <= 10'(cov_offset);
-          cov_sample_addr <= 9'(cov_offset);
-        end
-      end else if (cov_active) begin
-        window <= window + 4'd1;
-        if (window == 4'd15) begin
-          row             <= row + 5'd1;
-          window_start    <= 10'(cov_offset);
-          cov_sample_addr <= row_base;
-          if (row == 5'd31) begin
-            column_base <= next_column_base;
-            if (next_column_base > 6'd31) begin
-              cov_active <= 1'b0;
-              cov_done   <= 1'b1;
-            end else begin
-              cov_fill        <= 1'b1;
-              fill_count      <= '0;
-              cov_sample_addr <= next_set_base;
-              cov_lagged_addr <= next_set_base + 9'd2;
-            end
+      end
+    end else begin
+      window <= window + 4'd1;
+      if (window == 4'd15) begin
+        row             <= row + 5'd1;
+        window_start    <= 10'(cov_offset);
+        cov_sample_addr <= row_base;
+        if (row == 5'd31) begin
+          column_base <= next_column_base;
+          if (next_column_base <= 6'd31) begin
+            fill_count      <= '0;
+            cov_sample_addr <= next_set_base;
+            cov_lagged_addr <= next_set_base + 9'd2;
           end
-        end else begin
-          window_start    <= window_start + 10'(period);
-          cov_sample_addr <= cov_sample_addr + 9'(period);
         end
+      end else begin
+        window_start    <= window_start + 10'(period);
+        cov_sample_addr <= cov_sample_addr + 9'(period);
       end
     end
   end
