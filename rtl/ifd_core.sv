@@ -65,6 +65,7 @@ module ifd_core
   ifd_sequencer u_sequencer (
     .clk_core         (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .hclk_in_reset    (hclk_in_reset),
     .start_req        (start_req),
     .start_ack        (start_ack),

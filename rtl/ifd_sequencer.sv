@@ -3,6 +3,7 @@ module ifd_sequencer
 (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hclk_in_reset,
   input  logic        start_req,
   output logic        start_ack,
@@ -114,7 +115,6 @@ module ifd_sequencer
       run_nlog    <= '0;
       mode        <= MODE_LAG;
       cov_offset  <= '0;
-      snapshot    <= '0;
       drain_count <= '0;
       lag_start   <= 1'b0;
       cov_start   <= 1'b0;
@@ -153,7 +153,6 @@ module ifd_sequencer
               run_gain   <= hold_gain;
               run_symp   <= hold_symp;
               run_nlog   <= hold_nlog;
-              snapshot   <= '0;
               state      <= WAIT_FULL;
             end
           end
@@ -197,8 +196,7 @@ module ifd_sequencer
                 drain_count <= '0;
                 state       <= SOLVE_DRAIN;
               end else begin
-                snapshot <= snapshot + 8'd1;
-                state    <= WAIT_FULL;
+                state <= WAIT_FULL;
               end
             end
           end
@@ -241,6 +239,31 @@ module ifd_sequencer
           default: state <= IDLE;
         endcase
       end
+    end
+  end
+
+  // snapshot count of the run
+  logic snapshot_begin;
+  logic snapshot_next;
+  logic snapshot_clk;
+
+  assign snapshot_begin = state == IDLE && start_req && !start_ack;
+  assign snapshot_next = state == RELEASE && !full && !last_snapshot;
+
+  ifd_clock_gate u_snapshot_gate (
+    .clk     (clk_core),
+    .enable  (!abort && (snapshot_begin || snapshot_next)),
+    .scan_en (scan_en),
+    .gclk    (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot <= '0;
+    end else if (snapshot_begin) begin
+      snapshot <= '0;
+    end else begin
+      snapshot <= snapshot + 8'd1;
     end
   end
 
