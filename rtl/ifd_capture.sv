@@ -24,32 +24,21 @@ module ifd_capture (
   logic        run_begin;
   logic [11:0] gain;
   logic [5:0]  period_last;
-  logic        run_clk;
 
   assign run_begin = cap_enable & ~cap_enable_q;
 
+  // gain and period_last are destinations of the run parameters' crossing, so they stay on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_enable_q <= 1'b0;
-    end else begin
-      cap_enable_q <= cap_enable;
-    end
-  end
-
-  ifd_clock_gate u_run_gate (
-    .clk     (clk),
-    .enable  (run_begin),
-    .scan_en (scan_en),
-    .gclk    (run_clk)
-  );
-
-  always_ff @(posedge run_clk or negedge rst_n) begin
-    if (!rst_n) begin
       gain <= 12'd0;
       period_last <= 6'd31;
     end else begin
-      gain <= run_gain;
-      period_last <= {1'b0, run_symp} + 6'd31;
+      cap_enable_q <= cap_enable;
+      if (run_begin) begin
+        gain <= run_gain;
+        period_last <= {1'b0, run_symp} + 6'd31;
+      end
     end
   end
 
