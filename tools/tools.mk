@@ -6,6 +6,9 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 export PNR_HOOKS = tools/pnr_hooks.tcl
 EQUIV_RUN = tools/equiv.sh
 MUTANT_EQUIV_RUN = tools/mutant_equiv.sh
+RELEASE_EQUIV_RUN = tools/release_equiv.sh
+RELEASE_EQUIV_THREADS ?= 4
+export RELEASE_EQUIV_THREADS
 
 # the router's database format is its own, so pictures are drawn from DEF by OpenROAD
 IMAGE_RUN = openroad -no_init -no_splash -exit
