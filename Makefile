@@ -39,7 +39,7 @@ export RESULTS_DIR = $(FLOW_DIR)
 export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: all kit synth floorplan grid scan place detail check power-sources equiv clean-flow versions FORCE \
+.PHONY: all kit synth floorplan grid scan place detail check power-sources equiv equiv-release clean-flow versions FORCE \
 	model-test bench mutant-equiv assert-faults restart-probe early ci picture routed-picture drc-extra cts groute route final gds signoff
 all: detail
 
@@ -302,6 +302,14 @@ power-sources: $(FLOW_DIR)/2_grid.odb
 export EQUIV_DIR = $(BUILD)/equiv
 equiv: $(FLOW_DIR)/5_detail.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/5_detail.v
+
+# the RTL against release 1.0's RTL in the functional mode, register by register
+RELEASE_COMMIT = 503945a
+RELEASE_RTL ?= rtl
+export RELEASE_COMMIT
+export RELEASE_EQUIV_DIR = $(BUILD)/release_equiv
+equiv-release: $(KIT)/manifest.txt
+	$(RELEASE_EQUIV_RUN) $(RELEASE_RTL)
 
 versions:
 	@$(TOOL_VERSIONS)
