@@ -39,7 +39,7 @@ export RESULTS_DIR = $(FLOW_DIR)
 export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: all kit synth floorplan grid scan place detail check power-sources equiv equiv-release clean-flow versions FORCE \
+.PHONY: all kit synth floorplan grid scan place detail check power-sources equiv equiv-release equiv-release-faults clean-flow versions FORCE \
 	model-test bench mutant-equiv assert-faults restart-probe early ci picture routed-picture drc-extra cts groute route final gds signoff
 all: detail
 
@@ -310,6 +310,22 @@ export RELEASE_COMMIT
 export RELEASE_EQUIV_DIR = $(BUILD)/release_equiv
 equiv-release: $(KIT)/manifest.txt
 	$(RELEASE_EQUIV_RUN) $(RELEASE_RTL)
+
+# the release proof on hand-gated copies of the RTL: the right gates pass, a missing enable term fails as a
+# difference, and one that only the end of a run shows fails with the differing register named
+RELEASE_FAULTS = $(BUILD)/release_faults
+equiv-release-faults: $(KIT)/manifest.txt
+	@rm -rf $(RELEASE_FAULTS)
+	for copy in right wrong deep; do \
+	  mkdir -p $(RELEASE_FAULTS)/$$copy && cp -r rtl $(RELEASE_FAULTS)/$$copy/ && \
+	  patch -s -d $(RELEASE_FAULTS)/$$copy -p1 < tests/own/release_gate_$$copy.patch || exit 1; \
+	done
+	RELEASE_EQUIV_DIR=$(RELEASE_FAULTS)/right/proof $(RELEASE_EQUIV_RUN) $(RELEASE_FAULTS)/right/rtl
+	RELEASE_EQUIV_DIR=$(RELEASE_FAULTS)/wrong/proof scripts/expect_failure.sh "against $(RELEASE_COMMIT), exit 1$$" \
+	  $(RELEASE_EQUIV_RUN) $(RELEASE_FAULTS)/wrong/rtl
+	RELEASE_EQUIV_DIR=$(RELEASE_FAULTS)/deep/proof RELEASE_EQUIV_WALL=120 \
+	  scripts/expect_failure.sh "points that differ, with registers paired by name .*u_core.u_peak.candidate_value" \
+	  $(RELEASE_EQUIV_RUN) $(RELEASE_FAULTS)/deep/rtl
 
 versions:
 	@$(TOOL_VERSIONS)
