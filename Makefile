@@ -474,3 +474,21 @@ own-faults: $(KIT)/manifest.txt
 	sed -e 's/^  clk_sample {6}$$/  clk_sample {7}/' -e 's/^  HCLK {7}$$/  HCLK {6}/' flow/settings.tcl > $(FAULTS)/swapped_chains.tcl
 	scripts/expect_failure.sh "scan_chains: FAIL, chain 6 is clocked by \['clk_sample'\], wants HCLK" \
 	  $(MAKE) --no-print-directory scan-chains SCAN_SETTINGS=$(FAULTS)/swapped_chains.tcl
+
+# enable duty of each register group on the workload, counted by a probe bound into the routed netlist
+DUTY_WORK = $(BUILD)/duty
+BUDGET_NETLIST ?= $(FLOW_DIR)/9_final.v
+DUTY_PROBE = python3 scripts/duty_probe.py
+.PHONY: duty
+duty: $(DUTY_WORK)/duty.tsv
+$(DUTY_WORK)/probe.sv $(DUTY_WORK)/flops.tsv &: $(BUDGET_NETLIST) scripts/duty_probe.py scripts/netlist_graph.py
+	@mkdir -p $(DUTY_WORK)
+	$(DUTY_PROBE) probe --netlist $(BUDGET_NETLIST) --liberty $(LIB_FILES_typ) --flops $(DUTY_WORK)/flops.tsv --probe $(DUTY_WORK)/probe.sv
+$(DUTY_WORK)/workload.log: $(DUTY_WORK)/probe.sv $(BUDGET_NETLIST) tb/$(DESIGN_TOP)_tb.sv
+	echo "+test=workload" > $(DUTY_WORK)/workload.args
+	$(BENCH_SIM) --work $(DUTY_WORK)/sim --plusargs $(DUTY_WORK)/workload.args $(BENCH_MODELS) rtl/ifd_pkg.sv $(BUDGET_NETLIST) \
+	  tb/$(DESIGN_TOP)_tb.sv $(DUTY_WORK)/probe.sv > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	grep -q '^BENCH PASS' $@.new
+	mv $@.new $@
+$(DUTY_WORK)/duty.tsv: $(DUTY_WORK)/workload.log $(DUTY_WORK)/flops.tsv
+	$(DUTY_PROBE) table --flops $(DUTY_WORK)/flops.tsv --log $< --out $@
