@@ -492,3 +492,33 @@ $(DUTY_WORK)/workload.log: $(DUTY_WORK)/probe.sv $(BUDGET_NETLIST) tb/$(DESIGN_T
 	mv $@.new $@
 $(DUTY_WORK)/duty.tsv: $(DUTY_WORK)/workload.log $(DUTY_WORK)/flops.tsv
 	$(DUTY_PROBE) table --flops $(DUTY_WORK)/flops.tsv --log $< --out $@
+
+# power budget of the routed layout on the workload, by unit and register group, with the saving of each measure
+BUDGET_WORK = $(BUILD)/budget
+BUDGET_POWER ?= $(BUILD)/signoff/$(DESIGN_TOP)/power/instances.tsv
+BUDGET_ACTIVITY ?= $(BUILD)/signoff/$(DESIGN_TOP)/activity/activity.tcl
+BUDGET_TOTAL_MW ?= 48.68
+BUDGET_STAGES = floorplan=$(FLOW_DIR)/1_floorplan.def scan=$(FLOW_DIR)/3_scan.def placement=$(FLOW_DIR)/5_detail.def \
+	tree=$(FLOW_DIR)/6_cts.def global_route=$(FLOW_DIR)/7_groute.def routing=$(FLOW_DIR)/8_route.def fill=$(FLOW_DIR)/9_final.def
+.PHONY: budget budget-faults
+budget: $(DUTY_WORK)/duty.tsv
+	@mkdir -p $(BUDGET_WORK)
+	python3 scripts/power_budget.py --netlist $(BUDGET_NETLIST) --liberty $(LIB_FILES_typ) --power $(BUDGET_POWER) \
+	  --duty $(DUTY_WORK)/duty.tsv --total-mw $(BUDGET_TOTAL_MW) --units $(BUDGET_WORK)/units.rst \
+	  --groups $(BUDGET_WORK)/groups.rst --groups-tsv $(BUDGET_WORK)/groups.tsv
+	python3 scripts/power_savings.py --netlist $(BUDGET_NETLIST) --synthesized $(NETLIST) --liberty $(LIB_FILES_typ) \
+	  --power $(BUDGET_POWER) --duty $(DUTY_WORK)/duty.tsv --activity $(BUDGET_ACTIVITY) --total-mw $(BUDGET_TOTAL_MW) \
+	  --out $(BUDGET_WORK)/savings.rst
+	python3 scripts/area_by_stage.py --liberty $(LIB_FILES_typ) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --stage synthesis=$(NETLIST) $(BUDGET_STAGES) --out $(BUDGET_WORK)/area.rst
+
+# the budget's own checks, each seen to fail once: rows that miss the sign-off total, and a log without every group
+budget-faults: $(DUTY_WORK)/duty.tsv
+	@mkdir -p $(BUDGET_WORK)/faults
+	grep -v 'DUTY_GROUP u_core.u_peak.last_value ' $(DUTY_WORK)/workload.log > $(BUDGET_WORK)/faults/workload.log
+	scripts/expect_failure.sh "no count for 1 groups" \
+	  $(DUTY_PROBE) table --flops $(DUTY_WORK)/flops.tsv --log $(BUDGET_WORK)/faults/workload.log --out $(BUDGET_WORK)/faults/duty.tsv
+	scripts/expect_failure.sh "rows add up to 48.683 mW, not 48.6 mW" \
+	  python3 scripts/power_budget.py --netlist $(BUDGET_NETLIST) --liberty $(LIB_FILES_typ) --power $(BUDGET_POWER) \
+	  --duty $(DUTY_WORK)/duty.tsv --total-mw 48.6 --units $(BUDGET_WORK)/faults/units.rst \
+	  --groups $(BUDGET_WORK)/faults/groups.rst --groups-tsv $(BUDGET_WORK)/faults/groups.tsv

@@ -50,6 +50,10 @@ class Netlist:
         for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[[^\]]*\])?\s*([^;]+);", body, re.M):
             for name in names.split(","):
                 self.ports[bare(name)] = direction
+                if width:
+                    high, low = (int(value) for value in width.strip("[]").split(":"))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        self.ports[f"{bare(name)}[{bit}]"] = direction
         self.cells = {}
         self.pins = {}
         for match in INSTANCE.finditer(body):
