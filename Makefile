@@ -505,7 +505,7 @@ budget: $(DUTY_WORK)/duty.tsv
 	@mkdir -p $(BUDGET_WORK)
 	python3 scripts/power_budget.py --netlist $(BUDGET_NETLIST) --liberty $(LIB_FILES_typ) --power $(BUDGET_POWER) \
 	  --duty $(DUTY_WORK)/duty.tsv --total-mw $(BUDGET_TOTAL_MW) --units $(BUDGET_WORK)/units.rst \
-	  --groups $(BUDGET_WORK)/groups.rst --groups-tsv $(BUDGET_WORK)/groups.tsv
+	  --groups $(BUDGET_WORK)/groups.rst --groups-tsv $(BUDGET_WORK)/groups.tsv --families $(BUDGET_WORK)/families.rst
 	python3 scripts/power_savings.py --netlist $(BUDGET_NETLIST) --synthesized $(NETLIST) --liberty $(LIB_FILES_typ) \
 	  --power $(BUDGET_POWER) --duty $(DUTY_WORK)/duty.tsv --activity $(BUDGET_ACTIVITY) --total-mw $(BUDGET_TOTAL_MW) \
 	  --out $(BUDGET_WORK)/savings.rst
@@ -521,4 +521,4 @@ budget-faults: $(DUTY_WORK)/duty.tsv
 	scripts/expect_failure.sh "rows add up to 48.683 mW, not 48.6 mW" \
 	  python3 scripts/power_budget.py --netlist $(BUDGET_NETLIST) --liberty $(LIB_FILES_typ) --power $(BUDGET_POWER) \
 	  --duty $(DUTY_WORK)/duty.tsv --total-mw 48.6 --units $(BUDGET_WORK)/faults/units.rst \
-	  --groups $(BUDGET_WORK)/faults/groups.rst --groups-tsv $(BUDGET_WORK)/faults/groups.tsv
+	  --groups $(BUDGET_WORK)/faults/groups.rst --groups-tsv $(BUDGET_WORK)/faults/groups.tsv --families $(BUDGET_WORK)/faults/families.rst

@@ -305,7 +305,7 @@ def group_rows(budget, duty):
     for name, group in budget.logic_group.items():
         groups[group]["logic"] += sum(budget.power[name][1:])
     for group, entry in groups.items():
-        entry.update(duty[group])
+        entry.update({key: duty[group][key] for key in ("clock", "kind", "duty")})
     return groups
 
 
@@ -321,6 +321,31 @@ def write_groups(groups, out, limit):
                       mw(entry["internal"]), mw(entry["switching"]), f"{entry['leakage'] * 1e6:.2f}",
                       mw(entry["internal"] + entry["switching"] + entry["leakage"]), mw(entry["logic"])])
     out.write(list_table(header, table))
+
+
+def write_families(groups, out):
+    """Groups that differ only in a lane, entry or word index, summed."""
+    families = {}
+    for group, entry in groups.items():
+        family = re.sub(r"\[\d+\]", "[*]", group)
+        row = families.setdefault(family, {"groups": 0, "flops": 0, "power": 0.0, "logic": 0.0, "changed": 0.0,
+                                           "kinds": set(), "clock": entry["clock"]})
+        row["groups"] += 1
+        row["flops"] += entry["flops"]
+        row["power"] += entry["internal"] + entry["switching"] + entry["leakage"]
+        row["logic"] += entry["logic"]
+        row["changed"] += float(entry["duty"]) * entry["flops"]
+        row["kinds"].add(entry["kind"])
+    kinds = {"DFF": "DFF", "DFFE with hold multiplexer": "DFFE", "behind an existing clock gate": "gated"}
+    table = []
+    for family, row in sorted(families.items(), key=lambda item: -item[1]["power"]):
+        if row["flops"] < 32:
+            continue
+        table.append([f"``{family}``", row["clock"], row["groups"], row["flops"],
+                      " + ".join(sorted(kinds.get(kind, kind) for kind in row["kinds"])),
+                      f"{row['changed'] / row['flops']:.3f}", mw(row["power"]), mw(row["logic"])])
+    out.write(list_table(["Register family", "Clock", "Groups", "Flops", "Kind", "Mean duty", "Flops (mW)",
+                          "Logic (mW)"], table))
 
 
 def write_group_tsv(groups, path):
@@ -342,6 +367,7 @@ def main():
     parser.add_argument("--units", required=True)
     parser.add_argument("--groups", required=True)
     parser.add_argument("--groups-tsv", required=True)
+    parser.add_argument("--families", required=True)
     parser.add_argument("--top-groups", type=int, default=30)
     args = parser.parse_args()
 
@@ -362,6 +388,8 @@ def main():
     with open(args.groups, "w") as out:
         write_groups(groups, out, args.top_groups)
     write_group_tsv(groups, args.groups_tsv)
+    with open(args.families, "w") as out:
+        write_families(groups, out)
     unattributed = rows.get("unattributed", {"cells": 0})
     print(f"power_budget: {whole:.3f} mW in {len(rows)} rows, {unattributed['cells']} logic cells unattributed, "
           f"{budget.shared} logic cells reach more than one unit")

@@ -9,7 +9,8 @@ import netlist_graph
 from duty_probe import group_of, read_liberty
 from power_budget import Budget, list_table, mw, read_activity, read_duty, read_power, unit_of
 
-SETUP_REPAIR = re.compile(r"^(rebuffer|remap|split|wire|fanout|load_slew|max_cap|max_length)\d")
+SETUP_REPAIR = re.compile(r"^(rebuffer|remap|split)\d")
+DESIGN_REPAIR = re.compile(r"^(wire|fanout|load_slew|max_cap|max_length|input|output)\d")
 HOLD_REPAIR = re.compile(r"^hold\d")
 
 
@@ -228,7 +229,9 @@ def repair(budget, synthesized, liberty, out):
         if name in budget.clock_cell or kind == "gate":
             continue
         if SETUP_REPAIR.match(name):
-            classes["setup and design repair buffers and remapped logic"].append(name)
+            classes["setup repair buffers and remapped logic"].append(name)
+        elif DESIGN_REPAIR.match(name):
+            classes["slew, capacitance, fanout and port buffers"].append(name)
         elif HOLD_REPAIR.match(name):
             classes["hold buffers"].append(name)
         elif name in synth.cells and synth.cells[name] != cell and kind == "logic":
@@ -242,7 +245,7 @@ def repair(budget, synthesized, liberty, out):
         rows.append([label, len(names), f"{area:,.0f}", mw(total(budget, names))])
     rows.append(["increment of the sized-up cells, by area ratio", "", "", mw(upsized_increment)])
     out.write(list_table(["Cells", "Count", "Area (um2)", "Power (mW)"], rows))
-    return total(budget, classes["setup and design repair buffers and remapped logic"]) + upsized_increment
+    return total(budget, classes["setup repair buffers and remapped logic"]) + upsized_increment
 
 
 def main():
