@@ -120,15 +120,15 @@ def holds(budget, figures, activity, out):
     lanes = collections.defaultdict(list)
     for name, kind in budget.kind.items():
         match = re.match(r"^u_core\.g_lane\[(\d+)\]", name)
-        if match and kind in ("flop", "logic"):
-            lanes[int(match.group(1)) if kind == "flop" else None].append(name)
+        if match and kind == "flop":
+            lanes[int(match.group(1))].append(name)
     for name, unit in budget.logic_unit.items():
         if unit == "u_core.g_lane":
             lane = re.match(r"^u_core\.g_lane\[(\d+)\]", budget.logic_group.get(name, ""))
             if lane:
                 lanes[int(lane.group(1))].append(name)
     lane_sum = 0.0
-    for lane in sorted(key for key in lanes if key is not None):
+    for lane in sorted(lanes):
         names = lanes[lane]
         flops = [name for name in names if budget.kind[name] == "flop" and not budget.flop_gated[name]]
         valid = [value for key, value in activity.items()
@@ -146,7 +146,7 @@ def holds(budget, figures, activity, out):
         wrapper = name.rsplit(".", 1)[0]
         for port in ("A", "B"):
             men = activity.get(f"{name}.{port}_MEN")
-            if men is None or men[0] == 0 and men[1] in (0.0, 1.0) and port == "A" and "capbuf" in name:
+            if men is None:
                 continue
             share = men[1]
             registers = [flop for flop in members(budget).get(f"{wrapper}.rdata_q", [])]
@@ -209,7 +209,7 @@ def structural(budget, figures, activity, out):
     for name in sorted(name for name, kind in budget.kind.items() if kind == "macro"):
         for port in ("A", "B"):
             men = activity.get(f"{name}.{port}_MEN")
-            if not men or men[1] in (0.0,) or ("capbuf" in name and port == "A"):
+            if not men or men[1] == 0.0 or ("capbuf" in name and port == "A"):
                 continue
             power = sum(budget.power[name][1:])
             rows.append([f"``{name}`` port {port} reads", f"{men[1]:.3f} enabled", mw(power),
