@@ -498,3 +498,51 @@ own-faults: $(KIT)/manifest.txt
 	sed -e 's/^  clk_sample {6}$$/  clk_sample {7}/' -e 's/^  HCLK {7}$$/  HCLK {6}/' flow/settings.tcl > $(FAULTS)/swapped_chains.tcl
 	scripts/expect_failure.sh "scan_chains: FAIL, chain 6 is clocked by \['clk_sample'\], wants HCLK" \
 	  $(MAKE) --no-print-directory scan-chains SCAN_SETTINGS=$(FAULTS)/swapped_chains.tcl
+
+# enable duty of each register group on the workload, counted by a probe bound into the routed netlist
+DUTY_WORK = $(BUILD)/duty
+BUDGET_NETLIST ?= $(FLOW_DIR)/9_final.v
+DUTY_PROBE = python3 scripts/duty_probe.py
+.PHONY: duty
+duty: $(DUTY_WORK)/duty.tsv
+$(DUTY_WORK)/probe.sv $(DUTY_WORK)/flops.tsv &: $(BUDGET_NETLIST) scripts/duty_probe.py scripts/netlist_graph.py
+	@mkdir -p $(DUTY_WORK)
+	$(DUTY_PROBE) probe --netlist $(BUDGET_NETLIST) --liberty $(LIB_FILES_typ) --flops $(DUTY_WORK)/flops.tsv --probe $(DUTY_WORK)/probe.sv
+$(DUTY_WORK)/workload.log: $(DUTY_WORK)/probe.sv $(BUDGET_NETLIST) tb/$(DESIGN_TOP)_tb.sv
+	echo "+test=workload" > $(DUTY_WORK)/workload.args
+	$(BENCH_SIM) --work $(DUTY_WORK)/sim --plusargs $(DUTY_WORK)/workload.args $(BENCH_MODELS) rtl/ifd_pkg.sv $(BUDGET_NETLIST) \
+	  tb/$(DESIGN_TOP)_tb.sv $(DUTY_WORK)/probe.sv > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	grep -q '^BENCH PASS' $@.new
+	mv $@.new $@
+$(DUTY_WORK)/duty.tsv: $(DUTY_WORK)/workload.log $(DUTY_WORK)/flops.tsv
+	$(DUTY_PROBE) table --flops $(DUTY_WORK)/flops.tsv --log $< --out $@
+
+# power budget of the routed layout on the workload, by unit and register group, with the saving of each measure
+BUDGET_WORK = $(BUILD)/budget
+BUDGET_POWER ?= $(BUILD)/signoff/$(DESIGN_TOP)/power/instances.tsv
+BUDGET_ACTIVITY ?= $(BUILD)/signoff/$(DESIGN_TOP)/activity/activity.tcl
+BUDGET_TOTAL_MW ?= 48.68
+BUDGET_STAGES = floorplan=$(FLOW_DIR)/1_floorplan.def scan=$(FLOW_DIR)/3_scan.def placement=$(FLOW_DIR)/5_detail.def \
+	tree=$(FLOW_DIR)/6_cts.def global_route=$(FLOW_DIR)/7_groute.def routing=$(FLOW_DIR)/8_route.def fill=$(FLOW_DIR)/9_final.def
+.PHONY: budget budget-faults
+budget: $(DUTY_WORK)/duty.tsv
+	@mkdir -p $(BUDGET_WORK)
+	python3 scripts/power_budget.py --netlist $(BUDGET_NETLIST) --liberty $(LIB_FILES_typ) --power $(BUDGET_POWER) \
+	  --duty $(DUTY_WORK)/duty.tsv --total-mw $(BUDGET_TOTAL_MW) --units $(BUDGET_WORK)/units.rst \
+	  --groups $(BUDGET_WORK)/groups.rst --groups-tsv $(BUDGET_WORK)/groups.tsv --families $(BUDGET_WORK)/families.rst
+	python3 scripts/power_savings.py --netlist $(BUDGET_NETLIST) --synthesized $(NETLIST) --liberty $(LIB_FILES_typ) \
+	  --power $(BUDGET_POWER) --duty $(DUTY_WORK)/duty.tsv --activity $(BUDGET_ACTIVITY) --total-mw $(BUDGET_TOTAL_MW) \
+	  --out $(BUDGET_WORK)/savings.rst
+	python3 scripts/area_by_stage.py --liberty $(LIB_FILES_typ) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --stage synthesis=$(NETLIST) $(BUDGET_STAGES) --out $(BUDGET_WORK)/area.rst
+
+# the budget's own checks, each seen to fail once: rows that miss the sign-off total, and a log without every group
+budget-faults: $(DUTY_WORK)/duty.tsv
+	@mkdir -p $(BUDGET_WORK)/faults
+	grep -v 'DUTY_GROUP u_core.u_peak.last_value ' $(DUTY_WORK)/workload.log > $(BUDGET_WORK)/faults/workload.log
+	scripts/expect_failure.sh "no count for 1 groups" \
+	  $(DUTY_PROBE) table --flops $(DUTY_WORK)/flops.tsv --log $(BUDGET_WORK)/faults/workload.log --out $(BUDGET_WORK)/faults/duty.tsv
+	scripts/expect_failure.sh "rows add up to 48.683 mW, not 48.6 mW" \
+	  python3 scripts/power_budget.py --netlist $(BUDGET_NETLIST) --liberty $(LIB_FILES_typ) --power $(BUDGET_POWER) \
+	  --duty $(DUTY_WORK)/duty.tsv --total-mw 48.6 --units $(BUDGET_WORK)/faults/units.rst \
+	  --groups $(BUDGET_WORK)/faults/groups.rst --groups-tsv $(BUDGET_WORK)/faults/groups.tsv --families $(BUDGET_WORK)/faults/families.rst
