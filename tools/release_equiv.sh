@@ -115,8 +115,8 @@ import sys
 report = json.load(open(sys.argv[1]))
 golden, candidate = (design["compare_points"] for design in report["designs"])
 stores = report["counted"]["stores"]
-print(f"compared {report['comparison']['compare_points_compared']} points: {golden['top_outputs']} outputs, "
-      f"{golden['sequential_inputs']} register pins, {golden['other']} macro pins; "
+print(f"compared {report['comparison']['compare_points_compared']} of {golden['collected']} points ({golden['top_outputs']} outputs, "
+      f"{golden['sequential_inputs']} register pins, {golden['other']} macro pins); "
       f"one-sided {golden['one_sided']} and {candidate['one_sided']}, open {golden['open'] + candidate['open']}, "
       f"agreed open {golden['agreed_open']}; registers {stores[0]} and {stores[1]}; {report['resources']['wall_s']:.0f} s")
 SUMMARY
