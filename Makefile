@@ -311,13 +311,14 @@ export RELEASE_EQUIV_DIR = $(BUILD)/release_equiv
 equiv-release: $(KIT)/manifest.txt
 	$(RELEASE_EQUIV_RUN) $(RELEASE_RTL)
 
-# the release proof on hand-gated copies of the RTL: the right gates pass, a missing enable term fails as a
-# difference, and one that only the end of a run shows fails with the differing register named
+# the release proof on hand-gated copies of release 1.0's RTL: the right gates pass, a missing enable term fails
+# as a difference, and one that only the end of a run shows fails with the differing register named
+# The patches apply to the release's own rtl/, so they stay valid while the gating lands in rtl/.
 RELEASE_FAULTS = $(BUILD)/release_faults
 equiv-release-faults: $(KIT)/manifest.txt
 	@rm -rf $(RELEASE_FAULTS)
 	for copy in right wrong deep; do \
-	  mkdir -p $(RELEASE_FAULTS)/$$copy && cp -r rtl $(RELEASE_FAULTS)/$$copy/ && \
+	  mkdir -p $(RELEASE_FAULTS)/$$copy && git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_FAULTS)/$$copy && \
 	  patch -s -d $(RELEASE_FAULTS)/$$copy -p1 < tests/own/release_gate_$$copy.patch || exit 1; \
 	done
 	RELEASE_EQUIV_DIR=$(RELEASE_FAULTS)/right/proof $(RELEASE_EQUIV_RUN) $(RELEASE_FAULTS)/right/rtl
