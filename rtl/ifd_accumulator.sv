@@ -418,24 +418,46 @@ module ifd_accumulator
 
   assign flux_value = {product_high[31:0], product_low};
 
+  // both data-out registers load in the cycle after a read
+  logic rdata_load;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_load <= 1'b0;
+    end else begin
+      rdata_load <= command_en & ~command_we;
+    end
+  end
+
   ifd_sram_1p256x64 u_accmean (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .en      (command_en),
-    .we      (command_we),
-    .addr    (command_addr),
-    .wdata   ({multiplicand_re, multiplicand_im}),
-    .rdata   (mean_rdata)
+    .clk        (clk_core),
+    .scan_en    (scan_en),
+    .en         (command_en),
+    .we         (command_we),
+    .addr       (command_addr),
+    .wdata      ({multiplicand_re, multiplicand_im}),
+    .rdata_load (rdata_load),
+    .rdata      (mean_rdata)
   );
 
   ifd_sram_1p256x64 u_accsq (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .en      (command_en),
-    .we      (command_we),
-    .addr    (command_addr),
-    .wdata   ({product_high[31:0], product_low}),
-    .rdata   (square_rdata)
+    .clk        (clk_core),
+    .scan_en    (scan_en),
+    .en         (command_en),
+    .we         (command_we),
+    .addr       (command_addr),
+    .wdata      ({product_high[31:0], product_low}),
+    .rdata_load (rdata_load),
+    .rdata      (square_rdata)
   );
+
+  // held registers are never consumed
+  lag_data_read: assert property (@(posedge clk_core) disable iff (!rst_n || abort)
+    state == ADD_LOW && !flux_mode && $past(state == ISSUE, 34) |-> $past(rdata_load, 32))
+    else $error("a lag job added accumulator data-out registers that its read had not loaded (specification, Accumulator words)");
+
+  flux_data_read: assert property (@(posedge clk_core) disable iff (!rst_n || abort)
+    state == MAGNITUDE && flux_mode && $past(state == ISSUE, 3) |-> $past(rdata_load))
+    else $error("the flux pass took accumulator data-out registers that its read had not loaded (specification, Fluctuation and peaks)");
 
 endmodule

@@ -104,13 +104,13 @@ module ifd_cov_store
   logic [2:0]      stage_bank;
   logic [2:0][8:0] stage_addr;
   logic            write_pending;
+  logic            stage_shift;
+  logic            stage_clk;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       stage_active  <= '0;
       stage_valid   <= '0;
-      stage_bank    <= '0;
-      stage_addr    <= '0;
       write_pending <= 1'b0;
     end else if (abort) begin
       stage_active  <= '0;
@@ -119,9 +119,27 @@ module ifd_cov_store
     end else begin
       stage_active  <= {stage_active[1:0], issue_active};
       stage_valid   <= {stage_valid[1:0], issue_valid};
-      stage_bank    <= {stage_bank[1:0], issue_bank};
-      stage_addr    <= {stage_addr[1:0], issue_addr};
       write_pending <= stage_valid[2];
+    end
+  end
+
+  // stage addresses and banks hold while the pipe is empty
+  assign stage_shift = !abort && (issue_active || stage_active[0] || stage_active[1]);
+
+  ifd_clock_gate u_stage_gate (
+    .clk     (clk_core),
+    .enable  (stage_shift),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_bank <= '0;
+      stage_addr <= '0;
+    end else begin
+      stage_bank <= {stage_bank[1:0], issue_bank};
+      stage_addr <= {stage_addr[1:0], issue_addr};
     end
   end
 
@@ -223,6 +241,20 @@ module ifd_cov_store
     end
   end
 
+  // each bank's data-out registers load in the cycle after its read
+  logic [1:0] bank_read;
+  logic [1:0] rdata_load;
+
+  assign bank_read = command_en & ~command_we;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_load <= '0;
+    end else begin
+      rdata_load <= bank_read;
+    end
+  end
+
   // write data
   ifd_clock_gate u_write_gate (
     .clk     (clk_core),
@@ -237,43 +269,47 @@ module ifd_cov_store
   end
 
   ifd_sram_1p512x32 u_cov_re0 (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .en      (command_en[0]),
-    .we      (command_we[0]),
-    .addr    (command_addr[0]),
-    .wdata   (write_re),
-    .rdata   (bank_re[0])
+    .clk        (clk_core),
+    .scan_en    (scan_en),
+    .en         (command_en[0]),
+    .we         (command_we[0]),
+    .addr       (command_addr[0]),
+    .wdata      (write_re),
+    .rdata_load (rdata_load[0]),
+    .rdata      (bank_re[0])
   );
 
   ifd_sram_1p512x32 u_cov_im0 (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .en      (command_en[0]),
-    .we      (command_we[0]),
-    .addr    (command_addr[0]),
-    .wdata   (write_im),
-    .rdata   (bank_im[0])
+    .clk        (clk_core),
+    .scan_en    (scan_en),
+    .en         (command_en[0]),
+    .we         (command_we[0]),
+    .addr       (command_addr[0]),
+    .wdata      (write_im),
+    .rdata_load (rdata_load[0]),
+    .rdata      (bank_im[0])
   );
 
   ifd_sram_1p512x32 u_cov_re1 (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .en      (command_en[1]),
-    .we      (command_we[1]),
-    .addr    (command_addr[1]),
-    .wdata   (write_re),
-    .rdata   (bank_re[1])
+    .clk        (clk_core),
+    .scan_en    (scan_en),
+    .en         (command_en[1]),
+    .we         (command_we[1]),
+    .addr       (command_addr[1]),
+    .wdata      (write_re),
+    .rdata_load (rdata_load[1]),
+    .rdata      (bank_re[1])
   );
 
   ifd_sram_1p512x32 u_cov_im1 (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .en      (command_en[1]),
-    .we      (command_we[1]),
-    .addr    (command_addr[1]),
-    .wdata   (write_im),
-    .rdata   (bank_im[1])
+    .clk        (clk_core),
+    .scan_en    (scan_en),
+    .en         (command_en[1]),
+    .we         (command_we[1]),
+    .addr       (command_addr[1]),
+    .wdata      (write_im),
+    .rdata_load (rdata_load[1]),
+    .rdata      (bank_im[1])
   );
 
   // cycle stamps of the last read-modify-write
@@ -380,11 +416,14 @@ module ifd_cov_store
   assign odd_re = 16'($signed(bank_re[~odd_pipe[2]]) >>> exponent);
   assign odd_im = 16'($signed(bank_im[~odd_pipe[2]]) >>> exponent);
 
+  logic mantissa_load;
   logic mantissa_clk;
+
+  assign mantissa_load = eigen_pipe[2];
 
   ifd_clock_gate u_mantissa_gate (
     .clk     (clk_core),
-    .enable  (eigen_pipe[2]),
+    .enable  (mantissa_load),
     .scan_en (scan_en),
     .gclk    (mantissa_clk)
   );
@@ -393,5 +432,18 @@ module ifd_cov_store
     mantissa_even <= {even_re, even_im};
     mantissa_odd  <= {odd_re, odd_im};
   end
+
+  // held registers are never consumed
+  add_data_read: assert property (@(posedge clk_core) disable iff (!rst_n || abort)
+    add_write && !first_q && $past(issue_valid, 3) |-> $past(rdata_load[stage_bank[1]]))
+    else $error("the add stage took a bank data-out register that its read had not loaded (specification, Covariance store pipeline)");
+
+  add_stage_loaded: assert property (@(posedge clk_core) disable iff (!rst_n || abort)
+    add_write && $past(issue_valid, 3) |-> $past(stage_shift, 1) && $past(stage_shift, 2) && $past(stage_shift, 3))
+    else $error("a write-back took a stage address that held while its command moved (specification, Covariance store pipeline)");
+
+  eigen_data_read: assert property (@(posedge clk_core) disable iff (!rst_n || abort)
+    mantissa_load && $past(eigen_read && !abort, 3) |-> $past(rdata_load == 2'b11))
+    else $error("the eigen read pipe took a bank data-out register that its read had not loaded (specification, Eigen schedule)");
 
 endmodule

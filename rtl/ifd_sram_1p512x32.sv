@@ -5,11 +5,13 @@ module ifd_sram_1p512x32 (
   input  logic        we,
   input  logic [8:0]  addr,
   input  logic [31:0] wdata,
+  input  logic        rdata_load,
   output logic [31:0] rdata
 );
 
   logic [31:0] macro_dout;
   logic [31:0] rdata_q;
+  logic        rdata_clk;
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -31,9 +33,16 @@ module ifd_sram_1p512x32 (
     .A_BIST_BM   (32'd0)
   );
 
-  // data-out holds between reads, so the register loads every cycle and
-  // nothing sits between the macro pins and its input
-  always_ff @(posedge clk) begin
+  // the macro holds its data-out between reads, so the register loads only in the
+  // cycle after a read, on the owner's registered read strobe
+  ifd_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .enable  (rdata_load),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     rdata_q <= macro_dout;
   end
 
