@@ -179,6 +179,8 @@ module ifd_capture (
 
   // write port of both capture buffers
   logic write_last;
+  logic write_load;
+  logic write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,10 +192,24 @@ module ifd_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address and data hold between writes
+  assign write_load = port_valid;
+
+  ifd_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_load),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_addr <= port_addr;
     write_data <= {scaled_i, scaled_q};
   end
+
+  write_port_loaded: assert property (@(posedge clk) disable iff (!rst_n)
+    port_valid |=> write_addr === $past(port_addr) && write_data === $past({scaled_i, scaled_q}))
+    else $error("a capture buffer write took an address or sample other than the accepted one (specification, Capture)");
 
   // full rises at the edge that writes the 512th sample
   always_ff @(posedge clk or negedge rst_n) begin
