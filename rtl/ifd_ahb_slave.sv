@@ -67,14 +67,37 @@ module ifd_ahb_slave #(
       data_read <= 1'b0;
       data_write <= 1'b0;
       data_start <= 1'b0;
-      data_addr <= 10'd0;
     end else begin
       data_read <= transfer & ~HWRITE & ~error;
       data_write <= transfer & HWRITE & ~error;
       data_start <= transfer & HWRITE & ~error & (HADDR[11:2] == ADDR_START);
+    end
+  end
+
+  // the data phase address holds between transfers
+  logic address_load;
+  logic address_clk;
+
+  assign address_load = transfer;
+
+  ifd_clock_gate u_address_gate (
+    .clk     (HCLK),
+    .enable  (address_load),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge HRESETn) begin
+    if (!HRESETn) begin
+      data_addr <= 10'd0;
+    end else begin
       data_addr <= HADDR[11:2];
     end
   end
+
+  data_phase_address: assert property (@(posedge HCLK) disable iff (!HRESETn)
+    transfer |=> data_addr === $past(HADDR[11:2]))
+    else $error("a data phase decoded an address that its transfer had not loaded (Gorgona-IFD interface, AHB-Lite slave)");
 
   // two-cycle ERROR response
   always_ff @(posedge HCLK or negedge HRESETn) begin
