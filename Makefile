@@ -126,6 +126,27 @@ $(REPORTS)/9_final.summary: $(FLOW_DIR)/9_final.odb flow/final_report.tcl $(SCEN
 	FLOW_INPUT_DB=$< $(PNR_RUN) -log $(FLOW_DIR)/final_report.log flow/final_report.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/final_report.log; exit 1; }
 	flow/check_log.sh $(FLOW_DIR)/final_report.log
 
+# placement and global-route estimates against the extracted slack on the worst functional endpoints
+# the routed layout ahead of downsizing is the reference, since downsizing spends slack on purpose
+DRIFT = $(BUILD)/drift
+DRIFT_ROUTED ?= $(FLOW_DIR)/8_route.odb
+DRIFT_COUNT = 100
+DRIFT_STAGES = placed:5_detail tree:6_cts routes:7_groute
+.PHONY: slack-drift
+slack-drift: $(DRIFT_ROUTED) $(FLOW_DIR)/5_detail.odb $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/7_groute.odb scripts/slack_drift.tcl scripts/slack_drift.py
+	@rm -rf $(DRIFT) && mkdir -p $(DRIFT)
+	FLOW_INPUT_DB=$(DRIFT_ROUTED) DRIFT_STAGE=extracted DRIFT_COUNT=$(DRIFT_COUNT) DRIFT_OUT=$(DRIFT)/extracted.txt \
+	  $(PNR_RUN) -log $(DRIFT)/extracted.log scripts/slack_drift.tcl > /dev/null 2>&1 || { tail -20 $(DRIFT)/extracted.log; exit 1; }
+	flow/check_log.sh $(DRIFT)/extracted.log
+	for entry in $(DRIFT_STAGES); do \
+	  stage=$${entry%%:*}; database=$${entry#*:}; \
+	  FLOW_INPUT_DB=$(FLOW_DIR)/$$database.odb DRIFT_STAGE=$$stage DRIFT_ENDPOINTS=$(DRIFT)/extracted.txt DRIFT_OUT=$(DRIFT)/$$stage.txt \
+	    $(PNR_RUN) -log $(DRIFT)/$$stage.log scripts/slack_drift.tcl > /dev/null 2>&1 || { tail -20 $(DRIFT)/$$stage.log; exit 1; }; \
+	  flow/check_log.sh $(DRIFT)/$$stage.log || exit 1; \
+	done
+	python3 scripts/slack_drift.py --extracted $(DRIFT)/extracted.txt $(foreach entry,$(DRIFT_STAGES),--stage $(firstword $(subst :, ,$(entry))) $(DRIFT)/$(firstword $(subst :, ,$(entry))).txt) \
+	  --out $(DRIFT)/slack_drift.rpt
+
 # layout stream, the routed DEF merged with the kit's cell layouts
 GDS = $(FLOW_DIR)/$(DESIGN_TOP).gds
 CELL_GDS = $(KIT_ROOT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACROS:%=$(KIT)/gds/%.gds)

@@ -81,8 +81,9 @@ set clock_sink_reach 200
 set clock_sink_buffer sg13g2_buf_8
 
 # repair after the tree
-# setup repair aims at 1.6 ns, because the sample broadcast to the lanes lost up to 0.4 ns between the placement estimate and extraction
-set setup_margin 1.6
+# setup repair aims at the guard of 0.30 ns plus the largest loss of slack from the estimate after the tree to extraction
+# on the worst 100 endpoints (0.275 ns, on a result word behind the macro walls), measured in run R17
+set setup_margin 0.575
 set slew_margin 10
 set hold_uncertainty 0.05
 set hold_margin 0.05
