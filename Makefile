@@ -40,7 +40,7 @@ export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place detail check power-sources equiv clean-flow versions FORCE \
-	model-test bench mutant-equiv assert-faults restart-probe early ci picture routed-picture drc-extra cts groute route final gds signoff
+	model-test bench mutant-equiv assert-faults restart-probe early ci picture routed-picture drc-extra cts groute route resize final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -89,7 +89,8 @@ SCENE_SCRIPTS = flow/load_scenes.tcl flow/libraries.tcl flow/procs.tcl $(PNR_HOO
 $(eval $(call stage,cts,flow/cts.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/5_detail.odb,6_cts,FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb))
 $(eval $(call stage,groute,flow/groute.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/6_cts.odb,7_groute,FLOW_INPUT_DB=$(FLOW_DIR)/6_cts.odb))
 $(eval $(call stage,route,flow/route.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/7_groute.odb,8_route,FLOW_INPUT_DB=$(FLOW_DIR)/7_groute.odb))
-$(eval $(call stage,fill,flow/fill.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_route.odb,9_final,FLOW_INPUT_DB=$(FLOW_DIR)/8_route.odb))
+$(eval $(call stage,resize,flow/resize.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_route.odb,8_resize,FLOW_INPUT_DB=$(FLOW_DIR)/8_route.odb))
+$(eval $(call stage,fill,flow/fill.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_resize.odb,9_final,FLOW_INPUT_DB=$(FLOW_DIR)/8_resize.odb))
 
 # placed timing in both modes, each in its own session
 REPORTS = $(FLOW_DIR)/reports
@@ -119,6 +120,7 @@ detail: $(FLOW_DIR)/5_detail.odb $(REPORTS)/5_detail_func.summary $(REPORTS)/5_d
 cts: $(FLOW_DIR)/6_cts.odb
 groute: $(FLOW_DIR)/7_groute.odb
 route: $(FLOW_DIR)/8_route.odb
+resize: $(FLOW_DIR)/8_resize.odb
 final: $(FLOW_DIR)/9_final.odb $(REPORTS)/9_final.summary
 
 # extracted timing of the final layout
@@ -146,6 +148,14 @@ slack-drift: $(DRIFT_ROUTED) $(FLOW_DIR)/5_detail.odb $(FLOW_DIR)/6_cts.odb $(FL
 	done
 	python3 scripts/slack_drift.py --extracted $(DRIFT)/extracted.txt $(foreach entry,$(DRIFT_STAGES),--stage $(firstword $(subst :, ,$(entry))) $(DRIFT)/$(firstword $(subst :, ,$(entry))).txt) \
 	  --out $(DRIFT)/slack_drift.rpt
+
+# the limit check of the downsizing stage, seen to fail on its layout with the macro inputs' drivers made weakest
+RESIZE_FAULT = $(FLOW_DIR)/faults/resize
+.PHONY: resize-fault
+resize-fault: $(FLOW_DIR)/8_resize.odb flow/resize_fault.tcl
+	@mkdir -p $(RESIZE_FAULT)
+	FLOW_INPUT_DB=$< FAULT_DIR=$(RESIZE_FAULT) scripts/expect_failure.sh "limits: [0-9]+ pins over their slew, capacitance or fanout limit" \
+	  $(PNR_RUN) -log $(RESIZE_FAULT)/fault.log flow/resize_fault.tcl
 
 # layout stream, the routed DEF merged with the kit's cell layouts
 GDS = $(FLOW_DIR)/$(DESIGN_TOP).gds

@@ -182,3 +182,76 @@ proc buffer_far_clock_sinks {reach cell} {
   }
   puts "clock sinks over $reach um from their driver: [llength $far] buffered"
 }
+
+# detailed route, then antennas repaired and routed again until none is left
+proc route_clean {stage label} {
+  set reports $::env(RESULTS_DIR)/reports
+  detailed_route -output_drc $reports/${stage}_drc.rpt -or_seed $::route_seed -verbose 1
+  for {set round 1} {$round <= $::antenna_rounds} {incr round} {
+    set faults [check_antennas -report_file $reports/${stage}_antenna_${label}_$round.rpt]
+    puts "antenna $label round $round: $faults nets"
+    if {$faults == 0} return
+    repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+    detailed_placement
+    detailed_route -output_drc $reports/${stage}_drc.rpt -or_seed $::route_seed -verbose 1
+  }
+  error "antenna: $faults nets still break the rules after $::antenna_rounds rounds"
+}
+
+# test controls off their constant values, or back on them
+proc constant_cases {state} {
+  foreach {mode ports} $::constant_cases {
+    set_mode $mode
+    foreach {port value} $ports {
+      if {$state eq "on"} {
+        set_case_analysis $value [get_ports $port]
+      } else {
+        unset_case_analysis [get_ports $port]
+      }
+    }
+  }
+  set_mode func
+}
+
+# slew, capacitance and fanout violators against Liberty's and the constraints' limits, on every net
+# the test controls are constants under case analysis, which hides their trees, so these are reported again with the cases off
+proc report_limits {file} {
+  report_check_types -violators -max_slew -max_capacitance -max_fanout > $file
+  constant_cases off
+  report_check_types -violators -max_slew -max_capacitance -max_fanout >> $file
+  constant_cases on
+}
+
+proc check_limits {file} {
+  report_limits $file
+  set in [open $file]
+  set violations [regexp -all -line {\(VIOLATED\)} [read $in]]
+  close $in
+  puts "limits: $violations pins over their slew, capacitance or fanout limit, in [file tail $file]"
+  if {$violations} {
+    puts [exec grep -m 10 VIOLATED $file]
+    error "limits: $violations pins over their slew, capacitance or fanout limit"
+  }
+}
+
+# standard cell area and count, without fill, and leakage at the slow corner
+proc cell_figures {} {
+  set area 0.0
+  set count 0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] in $::fill_cells} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr count
+  }
+  set file [file join $::env(RESULTS_DIR) reports power_scratch.rpt]
+  report_power -scene slow > $file
+  set in [open $file]
+  set leakage [lindex [regexp -inline -line {^Total\s+\S+\s+\S+\s+(\S+)} [read $in]] 1]
+  close $in
+  file delete $file
+  if {$leakage eq ""} { error "cell figures: no total in the power report" }
+  return [list $count $area [expr {$leakage * 1e6}]]
+}

@@ -99,5 +99,16 @@ set antenna_margin 30
 set route_seed 1
 set antenna_rounds 4
 
+# downsizing after routing
+# the stage stops 0.05 ns above the guard, the gap seen between the flow's extracted timing and the sign-off timing
+set resize_guard 0.30
+set resize_allowance 0.05
+set resize_passes 3
+# test controls as each mode's constraints hold them
+set constant_cases {
+  func {scan_en 0 scan_mode 0}
+  shift {scan_en 1 scan_mode 1}
+}
+
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

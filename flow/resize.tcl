@@ -1,0 +1,314 @@
+set ::clock_tree_built 1
+source flow/load_scenes.tcl
+source flow/procs.tcl
+set reports $::env(RESULTS_DIR)/reports
+set rules $::env(PLATFORM_DIR)/$extraction_rules
+set block [ord::get_db_block]
+
+read_extraction $rules $::env(RESULTS_DIR)/8_resize.spef
+report_scenes "routed"
+set before [cell_figures]
+set slacks_before {}
+foreach scene {slow fast shift_slow shift_fast} {
+  lappend slacks_before [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]
+}
+remove_fillers
+global_route -start_incremental
+
+# cells that keep their size
+# clock buffers and gates drive clock nets, and hold buffers are there for hold alone
+# drivers of macro pins keep theirs too, since the slew limit there is tight and the new wires alone broke it
+set kept {}
+foreach inst [$block getInsts] {
+  set keep [string match hold* [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} { set keep 1 }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} { set keep 1 }
+    }
+  }
+  if {$keep || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} { dict set kept [$inst getName] 1 }
+}
+puts "resize: [dict size $kept] cells keep their size"
+
+# next smaller drive of each cell, among the cells that the flow may use
+set drives {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(sg13g2_\w+)_(\d+)$} [$master getName] all function drive] && [$master getName] ni $dont_use_cells} {
+      dict lappend drives $function $drive
+    }
+  }
+}
+set smaller {}
+dict for {function sizes} $drives {
+  set sizes [lsort -integer -unique $sizes]
+  for {set i 1} {$i < [llength $sizes]} {incr i} {
+    dict set smaller ${function}_[lindex $sizes $i] ${function}_[lindex $sizes [expr {$i - 1}]]
+  }
+}
+
+# worst slack at a set of pins over every scene, setup or hold
+proc pin_slack {pins kind} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_$kind]
+    if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# pins over a slew, capacitance or fanout limit, and the cells that drive a pin's net
+proc limit_violations {file} {
+  report_limits $file
+  set in [open $file]
+  set pins {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} [read $in]] {
+    lappend pins $name
+  }
+  close $in
+  file delete $file
+  return [lsort -unique $pins]
+}
+proc pin_drivers {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return {} }
+  return [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+}
+
+# a resized cell on the net of a pin over its limit, or driving the driver of one, takes its size back and keeps it
+# the loads count too, because their new wires can add the load that breaks the limit
+proc undo_limit_drivers {file} {
+  set undone {}
+  foreach name [limit_violations $file] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [pin_drivers $pin] {
+      set suspects [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
+      foreach input [get_pins -of_objects $driver -filter "direction == input"] {
+        lappend suspects {*}[pin_drivers $input]
+      }
+      foreach cell $suspects {
+        set cell_name [get_full_name $cell]
+        if {[dict exists $::changed $cell_name]} {
+          replace_cell $cell [dict get $::changed $cell_name]
+          dict unset ::changed $cell_name
+          dict set ::kept $cell_name 1
+          dict set undone $cell_name 1
+          dict set ::undone_cells $cell_name 1
+        }
+      }
+    }
+  }
+  return [dict size $undone]
+}
+
+# worst path of a scene over every path group
+proc worst_path {kind scene} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $kind -scene $scene -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+  }
+  return $worst
+}
+
+# a size taken back for a limit loads the cell's driver again, so resized cells on the worst paths are undone
+# until slow setup is back at the stop and each scene's hold at its floor
+proc undo_on_worst_paths {stop floors} {
+  set undone 0
+  for {set round 0} {$round < 500} {incr round} {
+    set path [worst_path max slow]
+    set kind setup
+    if {[get_property $path slack] >= $stop} {
+      set path ""
+      dict for {scene floor} $floors {
+        set path [worst_path min $scene]
+        if {[get_property $path slack] < $floor} {
+          set kind hold
+          break
+        }
+        set path ""
+      }
+    }
+    if {$path eq ""} break
+    set found 0
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {[dict exists $::changed $name]} {
+        replace_cell $cell [dict get $::changed $name]
+        dict unset ::changed $name
+        dict set ::kept $name 1
+        dict set ::undone_cells $name 1
+        incr undone
+        set found 1
+      }
+    }
+    if {!$found} {
+      puts "resize: the worst $kind path has no resized cell left to undo"
+      break
+    }
+  }
+  if {$undone} { puts "resize: $undone resized cells on the worst paths take their size back" }
+  return $undone
+}
+
+# resized cells placed again with every other cell held, and the nets on them routed again
+proc eco_route {cells label} {
+  set block [ord::get_db_block]
+  set status {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+      dict set status [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
+  }
+  check_placement -verbose
+
+  set nets {}
+  foreach name [dict keys $cells] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "resize $label: [dict size $cells] cells placed, [dict size $nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/reports/8_resize_congestion.rpt
+  route_clean 8_resize $label
+}
+
+# one drive smaller at a time, the cells with most slack first
+# a change stands when the slack through the cell keeps the stop and hold at its inputs' drivers and its output
+# is kept to the hold margin, or to its old value where that was lower
+set stop [expr {$resize_guard + $resize_allowance}]
+set hold_floors {}
+foreach scene {slow fast shift_slow shift_fast} {
+  dict set hold_floors $scene [expr {min([worst_slack -min -scene $scene], $hold_margin)}]
+}
+set changed {}
+set undone_cells {}
+for {set pass 1} {$pass <= $resize_passes} {incr pass} {
+  set candidates {}
+  foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if {[dict exists $kept $name] || ![dict exists $smaller [get_property $cell ref_name]]} continue
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set slack [pin_slack $outputs max]
+    if {$slack < 1e30 && $slack > $stop} { lappend candidates [list $cell $slack $outputs] }
+  }
+  set resized 0
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    lassign $entry cell slack outputs
+    set watch $outputs
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_name $input] eq "CLK"} continue
+      set net [get_nets -quiet -of_objects $input]
+      if {$net eq ""} continue
+      lappend watch {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+    set hold_floor [expr {min([pin_slack $watch min], $hold_margin)}]
+    set master [get_property $cell ref_name]
+    replace_cell $cell [dict get $smaller $master]
+    if {[pin_slack $outputs max] < $stop || [pin_slack $watch min] < $hold_floor} {
+      replace_cell $cell $master
+      continue
+    }
+    set name [get_full_name $cell]
+    if {![dict exists $changed $name]} { dict set changed $name $master }
+    incr resized
+  }
+
+  for {set round 1} {$round <= 3} {incr round} {
+    set undone [undo_limit_drivers $reports/8_resize_scratch.rpt]
+    if {!$undone} break
+    incr resized -$undone
+    puts "resize pass $pass: $undone cells take their size back for the limits"
+  }
+  incr resized -[undo_on_worst_paths $stop $hold_floors]
+  puts [format "resize pass %d: %d of %d cells one drive smaller, slow setup %.3f ns" $pass $resized \
+    [llength $candidates] [worst_slack -max -scene slow]]
+  if {!$resized} break
+}
+report_scenes "resized"
+
+# rerouted, then the cells behind a broken limit or on the worst paths of the new wires undone and rerouted
+# the new wires moved the worst slow setup by -0.08 to +0.2 ns, more than the allowance
+eco_route $changed resized
+read_extraction $rules $::env(RESULTS_DIR)/8_resize.spef
+for {set round 1} {$round <= 3} {incr round} {
+  set ::undone_cells {}
+  undo_limit_drivers $reports/8_resize_scratch.rpt
+  undo_on_worst_paths $stop $hold_floors
+  if {![dict size $::undone_cells]} break
+  global_route -start_incremental
+  eco_route $::undone_cells undone_$round
+  read_extraction $rules $::env(RESULTS_DIR)/8_resize.spef
+  report_scenes "rerouted again"
+}
+
+# nets over a limit with no resized cell on them are repaired, the constant test-control trees among them
+# the routed stage leaves a few of those over their capacitance limit, so the repair runs with the cases off
+if {[llength [limit_violations $reports/8_resize_scratch.rpt]]} {
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  global_route -start_incremental
+  constant_cases off
+  repair_design -slew_margin $slew_margin
+  constant_cases on
+  set repaired {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { dict set repaired $name 1 }
+  }
+  eco_route $repaired limits
+  read_extraction $rules $::env(RESULTS_DIR)/8_resize.spef
+  report_scenes "limits repaired"
+}
+
+# figures of the stage
+report_scenes "rerouted"
+set after [cell_figures]
+set moves {}
+dict for {name master} $changed {
+  dict incr moves "$master [[[$block findInst $name] getMaster] getName]"
+}
+set lines [list [format "cells resized %d" [dict size $changed]]]
+foreach {label index format} {cells 0 %.0f "cell area um2" 1 %.0f "leakage slow uW" 2 %.2f} {
+  lappend lines [format "%-16s before $format after $format" $label [lindex $before $index] [lindex $after $index]]
+}
+set index 0
+foreach scene {slow fast shift_slow shift_fast} {
+  lappend lines [format "%-10s setup %.3f -> %.3f ns, hold %.3f -> %.3f ns" $scene [lindex $slacks_before $index] \
+    [worst_slack -max -scene $scene] [lindex $slacks_before [expr {$index + 1}]] [worst_slack -min -scene $scene]]
+  incr index 2
+}
+foreach {move count} [lsort -stride 2 -index 1 -integer -decreasing $moves] {
+  lappend lines [format "%6d %s" $count [join $move " to "]]
+}
+write_report $reports/8_resize.rpt $lines
+
+# the guard, hold in every scene and the limits must hold on the rerouted wires
+set slow_setup [worst_slack -max -scene slow]
+if {$slow_setup < $resize_guard} {
+  error [format "resize: slow setup slack %.3f ns is under the guard of %.2f ns" $slow_setup $resize_guard]
+}
+foreach scene {slow fast shift_slow shift_fast} {
+  if {[worst_slack -min -scene $scene] < 0 || [worst_slack -max -scene $scene] < 0} {
+    error "resize: $scene misses setup or hold after rerouting"
+  }
+}
+check_limits $reports/8_resize_limits.rpt
+
+write_db $::env(RESULTS_DIR)/8_resize.odb
+write_def $::env(RESULTS_DIR)/8_resize.def
