@@ -157,6 +157,25 @@ resize-fault: $(FLOW_DIR)/8_resize.odb flow/resize_fault.tcl
 	FLOW_INPUT_DB=$< FAULT_DIR=$(RESIZE_FAULT) scripts/expect_failure.sh "limits: [0-9]+ pins over their slew, capacitance or fanout limit" \
 	  $(PNR_RUN) -log $(RESIZE_FAULT)/fault.log flow/resize_fault.tcl
 
+# clock gates, tree levels, insertion and skew of each clock, after the tree and on the final layout
+CLOCK_RECORDS = $(BUILD)/checks/clocks
+.PHONY: clock-records clock-records-fault
+clock-records: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/9_final.odb scripts/clock_records.tcl
+	@mkdir -p $(CLOCK_RECORDS)
+	CORNER_LIBS="$(SLOW_LIB_FILES)" CHECK_DEF=$(FLOW_DIR)/6_cts.def CHECK_OUT=$(CLOCK_RECORDS)/6_cts.txt \
+	  $(PNR_RUN) -log $(CLOCK_RECORDS)/6_cts.log scripts/clock_records.tcl > /dev/null 2>&1 || { grep -v '^\[' $(CLOCK_RECORDS)/6_cts.log | tail -12; exit 1; }
+	CORNER_LIBS="$(SLOW_LIB_FILES)" CHECK_DEF=$(FLOW_DIR)/9_final.def CHECK_SPEF=$(FLOW_DIR)/9_final.spef \
+	  CHECK_OUT=$(CLOCK_RECORDS)/9_final.txt $(PNR_RUN) -log $(CLOCK_RECORDS)/9_final.log scripts/clock_records.tcl > /dev/null 2>&1 || { grep -v '^\[' $(CLOCK_RECORDS)/9_final.log | tail -12; exit 1; }
+	grep -h '^clock' $(CLOCK_RECORDS)/6_cts.txt $(CLOCK_RECORDS)/9_final.txt
+
+# the same check on the tree with one gate's enable taken from another gate's output
+clock-records-fault: $(FLOW_DIR)/6_cts.odb scripts/clock_records.tcl scripts/clock_gate_fault.tcl
+	@mkdir -p $(CLOCK_RECORDS)
+	CHECK_DEF=$(FLOW_DIR)/6_cts.def FAULT_DEF=$(CLOCK_RECORDS)/gate_fault.def \
+	  $(PNR_RUN) -log $(CLOCK_RECORDS)/gate_fault.log scripts/clock_gate_fault.tcl > /dev/null 2>&1 || { tail -5 $(CLOCK_RECORDS)/gate_fault.log; exit 1; }
+	CORNER_LIBS="$(SLOW_LIB_FILES)" CHECK_DEF=$(CLOCK_RECORDS)/gate_fault.def CHECK_OUT=$(CLOCK_RECORDS)/gate_fault.txt \
+	  scripts/expect_failure.sh "clock_records: FAIL, .* reaches the enable GATE" $(PNR_RUN) scripts/clock_records.tcl
+
 # layout stream, the routed DEF merged with the kit's cell layouts
 GDS = $(FLOW_DIR)/$(DESIGN_TOP).gds
 CELL_GDS = $(KIT_ROOT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACROS:%=$(KIT)/gds/%.gds)
