@@ -53,6 +53,11 @@ foreach clock {clk_core clk_sample HCLK} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
+      set outputs [lmap output [$inst getITerms] { expr {[$output isOutputSignal] ? $output : [continue]} }]
+      if {![llength $outputs] && ![[$inst getMaster] isBlock]} {
+        # antenna diodes that the router put on clock nets
+        continue
+      }
       if {$master eq $gate_cell} {
         if {$pin ne $gate_clock_pin} {
           lappend faults "$clock reaches the enable $pin of gate [$inst getName]"
