@@ -115,6 +115,33 @@ proc worst_path {kind scene} {
   return $worst
 }
 
+# loads of the pins within their capacitance limit at the slow rules
+proc loads_fit {pins} {
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    set limit [sta::max_capacitance_check_limit $pin]
+    if {$net eq "" || ![string is double -strict $limit] || $limit <= 0} continue
+    if {[get_property $net capacitance] * $::resize_cap_scale > $limit} { return 0 }
+  }
+  return 1
+}
+
+# resized cells whose new wires load them past that, back to their size
+proc undo_overloaded {} {
+  set undone 0
+  foreach name [dict keys $::changed] {
+    set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+    if {[loads_fit [get_pins -of_objects $cell -filter "direction == output"]]} continue
+    replace_cell $cell [dict get $::changed $name]
+    dict unset ::changed $name
+    dict set ::kept $name 1
+    dict set ::undone_cells $name 1
+    incr undone
+  }
+  if {$undone} { puts "resize: $undone resized cells over their load at the slow rules take their size back" }
+  return $undone
+}
+
 # a size taken back for a limit loads the cell's driver again, so resized cells on the worst paths are undone
 # until slow setup is back at the stop and each scene's hold at its floor
 proc undo_on_worst_paths {stop floors} {
@@ -220,7 +247,7 @@ for {set pass 1} {$pass <= $resize_passes} {incr pass} {
     set hold_floor [expr {min([pin_slack $watch min], $hold_margin)}]
     set master [get_property $cell ref_name]
     replace_cell $cell [dict get $smaller $master]
-    if {[pin_slack $outputs max] < $stop || [pin_slack $watch min] < $hold_floor} {
+    if {[pin_slack $outputs max] < $stop || [pin_slack $watch min] < $hold_floor || ![loads_fit $outputs]} {
       replace_cell $cell $master
       continue
     }
@@ -249,6 +276,7 @@ read_extraction $rules $::env(RESULTS_DIR)/8_resize.spef
 for {set round 1} {$round <= 3} {incr round} {
   set ::undone_cells {}
   undo_limit_drivers $reports/8_resize_scratch.rpt
+  undo_overloaded
   undo_on_worst_paths $stop $hold_floors
   if {![dict size $::undone_cells]} break
   global_route -start_incremental

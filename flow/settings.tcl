@@ -104,6 +104,8 @@ set antenna_rounds 4
 set resize_guard 0.30
 set resize_allowance 0.05
 set resize_passes 3
+# a resized cell keeps its load under the limit with the capacitance of the kit's slow rules, 1.12 times the nominal
+set resize_cap_scale 1.12
 # test controls as each mode's constraints hold them
 set constant_cases {
   func {scan_en 0 scan_mode 0}
