@@ -40,7 +40,7 @@ export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place detail check power-sources equiv equiv-release equiv-release-faults clean-flow versions FORCE \
-	model-test bench mutant-equiv assert-faults restart-probe early ci picture routed-picture drc-extra cts groute route final gds signoff
+	model-test bench mutant-equiv assert-faults restart-probe early ci picture routed-picture drc-extra cts groute route resize final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -89,7 +89,8 @@ SCENE_SCRIPTS = flow/load_scenes.tcl flow/libraries.tcl flow/procs.tcl $(PNR_HOO
 $(eval $(call stage,cts,flow/cts.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/5_detail.odb,6_cts,FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb))
 $(eval $(call stage,groute,flow/groute.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/6_cts.odb,7_groute,FLOW_INPUT_DB=$(FLOW_DIR)/6_cts.odb))
 $(eval $(call stage,route,flow/route.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/7_groute.odb,8_route,FLOW_INPUT_DB=$(FLOW_DIR)/7_groute.odb))
-$(eval $(call stage,fill,flow/fill.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_route.odb,9_final,FLOW_INPUT_DB=$(FLOW_DIR)/8_route.odb))
+$(eval $(call stage,resize,flow/resize.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_route.odb,8_resize,FLOW_INPUT_DB=$(FLOW_DIR)/8_route.odb))
+$(eval $(call stage,fill,flow/fill.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_resize.odb,9_final,FLOW_INPUT_DB=$(FLOW_DIR)/8_resize.odb))
 
 # placed timing in both modes, each in its own session
 REPORTS = $(FLOW_DIR)/reports
@@ -119,12 +120,61 @@ detail: $(FLOW_DIR)/5_detail.odb $(REPORTS)/5_detail_func.summary $(REPORTS)/5_d
 cts: $(FLOW_DIR)/6_cts.odb
 groute: $(FLOW_DIR)/7_groute.odb
 route: $(FLOW_DIR)/8_route.odb
+resize: $(FLOW_DIR)/8_resize.odb
 final: $(FLOW_DIR)/9_final.odb $(REPORTS)/9_final.summary
 
 # extracted timing of the final layout
 $(REPORTS)/9_final.summary: $(FLOW_DIR)/9_final.odb flow/final_report.tcl $(SCENE_SCRIPTS)
 	FLOW_INPUT_DB=$< $(PNR_RUN) -log $(FLOW_DIR)/final_report.log flow/final_report.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/final_report.log; exit 1; }
 	flow/check_log.sh $(FLOW_DIR)/final_report.log
+
+# placement and global-route estimates against the extracted slack on the worst functional endpoints
+# the routed layout ahead of downsizing is the reference, since downsizing spends slack on purpose
+DRIFT = $(BUILD)/drift
+DRIFT_ROUTED ?= $(FLOW_DIR)/8_route.odb
+DRIFT_COUNT = 100
+DRIFT_STAGES = placed:5_detail tree:6_cts routes:7_groute
+.PHONY: slack-drift
+slack-drift: $(DRIFT_ROUTED) $(FLOW_DIR)/5_detail.odb $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/7_groute.odb scripts/slack_drift.tcl scripts/slack_drift.py
+	@rm -rf $(DRIFT) && mkdir -p $(DRIFT)
+	FLOW_INPUT_DB=$(DRIFT_ROUTED) DRIFT_STAGE=extracted DRIFT_COUNT=$(DRIFT_COUNT) DRIFT_OUT=$(DRIFT)/extracted.txt \
+	  $(PNR_RUN) -log $(DRIFT)/extracted.log scripts/slack_drift.tcl > /dev/null 2>&1 || { tail -20 $(DRIFT)/extracted.log; exit 1; }
+	flow/check_log.sh $(DRIFT)/extracted.log
+	for entry in $(DRIFT_STAGES); do \
+	  stage=$${entry%%:*}; database=$${entry#*:}; \
+	  FLOW_INPUT_DB=$(FLOW_DIR)/$$database.odb DRIFT_STAGE=$$stage DRIFT_ENDPOINTS=$(DRIFT)/extracted.txt DRIFT_OUT=$(DRIFT)/$$stage.txt \
+	    $(PNR_RUN) -log $(DRIFT)/$$stage.log scripts/slack_drift.tcl > /dev/null 2>&1 || { tail -20 $(DRIFT)/$$stage.log; exit 1; }; \
+	  flow/check_log.sh $(DRIFT)/$$stage.log || exit 1; \
+	done
+	python3 scripts/slack_drift.py --extracted $(DRIFT)/extracted.txt $(foreach entry,$(DRIFT_STAGES),--stage $(firstword $(subst :, ,$(entry))) $(DRIFT)/$(firstword $(subst :, ,$(entry))).txt) \
+	  --out $(DRIFT)/slack_drift.rpt
+
+# the limit check of the downsizing stage, seen to fail on its layout with the macro inputs' drivers made weakest
+RESIZE_FAULT = $(FLOW_DIR)/faults/resize
+.PHONY: resize-fault
+resize-fault: $(FLOW_DIR)/8_resize.odb flow/resize_fault.tcl
+	@mkdir -p $(RESIZE_FAULT)
+	FLOW_INPUT_DB=$< FAULT_DIR=$(RESIZE_FAULT) scripts/expect_failure.sh "limits: [0-9]+ pins over their slew, capacitance or fanout limit" \
+	  $(PNR_RUN) -log $(RESIZE_FAULT)/fault.log flow/resize_fault.tcl
+
+# clock gates, tree levels, insertion and skew of each clock, after the tree and on the final layout
+CLOCK_RECORDS = $(BUILD)/checks/clocks
+.PHONY: clock-records clock-records-fault
+clock-records: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/9_final.odb scripts/clock_records.tcl
+	@mkdir -p $(CLOCK_RECORDS)
+	CORNER_LIBS="$(SLOW_LIB_FILES)" CHECK_DEF=$(FLOW_DIR)/6_cts.def CHECK_OUT=$(CLOCK_RECORDS)/6_cts.txt \
+	  $(PNR_RUN) -log $(CLOCK_RECORDS)/6_cts.log scripts/clock_records.tcl > /dev/null 2>&1 || { grep -v '^\[' $(CLOCK_RECORDS)/6_cts.log | tail -12; exit 1; }
+	CORNER_LIBS="$(SLOW_LIB_FILES)" CHECK_DEF=$(FLOW_DIR)/9_final.def CHECK_SPEF=$(FLOW_DIR)/9_final.spef \
+	  CHECK_OUT=$(CLOCK_RECORDS)/9_final.txt $(PNR_RUN) -log $(CLOCK_RECORDS)/9_final.log scripts/clock_records.tcl > /dev/null 2>&1 || { grep -v '^\[' $(CLOCK_RECORDS)/9_final.log | tail -12; exit 1; }
+	grep -h '^clock' $(CLOCK_RECORDS)/6_cts.txt $(CLOCK_RECORDS)/9_final.txt
+
+# the same check on the tree with one gate's enable taken from another gate's output
+clock-records-fault: $(FLOW_DIR)/6_cts.odb scripts/clock_records.tcl scripts/clock_gate_fault.tcl
+	@mkdir -p $(CLOCK_RECORDS)
+	CHECK_DEF=$(FLOW_DIR)/6_cts.def FAULT_DEF=$(CLOCK_RECORDS)/gate_fault.def \
+	  $(PNR_RUN) -log $(CLOCK_RECORDS)/gate_fault.log scripts/clock_gate_fault.tcl > /dev/null 2>&1 || { tail -5 $(CLOCK_RECORDS)/gate_fault.log; exit 1; }
+	CORNER_LIBS="$(SLOW_LIB_FILES)" CHECK_DEF=$(CLOCK_RECORDS)/gate_fault.def CHECK_OUT=$(CLOCK_RECORDS)/gate_fault.txt \
+	  scripts/expect_failure.sh "clock_records: FAIL, .* reaches the enable GATE" $(PNR_RUN) scripts/clock_records.tcl
 
 # layout stream, the routed DEF merged with the kit's cell layouts
 GDS = $(FLOW_DIR)/$(DESIGN_TOP).gds

@@ -81,8 +81,9 @@ set clock_sink_reach 200
 set clock_sink_buffer sg13g2_buf_8
 
 # repair after the tree
-# setup repair aims at 1.6 ns, because the sample broadcast to the lanes lost up to 0.4 ns between the placement estimate and extraction
-set setup_margin 1.6
+# setup repair aims at the guard of 0.30 ns plus the largest loss of slack from the estimate after the tree to extraction
+# on the worst 100 endpoints (0.275 ns, on a result word behind the macro walls), measured in run R17
+set setup_margin 0.575
 set slew_margin 10
 set hold_uncertainty 0.05
 set hold_margin 0.05
@@ -97,6 +98,19 @@ set antenna_margin 30
 # detailed route
 set route_seed 1
 set antenna_rounds 4
+
+# downsizing after routing
+# the stage stops 0.05 ns above the guard, the gap seen between the flow's extracted timing and the sign-off timing
+set resize_guard 0.30
+set resize_allowance 0.05
+set resize_passes 3
+# a resized cell keeps its load under the limit with the capacitance of the kit's slow rules, 1.12 times the nominal
+set resize_cap_scale 1.12
+# test controls as each mode's constraints hold them
+set constant_cases {
+  func {scan_en 0 scan_mode 0}
+  shift {scan_en 1 scan_mode 1}
+}
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
