@@ -12,12 +12,16 @@ module ifd_sram_1p512x32 (
   logic [31:0] macro_dout;
   logic [31:0] rdata_q;
   logic        rdata_clk;
+  logic        access;
+
+  // read and write enables follow the chip enable, so an idle macro draws no clock power
+  assign access = en & ~scan_en;
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (en & ~scan_en),
-    .A_WEN       (we),
-    .A_REN       (~we),
+    .A_MEN       (access),
+    .A_WEN       (access & we),
+    .A_REN       (access & ~we),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),

@@ -13,12 +13,18 @@ module ifd_sram_2p512x32 (
   logic [31:0] port_a_unused;
   logic [31:0] port_b_dout;
   logic [31:0] rdata_q;
+  logic        a_access;
+  logic        b_access;
+
+  // write and read enables follow the chip enables, so an idle port draws no clock power
+  assign a_access = a_en & ~scan_en;
+  assign b_access = b_en & ~scan_en;
 
   // port A writes only, port B reads only
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (a_clk),
-    .A_MEN       (a_en & ~scan_en),
-    .A_WEN       (1'b1),
+    .A_MEN       (a_access),
+    .A_WEN       (a_access),
     .A_REN       (1'b0),
     .A_ADDR      (a_addr),
     .A_DIN       (a_wdata),
@@ -34,9 +40,9 @@ module ifd_sram_2p512x32 (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (b_clk),
-    .B_MEN       (b_en & ~scan_en),
+    .B_MEN       (b_access),
     .B_WEN       (1'b0),
-    .B_REN       (1'b1),
+    .B_REN       (b_access),
     .B_ADDR      (b_addr),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
