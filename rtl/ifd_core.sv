@@ -131,6 +131,7 @@ module ifd_core
   logic [5:0]         vector_tag;
   logic [31:0]        lane_b [LANES];
   logic [LANES-1:0]   lane_valid;
+  logic [LANES-1:0]   lane_load;
   logic [LANES-1:0]   lane_first;
   logic               lane_last;
   logic [31:0]        lane_a;
@@ -173,6 +174,7 @@ module ifd_core
     .vector_tag        (vector_tag),
     .lane_b            (lane_b),
     .lane_valid        (lane_valid),
+    .lane_load         (lane_load),
     .lane_first        (lane_first),
     .lane_last         (lane_last),
     .lane_a            (lane_a)
@@ -201,6 +203,7 @@ module ifd_core
       .scan_en          (scan_en),
       .b_in             (lane_b[k]),
       .valid_in         (lane_valid[k]),
+      .load_in          (lane_load[k]),
       .first_in         (lane_first[k]),
       .last_in          (lane_last),
       .a_in             (lane_a),

@@ -372,4 +372,15 @@ module ifd_eigen
   assign store_addr = {column, pair};
   assign store_odd = column[0];
 
+  // chip-rate sign against the rotated entries
+  function automatic logic real_negative(input logic [31:0] a, input logic [31:0] b);
+    logic signed [32:0] real_part;
+    real_part = 33'($signed(a[31:16])) * 33'($signed(b[31:16])) + 33'($signed(a[15:0])) * 33'($signed(b[15:0]));
+    return real_part[32];
+  endfunction
+
+  chip_sign_current: assert property (@(posedge clk_core) disable iff (!rst_n)
+    chip_pipe[4] && $past(chip_rotate, 5) |-> product_negative == $past(real_negative(vector_bcast, vector_prev), 4))
+    else $error("a chip-rate sign was taken from lane operands that did not hold the rotated entries (specification, Chip rate)");
+
 endmodule

@@ -6,6 +6,7 @@ module ifd_lane
   input  logic                        scan_en,
   input  logic [31:0]                 b_in,
   input  logic                        valid_in,
+  input  logic                        load_in,
   input  logic                        first_in,
   input  logic                        last_in,
   input  logic [31:0]                 a_in,
@@ -21,18 +22,55 @@ module ifd_lane
   logic [3:0] valid_pipe;
   logic [3:0] first_pipe;
   logic [3:0] last_pipe;
+  logic [2:0] load_pipe;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
       first_pipe <= '0;
       last_pipe  <= '0;
+      load_pipe  <= '0;
     end else begin
       valid_pipe <= {valid_pipe[2:0], valid_in};
       first_pipe <= {first_pipe[2:0], first_in};
       last_pipe  <= {last_pipe[2:0], last_in};
+      load_pipe  <= {load_pipe[1:0], load_in};
     end
   end
+
+  // each stage is clocked only in the cycle that carries a used product
+  logic operand_clk;
+  logic partial_clk;
+  logic whole_clk;
+  logic part_clk;
+
+  ifd_clock_gate u_operand_gate (
+    .clk     (clk_core),
+    .enable  (load_in),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  ifd_clock_gate u_partial_gate (
+    .clk     (clk_core),
+    .enable  (load_pipe[0]),
+    .scan_en (scan_en),
+    .gclk    (partial_clk)
+  );
+
+  ifd_clock_gate u_whole_gate (
+    .clk     (clk_core),
+    .enable  (load_pipe[1]),
+    .scan_en (scan_en),
+    .gclk    (whole_clk)
+  );
+
+  ifd_clock_gate u_part_gate (
+    .clk     (clk_core),
+    .enable  (load_pipe[2]),
+    .scan_en (scan_en),
+    .gclk    (part_clk)
+  );
 
   // pre-adds of the three-multiplier product; each lane keeps its own copy of
   // the broadcast operand to bound the fanout into its multipliers
@@ -48,7 +86,7 @@ module ifd_lane
   assign b_re = b_in[31:16];
   assign b_im = b_in[15:0];
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge operand_clk) begin
     a_re      <= a_in[31:16];
     a_im      <= a_in[15:0];
     a_sum     <= 17'($signed(a_in[31:16])) + 17'($signed(a_in[15:0]));
@@ -65,7 +103,7 @@ module ifd_lane
   logic signed [24:0] k3_high;
   logic signed [24:0] k3_low;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge partial_clk) begin
     k1_high <= b_re_q * $signed(a_sum[16:8]);
     k1_low  <= b_re_q * $signed({1'b0, a_sum[7:0]});
     k2_high <= a_re * $signed(b_plus_q[16:8]);
@@ -81,14 +119,14 @@ module ifd_lane
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge whole_clk) begin
     k1 <= (33'(k1_high) <<< 8) + 33'(k1_low);
     k2 <= (33'(k2_high) <<< 8) + 33'(k2_low);
     k3 <= (33'(k3_high) <<< 8) + 33'(k3_low);
   end
 
   // both parts fit 33 bits, so the differences wrap safely
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge part_clk) begin
     product_re <= k1 - k3;
     product_im <= k1 - k2;
   end
@@ -186,5 +224,19 @@ module ifd_lane
   end
 
   assign hold_out = hold_q;
+
+  // products against the operands of four cycles before; the issue term keeps the
+  // check off the cycles before the first reset, whose history is unknown
+  function automatic logic [65:0] expected_product(input logic [31:0] a, input logic [31:0] b);
+    logic signed [32:0] real_part;
+    logic signed [32:0] imaginary_part;
+    real_part = 33'($signed(a[31:16])) * 33'($signed(b[31:16])) + 33'($signed(a[15:0])) * 33'($signed(b[15:0]));
+    imaginary_part = 33'($signed(a[15:0])) * 33'($signed(b[31:16])) - 33'($signed(a[31:16])) * 33'($signed(b[15:0]));
+    return {real_part, imaginary_part};
+  endfunction
+
+  product_current: assert property (@(posedge clk_core) disable iff (!rst_n)
+    accumulate_valid && $past(valid_in, 4) |-> {product_re, product_im} == $past(expected_product(a_in, b_in), 4))
+    else $error("a lane added a product that its operands of four cycles before did not give (specification, Lag products)");
 
 endmodule

@@ -36,6 +36,7 @@ module ifd_operand_feed
   output logic [5:0]         vector_tag,
   output logic [31:0]        lane_b [LANES],
   output logic [LANES-1:0]   lane_valid,
+  output logic [LANES-1:0]   lane_load,
   output logic [LANES-1:0]   lane_first,
   output logic               lane_last,
   output logic [31:0]        lane_a
@@ -349,6 +350,13 @@ module ifd_operand_feed
       lane_first[k] = first_pipe[1][k] | (eigen_first & ((k == 0) || (k == 2)));
     end
     lane_last = last_pipe[1] | eigen_last;
+  end
+
+  // lane 0 also forms the chip-rate sign, which the eigen solver takes without a valid flag
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_load[k] = lane_valid[k] | ((k == 0) && (mode == MODE_CHIP));
+    end
   end
 
   // broadcast operand
