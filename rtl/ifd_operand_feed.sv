@@ -269,8 +269,11 @@ module ifd_operand_feed
   logic [1:0]            fill_high_pipe;
   logic [1:0]            fill_extra_pipe;
 
+  logic lag_tail;
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      lag_tail        <= 1'b0;
       valid_pipe      <= '0;
       first_pipe      <= '0;
       last_pipe       <= '0;
@@ -279,6 +282,7 @@ module ifd_operand_feed
       fill_high_pipe  <= '0;
       fill_extra_pipe <= '0;
     end else begin
+      lag_tail        <= lag_active;
       valid_pipe      <= {valid_pipe[0], issue_valid};
       first_pipe      <= {first_pipe[0], issue_first};
       last_pipe       <= {last_pipe[0], issue_last};
@@ -315,8 +319,17 @@ module ifd_operand_feed
 
   // lag delay chain: entry k holds the lagged sample of k cycles before
   logic [31:0] lag_chain [1:LANES-1];
+  logic        chain_clk;
 
-  always_ff @(posedge clk_core) begin
+  // the last reads of a lag phase reach the chain one cycle after it ends
+  ifd_clock_gate u_chain_gate (
+    .clk     (clk_core),
+    .enable  (lag_active | lag_tail),
+    .scan_en (scan_en),
+    .gclk    (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
     lag_chain[1] <= buf_lagged_data;
     for (int k = 2; k < LANES; k++) begin
       lag_chain[k] <= lag_chain[k-1];
@@ -361,5 +374,13 @@ module ifd_operand_feed
 
   // broadcast operand
   assign lane_a = mode[1] ? vector_bcast : buf_sample_data;
+
+  // chain entries against the lagged reads
+  for (genvar k = 1; k < LANES; k++) begin : g_chain_check
+    chain_current: assert property (@(posedge clk_core) disable iff (!rst_n)
+      mode == MODE_LAG && lane_valid[k] && $past(lag_active && issue_valid[k], 2) && $past(lag_active, k + 2)
+        |-> lag_chain[k] == $past(buf_lagged_data, k))
+      else $error("lane %0d took a lag chain entry that was not the lagged sample of its delay (specification, Lag phase)", k);
+  end
 
 endmodule
