@@ -181,8 +181,16 @@ module ifd_eigen
 
   // column of each read, for the lane flags
   logic [2:0][4:0] column_pipe;
+  logic            column_clk;
 
-  always_ff @(posedge clk_core) begin
+  ifd_clock_gate u_column_gate (
+    .clk     (clk_core),
+    .enable  (store_read | read_pipe[0] | read_pipe[1]),
+    .scan_en (scan_en),
+    .gclk    (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     column_pipe <= {column_pipe[1:0], column};
   end
 
@@ -371,6 +379,11 @@ module ifd_eigen
   assign store_read = (state == ITERATE);
   assign store_addr = {column, pair};
   assign store_odd = column[0];
+
+  // column pipeline against the store reads
+  column_current: assert property (@(posedge clk_core) disable iff (!rst_n)
+    read_pipe[2] && $past(store_read, 3) |-> column_pipe[2] == $past(column, 3))
+    else $error("the lane flags of a store read were formed from a held column (specification, Eigen schedule)");
 
   // chip-rate sign against the rotated entries
   function automatic logic real_negative(input logic [31:0] a, input logic [31:0] b);
