@@ -616,6 +616,78 @@ which carry the block's supply pins. TopMetal2 belongs to the chip grid and is
 not drawn. The block is one level, so no flat timing across a hierarchy is
 needed.
 
+Clock gates and holds
+---------------------
+
+A register group that loads in a small share of its clock's cycles is clocked
+through ``ifd_clock_gate``. The gate's enable is the group's load condition,
+formed in the group's own clock domain, and includes any synchronous clear or
+abort that must reach the group. In ``shift`` every gate is held open by
+``scan_en``. Nothing that the ports or registers show depends on the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated registers
+   * - lanes
+     - 15
+     - holding register; operand, partial-product, product and part stages
+   * - operand feed
+     - 7
+     - V0, V1 and their tags; group base; covariance issue state; lag chain
+   * - eigen solver
+     - 5
+     - stored entry, broadcast and previous entry, solve counter, chip-rate
+       state, column pipeline
+   * - sequencer
+     - 1
+     - snapshot count
+   * - covariance store
+     - 12
+     - write data, bank addresses, cycle stamps, store magnitude, mantissas,
+       stage addresses, data-out registers of the four banks
+   * - accumulator
+     - 10
+     - square datapath, job and group bases, lag, macro address, data-out
+       registers of both macros
+   * - peak search
+     - 6
+     - slot ring, last and candidate values, candidate lag, lag, period
+   * - capture
+     - 2
+     - sample index, write address and sample
+   * - bus slave
+     - 48
+     - result words (45 gates), GAIN, RUNCFG, data-phase address
+
+Synchronizers, reset synchronizers, the sources of every crossing and the port
+registers are clocked directly. The result words are the one kind of crossing
+destination behind a gate. Their gate is enabled by the synchronized result
+request and by the word index that the same handshake holds, and that path is
+bounded by one core period. The free-running cycle counter, the lane
+accumulators and the capture buffers' data-out registers load in most cycles and
+stay ungated.
+
+Some datapath registers hold their value in cycles in which nothing downstream
+samples it:
+
+- Lane operands load when the lane is valid. Lane 0 also loads in
+  ``MODE_CHIP``, because the eigen solver samples its ``product_negative`` while
+  it is invalid (see `Chip rate`_). Each later lane stage follows one cycle
+  behind.
+- The lag chain loads in the lag phase only.
+- A macro's data-out register loads in the cycle after a read of that macro.
+- The capture buffers' write address and sample load with an accepted sample,
+  and the bus slave's data-phase address with a transfer.
+
+Each hold has an assertion in the RTL that no held register is consumed. A
+macro's chip, read and write enables are active only in cycles that read or
+write it, and its address and write data hold while it is idle. The accumulator
+macros' write data is the exception: it comes straight from the square
+datapath, which moves while the macros are idle.
+
 Scan
 ----
 
