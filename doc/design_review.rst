@@ -169,3 +169,74 @@ written after it, so each is settled there and in the reference model.
        accepted. START is answered with ERROR and ignored while it is set.
      - testbench run with long report back-pressure and START during the
        report
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan's section on power recovery was reviewed before its RTL was written,
+against the requirements, the plan and the released RTL and constraints, for
+faults that the power work could bring in at mode changes, resets, aborts,
+crossings and scan, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR9
+     - Lane operands held whenever the lane's valid flag is low freeze lane 0
+       in the chip-rate pass, where lane 0 is invalid for all 32 columns while
+       the eigen solver samples its ``product_negative`` five cycles after each
+       rotation. ``chip_changes`` then reads 0 or 31 and report word 0 is
+       wrong.
+     - high
+     - A register holds only in cycles in which nothing downstream samples its
+       result, and lane operands load in ``MODE_CHIP``. Each hold has an RTL
+       assertion that no held register is consumed while held.
+     - chip rate against the model in the testbench's results and workload
+       runs; the hold assertions, each failing once on a faulty copy in
+       ``make assert-faults`` (``lane_load_without_chip`` is this case)
+   * - DR10
+     - The plan counted most enabled registers as clocked every cycle, while
+       4,676 of the 8,037 flops already sat behind gates, the lanes load by need,
+       and about 1,400 flops were left to gate. Gating and holds alone were
+       estimated at 39 to 43 mW, no margin on 40 mW.
+     - medium
+     - A budget by unit and register group, with each measure's saving, comes
+       first. The bar is 42.0 mW, aimed at 40. Structural measures follow only
+       if the budget shows the bar out of reach, and only within the
+       cell-area bar.
+     - budget record R16; the power figure of each layout (R17 to R19)
+   * - DR11
+     - The gating rule (enables from the gated register's own domain, crossing
+       destinations never gated) forbids 45 of release 1.0's 53 gates, whose
+       result-word enables decode the core's word index on HCLK registers.
+       Obeying it adds about 1,440 hold multiplexers.
+     - medium
+     - The result-word gate is stated as the one allowed gate on a crossing
+       destination: enabled by the synchronized request and an index that the
+       same handshake holds, on a path bounded by one core period.
+     - sign-off crossings and timing checks; the result registers against the
+       model in the testbench
+   * - DR12
+     - A proof of the 1.1 RTL against the 1.0 RTL cannot cover the data holds,
+       whose registers differ from 1.0's in idle cycles by design, so those
+       changes would rest on the report words alone.
+     - medium
+     - Two steps. The clock gates come first and are proved equal to release
+       1.0, each enable being the old multiplexer's select. The data and macro
+       holds follow and rest on their assertions and the testbench.
+     - ``make equiv-release`` on the gating step; the assertion faults in CI
+   * - DR13
+     - With the testbench locked, a mutant that undoes a power measure (an
+       enable or hold stuck open) gives release 1.0's function and cannot be
+       killed. Three such survivors put the all-modules draw under its bar.
+     - medium
+     - The draw runs on the 1.1 RTL before the layout. Such a survivor is
+       proved equal by ``make mutant-equiv`` and, if the bar then falls short,
+       listed as open with that proof.
+     - mutant draw on the 1.1 RTL; ``make mutant-equiv``
