@@ -82,8 +82,9 @@ set clock_sink_buffer sg13g2_buf_8
 
 # repair after the tree
 # setup repair aims at the guard of 0.30 ns plus the largest loss of slack from the estimate after the tree to extraction
-# on the worst 100 endpoints (0.275 ns, on a result word behind the macro walls), measured in run R17
-set setup_margin 0.575
+# on the worst 100 endpoints, both on result words behind the macro walls: 0.275 ns on release 1.0's layout (run R17)
+# and 0.559 ns on release 1.1's first full layout (run R19)
+set setup_margin 0.86
 set slew_margin 10
 set hold_uncertainty 0.05
 set hold_margin 0.05
