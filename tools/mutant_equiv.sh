@@ -31,24 +31,192 @@ for lib in $SLOW_LIB_FILES; do libs="$libs read_liberty -lib $(realpath "$lib");
 followed="t:\$*dff* %n t:\$*dff* %i"
 [ -n "$follow" ] && followed="$(for register in $follow; do printf 'w:%s ' "$register"; done)%%"
 
-# one copy of the scope
-# Registers that the patch does not name are cut into a shared input and a compared next value, and
-# macros and clock gates into shared outputs and compared inputs. This keeps the invariant small, and
-# is sound because the twins start equal and their next values are compared in every cycle. The miter
-# steps one clk_core cycle at a time, so a followed register must take clk_core itself.
-load() {
+# one copy of the scope, elaborated and flattened
+elaborate() {
   copy=$1
   root=$2
   files=""
   for file in $RTL_FILES; do files="$files $root/$file"; done
-  cat <<SCRIPT
-$libs
-read_slang --ignore-assertions --top $scope $defines $files
-hierarchy -top $scope
-proc
-memory_map
-opt_clean
-SCRIPT
+  yosys -q -l "$work/$copy.log" -p "$libs read_slang --ignore-assertions --top $scope $defines $files; hierarchy -top $scope; proc; memory_map; opt_clean; write_rtlil $work/$copy.il" > /dev/null 2>&1 \
+    || { tail -5 "$work/$copy.log"; echo "mutant_equiv: $name, no $copy copy"; exit 5; }
+  python3 - "$work/$copy.il" "$scope" > "$work/$copy.view" <<'VIEW' || { echo "mutant_equiv: $name, no proof view of the $copy copy"; exit 5; }
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read().split("\n")
+
+# the scope's module alone, the libraries' black boxes left as read
+first = text.index("module \\" + sys.argv[2])
+last = text.index("end", first)
+lines = text[first:last + 1]
+
+# one module after flattening
+gates = {}
+flops = []
+macros = []
+cell = None
+for index, line in enumerate(lines):
+    words = line.split()
+    if line.startswith("  cell "):
+        cell = {"type": words[1], "name": words[2], "start": index, "ports": {}, "params": {}}
+    elif cell is not None and line.startswith("    connect "):
+        port, signal = line.strip().split(" ", 2)[1:]
+        cell["ports"][port] = signal
+    elif cell is not None and line.startswith("    parameter "):
+        cell["params"][words[1]] = words[2]
+    elif cell is not None and line == "  end":
+        cell["end"] = index
+        if cell["type"] == "\\sg13g2_slgcp_1":
+            gates[cell["ports"]["\\GCLK"]] = cell
+        elif re.match(r"\$(a|al|s|)dff", cell["type"]) or cell["type"] == "$dffsr":
+            flops.append(cell)
+        elif cell["type"].startswith("\\RM_IHPSG13_1P_"):
+            macros.append(cell)
+        cell = None
+
+aliases = {}
+for line in lines:
+    match = re.match(r"  connect (\S+) (\S+)$", line)
+    if match:
+        aliases[match.group(1)] = match.group(2)
+
+def gate_of(clock):
+    seen = set()
+    while clock not in gates and clock in aliases and clock not in seen:
+        seen.add(clock)
+        clock = aliases[clock]
+    return gates.get(clock)
+
+added = []
+edits = {}
+enables = {}
+used = set()
+
+# a flop behind a clock gate takes the gate's clock and holds through a multiplexer
+for number, flop in enumerate(flops):
+    gate = gate_of(flop["ports"].get("\\CLK", ""))
+    if gate is None:
+        continue
+    if flop["type"] not in ("$dff", "$adff", "$aldff", "$dffe", "$adffe", "$aldffe"):
+        sys.exit("proof view: %s %s behind a clock gate has a synchronous control" % (flop["type"], flop["name"]))
+    used.add(gate["name"])
+    if gate["name"] not in enables:
+        enable = "$proof$enable$%d" % len(enables)
+        enables[gate["name"]] = enable
+        added += ["  wire %s" % enable,
+                  "  cell $or %s$or" % enable,
+                  "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
+                  "    parameter \\A_WIDTH 1", "    parameter \\B_WIDTH 1", "    parameter \\Y_WIDTH 1",
+                  "    connect \\A %s" % gate["ports"]["\\GATE"],
+                  "    connect \\B %s" % gate["ports"]["\\SCE"],
+                  "    connect \\Y %s" % enable,
+                  "  end"]
+    width = flop["params"]["\\WIDTH"]
+    data = "$proof$data$%d" % number
+    added += ["  wire width %s %s" % (width, data),
+              "  cell $mux %s$mux" % data,
+              "    parameter \\WIDTH %s" % width,
+              "    connect \\A %s" % flop["ports"]["\\Q"],
+              "    connect \\B %s" % flop["ports"]["\\D"],
+              "    connect \\S %s" % enables[gate["name"]],
+              "    connect \\Y %s" % data,
+              "  end"]
+    for index in range(flop["start"], flop["end"]):
+        if lines[index].startswith("    connect \\CLK "):
+            edits[index] = "    connect \\CLK %s" % gate["ports"]["\\CLK"]
+        elif lines[index].startswith("    connect \\D "):
+            edits[index] = "    connect \\D %s" % data
+
+# a gate whose clock drives anything but these flops stays a black box
+for gclk, gate in gates.items():
+    if gate["name"] in used and not any(re.search(re.escape(gclk) + r"(\s|$)", line)
+                                        for index, line in enumerate(lines)
+                                        if index not in edits and not line.startswith("  wire")
+                                        and not (gate["start"] <= index <= gate["end"])
+                                        and not line.startswith("  connect")):
+        for index in range(gate["start"], gate["end"] + 1):
+            edits[index] = ""
+
+# a single-port macro's data-out changes only on a read, to a value shared by both copies
+for number, macro in enumerate(macros):
+    ports = macro["ports"]
+    if ports.get("\\A_BIST_EN") != "1'0":
+        sys.exit("proof view: %s has its test port in use" % macro["name"])
+    width = re.search(r"wire width (\d+) %s$" % re.escape(ports["\\A_DOUT"]), "\n".join(lines), re.M)
+    width = width.group(1) if width else "1"
+    base = "$proof$macro$%d" % number
+    read = "\\proof_read.%s" % macro["name"].lstrip("\\")
+    added += ["  wire width %s %s" % (width, read),
+              "  wire width %s %s$open" % (width, base),
+              "  wire %s$load" % base,
+              "  wire width %s %s$next" % (width, base),
+              "  cell $and %s$and" % base,
+              "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
+              "    parameter \\A_WIDTH 1", "    parameter \\B_WIDTH 1", "    parameter \\Y_WIDTH 1",
+              "    connect \\A %s" % ports["\\A_MEN"],
+              "    connect \\B %s" % ports["\\A_REN"],
+              "    connect \\Y %s$load" % base,
+              "  end",
+              "  cell $mux %s$mux" % base,
+              "    parameter \\WIDTH %s" % width,
+              "    connect \\A %s" % ports["\\A_DOUT"],
+              "    connect \\B %s" % read,
+              "    connect \\S %s$load" % base,
+              "    connect \\Y %s$next" % base,
+              "  end",
+              "  cell $dff %s$dff" % base,
+              "    parameter \\CLK_POLARITY 1",
+              "    parameter \\WIDTH %s" % width,
+              "    connect \\CLK %s" % ports["\\A_CLK"],
+              "    connect \\D %s$next" % base,
+              "    connect \\Q %s" % ports["\\A_DOUT"],
+              "  end"]
+    for index in range(macro["start"], macro["end"]):
+        if lines[index].startswith("    connect \\A_DOUT "):
+            edits[index] = "    connect \\A_DOUT %s$open" % base
+
+# functional mode, every scan input at 0
+for index, line in enumerate(lines):
+    match = re.match(r"  wire input \d+ (\\scan_en|\\scan_mode)$", line)
+    if match:
+        edits[index] = "  wire %s" % match.group(1)
+        added.append("  connect %s 1'0" % match.group(1))
+
+# wires ahead of every use
+wires = [line for line in added if line.startswith("  wire")]
+added = [line for line in added if not line.startswith("  wire")]
+added = [line for line in added if not line.startswith("  connect")] + [line for line in added if line.startswith("  connect")]
+out = [lines[0]] + wires
+for index, line in enumerate(lines[1:], 1):
+    if index in edits:
+        if edits[index]:
+            out.append(edits[index])
+        continue
+    if line == "end" and added is not None:
+        out += added
+        added = None
+    out.append(line)
+open(path, "w").write("\n".join(text[:first] + out + text[last + 1:]))
+print("proof view: %d gated flops, %d gates removed, %d macros modelled"
+      % (sum(1 for f in flops if gate_of(f["ports"].get("\\CLK", ""))), sum(1 for i in gates.values() if edits.get(i["start"]) == ""), len(macros)))
+VIEW
+}
+
+# Every flop behind a clock gate is moved onto the gate's clock with the gate's enable in front of
+# its data, and the gate goes, so that a register behind a gate can be followed and an enable is
+# compared only through the registers it loads. The data-out of a single-port macro is modelled as
+# a register that loads a free value, shared by both twins, on every read and holds otherwise, as
+# the kit's model does. Scan inputs are tied to 0, since the claim is equality in the functional
+# mode. Registers that the patch does not name are cut into a shared input and a
+# compared next value, and the remaining macros into shared outputs and compared inputs. This keeps
+# the invariant small, and is sound because the twins start equal and their next values are
+# compared in every cycle. The miter steps one clk_core cycle at a time, so a followed register
+# must take clk_core, directly or through a gate.
+load() {
+  copy=$1
+  echo "read_rtlil $work/$copy.il"
+  echo "hierarchy -top $scope"
   for register in $follow; do
     echo "select -assert-min 1 w:$register %ci1 t:\$*dff* %i"
   done
@@ -58,6 +226,7 @@ select -assert-none @follow %x:+[CLK] @follow %d w:clk_core %d
 setattr -set proof_follow 1 @follow
 async2sync
 autoname
+expose -input w:proof_read.*
 expose -evert t:sg13g2_* t:RM_*
 select -set cut t:\$dff a:proof_follow %d
 expose -evert-dff @cut @cut %co1 @cut %d %u
@@ -68,9 +237,12 @@ design -stash $copy
 SCRIPT
 }
 
+elaborate golden "$(pwd)"
+elaborate mutant "$work/mutant"
+
 {
-  load golden "$(pwd)"
-  load mutant "$work/mutant"
+  load golden
+  load mutant
   cat <<SCRIPT
 design -copy-from golden -as golden golden
 design -copy-from mutant -as mutant mutant
