@@ -391,12 +391,14 @@ model-test:
 	python3 model/gen_cases.py --check
 
 # mutant survivors that no test can tell from the design, each proved equal to it on a patched copy of
-# the RTL, and a mutant that the faint case kills, which the proof must find different
-EQUAL_MUTANTS = peak_clear_in_idle run_nlog_in_idle
+# the RTL, and two mutants that the proof must find different: one that the faint case kills, and the
+# survivor that drops lag 255 from the peak list, which no locked case ranks among the eight largest
+EQUAL_MUTANTS = run_nlog_in_idle accumulator_data_every_cycle eigen_chip_length_unreset
 export MUTANT_DIR = $(BUILD)/mutants
 mutant-equiv: $(KIT)/manifest.txt
 	for mutant in $(EQUAL_MUTANTS); do $(MUTANT_EQUIV_RUN) tests/own/mutant_$$mutant.patch || exit 1; done
 	scripts/expect_failure.sh "eigen_length_im_bit11, differs" $(MUTANT_EQUIV_RUN) tests/own/mutant_eigen_length_im_bit11.patch
+	scripts/expect_failure.sh "peak_final_never, differs" $(MUTANT_EQUIV_RUN) tests/own/mutant_peak_final_never.patch
 
 # each RTL assertion seen to fail in one testbench run on a faulty copy of the RTL; tests/own/assert_faults.txt
 # lists each fault's patch, the testbench run and the assertion's message
