@@ -395,10 +395,23 @@ model-test:
 # survivor that drops lag 255 from the peak list, which no locked case ranks among the eight largest
 EQUAL_MUTANTS = run_nlog_in_idle accumulator_data_every_cycle eigen_chip_length_unreset
 export MUTANT_DIR = $(BUILD)/mutants
+DIFFERENT_MUTANTS = eigen_length_im_bit11 peak_final_never
+MUTANT_LOGS = $(MUTANT_DIR)/logs
+# the proofs run side by side, one thread each, and every log is shown before the verdict
 mutant-equiv: $(KIT)/manifest.txt
-	for mutant in $(EQUAL_MUTANTS); do $(MUTANT_EQUIV_RUN) tests/own/mutant_$$mutant.patch || exit 1; done
-	scripts/expect_failure.sh "eigen_length_im_bit11, differs" $(MUTANT_EQUIV_RUN) tests/own/mutant_eigen_length_im_bit11.patch
-	scripts/expect_failure.sh "peak_final_never, differs" $(MUTANT_EQUIV_RUN) tests/own/mutant_peak_final_never.patch
+	@rm -rf $(MUTANT_LOGS) && mkdir -p $(MUTANT_LOGS)
+	for mutant in $(EQUAL_MUTANTS); do \
+	  { $(MUTANT_EQUIV_RUN) tests/own/mutant_$$mutant.patch > $(MUTANT_LOGS)/$$mutant.log 2>&1; echo $$? > $(MUTANT_LOGS)/$$mutant.exit; } & \
+	done; \
+	for mutant in $(DIFFERENT_MUTANTS); do \
+	  { scripts/expect_failure.sh "$$mutant, differs" $(MUTANT_EQUIV_RUN) tests/own/mutant_$$mutant.patch > $(MUTANT_LOGS)/$$mutant.log 2>&1; \
+	    echo $$? > $(MUTANT_LOGS)/$$mutant.exit; } & \
+	done; \
+	wait
+	@status=0; for mutant in $(EQUAL_MUTANTS) $(DIFFERENT_MUTANTS); do \
+	  echo "== $$mutant"; tail -3 $(MUTANT_LOGS)/$$mutant.log; \
+	  [ "$$(cat $(MUTANT_LOGS)/$$mutant.exit 2>/dev/null)" = 0 ] || { echo "mutant-equiv: $$mutant failed"; status=1; }; \
+	done; exit $$status
 
 # each RTL assertion seen to fail in one testbench run on a faulty copy of the RTL; tests/own/assert_faults.txt
 # lists each fault's patch, the testbench run and the assertion's message
@@ -480,12 +493,23 @@ early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench mutant-equiv assert-faults restart-probe detail check equiv early
+CI_STAGES = model-test bench assert-faults restart-probe detail check equiv early
+# the mutant proofs need only the RTL, so they run beside the other stages, and their log is shown at the end
+CI_BACKGROUND = mutant-equiv
 ci:
+	@$(MAKE) --no-print-directory kit
 	@passed=0; failed=0; \
+	for stage in $(CI_BACKGROUND); do \
+	  { $(MAKE) --no-print-directory $$stage > $(BUILD)/ci_$$stage.log 2>&1; echo $$? > $(BUILD)/ci_$$stage.exit; } & \
+	done; \
 	for stage in $(CI_STAGES); do \
 	  echo "== make $$stage"; \
 	  if $(MAKE) --no-print-directory $$stage; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: make $$stage failed"; fi; \
+	done; \
+	wait; \
+	for stage in $(CI_BACKGROUND); do \
+	  echo "== make $$stage (beside the other stages)"; cat $(BUILD)/ci_$$stage.log; \
+	  if [ "$$(cat $(BUILD)/ci_$$stage.exit 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: make $$stage failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

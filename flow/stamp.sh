@@ -4,12 +4,13 @@ settings=$2
 shift 2
 mkdir -p "$(dirname "$stamp")"
 
-# digest of the settings and files
-{ printf '%s\n' "$settings"; sha256sum "$@"; } > "$stamp.new" || { rm -f "$stamp.new"; exit 1; }
+# digest of the settings and files, in a file of this process's own, since two make runs may stamp at once
+new="$stamp.new.$$"
+{ printf '%s\n' "$settings"; sha256sum "$@"; } > "$new" || { rm -f "$new"; exit 1; }
 
 # stamp replaced only on change
-if cmp -s "$stamp.new" "$stamp"; then
-  rm "$stamp.new"
+if cmp -s "$new" "$stamp"; then
+  rm "$new"
 else
-  mv "$stamp.new" "$stamp"
+  mv "$new" "$stamp"
 fi
