@@ -40,7 +40,7 @@ export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place detail check power-sources equiv equiv-release equiv-release-faults clean-flow versions FORCE \
-	model-test bench mutant-equiv assert-faults restart-probe early ci picture routed-picture drc-extra cts groute route resize final gds signoff
+	model-test bench mutant-equiv assert-faults restart-probe peak-probe early ci picture routed-picture drc-extra cts groute route resize final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -451,6 +451,31 @@ restart-probe: $(KIT)/manifest.txt
 	  || { grep 'FAIL\|ERROR' $(PROBE_WORK)/design_phases.log; tail -3 $(PROBE_WORK)/design_phases.log; exit 1; }
 	@echo "== design, restarts after aborts in the lag and covariance phases"; grep '^PROBE' $(PROBE_WORK)/design_phases.log
 
+# a case whose fluctuation still rises at lag 255, where it ranks fourth of the eight peaks, run on a copy of the
+# testbench for the design and for survivor 97, which never inserts lag 255 and must fail on the peak words;
+# tests/own/gen_peak_probe.py writes the case from the model and checks that the mutation changes its words.
+# The testbench ends a failing run with exit status 0, so the mutant is judged by its log.
+PEAK_WORK = $(BUILD)/peak_probe
+peak-probe: $(KIT)/manifest.txt
+	@rm -rf $(PEAK_WORK)
+	python3 tests/own/gen_peak_probe.py --check
+	for copy in design mutant; do \
+	  mkdir -p $(PEAK_WORK)/$$copy && cp -r rtl tb $(PEAK_WORK)/$$copy/ && \
+	  patch -s -d $(PEAK_WORK)/$$copy -p1 < tests/own/peak_probe.patch || exit 1; \
+	done
+	patch -s -d $(PEAK_WORK)/mutant -p1 < tests/own/mutant_peak_final_never.patch
+	printf '+test=peak_probe\n' > $(PEAK_WORK)/run.args
+	$(BENCH_SIM) --work $(PEAK_WORK)/design/sim --plusargs $(PEAK_WORK)/run.args $(BENCH_MODELS) \
+	  $(RTL_FILES:%=$(PEAK_WORK)/design/%) $(PEAK_WORK)/design/tb/$(DESIGN_TOP)_tb.sv > $(PEAK_WORK)/design.log 2>&1 \
+	  || { grep 'FAIL\|ERROR' $(PEAK_WORK)/design.log; tail -3 $(PEAK_WORK)/design.log; exit 1; }
+	grep -q '^BENCH PASS' $(PEAK_WORK)/design.log
+	@echo "== design"; grep '^BENCH' $(PEAK_WORK)/design.log
+	-$(BENCH_SIM) --work $(PEAK_WORK)/mutant/sim --plusargs $(PEAK_WORK)/run.args $(BENCH_MODELS) \
+	  $(RTL_FILES:%=$(PEAK_WORK)/mutant/%) $(PEAK_WORK)/mutant/tb/$(DESIGN_TOP)_tb.sv > $(PEAK_WORK)/mutant.log 2>&1
+	! grep -q '^BENCH PASS' $(PEAK_WORK)/mutant.log
+	@echo "== survivor 97"
+	grep -E '^BENCH FAIL peak_probe: case \.\./own/peak_probe: RESULT [0-9]+ is 0x[0-9a-f]+, the model gives' $(PEAK_WORK)/mutant.log
+
 # sign-off checks that need only the sources
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 SIGNOFF_JOBS ?= 8
@@ -480,7 +505,7 @@ early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench mutant-equiv assert-faults restart-probe detail check equiv early
+CI_STAGES = model-test bench mutant-equiv assert-faults restart-probe peak-probe detail check equiv early
 ci:
 	@passed=0; failed=0; \
 	for stage in $(CI_STAGES); do \
