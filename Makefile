@@ -437,7 +437,7 @@ assert-faults: $(KIT)/manifest.txt
 # the last products of an aborted solve against the first cycle of a run started at once, for the design and
 # survivor 23 at the specified HCLK, and for survivor 23 at an HCLK of 3 ns, where its lag job starts in the wait;
 # then runs started at once after aborts in the lag and covariance phases, which a stray job can follow, checked
-# the testbench ends a failed run with $$finish, so a run passes only where its log says BENCH PASS
+# the testbench ends a failed run normally, so a run passes only where its log says BENCH PASS
 PROBE_WORK = $(BUILD)/probe
 restart-probe: $(KIT)/manifest.txt
 	@rm -rf $(PROBE_WORK)
