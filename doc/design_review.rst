@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. Each row is a fault shown by a
 concrete case, the change made in the plan or the specification, and the test or
 run that covers it. Every test and run named below passes on the three-lane
-design of run R12. The crossing count of DR2 is 150 nets in the placed design
+design of run R12, and on release 1.1 in run R20. The crossing count of DR2 is 150 nets in the placed design
 of run R10 (152 at four lanes, run R3), and global routing has shown no
 overflow from run R4 on.
 

@@ -36,6 +36,16 @@ drops of the block and of the chip grid add, so the chip grid's drop at the
 block's supply pins must stay within what the specification's 3% per rail
 leaves over the block's figure.
 
+Power
+-----
+
+On the testbench's workload run the block draws 38.65 mW at the typical corner
+(1.20 V, 25 C), 57,415 nJ over 1.485 ms of four snapshots and one solve (run
+R20). Registers take 18.1 mW, the clock tree 6.6 mW, logic 7.7 mW
+and the macros 6.3 mW, most of it in the capture buffers' reads. Leakage is
+13 uW. The figures come from the routed netlist's activity without cell delays,
+so glitch power is not counted. Release 1.0 drew 48.7 mW on the same run.
+
 Clocks and resets
 -----------------
 
@@ -54,6 +64,13 @@ Clocks and resets
    * - ``HCLK``
      - 50 MHz, the fabric clock
      - asynchronous to the others
+
+The block has 106 clock gates (``sg13g2_slgcp_1``): 56 on ``clk_core``, 2 on
+``clk_sample`` and 48 on HCLK. Each gate heads the subtree of its register
+group, and the clock tree is built through the gates. ``scan_en`` holds every
+gate open in shift. The gating checks are timed like any path in both modes at
+every corner. The specification (Clock gates and holds) lists the gated
+groups.
 
 Crossings inside the block go through two-stage synchronizers or handshakes,
 so the chip needs no relation between the clocks. ``rst_core_n`` and
@@ -87,7 +104,7 @@ conditions below.
      - horizontal TopMetal2 straps of the chip every 120 um for each rail, VDD
        from y = 60 um and VSS from y = 120 um of the layout, joined to the
        block's TopMetal1 straps at each crossing (300 VDD and 312 VSS points)
-     - static IR drop 0.083% per rail (run R12)
+     - static IR drop 0.076% per rail (run R20)
      - ``signoff/gorgona_ifd.toml``, power sources
    * - input drive
      - ``sg13g2_buf_4`` on each input, clock inputs included
@@ -102,6 +119,12 @@ conditions below.
        arrival of that clock at the block's registers
      - port slack, port budgets
      - ``constraints/gorgona_ifd_func.sdc`` and ``_shift.sdc``
+   * - clock arrival guard
+     - the chip's clock arrival at the block may differ by up to 0.30 ns from
+       the arrival that the block's views assume, and the block keeps at least
+       +0.30 ns of functional setup slack at the slow corner for it
+     - setup slack +0.794 ns (run R20)
+     - ``signoff/gorgona_ifd.toml``, goal on the slow-corner setup slack
    * - on-chip variation
      - derates of 0.95 early and 1.05 late on cells and nets
      - all slack
@@ -139,7 +162,7 @@ The block has full scan in eight chains. Chain k shifts from ``scan_in[k]`` to
 of one clock, so no chain needs a lock-up latch, and no chain inverts. The
 macros are not in the chains.
 
-.. list-table:: Scan chains of run R12
+.. list-table:: Scan chains of run R20
    :header-rows: 1
 
    * - Chain
@@ -147,16 +170,16 @@ macros are not in the chains.
      - Output
      - Clock
      - Registers
-   * - 0, 1, 3, 4
+   * - 0, 2, 4
      - ``scan_in[k]``
      - ``scan_out[k]``
      - ``clk_core``
-     - 1,058 each
-   * - 2, 5
+     - 1,060 each
+   * - 1, 3, 5
      - ``scan_in[k]``
      - ``scan_out[k]``
      - ``clk_core``
-     - 1,059 each
+     - 1,061 each
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -168,7 +191,7 @@ macros are not in the chains.
      - ``HCLK``
      - 1,551
 
-The chains hold 8,037 registers. Chain 7 is the longest, so a full load takes
+The chains hold 8,050 registers. Chain 7 is the longest, so a full load takes
 1,551 shift cycles (62 us at 25 MHz). The lengths follow from the final
 netlist. ``make scan-chains`` prints each chain's ports, length and clock, and
 fails when a chain's clock differs from the flow settings or a register is on
@@ -310,7 +333,7 @@ slow corner is more than twice the fast one, one set of numbers cannot serve
 both corners, and each corner has its own file. The arrivals are written at the
 head of the port delays in each file.
 
-.. list-table:: Mean clock arrival at the registers, ns, early and late, run R12
+.. list-table:: Mean clock arrival at the registers, ns, early and late, run R20
    :header-rows: 1
 
    * - Clock
@@ -319,20 +342,20 @@ head of the port delays in each file.
      - Typical
      - Fast
    * - ``clk_core``
-     - 6,350
-     - 1.728, 1.964
-     - 1.078, 1.232
-     - 0.711, 0.816
+     - 6,363
+     - 2.116, 2.409
+     - 1.318, 1.508
+     - 0.861, 0.991
    * - ``clk_sample``
      - 136
-     - 0.665, 0.754
-     - 0.418, 0.476
-     - 0.283, 0.324
+     - 0.678, 0.773
+     - 0.427, 0.489
+     - 0.285, 0.328
    * - ``HCLK``
      - 1,551
-     - 1.118, 1.267
-     - 0.704, 0.802
-     - 0.472, 0.541
+     - 1.073, 1.216
+     - 0.675, 0.769
+     - 0.455, 0.520
 
 At chip level the block is timed from its Liberty views. Their setup, hold and
 clock-to-output arcs are measured from the clock pins with the block's clock

@@ -1,5 +1,109 @@
-Gorgona-IFD release 1.0
-=======================
+=========================
+Gorgona-IFD release notes
+=========================
+
+Release 1.1
+===========
+
+Release 1.1 of Gorgona-IFD is release 1.0's block with its power cut from
+48.7 mW to 38.65 mW on the workload run at the typical corner. Its function,
+ports, clocks, modes, macros, lane count, outline and testbench are those of
+release 1.0. The recorded sign-off run R20 on commit 5b886c9 gave SIGNOFF PASS
+with nothing open. The hand-off views are rebuilt from that commit as for
+release 1.0 (``make signoff``, ``make handoff``).
+
+Changes
+~~~~~~~
+
+- 53 clock gates are added to the 53 of release 1.0, on register groups that
+  load in under about half of their clock's cycles. Each enable is the select
+  of the hold multiplexer that it replaces, and that step was proved equal to
+  release 1.0's RTL in the functional mode (``make equiv-release`` on commit
+  20fa50e).
+- Lane stages, the lag chain, the macros' data-out registers, the capture
+  buffers' write port and the bus data-phase address hold in cycles in which
+  nothing reads them. Each hold has an RTL assertion that no held register is
+  read, and ``make assert-faults`` makes each fail once on a faulty copy.
+- The macros' read and write enables are active only with their chip enables.
+- Setup repair aims at 0.86 ns, measured as the largest error of the slack
+  estimate on the worst paths plus the 0.30 ns guard, and a stage after routing
+  sizes down cells with slack to 0.35 ns.
+- The specification describes the gates and holds (Clock gates and holds), and
+  the integration notes give the power, the gates and the setup guard.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.0 (R14)
+     - Release 1.1 (R20)
+   * - power, workload at typical
+     - at most 42.0 mW
+     - 48.68 mW, 72,315 nJ
+     - 38.65 mW, 57,415 nJ
+   * - cell area after layout
+     - at most 882,568 um2
+     - 882,568 um2
+     - 870,086 um2
+   * - standard cells after synthesis
+     - at most 38,238
+     - 38,238
+     - 36,682
+   * - setup slack, func, slow corner
+     - at least +0.30 ns
+     - +1.568 ns
+     - +0.794 ns
+   * - hold slack, every mode and corner
+     - 0 ns, 50 ps uncertainty
+     - +0.086 ns
+     - +0.070 ns
+   * - snapshot, solve, read-modify-write
+     - at most 39,902, 8,383, 4 cycles
+     - 39,902, 8,383, 4
+     - 39,902, 8,383, 4
+   * - static IR drop
+     - 3% per rail
+     - 0.083%
+     - 0.076%
+   * - coverage, lines and branches
+     - 90%
+     - 99.2%, 98.6%
+     - 99.7%, 98.2%
+   * - mutants caught, all modules and control
+     - 26 of 30, 14 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+   * - clock gates
+     -
+     - 53
+     - 106
+
+The own checks passed on the final netlist and layout: the scan shift through
+all eight chains with every gate open, the four-state reset simulation, the
+layout figures, the withdrawn-shape check and the hand-off view checks. The
+kit's extra DRC rules were run once on the GDS of R20 and are clean.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Survivor 26 of the mutant draw (release 1.0's survivor 23) is neither killed
+  nor proved. Survivor 97 escapes the locked cases and is killed by the peak
+  probe, a case of the project's own outside the locked testbench.
+- The accumulator macros' write data moves while they are idle.
+- The kit's density rules were not run on the block, which carries no metal
+  fill.
+- The IR-drop figure holds only if the chip feeds TopMetal2 straps every 120 um
+  for each rail over the block's TopMetal1 straps.
+- The power leaves out glitch power.
+- The reference model finds the symbol period for 18 of 50 random seeds at
+  four snapshots and -3 dB SNR. No requirement sets a detection rate.
+
+Release 1.0
+===========
 
 Release 1.0 of Gorgona-IFD is the three-lane block ``gorgona_ifd`` in IHP
 SG13G2 at 115 MHz, with eight SRAM macros of the kit, signed off by the release
@@ -8,7 +112,7 @@ given in the specification and the interface specification, and what the chip
 must provide in the integration notes.
 
 Contents
---------
+~~~~~~~~
 
 The release is the repository at commit 503945a. The hand-off views are not
 committed, because they are rebuilt from it: ``make signoff`` builds the block
@@ -34,7 +138,7 @@ checks, and ``make handoff`` builds and checks the views alone.
      - ``runs/``
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +175,7 @@ checks failing on a bad copy of one view. What each check covers is listed in
 the integration notes (Hand-off views).
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +237,7 @@ chains, the four-state reset simulation, the layout figures, the withdrawn-shape
 check and the hand-off view checks.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The block has 38,238 standard cells against about 30,000 planned. Three
   lanes are the smallest count that the specification accepts.
@@ -150,7 +254,7 @@ Known limitations
   four snapshots and -3 dB SNR. No requirement sets a detection rate.
 
 Changes after release 1.0
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block's netlist and layout are those of release 1.0. Later commits changed
 the verification and the scripts around it:

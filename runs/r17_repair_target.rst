@@ -246,3 +246,6 @@ alone afterwards (``--only power``) and passed with 48.4 mW, so the smaller
 margin and the downsizing saved 0.3 mW of the 48.7. The flow's
 stop of 0.35 ns rests on its own extracted timing with one nominal SPEF, and
 the difference from sign-off was seen only on this one layout.
+
+The target was raised to 0.86 ns after the same measurement on release 1.1's
+first full layout found 0.559 ns on a result word (R19).

@@ -3,17 +3,17 @@ gorgona_ifd,bench_cov_rmw_cycles,4
 gorgona_ifd,bench_eigen_cycles,8383
 gorgona_ifd,bench_lanes,3
 gorgona_ifd,bench_snapshot_cycles,39902
-gorgona_ifd,cell_area_um2,882568
+gorgona_ifd,cell_area_um2,870086
 gorgona_ifd,core_area_um2,2.87006e+06
 gorgona_ifd,die_area_um2,2.93937e+06
 gorgona_ifd,excepted_endpoints,3176
 gorgona_ifd,exceptions,17
-gorgona_ifd,hold_slack_ns,0.086159
+gorgona_ifd,hold_slack_ns,0.069507
 gorgona_ifd,max_delays_ns,8.7
 gorgona_ifd,period_ns,8.7
-gorgona_ifd,power_mw,48.6833
-gorgona_ifd,setup_slack_ns,1.56812
+gorgona_ifd,power_mw,38.6529
+gorgona_ifd,setup_slack_ns,0.794393
 gorgona_ifd,snapshot_lane_cycles,119706
-gorgona_ifd,synth_cells,38238
-gorgona_ifd,timed_endpoints,37341
-gorgona_ifd,wire_length_um,3.22307e+06
+gorgona_ifd,synth_cells,36682
+gorgona_ifd,timed_endpoints,37529
+gorgona_ifd,wire_length_um,3.11749e+06

@@ -189,3 +189,58 @@ area after scan and repair.
      - 47,358 placed
      - 882,568
      - `restart test and bench time <r15_restart_and_bench.rst>`_
+   * - R17
+     - 1e4e094
+     - GDS, release 1.0 netlist, new repair target and downsizing
+     - +0.540
+     - 0.000
+     - +0.082
+     - 0
+     - 
+     - 46,493 placed
+     - 872,119
+     - `setup repair target <r17_repair_target.rst>`_
+   * - R19 L1
+     - 6ca972c
+     - routed, step A and store holds
+     - +0.622
+     - 0.000
+     - +0.094
+     - 
+     - 
+     - 36,669 synthesized
+     - 670,811
+     - `release 1.1 layouts <r19_layouts_1_1.rst>`_
+   * - R19 L2
+     - 7e83faa
+     - routed, all of release 1.1, checks to the mutant draw PASS
+     - +0.641
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 45,671 placed
+     - 867,909
+     - `release 1.1 layouts <r19_layouts_1_1.rst>`_
+   * - R19 L3
+     - 5b886c9
+     - routed, repair target 0.86 ns
+     - +0.794
+     - 0.000
+     - +0.070
+     - 
+     - 
+     - 45,933 placed
+     - 870,086
+     - `release 1.1 layouts <r19_layouts_1_1.rst>`_
+   * - R20
+     - 5b886c9
+     - GDS, recorded sign-off, PASS
+     - +0.794
+     - 0.000
+     - +0.070
+     - 0
+     - 0
+     - 45,933 placed
+     - 870,086
+     - `recorded sign-off of release 1.1 <r20_signoff_1_1.rst>`_

@@ -11,56 +11,82 @@ search then give the results, read over an AHB-Lite slave and sent on a 32-bit
 report stream.
 
 The block is one flat level, `gorgona_ifd`, in IHP SG13G2 at 115 MHz, with eight
-SRAM macros and 38,238 standard cells after synthesis, on a die of 1952.16 x
-1505.70 um.
+SRAM macros and 36,682 standard cells after synthesis, on a die of 1952.16 x
+1505.70 um. Release 1.1 is release 1.0's function with 106 clock gates, data
+holds and idle macro enables, which bring the workload power from 48.7 to
+38.7 mW.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of runs R12 and R14. The capture buffers and
-the covariance banks face band A from above and below, the accumulator row
-faces band B, and the sample bus enters from the west.
+The picture shows the routed block of run R20. The capture buffers and the
+covariance banks face band A from above and below, the accumulator row faces
+band B, and the sample bus enters from the west.
 
 ## Targets and results
 
-Figures come from the release run R14 (`make signoff SIGNOFF_ARGS=--release` on
-commit 503945a, from a clean checkout) unless a row names another run. They
-equal those of the recorded sign-off run R12 (commit e63e9b3), and the release
-run held them to `runs/signoff.csv`. The testbench, coverage and mutant rows come
-from the recorded sign-off run R15 (`make signoff SIGNOFF_ARGS=--record` on
-commit 610525e, from a clean checkout), after the testbench gained the restart
-test and was shortened.
+Figures come from the recorded sign-off run R20 (`make signoff
+SIGNOFF_ARGS=--record` on commit 5b886c9, from a clean checkout), which gave
+SIGNOFF PASS. The release columns compare release 1.1 with release 1.0's run
+R14.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Release 1.0 (R14) | Release 1.1 (R20) |
 | --- | --- | --- | --- |
-| Core clock, setup, slow corner, extracted | 8.70 ns | slack +1.568 ns (func), +16.61 ns (shift) | R14 |
-| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | slack +0.086 ns | R14 |
-| Scan shift | 25 MHz | met; eight chains shift clean on the final netlist | R14 |
-| Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles | 39,902 cycles | R15, workload run |
-| Eigen solve | below 10,000 cycles | 8,383 cycles | R15, workload run |
-| Covariance read-modify-write | 5 cycles | 4 cycles | R15, workload run |
-| Static IR drop | 3% per rail | 0.083% (fed every 120 um on TopMetal2) | R14 |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean too | R14, R13 |
-| Coverage | 90% lines and branches | 99.2% lines, 98.6% branches | R15 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | R15 |
-| Outline | width to height 1.3 at 56%, die at most 2,939,400 um2 | core 1932.00 x 1485.54 um (1.3005), die 2,939,367 um2 | R15 |
-| Standard cells | about 30,000 planned (bar 60,000) | 38,238 after synthesis at three lanes | R14 |
-| Power, workload at typical | none | 48.7 mW | R14 |
+| Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +1.568 ns | +0.794 ns (func), +17.24 ns (shift) |
+| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.086 ns | +0.070 ns |
+| Scan shift | 25 MHz, every gate open in shift | met | met; eight chains shift clean on the final netlist |
+| Power, workload at typical | at most 42.0 mW, aimed at 40 | 48.7 mW (72,315 nJ) | 38.65 mW (57,415 nJ) |
+| Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles, and no more than 1.0 | 39,902 cycles | 39,902 cycles |
+| Eigen solve | below 10,000 cycles, and no more than 1.0 | 8,383 cycles | 8,383 cycles |
+| Covariance read-modify-write | 5 cycles, and no more than 1.0 | 4 cycles | 4 cycles |
+| Standard cells after synthesis | about 30,000 planned (bar 60,000), no more than 1.0 | 38,238 | 36,682 |
+| Cell area after layout | no more than 1.0 | 882,568 um2 | 870,086 um2 |
+| Static IR drop | 3% per rail | 0.083% (fed every 120 um on TopMetal2) | 0.076% |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean (R13) | clean; the kit's extra DRC rules clean on the same GDS |
+| Coverage | 90% lines and branches | 99.2%, 98.6% (R15) | 99.7%, 98.2% |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (R15) | 28 of 30, 18 of 20 |
+| Outline | width to height 1.3 at 56%, die at most 2,939,400 um2 | die 2,939,367 um2 | the same |
 
-The twelve testbench runs take 21.4 s together in R15 (29.0 s in R14), within
-the 40 s that the sign-off command allows them.
+The twelve testbench runs take 29.6 s together in R20, within the 40 s that the
+sign-off command allows them.
 
-The planned size of about 30,000 cells is exceeded by 27%. Three lanes are the
+The planned size of about 30,000 cells is exceeded by 22%. Three lanes are the
 smallest count that the specification accepts, and every unit is at the size
 its function needs.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the three-lane block of commit 503945a, on which the release run
-R14 gave SIGNOFF PASS with nothing open (`runs/r14_release.rst`). The RTL's
-logic has been frozen since commit e80f324, and the outline since commit
-96c441e. Commit 3f55bc6 added two assertions to the sequencer. Synthesis drops
-them, and the synthesized netlist is byte-identical to the release's, so the
-release layout stands. The release notes are in `doc/release.rst`.
+Release 1.1 cuts power without changing the function, the ports, the clocks,
+the modes, the macros, the lane count, the outline or the testbench, which is
+locked with the limits. The budget of release 1.0 (`runs/r16_power_budget.rst`)
+set the measures, and the layouts of `runs/r19_layouts_1_1.rst` measured them:
+
+- Register groups of eight bits or more that load in under about half of their
+  clock's cycles are clocked through gates whose enables are the old hold
+  multiplexers' selects. `make equiv-release` proved that step equal to release
+  1.0's RTL (commit 503945a) in the functional mode, on commit 20fa50e.
+- Lane stages, the lag chain, the macros' data-out registers, the capture
+  write port and the bus data-phase address hold in cycles in which nothing
+  reads them. Each hold has an RTL assertion, and `make assert-faults` makes
+  each fail once on a faulty copy of the RTL.
+- The macros' read and write enables follow their chip enables.
+- Setup repair aims at 0.86 ns, the largest estimate error measured on the worst
+  paths plus the 0.30 ns guard (`runs/r17_repair_target.rst`), in place of 1.6
+  ns, and a stage after routing sizes down cells with slack.
+
+Power by class, mW, typical corner, workload run:
+
+| Class | Release 1.0 (R14) | Release 1.1 (R20) |
+| --- | --- | --- |
+| Registers | 23.82 | 18.11 |
+| Clock tree | 7.49 | 6.63 |
+| Logic | 8.45 | 7.66 |
+| Macros | 8.92 | 6.25 |
+| Leakage | 0.013 | 0.013 |
+| Total | 48.68 | 38.65 |
+
+The power by unit is in `runs/r19_layouts_1_1.rst`. The release notes are in
+`doc/release.rst`. Release 1.0 is rebuilt from its commit: `git checkout
+503945a` and `make signoff` in a clean checkout.
 
 The hand-off views, built by `make handoff` into `build/handoff/` and checked
 there (`make handoff-faults` shows each check failing on a bad copy):
@@ -74,23 +100,30 @@ there (`make handoff-faults` shows each check failing on a bad copy):
 | timing | `gorgona_ifd_func_slow.lib`, `_func_typ.lib`, `_func_fast.lib`, `_shift_slow.lib`, `_shift_fast.lib` |
 | constraints | `gorgona_ifd_func_slow.sdc`, `_func_typ.sdc`, `_func_fast.sdc`, `_shift_slow.sdc`, `_shift_fast.sdc` |
 
-Closed: every check of the sign-off command and every own check on the final
-netlist and layout (scan shift through all eight chains, four-state reset
-simulation, layout figures, withdrawn shape, hand-off views).
+Closed: every check of the sign-off command, every goal of release 1.1, and
+every own check on the final netlist and layout (scan shift through all eight
+chains with every gate open, four-state reset simulation, layout figures,
+withdrawn shape, hand-off views).
 
 Open points and known weaknesses:
 
-- The block has 38,238 cells against about 30,000 planned (bar 60,000), at the
+- The block has 36,682 cells against about 30,000 planned (bar 60,000), at the
   smallest lane count that the specification accepts.
-- Two mutants of the all-modules draw and one of the control draw survive the
-  testbench. Two of them (6 and 109) are proved equal to the RTL by
-  `make mutant-equiv`. Survivor 23, which clears a bit of the lane mode while a
-  run waits for its first snapshot, is neither killed nor proved. The restart
-  test drives the one path that could show it, and `make restart-probe` finds
-  the lanes empty at least 4 cycles before the mode changes at the specified
-  clocks. Where a faster HCLK opens that window, the mutant's stray lag job
-  writes nothing (`runs/r15_restart_and_bench.rst`). Its proofs ended undecided
-  (`runs/r09_bench_three_lanes.rst`).
+- The mutant draw on the release 1.1 RTL leaves four survivors
+  (`runs/r18_mutants_1_1.rst`). Two, one of which undoes a power measure, are
+  proved equal to the RTL by `make mutant-equiv`. Survivor 97, which never
+  inserts lag 255 as a peak, escapes the locked cases and is killed by
+  `make peak-probe`, which the draw does not run. Survivor 26 is release 1.0's
+  survivor 23, which clears a bit of the lane mode while a run waits for its
+  first snapshot. It is neither killed nor proved. The restart test drives the
+  one path that could show it, and `make restart-probe` finds the lanes empty at
+  least 4 cycles before the mode changes at the specified clocks
+  (`runs/r15_restart_and_bench.rst`).
+- The locked testbench lacks the peak case of `make peak-probe`, and its failed
+  runs end without an error exit, so own targets that run it read `BENCH PASS`
+  from the log.
+- The accumulator macros' write data moves while they are idle, because it is
+  taken straight from the square datapath.
 - At N = 4 and -3 dB SNR the reference model, whose results do not depend on
   the lane count, finds the symbol period for 18 of 50 random seeds. The
   committed case uses one fixed seed, and no requirement sets a detection rate.
@@ -99,10 +132,12 @@ Open points and known weaknesses:
   Metal fill and density).
 - The IR-drop figure rests on the chip feeding TopMetal2 straps every 120 um
   for each rail, as the integration notes require.
+- The power figures leave out glitch power, since the activity comes from a
+  simulation without cell delays.
 
 To rebuild and check the release from a clean checkout: `make signoff` (the
-layout, the views, the sign-off command and the own checks, about 18 minutes on
-8 threads), then `make handoff` for the views alone.
+layout, the views, the sign-off command and the own checks, about 15
+minutes on 8 threads), then `make handoff` for the views alone.
 
 ## Building and testing
 
@@ -111,19 +146,26 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's checks, the sign-off command's lock, design,
-testbench, coverage and mutant checks, the equivalence proofs of the mutant
-survivors, the sequencer assertions on faulty copies of the RTL, the restart
-probe, the flow from synthesis through detailed placement, the floorplan, scan, feed-point and withdrawn-macro checks, the
-equivalence check of the placed netlist against the RTL, and the early sign-off
-run on the placed design, and ends with a count of passed and failed stages.
+testbench, coverage and mutant checks, the RTL assertions on faulty copies of
+the RTL, the restart and peak probes, the flow from synthesis through detailed
+placement, the floorplan, scan, feed-point and withdrawn-macro checks, the
+equivalence check of the placed netlist against the RTL and the early sign-off
+run on the placed design. The equivalence proofs of the mutant survivors run
+beside these stages. It ends with a count of passed and failed stages.
 
 `make signoff` rebuilds the block to GDS and the hand-off views, runs the
 sign-off command in full and then the own checks on the final layout.
-`make scan-chains` prints each chain's ports, length and clock.
-`make restart-probe` prints when the lanes empty after an abort in the solve,
-against the start of the next run, and checks runs started at once after
-aborts in the lag and covariance phases. `make picture`
-and `make routed-picture` redraw the pictures in `doc/images/`.
+`make equiv-release` proves the RTL of a checkout equal to release 1.0's in the
+functional mode (it held on commit 20fa50e, before the data holds).
+`make duty` and `make budget` give the workload power by unit and register
+group from a sign-off run, `make slack-drift` the estimate error behind the
+setup repair target, and `make clock-records` the clock gates, levels,
+insertion and skew of the tree. `make scan-chains` prints each chain's ports,
+length and clock. `make restart-probe` prints when the lanes empty after an
+abort in the solve, against the start of the next run, and checks runs started
+at once after aborts in the lag and covariance phases. `make peak-probe` runs a
+case with lag 255 among the peaks on the design and on mutant 97.
+`make picture` and `make routed-picture` redraw the pictures in `doc/images/`.
 
 Besides the tools that `tools/` names (synthesis, layout, simulation and
 equivalence, with their versions and the steps each runs), the project needs the
@@ -137,9 +179,9 @@ OpenROAD platform under `$FLOW_HOME`.
 | --- | --- |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, locked with the limits |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/cases/` | generated test cases; `tests/own/` bad inputs for the own checks |
+| `tests/cases/` | generated test cases; `tests/own/` faulty copies, mutants, probes and the peak probe case |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | stage scripts and settings of the layout flow, hand-off view scripts |
 | `scripts/` | kit views and the own checks |
