@@ -8,9 +8,10 @@ Release 1.1
 Release 1.1 of Gorgona-IFD is release 1.0's block with its power cut from
 48.7 mW to 38.65 mW on the workload run at the typical corner. Its function,
 ports, clocks, modes, macros, lane count, outline and testbench are those of
-release 1.0. The recorded sign-off run R20 on commit 5b886c9 gave SIGNOFF PASS
-with nothing open. The hand-off views are rebuilt from that commit as for
-release 1.0 (``make signoff``, ``make handoff``).
+release 1.0. The release is commit 543f8dc, on which the release run R21 gave
+SIGNOFF PASS with nothing open and the figures of the recorded run R20 (commit
+5b886c9). The hand-off views are rebuilt from that commit as for release 1.0
+(``make signoff``, ``make handoff``).
 
 Changes
 ~~~~~~~

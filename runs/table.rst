@@ -244,3 +244,14 @@ area after scan and repair.
      - 45,933 placed
      - 870,086
      - `recorded sign-off of release 1.1 <r20_signoff_1_1.rst>`_
+   * - R21
+     - 543f8dc
+     - GDS, release run 1.1, PASS
+     - +0.794
+     - 0.000
+     - +0.070
+     - 0
+     - 0
+     - 45,933 placed
+     - 870,086
+     - `release 1.1 <r21_release_1_1.rst>`_

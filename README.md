@@ -26,8 +26,10 @@ band B, and the sample bus enters from the west.
 
 Figures come from the recorded sign-off run R20 (`make signoff
 SIGNOFF_ARGS=--record` on commit 5b886c9, from a clean checkout), which gave
-SIGNOFF PASS. The release columns compare release 1.1 with release 1.0's run
-R14.
+SIGNOFF PASS. The release run R21 (`make signoff SIGNOFF_ARGS=--release` on
+commit 543f8dc, from a clean checkout) gave SIGNOFF PASS with nothing open and
+the same figures (`runs/r21_release_1_1.rst`). Release 1.1 is commit 543f8dc.
+The columns compare it with release 1.0's run R14.
 
 | Target (specification) | Limit | Release 1.0 (R14) | Release 1.1 (R20) |
 | --- | --- | --- | --- |
