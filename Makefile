@@ -395,6 +395,8 @@ model-test:
 # survivor that drops lag 255 from the peak list, which no locked case ranks among the eight largest
 EQUAL_MUTANTS = run_nlog_in_idle accumulator_data_every_cycle eigen_chip_length_unreset
 export MUTANT_DIR = $(BUILD)/mutants
+# the chip-length proof takes four to five minutes alone, and longer beside the other CI stages
+export MUTANT_WALL ?= 900
 DIFFERENT_MUTANTS = eigen_length_im_bit11 peak_final_never
 MUTANT_LOGS = $(MUTANT_DIR)/logs
 # the proofs run side by side, one thread each, and every log is shown before the verdict
