@@ -653,3 +653,27 @@ budget-faults: $(DUTY_WORK)/duty.tsv
 	  python3 scripts/power_budget.py --netlist $(BUDGET_NETLIST) --liberty $(LIB_FILES_typ) --power $(BUDGET_POWER) \
 	  --duty $(DUTY_WORK)/duty.tsv --total-mw 48.6 --units $(BUDGET_WORK)/faults/units.rst \
 	  --groups $(BUDGET_WORK)/faults/groups.rst --groups-tsv $(BUDGET_WORK)/faults/groups.tsv --families $(BUDGET_WORK)/faults/families.rst
+
+# release 1.2: the CORE_RESET register as an ECO on release 1.1's routed layout
+# rtl/ and tb/ stay release 1.1's, and eco/ patches copies of them
+ECO = $(BUILD)/eco
+ECO_SOURCES = $(ECO)/src
+ECO_RTL_FILES = $(RTL_FILES:%=$(ECO_SOURCES)/%)
+ECO_SYNTH_DIR = $(ECO)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/tb.applied
+$(ECO_SOURCES)/rtl.applied: eco/rtl.patch $(RTL_FILES)
+	@rm -rf $(ECO_SOURCES)/rtl && mkdir -p $(ECO_SOURCES)
+	cp -r rtl $(ECO_SOURCES)/
+	patch -s -d $(ECO_SOURCES) -p1 < eco/rtl.patch
+	sha256sum eco/rtl.patch $(RTL_FILES) > $@
+$(ECO_SOURCES)/tb.applied: eco/tb.patch tb/$(DESIGN_TOP)_tb.sv
+	@rm -rf $(ECO_SOURCES)/tb && mkdir -p $(ECO_SOURCES)
+	cp -r tb $(ECO_SOURCES)/
+	patch -s -d $(ECO_SOURCES) -p1 < eco/tb.patch
+	sha256sum eco/tb.patch tb/$(DESIGN_TOP)_tb.sv > $@
+
+# the patched RTL through the unchanged synthesis script
+eco-synth: $(ECO_SOURCES)/rtl.applied
+	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) STAMPS=$(ECO)/stamps

@@ -1,0 +1,1 @@
+source constraints/gorgona_ifd_shift.sdc
