@@ -196,6 +196,8 @@ LIB_FILES_typ = $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MACROS:%=$(KIT
 LIB_FILES_fast = $(FAST_LIB_FILES)
 COMMON_SDC = constraints/$(DESIGN_TOP)_common.sdc
 LIMITS = signoff/$(DESIGN_TOP).limits.toml
+# each mode's constraints, which the ECO's own replace
+MODE_SDC_PREFIX ?= constraints/$(DESIGN_TOP)
 
 HANDOFF_GDS = $(HANDOFF)/$(DESIGN_TOP).gds
 HANDOFF_LEF = $(HANDOFF)/$(DESIGN_TOP).lef
@@ -291,7 +293,7 @@ $(HANDOFF_SPEFS) &: $(FLOW_DIR)/9_final.odb flow/handoff_spef.tcl flow/libraries
 	  $(HANDOFF_WORK)/nominal.spef > $(HANDOFF)/$(DESIGN_TOP)_$(corner).spef &&) true
 
 # each mode's constraints with the budgets as written, read only to measure the clock arrival
-$(HANDOFF_WORK)/budgets_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(COMMON_SDC) flow/handoff_sdc.py
+$(HANDOFF_WORK)/budgets_%.sdc: $(MODE_SDC_PREFIX)_%.sdc $(COMMON_SDC) flow/handoff_sdc.py
 	@mkdir -p $(HANDOFF_WORK)
 	python3 flow/handoff_sdc.py --constraints $< --out $@
 
@@ -305,7 +307,7 @@ $(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(FLOW_DIR)/9_final.odb $(HANDOFF)/$(DESI
 	  || { tail -20 $(HANDOFF_WORK)/arrival_$(1)_$(2).log; exit 1; }
 	flow/check_log.sh $(HANDOFF_WORK)/arrival_$(1)_$(2).log
 
-$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc: constraints/$(DESIGN_TOP)_$(1).sdc $(COMMON_SDC) $(HANDOFF_WORK)/arrival_$(1)_$(2).txt \
+$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc: $(MODE_SDC_PREFIX)_$(1).sdc $(COMMON_SDC) $(HANDOFF_WORK)/arrival_$(1)_$(2).txt \
   flow/handoff_sdc.py
 	python3 flow/handoff_sdc.py --constraints $$< --arrival $(HANDOFF_WORK)/arrival_$(1)_$(2).txt --out $$@
 
@@ -677,3 +679,59 @@ $(ECO_SOURCES)/tb.applied: eco/tb.patch tb/$(DESIGN_TOP)_tb.sv
 # the patched RTL through the unchanged synthesis script
 eco-synth: $(ECO_SOURCES)/rtl.applied
 	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) STAMPS=$(ECO)/stamps
+
+# release 1.1's final layout, kept aside as the ECO's frozen start
+ECO_START = $(ECO)/start
+ECO_FLOW = $(ECO)/flow
+ECO_STAMPS = $(ECO)/stamps
+ECO_SDC_PREFIX = constraints/$(DESIGN_TOP)_eco
+ECO_ENV = RESULTS_DIR=$(ECO_FLOW) FUNC_SDC=$(ECO_SDC_PREFIX)_func.sdc SHIFT_SDC=$(ECO_SDC_PREFIX)_shift.sdc
+.PHONY: eco-start eco-place eco-route
+$(ECO_STAMPS)/%.sum: FORCE
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS_$*)" $(STAMP_FILES_$*)
+
+STAMP_FILES_eco_start = $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v
+eco-start: $(ECO_START)/9_final.odb
+$(ECO_START)/9_final.odb: $(ECO_STAMPS)/eco_start.sum
+	@mkdir -p $(ECO_START)
+	cp $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.spef $(ECO_START)/
+$(ECO_STAMPS)/eco_start.sum: $(FLOW_DIR)/9_final.odb
+
+# the ECO: new cells placed beside what they connect to with every start cell held, then routed
+ECO_SCRIPTS = $(FLOW_SCRIPTS) $(SCENE_SCRIPTS) $(SDC_FILES) $(ECO_SDC_PREFIX)_func.sdc $(ECO_SDC_PREFIX)_shift.sdc
+STAMP_FILES_eco_place = eco/eco_place.tcl $(ECO_SCRIPTS) $(ECO_START)/9_final.odb
+$(ECO_STAMPS)/eco_place.sum: $(ECO_START)/9_final.odb
+eco-place: $(ECO_FLOW)/10_eco_place.odb
+$(ECO_FLOW)/10_eco_place.odb: $(ECO_STAMPS)/eco_place.sum
+	@mkdir -p $(ECO_FLOW)
+	FLOW_INPUT_DB=$(ECO_START)/9_final.odb RESULTS_DIR=$(ECO_FLOW) ECO_FUNC_SDC=$(ECO_SDC_PREFIX)_func.sdc \
+	  ECO_SHIFT_SDC=$(ECO_SDC_PREFIX)_shift.sdc $(PNR_RUN) -log $(ECO_FLOW)/eco_place.log eco/eco_place.tcl > /dev/null 2>&1 || { tail -20 $(ECO_FLOW)/eco_place.log; exit 1; }
+	flow/check_log.sh $(ECO_FLOW)/eco_place.log
+	@grep -E '^(eco:|cells added|slack)' $(ECO_FLOW)/eco_place.log
+
+STAMP_FILES_eco_route = eco/eco_route.tcl $(ECO_SCRIPTS) $(ECO_FLOW)/10_eco_place.odb
+$(ECO_STAMPS)/eco_route.sum: $(ECO_FLOW)/10_eco_place.odb
+eco-route: $(ECO_FLOW)/9_final.odb
+$(ECO_FLOW)/9_final.odb: $(ECO_STAMPS)/eco_route.sum
+	FLOW_INPUT_DB=$(ECO_FLOW)/10_eco_place.odb $(ECO_ENV) \
+	  $(PNR_RUN) -log $(ECO_FLOW)/eco_route.log eco/eco_route.tcl > /dev/null 2>&1 || { tail -20 $(ECO_FLOW)/eco_route.log; exit 1; }
+	flow/check_log.sh $(ECO_FLOW)/eco_route.log
+	@grep -E '^(eco:|slack)' $(ECO_FLOW)/eco_route.log
+
+# extracted timing, layout stream and hand-off views of release 1.2, by the rules of release 1.1 on the ECO's folders
+ECO_HANDOFF = $(ECO)/handoff
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) MODE_SDC_PREFIX=$(ECO_SDC_PREFIX) \
+	FUNC_SDC=$(ECO_SDC_PREFIX)_func.sdc SHIFT_SDC=$(ECO_SDC_PREFIX)_shift.sdc -o $(ECO_FLOW)/9_final.odb
+.PHONY: eco eco-final eco-gds eco-handoff eco-abstract
+eco-final: $(ECO_FLOW)/9_final.odb
+	$(ECO_MAKE) $(ECO_FLOW)/reports/9_final.summary
+eco-gds: $(ECO_FLOW)/9_final.odb
+	$(ECO_MAKE) gds
+eco-handoff: $(ECO_FLOW)/9_final.odb
+	$(ECO_MAKE) handoff
+
+# pins, pin order and outline are kept, so the abstract must be release 1.1's exactly
+eco-abstract: eco-handoff handoff-lef
+	cmp $(HANDOFF_LEF) $(ECO_HANDOFF)/$(DESIGN_TOP).lef && echo "eco-abstract: the LEF abstract of release 1.2 is release 1.1's"
+
+eco: eco-final eco-gds eco-handoff eco-abstract
