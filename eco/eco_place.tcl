@@ -103,7 +103,7 @@ report_scenes "start, extracted"
 
 global_route -start_incremental
 
-# new cells and nets, named eco_* except the registers, which take the names that synthesis of the patched RTL gives
+# new cells named eco_* and new nets eco_net_*, except the registers, which take the names that synthesis of the patched RTL gives
 set new_cells {}
 set touched {}
 proc add_cell {master name} {
@@ -149,24 +149,24 @@ foreach bit {0 1 2 3 4 5 6 7 8 9} {
 }
 
 # CORE_RESET write in its data phase, address 0x01C
-set upper_zero [add_net eco_address_upper_zero]
-set middle_zero [add_net eco_address_middle_zero]
-set low_ones [add_net eco_address_low_write]
-set core_reset_write [add_net eco_core_reset_write]
+set upper_zero [add_net eco_net_address_upper_zero]
+set middle_zero [add_net eco_net_address_middle_zero]
+set low_ones [add_net eco_net_address_low_write]
+set core_reset_write [add_net eco_net_core_reset_write]
 gate sg13g2_nor4_1 eco_address_upper $upper_zero [list A $address(9) B $address(8) C $address(7) D $address(6)]
 gate sg13g2_nor3_1 eco_address_middle $middle_zero [list A $address(5) B $address(4) C $address(3)]
 gate sg13g2_and4_1 eco_address_low $low_ones [list A $address(2) B $address(1) C $address(0) D $data_write]
 gate sg13g2_and3_1 eco_core_reset_decode $core_reset_write [list A $upper_zero B $middle_zero C $low_ones]
 
 # next state, cleared synchronously while hclk_active is low
-set count_nonzero [add_net eco_count_nonzero]
-set request_hold [add_net eco_request_hold]
-set request_next [add_net eco_request_next]
-set count1_hold [add_net eco_count1_hold]
-set count1_next [add_net eco_count1_next]
-set count0_step [add_net eco_count0_step]
-set count0_hold [add_net eco_count0_hold]
-set count0_next [add_net eco_count0_next]
+set count_nonzero [add_net eco_net_count_nonzero]
+set request_hold [add_net eco_net_request_hold]
+set request_next [add_net eco_net_request_next]
+set count1_hold [add_net eco_net_count1_hold]
+set count1_next [add_net eco_net_count1_next]
+set count0_step [add_net eco_net_count0_step]
+set count0_hold [add_net eco_net_count0_hold]
+set count0_next [add_net eco_net_count0_next]
 gate sg13g2_or2_1 eco_count_nonzero $count_nonzero [list A $count1 B $count0]
 gate sg13g2_a21o_1 eco_request_hold $request_hold [list A1 $request A2 $count_nonzero B1 $core_reset_write]
 gate sg13g2_and2_1 eco_request_next $request_next [list A $bus_active B $request_hold]
@@ -178,7 +178,7 @@ gate sg13g2_and2_1 eco_count0_next $count0_next [list A $bus_active B $count0_ho
 
 # the registers have no reset, so their reset pins are tied high, and each is made as the scan flop that the scan stage
 # swaps in
-set tie_high [add_net eco_tie_high]
+set tie_high [add_net eco_net_tie_high]
 set tie [gate sg13g2_tiehi eco_tie_high $tie_high {}]
 set flops {}
 foreach {name net next} [list u_ahb.core_reset_req\$_DFFE_PP_ $request $request_next \
@@ -202,7 +202,7 @@ set in_reset_nets [with_buffers $in_reset]
 
 # START refused from the write's data phase on and while the request is held
 lassign [reader_of [list [list [find_net u_ahb.run]] $in_reset_nets]] refusal refusal_pins
-set refusal_terms [add_net eco_start_refusal_terms]
+set refusal_terms [add_net eco_net_start_refusal_terms]
 gate sg13g2_or3_1 eco_start_refusal $refusal_terms [list A [[lindex $refusal_pins 1] getNet] B $core_reset_write C $request]
 join_pin [lindex $refusal_pins 1] $refusal_terms
 puts "eco: START refusal at [$refusal getName] pin [[[lindex $refusal_pins 1] getMTerm] getName]"
@@ -213,7 +213,7 @@ set store_terms ""
 foreach iterm [$store getITerms] {
   if {[$iterm isInputSignal] && $iterm ni $store_pins} { set store_terms $iterm }
 }
-set store_live [add_net eco_store_live]
+set store_live [add_net eco_net_store_live]
 gate sg13g2_nor2b_1 eco_store_live $store_live [list A $in_reset B_N [$store_terms getNet]]
 join_pin $store_terms $store_live
 puts "eco: store condition at [$store getName] pin [[$store_terms getMTerm] getName]"
@@ -221,7 +221,7 @@ puts "eco: store condition at [$store getName] pin [[$store_terms getMTerm] getN
 # the request joins rst_core_n ahead of the core reset synchronizers, and scan mode takes it off
 # each branch of the port's buffer tree keeps its buffer and gets a gate of its own beside the synchronizer flops
 set scan_mode [output_net [[lindex [[find_net scan_mode] getITerms] 0] getInst]]
-set request_live_n [add_net eco_core_reset_live_n]
+set request_live_n [add_net eco_net_core_reset_live_n]
 gate sg13g2_nand2b_1 eco_core_reset_live $request_live_n [list A_N $scan_mode B $request]
 set reset_branches {}
 foreach inst [$block getInsts] {
@@ -232,7 +232,7 @@ foreach inst [$block getInsts] {
 if {[llength [concat {*}[dict values $reset_branches]]] != 4} { error "eco: four core reset synchronizer flops expected" }
 set branch 0
 dict for {name pins} $reset_branches {
-  set gated [add_net eco_core_reset_n_$branch]
+  set gated [add_net eco_net_core_reset_n_$branch]
   gate sg13g2_and2_1 eco_core_reset_gate_$branch $gated [list A [find_net $name] B $request_live_n]
   foreach iterm $pins {
     join_pin $iterm $gated

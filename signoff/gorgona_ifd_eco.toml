@@ -7,6 +7,13 @@ synth = "build/eco/synth/gorgona_ifd.v"
 def = "build/eco/flow/9_final.def"
 gds = "build/eco/flow/gorgona_ifd.gds"
 
+# the ECO's start is release 1.1's final layout, copied aside by make eco-start
+[frozen]
+start = "build/eco/start/9_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ahb.core_reset_req$_DFFE_PP_", "u_ahb.core_reset_count[1]$_DFFE_PP_", "u_ahb.core_reset_count[0]$_DFFE_PP_"]
+reason = "the CORE_RESET request register and its count are new HCLK sinks on existing leaves of the tree; the ECO adds 19 gates beside them, moves and removes no start cell, and leaves no gate dead"
+
 # release 1.2 targets, against release 1.1 (run R21): power 38.65 mW, setup +0.794 ns, 36,682 cells after synthesis
 [[goal]]
 figure = "cells_added"
