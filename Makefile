@@ -735,3 +735,8 @@ eco-abstract: eco-handoff handoff-lef
 	cmp $(HANDOFF_LEF) $(ECO_HANDOFF)/$(DESIGN_TOP).lef && echo "eco-abstract: the LEF abstract of release 1.2 is release 1.1's"
 
 eco: eco-final eco-gds eco-handoff eco-abstract
+
+# pictures of release 1.2 for the documents, the ECO's cells filled red on the whole die and on the corner that holds them
+eco-picture: eco-gds eco/eco_picture.py
+	klayout -zz -r eco/eco_picture.py -rd lef=$(SC_LEF) -rd design=$(ECO_FLOW)/9_final.def -rd gds=$(ECO_FLOW)/$(DESIGN_TOP).gds \
+	  -rd whole=doc/images/eco_die.png -rd zoom=doc/images/eco_cells.png
