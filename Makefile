@@ -517,6 +517,8 @@ signoff: final gds handoff
 	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(FLOW_DIR)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory figures TREE_DEF=$(FLOW_DIR)/9_final.def || status=1; \
 	python3 scripts/check_withdrawn.py $(NETLIST) $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v || status=1; \
+	echo "signoff: release 1.1, command and own checks done, status $$status"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo "signoff: command and own checks done, status $$status"; \
 	exit $$status
 
@@ -740,3 +742,23 @@ eco: eco-final eco-gds eco-handoff eco-abstract
 eco-picture: eco-gds eco/eco_picture.py
 	klayout -zz -r eco/eco_picture.py -rd lef=$(SC_LEF) -rd design=$(ECO_FLOW)/9_final.def -rd gds=$(ECO_FLOW)/$(DESIGN_TOP).gds \
 	  -rd whole=doc/images/eco_die.png -rd zoom=doc/images/eco_cells.png
+
+# sign-off of release 1.2, and the own checks on its final netlist and layout
+# the placement figures stay those of release 1.1's placed layout, which the ECO keeps with fill aside, and the clock
+# figures come from the ECO's final layout
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+.PHONY: eco-signoff eco-bench
+eco-signoff: eco eco-sources eco-synth
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(ECO_FLOW)/9_final.v CHECKS=$(ECO)/checks || status=1; \
+	$(MAKE) --no-print-directory figures TREE_DEF=$(ECO_FLOW)/9_final.def CHECKS=$(ECO)/checks || status=1; \
+	python3 scripts/check_withdrawn.py $(ECO_NETLIST) $(ECO_FLOW)/9_final.def $(ECO_FLOW)/9_final.v || status=1; \
+	echo "eco-signoff: release 1.2, command and own checks done, status $$status"; \
+	exit $$status
+
+# the ECO configuration's checks that need only the sources
+ECO_BENCH_CHECKS ?= lock,design,bench
+eco-bench: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ECO_BENCH_CHECKS) --out $(BUILD)/signoff/eco_bench
