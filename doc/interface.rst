@@ -247,6 +247,11 @@ after ``HRESETn`` is released is served normally.
      - WO
      - 
      - any write starts a run, reads 0
+   * - 0x01C
+     - CORE_RESET
+     - WO
+     - 
+     - release 1.2 only. Any write resets the core domain, reads 0
    * - 0x100 + 4 k
      - RESULT k (k = 0 to 44)
      - RO
@@ -254,14 +259,17 @@ after ``HRESETn`` is released is served normally.
      - result word k
 
 Other addresses read 0 and ignore writes, with an OKAY response. Writes to
-read-only registers are ignored. STATUS bits:
+read-only registers are ignored. This holds for 0x018 in both releases and for
+0x01C in release 1.1, which has no CORE_RESET register. The other registers and
+their reset values are the same in both releases. STATUS bits:
 
 - RUN is set by an accepted START. It clears when the last report word is
   accepted, at DONE when RPT_EN was 0 at START, or when the run is aborted.
 - DONE is set when result word 44 arrives, and cleared by writing 1 or by START.
 - ABORT is set when the core is seen in reset while RUN is set and REPORTING is
   clear, and cleared by writing 1 or by START.
-- CORE_RESET is 1 while the HCLK domain sees the core in reset.
+- CORE_RESET is 1 while the HCLK domain sees the core in reset, after
+  ``rst_core_n`` or, in release 1.2, a write to the CORE_RESET register.
 - REPORTING is 1 while the report stream sends the run's words.
 
 ``irq`` is high while IRQ_EN is 1 and DONE or ABORT is 1.
@@ -277,8 +285,58 @@ read-only registers are ignored. STATUS bits:
      - ERROR, ignored
    * - write to START while CORE_RESET is 1
      - ERROR, ignored
+   * - write to START while a CORE_RESET write is in its data phase or the
+       CORE_RESET request is high (release 1.2)
+     - ERROR, ignored
+   * - write to CORE_RESET (release 1.2), whatever the state of the run and
+       of the core
+     - OKAY
    * - every other access
      - OKAY
+
+Core reset register
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 lets software stop a run with the CORE_RESET register. Any 32-bit
+write to it, whatever its data, loads a request register that holds the core
+domain in reset. The request is combined with ``rst_core_n`` in front of both
+core reset synchronizers, so a write has the effect of a lone ``rst_core_n`` as
+the Gorgona-IFD specification gives it (Resets). Apart from RUN and ABORT, which
+follow from the core being seen in reset as they do for ``rst_core_n``, the
+write changes no register of the slave.
+
+In the table, edge 0 is the HCLK rising edge that ends the write's data phase,
+and edge n the nth HCLK rising edge after it.
+
+.. list-table:: CORE_RESET timing
+   :header-rows: 1
+
+   * - Event
+     - HCLK edge
+   * - request register loads, core domain enters reset just after it
+     - 0
+   * - start request drops. When RUN is 1 and REPORTING is 0, RUN clears and
+       ABORT is set
+     - 1
+   * - request register falls
+     - 4
+   * - core domain leaves reset
+     - second ``clk_core`` edge after edge 4
+   * - HCLK domain sees the core leave reset
+     - 6
+   * - STATUS read returns CORE_RESET = 1
+     - data phase ending at edge 1 to 6
+   * - START refused with ERROR
+     - address phase ending at edge 0 to 6
+   * - first START accepted
+     - address phase ending at edge 7
+
+The request register and its count have no asynchronous clear. ``HRESETn``
+clears them synchronously through ``hclk_active``, the register that samples
+``HRESETn`` on HCLK (see the ordering cases below). At power-up the request has
+no defined value until ``HRESETn`` has cleared it, which its minimum length
+covers. With ``scan_mode`` high the request does not reach the core, so the
+tester alone drives the core's reset.
 
 Ordering cases
 ~~~~~~~~~~~~~~
@@ -311,6 +369,71 @@ Ordering cases
        that edge, and one whose address phase ends on it returns the value
        after it
 
+The cases below exist in release 1.2 only. Edge numbers are those of the
+CORE_RESET timing table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - CORE_RESET write in any cycle of a START handshake, from START's data
+       phase (the write pipelined directly behind START) to the cycle in which
+       the core's acknowledge is seen
+     - the same in every cycle. START keeps its OKAY response. At edge 1 RUN
+       clears, ABORT is set and the start request drops. A run that the core
+       has begun is reset with the core, and a request that it has not yet
+       seen never reaches it. The next START is accepted from edge 7 and runs
+       normally
+   * - START pipelined directly behind a CORE_RESET write, its address phase
+       in the write's data phase
+     - ERROR, and START has no effect. From idle, RUN stays 0 and no ABORT is
+       set. START is refused in every cycle up to edge 6
+   * - CORE_RESET write or ``rst_core_n`` during a result-word handshake
+     - no word is stored while the HCLK domain sees the core in reset, so every
+       RESULT register keeps the word it holds. A word stored before that (for a
+       write, at edge 0 or earlier) stays. When word 44 was among them, DONE is
+       set and the run ends normally without ABORT. Otherwise RUN clears and
+       ABORT is set (for a write, at edge 1). Release 1.1 differs for
+       ``rst_core_n`` (see the specification, Run control)
+   * - CORE_RESET write during a report
+     - the report goes on to its last word, RUN stays 1 until that word is
+       accepted, DONE stays 1 and ABORT is not set. CORE_RESET reads 1 as in
+       the timing table
+   * - CORE_RESET write while the request is high, or while CORE_RESET is
+       already 1 (data phase ending at edge 1 to 6)
+     - the count restarts, and the later write becomes edge 0. After a write
+       at edge 1 to 4 the core stays in reset without a break. CORE_RESET reads
+       1 without a break and ABORT is set once. After a write at edge 5 or 6
+       the core's own synchronizer, on the faster clock, can leave reset for a
+       few core cycles between the two requests. The core is idle then, and the
+       outcome is that of two lone core resets
+   * - ``HRESETn`` asserted during a request
+     - the request and its count are cleared at the second HCLK edge after the
+       assertion, the edge after ``hclk_active`` reads ``HRESETn`` low, unless
+       the count has ended first. The request lasts at least one HCLK
+       period. The block ends as after ``HRESETn`` and ``rst_core_n``
+       together. No request is left after ``HRESETn`` is released, and a
+       CORE_RESET write in the first cycle after the release is served
+       normally
+   * - ``rst_core_n`` during a request, or a CORE_RESET write while
+       ``rst_core_n`` is low
+     - both hold the core in reset, and it leaves reset two ``clk_core`` edges
+       after the later of the two ends. The HCLK domain sees it two HCLK edges
+       after that end, and CORE_RESET reads 1 and START is refused until then.
+       ABORT is set once. ``rst_core_n`` does not change the request or its
+       count
+   * - ``rst_sample_n`` together with a request
+     - each has its own effect, as ``rst_core_n`` and ``rst_sample_n``
+       together. The request, STATUS and the AHB responses do not depend on
+       ``rst_sample_n``
+   * - CORE_RESET write with ``scan_mode`` high
+     - OKAY. The request register loads and counts as in the timing table but
+       is forced off at the core's reset synchronizers, so the core is not
+       reset and CORE_RESET follows ``rst_core_n`` alone. START is refused
+       while the write is in its data phase and while the request is high
+       (address phase ending at edge 0 to 4), and accepted from edge 5
+
 Report stream
 -------------
 
@@ -330,4 +453,4 @@ shift on ``clk_core``, chain 6 on ``clk_sample`` and chain 7 on ``HCLK``. In
 ``func`` both scan inputs are 0 and ``scan_out`` is 0. With ``scan_mode`` high
 and ``scan_en`` low (capture) the block works as in ``func``, except that each
 reset port asserts and releases the registers it clears directly, without a
-reset synchronizer.
+reset synchronizer, and that a CORE_RESET write does not reset the core.
