@@ -14,6 +14,12 @@ The block is one flat level, ``gorgona_ifd``, in IHP SG13G2. It holds eight SRAM
 macros and about 30,000 standard cells. There is one detector per ASIC. Ports and
 registers are given in the interface specification (Gorgona-IFD interface).
 
+This specification covers releases 1.1 and 1.2. Release 1.2 adds the CORE_RESET
+register, with which software resets the core domain, and stores a result word
+only while the core is not seen in reset (see `Run control`_ and `Resets`_). The ID
+register reads 0x49464401 in both releases, because the chip's own revision
+register tells them apart.
+
 Clocks, resets and modes
 ------------------------
 
@@ -56,7 +62,9 @@ core in reset. The core sees the HCLK domain in reset through a register that
 samples ``HRESETn`` on HCLK, followed by a two-stage synchronizer in the core
 domain. The register is there because the port's 9 ns input budget leaves no
 room for the one-period bound of a crossing.
-``scan_mode`` bypasses every reset synchronizer.
+``scan_mode`` bypasses every reset synchronizer. In release 1.2 the input of
+both core reset synchronizers is asserted while ``rst_core_n`` is low or the
+CORE_RESET request is high (see `Resets`_).
 
 Data flow
 ---------
@@ -124,7 +132,8 @@ can be read over AHB and are sent once on the report stream.
    * - bus slave
      - ``ifd_ahb_slave``
      - HCLK
-     - AHB-Lite registers, run flag, result registers, interrupt
+     - AHB-Lite registers, run flag, result registers, interrupt, CORE_RESET
+       request (release 1.2)
    * - report
      - ``ifd_report``
      - HCLK
@@ -339,10 +348,11 @@ Result words
 
 Words 0 to 41 follow from the arithmetic above and are reproduced exactly by the
 reference model. Words 42 to 44 follow from the pipeline. The cycle stamps come
-from a free-running 32-bit count of ``clk_core`` cycles that ``rst_core_n``
-clears. RMW_WRITE - RMW_ISSUE is 4 (see `Covariance store pipeline`_).
-SOLVE_CYCLES counts the core cycles from the first store read of the first
-iteration to the write of the last normalized entry, and is below 10,000.
+from a free-running 32-bit count of ``clk_core`` cycles that every core reset
+clears, by ``rst_core_n`` or, in release 1.2, by a CORE_RESET write.
+RMW_WRITE - RMW_ISSUE is 4 (see `Covariance store pipeline`_). SOLVE_CYCLES
+counts the core cycles from the first store read of the first iteration to the
+write of the last normalized entry, and is below 10,000.
 
 Run control
 -----------
@@ -360,6 +370,18 @@ result words one at a time over a request and acknowledge handshake, each word
 with its index. The HCLK domain stores word k in result register k while the run
 flag is set, and sets DONE when word 44 arrives. The run flag clears when the last
 report word is accepted, or at DONE when the report is disabled.
+
+A core reset aborts the run (see `Resets`_). In release 1.2 a write to the
+CORE_RESET register aborts a run exactly as ``rst_core_n`` does, because its
+request joins ``rst_core_n`` ahead of the core's reset synchronizers.
+
+A result word is stored only at an HCLK edge at which the HCLK domain does not
+see the core in reset, whichever reset holds the core. The condition is needed
+because the core's word and index read 0 as soon as the core is reset, while the
+synchronized request falls only two HCLK edges later and the run flag at the
+first of those edges. Without it, as in release 1.1, a lone ``rst_core_n`` in
+the HCLK cycle after a word's synchronized request rises stores 0 into RESULT 0
+at the next edge. This is a known defect of release 1.1, fixed in release 1.2.
 
 Sequencer
 ~~~~~~~~~
@@ -507,8 +529,14 @@ touches sees it.
      - core in reset and run aborted (HCLK), ``cap_enable`` low (sample side)
    * - ``HRESETn``
      - 2 cycles of ``HCLK`` (40 ns)
-     - registers, run flag, result registers, report stream
+     - registers, run flag, result registers, report stream, the CORE_RESET
+       request (release 1.2)
      - core: the run in progress is aborted
+   * - CORE_RESET write (release 1.2)
+     - 4 cycles of ``HCLK`` (80 ns), set by the request's count, twice the
+       minimum of ``rst_core_n``
+     - as ``rst_core_n``
+     - as ``rst_core_n``
 
 A lone ``rst_sample_n`` during capture discards the partial snapshot. During
 processing it does not disturb the core, which keeps the buffer it holds, ends
@@ -522,8 +550,24 @@ sees the core in reset, it clears the run flag, sets ABORT and drops the start
 request, and it refuses START with an ERROR response while the core is seen in
 reset. A report already in progress continues, because its words are in the
 HCLK domain. The result registers keep their words, since only ``HRESETn``
-clears them. The covariance and accumulator macros are not cleared, and the next
-run overwrites them with its first snapshot.
+clears them (release 1.1 has the exception given in `Run control`_). The
+covariance and accumulator macros are not cleared, and the next run overwrites
+them with its first snapshot.
+
+In release 1.2 a write to the CORE_RESET register raises a request in the HCLK
+domain that holds the core in reset for the length given in the table. The
+request is combined with ``rst_core_n`` in front of both ``u_rst_core``
+(``clk_core``) and ``u_rst_core_hclk`` (HCLK), so the core is in reset while
+either one holds it, and every consequence of the write is that of a lone
+``rst_core_n`` as given above. START is also refused while the write is in its
+data phase and while the request is high. The request loads only at the end of
+the write's data phase, and a START accepted behind the write would otherwise be
+lost to the reset. The request register and its count have no asynchronous
+clear. ``hclk_active`` clears them synchronously, so a request that ``HRESETn``
+cuts short still lasts at least one HCLK period, and the core never sees a
+shorter clear pulse. ``scan_mode`` forces the request off, so the tester alone
+drives the core's reset. The interface specification gives the cycle of each
+event (Gorgona-IFD interface, Core reset register).
 
 A lone ``HRESETn`` clears the register file, the run flag and the result
 registers and stops the report stream. The core sees it and aborts the run in
