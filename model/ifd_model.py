@@ -323,6 +323,90 @@ def cov_phase_cycles(lanes, windows=MAX_WINDOWS):
     return sets * (fill + DIM * windows)
 
 
+RELEASES = ("1.0", "1.1", "1.2")
+RESULT_BASE = 0x100
+RESULT_REGISTERS = 45
+CORE_RESET_CYCLES = 4
+
+# address, name, access, reset value, first release
+REGISTERS = (
+    (0x000, "ID", "RO", 0x49464401, "1.0"),
+    (0x004, "CTRL", "RW", 0x00000004, "1.0"),
+    (0x008, "STATUS", "RO, W1C", 0x00000000, "1.0"),
+    (0x00C, "GAIN", "RW", 0x00000040, "1.0"),
+    (0x010, "RUNCFG", "RW", 0x00000000, "1.0"),
+    (0x014, "START", "WO", None, "1.0"),
+    (0x01C, "CORE_RESET", "WO", None, "1.2"),
+)
+
+
+def register_map(release):
+    """Registers of the AHB-Lite slave by byte address. Unmapped addresses read 0 and ignore writes."""
+    if release not in RELEASES:
+        raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
+    level = RELEASES.index(release)
+    registers = {address: (name, access, reset)
+                 for address, name, access, reset, first in REGISTERS if RELEASES.index(first) <= level}
+    for k in range(RESULT_REGISTERS):
+        registers[RESULT_BASE + 4 * k] = (f"RESULT{k}", "RO", 0)
+    return registers
+
+
+def core_reset_edges(writes, edges=16, bus_reset=(), pin_reset=(), scan_mode=False, release="1.2"):
+    """CORE_RESET as the bus sees it, one step per HCLK rising edge.
+
+    writes are the edges that end a CORE_RESET write's data phase, bus_reset the edges at
+    which hclk_active samples HRESETn low, and pin_reset the edges after which rst_core_n is
+    low for one cycle. request, held and seen give the state in the cycle after each edge.
+    status_core_reset[n] is the CORE_RESET bit of a STATUS read whose data phase ends at
+    edge n, and start_refused[n] whether the reset refuses a START whose address phase ends at edge n.
+    """
+    register = RELEASES.index(release) >= RELEASES.index("1.2")
+    requested = False
+    count = 0
+    first_stage = True
+    second_stage = True
+    was_held = False
+    trace = {"request": [], "held": [], "seen": [], "status_core_reset": [], "start_refused": []}
+
+    for n in range(edges):
+        # request register and count, cleared only through hclk_active
+        if n - 1 in bus_reset:
+            requested = False
+            count = 0
+        elif register and n in writes:
+            requested = True
+            count = CORE_RESET_CYCLES - 1
+        elif count:
+            count -= 1
+        else:
+            requested = False
+
+        # reset synchronizer of the HCLK side, released two edges after its input
+        held = (requested and not scan_mode) or n in pin_reset
+        if was_held:
+            first_stage, second_stage = False, False
+        else:
+            first_stage, second_stage = True, first_stage
+        if held:
+            first_stage, second_stage = False, False
+        if scan_mode:
+            seen = n in pin_reset
+        else:
+            seen = held or not second_stage
+
+        previous_request = trace["request"][-1] if n else False
+        previous_seen = trace["seen"][-1] if n else False
+        trace["status_core_reset"].append(previous_seen)
+        trace["start_refused"].append((register and n in writes) or previous_request or previous_seen)
+        trace["request"].append(requested)
+        trace["held"].append(held)
+        trace["seen"].append(seen)
+        was_held = held
+
+    return trace
+
+
 def read_case(path):
     words = []
     with open(path) as handle:

@@ -254,6 +254,71 @@ def test_phase_cycles():
     assert ifd_model.cov_phase_cycles(5) == 7 * (48 + 512)
 
 
+# register file and core reset
+
+def edges_where(flags):
+    return [n for n, flag in enumerate(flags) if flag]
+
+
+def test_register_maps():
+    older = ifd_model.register_map("1.1")
+    newer = ifd_model.register_map("1.2")
+    assert 0x01C not in older
+    assert newer[0x01C] == ("CORE_RESET", "WO", None)
+    assert 0x018 not in older and 0x018 not in newer
+    assert older[0x000] == newer[0x000] == ("ID", "RO", 0x49464401)
+    assert {address: entry for address, entry in newer.items() if address != 0x01C} == older
+    assert ifd_model.register_map("1.0") == older
+    assert newer[0x100 + 4 * 44] == ("RESULT44", "RO", 0)
+    with pytest.raises(ValueError):
+        ifd_model.register_map("1.3")
+
+
+def test_core_reset_single_write():
+    trace = ifd_model.core_reset_edges({0})
+    assert edges_where(trace["request"]) == [0, 1, 2, 3]
+    assert edges_where(trace["held"]) == [0, 1, 2, 3]
+    assert edges_where(trace["status_core_reset"]) == [1, 2, 3, 4, 5, 6]
+    assert edges_where(trace["start_refused"]) == [0, 1, 2, 3, 4, 5, 6]
+
+
+def test_core_reset_absent_in_release_1_1():
+    trace = ifd_model.core_reset_edges({0}, release="1.1")
+    assert not any(trace["request"]) and not any(trace["status_core_reset"]) and not any(trace["start_refused"])
+
+
+@pytest.mark.parametrize("second", range(1, 7))
+def test_core_reset_restarts(second):
+    trace = ifd_model.core_reset_edges({0, second})
+    assert edges_where(trace["request"])[-1] == second + 3
+    assert edges_where(trace["status_core_reset"]) == list(range(1, second + 7))
+    assert edges_where(trace["start_refused"]) == list(range(0, second + 7))
+    held_without_break = edges_where(trace["held"]) == list(range(0, second + 4))
+    assert held_without_break == (second <= 4)
+
+
+@pytest.mark.parametrize("bus_edge", range(0, 5))
+def test_core_reset_cleared_by_bus_reset(bus_edge):
+    trace = ifd_model.core_reset_edges({0}, bus_reset={bus_edge})
+    assert edges_where(trace["request"]) == list(range(0, min(bus_edge + 1, 4)))
+    assert not any(trace["request"][bus_edge + 1:])
+
+
+def test_core_reset_with_pin_reset():
+    trace = ifd_model.core_reset_edges({0}, pin_reset=set(range(2, 8)))
+    assert edges_where(trace["held"]) == list(range(0, 8))
+    assert edges_where(trace["status_core_reset"]) == list(range(1, 11))
+    assert edges_where(trace["start_refused"]) == list(range(0, 11))
+    assert edges_where(trace["request"]) == [0, 1, 2, 3]
+
+
+def test_core_reset_in_scan_mode():
+    trace = ifd_model.core_reset_edges({0}, scan_mode=True)
+    assert edges_where(trace["request"]) == [0, 1, 2, 3]
+    assert not any(trace["held"]) and not any(trace["status_core_reset"])
+    assert edges_where(trace["start_refused"]) == [0, 1, 2, 3, 4]
+
+
 # case files
 
 @pytest.mark.parametrize("name", CASE_NAMES)
