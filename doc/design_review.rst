@@ -240,3 +240,76 @@ crossings and scan, and against the budgets.
        proved equal by ``make mutant-equiv`` and, if the bar then falls short,
        listed as open with that proof.
      - mutant draw on the 1.1 RTL; ``make mutant-equiv``
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan's section on the software core reset was reviewed before the patch was
+written, against the requirements, the plan and release 1.1's RTL, constraints
+and testbench, for faults at the new register's meeting points with START, the
+result-word handshake, the other resets, the constraints and the locked bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR14
+     - A CORE_RESET write followed at once by START while RUN is 0. START's
+       address phase is the write's data phase, so the refusal still sees the
+       core out of reset. START gets OKAY and sets RUN, the reset then drops the
+       start request, ABORT is set, ``irq`` rises, and no run starts.
+     - high
+     - START is also refused while a CORE_RESET write is in its data phase and
+       while the request is held. An ordering row states it.
+     - core_reset run: START pipelined directly behind a CORE_RESET write,
+       idle and after a report
+   * - DR15
+     - The request register (HCLK) clears ``u_rst_core`` (``clk_core``). With
+       no clock groups the path is timed on the nearest HCLK and ``clk_core``
+       edges, 0.1 ns apart, and fails recovery. A bound in release 1.1's
+       constraints would match nothing there and fail that configuration.
+     - high
+     - The ECO's modes read their own constraints, which source release 1.1's
+       and add a one-period bound and a hold false path from the request
+       register to ``u_rst_core``. The register is listed as a reset crossing.
+     - ECO sign-off slack, exceptions and crossings checks (R22); release
+       1.1's configuration passing on its layout
+   * - DR16
+     - ``HRESETn`` asserted just after the request rises would clear an
+       asynchronously reset request at once, so ``u_rst_core`` would see a
+       clear pulse of a fraction of a nanosecond and the core might reset in
+       part. No check of the sign-off command or zero-delay simulation shows
+       it.
+     - medium
+     - The request and its count have no asynchronous clear. ``hclk_active``
+       clears them synchronously, so every request lasts at least one HCLK
+       period.
+     - the patch's request register (``eco/rtl.patch``); core_reset run:
+       ``HRESETn`` in each HCLK cycle of a request; four-state reset
+       simulation of the ECO netlist
+   * - DR17
+     - A core reset in the HCLK cycle after a result word's synchronized
+       request rises. The word and its index read 0 at once while RUN falls
+       only at the next edge, so 0 is stored into RESULT 0. The same race is in
+       release 1.1 for a lone ``rst_core_n``.
+     - medium, a release 1.1 defect
+     - A word is stored only while the HCLK side does not see the core in
+       reset, for both reset sources.
+     - core_reset run: CORE_RESET and ``rst_core_n`` in each HCLK cycle of a
+       result-word handshake, with the result registers read back
+   * - DR18
+     - The bench already has twelve runs, the sign-off command's maximum. The
+       bench's cycle stamp restarts only on the ``rst_core_n`` port while the
+       design's also restarts on CORE_RESET, and the added cases put the bench
+       near its 40 s.
+     - high
+     - The new cases go into the existing core_reset run, with its time limit
+       raised in the ECO's design file. New checks take their own stamp origin
+       at each CORE_RESET release, and only the phase cases restart a run in
+       full.
+     - ECO design and bench checks in CI; the bench time in the recorded run
