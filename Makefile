@@ -677,3 +677,19 @@ $(ECO_SOURCES)/tb.applied: eco/tb.patch tb/$(DESIGN_TOP)_tb.sv
 # the patched RTL through the unchanged synthesis script
 eco-synth: $(ECO_SOURCES)/rtl.applied
 	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) STAMPS=$(ECO)/stamps
+
+# registers that the patch adds or changes, each with its fan-in cone, against the expected list
+ECO_CONES = $(ECO)/cones
+ECO_CONES_RUN = python3 scripts/eco_cones.py --liberty $(SLOW_LIB_FILES) --expect eco/registers.txt
+.PHONY: eco-cones eco-cones-fault
+eco-cones: synth eco-synth
+	@mkdir -p $(ECO_CONES)
+	$(ECO_CONES_RUN) --old $(NETLIST) --new $(ECO_NETLIST) --report $(ECO_CONES)/cones.rpt
+
+# the same comparison with the two inputs of one gate swapped in the accumulator's read-load cone
+eco-cones-fault: synth eco-synth tests/own/eco_cones_fault.sed
+	@mkdir -p $(ECO_CONES)
+	sed -f tests/own/eco_cones_fault.sed $(ECO_NETLIST) > $(ECO_CONES)/fault.v
+	! cmp -s $(ECO_CONES)/fault.v $(ECO_NETLIST) || { echo "eco-cones-fault: the sed script changed nothing"; exit 1; }
+	scripts/expect_failure.sh "unexpected changed register u_core\.u_accumulator\.rdata_load \(data\)" \
+	  $(ECO_CONES_RUN) --old $(NETLIST) --new $(ECO_CONES)/fault.v --report $(ECO_CONES)/fault.rpt
