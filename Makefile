@@ -527,7 +527,7 @@ early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check equiv early
+CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check equiv early eco-bench eco-cones eco-cones-fault
 # the mutant proofs need only the RTL, so they run beside the other stages, and their log is shown at the end
 CI_BACKGROUND = mutant-equiv
 ci:
@@ -690,6 +690,12 @@ eco-cones: synth eco-synth
 	@mkdir -p $(ECO_CONES)
 	$(ECO_CONES_RUN) --old $(NETLIST) --new $(ECO_NETLIST) --report $(ECO_CONES)/cones.rpt
 
+# the routed netlists of release 1.1 and of the ECO, which must change the same registers
+.PHONY: eco-cones-routed
+eco-cones-routed:
+	@mkdir -p $(ECO_CONES)
+	$(ECO_CONES_RUN) --old $(FLOW_DIR)/9_final.v --new $(ECO_FLOW)/9_final.v --report $(ECO_CONES)/routed.rpt
+
 # the same comparison with the two inputs of one gate swapped in the accumulator's read-load cone
 eco-cones-fault: synth eco-synth tests/own/eco_cones_fault.sed
 	@mkdir -p $(ECO_CONES)
@@ -770,6 +776,7 @@ eco-signoff: eco eco-sources eco-synth
 	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(ECO_FLOW)/9_final.v CHECKS=$(ECO)/checks || status=1; \
 	$(MAKE) --no-print-directory figures TREE_DEF=$(ECO_FLOW)/9_final.def CHECKS=$(ECO)/checks || status=1; \
 	python3 scripts/check_withdrawn.py $(ECO_NETLIST) $(ECO_FLOW)/9_final.def $(ECO_FLOW)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory eco-cones-routed || status=1; \
 	echo "eco-signoff: release 1.2, command and own checks done, status $$status"; \
 	exit $$status
 
