@@ -389,3 +389,48 @@ extraction, and the slow and fast SPEF files scale its capacitance by 1.12 and
 and min rule sets about their nominal one, and the block's sign-off timing
 takes the slow and fast corners the same way. Resistance is nominal at each
 corner.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the CORE_RESET register at 0x01C (Gorgona-IFD interface, Core
+reset register), through which software resets the core domain as a lone
+``rst_core_n`` of the minimum length does. It is an ECO on release 1.1's
+routed layout, so ports, pins, pin order, outline, macros, clocks and modes are
+release 1.1's, and so is every cell of release 1.1, in its place. The ECO adds
+22 cells beside the AHB-Lite slave and the core reset synchronizers in band B:
+the request register and its two-bit count, 18 gates and a tie cell.
+
+The request clears both core reset synchronizers, ``u_rst_core`` on
+``clk_core`` and ``u_rst_core_hclk`` on HCLK, together with ``rst_core_n``.
+Into ``u_rst_core`` it is a reset crossing from HCLK. The release is taken on
+``clk_core`` by the synchronizer as for ``rst_core_n``, and the path is bounded
+to one core period with no hold check, like the reset ports. Into
+``u_rst_core_hclk`` the path stays on HCLK, and its recovery and removal are
+timed. The ECO's mode constraints (``constraints/gorgona_ifd_eco_func.sdc``
+and ``_eco_shift.sdc``) source release 1.1's and add that bound, so the hand-off
+constraints of release 1.2 carry it. In scan mode the request is forced off,
+and the tester alone drives every reset.
+
+The three new registers are HCLK scan flops in chain 7, between
+``u_report.rpt_data[22]`` and ``u_report.rpt_data[10]``. Chain 7 grows from
+1,551 to 1,554 registers, which is now the full load length (62 us at 25 MHz).
+The chains hold 8,053 registers.
+
+.. list-table:: Hand-off views of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+   * - abstract (``gorgona_ifd.lef``)
+     - identical to release 1.1's, byte for byte (``make eco-abstract``)
+   * - layout, netlist, parasitics
+     - changed by the 22 cells and the rerouted nets
+   * - timing views
+     - changed. Port arcs move by 1 ps or less, and the HCLK clock arrival at
+       the registers by 1 ps
+   * - constraints
+     - release 1.1's with the request's bound and HCLK port delays 1 ps later
+
+Release 1.2's views are built by ``make eco`` into ``build/eco/handoff``.
+Release 1.1's are still built by ``make handoff`` into ``build/handoff``.
