@@ -427,8 +427,10 @@ The chains hold 8,053 registers.
    * - layout, netlist, parasitics
      - changed by the 22 cells and the rerouted nets
    * - timing views
-     - changed. Port arcs move by 1 ps or less, and the HCLK clock arrival at
-       the registers by 1 ps
+     - changed. The recovery and removal arcs of ``rst_core_n``, which now
+       passes the request's gate, move by up to 0.19 ns at the slow corner and
+       0.64 ns in shift at the fast corner. Other arcs move with the
+       re-extracted wires and the tables' load axes, by up to 0.11 ns
    * - constraints
      - release 1.1's with the request's bound and HCLK port delays 1 ps later
 
