@@ -10,7 +10,7 @@
    endtask
  
    // HRESETn for two cycles, with a write and a read in the first cycle after it
-@@ -1635,6 +1638,900 @@
+@@ -1635,6 +1638,901 @@
      run_case(ctrl);
    endtask
  
@@ -757,12 +757,13 @@
 +    while (hclk_edges % CLOCK_REPEAT_CYCLES != 0) hclk_wait(1);
 +  endtask
 +
-+  // a write or rst_core_n in each cycle of the handshake of result word 10, with the result registers read back
++  // a write or rst_core_n in each cycle of the handshake of result word 10, with the result registers read back;
++  // the offsets span the longest interval between two words, so they meet every cycle of one handshake
 +  task automatic register_result_sweep(logic [31:0] ctrl, bit by_write, bit by_pin);
 +    int unsigned transfer_at = 0;
 +    if (word_period == 0) measure_word_period(ctrl);
 +    for (int source = by_write ? 0 : 1; source <= (by_pin ? 1 : 0); source++)
-+      for (int offset = 0; offset <= word_period; offset++) begin
++      for (int offset = 0; offset < word_period; offset++) begin
 +        string source_name = "a CORE_RESET write";
 +        string when;
 +        int unsigned seen;
