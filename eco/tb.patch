@@ -10,7 +10,7 @@
    endtask
  
    // HRESETn for two cycles, with a write and a read in the first cycle after it
-@@ -1635,6 +1638,901 @@
+@@ -1635,6 +1638,908 @@
      run_case(ctrl);
    endtask
  
@@ -275,6 +275,8 @@
 +          expect_status(STATUS_ABORT, 32'h1F, "after START taken in the cycle before rst_core_n");
 +          clear_flags();
 +        end else begin
++          if (!by_pin && d <= REQUEST_CYCLES)
++            fail($sformatf("START %0d cycles after the data phase of a CORE_RESET write was taken, in that data phase or while the request is held", d));
 +          if (first[by_pin] < 0) first[by_pin] = d;
 +          expect_status(STATUS_RUN, 32'h1F, $sformatf("after START taken %0d cycles after %s", d, source));
 +          end_short_run($sformatf("that START took %0d cycles after %s", d, source));
@@ -650,6 +652,10 @@
 +      note($sformatf("START taken %0d cycles %s was released, %0d refused", slot_edge[taken] - slot_edge[first_start], when,
 +                     taken - first_start));
 +      if (slot_edge[first_start] != load_edge + at + 3) fail("START slot off its cycle");
++
++      // HRESETn has cleared the request by its release, so the core is seen out of reset as after a request's end
++      if (slot_edge[taken] - slot_edge[first_start] > start_first - REQUEST_CYCLES)
++        fail($sformatf("START taken %0d cycles %s was released, the request is not cleared", slot_edge[taken] - slot_edge[first_start], when));
 +      expect_status(STATUS_RUN, 32'h1F, when);
 +      ahb_expect(ADDR_CTRL, 32'h4);
 +      check_result_registers(1'b1, when);
@@ -901,7 +907,8 @@
 +    load_case(single);
 +    ready_mode = READY_ALWAYS;
 +    if (register_part("access")) register_run(PART_ACCESS);
-+    if (register_part("timing") || register_part("phases") || register_part("start_sweep") || register_part("result_register"))
++    if (register_part("timing") || register_part("phases") || register_part("start_sweep") || register_part("bus_reset") ||
++        register_part("result_register"))
 +      register_run(PART_TIMING);
 +    if (register_part("phases")) register_run(PART_PHASES);
 +    if (register_part("start_sweep")) register_run(PART_START_SWEEP);
