@@ -266,8 +266,9 @@ result-word handshake, the other resets, the constraints and the locked bench.
      - high
      - START is also refused while a CORE_RESET write is in its data phase and
        while the request is held. An ordering row states it.
-     - core_reset run: START pipelined directly behind a CORE_RESET write,
-       idle and after a report
+     - core_reset run of release 1.2's testbench: START pipelined directly
+       behind a CORE_RESET write, idle (``register_start_offsets``) and after a
+       report (``register_phases``)
    * - DR15
      - The request register (HCLK) clears ``u_rst_core`` (``clk_core``). With
        no clock groups the path is timed on the nearest HCLK and ``clk_core``
@@ -290,8 +291,10 @@ result-word handshake, the other resets, the constraints and the locked bench.
        clears them synchronously, so every request lasts at least one HCLK
        period.
      - the patch's request register (``eco/rtl.patch``); core_reset run:
-       ``HRESETn`` in each HCLK cycle of a request; four-state reset
-       simulation of the ECO netlist
+       ``HRESETn`` in each HCLK cycle of a request
+       (``register_with_bus_reset``); four-state reset simulation of the ECO
+       netlist (R23). A clear pulse shorter than one HCLK period cannot show
+       in a simulation without delays
    * - DR17
      - A core reset in the HCLK cycle after a result word's synchronized
        request rises. The word and its index read 0 at once while RUN falls
@@ -302,6 +305,7 @@ result-word handshake, the other resets, the constraints and the locked bench.
        reset, for both reset sources.
      - core_reset run: CORE_RESET and ``rst_core_n`` in each HCLK cycle of a
        result-word handshake, with the result registers read back
+       (``register_result_sweep``), which fails on release 1.1's RTL (R25)
    * - DR18
      - The bench already has twelve runs, the sign-off command's maximum. The
        bench's cycle stamp restarts only on the ``rst_core_n`` port while the
@@ -312,4 +316,5 @@ result-word handshake, the other resets, the constraints and the locked bench.
        raised in the ECO's design file. New checks take their own stamp origin
        at each CORE_RESET release, and only the phase cases restart a run in
        full.
-     - ECO design and bench checks in CI; the bench time in the recorded run
+     - ECO design and bench checks in CI; the bench time in R23 and R25,
+       which is over 40 s on this machine
