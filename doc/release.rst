@@ -2,6 +2,120 @@
 Gorgona-IFD release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 adds the write-only register CORE_RESET at 0x01C, through which
+software stops a run by resetting the core domain exactly as a lone
+``rst_core_n`` of the minimum length does. It is an ECO on release 1.1's routed
+layout: the RTL, testbench, flow scripts and main sign-off configuration of
+release 1.1 are unchanged, so make still rebuilds release 1.1, and release 1.2
+is that layout with 22 cells added and 59 nets rerouted. The recorded run R23
+gave SIGNOFF PASS for both releases. The release run R24 gave the ECO
+configuration's verdict on commit 61cd58a (``runs/r24_release_1_2.rst``).
+
+Changes
+~~~~~~~
+
+- CORE_RESET (0x01C, write-only, reads 0): any 32-bit write holds the core
+  domain in reset for 4 HCLK cycles (80 ns). A write while a request is held
+  restarts the count. The request joins ``rst_core_n`` ahead of both core reset
+  synchronizers, and ``scan_mode`` forces it off. The request and its count
+  have no asynchronous clear, so ``HRESETn`` clears them through
+  ``hclk_active`` and every request lasts at least one HCLK period.
+- START is refused with ERROR while a CORE_RESET write is in its data phase,
+  while the request is held and while CORE_RESET in STATUS is 1.
+- A result word is stored only while the HCLK side does not see the core in
+  reset, for both reset sources.
+- ID stays 0x49464401. Ports, pins, outline, clocks, modes, macros and every
+  other register are release 1.1's, and the LEF abstract is identical.
+
+Fixed defect of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 a lone ``rst_core_n`` asserted in the HCLK cycle after a result
+word's synchronized request rises stores 0 into RESULT 0, because the core's
+word and index read 0 at once while RUN falls only at the next HCLK edge. The
+specification says that the result registers keep their words. Release 1.2
+stores a word only while the core is not seen in reset. The testbench of
+release 1.2 shows the defect on release 1.1's RTL (R25).
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``eco/rtl.patch`` and ``eco/tb.patch`` are applied to copies of ``rtl/`` and
+``tb/`` under ``build/eco/src``. The patched RTL is synthesized with the
+unchanged script, and ``make eco-cones`` lists the registers that it adds or
+changes against release 1.1's netlist. The ECO stages (``eco/eco_place.tcl``
+and ``eco/eco_route.tcl``) take release 1.1's final layout, which
+``make eco-start`` keeps aside, add the decode, the request register and its
+count, the START refusal and store terms and the reset gates beside what they
+connect to, and route only the touched nets. ``make eco`` builds the layout and
+the hand-off views into ``build/eco``, and ``make signoff`` signs off both
+releases.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1 (R23)
+     - Release 1.2 (R23)
+   * - cells added, moved
+     - at most 100, 0
+     -
+     - 22, 0
+   * - setup slack, func, slow corner
+     - at least +0.30 ns
+     - +0.794 ns
+     - +0.796 ns
+   * - hold slack, every mode and corner
+     - 0 ns
+     - +0.070 ns
+     - +0.069 ns
+   * - power, workload at typical
+     - at most 39.0 mW
+     - 38.65 mW
+     - 38.66 mW
+   * - snapshot, solve, read-modify-write
+     - at most 39,902, 8,383, 4 cycles
+     - 39,902, 8,383, 4
+     - 39,902, 8,383, 4
+   * - standard cells after synthesis
+     - at most 38,238
+     - 36,682
+     - 37,337
+   * - coverage, lines and branches
+     - 90%
+     - 99.7%, 98.2%
+     - 99.7%, 98.2%
+   * - mutants caught, all modules and control
+     - 26 of 30, 14 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - scan chain 7
+     -
+     - 1,551 registers
+     - 1,554 registers
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The twelve testbench runs took 47.9 s of CPU time in R23 against the 40 s
+  asked for them. The new test adds about 10 s to the core reset run. It is
+  listed in ``signoff/pending``.
+- For ``rst_core_n`` asserted just before a store edge, the store condition
+  relies on the HCLK side's copy of the reset arriving before the core's
+  cleared word and index. Asynchronous assertion is not timed, so that race is
+  not checked.
+- A second CORE_RESET write after the request has fallen starts a new request,
+  and the core may leave reset for a few core cycles between the two.
+- Release 1.1's limitations stand.
+
+
 Release 1.1
 ===========
 
