@@ -713,12 +713,13 @@ ECO_ENV = RESULTS_DIR=$(ECO_FLOW) FUNC_SDC=$(ECO_SDC_PREFIX)_func.sdc SHIFT_SDC=
 $(ECO_STAMPS)/%.sum: FORCE
 	@flow/stamp.sh $@ "$(STAMP_SETTINGS_$*)" $(STAMP_FILES_$*)
 
-STAMP_FILES_eco_start = $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v
+# the start's parasitics come from the final report, which extracts them
+STAMP_FILES_eco_start = $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.spef
 eco-start: $(ECO_START)/9_final.odb
 $(ECO_START)/9_final.odb: $(ECO_STAMPS)/eco_start.sum
 	@mkdir -p $(ECO_START)
 	cp $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.spef $(ECO_START)/
-$(ECO_STAMPS)/eco_start.sum: $(FLOW_DIR)/9_final.odb
+$(ECO_STAMPS)/eco_start.sum: $(FLOW_DIR)/9_final.odb $(REPORTS)/9_final.summary
 
 # the ECO: new cells placed beside what they connect to with every start cell held, then routed
 ECO_SCRIPTS = $(FLOW_SCRIPTS) $(SCENE_SCRIPTS) $(SDC_FILES) $(ECO_SDC_PREFIX)_func.sdc $(ECO_SDC_PREFIX)_shift.sdc
