@@ -255,3 +255,36 @@ area after scan and repair.
      - 45,933 placed
      - 870,086
      - `release 1.1 <r21_release_1_1.rst>`_
+   * - R22
+     - dedc065
+     - release 1.2 ECO on release 1.1's layout, 21 checks without the testbench, PASS
+     - +0.796
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 45,955 placed (22 added)
+     - 870,469
+     - `ECO of release 1.2 <r22_eco_layout.rst>`_
+   * - R23
+     - b45d19e
+     - GDS of both releases, recorded sign-off, PASS and PASS
+     - +0.794 / +0.796
+     - 0.000
+     - +0.070 / +0.069
+     - 0
+     - 0
+     - 45,933 / 45,955 placed
+     - 870,086 / 870,469
+     - `recorded sign-off of releases 1.1 and 1.2 <r23_signoff_1_2.rst>`_
+   * - R25
+     - 436acd8
+     - release 1.2 testbench, bench and mutant runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `testbench of release 1.2 <r25_eco_bench.rst>`_
