@@ -11,8 +11,9 @@ software stops a run by resetting the core domain exactly as a lone
 layout: the RTL, testbench, flow scripts and main sign-off configuration of
 release 1.1 are unchanged, so make still rebuilds release 1.1, and release 1.2
 is that layout with 22 cells added and 59 nets rerouted. The recorded run R23
-gave SIGNOFF PASS for both releases. The release run R24 gave the ECO
-configuration's verdict on commit 61cd58a (``runs/r24_release_1_2.rst``).
+gave SIGNOFF PASS for both releases. The release run R24 (``make eco-signoff
+ECO_SIGNOFF_ARGS=--release`` from a clean checkout) gave SIGNOFF PASS on 31
+checks with the recorded figures. Release 1.2 is commit 0f6e5c7.
 
 Changes
 ~~~~~~~

@@ -288,3 +288,14 @@ area after scan and repair.
      - 
      - 
      - `testbench of release 1.2 <r25_eco_bench.rst>`_
+   * - R24
+     - 0f6e5c7
+     - GDS, release run 1.2, PASS
+     - +0.796
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 45,955 placed (22 added)
+     - 870,469
+     - `release 1.2 <r24_release_1_2.rst>`_

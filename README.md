@@ -31,8 +31,10 @@ SIGNOFF PASS, and the release run R21 on commit 543f8dc gave SIGNOFF PASS with
 nothing open and the same figures. Release 1.2's come from the recorded run R23
 (`make signoff SIGNOFF_ARGS=--record` on commit b45d19e, from a clean
 checkout), which gave SIGNOFF PASS for both releases and the same release 1.1
-figures as R20. The release run of release 1.2 is R24
-(`runs/r24_release_1_2.rst`).
+figures as R20. The release run R24 (`make eco-signoff
+ECO_SIGNOFF_ARGS=--release` on commit 0f6e5c7, from a clean checkout) gave
+SIGNOFF PASS on 31 checks with the recorded figures. Release 1.2 is commit
+0f6e5c7, and later commits add records and documents only.
 
 | Target (specification) | Limit | Release 1.0 (R14) | Release 1.1 (R20) | Release 1.2 (R23) |
 | --- | --- | --- | --- | --- |
@@ -157,7 +159,7 @@ the routed netlists).
 Open points and known weaknesses:
 
 - Release 1.2's twelve testbench runs take more than the 40 s asked for them
-  (47.9 s in R23), because the CORE_RESET cases add about 10 s to the core
+  (47.9 s in R23, 55 s in R24 beside CI), because the CORE_RESET cases add about 10 s to the core
   reset run. It is listed in `signoff/pending`.
 - For `rst_core_n` asserted just before a store edge, release 1.2's store
   condition relies on the HCLK side's copy of the reset arriving before the
