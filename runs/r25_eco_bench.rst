@@ -1,4 +1,4 @@
-R22: testbench of release 1.2, the CORE_RESET test
+R25: testbench of release 1.2, the CORE_RESET test
 ==================================================
 
 Release 1.2 adds the write-only register CORE_RESET at 0x01C. Its test is a
