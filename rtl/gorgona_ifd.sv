@@ -34,14 +34,19 @@ module gorgona_ifd #(
   localparam int RESULT_WORDS = 45;
 
   // reset synchronizers
+  // a CORE_RESET request joins the port ahead of both core synchronizers, and scan mode leaves the tester alone on the port
+  logic core_reset_req;
+  logic rst_core_any_n;
   logic rst_core_sync_n;
   logic rst_sample_sync_n;
   logic core_seen_n;
   logic hclk_seen_n;
 
+  assign rst_core_any_n = rst_core_n & ~(core_reset_req & ~scan_mode);
+
   ifd_reset_sync u_rst_core (
     .clk       (clk_core),
-    .rst_n_in  (rst_core_n),
+    .rst_n_in  (rst_core_any_n),
     .scan_mode (scan_mode),
     .rst_n_out (rst_core_sync_n)
   );
@@ -55,7 +60,7 @@ module gorgona_ifd #(
 
   ifd_reset_sync u_rst_core_hclk (
     .clk       (HCLK),
-    .rst_n_in  (rst_core_n),
+    .rst_n_in  (rst_core_any_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_seen_n)
   );
@@ -256,7 +261,9 @@ module gorgona_ifd #(
     .HRESP         (HRESP),
     .HRDATA        (HRDATA),
     .irq           (irq),
+    .bus_active    (hclk_active),
     .core_in_reset (~core_seen_n),
+    .core_reset_req (core_reset_req),
     .start_req     (start_req),
     .start_ack     (start_ack_hclk),
     .hold_gain     (hold_gain),
