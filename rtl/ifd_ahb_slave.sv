@@ -4,6 +4,7 @@ module ifd_ahb_slave #(
   input  logic                   HCLK,
   input  logic                   HRESETn,
   input  logic                   scan_en,
+  input  logic                   scan_mode,
   input  logic                   HSEL,
   input  logic [11:0]            HADDR,
   input  logic [1:0]             HTRANS,
@@ -16,7 +17,7 @@ module ifd_ahb_slave #(
   output logic [31:0]            HRDATA,
   output logic                   irq,
   input  logic                   bus_active,
-  input  logic                   core_in_reset,
+  input  logic                   core_reset_view,
   output logic                   core_reset_req,
   output logic                   start_req,
   input  logic                   start_ack,
@@ -55,11 +56,24 @@ module ifd_ahb_slave #(
   logic [9:0] data_addr;
 
   logic       core_reset_write;
+  logic       core_reset_seen;
+  logic       core_in_reset;
   logic       run;
   logic       done;
   logic       abort;
   logic       irq_en;
   logic       rpt_en;
+
+  // core_reset_view is u_rst_core_hclk's output, which rst_core_n asserts at any time. The slave sees an assertion only
+  // through an HCLK register: core_reset_seen, which samples the view, or the CORE_RESET request itself, which is an
+  // HCLK register already and reaches the core only outside scan mode. The release comes from the synchronizer on an
+  // HCLK edge and ends core_in_reset at once. So every register of the slave takes the same decision at each edge
+  // (Gorgona-IFD specification, Reset-domain crossings).
+  always_ff @(posedge HCLK) begin
+    core_reset_seen <= core_reset_view;
+  end
+
+  assign core_in_reset = (core_reset_req & ~scan_mode) | (core_reset_view & core_reset_seen);
 
   assign transfer = HSEL & HTRANS[1] & HREADY;
   assign bad_access = (HSIZE != 3'b010) | (HADDR[1:0] != 2'b00);
@@ -236,7 +250,7 @@ module ifd_ahb_slave #(
   logic             last_stored;
   logic [WORDS-1:0] word_enable;
 
-  // the core's word and index read 0 as soon as it is reset, while the synchronized request lasts two more edges
+  // no word is stored once the core is seen in reset, while the synchronized request lasts two more edges
   assign store = res_req & ~res_ack & run & ~reporting & ~core_in_reset;
   assign last_stored = store & (res_index == LAST_WORD);
 

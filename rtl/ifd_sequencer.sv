@@ -122,8 +122,6 @@ module ifd_sequencer
       peak_next   <= 1'b0;
       vector_next <= 1'b0;
       res_req     <= 1'b0;
-      res_index   <= '0;
-      res_data    <= '0;
     end else begin
       lag_start   <= 1'b0;
       cov_start   <= 1'b0;
@@ -212,15 +210,13 @@ module ifd_sequencer
           end
           SOLVE: begin
             if (eigen_done && peak_done && !solve_start) begin
-              res_index <= '0;
-              state     <= SEND;
+              state <= SEND;
             end
           end
           SEND: begin
             if (!res_ack && !peak_next && !vector_next) begin
-              res_data <= word;
-              res_req  <= 1'b1;
-              state    <= WAIT_ACK;
+              res_req <= 1'b1;
+              state   <= WAIT_ACK;
             end
           end
           WAIT_ACK: begin
@@ -231,14 +227,35 @@ module ifd_sequencer
               if (res_index == 6'd44) begin
                 state <= IDLE;
               end else begin
-                res_index <= res_index + 6'd1;
-                state     <= SEND;
+                state <= SEND;
               end
             end
           end
           default: state <= IDLE;
         endcase
       end
+    end
+  end
+
+  // the result word and its index are data for the bus side: loaded when a word is requested and held through its
+  // handshake, with no reset, so that a core reset cannot change them while the slave may still store them
+  // (Gorgona-IFD specification, Reset-domain crossings); only res_req keeps the core reset
+  logic res_first;
+  logic res_load;
+  logic res_advance;
+
+  assign res_first = !abort && state == SOLVE && eigen_done && peak_done && !solve_start;
+  assign res_load = !abort && state == SEND && !res_ack && !peak_next && !vector_next;
+  assign res_advance = !abort && state == WAIT_ACK && res_ack && res_index != 6'd44;
+
+  always_ff @(posedge clk_core) begin
+    if (res_first) begin
+      res_index <= '0;
+    end else if (res_advance) begin
+      res_index <= res_index + 6'd1;
+    end
+    if (res_load) begin
+      res_data <= word;
     end
   end
 
