@@ -196,8 +196,7 @@ LIB_FILES_typ = $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MACROS:%=$(KIT
 LIB_FILES_fast = $(FAST_LIB_FILES)
 COMMON_SDC = constraints/$(DESIGN_TOP)_common.sdc
 LIMITS = signoff/$(DESIGN_TOP).limits.toml
-# each mode's constraints, which the ECO's own replace
-MODE_SDC_PREFIX ?= constraints/$(DESIGN_TOP)
+MODE_SDC_PREFIX = constraints/$(DESIGN_TOP)
 
 HANDOFF_GDS = $(HANDOFF)/$(DESIGN_TOP).gds
 HANDOFF_LEF = $(HANDOFF)/$(DESIGN_TOP).lef
@@ -517,8 +516,6 @@ signoff: final gds handoff
 	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(FLOW_DIR)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory figures TREE_DEF=$(FLOW_DIR)/9_final.def || status=1; \
 	python3 scripts/check_withdrawn.py $(NETLIST) $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v || status=1; \
-	echo "signoff: release 1.1, command and own checks done, status $$status"; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo "signoff: command and own checks done, status $$status"; \
 	exit $$status
 
@@ -527,7 +524,7 @@ early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check equiv early eco-bench eco-cones eco-cones-fault
+CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check equiv early
 # the mutant proofs need only the RTL, so they run beside the other stages, and their log is shown at the end
 CI_BACKGROUND = mutant-equiv
 ci:
@@ -657,131 +654,3 @@ budget-faults: $(DUTY_WORK)/duty.tsv
 	  python3 scripts/power_budget.py --netlist $(BUDGET_NETLIST) --liberty $(LIB_FILES_typ) --power $(BUDGET_POWER) \
 	  --duty $(DUTY_WORK)/duty.tsv --total-mw 48.6 --units $(BUDGET_WORK)/faults/units.rst \
 	  --groups $(BUDGET_WORK)/faults/groups.rst --groups-tsv $(BUDGET_WORK)/faults/groups.tsv --families $(BUDGET_WORK)/faults/families.rst
-
-# release 1.2: the CORE_RESET register as an ECO on release 1.1's routed layout
-# rtl/ and tb/ stay release 1.1's, and eco/ patches copies of them
-ECO = $(BUILD)/eco
-ECO_SOURCES = $(ECO)/src
-ECO_RTL_FILES = $(RTL_FILES:%=$(ECO_SOURCES)/%)
-ECO_SYNTH_DIR = $(ECO)/synth
-ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/tb.applied
-$(ECO_SOURCES)/rtl.applied: eco/rtl.patch $(RTL_FILES)
-	@rm -rf $(ECO_SOURCES)/rtl && mkdir -p $(ECO_SOURCES)
-	cp -r rtl $(ECO_SOURCES)/
-	patch -s -d $(ECO_SOURCES) -p1 < eco/rtl.patch
-	sha256sum eco/rtl.patch $(RTL_FILES) > $@
-$(ECO_SOURCES)/tb.applied: eco/tb.patch tb/$(DESIGN_TOP)_tb.sv
-	@rm -rf $(ECO_SOURCES)/tb && mkdir -p $(ECO_SOURCES)
-	cp -r tb $(ECO_SOURCES)/
-	patch -s -d $(ECO_SOURCES) -p1 < eco/tb.patch
-	sha256sum eco/tb.patch tb/$(DESIGN_TOP)_tb.sv > $@
-
-# the patched RTL through the unchanged synthesis script
-eco-synth: $(ECO_SOURCES)/rtl.applied
-	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) STAMPS=$(ECO)/stamps
-
-# registers that the patch adds or changes, each with its fan-in cone, against the expected list
-ECO_CONES = $(ECO)/cones
-ECO_CONES_RUN = python3 scripts/eco_cones.py --liberty $(SLOW_LIB_FILES) --expect eco/registers.txt
-.PHONY: eco-cones eco-cones-fault
-eco-cones: synth eco-synth
-	@mkdir -p $(ECO_CONES)
-	$(ECO_CONES_RUN) --old $(NETLIST) --new $(ECO_NETLIST) --report $(ECO_CONES)/cones.rpt
-
-# the routed netlists of release 1.1 and of the ECO, which must change the same registers
-.PHONY: eco-cones-routed
-eco-cones-routed:
-	@mkdir -p $(ECO_CONES)
-	$(ECO_CONES_RUN) --old $(FLOW_DIR)/9_final.v --new $(ECO_FLOW)/9_final.v --report $(ECO_CONES)/routed.rpt
-
-# the same comparison with the two inputs of one gate swapped in the accumulator's read-load cone
-eco-cones-fault: synth eco-synth tests/own/eco_cones_fault.sed
-	@mkdir -p $(ECO_CONES)
-	sed -f tests/own/eco_cones_fault.sed $(ECO_NETLIST) > $(ECO_CONES)/fault.v
-	! cmp -s $(ECO_CONES)/fault.v $(ECO_NETLIST) || { echo "eco-cones-fault: the sed script changed nothing"; exit 1; }
-	scripts/expect_failure.sh "unexpected changed register u_core\.u_accumulator\.rdata_load \(data\)" \
-	  $(ECO_CONES_RUN) --old $(NETLIST) --new $(ECO_CONES)/fault.v --report $(ECO_CONES)/fault.rpt
-# release 1.1's final layout, kept aside as the ECO's frozen start
-ECO_START = $(ECO)/start
-ECO_FLOW = $(ECO)/flow
-ECO_STAMPS = $(ECO)/stamps
-ECO_SDC_PREFIX = constraints/$(DESIGN_TOP)_eco
-ECO_ENV = RESULTS_DIR=$(ECO_FLOW) FUNC_SDC=$(ECO_SDC_PREFIX)_func.sdc SHIFT_SDC=$(ECO_SDC_PREFIX)_shift.sdc
-.PHONY: eco-start eco-place eco-route
-$(ECO_STAMPS)/%.sum: FORCE
-	@flow/stamp.sh $@ "$(STAMP_SETTINGS_$*)" $(STAMP_FILES_$*)
-
-# the start's parasitics come from the final report, which extracts them
-STAMP_FILES_eco_start = $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.spef
-eco-start: $(ECO_START)/9_final.odb
-$(ECO_START)/9_final.odb: $(ECO_STAMPS)/eco_start.sum
-	@mkdir -p $(ECO_START)
-	cp $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.spef $(ECO_START)/
-$(ECO_STAMPS)/eco_start.sum: $(FLOW_DIR)/9_final.odb $(REPORTS)/9_final.summary
-
-# the ECO: new cells placed beside what they connect to with every start cell held, then routed
-ECO_SCRIPTS = $(FLOW_SCRIPTS) $(SCENE_SCRIPTS) $(SDC_FILES) $(ECO_SDC_PREFIX)_func.sdc $(ECO_SDC_PREFIX)_shift.sdc
-STAMP_FILES_eco_place = eco/eco_place.tcl $(ECO_SCRIPTS) $(ECO_START)/9_final.odb
-$(ECO_STAMPS)/eco_place.sum: $(ECO_START)/9_final.odb
-eco-place: $(ECO_FLOW)/10_eco_place.odb
-$(ECO_FLOW)/10_eco_place.odb: $(ECO_STAMPS)/eco_place.sum
-	@mkdir -p $(ECO_FLOW)
-	FLOW_INPUT_DB=$(ECO_START)/9_final.odb RESULTS_DIR=$(ECO_FLOW) ECO_FUNC_SDC=$(ECO_SDC_PREFIX)_func.sdc \
-	  ECO_SHIFT_SDC=$(ECO_SDC_PREFIX)_shift.sdc $(PNR_RUN) -log $(ECO_FLOW)/eco_place.log eco/eco_place.tcl > /dev/null 2>&1 || { tail -20 $(ECO_FLOW)/eco_place.log; exit 1; }
-	flow/check_log.sh $(ECO_FLOW)/eco_place.log
-	@grep -E '^(eco:|cells added|slack)' $(ECO_FLOW)/eco_place.log
-
-STAMP_FILES_eco_route = eco/eco_route.tcl $(ECO_SCRIPTS) $(ECO_FLOW)/10_eco_place.odb
-$(ECO_STAMPS)/eco_route.sum: $(ECO_FLOW)/10_eco_place.odb
-eco-route: $(ECO_FLOW)/9_final.odb
-$(ECO_FLOW)/9_final.odb: $(ECO_STAMPS)/eco_route.sum
-	FLOW_INPUT_DB=$(ECO_FLOW)/10_eco_place.odb $(ECO_ENV) \
-	  $(PNR_RUN) -log $(ECO_FLOW)/eco_route.log eco/eco_route.tcl > /dev/null 2>&1 || { tail -20 $(ECO_FLOW)/eco_route.log; exit 1; }
-	flow/check_log.sh $(ECO_FLOW)/eco_route.log
-	@grep -E '^(eco:|slack)' $(ECO_FLOW)/eco_route.log
-
-# extracted timing, layout stream and hand-off views of release 1.2, by the rules of release 1.1 on the ECO's folders
-ECO_HANDOFF = $(ECO)/handoff
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) MODE_SDC_PREFIX=$(ECO_SDC_PREFIX) \
-	FUNC_SDC=$(ECO_SDC_PREFIX)_func.sdc SHIFT_SDC=$(ECO_SDC_PREFIX)_shift.sdc -o $(ECO_FLOW)/9_final.odb
-.PHONY: eco eco-final eco-gds eco-handoff eco-abstract
-eco-final: $(ECO_FLOW)/9_final.odb
-	$(ECO_MAKE) $(ECO_FLOW)/reports/9_final.summary
-eco-gds: $(ECO_FLOW)/9_final.odb
-	$(ECO_MAKE) gds
-eco-handoff: $(ECO_FLOW)/9_final.odb
-	$(ECO_MAKE) handoff
-
-# pins, pin order and outline are kept, so the abstract must be release 1.1's exactly
-eco-abstract: eco-handoff handoff-lef
-	cmp $(HANDOFF_LEF) $(ECO_HANDOFF)/$(DESIGN_TOP).lef && echo "eco-abstract: the LEF abstract of release 1.2 is release 1.1's"
-
-eco: eco-final eco-gds eco-handoff eco-abstract
-
-# pictures of release 1.2 for the documents, the ECO's cells filled red on the whole die and on the corner that holds them
-eco-picture: eco-gds eco/eco_picture.py
-	klayout -zz -r eco/eco_picture.py -rd lef=$(SC_LEF) -rd design=$(ECO_FLOW)/9_final.def -rd gds=$(ECO_FLOW)/$(DESIGN_TOP).gds \
-	  -rd whole=doc/images/eco_die.png -rd zoom=doc/images/eco_cells.png
-
-# sign-off of release 1.2, and the own checks on its final netlist and layout
-# the placement figures stay those of release 1.1's placed layout, which the ECO keeps with fill aside, and the clock
-# figures come from the ECO's final layout
-ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-.PHONY: eco-signoff eco-bench
-eco-signoff: eco eco-sources eco-synth
-	@status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(ECO_FLOW)/9_final.v CHECKS=$(ECO)/checks || status=1; \
-	$(MAKE) --no-print-directory figures TREE_DEF=$(ECO_FLOW)/9_final.def CHECKS=$(ECO)/checks || status=1; \
-	python3 scripts/check_withdrawn.py $(ECO_NETLIST) $(ECO_FLOW)/9_final.def $(ECO_FLOW)/9_final.v || status=1; \
-	$(MAKE) --no-print-directory eco-cones-routed || status=1; \
-	echo "eco-signoff: release 1.2, command and own checks done, status $$status"; \
-	exit $$status
-
-# the ECO configuration's checks that need only the sources
-ECO_BENCH_CHECKS ?= lock,design,bench
-eco-bench: eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ECO_BENCH_CHECKS) --out $(BUILD)/signoff/eco_bench

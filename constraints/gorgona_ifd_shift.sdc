@@ -12,6 +12,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 # scan_en stays high for the whole shift
 set_case_analysis 1 [get_ports scan_en]
+# scan_mode also keeps the CORE_RESET request away from the core's reset synchronizers, so the request's path into
+# u_rst_core, which functional mode bounds to one core period, does not exist in shift
 
 source constraints/gorgona_ifd_common.sdc
 

@@ -1,1 +1,0 @@
-source constraints/gorgona_ifd_shift.sdc
