@@ -12,6 +12,17 @@ git archive --format=tar "$commit" rtl > "$work/release.tar" 2> "$work/git.log" 
   || { cat "$work/git.log"; echo "release_equiv: git cannot give rtl/ of release commit $commit"; exit 5; }
 tar -x -f "$work/release.tar" -C "$work/sources"
 [ -f "$work/sources/rtl/ifd_pkg.sv" ] || { echo "release_equiv: commit $commit holds no rtl/ifd_pkg.sv"; exit 5; }
+
+# patches on the release sources: a path in the release commit (commit:path) or a file of the project
+for entry in ${RELEASE_PATCHES:-}; do
+  case $entry in
+    *:*) git show "$entry" > "$work/patch.diff" 2> "$work/git.log" \
+           || { cat "$work/git.log"; echo "release_equiv: git cannot give $entry"; exit 5; } ;;
+    *) cp "$entry" "$work/patch.diff" || { echo "release_equiv: no patch $entry"; exit 5; } ;;
+  esac
+  patch -s -d "$work/sources" -p1 < "$work/patch.diff" || { echo "release_equiv: $entry does not apply"; exit 5; }
+  echo "release_equiv: release sources patched with $entry"
+done
 [ -f "$rtl/ifd_pkg.sv" ] || { echo "release_equiv: $rtl holds no ifd_pkg.sv"; exit 5; }
 
 sources() {
