@@ -39,7 +39,7 @@ export RESULTS_DIR = $(FLOW_DIR)
 export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: all kit synth floorplan grid scan place detail check power-sources equiv equiv-release equiv-release-faults clean-flow versions FORCE \
+.PHONY: all kit synth floorplan grid scan place detail check power-sources equiv equiv-release equiv-release-differences equiv-release-faults clean-flow versions FORCE \
 	model-test bench mutant-equiv assert-faults restart-probe peak-probe early ci picture routed-picture drc-extra cts groute route resize final gds signoff
 all: detail
 
@@ -354,28 +354,44 @@ export EQUIV_DIR = $(BUILD)/equiv
 equiv: $(FLOW_DIR)/5_detail.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/5_detail.v
 
-# the RTL against release 1.0's RTL in the functional mode, register by register
-RELEASE_COMMIT = 503945a
+# the RTL against release 1.2's RTL (release 1.1's commit with the CORE_RESET patch) in the functional mode, register by
+# register, with release 1.3's listed differences applied to release 1.2: the unreset result word and index, and the
+# slave's registered view of the core reset. The differences themselves rest on the testbench's reset sweeps.
+RELEASE_COMMIT = 0f6e5c7
+RELEASE_PATCHES = $(RELEASE_COMMIT):eco/rtl.patch tests/own/release_1_3_differences.patch
 RELEASE_RTL ?= rtl
-export RELEASE_COMMIT
+export RELEASE_COMMIT RELEASE_PATCHES
 export RELEASE_EQUIV_DIR = $(BUILD)/release_equiv
 equiv-release: $(KIT)/manifest.txt
 	$(RELEASE_EQUIV_RUN) $(RELEASE_RTL)
 
+# the same proof against release 1.2 without the listed differences must fail, and only on registers that the
+# differences feed: the slave's decisions, which read the core reset view, and the result word and index
+RELEASE_DIFFERENCES_DIR = $(BUILD)/release_differences
+equiv-release-differences: $(KIT)/manifest.txt
+	RELEASE_PATCHES=$(RELEASE_COMMIT):eco/rtl.patch RELEASE_EQUIV_DIR=$(RELEASE_DIFFERENCES_DIR) \
+	  scripts/expect_failure.sh "against $(RELEASE_COMMIT), exit 1$$" $(RELEASE_EQUIV_RUN) $(RELEASE_RTL)
+	python3 scripts/release_points.py --report $(RELEASE_DIFFERENCES_DIR)/pairs/report.json --expect tests/own/release_1_3_points.txt
+	sed '/^unpaired/d' tests/own/release_1_3_points.txt > $(RELEASE_DIFFERENCES_DIR)/points_fault.txt
+	scripts/expect_failure.sh "release_points: FAIL, registers without partner" \
+	  python3 scripts/release_points.py --report $(RELEASE_DIFFERENCES_DIR)/pairs/report.json --expect $(RELEASE_DIFFERENCES_DIR)/points_fault.txt
+
 # the release proof on hand-gated copies of release 1.0's RTL: the right gates pass, a missing enable term fails
 # as a difference, and one that only the end of a run shows fails with the differing register named
-# The patches apply to the release's own rtl/, so they stay valid while the gating lands in rtl/.
+# The patches apply to release 1.0's own rtl/, which the proof takes as its reference.
+RELEASE_1_0 = 503945a
 RELEASE_FAULTS = $(BUILD)/release_faults
+RELEASE_FAULTS_ENV = RELEASE_COMMIT=$(RELEASE_1_0) RELEASE_PATCHES=
 equiv-release-faults: $(KIT)/manifest.txt
 	@rm -rf $(RELEASE_FAULTS)
 	for copy in right wrong deep; do \
-	  mkdir -p $(RELEASE_FAULTS)/$$copy && git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_FAULTS)/$$copy && \
+	  mkdir -p $(RELEASE_FAULTS)/$$copy && git archive $(RELEASE_1_0) rtl | tar -x -C $(RELEASE_FAULTS)/$$copy && \
 	  patch -s -d $(RELEASE_FAULTS)/$$copy -p1 < tests/own/release_gate_$$copy.patch || exit 1; \
 	done
-	RELEASE_EQUIV_DIR=$(RELEASE_FAULTS)/right/proof $(RELEASE_EQUIV_RUN) $(RELEASE_FAULTS)/right/rtl
-	RELEASE_EQUIV_DIR=$(RELEASE_FAULTS)/wrong/proof scripts/expect_failure.sh "against $(RELEASE_COMMIT), exit 1$$" \
+	$(RELEASE_FAULTS_ENV) RELEASE_EQUIV_DIR=$(RELEASE_FAULTS)/right/proof $(RELEASE_EQUIV_RUN) $(RELEASE_FAULTS)/right/rtl
+	$(RELEASE_FAULTS_ENV) RELEASE_EQUIV_DIR=$(RELEASE_FAULTS)/wrong/proof scripts/expect_failure.sh "against $(RELEASE_1_0), exit 1$$" \
 	  $(RELEASE_EQUIV_RUN) $(RELEASE_FAULTS)/wrong/rtl
-	RELEASE_EQUIV_DIR=$(RELEASE_FAULTS)/deep/proof RELEASE_EQUIV_WALL=120 \
+	$(RELEASE_FAULTS_ENV) RELEASE_EQUIV_DIR=$(RELEASE_FAULTS)/deep/proof RELEASE_EQUIV_WALL=120 \
 	  scripts/expect_failure.sh "points that differ, with registers paired by name .*u_core.u_peak.candidate_value" \
 	  $(RELEASE_EQUIV_RUN) $(RELEASE_FAULTS)/deep/rtl
 
@@ -524,7 +540,7 @@ early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check equiv early
+CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check pin-table-placed equiv early
 # the mutant proofs need only the RTL, so they run beside the other stages, and their log is shown at the end
 CI_BACKGROUND = mutant-equiv
 ci:
@@ -606,6 +622,33 @@ own-faults: $(KIT)/manifest.txt
 	sed -e 's/^  clk_sample {6}$$/  clk_sample {7}/' -e 's/^  HCLK {7}$$/  HCLK {6}/' flow/settings.tcl > $(FAULTS)/swapped_chains.tcl
 	scripts/expect_failure.sh "scan_chains: FAIL, chain 6 is clocked by \['clk_sample'\], wants HCLK" \
 	  $(MAKE) --no-print-directory scan-chains SCAN_SETTINGS=$(FAULTS)/swapped_chains.tcl
+
+# pins and outline of the abstract against the table written from release 1.2's abstract, which release 1.3 keeps
+# the table is written once by pin-table-write from release 1.2's LEF (make eco-handoff at commit 0f6e5c7)
+PIN_TABLE = flow/pins_release_1_2.txt
+PIN_TABLE_RUN = python3 scripts/pin_table.py
+PLACED_ABSTRACT = $(CHECKS)/placed_abstract
+.PHONY: pin-table pin-table-placed pin-table-write
+pin-table: $(HANDOFF_LEF)
+	$(PIN_TABLE_RUN) check --lef $(HANDOFF_LEF) --table $(PIN_TABLE)
+
+# the abstract of the placed layout, for CI, and the check seen to fail on a copy with one pin moved by 2 um
+pin-table-placed: $(FLOW_DIR)/5_detail.odb flow/abstract.tcl flow/abstract.py
+	@mkdir -p $(PLACED_ABSTRACT)
+	FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb ABSTRACT_LEF=$(PLACED_ABSTRACT)/abstract.lef \
+	  $(PNR_RUN) -log $(PLACED_ABSTRACT)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(PLACED_ABSTRACT)/abstract.log; exit 1; }
+	flow/check_log.sh $(PLACED_ABSTRACT)/abstract.log
+	python3 flow/abstract.py --abstract $(PLACED_ABSTRACT)/abstract.lef --def $(FLOW_DIR)/5_detail.def --tech-lef $(TECH_LEF) \
+	  --interface doc/interface.rst --out $(PLACED_ABSTRACT)/$(DESIGN_TOP).lef
+	$(PIN_TABLE_RUN) check --lef $(PLACED_ABSTRACT)/$(DESIGN_TOP).lef --table $(PIN_TABLE)
+	awk '/^  PIN HSEL$$/ {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 2; $$4 = $$4 + 2; done = 1; $$0 = "      " $$0} {print}' \
+	  $(PLACED_ABSTRACT)/$(DESIGN_TOP).lef > $(PLACED_ABSTRACT)/moved.lef
+	! cmp -s $(PLACED_ABSTRACT)/moved.lef $(PLACED_ABSTRACT)/$(DESIGN_TOP).lef || { echo "pin-table-placed: the moved copy is unchanged"; exit 1; }
+	scripts/expect_failure.sh "pin_table: FAIL, pin HSEL moved" $(PIN_TABLE_RUN) check --lef $(PLACED_ABSTRACT)/moved.lef --table $(PIN_TABLE)
+
+pin-table-write:
+	@test -n "$(PIN_TABLE_LEF)" || { echo "pin-table-write: set PIN_TABLE_LEF to release 1.2's LEF abstract"; exit 1; }
+	$(PIN_TABLE_RUN) write --lef $(PIN_TABLE_LEF) --table $(PIN_TABLE) --release "1.2 (commit 0f6e5c7)"
 
 # enable duty of each register group on the workload, counted by a probe bound into the routed netlist
 DUTY_WORK = $(BUILD)/duty

@@ -1,14 +1,25 @@
-# sample bus on the west edge, beside band A
-set band_a_low [expr {$middle_top + $macro_pin_halo}]
-set band_a_high [expr {$core_y1 - [dict get $row_depth upper] - $macro_pin_halo}]
-set sample_pins [get_ports $west_ports]
-set_io_pin_constraint -pin_names $sample_pins -region [format "left:%.2f-%.2f" $band_a_low $band_a_high]
-set_io_pin_constraint -group -order -pin_names $sample_pins
-
-# all else on the south edge, by interface
-foreach pattern $south_interfaces {
-  set ports [get_ports $pattern]
-  set_io_pin_constraint -pin_names $ports -region bottom:*
-  set_io_pin_constraint -group -pin_names $ports
+# signal pins where release 1.2 placed them, so that the chip keeps the same abstract
+# The table lists each pin's shape in the abstract's coordinates, whose origin is the die's lower left corner.
+set die_origin [lrange [ord::get_die_area] 0 1]
+set pin_table [open flow/pins_release_1_2.txt]
+set placed 0
+foreach line [split [read $pin_table] "\n"] {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    pin { set pin_name [lindex $words 1] }
+    shape {
+      if {$pin_name in {VDD VSS}} {
+        continue
+      }
+      lassign [lrange $words 1 end] layer x1 y1 x2 y2
+      set x [expr {($x1 + $x2) / 2.0 + [lindex $die_origin 0]}]
+      set y [expr {($y1 + $y2) / 2.0 + [lindex $die_origin 1]}]
+      place_pin -pin_name $pin_name -layer $layer -location [list $x $y] -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -placed_status
+      incr placed
+    }
+  }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
+close $pin_table
+if {$placed != [llength [get_ports *]]} {
+  error "pins: $placed pins placed from the table, the netlist has [llength [get_ports *]] ports"
+}
