@@ -14,11 +14,13 @@ The block is one flat level, ``gorgona_ifd``, in IHP SG13G2. It holds eight SRAM
 macros and about 30,000 standard cells. There is one detector per ASIC. Ports and
 registers are given in the interface specification (Gorgona-IFD interface).
 
-This specification covers releases 1.1 and 1.2. Release 1.2 adds the CORE_RESET
+This specification covers releases 1.1 to 1.3. Release 1.2 adds the CORE_RESET
 register, with which software resets the core domain, and stores a result word
-only while the core is not seen in reset (see `Run control`_ and `Resets`_). The ID
-register reads 0x49464401 in both releases, because the chip's own revision
-register tells them apart.
+only while the core is not seen in reset (see `Run control`_ and `Resets`_).
+Release 1.3 holds the result word and its index in the core without a reset, and
+the bus slave sees the assertion of a core reset only through an HCLK register
+(see `Reset-domain crossings`_). The ID register reads 0x49464401 in every
+release, because the chip's own revision register tells them apart.
 
 Clocks, resets and modes
 ------------------------
@@ -58,7 +60,10 @@ in their own domain. ``HRESETn`` is released on an HCLK edge by the system, as
 AHB-Lite requires, so it drives the HCLK registers directly and is timed as an
 HCLK input with recovery and removal checks. The HCLK domain holds a
 synchronized copy of ``rst_core_n``, asserted asynchronously, so that it sees the
-core in reset. The core sees the HCLK domain in reset through a register that
+core in reset. From release 1.3 the bus slave takes the assertion of that copy
+through one more HCLK register, so that all its registers act on it at the same
+edge (see `Reset-domain crossings`_).
+The core sees the HCLK domain in reset through a register that
 samples ``HRESETn`` on HCLK, followed by a two-stage synchronizer in the core
 domain. The register is there because the port's 9 ns input budget leaves no
 room for the one-period bound of a crossing.
@@ -375,13 +380,19 @@ A core reset aborts the run (see `Resets`_). In release 1.2 a write to the
 CORE_RESET register aborts a run exactly as ``rst_core_n`` does, because its
 request joins ``rst_core_n`` ahead of the core's reset synchronizers.
 
-A result word is stored only at an HCLK edge at which the HCLK domain does not
-see the core in reset, whichever reset holds the core. The condition is needed
-because the core's word and index read 0 as soon as the core is reset, while the
-synchronized request falls only two HCLK edges later and the run flag at the
-first of those edges. Without it, as in release 1.1, a lone ``rst_core_n`` in
-the HCLK cycle after a word's synchronized request rises stores 0 into RESULT 0
-at the next edge. This is a known defect of release 1.1, fixed in release 1.2.
+The core loads a word and its index when it requests the word, and holds both
+until it requests the next one. From release 1.3 they have no reset, so a core
+reset leaves them as they are while the HCLK domain can still store the word. A
+result word is stored only at an HCLK edge at which the HCLK domain does not see
+the core in reset, whichever reset holds the core. The condition keeps a word
+from being stored at the edge at which the reset clears the run flag and sets
+ABORT, so a run ends with DONE or with ABORT, never both. In release 1.2 the
+word and index read 0 as soon as the core was reset, and the same condition kept
+0 out of RESULT 0 only because the HCLK domain saw the reset before the cleared
+word reached it, an order of two reset paths that no timing check holds. Release
+1.1 lacks the condition, and a lone ``rst_core_n`` in the HCLK cycle after a
+word's synchronized request rises stores 0 into RESULT 0 at the next edge. This
+is a known defect of release 1.1.
 
 Sequencer
 ~~~~~~~~~
@@ -426,7 +437,8 @@ sample reset nothing is captured until the core is seen idle. When the sample
 side sees ``cap_enable`` rise it loads G and P from the core's run copy, which is
 stable while ``cap_enable`` is high. When it sees ``cap_enable`` low it drops
 ``smp_ready`` and discards a partial snapshot. The snapshot's code phase d_k
-travels with ``full`` and is held while ``full`` or ``busy`` is high.
+travels with ``full`` and is held while ``full`` or ``busy`` is high, except
+after a lone ``rst_sample_n`` (see `Reset-domain crossings`_).
 
 A core that is idle, aborting or outside a run takes any full buffer and releases
 it without reading. The core reads a buffer only while it holds ``busy``, so no
@@ -548,11 +560,17 @@ drops ``smp_ready`` and discards a partial snapshot. A full buffer waiting for
 the core is taken and released once the core leaves reset. When the HCLK domain
 sees the core in reset, it clears the run flag, sets ABORT and drops the start
 request, and it refuses START with an ERROR response while the core is seen in
-reset. A report already in progress continues, because its words are in the
-HCLK domain. The result registers keep their words, since only ``HRESETn``
-clears them (release 1.1 has the exception given in `Run control`_). The
-covariance and accumulator macros are not cleared, and the next run overwrites
-them with its first snapshot.
+reset. From release 1.3 the bus slave registers the assertion at the first HCLK
+edge after ``rst_core_n`` falls and acts on it from the second, so a START or a
+result word that completes at the first edge is still taken, and the run is
+aborted one edge later. The interface specification gives these outcomes by
+HCLK edge (Gorgona-IFD interface, Core reset timing). In release 1.2 and earlier
+the slave acted on the assertion at once. A report already in progress
+continues, because its words are in the HCLK domain. The result registers keep
+their words, since only ``HRESETn`` clears them, and a word stored at the first
+edge is the aborted run's word for its index (release 1.1 has the exception
+given in `Run control`_). The covariance and accumulator macros are not cleared,
+and the next run overwrites them with its first snapshot.
 
 In release 1.2 a write to the CORE_RESET register raises a request in the HCLK
 domain that holds the core in reset for the length given in the table. The
@@ -575,8 +593,265 @@ progress, so no results of that run reach the HCLK domain. The capture stage see
 ``cap_enable`` fall as for a core reset.
 
 The minimum lengths also cover a run request that crosses while the other side
-enters reset. The request is dropped at the first HCLK edge of the reset, and
-the core's synchronizer, held in reset, samples it low on release.
+enters reset. The bus slave drops the request at the second HCLK edge after
+``rst_core_n`` falls, about 40 ns after the fall at the latest (after a
+CORE_RESET write, at the first edge). The core's synchronizer is held in reset
+for at least those 40 ns and two more core cycles, so it samples the request low
+on release.
+
+Reset-domain crossings
+----------------------
+
+A register that one reset clears and that a register of another reset domain
+loads forms a reset-domain crossing. The source can be cleared at any point of
+the destination's clock cycle. The destination can then load the cleared value,
+or a mixture of old and new bits when the reset lands at its edge, and
+registers that decide on the same source can take different decisions at one
+edge. The sign-off command does not judge these paths, and a zero-delay
+simulation cannot show a split decision. The table lists every such path of the
+block, found by following each signal between units of different resets in the
+RTL, with the condition under which the destination loads and the reason why
+the source's reset cannot corrupt what is loaded and used. The reasons rest on
+reading the RTL. Edges of a core reset are numbered as in the interface
+specification (Gorgona-IFD interface, Core reset timing), where edge 1 is the
+first HCLK edge after ``rst_core_n`` falls. Three paths are open and are
+described below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source and its reset
+     - Destination and its reset
+     - Load
+     - Why the load is safe
+   * - ``res_data`` and ``res_index`` of the sequencer (``clk_core``), no reset
+       from release 1.3, the core reset before
+     - RESULT 0 to 44 of ``u_ahb`` (HCLK, ``HRESETn``), and through
+       ``res_index`` = 44 DONE and the report start
+     - word k at an HCLK edge with the synchronized ``res_req`` high,
+       ``res_ack`` low, RUN set, REPORTING clear, the core not seen in reset and
+       ``res_index`` = k
+     - Held data, fixed in release 1.3. Both are loaded with the request, at
+       least two HCLK edges before the store edge, and do not change until the
+       core has seen the acknowledge. A core reset leaves them as they are, so
+       a word stored at edge 1 is the aborted run's word for its index. Release
+       1.2 cleared both and kept 0 out of RESULT 0 only through the order of two
+       reset paths (DR17).
+   * - ``res_req`` (``clk_core``, core reset)
+     - ``u_sync_res_req`` (HCLK, ``HRESETn``), then ``res_ack`` and the store
+     - every HCLK edge
+     - A core reset drops the request at once and its synchronized copy two
+       HCLK edges later. A store needs the core not to be seen in reset, and
+       the slave sees it from edge 2, so at most the word whose store edge is
+       edge 1 is stored, and that word is held. After its reset the core asks
+       for no word before the next run's solve, long after ``res_ack`` has
+       followed the request low.
+   * - ``res_ack`` (HCLK, ``HRESETn``)
+     - ``u_sync_res_ack`` (``clk_core``, core reset), then ``res_req``,
+       ``res_index`` and the state of the sequencer
+     - in the states that wait for the acknowledge or for its end
+     - ``HRESETn`` also aborts the core through ``hclk_active`` within two
+       HCLK cycles, clears the result registers and holds the
+       slave's copy of the request in reset. An acknowledge lost or seen late
+       only moves the index of a run whose words are no longer stored. After a
+       core reset the copy restarts at 0, and the core waits for an
+       acknowledge only in a later run.
+   * - ``start_req`` (HCLK, ``HRESETn``, and dropped by the slave while it sees
+       the core in reset)
+     - ``u_sync_start_req`` (``clk_core``, core reset), then ``start_ack``,
+       ``cap_enable`` and the run copy
+     - in IDLE, on the synchronized request without an acknowledge
+     - ``HRESETn`` clears the request while the core can still see it for two
+       core edges and begin a run. The same reset aborts that run through
+       ``hclk_active`` within two HCLK cycles, long before a snapshot of 512
+       samples can be captured. After a core reset the slave
+       drops the request by edge 2, while the core's copy is still held in
+       reset (see `Resets`_).
+   * - ``start_ack`` (``clk_core``, core reset)
+     - ``u_sync_start_ack`` (HCLK, ``HRESETn``), then ``start_pending`` and
+       ``start_req``
+     - every HCLK edge
+     - The acknowledge only ends the request. When a core reset clears it
+       before the slave has seen it, the slave clears the request itself at
+       edge 2, so nothing stays pending. ``HRESETn`` clears both.
+   * - ``hold_gain``, ``hold_nlog``, ``hold_symp`` (HCLK, ``HRESETn``)
+     - ``run_gain``, ``run_nlog``, ``run_symp`` (``clk_core``, core reset)
+     - in IDLE, on the synchronized request without an acknowledge
+     - Loaded at START, at least one HCLK edge and two core edges before the
+       core copies them, and held until the next START, which is refused while
+       RUN is 1. ``HRESETn`` can clear them while the core still sees the
+       request, so the core can copy zeros, but the same reset then aborts the
+       run (``start_req`` above).
+   * - ``run_gain``, ``run_symp`` (``clk_core``, core reset)
+     - ``gain``, ``period_last`` of ``u_capture`` (``clk_sample``,
+       ``rst_sample_n``)
+     - when the sample side sees ``cap_enable`` rise
+     - The run copy changes only at the core edge that raises ``cap_enable``,
+       two sample edges before the load. A core reset clears it while the
+       sample side can still see ``cap_enable`` high and load G = 0 and P = 32.
+       The sample side then sees ``cap_enable`` fall, gives up any partial
+       snapshot, and loads afresh when the next run raises ``cap_enable``.
+       After a lone ``rst_sample_n`` its copy of ``cap_enable`` restarts at 0,
+       so it loads the unchanged run copy again.
+   * - ``snap_phase`` (``clk_sample``, ``rst_sample_n``)
+     - ``cov_offset`` of the sequencer (``clk_core``, core reset)
+     - in WAIT_FULL, on the synchronized ``full`` with ``busy`` low
+     - Loaded at the sample edge that raises ``full``, and held while ``full``
+       or ``busy`` is high. A core reset only restarts the core, which takes
+       the buffer when idle and releases it unread. Open for a lone
+       ``rst_sample_n`` (below).
+   * - ``full`` (``clk_sample``, ``rst_sample_n``)
+     - ``u_sync_full`` (``clk_core``, core reset), then ``busy`` and the
+       sequencer
+     - every core edge
+     - After a lone ``rst_sample_n`` the core sees ``full`` low two core edges
+       later. While the core holds ``busy`` that only lets it release a buffer
+       that it has finished. A buffer taken in those two edges is complete,
+       since its 512th sample is written at the edge that raises ``full``, but
+       its code phase is lost (``snap_phase`` above). After a core reset the
+       copy restarts at 0 and follows ``full`` again.
+   * - ``cap_enable`` (``clk_core``, core reset)
+     - ``u_sync_cap_enable`` (``clk_sample``, ``rst_sample_n``), then
+       ``smp_ready``, sample acceptance, ``snapshot_open`` and the load of G
+       and P
+     - every sample edge
+     - A core reset clears it, and two sample edges later the sample side
+       drops ``smp_ready`` and gives up a partial snapshot. A snapshot that
+       completes in those two cycles raises ``full``, and the core takes and
+       releases it unread once it leaves reset. Open together with ``busy``
+       (below).
+   * - ``busy`` (``clk_core``, core reset)
+     - ``u_sync_busy`` (``clk_sample``, ``rst_sample_n``, reset value 1), then
+       ``smp_ready``, ``full`` and ``done``
+     - every sample edge
+     - The copy restarts at 1, so after a lone ``rst_sample_n`` nothing is
+       written until the core is seen idle. A core reset clears ``busy``. If
+       the sample side has seen the buffer taken, it has already dropped
+       ``full``. If not, ``full`` stays high and the idle core takes and
+       releases the buffer. Open together with ``cap_enable`` (below).
+   * - capture buffer contents, written through ``write_en`` (``clk_sample``,
+       ``rst_sample_n``), ``write_addr`` and ``write_data``
+     - data-out registers of port B (``clk_core``, no reset), then the operand
+       feed
+     - reads only while the core holds ``busy``, after it has taken a full
+       buffer
+     - A sample is written only after it is accepted, which needs the sample
+       side's copy of ``busy`` low, and the 512th at the edge that raises
+       ``full``. The copy restarts at 1 after ``rst_sample_n`` and follows
+       ``busy`` otherwise, so no write meets a read after either reset. A core
+       reset stops the reads.
+   * - ``hclk_active`` (HCLK, no reset, samples ``HRESETn``)
+     - ``u_sync_hclk_active`` (``clk_core``, core reset), then the core's
+       abort
+     - every core edge
+     - A level, low for at least the two HCLK cycles of ``HRESETn``. The core's
+       copy restarts at the value that means the HCLK domain is in reset, so
+       after a core reset the core starts nothing until it has seen the HCLK
+       domain active.
+   * - ``core_reset_req`` (HCLK, cleared synchronously through
+       ``hclk_active``)
+     - the asynchronous clear of ``u_rst_core`` (``clk_core``) and of
+       ``u_rst_core_hclk`` (HCLK)
+     - at once
+     - The request has no asynchronous clear, so it changes only at HCLK edges
+       and lasts at least one HCLK period even when ``HRESETn`` cuts it short
+       (DR16). Into ``u_rst_core`` it is bounded by one core period with a hold
+       false path, and the release passes the synchronizer. Into
+       ``u_rst_core_hclk`` it is timed on HCLK.
+   * - output of ``u_rst_core_hclk`` (HCLK, asserted at once by ``rst_core_n``
+       or the request)
+     - every register of ``u_ahb`` that decides on the core being in reset
+       (``HREADYOUT``, ``HRESP``, ``data_start``, ``data_write``,
+       ``start_pending``, ``start_req``, RUN, DONE, ABORT, ``irq``, the
+       result-word gates) and ``rpt_valid`` of ``u_report`` (HCLK,
+       ``HRESETn``), and the master's register that takes CORE_RESET of a
+       STATUS read from ``HRDATA``
+     - ``core_in_reset``: the request outside scan mode, or the output while
+       ``core_reset_seen`` has held it since the edge before
+     - Fixed in release 1.3. The assertion reaches these registers only
+       through ``core_reset_seen`` or the request register, so all of them act
+       on it from the same edge, edge 2 for ``rst_core_n``. The release comes
+       from the synchronizer at an HCLK edge and ends ``core_in_reset`` at
+       once. Release 1.2 used the output directly (DR19). Open for an
+       assertion in the HCLK cycle after a release (below).
+
+``core_reset_seen`` is the only register that samples the output of
+``u_rst_core_hclk`` while it can change between edges. When it resolves a fall
+at its edge late, the whole slave acts one edge later, so the window moves and
+does not split. It has the HCLK period less the slave's logic behind it to
+settle.
+
+Open paths
+~~~~~~~~~~
+
+The three paths below can corrupt a load that is then used. They are in
+release 1.3's RTL.
+
+**Code phase after a lone rst_sample_n.** The case needs snapshot k of a run
+(k of 1 or more) with code phase d_k above 0:
+
+1. Sample edge S: the 512th sample is written, ``full`` rises and
+   ``snap_phase`` takes d_k.
+2. Core edge C1: the first stage of ``u_sync_full`` takes ``full``.
+3. ``rst_sample_n`` falls between C1 and C3 and clears ``full`` and
+   ``snap_phase`` at once.
+4. Core edge C2: the synchronized ``full`` rises.
+5. Core edge C3: the sequencer, waiting for a snapshot with ``busy`` low, takes
+   the buffer and loads ``cov_offset`` from ``snap_phase``, now 0, instead of
+   (P - d_k) mod P. A fall at C3 itself can load a mixture of bits.
+
+The buffer is complete, and the sample side, with its copy of ``busy`` at 1,
+does not write it. The core processes the snapshot with its windows at offset
+0, so the run's covariance, and with it the eigenvector words and the chip rate
+of word 0, are those of code phase 0 for snapshot k instead of d_k. The window
+is about two core cycles at the end of each snapshot. The fix is the one made
+for the result word: ``snap_phase`` without a reset. It is loaded with
+``full``, and its next load waits until the core has released the buffer.
+
+**Core reset asserted again in the HCLK cycle after a release.**
+
+1. HCLK edge R: ``u_rst_core_hclk`` releases, and ``core_in_reset`` ends.
+   ``core_reset_seen`` has sampled the output before the release and holds 1
+   until the next edge.
+2. ``rst_core_n`` falls before edge R + 1. The output of ``u_rst_core_hclk``
+   rises at once and, with ``core_reset_seen`` still 1, so does
+   ``core_in_reset``, without passing a register.
+3. Edge R + 1: a fall within the setup time of this edge lets the registers of
+   the slave take different decisions, as in release 1.2. A START whose
+   address phase ends at R + 1 can get OKAY while ``data_start`` stays 0, so
+   RUN is never set and neither DONE nor ABORT follows. A result word's gate
+   can close while DONE and the report start take the word.
+
+Edge R is the second HCLK edge after ``rst_core_n`` rises (the third if the
+synchronizer misses the first), or edge 6 of a CORE_RESET write. The case
+therefore needs ``rst_core_n`` to fall again within about 80 ns of its rise, or
+in the HCLK cycle after edge 6 of a CORE_RESET write. Two fixes are possible.
+``core_in_reset`` can be taken from ``core_reset_seen`` alone besides the
+request, which moves every release seen by the slave one HCLK edge later, and
+the first START after a CORE_RESET write to edge 8. Or ``rst_core_n`` can be
+required to stay high for at least 80 ns between assertions, which leaves the
+CORE_RESET case open.
+
+**smp_ready after a core reset during processing.**
+
+1. A core reset while the core processes a snapshot other than the run's last
+   clears ``busy`` and ``cap_enable`` at the same moment.
+2. Sample edge S: the fall lies within the setup time of both first stages.
+   That of ``u_sync_busy`` takes 0, and that of ``u_sync_cap_enable``
+   resolves to 1.
+3. Edge S + 1: the copy of ``busy`` falls while the copy of ``cap_enable`` is
+   still 1.
+4. Edge S + 2: ``smp_ready`` rises, and the copy of ``cap_enable`` falls.
+5. Edge S + 3: ``smp_ready`` falls. A valid sample offered while it was high
+   is accepted at the port but not written, because acceptance inside the
+   block also needs the copy of ``cap_enable``.
+
+The port then shows ``smp_ready`` high for one sample cycle after the run has
+been aborted, against the rule that it is high only while a run captures, and
+the channelizer counts one sample as taken. An abort by ``HRESETn`` clears
+``cap_enable`` one core cycle before ``busy`` and cannot show it. The fix is to
+raise ``smp_ready`` only after ``busy`` has been seen low at two edges, one
+sample cycle more for each buffer release.
 
 Floorplan
 ---------
