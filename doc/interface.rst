@@ -269,7 +269,8 @@ their reset values are the same in both releases. STATUS bits:
 - ABORT is set when the core is seen in reset while RUN is set and REPORTING is
   clear, and cleared by writing 1 or by START.
 - CORE_RESET is 1 while the HCLK domain sees the core in reset, after
-  ``rst_core_n`` or, in release 1.2, a write to the CORE_RESET register.
+  ``rst_core_n`` (see `Core reset timing`_) or, from release 1.2, a write to
+  the CORE_RESET register.
 - REPORTING is 1 while the report stream sends the run's words.
 
 ``irq`` is high while IRQ_EN is 1 and DONE or ABORT is 1.
@@ -293,6 +294,85 @@ their reset values are the same in both releases. STATUS bits:
      - OKAY
    * - every other access
      - OKAY
+
+Core reset timing
+~~~~~~~~~~~~~~~~~
+
+The core domain enters reset as soon as ``rst_core_n`` falls. The slave
+registers the assertion at the next HCLK edge and acts on it from the edge
+after, at the same edge for every register, so a transfer or a result word that
+completes in the HCLK cycle after the fall is still taken. In the tables, edge 1
+is the first HCLK rising edge after ``rst_core_n`` falls, and edge n the nth. A
+fall within the setup and hold time of that edge can make the next one edge 1,
+which moves every event by one edge together. Edge r is the first HCLK rising
+edge after ``rst_core_n`` rises.
+
+.. list-table:: ``rst_core_n`` timing
+   :header-rows: 1
+
+   * - Event
+     - HCLK edge
+   * - core domain enters reset
+     - at the fall
+   * - the slave registers the assertion
+     - 1
+   * - start request drops. When RUN is 1 and REPORTING is 0, RUN clears and
+       ABORT is set
+     - 2
+   * - last edge at which a result word is stored
+     - 1
+   * - STATUS read returns CORE_RESET = 1
+     - data phase ending at edge 2 to r + 1
+   * - START refused with ERROR
+     - address phase ending at edge 2 to r + 1
+   * - core domain leaves reset
+     - second ``clk_core`` edge after the rise
+   * - HCLK domain sees the core leave reset
+     - r + 1
+   * - first START accepted after the reset
+     - address phase ending at edge r + 2
+
+.. list-table:: Requests that complete around the fall of ``rst_core_n``
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - START, address phase ending at edge 1
+     - OKAY. RUN is set at edge 2 and cleared at edge 3, where ABORT is set.
+       The start request is never raised, so the core begins no run
+   * - START, address phase ending at edge 0
+     - OKAY. RUN is set at edge 1 and cleared at edge 2, where ABORT is set.
+       The start request is never raised
+   * - START, address phase ending at edge -1 or earlier
+     - OKAY. The start request, raised at edge 1 at the latest, drops at
+       edge 2, where RUN clears and ABORT is set. A run that the core has
+       begun is reset with the core, and a request that it has not yet seen
+       never reaches it
+   * - result word k whose store edge is edge 1
+     - stored, and it is the aborted run's correct word k, because the core
+       holds the word and its index through the handshake. For k = 44, DONE is
+       set at edge 1 and ABORT is not set. When RPT_EN was 1 at START the
+       report starts at edge 1 and RUN stays 1 until its last word is
+       accepted, and otherwise RUN clears at edge 1. For k below 44, RUN clears
+       and ABORT is set at edge 2
+   * - result word whose store edge is edge 2 or later
+     - not stored. Every RESULT register keeps its word, and RUN clears and
+       ABORT is set at edge 2
+
+``irq`` follows DONE and ABORT as usual. Release 1.2 and earlier act on the
+assertion at once. ABORT is set at edge 1, and a START whose address phase ends
+at edge 1 is refused, except that a fall within the slave's setup time of edge
+1 can give it OKAY without a run. In release 1.2 a word whose store edge is edge
+1 is not stored, and the same late fall can close the gate of word 44 while DONE
+starts a report that carries the previous run's RESULT 44. Release 1.1 stores
+words as the Gorgona-IFD specification gives (Run control).
+
+These outcomes hold when ``rst_core_n`` falls at least 80 ns (4 HCLK cycles)
+after it last rose, and not in the HCLK cycle after edge 6 of a CORE_RESET
+write. In the HCLK cycle after the slave sees a release, a new assertion reaches
+it without its register, and decisions at the next edge can split as in release
+1.2. This is an open point of release 1.3 (Gorgona-IFD specification,
+Reset-domain crossings).
 
 Core reset register
 ~~~~~~~~~~~~~~~~~~~
@@ -331,6 +411,10 @@ and edge n the nth HCLK rising edge after it.
    * - first START accepted
      - address phase ending at edge 7
 
+Release 1.3 keeps this timing. The request register is an HCLK register and
+enters the slave's view of the core reset directly at edge 0, so only an
+assertion by ``rst_core_n`` passes the slave's extra register.
+
 The request register and its count have no asynchronous clear. ``HRESETn``
 clears them synchronously through ``hclk_active``, the register that samples
 ``HRESETn`` on HCLK (see the ordering cases below). At power-up the request has
@@ -361,15 +445,30 @@ Ordering cases
      - cannot occur, because START is refused until the report ends
    * - write 1 to DONE in the cycle DONE is set
      - DONE ends set (the set wins)
-   * - access to START while the core is in reset
-     - ERROR, see above
+   * - START while the core is in reset
+     - ERROR while CORE_RESET is 1. A START whose address phase ends at the
+       first HCLK edge after ``rst_core_n`` falls is still taken and then
+       aborted (see `Core reset timing`_)
+   * - ``rst_core_n`` in any cycle of a START handshake, from START's address
+       phase to the cycle in which the core's acknowledge is seen
+     - START keeps its OKAY response, and RUN, ABORT and the start request
+       follow `Core reset timing`_. A run that the core has begun is reset
+       with the core, and a request that it has not yet seen never reaches it.
+       The next START is accepted from edge r + 2 and runs normally
+   * - ``rst_core_n`` during a result-word handshake
+     - every word whose store edge is edge 1 or earlier is stored, each the
+       aborted run's word for its index, and no later one. Every other RESULT
+       register keeps its word. When word 44 was stored, DONE is set and the
+       run ends normally without ABORT. Otherwise RUN clears and ABORT is set
+       at edge 2. Release 1.2 stores no word from the fall on (release 1.1:
+       Gorgona-IFD specification, Run control)
    * - read of STATUS while a report word is accepted
      - a read returns the register as it stands in its data phase. A read
        whose data phase ends on the accepting edge returns the value before
        that edge, and one whose address phase ends on it returns the value
        after it
 
-The cases below exist in release 1.2 only. Edge numbers are those of the
+The cases below exist from release 1.2 on. Edge numbers are those of the
 CORE_RESET timing table.
 
 .. list-table::
@@ -389,13 +488,11 @@ CORE_RESET timing table.
        in the write's data phase
      - ERROR, and START has no effect. From idle, RUN stays 0 and no ABORT is
        set. START is refused in every cycle up to edge 6
-   * - CORE_RESET write or ``rst_core_n`` during a result-word handshake
-     - no word is stored while the HCLK domain sees the core in reset, so every
-       RESULT register keeps the word it holds. A word stored before that (for a
-       write, at edge 0 or earlier) stays. When word 44 was among them, DONE is
-       set and the run ends normally without ABORT. Otherwise RUN clears and
-       ABORT is set (for a write, at edge 1). Release 1.1 differs for
-       ``rst_core_n`` (see the specification, Run control)
+   * - CORE_RESET write during a result-word handshake
+     - no word is stored from edge 1 on, so every RESULT register keeps the
+       word it holds. A word stored at edge 0 or earlier stays. When word 44
+       was among them, DONE is set and the run ends normally without ABORT.
+       Otherwise RUN clears and ABORT is set at edge 1
    * - CORE_RESET write during a report
      - the report goes on to its last word, RUN stays 1 until that word is
        accepted, DONE stays 1 and ABORT is not set. CORE_RESET reads 1 as in
