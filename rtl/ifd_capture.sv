@@ -215,14 +215,20 @@ module ifd_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full <= 1'b0;
-      snap_phase <= 6'd0;
     end else begin
       if (write_en & write_last) begin
         full <= 1'b1;
-        snap_phase <= start_phase;
       end else if (busy) begin
         full <= 1'b0;
       end
+    end
+  end
+
+  // the snapshot phase is data for the core and has no reset, so that a lone sample reset cannot change it while
+  // the core may still take the buffer (specification, Reset-domain crossings)
+  always_ff @(posedge clk) begin
+    if (write_en & write_last) begin
+      snap_phase <= start_phase;
     end
   end
 
