@@ -367,49 +367,9 @@ at edge 1 is refused, except that a fall within the slave's setup time of edge
 starts a report that carries the previous run's RESULT 44. Release 1.1 stores
 words as the Gorgona-IFD specification gives (Run control).
 
-These outcomes hold when ``rst_core_n`` falls at least 80 ns (4 HCLK cycles)
-after it last rose, and not in the HCLK cycle after edge 6 of a CORE_RESET
-write. In the HCLK cycle after the slave sees a release, a new assertion reaches
-it without its register, and decisions at the next edge can split as in release
-1.2. This is an open point of release 1.3 (Gorgona-IFD specification,
-Reset-domain crossings).
-
-Core reset register
-~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 lets software stop a run with the CORE_RESET register. Any 32-bit
-write to it, whatever its data, loads a request register that holds the core
-domain in reset. The request is combined with ``rst_core_n`` in front of both
-core reset synchronizers, so a write has the effect of a lone ``rst_core_n`` as
-the Gorgona-IFD specification gives it (Resets). Apart from RUN and ABORT, which
-follow from the core being seen in reset as they do for ``rst_core_n``, the
-write changes no register of the slave.
-
-In the table, edge 0 is the HCLK rising edge that ends the write's data phase,
-and edge n the nth HCLK rising edge after it.
-
-.. list-table:: CORE_RESET timing
-   :header-rows: 1
-
-   * - Event
-     - HCLK edge
-   * - request register loads, core domain enters reset just after it
-     - 0
-   * - start request drops. When RUN is 1 and REPORTING is 0, RUN clears and
-       ABORT is set
-     - 1
-   * - request register falls
-     - 4
-   * - core domain leaves reset
-     - second ``clk_core`` edge after edge 4
-   * - HCLK domain sees the core leave reset
-     - 6
-   * - STATUS read returns CORE_RESET = 1
-     - data phase ending at edge 1 to 6
-   * - START refused with ERROR
-     - address phase ending at edge 0 to 6
-   * - first START accepted
-     - address phase ending at edge 7
+The outcomes are the same for a fall in the HCLK cycle after the slave has seen
+the core leave reset, whether ``rst_core_n`` or a CORE_RESET write held it,
+because the slave's register falls with the release.
 
 Release 1.3 keeps this timing. The request register is an HCLK register and
 enters the slave's view of the core reset directly at edge 0, so only an

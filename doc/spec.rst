@@ -437,8 +437,8 @@ sample reset nothing is captured until the core is seen idle. When the sample
 side sees ``cap_enable`` rise it loads G and P from the core's run copy, which is
 stable while ``cap_enable`` is high. When it sees ``cap_enable`` low it drops
 ``smp_ready`` and discards a partial snapshot. The snapshot's code phase d_k
-travels with ``full`` and is held while ``full`` or ``busy`` is high, except
-after a lone ``rst_sample_n`` (see `Reset-domain crossings`_).
+travels with ``full`` and is held while ``full`` or ``busy`` is high, also
+through a lone ``rst_sample_n`` from release 1.3 (see `Reset-domain crossings`_).
 
 A core that is idle, aborting or outside a run takes any full buffer and releases
 it without reading. The core reads a buffer only while it holds ``busy``, so no
@@ -614,8 +614,8 @@ RTL, with the condition under which the destination loads and the reason why
 the source's reset cannot corrupt what is loaded and used. The reasons rest on
 reading the RTL. Edges of a core reset are numbered as in the interface
 specification (Gorgona-IFD interface, Core reset timing), where edge 1 is the
-first HCLK edge after ``rst_core_n`` falls. Three paths are open and are
-described below the table.
+first HCLK edge after ``rst_core_n`` falls. One path is open and is described
+below the table.
 
 .. list-table::
    :header-rows: 1
@@ -693,13 +693,20 @@ described below the table.
        snapshot, and loads afresh when the next run raises ``cap_enable``.
        After a lone ``rst_sample_n`` its copy of ``cap_enable`` restarts at 0,
        so it loads the unchanged run copy again.
-   * - ``snap_phase`` (``clk_sample``, ``rst_sample_n``)
+   * - ``snap_phase`` (``clk_sample``), no reset from release 1.3,
+       ``rst_sample_n`` before
      - ``cov_offset`` of the sequencer (``clk_core``, core reset)
      - in WAIT_FULL, on the synchronized ``full`` with ``busy`` low
-     - Loaded at the sample edge that raises ``full``, and held while ``full``
-       or ``busy`` is high. A core reset only restarts the core, which takes
-       the buffer when idle and releases it unread. Open for a lone
-       ``rst_sample_n`` (below).
+     - Held data, fixed in release 1.3. Loaded at the sample edge that raises
+       ``full``, and not loaded again before the core has released the buffer.
+       A lone ``rst_sample_n`` between the rise of ``full`` and the core's
+       take (about two core cycles) clears ``full`` while the core's copy has
+       already risen, so the core takes the complete buffer. Release 1.2
+       cleared ``snap_phase`` too, and the core then processed snapshot k with
+       code phase 0 instead of d_k, which changed the covariance, the
+       eigenvector words and the chip rate of word 0. A core reset only
+       restarts the core, which takes the buffer when idle and releases it
+       unread.
    * - ``full`` (``clk_sample``, ``rst_sample_n``)
      - ``u_sync_full`` (``clk_core``, core reset), then ``busy`` and the
        sequencer
@@ -707,8 +714,8 @@ described below the table.
      - After a lone ``rst_sample_n`` the core sees ``full`` low two core edges
        later. While the core holds ``busy`` that only lets it release a buffer
        that it has finished. A buffer taken in those two edges is complete,
-       since its 512th sample is written at the edge that raises ``full``, but
-       its code phase is lost (``snap_phase`` above). After a core reset the
+       since its 512th sample is written at the edge that raises ``full``, and
+       its code phase is held (``snap_phase`` above). After a core reset the
        copy restarts at 0 and follows ``full`` again.
    * - ``cap_enable`` (``clk_core``, core reset)
      - ``u_sync_cap_enable`` (``clk_sample``, ``rst_sample_n``), then
@@ -767,70 +774,29 @@ described below the table.
        ``HRESETn``), and the master's register that takes CORE_RESET of a
        STATUS read from ``HRDATA``
      - ``core_in_reset``: the request outside scan mode, or the output while
-       ``core_reset_seen`` has held it since the edge before
-     - Fixed in release 1.3. The assertion reaches these registers only
-       through ``core_reset_seen`` or the request register, so all of them act
-       on it from the same edge, edge 2 for ``rst_core_n``. The release comes
-       from the synchronizer at an HCLK edge and ends ``core_in_reset`` at
-       once. Release 1.2 used the output directly (DR19). Open for an
-       assertion in the HCLK cycle after a release (below).
+       ``core_reset_seen`` is set
+     - Fixed in release 1.3. ``core_reset_seen`` samples at each HCLK edge
+       what the output will be after that edge (the synchronizer's first
+       stage), so it falls with the release. The assertion reaches these
+       registers only through ``core_reset_seen`` or the request register, so
+       all of them act on it from the same edge, edge 2 for ``rst_core_n``,
+       also when ``rst_core_n`` falls again in the cycle after a release. The
+       release comes from the synchronizer at an HCLK edge and ends
+       ``core_in_reset`` at once. Release 1.2 used the output directly
+       (DR19).
 
-``core_reset_seen`` is the only register that samples the output of
-``u_rst_core_hclk`` while it can change between edges. When it resolves a fall
+``core_reset_seen`` samples the first stage of ``u_rst_core_hclk``, which a
+reset clears between edges, as the second stage does. When it resolves a fall
 at its edge late, the whole slave acts one edge later, so the window moves and
 does not split. It has the HCLK period less the slave's logic behind it to
-settle.
+settle. Without a reset of its own it follows the synchronizer from the first
+HCLK edge, which runs while ``HRESETn`` is low.
 
-Open paths
-~~~~~~~~~~
+Open path
+~~~~~~~~~
 
-The three paths below can corrupt a load that is then used. They are in
-release 1.3's RTL.
-
-**Code phase after a lone rst_sample_n.** The case needs snapshot k of a run
-(k of 1 or more) with code phase d_k above 0:
-
-1. Sample edge S: the 512th sample is written, ``full`` rises and
-   ``snap_phase`` takes d_k.
-2. Core edge C1: the first stage of ``u_sync_full`` takes ``full``.
-3. ``rst_sample_n`` falls between C1 and C3 and clears ``full`` and
-   ``snap_phase`` at once.
-4. Core edge C2: the synchronized ``full`` rises.
-5. Core edge C3: the sequencer, waiting for a snapshot with ``busy`` low, takes
-   the buffer and loads ``cov_offset`` from ``snap_phase``, now 0, instead of
-   (P - d_k) mod P. A fall at C3 itself can load a mixture of bits.
-
-The buffer is complete, and the sample side, with its copy of ``busy`` at 1,
-does not write it. The core processes the snapshot with its windows at offset
-0, so the run's covariance, and with it the eigenvector words and the chip rate
-of word 0, are those of code phase 0 for snapshot k instead of d_k. The window
-is about two core cycles at the end of each snapshot. The fix is the one made
-for the result word: ``snap_phase`` without a reset. It is loaded with
-``full``, and its next load waits until the core has released the buffer.
-
-**Core reset asserted again in the HCLK cycle after a release.**
-
-1. HCLK edge R: ``u_rst_core_hclk`` releases, and ``core_in_reset`` ends.
-   ``core_reset_seen`` has sampled the output before the release and holds 1
-   until the next edge.
-2. ``rst_core_n`` falls before edge R + 1. The output of ``u_rst_core_hclk``
-   rises at once and, with ``core_reset_seen`` still 1, so does
-   ``core_in_reset``, without passing a register.
-3. Edge R + 1: a fall within the setup time of this edge lets the registers of
-   the slave take different decisions, as in release 1.2. A START whose
-   address phase ends at R + 1 can get OKAY while ``data_start`` stays 0, so
-   RUN is never set and neither DONE nor ABORT follows. A result word's gate
-   can close while DONE and the report start take the word.
-
-Edge R is the second HCLK edge after ``rst_core_n`` rises (the third if the
-synchronizer misses the first), or edge 6 of a CORE_RESET write. The case
-therefore needs ``rst_core_n`` to fall again within about 80 ns of its rise, or
-in the HCLK cycle after edge 6 of a CORE_RESET write. Two fixes are possible.
-``core_in_reset`` can be taken from ``core_reset_seen`` alone besides the
-request, which moves every release seen by the slave one HCLK edge later, and
-the first START after a CORE_RESET write to edge 8. Or ``rst_core_n`` can be
-required to stay high for at least 80 ns between assertions, which leaves the
-CORE_RESET case open.
+The path below can put a pulse on a port after an abort. It is in release
+1.3's RTL.
 
 **smp_ready after a core reset during processing.**
 
