@@ -12,6 +12,8 @@ export RELEASE_EQUIV_THREADS
 
 # the router's database format is its own, so pictures are drawn from DEF by OpenROAD
 IMAGE_RUN = openroad -no_init -no_splash -exit
+# highlights need OpenROAD's GUI, which runs offscreen and is closed by the script
+IMAGE_GUI_RUN = openroad -gui -no_init -no_splash
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
