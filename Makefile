@@ -39,7 +39,7 @@ export RESULTS_DIR = $(FLOW_DIR)
 export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: all kit synth floorplan grid scan place detail check power-sources equiv equiv-release equiv-release-faults clean-flow versions FORCE \
+.PHONY: all kit synth floorplan grid scan place spares detail check power-sources equiv equiv-release equiv-release-faults clean-flow versions FORCE \
 	model-test bench mutant-equiv assert-faults restart-probe peak-probe early ci picture routed-picture drc-extra cts groute route resize final gds signoff
 all: detail
 
@@ -81,8 +81,9 @@ endef
 $(eval $(call stage,floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(NETLIST),1_floorplan,))
 $(eval $(call stage,grid,flow/grid.tcl,$(FLOW_DIR)/1_floorplan.odb,2_grid,FLOW_INPUT_DB=$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(FLOW_DIR)/2_grid.odb,3_scan,FLOW_INPUT_DB=$(FLOW_DIR)/2_grid.odb))
-$(eval $(call stage,place,flow/place.tcl flow/scan_stitch.tcl,$(FLOW_DIR)/3_scan.odb,4_place,FLOW_INPUT_DB=$(FLOW_DIR)/3_scan.odb))
-$(eval $(call stage,detail,flow/detail.tcl flow/report.tcl,$(FLOW_DIR)/4_place.odb,5_detail,FLOW_INPUT_DB=$(FLOW_DIR)/4_place.odb))
+$(eval $(call stage,place,flow/place.tcl flow/scan_stitch.tcl flow/procs.tcl,$(FLOW_DIR)/3_scan.odb,4_place,FLOW_INPUT_DB=$(FLOW_DIR)/3_scan.odb))
+$(eval $(call stage,spares,flow/spares.tcl flow/procs.tcl,$(FLOW_DIR)/4_place.odb,4_spares,FLOW_INPUT_DB=$(FLOW_DIR)/4_place.odb))
+$(eval $(call stage,detail,flow/detail.tcl flow/report.tcl,$(FLOW_DIR)/4_spares.odb,5_detail,FLOW_INPUT_DB=$(FLOW_DIR)/4_spares.odb))
 
 # clock tree to fill, timed in both modes at both corners
 SCENE_SCRIPTS = flow/load_scenes.tcl flow/libraries.tcl flow/procs.tcl $(PNR_HOOKS)
@@ -116,6 +117,7 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 grid: $(FLOW_DIR)/2_grid.odb
 scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
+spares: $(FLOW_DIR)/4_spares.odb
 detail: $(FLOW_DIR)/5_detail.odb $(REPORTS)/5_detail_func.summary $(REPORTS)/5_detail_shift.summary $(FLOW_DIR)/placed.png
 cts: $(FLOW_DIR)/6_cts.odb
 groute: $(FLOW_DIR)/7_groute.odb

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/procs.tcl
 
 # first placement, for the chain order
 global_placement -density $place_density -skip_io
@@ -8,11 +9,7 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # constraint checks
-check_setup -verbose -unconstrained_endpoints > $::env(RESULTS_DIR)/4_place_unconstrained.rpt
-if {[file size $::env(RESULTS_DIR)/4_place_unconstrained.rpt] > 0} {
-  puts [exec head -20 $::env(RESULTS_DIR)/4_place_unconstrained.rpt]
-  error "unconstrained endpoints: see 4_place_unconstrained.rpt"
-}
+check_endpoints $::env(RESULTS_DIR)/4_place_unconstrained.rpt
 
 estimate_parasitics -placement
 report_worst_slack -max

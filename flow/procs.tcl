@@ -255,3 +255,28 @@ proc cell_figures {} {
   if {$leakage eq ""} { error "cell figures: no total in the power report" }
   return [list $count $area [expr {$leakage * 1e6}]]
 }
+
+# unconstrained endpoints and unclocked register pins, with the spare cells set apart by name
+# a spare flop has its clock tied low and nothing reads it, so its pins are counted but never fail the check
+proc check_endpoints {file} {
+  check_setup -verbose -unconstrained_endpoints -no_clock > $file
+  set in [open $file]
+  set spares 0
+  set others {}
+  foreach line [split [read $in] \n] {
+    if {$line eq "" || [regexp {^Warning: There (is|are) \d+ } $line]} continue
+    if {[string match "  spare_*" $line]} {
+      incr spares
+    } else {
+      lappend others [string trim $line]
+    }
+  }
+  close $in
+  if {$spares} {
+    puts "endpoints: $spares pins of spare cells set apart, since a spare flop has no clock and nothing reads it"
+  }
+  if {[llength $others]} {
+    puts [join [lrange $others 0 19] \n]
+    error "unconstrained endpoints: [llength $others] pins that are not spare cells, see [file tail $file]"
+  }
+}

@@ -72,6 +72,32 @@ set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set extraction_rules IHP_rcx_patterns.rules
 
+# spare cells, placed after global placement
+# one cluster: master and count, with tie cells of each level added for the inputs
+set spare_cluster {
+  sg13g2_inv_1 4
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a21oi_1 2
+  sg13g2_o21ai_1 2
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_buf_2 1
+  sg13g2_sdfrbpq_1 1
+}
+set spare_tie_high sg13g2_tiehi
+set spare_tie_low sg13g2_tielo
+set spare_tie_fanout 8
+# registers that get a cluster within reach, the result and sample words aside
+set spare_control_registers {u_core.u_sequencer.* u_ahb.* u_capture.* u_report.*}
+set spare_data_registers {u_ahb.g_result* u_core.u_sequencer.res_data* u_capture.port_i* u_capture.port_q* u_capture.write_data* u_report.rpt_data*}
+set spare_reach 100
+# the grid spans the cells of each pattern
+set spare_grid_modules {u_core.g_lane* u_core.u_accumulator*}
+set spare_grid_pitch 150
+set spare_macro_clearance 10
+set spare_search 150
+
 # clock tree
 set cts_cluster_size 8
 set cts_buffer_distance 800
