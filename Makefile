@@ -612,6 +612,16 @@ own-faults: $(KIT)/manifest.txt
 	scripts/expect_failure.sh "scan_chains: FAIL, chain 6 is clocked by \['clk_sample'\], wants HCLK" \
 	  $(MAKE) --no-print-directory scan-chains SCAN_SETTINGS=$(FAULTS)/swapped_chains.tcl
 
+# every spare cell with its master, place and nearest control register, for a metal-only fix on the final layout,
+# and the spares held to their placed count, masters, places and tie nets at each later stage
+SPARE_STAGES = spares:4_spares detail:5_detail cts:6_cts groute:7_groute route:8_route resize:8_resize fill:9_final
+SPARE_REPORT = python3 scripts/spare_report.py --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	--synthesized $(SYNTH_DIR)/$(DESIGN_TOP).cells.txt
+.PHONY: spare-report
+spare-report: $(FLOW_DIR)/9_final.odb
+	$(SPARE_REPORT) --out $(CHECKS)/spares.txt \
+	  --stage $(foreach entry,$(SPARE_STAGES),$(firstword $(subst :, ,$(entry)))=$(FLOW_DIR)/$(lastword $(subst :, ,$(entry))).def)
+
 # enable duty of each register group on the workload, counted by a probe bound into the routed netlist
 DUTY_WORK = $(BUILD)/duty
 BUDGET_NETLIST ?= $(FLOW_DIR)/9_final.v
