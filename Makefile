@@ -343,9 +343,10 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_detail.odb flow/image.tcl flow/libraries.t
 	QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
 
 # checks
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 check: $(FLOW_DIR)/5_detail.odb
 	python3 scripts/check_withdrawn.py $(NETLIST) $(FLOW_DIR)/5_detail.def $(FLOW_DIR)/5_detail.v
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_detail.def --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/5_detail.def
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/2_grid.def --config $(SIGNOFF_CONFIG) --check
 
 # sign-off feed points, written again after a change of the outline or the straps
@@ -529,7 +530,7 @@ early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check equiv early eco-bench eco-cones eco-cones-fault
+CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check spare-faults equiv early eco-bench eco-cones eco-cones-fault
 # the mutant proofs need only the RTL, so they run beside the other stages, and their log is shown at the end
 CI_BACKGROUND = mutant-equiv
 ci:
@@ -617,10 +618,34 @@ own-faults: $(KIT)/manifest.txt
 SPARE_STAGES = spares:4_spares detail:5_detail cts:6_cts groute:7_groute route:8_route resize:8_resize fill:9_final
 SPARE_REPORT = python3 scripts/spare_report.py --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	--synthesized $(SYNTH_DIR)/$(DESIGN_TOP).cells.txt
-.PHONY: spare-report
+.PHONY: spare-report spare-faults
 spare-report: $(FLOW_DIR)/9_final.odb
 	$(SPARE_REPORT) --out $(CHECKS)/spares.txt \
 	  --stage $(foreach entry,$(SPARE_STAGES),$(firstword $(subst :, ,$(entry)))=$(FLOW_DIR)/$(lastword $(subst :, ,$(entry))).def)
+
+# the checks that set spare cells apart, each seen to fail on a spare flop renamed as a flop of the design,
+# and the spare report on a placed layout with one spare moved
+SPARE_FAULTS = $(CHECKS)/spare_faults
+spare-faults: $(FLOW_DIR)/5_detail.odb $(KIT)/manifest.txt flow/endpoint_fault.tcl
+	@mkdir -p $(SPARE_FAULTS)
+	sed -f tests/own/spare_renamed.sed $(FLOW_DIR)/5_detail.v > $(SPARE_FAULTS)/renamed.v
+	sed -f tests/own/spare_renamed.sed $(FLOW_DIR)/5_detail.def > $(SPARE_FAULTS)/renamed.def
+	sed -f tests/own/spare_moved.sed $(FLOW_DIR)/5_detail.def > $(SPARE_FAULTS)/moved.def
+	for copy in renamed.v:5_detail.v renamed.def:5_detail.def moved.def:5_detail.def; do \
+	  ! cmp -s $(SPARE_FAULTS)/$${copy%%:*} $(FLOW_DIR)/$${copy#*:} || { echo "spare-faults: $${copy%%:*} changed nothing"; exit 1; }; \
+	done
+	FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb FAULT_DIR=$(SPARE_FAULTS) scripts/expect_failure.sh \
+	  "unconstrained endpoints: 1 pins that are not spare cells" $(PNR_RUN) -log $(SPARE_FAULTS)/endpoints.log flow/endpoint_fault.tcl
+	scripts/expect_failure.sh "FAIL  [0-9]+ of [0-9]+ scan flops on 8 chains, 1 off chain \['stray_sdfrbpq_0'\]" \
+	  $(CHECK_FLOORPLAN) --def $(SPARE_FAULTS)/renamed.def
+	scripts/expect_failure.sh "FAIL  every scan enable comes from scan_en: 1 do not \['stray_sdfrbpq_0'\]" \
+	  $(CHECK_FLOORPLAN) --def $(SPARE_FAULTS)/renamed.def
+	scripts/expect_failure.sh "scan_shift: FAIL, 1 flops are on no chain \(stray_sdfrbpq_0\)" \
+	  $(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(SPARE_FAULTS)/renamed.v CHECKS=$(SPARE_FAULTS)
+	scripts/expect_failure.sh "scan_chains: FAIL, 1 flops are on no chain \(stray_sdfrbpq_0\)" \
+	  python3 scripts/scan_chains.py $(SPARE_FAULTS)/renamed.v --settings flow/settings.tcl --cells $(CELL_MODELS)
+	scripts/expect_failure.sh "stage moved .* 1 changed in master or place" \
+	  $(SPARE_REPORT) --out $(SPARE_FAULTS)/spares.txt --stage spares=$(FLOW_DIR)/4_spares.def moved=$(SPARE_FAULTS)/moved.def
 
 # enable duty of each register group on the workload, counted by a probe bound into the routed netlist
 DUTY_WORK = $(BUILD)/duty

@@ -11,6 +11,7 @@ from collections import defaultdict
 from layout_checks import Report, def_statements, tcl_words
 
 UTILIZATION_TOLERANCE = 0.03
+SPARE = "spare_*"
 ASPECT_TOLERANCE = 0.01
 SCAN_DATA, SCAN_ENABLE = "SCD", "SCE"
 
@@ -323,7 +324,10 @@ def main():
                     found.append((owner, pin))
         return found
 
+    # spare flops are tied off and belong to no chain, so they are counted apart by name
     scan_flops = {name for name, component in cells.items() if SCAN_DATA in lef_pins.get(component["master"], {})}
+    spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, SPARE)}
+    scan_flops -= spare_flops
     chain_words = tcl_list(settings["scan_chains"])
     chain_clock = {int(chain): clock for clock, chains in zip(chain_words[0::2], chain_words[1::2]) for chain in chains.split()}
     sync_first = settings["sync_first_stage"]
@@ -350,10 +354,14 @@ def main():
         on_chain.update(order)
     off_chain = scan_flops - on_chain
     report.check(not off_chain and len(chain_clock) == 8,
-                 f"{len(on_chain)} of {len(scan_flops)} scan flops on {len(chain_clock)} chains, {len(off_chain)} off chain")
-    enables = {net_of.get((flop, SCAN_ENABLE)) for flop in scan_flops}
-    report.check(all(net and _driven_by(net, "scan_en", driver_of, net_of, design, lef_pins) for net in enables),
-                 "every scan enable comes from scan_en")
+                 f"{len(on_chain)} of {len(scan_flops)} scan flops on {len(chain_clock)} chains, {len(off_chain)} off chain "
+                 f"{sorted(off_chain)[:3]}")
+    print(f"note  {len(spare_flops)} spare flops ({SPARE}) set apart from the chains and the scan enable, "
+          "since their inputs are tied and nothing reads them")
+    enables = {flop: net_of.get((flop, SCAN_ENABLE)) for flop in scan_flops}
+    stray = sorted(flop for flop, net in enables.items()
+                   if not (net and _driven_by(net, "scan_en", driver_of, net_of, design, lef_pins)))
+    report.check(not stray, f"every scan enable comes from scan_en: {len(stray)} do not {stray[:3]}")
 
     if report.failures:
         sys.exit(f"check_floorplan: FAIL, {len(report.failures)} checks failed")

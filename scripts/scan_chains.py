@@ -20,12 +20,12 @@ def main():
             fail(f"missing file {path}")
 
     netlist = Netlist(args.netlist, cell_models(args.cells))
-    chains, chained, flops, problems = traced_chains(netlist, chain_clocks(args.settings))
+    chains, chained, flops, spares, problems = traced_chains(netlist, chain_clocks(args.settings))
     print(f"{'chain':<6} {'input':<12} {'output':<13} {'flops':>6}  clock")
     for chain, (order, inverted, clocks) in chains.items():
         print(f"{chain:<6} {f'scan_in[{chain}]':<12} {f'scan_out[{chain}]':<13} {len(order):>6}  "
               f"{', '.join(sorted(map(str, clocks)))}{', inverting' if inverted else ''}")
-    print(f"{chained} of {flops} flops on {len(chains)} chains")
+    print(f"{chained} of {flops} flops on {len(chains)} chains, {len(spares)} spare flops set apart")
     if problems:
         sys.exit("scan_chains: FAIL, " + "; ".join(problems))
 

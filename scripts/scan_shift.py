@@ -2,6 +2,7 @@
 """Trace the scan chains of a netlist, then shift patterns through all of them in the simulator."""
 
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
@@ -11,6 +12,7 @@ from pathlib import Path
 SCAN_DATA = "SCD"
 TRANSPARENT = re.compile(r"sg13g2_(buf|dlygate4sd\d|inv)_\d+$")
 SIM_TIMEOUT = 600
+SPARE = "spare_*"
 
 
 def fail(text):
@@ -215,8 +217,8 @@ def trace(netlist, chain):
 
 
 def traced_chains(netlist, expected):
-    """Each chain traced, with the clock ports of its flops, the flop counts on the chains and in the netlist, and the
-    problems found against the expected clocks."""
+    """Each chain traced, with the clock ports of its flops, the flop counts on the chains and in the netlist, the spare
+    flops, which are counted apart, and the problems found against the expected clocks."""
     chains, problems = {}, []
     for chain, wanted in sorted(expected.items()):
         order, inverted = trace(netlist, chain)
@@ -228,10 +230,12 @@ def traced_chains(netlist, expected):
         if clocks != {wanted}:
             problems.append(f"chain {chain} is clocked by {sorted(map(str, clocks))}, wants {wanted}")
     flops = [name for name, (master, _) in netlist.instances.items() if netlist.cells[master]["flop"]]
+    spares = [name for name in flops if fnmatch.fnmatchcase(name, SPARE)]
     total = sum(len(order) for order, _, _ in chains.values())
-    if total != len(flops):
-        problems.append(f"{len(flops) - total} flops are on no chain")
-    return chains, total, len(flops), problems
+    unchained = sorted(set(flops) - set(spares) - {flop for order, _, _ in chains.values() for flop in order})
+    if unchained or total != len(flops) - len(spares):
+        problems.append(f"{len(flops) - len(spares) - total} flops are on no chain ({', '.join(unchained[:3])})")
+    return chains, total, len(flops) - len(spares), spares, problems
 
 
 def run_bench(simulator, top, work, libraries, files, plusargs, tool):
@@ -291,13 +295,14 @@ def main():
     # chains from the netlist
     netlist = Netlist(args.netlist, cell_models(args.cells))
     expected_clock = chain_clocks(args.settings)
-    chains, chained, flops, problems = traced_chains(netlist, {chain: expected_clock.get(chain) for chain in range(8)})
+    chains, chained, flops, spares, problems = traced_chains(netlist, {chain: expected_clock.get(chain) for chain in range(8)})
     plusargs = []
     for chain, (order, inverted, clocks) in chains.items():
         print(f"chain {chain}: {len(order)} flops, clock {', '.join(sorted(map(str, clocks)))}, "
               f"{'inverting' if inverted else 'not inverting'}, first {order[0] if order else '-'}")
         plusargs += [f"+length{chain}={len(order)}", f"+invert{chain}={inverted}"]
     print(f"{chained} flops on the chains, {flops} flops in the netlist")
+    print(f"{len(spares)} spare flops ({SPARE}) set apart, since their inputs are tied and they belong to no chain")
     if problems:
         fail("; ".join(problems))
 
