@@ -529,6 +529,13 @@ signoff: final gds handoff
 early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
+# equivalence and structure of the placed design, with its spare cells, ahead of the clock tree
+PLACED_CHECKS = equiv,rtl,structure
+.PHONY: placed-signoff
+placed-signoff: $(FLOW_DIR)/5_detail.odb
+	sed 's|^def = .*|def = "$(FLOW_DIR)/5_detail.def"|' $(SIGNOFF_CONFIG) > $(BUILD)/$(DESIGN_TOP)_placed.toml
+	signoff run $(BUILD)/$(DESIGN_TOP)_placed.toml -j $(SIGNOFF_JOBS) --only $(PLACED_CHECKS) --out $(BUILD)/signoff/spares
+
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
 CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check spare-faults equiv early eco-bench eco-cones eco-cones-fault
 # the mutant proofs need only the RTL, so they run beside the other stages, and their log is shown at the end

@@ -149,6 +149,11 @@ what = "unread_input"
 names = ["HTRANS[0]", "HWDATA[13]", "HWDATA[14]", "HWDATA[15]", "HWDATA[16]", "HWDATA[17]", "HWDATA[18]", "HWDATA[19]", "HWDATA[20]", "HWDATA[21]", "HWDATA[22]", "HWDATA[23]", "HWDATA[24]", "HWDATA[25]", "HWDATA[26]", "HWDATA[27]", "HWDATA[28]", "HWDATA[29]", "HWDATA[30]", "HWDATA[31]"]
 reason = "HTRANS[0] only tells a sequential from a non-sequential transfer, which the slave treats alike, and no register is wider than 13 bits, so HWDATA[31:13] are not stored"
 
+[[allow]]
+what = "undriven"
+names = ["spare_*.CLK"]
+reason = "the spare flops that the layout flow places for metal-only fixes have their clock and reset tied low by tie cells of their own cluster, and nothing reads them"
+
 # the withdrawn 512x64 shape put back into the synthesized netlist must stop the withdrawn-shape check
 [[fault]]
 name = "withdrawn_macro"
