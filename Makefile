@@ -40,7 +40,7 @@ export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place spares detail check power-sources equiv equiv-release equiv-release-faults clean-flow versions FORCE \
-	model-test bench mutant-equiv assert-faults restart-probe peak-probe early ci picture routed-picture drc-extra cts groute route resize final gds signoff
+	model-test bench mutant-equiv assert-faults restart-probe peak-probe early ci picture spare-picture routed-picture drc-extra cts groute route resize final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -561,6 +561,13 @@ ci:
 # layout picture for the documents, drawn from the placed DEF
 picture: $(FLOW_DIR)/5_detail.odb flow/image.tcl flow/libraries.tcl
 	IMAGE_OUT=doc/images/placed.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
+
+# the first placement with its spare cells highlighted, for the documents
+spare-picture: $(FLOW_DIR)/5_detail.odb flow/spare_image.tcl flow/libraries.tcl
+	rm -f doc/images/spares_placed.png
+	IMAGE_DEF=$(FLOW_DIR)/5_detail.def IMAGE_OUT=doc/images/spares_placed.png IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_GUI_RUN) flow/spare_image.tcl > $(FLOW_DIR)/spare_picture.log 2>&1 || { tail $(FLOW_DIR)/spare_picture.log; exit 1; }
+	test -s doc/images/spares_placed.png || { tail $(FLOW_DIR)/spare_picture.log; exit 1; }
 
 # routed layout picture for the documents
 routed-picture: $(FLOW_DIR)/9_final.odb flow/image.tcl flow/libraries.tcl
