@@ -660,6 +660,117 @@ which carry the block's supply pins. TopMetal2 belongs to the chip grid and is
 not drawn. The block is one level, so no flat timing across a hierarchy is
 needed.
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare cells for metal-only fixes in later
+tape-outs. The flow places them after global placement, and the RTL does not
+name them. Each spare is named ``spare_NN_CELL_K``, where NN is its cluster and
+CELL the cell's function. A metal-only fix can only rewire cells that are
+already there, and the fixes that such a block needs are almost all in control
+logic: a changed condition, a term added to an enable or a clear, a held value,
+a missing or late register. Each cluster therefore holds the same mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+     - Width (um)
+   * - ``sg13g2_inv_1``
+     - 4
+     - polarity, a condition negated
+     - 4 x 1.44
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - a term added to a condition
+     - 4 x 1.92
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - a term added to an enable, clear or select in one stage
+     - 4 x 2.40
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or a register that holds its value
+     - 4.80
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or a toggle
+     - 3.84
+   * - ``sg13g2_buf_2``
+     - 1
+     - a long or heavily loaded wire
+     - 2.40
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a missing register, with reset, on a scan chain like every other
+     - 16.80
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 2, 3
+     - hold every input
+     - 5 x 1.92
+
+The flop is the reset scan flop of the chains, so a spare register joins a reset
+domain and a chain as the others do. Every input of a cluster is held by the
+cluster's own tie cells, and nothing reads any output. The flop's five inputs
+are tied low, so its clock stands still and its reset is asserted. The gates'
+30 inputs are tied high and low in turn. The library allows a fanout of 8, so
+the 35 inputs take two tie-high and three tie-low cells. A cluster of 21 cells
+is 60.48 um of row, 228.6 um2, fixed in two rows as a block of 31.68 x 7.56 um.
+
+Clusters are placed where the control and state registers of the sequencer
+(``u_core.u_sequencer``), the AHB slave (``u_ahb``), the capture control
+(``u_capture``) and the report logic (``u_report``) have landed. The data words
+among them (the result words ``u_ahb.g_result``, ``res_data``, the capture port
+and write data, ``rpt_data``) are left out, which leaves 242 registers. Every
+such register has a cluster centre within 100 um, so that a fix needs no long
+new wire. Clusters are placed one at a time, each at
+the register with the most uncovered registers within the reach less the
+cluster's half diagonal, which is left for the move to a free spot. The lanes and
+the accumulator update get a sparse grid of clusters at a pitch of 150 um over
+the area that their cells span, so that every cell there has a cluster within
+about 106 um, half the diagonal. A grid point with a cluster within half a
+pitch gets none. No cluster stands in a placement blockage, so none is in a
+macro's pin halo, in the gaps between the macros of a row or behind the middle
+row, and each keeps 10 um from every macro edge. The first full layout of
+release 1.3 gives these figures (``make spare-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - clusters at the control registers
+     - 18, farthest register 94 um from a cluster centre
+   * - clusters on the grid
+     - 37
+   * - spare cells
+     - 55 x 21 = 1,155, of them 55 flops
+   * - spare cell area
+     - 55 x 228.6 = 12,574 um2
+   * - share of the synthesized cell area (681,084 um2)
+     - 1.85%
+   * - share of the placed cell area (849,357 um2, spares included)
+     - 1.48%
+   * - share of the final cell area (886,870 um2, spares included)
+     - 1.42%
+
+The cluster count follows the placement, since the clusters go where the
+registers land.
+
+The spares are fixed before detailed placement and marked as not to be
+touched, with their tie nets, so repair, resizing and the detailed placer leave
+them as placed. They come after scan stitching and their clock is a tie net, so they
+are on no chain and in no clock tree. ``make spare-report`` lists every spare
+with its master, place and nearest control register, and fails if the count,
+masters, places or tie nets of the spares differ at any stage from placement to
+fill. The spares' area is counted apart from the synthesized cells. The
+spare flops have no clock and belong to no chain, so the flow's check of
+unconstrained endpoints and unclocked registers, the floorplan and scan check
+and the scan shift check count ``spare_*`` apart by name, and fail on any other
+unclocked or unchained flop.
+
 Clock gates and holds
 ---------------------
 
