@@ -208,7 +208,7 @@ It runs the reference model's checks, the sign-off command's lock, design,
 testbench, coverage and mutant checks, the RTL assertions on faulty copies of
 the RTL, the restart and peak probes, the flow from synthesis through detailed
 placement, the floorplan, scan, feed-point and withdrawn-macro checks, the
-equivalence check of the placed netlist against the RTL and the early sign-off
+faults of the checks that set spare cells apart, the equivalence check of the placed netlist against the RTL and the early sign-off
 run on the placed design, then release 1.2's lock, design and testbench checks
 and the register comparison of both releases' netlists with its fault. The
 equivalence proofs of the mutant survivors run beside these stages. It ends with a count of passed and failed stages.
@@ -221,12 +221,15 @@ functional mode (it held on commit 20fa50e, before the data holds).
 group from a sign-off run, `make slack-drift` the estimate error behind the
 setup repair target, and `make clock-records` the clock gates, levels,
 insertion and skew of the tree. `make scan-chains` prints each chain's ports,
-length and clock. `make restart-probe` prints when the lanes empty after an
+length and clock. `make spare-report` lists every spare cell with its master,
+place and nearest control register, and fails if the spares changed between
+placement and fill. `make placed-signoff` runs the sign-off command's
+equivalence, rtl and structure checks on the placed design with its spares. `make restart-probe` prints when the lanes empty after an
 abort in the solve, against the start of the next run, and checks runs started
 at once after aborts in the lag and covariance phases. `make peak-probe` runs a
 case with lag 255 among the peaks on the design and on mutant 97.
-`make picture`, `make routed-picture` and `make eco-picture` redraw the
-pictures in `doc/images/`. The ECO targets are `make eco-sources`, `eco-synth`,
+`make picture`, `make spare-picture`, `make routed-picture` and
+`make eco-picture` redraw the pictures in `doc/images/`. The ECO targets are `make eco-sources`, `eco-synth`,
 `eco-cones`, `eco-start`, `eco-place`, `eco-route`, `eco` and `eco-signoff`.
 
 Besides the tools that `tools/` names (synthesis, layout, simulation and
