@@ -39,8 +39,8 @@ export RESULTS_DIR = $(FLOW_DIR)
 export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: all kit synth floorplan grid scan place detail check power-sources equiv equiv-release equiv-release-differences equiv-release-faults clean-flow versions FORCE \
-	model-test bench mutant-equiv assert-faults restart-probe peak-probe early ci picture routed-picture drc-extra cts groute route resize final gds signoff
+.PHONY: all kit synth floorplan grid scan place spares detail check power-sources equiv equiv-release equiv-release-differences equiv-release-faults clean-flow versions FORCE \
+	model-test bench mutant-equiv assert-faults restart-probe peak-probe early ci picture spare-picture routed-picture drc-extra cts groute route resize final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -81,8 +81,9 @@ endef
 $(eval $(call stage,floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(NETLIST),1_floorplan,))
 $(eval $(call stage,grid,flow/grid.tcl,$(FLOW_DIR)/1_floorplan.odb,2_grid,FLOW_INPUT_DB=$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(FLOW_DIR)/2_grid.odb,3_scan,FLOW_INPUT_DB=$(FLOW_DIR)/2_grid.odb))
-$(eval $(call stage,place,flow/place.tcl flow/scan_stitch.tcl,$(FLOW_DIR)/3_scan.odb,4_place,FLOW_INPUT_DB=$(FLOW_DIR)/3_scan.odb))
-$(eval $(call stage,detail,flow/detail.tcl flow/report.tcl,$(FLOW_DIR)/4_place.odb,5_detail,FLOW_INPUT_DB=$(FLOW_DIR)/4_place.odb))
+$(eval $(call stage,place,flow/place.tcl flow/scan_stitch.tcl flow/procs.tcl,$(FLOW_DIR)/3_scan.odb,4_place,FLOW_INPUT_DB=$(FLOW_DIR)/3_scan.odb))
+$(eval $(call stage,spares,flow/spares.tcl flow/procs.tcl,$(FLOW_DIR)/4_place.odb,4_spares,FLOW_INPUT_DB=$(FLOW_DIR)/4_place.odb))
+$(eval $(call stage,detail,flow/detail.tcl flow/report.tcl,$(FLOW_DIR)/4_spares.odb,5_detail,FLOW_INPUT_DB=$(FLOW_DIR)/4_spares.odb))
 
 # clock tree to fill, timed in both modes at both corners
 SCENE_SCRIPTS = flow/load_scenes.tcl flow/libraries.tcl flow/procs.tcl $(PNR_HOOKS)
@@ -116,6 +117,7 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 grid: $(FLOW_DIR)/2_grid.odb
 scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
+spares: $(FLOW_DIR)/4_spares.odb
 detail: $(FLOW_DIR)/5_detail.odb $(REPORTS)/5_detail_func.summary $(REPORTS)/5_detail_shift.summary $(FLOW_DIR)/placed.png
 cts: $(FLOW_DIR)/6_cts.odb
 groute: $(FLOW_DIR)/7_groute.odb
@@ -340,9 +342,10 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_detail.odb flow/image.tcl flow/libraries.t
 	QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
 
 # checks
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 check: $(FLOW_DIR)/5_detail.odb
 	python3 scripts/check_withdrawn.py $(NETLIST) $(FLOW_DIR)/5_detail.def $(FLOW_DIR)/5_detail.v
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_detail.def --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/5_detail.def
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/2_grid.def --config $(SIGNOFF_CONFIG) --check
 
 # sign-off feed points, written again after a change of the outline or the straps
@@ -539,8 +542,15 @@ signoff: final gds handoff
 early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
+# equivalence and structure of the placed design, with its spare cells, ahead of the clock tree
+PLACED_CHECKS = equiv,rtl,structure
+.PHONY: placed-signoff
+placed-signoff: $(FLOW_DIR)/5_detail.odb
+	sed 's|^def = .*|def = "$(FLOW_DIR)/5_detail.def"|' $(SIGNOFF_CONFIG) > $(BUILD)/$(DESIGN_TOP)_placed.toml
+	signoff run $(BUILD)/$(DESIGN_TOP)_placed.toml -j $(SIGNOFF_JOBS) --only $(PLACED_CHECKS) --out $(BUILD)/signoff/spares
+
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check pin-table-placed equiv early
+CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check spare-faults pin-table-placed equiv early
 # the mutant proofs need only the RTL, so they run beside the other stages, and their log is shown at the end
 CI_BACKGROUND = mutant-equiv
 ci:
@@ -564,6 +574,13 @@ ci:
 # layout picture for the documents, drawn from the placed DEF
 picture: $(FLOW_DIR)/5_detail.odb flow/image.tcl flow/libraries.tcl
 	IMAGE_OUT=doc/images/placed.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
+
+# the first placement with its spare cells highlighted, for the documents
+spare-picture: $(FLOW_DIR)/5_detail.odb flow/spare_image.tcl flow/libraries.tcl
+	rm -f doc/images/spares_placed.png
+	IMAGE_DEF=$(FLOW_DIR)/5_detail.def IMAGE_OUT=doc/images/spares_placed.png IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_GUI_RUN) flow/spare_image.tcl > $(FLOW_DIR)/spare_picture.log 2>&1 || { tail $(FLOW_DIR)/spare_picture.log; exit 1; }
+	test -s doc/images/spares_placed.png || { tail $(FLOW_DIR)/spare_picture.log; exit 1; }
 
 # routed layout picture for the documents
 routed-picture: $(FLOW_DIR)/9_final.odb flow/image.tcl flow/libraries.tcl
@@ -649,6 +666,40 @@ pin-table-placed: $(FLOW_DIR)/5_detail.odb flow/abstract.tcl flow/abstract.py
 pin-table-write:
 	@test -n "$(PIN_TABLE_LEF)" || { echo "pin-table-write: set PIN_TABLE_LEF to release 1.2's LEF abstract"; exit 1; }
 	$(PIN_TABLE_RUN) write --lef $(PIN_TABLE_LEF) --table $(PIN_TABLE) --release "1.2 (commit 0f6e5c7)"
+
+# every spare cell with its master, place and nearest control register, for a metal-only fix on the final layout,
+# and the spares held to their placed count, masters, places and tie nets at each later stage
+SPARE_STAGES = spares:4_spares detail:5_detail cts:6_cts groute:7_groute route:8_route resize:8_resize fill:9_final
+SPARE_REPORT = python3 scripts/spare_report.py --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	--synthesized $(SYNTH_DIR)/$(DESIGN_TOP).cells.txt
+.PHONY: spare-report spare-faults
+spare-report: $(FLOW_DIR)/9_final.odb
+	$(SPARE_REPORT) --out $(CHECKS)/spares.txt \
+	  --stage $(foreach entry,$(SPARE_STAGES),$(firstword $(subst :, ,$(entry)))=$(FLOW_DIR)/$(lastword $(subst :, ,$(entry))).def)
+
+# the checks that set spare cells apart, each seen to fail on a spare flop renamed as a flop of the design,
+# and the spare report on a placed layout with one spare moved
+SPARE_FAULTS = $(CHECKS)/spare_faults
+spare-faults: $(FLOW_DIR)/5_detail.odb $(KIT)/manifest.txt flow/endpoint_fault.tcl
+	@mkdir -p $(SPARE_FAULTS)
+	sed -f tests/own/spare_renamed.sed $(FLOW_DIR)/5_detail.v > $(SPARE_FAULTS)/renamed.v
+	sed -f tests/own/spare_renamed.sed $(FLOW_DIR)/5_detail.def > $(SPARE_FAULTS)/renamed.def
+	sed -f tests/own/spare_moved.sed $(FLOW_DIR)/5_detail.def > $(SPARE_FAULTS)/moved.def
+	for copy in renamed.v:5_detail.v renamed.def:5_detail.def moved.def:5_detail.def; do \
+	  ! cmp -s $(SPARE_FAULTS)/$${copy%%:*} $(FLOW_DIR)/$${copy#*:} || { echo "spare-faults: $${copy%%:*} changed nothing"; exit 1; }; \
+	done
+	FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb FAULT_DIR=$(SPARE_FAULTS) scripts/expect_failure.sh \
+	  "unconstrained endpoints: 1 pins that are not spare cells" $(PNR_RUN) -log $(SPARE_FAULTS)/endpoints.log flow/endpoint_fault.tcl
+	scripts/expect_failure.sh "FAIL  [0-9]+ of [0-9]+ scan flops on 8 chains, 1 off chain \['stray_sdfrbpq_0'\]" \
+	  $(CHECK_FLOORPLAN) --def $(SPARE_FAULTS)/renamed.def
+	scripts/expect_failure.sh "FAIL  every scan enable comes from scan_en: 1 do not \['stray_sdfrbpq_0'\]" \
+	  $(CHECK_FLOORPLAN) --def $(SPARE_FAULTS)/renamed.def
+	scripts/expect_failure.sh "scan_shift: FAIL, 1 flops are on no chain \(stray_sdfrbpq_0\)" \
+	  $(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(SPARE_FAULTS)/renamed.v CHECKS=$(SPARE_FAULTS)
+	scripts/expect_failure.sh "scan_chains: FAIL, 1 flops are on no chain \(stray_sdfrbpq_0\)" \
+	  python3 scripts/scan_chains.py $(SPARE_FAULTS)/renamed.v --settings flow/settings.tcl --cells $(CELL_MODELS)
+	scripts/expect_failure.sh "stage moved .* 1 changed in master or place" \
+	  $(SPARE_REPORT) --out $(SPARE_FAULTS)/spares.txt --stage spares=$(FLOW_DIR)/4_spares.def moved=$(SPARE_FAULTS)/moved.def
 
 # enable duty of each register group on the workload, counted by a probe bound into the routed netlist
 DUTY_WORK = $(BUILD)/duty
