@@ -159,24 +159,28 @@ proc buffer_far_clock_sinks {reach cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set far {}
+  # register clock pins, and the macros' clock pins, which a leaf shared by two macros can leave far from its buffer
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set sink [$inst findITerm CLK]
-    if {$sink eq "NULL" || [$sink getNet] eq "NULL"} continue
-    set driver ""
-    foreach iterm [[$sink getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    lassign [$sink getAvgXY] found sink_x sink_y
-    if {abs($driver_x - $sink_x) + abs($driver_y - $sink_y) > $reach * $dbu} {
-      lappend far [list [$inst getName] [expr {$sink_x / double($dbu)}] [expr {$sink_y / double($dbu)}]]
+    set pin_names CLK
+    if {[[$inst getMaster] isBlock]} { set pin_names {A_CLK B_CLK} }
+    foreach pin_name $pin_names {
+      set sink [$inst findITerm $pin_name]
+      if {$sink eq "NULL" || [$sink getNet] eq "NULL"} continue
+      set driver ""
+      foreach iterm [[$sink getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq ""} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      lassign [$sink getAvgXY] found sink_x sink_y
+      if {abs($driver_x - $sink_x) + abs($driver_y - $sink_y) > $reach * $dbu} {
+        lappend far [list [$inst getName]/$pin_name [expr {$sink_x / double($dbu)}] [expr {$sink_y / double($dbu)}]]
+      }
     }
   }
   foreach entry $far {
     lassign $entry name x y
-    set pin [get_pins "[string map {[ \\[ ] \\]} $name]/CLK"]
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
     insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
       -buffer_name clock_reach -net_name clock_reach
   }

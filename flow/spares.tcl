@@ -234,8 +234,17 @@ foreach pattern $spare_grid_modules {
   set y1 [tcl::mathfunc::max {*}$ys]
   set columns [expr {max(1, int(round(($x1 - $x0) / $pitch)))}]
   set lines [expr {max(1, int(round(($y1 - $y0) / $pitch)))}]
+
+  # a grid square that holds none of these cells, such as one over a macro, gets no cluster
+  set filled {}
+  foreach x $xs y $ys {
+    set i [expr {min($columns - 1, int(($x - $x0) * $columns / max(1, $x1 - $x0)))}]
+    set j [expr {min($lines - 1, int(($y - $y0) * $lines / max(1, $y1 - $y0)))}]
+    dict set filled $i,$j 1
+  }
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $lines} {incr j} {
+      if {![dict exists $filled $i,$j]} continue
       set x [expr {round($x0 + ($i + 0.5) * ($x1 - $x0) / $columns)}]
       set y [expr {round($y0 + ($j + 0.5) * ($y1 - $y0) / $lines)}]
       set near 0
