@@ -527,6 +527,18 @@ drc-extra: gds
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(BUILD)/$(DESIGN_TOP)_extra.toml
 	signoff run $(BUILD)/$(DESIGN_TOP)_extra.toml -j $(SIGNOFF_JOBS) --only drc --out $(BUILD)/signoff/extra
 
+# every endpoint of the final layout constrained in each mode, spare flops apart: it stands in for the sign-off
+# command's constrained check, which counts the unclocked spare flops as unclocked registers (signoff/pending)
+.PHONY: endpoints
+endpoints: $(FLOW_DIR)/9_final.odb flow/endpoint_check.tcl
+	@mkdir -p $(CHECKS)
+	for mode in $(MODES); do \
+	  FLOW_INPUT_DB=$(FLOW_DIR)/9_final.odb SDC_FILE=constraints/$(DESIGN_TOP)_$$mode.sdc ENDPOINT_REPORT=$(CHECKS)/endpoints_$$mode.rpt \
+	    $(PNR_RUN) -log $(CHECKS)/endpoints_$$mode.log flow/endpoint_check.tcl > /dev/null 2>&1 || { grep -v '^\[' $(CHECKS)/endpoints_$$mode.log | tail -12; exit 1; }; \
+	  flow/check_log.sh $(CHECKS)/endpoints_$$mode.log || exit 1; \
+	  echo "endpoints $$mode: $$(grep '^endpoints:' $(CHECKS)/endpoints_$$mode.log)"; \
+	done
+
 # the own checks run on the final netlist and layout even when the command fails, so every miss is seen
 SIGNOFF_ARGS ?=
 signoff: final gds handoff
@@ -535,6 +547,7 @@ signoff: final gds handoff
 	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(FLOW_DIR)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory figures TREE_DEF=$(FLOW_DIR)/9_final.def || status=1; \
 	python3 scripts/check_withdrawn.py $(NETLIST) $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory endpoints spare-report || status=1; \
 	echo "signoff: command and own checks done, status $$status"; \
 	exit $$status
 
