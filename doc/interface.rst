@@ -369,7 +369,7 @@ words as the Gorgona-IFD specification gives (Run control).
 
 The outcomes are the same for a fall in the HCLK cycle after the slave has seen
 the core leave reset, whether ``rst_core_n`` or a CORE_RESET write held it,
-because the slave's register falls with the release.
+because the slave's register is cleared with the release.
 
 Release 1.3 keeps this timing. The request register is an HCLK register and
 enters the slave's view of the core reset directly at edge 0, so only an

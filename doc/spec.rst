@@ -775,9 +775,9 @@ below the table.
        STATUS read from ``HRDATA``
      - ``core_in_reset``: the request outside scan mode, or the output while
        ``core_reset_seen`` is set
-     - Fixed in release 1.3. ``core_reset_seen`` samples at each HCLK edge
-       what the output will be after that edge (the synchronizer's first
-       stage), so it falls with the release. The assertion reaches these
+     - Fixed in release 1.3. ``core_reset_seen`` is set at the first HCLK
+       edge at which the output is high and cleared at once when it falls, so
+       it falls with the release. The assertion reaches these
        registers only through ``core_reset_seen`` or the request register, so
        all of them act on it from the same edge, edge 2 for ``rst_core_n``,
        also when ``rst_core_n`` falls again in the cycle after a release. The
@@ -785,12 +785,13 @@ below the table.
        ``core_in_reset`` at once. Release 1.2 used the output directly
        (DR19).
 
-``core_reset_seen`` samples the first stage of ``u_rst_core_hclk``, which a
-reset clears between edges, as the second stage does. When it resolves a fall
-at its edge late, the whole slave acts one edge later, so the window moves and
-does not split. It has the HCLK period less the slave's logic behind it to
-settle. Without a reset of its own it follows the synchronizer from the first
-HCLK edge, which runs while ``HRESETn`` is low.
+``core_reset_seen`` takes 1 at each HCLK edge and is cleared asynchronously
+while the output of ``u_rst_core_hclk`` is low, so its clear is released when a
+reset asserts the output between edges. When it resolves that release at its
+edge late, the whole slave acts one edge later, so the window moves and does not
+split. It has the HCLK period less the slave's logic behind it to settle. The
+synchronizer's first stage drives only its second stage. In scan mode the clear
+is held off, so that the register shifts.
 
 Open path
 ~~~~~~~~~

@@ -40,33 +40,29 @@ module gorgona_ifd #(
   logic rst_core_sync_n;
   logic rst_sample_sync_n;
   logic core_seen_n;
-  logic core_next_n;
   logic hclk_seen_n;
 
   assign rst_core_any_n = rst_core_n & ~(core_reset_req & ~scan_mode);
 
   ifd_reset_sync u_rst_core (
-    .clk        (clk_core),
-    .rst_n_in   (rst_core_any_n),
-    .scan_mode  (scan_mode),
-    .rst_n_out  (rst_core_sync_n),
-    .rst_n_next ()
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_any_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rst_core_sync_n)
   );
 
   ifd_reset_sync u_rst_sample (
-    .clk        (clk_sample),
-    .rst_n_in   (rst_sample_n),
-    .scan_mode  (scan_mode),
-    .rst_n_out  (rst_sample_sync_n),
-    .rst_n_next ()
+    .clk       (clk_sample),
+    .rst_n_in  (rst_sample_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rst_sample_sync_n)
   );
 
   ifd_reset_sync u_rst_core_hclk (
-    .clk        (HCLK),
-    .rst_n_in   (rst_core_any_n),
-    .scan_mode  (scan_mode),
-    .rst_n_out  (core_seen_n),
-    .rst_n_next (core_next_n)
+    .clk       (HCLK),
+    .rst_n_in  (rst_core_any_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_seen_n)
   );
 
   // HRESETn sampled on HCLK, then synchronized into the core
@@ -268,7 +264,6 @@ module gorgona_ifd #(
     .irq           (irq),
     .bus_active    (hclk_active),
     .core_reset_view (~core_seen_n),
-    .core_reset_next (~core_next_n),
     .core_reset_req (core_reset_req),
     .start_req     (start_req),
     .start_ack     (start_ack_hclk),

@@ -18,7 +18,6 @@ module ifd_ahb_slave #(
   output logic                   irq,
   input  logic                   bus_active,
   input  logic                   core_reset_view,
-  input  logic                   core_reset_next,
   output logic                   core_reset_req,
   output logic                   start_req,
   input  logic                   start_ack,
@@ -67,12 +66,20 @@ module ifd_ahb_slave #(
 
   // core_reset_view is u_rst_core_hclk's output, which rst_core_n asserts at any time. The slave sees an assertion only
   // through an HCLK register: core_reset_seen, or the CORE_RESET request itself, which is an HCLK register already and
-  // reaches the core only outside scan mode. core_reset_seen samples what the view will be after the edge, so it falls
-  // with the release, and a reset asserted again in the next cycle is still seen only through it. The release ends
-  // core_in_reset at once. So every register of the slave takes the same decision at each edge (Gorgona-IFD
-  // specification, Reset-domain crossings).
-  always_ff @(posedge HCLK) begin
-    core_reset_seen <= core_reset_next;
+  // reaches the core only outside scan mode. core_reset_seen is set at the first edge at which the view is high and
+  // cleared at once when it falls, so a reset asserted again in the cycle after a release is also seen only at the next
+  // edge. The release ends core_in_reset at once. So every register of the slave takes the same decision at each edge
+  // (Gorgona-IFD specification, Reset-domain crossings). Scan mode keeps the clear off, so that the register shifts.
+  logic core_reset_clear_n;
+
+  assign core_reset_clear_n = core_reset_view | scan_mode;
+
+  always_ff @(posedge HCLK or negedge core_reset_clear_n) begin
+    if (!core_reset_clear_n) begin
+      core_reset_seen <= 1'b0;
+    end else begin
+      core_reset_seen <= 1'b1;
+    end
   end
 
   assign core_in_reset = (core_reset_req & ~scan_mode) | (core_reset_view & core_reset_seen);

@@ -2,8 +2,7 @@ module ifd_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out,
-  output logic rst_n_next
+  output logic rst_n_out
 );
 
   logic stage1;
@@ -21,7 +20,5 @@ module ifd_reset_sync (
 
   // the tester drives the reset directly in scan mode
   assign rst_n_out = scan_mode ? rst_n_in : stage2;
-  // the output after the next clock edge
-  assign rst_n_next = scan_mode ? rst_n_in : stage1;
 
 endmodule
