@@ -441,7 +441,7 @@ assert-faults: $(KIT)/manifest.txt
 # the last products of an aborted solve against the first cycle of a run started at once, for the design and
 # survivor 23 at the specified HCLK, and for survivor 23 at an HCLK of 3 ns, where its lag job starts in the wait;
 # then runs started at once after aborts in the lag and covariance phases, which a stray job can follow, checked
-# the testbench ends a failed run normally, so a run passes only where its log says BENCH PASS
+# the testbench ends a failed run with exit status 1, so the status of each run is its verdict
 PROBE_WORK = $(BUILD)/probe
 restart-probe: $(KIT)/manifest.txt
 	@rm -rf $(PROBE_WORK)
@@ -456,8 +456,8 @@ restart-probe: $(KIT)/manifest.txt
 	  copy=$${run%%:*}; clock=$${run#*:}; \
 	  $(BENCH_SIM) --work $(PROBE_WORK)/$$copy/sim_$$clock --plusargs $(PROBE_WORK)/$$clock.args $(BENCH_MODELS) \
 	    $(RTL_FILES:%=$(PROBE_WORK)/$$copy/%) $(PROBE_WORK)/$$copy/tb/$(DESIGN_TOP)_tb.sv > $(PROBE_WORK)/$${copy}_$${clock}.log 2>&1 \
-	    || { tail -5 $(PROBE_WORK)/$${copy}_$${clock}.log; exit 1; }; \
-	  grep -q '^BENCH PASS' $(PROBE_WORK)/$${copy}_$${clock}.log || { grep 'FAIL' $(PROBE_WORK)/$${copy}_$${clock}.log; exit 1; }; \
+	    || { grep 'FAIL' $(PROBE_WORK)/$${copy}_$${clock}.log; tail -3 $(PROBE_WORK)/$${copy}_$${clock}.log; exit 1; }; \
+	  grep -q '^BENCH PASS' $(PROBE_WORK)/$${copy}_$${clock}.log || exit 1; \
 	  echo "== $$copy, $$clock HCLK"; grep '^PROBE' $(PROBE_WORK)/$${copy}_$${clock}.log; \
 	done
 	! $(BENCH_SIM) --work $(PROBE_WORK)/mutant/sim_fast --plusargs $(PROBE_WORK)/fast.args $(BENCH_MODELS) \
@@ -468,7 +468,7 @@ restart-probe: $(KIT)/manifest.txt
 	$(BENCH_SIM) --work $(PROBE_WORK)/design/sim_phases --plusargs $(PROBE_WORK)/phases.args $(BENCH_MODELS) \
 	  $(RTL_FILES:%=$(PROBE_WORK)/design/%) $(PROBE_WORK)/design/tb/$(DESIGN_TOP)_tb.sv > $(PROBE_WORK)/design_phases.log 2>&1 \
 	  || { grep 'FAIL\|ERROR' $(PROBE_WORK)/design_phases.log; tail -3 $(PROBE_WORK)/design_phases.log; exit 1; }
-	@grep -q '^BENCH PASS' $(PROBE_WORK)/design_phases.log || { grep 'FAIL' $(PROBE_WORK)/design_phases.log; exit 1; }
+	@grep -q '^BENCH PASS' $(PROBE_WORK)/design_phases.log
 	@echo "== design, restarts after aborts in the lag and covariance phases"; grep '^PROBE' $(PROBE_WORK)/design_phases.log
 
 # a case whose fluctuation still rises at lag 255, where it ranks fourth of the eight peaks, run on a copy of the
@@ -622,7 +622,7 @@ $(DUTY_WORK)/probe.sv $(DUTY_WORK)/flops.tsv &: $(BUDGET_NETLIST) scripts/duty_p
 $(DUTY_WORK)/workload.log: $(DUTY_WORK)/probe.sv $(BUDGET_NETLIST) tb/$(DESIGN_TOP)_tb.sv
 	echo "+test=workload" > $(DUTY_WORK)/workload.args
 	$(BENCH_SIM) --work $(DUTY_WORK)/sim --plusargs $(DUTY_WORK)/workload.args $(BENCH_MODELS) rtl/ifd_pkg.sv $(BUDGET_NETLIST) \
-	  tb/$(DESIGN_TOP)_tb.sv $(DUTY_WORK)/probe.sv > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	  tb/$(DESIGN_TOP)_tb.sv $(DUTY_WORK)/probe.sv > $@.new 2>&1 || { grep 'FAIL' $@.new; tail -20 $@.new; exit 1; }
 	grep -q '^BENCH PASS' $@.new
 	mv $@.new $@
 $(DUTY_WORK)/duty.tsv: $(DUTY_WORK)/workload.log $(DUTY_WORK)/flops.tsv

@@ -127,10 +127,11 @@ module gorgona_ifd_tb;
   int failures = 0;
   bit keep_going = 1'b0;
 
+  // a failed run ends with exit status 1 in every simulator, so a make target can take the status as its verdict
   function automatic void fail(string message);
     failures++;
     $display("BENCH FAIL %s: %s (at %0.1f ns)", test_name, message, $realtime);
-    if (!keep_going) $finish;
+    if (!keep_going) $fatal(1, "%s stops at its first failure", test_name);
   endfunction
 
   function automatic void note(string message);
@@ -2577,8 +2578,8 @@ module gorgona_ifd_tb;
     fork
       begin
         #(limit_us * 1000.0);
+        keep_going = 1'b0;
         fail($sformatf("watchdog: the run did not end within %0.0f us", limit_us));
-        $finish;
       end
     join_none
 
@@ -2612,6 +2613,7 @@ module gorgona_ifd_tb;
     endcase
 
     if (failures == 0) $display("BENCH PASS");
+    else $fatal(1, "%s ends with %0d failures", test_name, failures);
     $finish;
   end
 
