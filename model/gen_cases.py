@@ -140,6 +140,20 @@ def case_sample_restart():
     return 64, 1, 31, snapshots
 
 
+def case_lag255():
+    # no two impulses lie 254 samples apart, so the fluctuation rises from 0 at
+    # lag 254 to lag 255, which ranks fourth of the eight slots
+    rng = random.Random(255)
+    snapshots = []
+    for phase in (0, 17):
+        points = {}
+        for position in (0, 37, 90, 161, 255, 298, 402, 470):
+            limit = 1000 if position in (0, 255) else 900
+            points[position] = (rng.randint(-limit, limit), rng.randint(-limit, limit))
+        snapshots.append((impulses(points), phase))
+    return 64, 1, 10, snapshots
+
+
 def case_single():
     snapshots = ds_run(seed=50, period=50, chip=5, phasor=(300, 60), sigma=260, phases=[0])
     return 80, 0, 18, snapshots
@@ -168,6 +182,8 @@ CASES = [
      "the snapshots of gain64 with both code phases 0, as after a lone sample reset between them"),
     ("single", case_single,
      "one snapshot (F 0, no peaks), direct-sequence BPSK with chips of 5 samples"),
+    ("lag255", case_lag255,
+     "F still rising at lag 255, the last lag taken as a maximum and ranked fourth of the eight slots"),
 ]
 
 

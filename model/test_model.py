@@ -224,6 +224,23 @@ def test_single_snapshot(results):
     assert result["L"] == 5
 
 
+def test_last_lag_ranks_among_peaks(results):
+    result = results["lag255"]
+    assert result["F"][255] > result["F"][254]
+    assert [lag for lag, _ in result["peaks"]].index(255) == 3
+
+
+def test_last_lag_changes_words(results, monkeypatch):
+    # a peak search that never takes lag 255 as a maximum must give other words
+    def without_last_lag(f):
+        return [tau for tau in range(1, ifd_model.LAGS - 1) if f[tau] > f[tau - 1] and f[tau] >= f[tau + 1]]
+
+    monkeypatch.setattr(ifd_model, "local_maxima", without_last_lag)
+    changed = gen_cases.build(gen_cases.case_lag255)[4]
+    assert 255 not in [lag for lag, _ in changed["peaks"]]
+    assert changed["words"][:9] != results["lag255"]["words"][:9]
+
+
 def test_faint_input(results):
     result = results["faint"]
     assert result["eC"] == 0
