@@ -14,6 +14,7 @@ module gorgona_ifd_tb;
   localparam logic [11:0] ADDR_GAIN = 12'h00C;
   localparam logic [11:0] ADDR_RUNCFG = 12'h010;
   localparam logic [11:0] ADDR_START = 12'h014;
+  localparam logic [11:0] ADDR_CORE_RESET = 12'h01C;
   localparam logic [11:0] ADDR_RESULT = 12'h100;
 
   localparam logic [31:0] ID_VALUE = 32'h4946_4401;
@@ -201,13 +202,29 @@ module gorgona_ifd_tb;
     return {19'd0, case_symp[4:0], 5'd0, case_nlog[2:0]};
   endfunction
 
-  // core cycles, in all and since rst_core_n was released
+  // CORE_RESET request as the bus sets it: loaded at the edge that ends a write's data phase and held for four
+  // cycles, cleared by HRESETn as sampled on HCLK, and kept off in scan mode
+  localparam int REQUEST_CYCLES = 4;
+  bit request_write = 1'b0;
+  bit request_bus_active = 1'b0;
+  int request_left = 0;
+
+  always @(posedge HCLK) begin
+    if (!request_bus_active || scan_mode) request_left = 0;
+    else if (request_write && HREADY && HRESETn) request_left = REQUEST_CYCLES;
+    else if (request_left > 0) request_left--;
+    request_write = HRESETn && HSEL && HTRANS[1] && HREADY && HWRITE && HSIZE == 3'd2 && HADDR == ADDR_CORE_RESET;
+    request_bus_active = HRESETn;
+  end
+
+  // core cycles, in all and since the core's reset input was last released, by rst_core_n or by the request,
+  // as the design's cycle stamps count them
   longint core_edges = 0;
   longint core_stamp = 0;
 
   always @(posedge clk_core) begin
     core_edges = core_edges + 1;
-    core_stamp = rst_core_n ? core_stamp + 1 : 0;
+    core_stamp = (rst_core_n && request_left == 0) ? core_stamp + 1 : 0;
   end
 
   // sample bus monitor
@@ -674,16 +691,18 @@ module gorgona_ifd_tb;
     if (counters) check_counters();
   endtask
 
-  task automatic check_counters();
+  // with_write 0 where RESULT 44 still holds an earlier run's word
+  task automatic check_counters(bit with_write = 1'b1);
     longint solve_cycles = results[42];
     longint issue_stamp = results[43];
     longint write_stamp = results[44];
-    if (write_stamp - issue_stamp != RMW_CYCLES) fail($sformatf("RMW_WRITE - RMW_ISSUE is %0d, not %0d", write_stamp - issue_stamp, RMW_CYCLES));
+    if (with_write && write_stamp - issue_stamp != RMW_CYCLES)
+      fail($sformatf("RMW_WRITE - RMW_ISSUE is %0d, not %0d", write_stamp - issue_stamp, RMW_CYCLES));
     if (solve_cycles < SOLVE_MIN_CYCLES || solve_cycles >= SOLVE_LIMIT_CYCLES)
       fail($sformatf("SOLVE_CYCLES is %0d, outside %0d to %0d", solve_cycles, SOLVE_MIN_CYCLES, SOLVE_LIMIT_CYCLES - 1));
     if (issue_stamp + 8 < capture_end_stamp + MIN_LAG_CYCLES)
       fail($sformatf("RMW_ISSUE %0d is too early for the last capture at stamp %0d", issue_stamp, capture_end_stamp));
-    if (write_stamp + solve_cycles > done_stamp + 8)
+    if (with_write && write_stamp + solve_cycles > done_stamp + 8)
       fail($sformatf("RMW_WRITE %0d plus SOLVE_CYCLES %0d is past DONE at stamp %0d", write_stamp, solve_cycles, done_stamp));
   endtask
 
@@ -1641,56 +1660,9 @@ module gorgona_ifd_tb;
 
   // CORE_RESET register
 
-  localparam logic [11:0] ADDR_CORE_RESET = 12'h01C;
-  localparam int REQUEST_CYCLES = 4;
   localparam int TRACE_READS = 16;
   localparam int SWEEP_WORD = 10;
-
-  // the request as the bus sets it: loaded at the edge that ends the write's data phase and held for four
-  // cycles, cleared by HRESETn as sampled on HCLK, and kept off in scan mode
-  bit request_write = 1'b0;
-  bit request_bus_active = 1'b0;
-  int request_left = 0;
-
-  // The design's cycle stamps restart when the core leaves reset by either source, core_stamp only after
-  // rst_core_n, so the new checks count from the core_stamp at which the last request ended.
-  longint stamp_origin = 0;
-
-  always @(posedge HCLK) begin
-    bit held;
-    held = (request_left > 0);
-    if (!request_bus_active || scan_mode) request_left = 0;
-    else if (request_write && HREADY && HRESETn) request_left = REQUEST_CYCLES;
-    else if (request_left > 0) request_left--;
-    request_write = HRESETn && HSEL && HTRANS[1] && HREADY && HWRITE && HSIZE == 3'd2 && HADDR == ADDR_CORE_RESET;
-    request_bus_active = HRESETn;
-    if (!rst_core_n) stamp_origin = 0;
-    else if (held || request_left > 0) stamp_origin = core_stamp;
-  end
-
-  task automatic check_counters_since_release();
-    longint origin = stamp_origin;
-    longint solve_cycles = results[42];
-    longint issue_stamp = results[43];
-    longint write_stamp = results[44];
-    if (write_stamp - issue_stamp != RMW_CYCLES) fail($sformatf("RMW_WRITE - RMW_ISSUE is %0d, not %0d", write_stamp - issue_stamp, RMW_CYCLES));
-    if (solve_cycles < SOLVE_MIN_CYCLES || solve_cycles >= SOLVE_LIMIT_CYCLES)
-      fail($sformatf("SOLVE_CYCLES is %0d, outside %0d to %0d", solve_cycles, SOLVE_MIN_CYCLES, SOLVE_LIMIT_CYCLES - 1));
-    if (issue_stamp + 8 < capture_end_stamp - origin + MIN_LAG_CYCLES)
-      fail($sformatf("RMW_ISSUE %0d is too early for the last capture at stamp %0d from the core's release", issue_stamp,
-                     capture_end_stamp - origin));
-    if (write_stamp + solve_cycles > done_stamp - origin + 8)
-      fail($sformatf("RMW_WRITE %0d plus SOLVE_CYCLES %0d is past DONE at stamp %0d from the core's release", write_stamp,
-                     solve_cycles, done_stamp - origin));
-  endtask
-
-  task automatic check_run_since_release();
-    read_results();
-    check_results(1'b0);
-    check_counters_since_release();
-    check_report();
-    clear_flags();
-  endtask
+  localparam int LAST_WORD = RESULT_WORDS - 1;
 
   // bus transfers from a list, one a cycle, each with the HCLK edge that ends its address phase
   localparam int SLOT_IDLE = 0;
@@ -2196,7 +2168,7 @@ module gorgona_ifd_tb;
       finish_after_register(ctrl, 0, 0, phase == 0, when);
       read_results();
       check_results(1'b0);
-      check_counters_since_release();
+      check_counters();
       check_report();
 
       // START directly behind a write after a report, with DONE still set
@@ -2325,7 +2297,7 @@ module gorgona_ifd_tb;
         wait_done(ctrl, case_snapshots);
       end
     join
-    check_run_since_release();
+    check_run();
   endtask
 
   // the transfer case restarts the run at once, and a write meets that run's report
@@ -2338,7 +2310,7 @@ module gorgona_ifd_tb;
     finish_after_register(ctrl, SWEEP_WORD, SWEEP_WORD + 1, 1'b0, "in the run restarted after a CORE_RESET write in the result transfer");
     read_results();
     check_results(1'b0);
-    check_counters_since_release();
+    check_counters();
     save_results();
 
     // the report goes on, START is refused until its last word, then taken
@@ -2375,7 +2347,7 @@ module gorgona_ifd_tb;
     irq_low_expected = !ctrl[1];
     expect_status(STATUS_RUN, 32'h1F, "after START behind a report that a CORE_RESET write met");
     finish_after_register(ctrl, 0, 0, 1'b0, "in the run started behind a report that a CORE_RESET write met");
-    check_run_since_release();
+    check_run();
   endtask
 
   // The three clocks come back to the same phases every 8.7 us (435 HCLK cycles). A run started at the same
