@@ -1749,9 +1749,10 @@ module gorgona_ifd_tb;
     HTRANS = 2'b00;
   endtask
 
-  // resets asserted 1 ns after a given HCLK edge
-  task automatic core_pin_at(int unsigned at_edge, realtime length_ns);
+  // resets asserted 1 ns after a given HCLK edge, or later in that cycle
+  task automatic core_pin_at(int unsigned at_edge, realtime length_ns, realtime later_ns = 0.0);
     while (hclk_edges < at_edge) hclk_wait(1);
+    if (later_ns > 0.0) #(later_ns);
     #0 rst_core_n = 1'b0;
     #(length_ns);
     #0 rst_core_n = 1'b1;
@@ -1838,25 +1839,29 @@ module gorgona_ifd_tb;
   endtask
 
   // START d cycles after the write's data phase: refused in that data phase, while the request is held and while
-  // the core is seen in reset. After rst_core_n alone, START in the cycle before it is still taken and then aborted.
+  // the core is seen in reset. The slave sees rst_core_n one edge after it falls, so a START with the fall in its
+  // data phase (d = 0) or its address phase (d = 1) is still taken: RUN for one cycle, then ABORT. rst_core_n falls
+  // 1 ns after the edge that loads the request, or 1 ns before the next one, to show that only the cycle counts.
   task automatic register_start_offsets(logic [31:0] ctrl);
-    int first [2] = '{-1, -1};
+    string sources [3] = '{"a CORE_RESET write", "rst_core_n early in its cycle", "rst_core_n late in its cycle"};
+    int first [3] = '{-1, -1, -1};
     program_case(ctrl);
-    for (int by_pin = 0; by_pin < 2; by_pin++)
+    for (int source = 0; source < 3; source++)
       for (int d = 0; d < 16; d++) begin
-        string source = "a CORE_RESET write";
+        bit by_pin = (source > 0);
+        bit window = by_pin && d <= 1;
         int unsigned load_edge;
-        if (by_pin) source = "rst_core_n";
         arm_run(ctrl);
         slot_count = 0;
         slot_add(by_pin ? SLOT_IDLE : SLOT_WRITE, ADDR_CORE_RESET, 32'h0);
         repeat (d) slot_add(SLOT_IDLE);
         slot_add(SLOT_START);
-        slot_add(SLOT_IDLE);
+        slot_add(SLOT_READ, ADDR_STATUS);
+        slot_add(SLOT_READ, ADDR_STATUS);
         hclk_align();
         load_edge = hclk_edges + 2;
         if (by_pin) fork
-          core_pin_at(load_edge, REQUEST_CYCLES * hclk_period);
+          core_pin_at(load_edge, REQUEST_CYCLES * hclk_period, source == 2 ? hclk_period - 2.0 : 0.0);
         join_none
         bus_slots();
         if (slot_edge[d + 1] != load_edge + d) fail("START slot off its cycle");
@@ -1864,27 +1869,37 @@ module gorgona_ifd_tb;
         if (slot_error[d + 1]) begin
           ready_low_expected = 1'b1;
           report_allowed = 1'b0;
-          if (first[by_pin] >= 0) fail($sformatf("START %0d cycles after %s is refused, though it was taken after %0d", d, source, first[by_pin]));
-          expect_status(32'h0, 32'h1F, $sformatf("after START refused %0d cycles after %s", d, source));
-        end else if (by_pin && d == 0) begin
+          if (window) fail($sformatf("START with %s in its %s phase was refused", sources[source], d == 0 ? "data" : "address"));
+          if (first[source] >= 0)
+            fail($sformatf("START %0d cycles after %s is refused, though it was taken after %0d", d, sources[source], first[source]));
+          expect_status(32'h0, 32'h1F, $sformatf("after START refused %0d cycles after %s", d, sources[source]));
+        end else if (window) begin
+          string when = $sformatf("after START with %s in its %s phase", sources[source], d == 0 ? "data" : "address");
           ready_low_expected = 1'b1;
           report_allowed = 1'b0;
-          expect_status(STATUS_ABORT, 32'h1F, "after START taken in the cycle before rst_core_n");
+          if (slot_rdata[d + 2][4:0] !== 5'(STATUS_RUN | STATUS_CORE_RESET) || slot_irq[d + 2])
+            fail($sformatf("STATUS is 0x%02h and irq %0d in the cycle %s, RUN and CORE_RESET alone expected",
+                           slot_rdata[d + 2], slot_irq[d + 2], when));
+          if (slot_rdata[d + 3][4:0] !== 5'(STATUS_ABORT | STATUS_CORE_RESET) || slot_irq[d + 3] !== ctrl[1])
+            fail($sformatf("STATUS is 0x%02h and irq %0d two cycles %s, ABORT and CORE_RESET alone expected",
+                           slot_rdata[d + 3], slot_irq[d + 3], when));
+          expect_status(STATUS_ABORT, 32'h1F, when);
           clear_flags();
         end else begin
           if (!by_pin && d <= REQUEST_CYCLES)
             fail($sformatf("START %0d cycles after the data phase of a CORE_RESET write was taken, in that data phase or while the request is held", d));
-          if (first[by_pin] < 0) first[by_pin] = d;
-          expect_status(STATUS_RUN, 32'h1F, $sformatf("after START taken %0d cycles after %s", d, source));
-          end_short_run($sformatf("that START took %0d cycles after %s", d, source));
-          if (d > first[by_pin]) break;
+          if (first[source] < 0) first[source] = d;
+          expect_status(STATUS_RUN, 32'h1F, $sformatf("after START taken %0d cycles after %s", d, sources[source]));
+          end_short_run($sformatf("that START took %0d cycles after %s", d, sources[source]));
+          if (d > first[source]) break;
         end
       end
-    note($sformatf("START is first taken %0d cycles after the data phase of a CORE_RESET write, %0d after rst_core_n", first[0], first[1]));
+    note($sformatf("START is first taken %0d cycles after the data phase of a CORE_RESET write, %0d and %0d after rst_core_n",
+                   first[0], first[1], first[2]));
     if (first[0] < 0 || first[1] < 0) fail("START is never taken after a core reset");
     if (first[0] <= REQUEST_CYCLES) fail($sformatf("START %0d cycles after a CORE_RESET write is taken while the request is held", first[0]));
-    if (first[0] != first[1])
-      fail($sformatf("START is first taken %0d cycles after a CORE_RESET write, %0d after rst_core_n", first[0], first[1]));
+    if (first[0] != first[1] || first[1] != first[2])
+      fail($sformatf("START is first taken %0d cycles after a CORE_RESET write, %0d and %0d after rst_core_n", first[0], first[1], first[2]));
     start_first = first[0];
   endtask
 
