@@ -394,7 +394,7 @@ model-test:
 
 # mutant survivors that no test can tell from the design, each proved equal to it on a patched copy of
 # the RTL, and two mutants that the proof must find different: one that the faint case kills, and the
-# survivor that drops lag 255 from the peak list, which no locked case ranks among the eight largest
+# one that drops lag 255 from the peak list, which the case lag255 kills (make peak-probe)
 EQUAL_MUTANTS = run_nlog_in_idle accumulator_data_every_cycle eigen_chip_length_unreset
 export MUTANT_DIR = $(BUILD)/mutants
 # the chip-length proof takes four to five minutes alone, and longer beside the other CI stages
@@ -471,30 +471,16 @@ restart-probe: $(KIT)/manifest.txt
 	@grep -q '^BENCH PASS' $(PROBE_WORK)/design_phases.log
 	@echo "== design, restarts after aborts in the lag and covariance phases"; grep '^PROBE' $(PROBE_WORK)/design_phases.log
 
-# a case whose fluctuation still rises at lag 255, where it ranks fourth of the eight peaks, run on a copy of the
-# testbench for the design and for survivor 97, which never inserts lag 255 and must fail on the peak words;
-# tests/own/gen_peak_probe.py writes the case from the model and checks that the mutation changes its words.
-# The testbench ends a failing run with exit status 0, so the mutant is judged by its log.
+# survivor 97 of the mutant draw never takes lag 255 as a maximum; the core reset run restarts into the case
+# lag255, whose fluctuation still rises at lag 255, and must fail on its peak words with exit status 1
 PEAK_WORK = $(BUILD)/peak_probe
 peak-probe: $(KIT)/manifest.txt
-	@rm -rf $(PEAK_WORK)
-	python3 tests/own/gen_peak_probe.py --check
-	for copy in design mutant; do \
-	  mkdir -p $(PEAK_WORK)/$$copy && cp -r rtl tb $(PEAK_WORK)/$$copy/ && \
-	  patch -s -d $(PEAK_WORK)/$$copy -p1 < tests/own/peak_probe.patch || exit 1; \
-	done
-	patch -s -d $(PEAK_WORK)/mutant -p1 < tests/own/mutant_peak_final_never.patch
-	printf '+test=peak_probe\n' > $(PEAK_WORK)/run.args
-	$(BENCH_SIM) --work $(PEAK_WORK)/design/sim --plusargs $(PEAK_WORK)/run.args $(BENCH_MODELS) \
-	  $(RTL_FILES:%=$(PEAK_WORK)/design/%) $(PEAK_WORK)/design/tb/$(DESIGN_TOP)_tb.sv > $(PEAK_WORK)/design.log 2>&1 \
-	  || { grep 'FAIL\|ERROR' $(PEAK_WORK)/design.log; tail -3 $(PEAK_WORK)/design.log; exit 1; }
-	grep -q '^BENCH PASS' $(PEAK_WORK)/design.log
-	@echo "== design"; grep '^BENCH' $(PEAK_WORK)/design.log
-	-$(BENCH_SIM) --work $(PEAK_WORK)/mutant/sim --plusargs $(PEAK_WORK)/run.args $(BENCH_MODELS) \
-	  $(RTL_FILES:%=$(PEAK_WORK)/mutant/%) $(PEAK_WORK)/mutant/tb/$(DESIGN_TOP)_tb.sv > $(PEAK_WORK)/mutant.log 2>&1
-	! grep -q '^BENCH PASS' $(PEAK_WORK)/mutant.log
-	@echo "== survivor 97"
-	grep -E '^BENCH FAIL peak_probe: case \.\./own/peak_probe: RESULT [0-9]+ is 0x[0-9a-f]+, the model gives' $(PEAK_WORK)/mutant.log
+	@rm -rf $(PEAK_WORK) && mkdir -p $(PEAK_WORK)
+	cp -r rtl $(PEAK_WORK)/ && patch -s -d $(PEAK_WORK) -p1 < tests/own/mutant_peak_final_never.patch
+	printf '+test=core_reset\n' > $(PEAK_WORK)/run.args
+	scripts/expect_failure.sh "BENCH FAIL core_reset: case lag255: RESULT [0-9]+ is 0x[0-9a-f]+, the model gives" \
+	  $(BENCH_SIM) --work $(PEAK_WORK)/sim --plusargs $(PEAK_WORK)/run.args $(BENCH_MODELS) \
+	  $(RTL_FILES:%=$(PEAK_WORK)/%) tb/$(DESIGN_TOP)_tb.sv
 
 # sign-off checks that need only the sources
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml

@@ -73,7 +73,7 @@
       "+test=results",
       "+test=workload",
       "+test=sample_reset",
-      "+test=core_reset +limit_us=27300",
+      "+test=core_reset",
       "+test=bus_reset",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
       "+test=sweep_capture",

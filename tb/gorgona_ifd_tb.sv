@@ -1978,9 +1978,25 @@ module gorgona_ifd_tb;
     end_short_run("after scan mode");
   endtask
 
+  // The three clocks come back to the same phases every 8.7 us (435 HCLK cycles). A run whose START ends its
+  // address phase at the same point of that period repeats cycle for cycle, so the result words of every such run
+  // are stored at the same edges after START, and each offset of a sweep meets the same cycle of a handshake.
+  localparam int CLOCK_REPEAT_CYCLES = 435;
+
+  // waits until a transfer issued now would end its address phase ahead edges before the alignment point
+  task automatic wait_for_alignment(int ahead);
+    hclk_align();
+    while ((hclk_edges + 1 + ahead) % CLOCK_REPEAT_CYCLES != 0) hclk_wait(1);
+  endtask
+
+  task automatic hclk_until(int unsigned target);
+    if (hclk_edges + 2 < target) #((target - hclk_edges - 2) * hclk_period);
+    while (hclk_edges < target) hclk_wait(1);
+  endtask
+
   // the write, STATUS in the cycles after it, then START two cycles before the first cycle that can take it and
-  // in that cycle, with the restarted run armed
-  task automatic register_restart(logic [31:0] ctrl, bit in_run, int idle_before, string when);
+  // in that cycle, with the restarted run armed; start_edge ends the address phase of the START taken
+  task automatic register_restart(logic [31:0] ctrl, bit in_run, int idle_before, string when, output int unsigned start_edge);
     int write_slot = idle_before;
     int last_read = idle_before + start_first - 2;
     logic [31:0] status;
@@ -2006,37 +2022,33 @@ module gorgona_ifd_tb;
     if (!slot_error[last_read + 1]) fail($sformatf("START %0d cycles after a CORE_RESET write %s was taken", start_first - 2, when));
     if (slot_error[last_read + 2]) fail($sformatf("START %0d cycles after a CORE_RESET write %s was refused", start_first, when));
     if (slot_edge[last_read + 2] != slot_edge[write_slot] + 1 + start_first) fail("START slot off its cycle");
+    start_edge = slot_edge[last_read + 2];
     irq_low_expected = !ctrl[1];
     expect_status(STATUS_RUN, 32'h1F, {"after START behind a CORE_RESET write ", when});
   endtask
 
-  // every result register holds its earlier word or the run's word: the run's words below a first earlier word
-  // that lies from first_old_low to first_old_high, the earlier words from it on
-  task automatic check_kept_results(int first_old_low, int first_old_high, string when);
-    logic [31:0] word [RESULT_WORDS];
-    bit earlier_seen = 1'b0;
-    for (int k = 0; k < RESULT_WORDS; k++) ahb_read(ADDR_RESULT + 12'(4 * k), word[k]);
+  // START that ends its address phase at the alignment point, with GAIN, RUNCFG and CTRL written before
+  task automatic start_aligned(logic [31:0] ctrl, output int unsigned start_edge);
+    arm_run(ctrl);
+    wait_for_alignment(0);
+    start_edge = hclk_edges + 1;
+    ahb_write(ADDR_START, 32'h1);
+    irq_low_expected = !ctrl[1];
+  endtask
+
+  // RESULT k holds the run's word below first_old and the earlier word from first_old on
+  task automatic check_kept_results(int first_old, string when);
+    logic [31:0] word;
     for (int k = 0; k < RESULT_WORDS; k++) begin
-      bit is_new = (k < MODEL_WORDS) && (word[k] === expected_word(k));
-      bit is_old = (word[k] === previous_results[k]);
-      if (k < first_old_low && !is_new) begin
-        fail($sformatf("RESULT %0d is 0x%08h %s, the run's word 0x%08h expected", k, word[k], when, expected_word(k)));
+      ahb_read(ADDR_RESULT + 12'(4 * k), word);
+      if (k >= first_old && word !== previous_results[k]) begin
+        fail($sformatf("RESULT %0d is 0x%08h %s, the earlier word 0x%08h expected", k, word, when, previous_results[k]));
         return;
       end
-      if (k >= first_old_high && !is_old) begin
-        fail($sformatf("RESULT %0d is 0x%08h %s, the earlier word 0x%08h expected", k, word[k], when, previous_results[k]));
+      if (k < first_old && k < MODEL_WORDS && word !== expected_word(k)) begin
+        fail($sformatf("RESULT %0d is 0x%08h %s, the run's word 0x%08h expected", k, word, when, expected_word(k)));
         return;
       end
-      if (!is_new && !is_old) begin
-        fail($sformatf("RESULT %0d is 0x%08h %s, neither the run's word 0x%08h nor the earlier 0x%08h", k, word[k], when,
-                       expected_word(k), previous_results[k]));
-        return;
-      end
-      if (is_new && !is_old && earlier_seen) begin
-        fail($sformatf("RESULT %0d holds the run's word %s behind an earlier word", k, when));
-        return;
-      end
-      if (is_old && !is_new) earlier_seen = 1'b1;
     end
   endtask
 
@@ -2050,7 +2062,7 @@ module gorgona_ifd_tb;
     forever begin
       if (reading && HREADYOUT === 1'b1 && HRDATA !== previous_results[k]) begin
         if (polls == 1) fail($sformatf("RESULT %0d holds its new word at the first read", k));
-        if (HRDATA !== expected_word(k))
+        if (k < MODEL_WORDS && HRDATA !== expected_word(k))
           fail($sformatf("RESULT %0d changed to 0x%08h in the transfer, 0x%08h expected", k, HRDATA, expected_word(k)));
         seen_edge = hclk_edges;
         break;
@@ -2071,41 +2083,241 @@ module gorgona_ifd_tb;
     HTRANS = 2'b00;
   endtask
 
-  // result words timed as they arrive, for the length of one word's handshake
-  task automatic follow_words();
-    int unsigned seen [$];
+  // store edges of a run started at the alignment point, after the edge that ends START's address phase
+  int unsigned stored_after_start [RESULT_WORDS];
+  bit reference_taken = 1'b0;
+
+  function automatic int unsigned word_gap(int k);
+    return stored_after_start[k] - stored_after_start[k - 1];
+  endfunction
+
+  // result words 9 to 13 and 43 timed as they arrive in a run started at the alignment point, whose result
+  // registers read 0 before it
+  task automatic take_reference(int unsigned start_edge, output int unsigned last_before);
     int unsigned arrival;
+    int unsigned previous;
     string text = "";
     while (snapshots_captured < case_snapshots) sample_wait(1);
     if (core_edges < capture_end_edges + solve_begin + solve_length - 500)
       core_wait(int'(capture_end_edges + solve_begin + solve_length - 500 - core_edges));
     poll_word(0, 4000, arrival);
-    for (int k = SWEEP_WORD - 1; k <= SWEEP_WORD + 3; k++) begin
-      poll_word(k, 200, arrival);
-      seen.push_back(arrival);
-    end
     word_period = 0;
-    for (int i = 1; i < seen.size(); i++) begin
-      text = {text, $sformatf(" %0d", seen[i] - seen[i - 1])};
-      if (seen[i] - seen[i - 1] > word_period) word_period = seen[i] - seen[i - 1];
+    for (int k = SWEEP_WORD - 1; k <= SWEEP_WORD + 3; k++) begin
+      previous = arrival;
+      poll_word(k, 200, arrival);
+      stored_after_start[k] = arrival - start_edge;
+      if (k == SWEEP_WORD - 1) continue;
+      text = {text, $sformatf(" %0d", arrival - previous)};
+      if (arrival - previous > word_period) word_period = arrival - previous;
     end
-    note($sformatf("result words %0d to %0d arrive at intervals of%s HCLK cycles", SWEEP_WORD - 1, SWEEP_WORD + 3, text));
+    poll_word(LAST_WORD - 1, 400, arrival);
+    stored_after_start[LAST_WORD - 1] = arrival - start_edge;
+    last_before = arrival;
+    note($sformatf("result words %0d to %0d arrive at intervals of%s HCLK cycles, word %0d %0d cycles after START",
+                   SWEEP_WORD - 1, SWEEP_WORD + 3, text, LAST_WORD - 1, stored_after_start[LAST_WORD - 1]));
     if (word_period < 2 || word_period > 40) fail($sformatf("a result word takes %0d HCLK cycles", word_period));
   endtask
 
-  // the restarted run, with its result registers checked in its lag phase
-  task automatic finish_after_register(logic [31:0] ctrl, int first_old_low, int first_old_high, bit follow, string when);
+  // A core reset in the handshake of result word k: rst_core_n falling 1 ns after reset_edge, or a CORE_RESET
+  // write whose data phase ends at it. STATUS is read in every other cycle from the edge after store_before, the
+  // store edge of word k - 1, and checked at every edge against the interface: the slave sees rst_core_n at the
+  // next edge and the write at reset_edge, a word whose store edge comes no later is stored, and word 44 stored
+  // sets DONE and starts the report without ABORT, where every other outcome sets ABORT at the edge after the
+  // reset is seen. store_edge is word k's own store edge, or 0 where the reads give it (word 44 alone).
+  int unsigned stamp_at_reset;
+  int unsigned handshake_store_edge;
+
+  task automatic reset_in_handshake(int k, bit by_pin, int unsigned store_before, int unsigned reset_edge,
+                                    int unsigned store_edge, logic [31:0] ctrl, string when, output bit stored);
+    int unsigned seen_edge = by_pin ? reset_edge + 1 : reset_edge;
+    int unsigned last_edge = store_edge != 0 ? store_edge : store_before + word_period + 2;
+    int write_slot = by_pin ? -1 : int'(reset_edge - store_before - 2);
+    bit last;
+    if (last_edge < seen_edge + 1) last_edge = seen_edge + 1;
+    slot_count = 0;
+    for (int unsigned e = store_before + 1; e <= last_edge + 1; e++)
+      if (int'(e - store_before - 1) == write_slot) slot_add(SLOT_WRITE, ADDR_CORE_RESET, random_next());
+      else slot_add(SLOT_READ, ADDR_STATUS);
+    if (hclk_edges != store_before || !by_pin && write_slot < 0) begin
+      fail($sformatf("the reset %s comes off its cycle", when));
+      return;
+    end
+    if (by_pin) fork
+      core_pin_at(reset_edge, 2 * hclk_period);
+    join_none
+    fork
+      begin
+        hclk_until(reset_edge - 1);
+        stamp_at_reset = core_stamp;
+      end
+    join_none
+    bus_slots();
+    if (slot_edge[0] != store_before + 1) fail($sformatf("STATUS reads %s off their cycle", when));
+    if (store_edge == 0)
+      for (int i = 0; i < slot_count; i++)
+        if (i != write_slot && slot_rdata[i][1]) begin
+          store_edge = slot_edge[i];
+          break;
+        end
+    if (store_edge == 0) begin
+      fail($sformatf("word %0d was not stored %s, where the reference run needs it", k, when));
+      return;
+    end
+    stored = (store_edge <= seen_edge);
+    last = stored && k == LAST_WORD;
+    for (int i = 0; i < slot_count; i++) begin
+      int unsigned e = slot_edge[i];
+      bit abort = !last && e >= seen_edge + 1;
+      bit done = last && e >= store_edge;
+      logic [4:0] expected = {done && ctrl[2], e >= seen_edge, abort, done, !abort && !(done && !ctrl[2])};
+      logic [4:0] mask = (e <= seen_edge + 1) ? 5'h1F : 5'h17;
+      if (i == write_slot) continue;
+      if (slot_error[i]) fail($sformatf("ERROR on a STATUS read %s", when));
+      if ((slot_rdata[i][4:0] & mask) !== (expected & mask) || slot_irq[i] !== (ctrl[1] && (abort || done))) begin
+        fail($sformatf("STATUS is 0x%02h and irq %0d after edge %0d of the handshake of word %0d %s, 0x%02h expected under 0x%02h (word stored at %0d, reset seen at %0d)",
+                       slot_rdata[i], slot_irq[i], int'(e - store_before), k, when, expected, mask,
+                       int'(store_edge - store_before), int'(seen_edge - store_before)));
+        break;
+      end
+    end
+    note($sformatf("word %0d %s %s, store edge %0d, reset seen at %0d", k, stored ? "stored" : "not stored", when,
+                   int'(store_edge - store_before), int'(seen_edge - store_before)));
+    if (!last) begin
+      report_allowed = 1'b0;
+      feed_stop = 1'b1;
+    end
+    done_stamp = stamp_at_reset;
+    handshake_store_edge = store_edge;
+  endtask
+
+  // word 44 swept by rst_core_n over every cycle of its handshake and by a CORE_RESET write over the two edges
+  // before its store edge and the two from it; a point at which the word is still stored ends its run normally,
+  // so a restarted run that is checked in full carries it
+  bit          last_pin [$];
+  int          last_offset [$];
+  bit          carried_pin [$];
+  int          carried_offset [$];
+
+  task automatic plan_last_word_sweep();
+    int gap = word_gap(LAST_WORD);
+    last_pin.delete();
+    last_offset.delete();
+    carried_pin.delete();
+    carried_offset.delete();
+    for (int by_pin = 1; by_pin >= 0; by_pin--)
+      for (int offset = by_pin ? 0 : gap - 4; offset < (by_pin ? word_period : gap); offset++) begin
+        if (by_pin && offset == word_period - 1) continue;
+        if (gap <= 2 + offset + by_pin) begin
+          carried_pin.push_back(by_pin);
+          carried_offset.push_back(offset);
+        end else begin
+          last_pin.push_back(by_pin);
+          last_offset.push_back(offset);
+        end
+      end
+  endtask
+
+  // the restarted run, with its result registers checked in its lag phase; a run started at the alignment point
+  // gives the reference of the result sweeps, or carries a point of the word-44 sweep
+  localparam int CARRY_NONE = 0;
+  localparam int CARRY_REFERENCE = 1;
+  localparam int CARRY_POINT = 2;
+
+  task automatic finish_after_register(logic [31:0] ctrl, int first_old, int carry, bit by_pin, int offset,
+                                       int unsigned start_edge, string when);
     fork
       feed_run();
       begin
+        int unsigned previous_edge;
+        bit stored;
         core_wait(solve_length + 2000);
         expect_status(STATUS_RUN, 32'h1F, when);
         if (irq !== 1'b0) fail($sformatf("irq is high %s", when));
-        check_kept_results(first_old_low, first_old_high, when);
-        if (follow) follow_words();
-        wait_done(ctrl, case_snapshots);
+        check_kept_results(first_old, when);
+        if (carry == CARRY_NONE) begin
+          wait_done(ctrl, case_snapshots);
+        end else begin
+          string point;
+          if (carry == CARRY_REFERENCE) begin
+            take_reference(start_edge, previous_edge);
+            by_pin = 1'b1;
+            offset = word_period - 1;
+          end else begin
+            previous_edge = start_edge + stored_after_start[LAST_WORD - 1];
+            hclk_until(previous_edge);
+          end
+          point = $sformatf("%s, %s %0d cycles into the handshake of result word %0d", when,
+                            by_pin ? "rst_core_n" : "a CORE_RESET write", offset, LAST_WORD);
+          reset_in_handshake(LAST_WORD, by_pin, previous_edge, previous_edge + 2 + offset,
+                             carry == CARRY_REFERENCE ? 0 : start_edge + stored_after_start[LAST_WORD], ctrl, point, stored);
+          if (carry == CARRY_REFERENCE) begin
+            stored_after_start[LAST_WORD] = handshake_store_edge - start_edge;
+            reference_taken = 1'b1;
+            note($sformatf("word %0d is stored %0d HCLK cycles after word %0d", LAST_WORD, word_gap(LAST_WORD), LAST_WORD - 1));
+          end
+          if (!stored) fail($sformatf("word %0d was not stored %s", LAST_WORD, point));
+          if (snapshots_captured < run_snapshots)
+            fail($sformatf("DONE after %0d of the run's %0d snapshots were sent", snapshots_captured, run_snapshots));
+          wait_core_seen();
+        end
       end
     join
+  endtask
+
+  // a run of one point of a result-word sweep, after HRESETn so that the result registers read 0 and the word
+  // previous_edge the swept one can be seen to arrive, and started at the alignment point; the write halfway through the
+  // handshake of word 10 restarts the run at once
+  task automatic result_sweep_run(logic [31:0] ctrl, int k, bit by_pin, int offset, bit restart);
+    string when = $sformatf("after %s %0d cycles into the handshake of result word %0d", by_pin ? "rst_core_n" : "a CORE_RESET write", offset, k);
+    int unsigned start_edge;
+    int unsigned seen;
+    int unsigned store_edge;
+    bit complete;
+    bit stored;
+    bus_reset_pulse(2);
+    clear_previous();
+    program_case(ctrl);
+    start_aligned(ctrl, start_edge);
+    send_snapshot(0, complete);
+    core_wait(int'(solve_begin) + solve_length - 500);
+    poll_word(0, 4000, seen);
+    poll_word(k - 1, k == LAST_WORD ? 400 : 200, seen);
+    if (seen - start_edge != stored_after_start[k - 1])
+      fail($sformatf("RESULT %0d arrived %0d HCLK cycles after START, %0d in the reference run", k - 1, seen - start_edge,
+                     stored_after_start[k - 1]));
+    store_edge = seen + word_gap(k);
+    if (restart) begin
+      register_transfer_restart(ctrl, offset, store_edge <= seen + 2 + offset);
+      return;
+    end
+    reset_in_handshake(k, by_pin, seen, seen + 2 + offset, store_edge, ctrl, when, stored);
+    wait_core_seen();
+    if (stored && k == LAST_WORD) begin
+      check_kept_results(RESULT_WORDS, when);
+      read_results();
+      check_counters();
+      check_report();
+    end else begin
+      expect_status(STATUS_ABORT, 32'h1F, when);
+      if (irq !== ctrl[1]) fail($sformatf("irq is %0d %s", irq, when));
+      check_kept_results(stored ? k + 1 : k, when);
+      if (k == LAST_WORD) begin
+        read_results();
+        check_counters(1'b0);
+      end
+    end
+    clear_flags();
+  endtask
+
+  // the reference of the result sweeps in a run of its own, where the phase cases did not give it
+  task automatic measure_reference(logic [31:0] ctrl);
+    int unsigned start_edge;
+    bus_reset_pulse(2);
+    clear_previous();
+    program_case(ctrl);
+    start_aligned(ctrl, start_edge);
+    finish_after_register(ctrl, 0, CARRY_REFERENCE, 1'b1, 0, start_edge, "in the reference run of the result sweeps");
+    check_run();
   endtask
 
   task automatic clear_previous();
@@ -2153,20 +2365,27 @@ module gorgona_ifd_tb;
     ahb_expect(12'h018, 32'h0);
   endtask
 
-  // a write while idle, in the wait for the first snapshot, in capture, in the lag and covariance phases and in
-  // the solve, each with START in the first cycle that takes it and the restarted run checked in full
+  // A write while idle, in the wait for the first snapshot, in capture, in the lag and covariance phases and in
+  // the solve, each with START in the first cycle that takes it and the restarted run checked in full. The write is
+  // placed so that this START ends its address phase at the alignment point. The restart after the write in idle
+  // follows HRESETn and gives the reference of the result sweeps, the restart after the write in the wait runs the
+  // lag-255 case, and the later restarts carry the points of the word-44 sweep at which the word is still stored.
   task automatic register_phases(logic [31:0] ctrl);
     string names [6] = '{"while idle", "in the wait for the first snapshot", "in capture", "in the lag phase",
                          "in the covariance phase", "in the solve"};
     bit complete;
     for (int phase = 0; phase < 6; phase++) begin
       string when = {"in the run restarted after a CORE_RESET write ", names[phase]};
+      int carry = CARRY_NONE;
+      bit by_pin = 1'b0;
+      int offset = 0;
+      int unsigned start_edge;
 
-      // idle follows HRESETn, so that the restarted run's result words can be timed as they arrive
       if (phase == 0) begin
         bus_reset_pulse(2);
         clear_previous();
         program_case(ctrl);
+        carry = CARRY_REFERENCE;
       end else begin
         save_results();
         start_run(ctrl);
@@ -2178,13 +2397,28 @@ module gorgona_ifd_tb;
             core_wait(phase == 3 ? 4000 : phase == 4 ? int'(solve_begin) - 3000 : int'(solve_begin) + solve_length / 2);
           end
         endcase
+        if (phase == 1) begin
+          load_case("lag255");
+          program_case(ctrl);
+        end else if (carried_pin.size() > 0) begin
+          carry = CARRY_POINT;
+          by_pin = carried_pin.pop_front();
+          offset = carried_offset.pop_front();
+        end
       end
-      register_restart(ctrl, phase != 0, 0, names[phase]);
-      finish_after_register(ctrl, 0, 0, phase == 0, when);
+      wait_for_alignment(start_first + 1);
+      register_restart(ctrl, phase != 0, 0, names[phase], start_edge);
+      if (start_edge % CLOCK_REPEAT_CYCLES != 0) fail($sformatf("START %s is off the alignment point", when));
+      finish_after_register(ctrl, 0, carry, by_pin, offset, start_edge, when);
       read_results();
       check_results(1'b0);
       check_counters();
       check_report();
+      if (phase == 0) plan_last_word_sweep();
+      if (phase == 1) begin
+        load_case("single");
+        program_case(ctrl);
+      end
 
       // START directly behind a write after a report, with DONE still set
       if (phase == 0) begin
@@ -2203,13 +2437,81 @@ module gorgona_ifd_tb;
     end
   endtask
 
+  // the write halfway through the handshake of word 10 restarts the run at once, and a write meets that run's report
+  task automatic register_transfer_restart(logic [31:0] ctrl, int offset, bit stored);
+    logic [31:0] report_copy [$];
+    int refused;
+    int unsigned start_edge;
+    register_restart(ctrl, 1'b1, offset, "in the result transfer", start_edge);
+    ready_mode = READY_HELD;
+    rpt_ready = 1'b0;
+    finish_after_register(ctrl, stored ? SWEEP_WORD + 1 : SWEEP_WORD, CARRY_NONE, 1'b0, 0, start_edge,
+                          "in the run restarted after a CORE_RESET write in the result transfer");
+    read_results();
+    check_results(1'b0);
+    check_counters();
+    save_results();
+
+    // the report goes on, START is refused until its last word, then taken
+    hclk_wait(20);
+    if (rpt_valid !== 1'b1) fail("rpt_valid is low with a report due");
+    slot_count = 0;
+    slot_add(SLOT_WRITE, ADDR_CORE_RESET, random_next());
+    repeat (start_first - 2) slot_add(SLOT_READ, ADDR_STATUS);
+    slot_add(SLOT_START);
+    bus_slots();
+    for (int d = 0; d < start_first - 2; d++)
+      if ((slot_rdata[1 + d] & 32'h17) !== (STATUS_RUN | STATUS_DONE | STATUS_REPORTING) || slot_rdata[1 + d][3] !== reset_trace[d])
+        fail($sformatf("STATUS is 0x%02h %0d cycles after a CORE_RESET write in a report", slot_rdata[1 + d], d));
+    if (!slot_error[start_first - 1]) fail("START was taken in a report");
+    wait_core_seen();
+    expect_status(STATUS_RUN | STATUS_DONE | STATUS_REPORTING, 32'h1F, "after a CORE_RESET write in a held report");
+    if (rpt_valid !== 1'b1) fail("rpt_valid fell after a CORE_RESET write in a held report");
+    ready_mode = READY_RANDOM;
+    fork
+      begin
+        while (report_words.size() < RESULT_WORDS) hclk_wait(1);
+        report_copy = report_words;
+        arm_run(ctrl);
+      end
+      start_until_taken(refused);
+    join
+    note($sformatf("START taken behind a report that a CORE_RESET write met, %0d refused", refused));
+    for (int k = 0; k < RESULT_WORDS; k++)
+      if (report_copy[k] !== results[k]) begin
+        fail($sformatf("report word %0d is 0x%08h after a CORE_RESET write in the report, RESULT %0d is 0x%08h", k, report_copy[k], k, results[k]));
+        break;
+      end
+    ready_mode = READY_ALWAYS;
+    irq_low_expected = !ctrl[1];
+    expect_status(STATUS_RUN, 32'h1F, "after START behind a report that a CORE_RESET write met");
+    finish_after_register(ctrl, 0, CARRY_NONE, 1'b0, 0, 0, "in the run started behind a report that a CORE_RESET write met");
+    check_run();
+  endtask
+
+  // word 10 swept by a write or rst_core_n over every cycle of its handshake, since the offsets span the longest
+  // interval between two words, and then the points of the word-44 sweep that no restart carried
+  task automatic register_result_sweep(logic [31:0] ctrl, bit by_write, bit by_pin);
+    if (!reference_taken) begin
+      measure_reference(ctrl);
+      plan_last_word_sweep();
+    end
+    for (int source = by_write ? 0 : 1; source <= (by_pin ? 1 : 0); source++)
+      for (int offset = 0; offset < word_period; offset++)
+        result_sweep_run(ctrl, SWEEP_WORD, source, offset, source == 0 && offset == word_period / 2);
+    foreach (last_pin[i])
+      if (last_pin[i] ? by_pin : by_write) result_sweep_run(ctrl, LAST_WORD, last_pin[i], last_offset[i], 1'b0);
+    foreach (carried_pin[i])
+      if (carried_pin[i] ? by_pin : by_write) result_sweep_run(ctrl, LAST_WORD, carried_pin[i], carried_offset[i], 1'b0);
+  endtask
+
   // a write in each cycle of the START handshake aborts the run, and the dropped request starts none
   task automatic register_start_sweep(logic [31:0] ctrl);
     program_case(ctrl);
     for (int offset = 0; offset < 12; offset++) begin
       string when = $sformatf("%0d cycles behind START", offset);
       int last;
-      align_to_clocks();
+      wait_for_alignment(0);
       arm_run(ctrl);
       slot_count = 0;
       slot_add(SLOT_START);
@@ -2299,132 +2601,6 @@ module gorgona_ifd_tb;
       expect_status(STATUS_RUN, 32'h1F, {"after START behind a CORE_RESET write ", when});
       end_short_run({"begun after a CORE_RESET write ", when});
     end
-  endtask
-
-  task automatic measure_word_period(logic [31:0] ctrl);
-    bus_reset_pulse(2);
-    clear_previous();
-    start_run(ctrl);
-    fork
-      feed_run();
-      begin
-        follow_words();
-        wait_done(ctrl, case_snapshots);
-      end
-    join
-    check_run();
-  endtask
-
-  // the transfer case restarts the run at once, and a write meets that run's report
-  task automatic register_transfer_restart(logic [31:0] ctrl, int offset);
-    logic [31:0] report_copy [$];
-    int refused;
-    register_restart(ctrl, 1'b1, offset, "in the result transfer");
-    ready_mode = READY_HELD;
-    rpt_ready = 1'b0;
-    finish_after_register(ctrl, SWEEP_WORD, SWEEP_WORD + 1, 1'b0, "in the run restarted after a CORE_RESET write in the result transfer");
-    read_results();
-    check_results(1'b0);
-    check_counters();
-    save_results();
-
-    // the report goes on, START is refused until its last word, then taken
-    hclk_wait(20);
-    if (rpt_valid !== 1'b1) fail("rpt_valid is low with a report due");
-    slot_count = 0;
-    slot_add(SLOT_WRITE, ADDR_CORE_RESET, random_next());
-    repeat (start_first - 2) slot_add(SLOT_READ, ADDR_STATUS);
-    slot_add(SLOT_START);
-    bus_slots();
-    for (int d = 0; d < start_first - 2; d++)
-      if ((slot_rdata[1 + d] & 32'h17) !== (STATUS_RUN | STATUS_DONE | STATUS_REPORTING) || slot_rdata[1 + d][3] !== reset_trace[d])
-        fail($sformatf("STATUS is 0x%02h %0d cycles after a CORE_RESET write in a report", slot_rdata[1 + d], d));
-    if (!slot_error[start_first - 1]) fail("START was taken in a report");
-    wait_core_seen();
-    expect_status(STATUS_RUN | STATUS_DONE | STATUS_REPORTING, 32'h1F, "after a CORE_RESET write in a held report");
-    if (rpt_valid !== 1'b1) fail("rpt_valid fell after a CORE_RESET write in a held report");
-    ready_mode = READY_RANDOM;
-    fork
-      begin
-        while (report_words.size() < RESULT_WORDS) hclk_wait(1);
-        report_copy = report_words;
-        arm_run(ctrl);
-      end
-      start_until_taken(refused);
-    join
-    note($sformatf("START taken behind a report that a CORE_RESET write met, %0d refused", refused));
-    for (int k = 0; k < RESULT_WORDS; k++)
-      if (report_copy[k] !== results[k]) begin
-        fail($sformatf("report word %0d is 0x%08h after a CORE_RESET write in the report, RESULT %0d is 0x%08h", k, report_copy[k], k, results[k]));
-        break;
-      end
-    ready_mode = READY_ALWAYS;
-    irq_low_expected = !ctrl[1];
-    expect_status(STATUS_RUN, 32'h1F, "after START behind a report that a CORE_RESET write met");
-    finish_after_register(ctrl, 0, 0, 1'b0, "in the run started behind a report that a CORE_RESET write met");
-    check_run();
-  endtask
-
-  // The three clocks come back to the same phases every 8.7 us (435 HCLK cycles). A run started at the same
-  // point of that period repeats cycle for cycle, so each offset of a sweep meets the same cycle of a handshake,
-  // where runs started at other points move the handshake by a cycle against the bus.
-  localparam int CLOCK_REPEAT_CYCLES = 435;
-
-  task automatic align_to_clocks();
-    hclk_wait(20);
-    while (hclk_edges % CLOCK_REPEAT_CYCLES != 0) hclk_wait(1);
-  endtask
-
-  // a write or rst_core_n in each cycle of the handshake of result word 10, with the result registers read back;
-  // the offsets span the longest interval between two words, so they meet every cycle of one handshake
-  task automatic register_result_sweep(logic [31:0] ctrl, bit by_write, bit by_pin);
-    int unsigned transfer_at = 0;
-    if (word_period == 0) measure_word_period(ctrl);
-    for (int source = by_write ? 0 : 1; source <= (by_pin ? 1 : 0); source++)
-      for (int offset = 0; offset < word_period; offset++) begin
-        string source_name = "a CORE_RESET write";
-        string when;
-        int unsigned seen;
-        int unsigned start_edge;
-        bit complete;
-        if (source) source_name = "rst_core_n";
-        when = $sformatf("after %s %0d cycles into the handshake of result word %0d", source_name, offset, SWEEP_WORD);
-        bus_reset_pulse(2);
-        clear_previous();
-        align_to_clocks();
-        start_edge = hclk_edges;
-        start_run(ctrl);
-        send_snapshot(0, complete);
-        core_wait(int'(solve_begin) + solve_length - 500);
-        poll_word(0, 4000, seen);
-        poll_word(SWEEP_WORD - 1, 200, seen);
-        if (transfer_at == 0) transfer_at = seen - start_edge;
-        if (seen - start_edge != transfer_at)
-          fail($sformatf("RESULT %0d arrived %0d HCLK cycles after START, %0d in the first run of the sweep", SWEEP_WORD - 1,
-                         seen - start_edge, transfer_at));
-        if (source == 0 && offset == word_period / 2) begin
-          register_transfer_restart(ctrl, offset);
-          continue;
-        end
-        if (source) begin
-          fork
-            core_pin_at(seen + 2 + offset, 2 * hclk_period);
-          join_none
-          while (hclk_edges < seen + 5 + offset) hclk_wait(1);
-        end else begin
-          slot_count = 0;
-          repeat (offset) slot_add(SLOT_IDLE);
-          slot_add(SLOT_WRITE, ADDR_CORE_RESET, random_next());
-          bus_slots();
-          if (slot_edge[offset] != seen + 1 + offset) fail("CORE_RESET slot off its cycle");
-        end
-        report_allowed = 1'b0;
-        wait_core_seen();
-        expect_status(STATUS_ABORT, 32'h1F, when);
-        if (irq !== 1'b1) fail($sformatf("irq is low %s", when));
-        check_kept_results(SWEEP_WORD, SWEEP_WORD + 1, when);
-        clear_flags();
-      end
   endtask
 
   // parts for a shorter run while a case is studied, all by default
@@ -2544,7 +2720,8 @@ module gorgona_ifd_tb;
       "results": return 11500.0;
       "sweep_capture": return 8500.0;
       "sweep_release": return 14000.0;
-      "core_reset", "reset_all": return 6500.0;
+      "core_reset": return 33300.0;
+      "reset_all": return 6500.0;
       "bus_reset", "config": return 4500.0;
       default: return 4000.0;
     endcase
