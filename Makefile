@@ -40,7 +40,7 @@ export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place detail check power-sources equiv equiv-release equiv-release-faults clean-flow versions FORCE \
-	model-test bench mutant-equiv assert-faults restart-probe peak-probe early ci picture routed-picture drc-extra cts groute route resize final gds signoff
+	model-test bench mutant-equiv assert-faults restart-probe peak-probe sweep-faults early ci picture routed-picture drc-extra cts groute route resize final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -471,6 +471,23 @@ restart-probe: $(KIT)/manifest.txt
 	@grep -q '^BENCH PASS' $(PROBE_WORK)/design_phases.log
 	@echo "== design, restarts after aborts in the lag and covariance phases"; grep '^PROBE' $(PROBE_WORK)/design_phases.log
 
+# each exact outcome of the reset sweeps seen to fail once on a faulty copy of the slave; tests/own/sweep_faults.txt
+# lists each fault's patch, the parts of the core reset run that meet it and the message of its first failure
+SWEEP_WORK = $(BUILD)/sweep_faults
+SWEEP_FAULTS = tests/own/sweep_faults.txt
+sweep-faults: $(KIT)/manifest.txt
+	@rm -rf $(SWEEP_WORK)
+	grep -v '^#' $(SWEEP_FAULTS) | while read -r fault parts message; do \
+	  [ -n "$$fault" ] || continue; \
+	  mkdir -p $(SWEEP_WORK)/$$fault && cp -r rtl $(SWEEP_WORK)/$$fault/ && \
+	  patch -s -d $(SWEEP_WORK)/$$fault -p1 < tests/own/sweep_$$fault.patch || exit 1; \
+	  printf '+test=core_reset\n+register_parts=%s\n' $$parts > $(SWEEP_WORK)/$$fault/run.args; \
+	  echo "== $$fault in $$parts"; \
+	  scripts/expect_failure.sh "$$message" \
+	    $(BENCH_SIM) --work $(SWEEP_WORK)/$$fault/sim --plusargs $(SWEEP_WORK)/$$fault/run.args \
+	    $(BENCH_MODELS) $(RTL_FILES:%=$(SWEEP_WORK)/$$fault/%) tb/$(DESIGN_TOP)_tb.sv || exit 1; \
+	done
+
 # survivor 97 of the mutant draw never takes lag 255 as a maximum; the core reset run restarts into the case
 # lag255, whose fluctuation still rises at lag 255, and must fail on its peak words with exit status 1
 PEAK_WORK = $(BUILD)/peak_probe
@@ -513,7 +530,7 @@ early: $(FLOW_DIR)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check equiv early eco-bench eco-cones eco-cones-fault
+CI_STAGES = model-test bench assert-faults restart-probe peak-probe sweep-faults detail check equiv early eco-bench eco-cones eco-cones-fault
 # the mutant proofs need only the RTL, so they run beside the other stages, and their log is shown at the end
 CI_BACKGROUND = mutant-equiv
 ci:
