@@ -2265,7 +2265,7 @@ module gorgona_ifd_tb;
   endtask
 
   // a run of one point of a result-word sweep, after HRESETn so that the result registers read 0 and the word
-  // previous_edge the swept one can be seen to arrive, and started at the alignment point; the write halfway through the
+  // before the swept one can be seen to arrive, and started at the alignment point; the write halfway through the
   // handshake of word 10 restarts the run at once
   task automatic result_sweep_run(logic [31:0] ctrl, int k, bit by_pin, int offset, bit restart);
     string when = $sformatf("after %s %0d cycles into the handshake of result word %0d", by_pin ? "rst_core_n" : "a CORE_RESET write", offset, k);
