@@ -161,8 +161,9 @@ read back afterwards.
    * - START write into RUN and the start request
      - ``rst_core_n``, 1 ns after an edge and 1 ns before the next
      - START 0 to 8 cycles after the fall, so that the fall meets START's data
-       phase, its address phase and each earlier cycle until START is taken
-     - 18
+       phase, its address phase and each earlier cycle until START is taken,
+       and the fall 0 to 11 cycles behind START
+     - 30
    * - result word 10 into RESULT 10
      - both
      - every cycle of one handshake, the longest interval between two words
@@ -199,6 +200,9 @@ slave sees the reset, and nothing else is accepted:
      - START is taken with OKAY. RUN is set at the edge that ends the data
        phase and cleared with ABORT set at the next edge. The core never sees
        the request, and ``smp_ready`` stays low
+   * - ``rst_core_n`` falls later in the START handshake
+     - START keeps its OKAY, RUN is set at the edge that ends its data phase,
+       and RUN clears with ABORT set at the second edge after the fall
    * - ``rst_core_n`` falls earlier, so that the slave sees the core in reset
        in START's address phase
      - ERROR, START has no effect, RUN stays 0 and ABORT is not set
@@ -249,7 +253,7 @@ the core reset run takes 16.1 ms:
      - 0.02
    * - phase restarts, with the reference, ``lag255`` and four word-44 points
      - 3.77
-   * - writes behind START, HRESETn and ``rst_sample_n`` with a write
+   * - core resets behind START, HRESETn and ``rst_sample_n`` with a write
      - 0.12
    * - word-10 sweep, with the restart in the transfer and its report
      - 7.01

@@ -2505,35 +2505,61 @@ module gorgona_ifd_tb;
       if (carried_pin[i] ? by_pin : by_write) result_sweep_run(ctrl, LAST_WORD, carried_pin[i], carried_offset[i], 1'b0);
   endtask
 
-  // a write in each cycle of the START handshake aborts the run, and the dropped request starts none
+  // a write or rst_core_n in each cycle of the START handshake aborts the run, and the dropped request starts none;
+  // after rst_core_n STATUS is checked at every edge, RUN from the end of START's data phase and ABORT from the
+  // second edge after the fall
   task automatic register_start_sweep(logic [31:0] ctrl);
     program_case(ctrl);
-    for (int offset = 0; offset < 12; offset++) begin
-      string when = $sformatf("%0d cycles behind START", offset);
-      int last;
-      wait_for_alignment(0);
-      arm_run(ctrl);
-      slot_count = 0;
-      slot_add(SLOT_START);
-      repeat (offset) slot_add(SLOT_IDLE);
-      slot_add(SLOT_WRITE, ADDR_CORE_RESET, random_next());
-      repeat (start_first - 2) slot_add(SLOT_READ, ADDR_STATUS);
-      bus_slots();
-      last = slot_count - 1;
-      if (slot_error[0] || slot_error[offset + 1]) fail($sformatf("ERROR on START or on a CORE_RESET write %s", when));
-      if ((slot_rdata[last] & (STATUS_RUN | STATUS_DONE | STATUS_ABORT)) !== STATUS_ABORT || !slot_irq[last])
-        fail($sformatf("STATUS is 0x%02h and irq %0d after a CORE_RESET write %s", slot_rdata[last], slot_irq[last], when));
-      if (slot_ready[last] !== 1'b0) fail($sformatf("smp_ready is high after a CORE_RESET write %s", when));
-      expect_capture_stopped(6);
-      wait_core_seen();
-      sample_wait(150);
-      expect_status(STATUS_ABORT, 32'h1F, {"after a CORE_RESET write ", when});
-      clear_flags();
-      arm_run(ctrl);
-      ahb_write(ADDR_START, 32'h1);
-      expect_status(STATUS_RUN, 32'h1F, {"after START behind a CORE_RESET write ", when});
-      end_short_run({"begun after a CORE_RESET write ", when});
-    end
+    for (int by_pin = 0; by_pin < 2; by_pin++)
+      for (int offset = 0; offset < 12; offset++) begin
+        string when = $sformatf("%0d cycles behind START", offset);
+        int last;
+        int unsigned start_edge;
+        if (by_pin) when = {"with rst_core_n ", when};
+        else when = {"with a CORE_RESET write ", when};
+        wait_for_alignment(0);
+        arm_run(ctrl);
+        start_edge = hclk_edges + 1;
+        slot_count = 0;
+        slot_add(SLOT_START);
+        if (by_pin) begin
+          repeat (offset + 4) slot_add(SLOT_READ, ADDR_STATUS);
+          fork
+            core_pin_at(start_edge + offset, 2 * hclk_period);
+          join_none
+        end else begin
+          repeat (offset) slot_add(SLOT_IDLE);
+          slot_add(SLOT_WRITE, ADDR_CORE_RESET, random_next());
+          repeat (start_first - 2) slot_add(SLOT_READ, ADDR_STATUS);
+        end
+        bus_slots();
+        last = slot_count - 1;
+        if (slot_error[0] || !by_pin && slot_error[offset + 1]) fail($sformatf("ERROR on START or on a CORE_RESET write %s", when));
+        if (by_pin)
+          for (int i = 1; i <= last; i++) begin
+            int unsigned e = slot_edge[i];
+            bit abort = e >= start_edge + offset + 2;
+            logic [4:0] expected = {1'b0, e >= start_edge + offset + 1, abort, 1'b0, e >= start_edge + 1 && !abort};
+            logic [4:0] mask = (e <= start_edge + offset + 2) ? 5'h1F : 5'h17;
+            if ((slot_rdata[i][4:0] & mask) !== (expected & mask) || slot_irq[i] !== (abort && ctrl[1])) begin
+              fail($sformatf("STATUS is 0x%02h and irq %0d %0d edges after START %s, 0x%02h expected under 0x%02h",
+                             slot_rdata[i], slot_irq[i], int'(e - start_edge), when, expected, mask));
+              break;
+            end
+          end
+        if ((slot_rdata[last] & (STATUS_RUN | STATUS_DONE | STATUS_ABORT)) !== STATUS_ABORT || !slot_irq[last])
+          fail($sformatf("STATUS is 0x%02h and irq %0d after START %s", slot_rdata[last], slot_irq[last], when));
+        if (slot_ready[last] !== 1'b0) fail($sformatf("smp_ready is high after START %s", when));
+        expect_capture_stopped(6);
+        wait_core_seen();
+        sample_wait(150);
+        expect_status(STATUS_ABORT, 32'h1F, {"after START ", when});
+        clear_flags();
+        arm_run(ctrl);
+        ahb_write(ADDR_START, 32'h1);
+        expect_status(STATUS_RUN, 32'h1F, {"after START behind a core reset ", when});
+        end_short_run({"begun after a core reset ", when});
+      end
   endtask
 
   // HRESETn in each cycle of a request, in a run waiting for its first snapshot, with START tried from the first
