@@ -58,7 +58,7 @@ check that, and that a peak search without lag 255 gives other peak words.
 Runs
 ----
 
-Simulated times are those of the sign-off command's runs on commit 87f6825.
+Simulated times are those of the sign-off command's bench check on commit c7c28aa.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ Simulated times are those of the sign-off command's runs on commit 87f6825.
      - 1.23
    * - ``core_reset``
      - ``rst_core_n`` and the CORE_RESET register, described below
-     - 16.13
+     - 16.23
    * - ``bus_reset``
      - HRESETn in the solve with START as the first transfer after it, in
        capture and in a report
@@ -239,8 +239,8 @@ Bench time follows simulated time. In R20 the twelve runs simulated 29.2 ms in
 (38.1 and 41.1 s for release 1.1's bench in R25), so the budget keeps a tenth
 back: 36 ms of simulated time for the twelve runs.
 
-Release 1.2's bench simulated 39.8 ms. This bench simulates 42.8 ms, of which
-the core reset run takes 16.1 ms:
+Release 1.2's bench simulated 39.8 ms. This bench simulates 42.9 ms, of which
+the core reset run takes 16.2 ms:
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ the core reset run takes 16.1 ms:
    * - phase restarts, with the reference, ``lag255`` and four word-44 points
      - 3.77
    * - core resets behind START, HRESETn and ``rst_sample_n`` with a write
-     - 0.12
+     - 0.23
    * - word-10 sweep, with the restart in the transfer and its report
      - 7.01
    * - word-44 points at which the word is not stored
@@ -264,7 +264,7 @@ A one-snapshot run takes 0.44 ms from START to its result words. Every sweep
 point at which the swept word is not stored, and every point on word 10, ends
 its run with ABORT, so it cannot ride in a restart that must be checked in full
 and takes a run of its own. The 20 such points take 9.7 ms, with the restart in
-the transfer and its report. The bench is therefore 6.8 ms over its budget
+the transfer and its report. The bench is therefore 6.9 ms over its budget
 without a weaker check.
 
 Own targets
@@ -293,3 +293,19 @@ Own targets
        register group
 
 Each takes the exit status of the simulator as the verdict of a run.
+
+Open points
+-----------
+
+The bench is over its simulated-time budget, as given above.
+
+Survivor 26 of the mutant draw clears bit 1 of the lane mode while a run waits
+for its first snapshot, so a run that follows a solve leaves the eigen mode
+before its first snapshot instead of with it. No test kills it. At the
+specified clocks the lanes' last product of a solve aborted by HRESETn is gone
+at least 4 core cycles before the next run begins to wait (``make
+restart-probe``), and a core reset clears the mode in both copies. Only with
+HCLK far above its 50 MHz does a lag job start in the wait, and it starts past
+lag 255 and writes nothing. The proof of ``make mutant-equiv`` in ``ifd_core``,
+on a miter of 3,030 latches, ended undecided in frame 2 after 2,400 s, as the
+proofs of release 1.0 did after 900 s.
