@@ -40,7 +40,7 @@ export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place spares detail check power-sources equiv equiv-release equiv-release-differences equiv-release-faults clean-flow versions FORCE \
-	model-test bench mutant-equiv assert-faults restart-probe peak-probe early ci picture spare-picture routed-picture drc-extra cts groute route resize final gds signoff
+	model-test bench mutant-equiv assert-faults restart-probe peak-probe sweep-faults early ci picture spare-picture routed-picture drc-extra cts groute route resize final gds signoff
 all: detail
 
 # each stage reruns only when the digest of its inputs changes
@@ -412,7 +412,7 @@ model-test:
 
 # mutant survivors that no test can tell from the design, each proved equal to it on a patched copy of
 # the RTL, and two mutants that the proof must find different: one that the faint case kills, and the
-# survivor that drops lag 255 from the peak list, which no locked case ranks among the eight largest
+# one that drops lag 255 from the peak list, which the case lag255 kills (make peak-probe)
 EQUAL_MUTANTS = run_nlog_in_idle accumulator_data_every_cycle eigen_chip_length_unreset
 export MUTANT_DIR = $(BUILD)/mutants
 # the chip-length proof takes four to five minutes alone, and longer beside the other CI stages
@@ -459,7 +459,7 @@ assert-faults: $(KIT)/manifest.txt
 # the last products of an aborted solve against the first cycle of a run started at once, for the design and
 # survivor 23 at the specified HCLK, and for survivor 23 at an HCLK of 3 ns, where its lag job starts in the wait;
 # then runs started at once after aborts in the lag and covariance phases, which a stray job can follow, checked
-# the testbench ends a failed run normally, so a run passes only where its log says BENCH PASS
+# the testbench ends a failed run with exit status 1, so the status of each run is its verdict
 PROBE_WORK = $(BUILD)/probe
 restart-probe: $(KIT)/manifest.txt
 	@rm -rf $(PROBE_WORK)
@@ -474,8 +474,8 @@ restart-probe: $(KIT)/manifest.txt
 	  copy=$${run%%:*}; clock=$${run#*:}; \
 	  $(BENCH_SIM) --work $(PROBE_WORK)/$$copy/sim_$$clock --plusargs $(PROBE_WORK)/$$clock.args $(BENCH_MODELS) \
 	    $(RTL_FILES:%=$(PROBE_WORK)/$$copy/%) $(PROBE_WORK)/$$copy/tb/$(DESIGN_TOP)_tb.sv > $(PROBE_WORK)/$${copy}_$${clock}.log 2>&1 \
-	    || { tail -5 $(PROBE_WORK)/$${copy}_$${clock}.log; exit 1; }; \
-	  grep -q '^BENCH PASS' $(PROBE_WORK)/$${copy}_$${clock}.log || { grep 'FAIL' $(PROBE_WORK)/$${copy}_$${clock}.log; exit 1; }; \
+	    || { grep 'FAIL' $(PROBE_WORK)/$${copy}_$${clock}.log; tail -3 $(PROBE_WORK)/$${copy}_$${clock}.log; exit 1; }; \
+	  grep -q '^BENCH PASS' $(PROBE_WORK)/$${copy}_$${clock}.log || exit 1; \
 	  echo "== $$copy, $$clock HCLK"; grep '^PROBE' $(PROBE_WORK)/$${copy}_$${clock}.log; \
 	done
 	! $(BENCH_SIM) --work $(PROBE_WORK)/mutant/sim_fast --plusargs $(PROBE_WORK)/fast.args $(BENCH_MODELS) \
@@ -486,33 +486,36 @@ restart-probe: $(KIT)/manifest.txt
 	$(BENCH_SIM) --work $(PROBE_WORK)/design/sim_phases --plusargs $(PROBE_WORK)/phases.args $(BENCH_MODELS) \
 	  $(RTL_FILES:%=$(PROBE_WORK)/design/%) $(PROBE_WORK)/design/tb/$(DESIGN_TOP)_tb.sv > $(PROBE_WORK)/design_phases.log 2>&1 \
 	  || { grep 'FAIL\|ERROR' $(PROBE_WORK)/design_phases.log; tail -3 $(PROBE_WORK)/design_phases.log; exit 1; }
-	@grep -q '^BENCH PASS' $(PROBE_WORK)/design_phases.log || { grep 'FAIL' $(PROBE_WORK)/design_phases.log; exit 1; }
+	@grep -q '^BENCH PASS' $(PROBE_WORK)/design_phases.log
 	@echo "== design, restarts after aborts in the lag and covariance phases"; grep '^PROBE' $(PROBE_WORK)/design_phases.log
 
-# a case whose fluctuation still rises at lag 255, where it ranks fourth of the eight peaks, run on a copy of the
-# testbench for the design and for survivor 97, which never inserts lag 255 and must fail on the peak words;
-# tests/own/gen_peak_probe.py writes the case from the model and checks that the mutation changes its words.
-# The testbench ends a failing run with exit status 0, so the mutant is judged by its log.
+# each exact outcome of the reset sweeps seen to fail once on a faulty copy of the slave; tests/own/sweep_faults.txt
+# lists each fault's patch, the parts of the core reset run that meet it and the message of its first failure
+SWEEP_WORK = $(BUILD)/sweep_faults
+SWEEP_FAULTS = tests/own/sweep_faults.txt
+sweep-faults: $(KIT)/manifest.txt
+	@rm -rf $(SWEEP_WORK)
+	grep -v '^#' $(SWEEP_FAULTS) | while read -r fault parts message; do \
+	  [ -n "$$fault" ] || continue; \
+	  mkdir -p $(SWEEP_WORK)/$$fault && cp -r rtl $(SWEEP_WORK)/$$fault/ && \
+	  patch -s -d $(SWEEP_WORK)/$$fault -p1 < tests/own/sweep_$$fault.patch || exit 1; \
+	  printf '+test=core_reset\n+register_parts=%s\n' $$parts > $(SWEEP_WORK)/$$fault/run.args; \
+	  echo "== $$fault in $$parts"; \
+	  scripts/expect_failure.sh "$$message" \
+	    $(BENCH_SIM) --work $(SWEEP_WORK)/$$fault/sim --plusargs $(SWEEP_WORK)/$$fault/run.args \
+	    $(BENCH_MODELS) $(RTL_FILES:%=$(SWEEP_WORK)/$$fault/%) tb/$(DESIGN_TOP)_tb.sv || exit 1; \
+	done
+
+# survivor 97 of the mutant draw never takes lag 255 as a maximum; the core reset run restarts into the case
+# lag255, whose fluctuation still rises at lag 255, and must fail on its peak words with exit status 1
 PEAK_WORK = $(BUILD)/peak_probe
 peak-probe: $(KIT)/manifest.txt
-	@rm -rf $(PEAK_WORK)
-	python3 tests/own/gen_peak_probe.py --check
-	for copy in design mutant; do \
-	  mkdir -p $(PEAK_WORK)/$$copy && cp -r rtl tb $(PEAK_WORK)/$$copy/ && \
-	  patch -s -d $(PEAK_WORK)/$$copy -p1 < tests/own/peak_probe.patch || exit 1; \
-	done
-	patch -s -d $(PEAK_WORK)/mutant -p1 < tests/own/mutant_peak_final_never.patch
-	printf '+test=peak_probe\n' > $(PEAK_WORK)/run.args
-	$(BENCH_SIM) --work $(PEAK_WORK)/design/sim --plusargs $(PEAK_WORK)/run.args $(BENCH_MODELS) \
-	  $(RTL_FILES:%=$(PEAK_WORK)/design/%) $(PEAK_WORK)/design/tb/$(DESIGN_TOP)_tb.sv > $(PEAK_WORK)/design.log 2>&1 \
-	  || { grep 'FAIL\|ERROR' $(PEAK_WORK)/design.log; tail -3 $(PEAK_WORK)/design.log; exit 1; }
-	grep -q '^BENCH PASS' $(PEAK_WORK)/design.log
-	@echo "== design"; grep '^BENCH' $(PEAK_WORK)/design.log
-	-$(BENCH_SIM) --work $(PEAK_WORK)/mutant/sim --plusargs $(PEAK_WORK)/run.args $(BENCH_MODELS) \
-	  $(RTL_FILES:%=$(PEAK_WORK)/mutant/%) $(PEAK_WORK)/mutant/tb/$(DESIGN_TOP)_tb.sv > $(PEAK_WORK)/mutant.log 2>&1
-	! grep -q '^BENCH PASS' $(PEAK_WORK)/mutant.log
-	@echo "== survivor 97"
-	grep -E '^BENCH FAIL peak_probe: case \.\./own/peak_probe: RESULT [0-9]+ is 0x[0-9a-f]+, the model gives' $(PEAK_WORK)/mutant.log
+	@rm -rf $(PEAK_WORK) && mkdir -p $(PEAK_WORK)
+	cp -r rtl $(PEAK_WORK)/ && patch -s -d $(PEAK_WORK) -p1 < tests/own/mutant_peak_final_never.patch
+	printf '+test=core_reset\n' > $(PEAK_WORK)/run.args
+	scripts/expect_failure.sh "BENCH FAIL core_reset: case lag255: RESULT [0-9]+ is 0x[0-9a-f]+, the model gives" \
+	  $(BENCH_SIM) --work $(PEAK_WORK)/sim --plusargs $(PEAK_WORK)/run.args $(BENCH_MODELS) \
+	  $(RTL_FILES:%=$(PEAK_WORK)/%) tb/$(DESIGN_TOP)_tb.sv
 
 # sign-off checks that need only the sources
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
@@ -563,7 +566,7 @@ placed-signoff: $(FLOW_DIR)/5_detail.odb
 	signoff run $(BUILD)/$(DESIGN_TOP)_placed.toml -j $(SIGNOFF_JOBS) --only $(PLACED_CHECKS) --out $(BUILD)/signoff/spares
 
 # continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench assert-faults restart-probe peak-probe detail check spare-faults pin-table-placed equiv early
+CI_STAGES = model-test bench assert-faults restart-probe peak-probe sweep-faults detail check spare-faults pin-table-placed equiv early
 # the mutant proofs need only the RTL, so they run beside the other stages, and their log is shown at the end
 CI_BACKGROUND = mutant-equiv
 ci:
@@ -726,7 +729,7 @@ $(DUTY_WORK)/probe.sv $(DUTY_WORK)/flops.tsv &: $(BUDGET_NETLIST) scripts/duty_p
 $(DUTY_WORK)/workload.log: $(DUTY_WORK)/probe.sv $(BUDGET_NETLIST) tb/$(DESIGN_TOP)_tb.sv
 	echo "+test=workload" > $(DUTY_WORK)/workload.args
 	$(BENCH_SIM) --work $(DUTY_WORK)/sim --plusargs $(DUTY_WORK)/workload.args $(BENCH_MODELS) rtl/ifd_pkg.sv $(BUDGET_NETLIST) \
-	  tb/$(DESIGN_TOP)_tb.sv $(DUTY_WORK)/probe.sv > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	  tb/$(DESIGN_TOP)_tb.sv $(DUTY_WORK)/probe.sv > $@.new 2>&1 || { grep 'FAIL' $@.new; tail -20 $@.new; exit 1; }
 	grep -q '^BENCH PASS' $@.new
 	mv $@.new $@
 $(DUTY_WORK)/duty.tsv: $(DUTY_WORK)/workload.log $(DUTY_WORK)/flops.tsv
