@@ -6,15 +6,16 @@ synth = "build/synth/gorgona_ifd.v"
 def = "build/flow/9_final.def"
 gds = "build/flow/gorgona_ifd.gds"
 
-# release 1.1 targets, against release 1.0 (run R14): power 48.7 mW, cell area 882,568 um2, 38,238 cells
-# after synthesis, setup +1.568 ns, snapshot 39,902, solve 8,383 and read-modify-write 4 cycles
+# release 1.3 targets, against release 1.2 (run R23): power 38.66 mW, setup +0.796 ns, hold +0.069 ns, 37,337 cells
+# after synthesis. The cell-area bar is the reference run of release 1.2's RTL through the full flow without spares
+# (R26), 864,331 um2, plus the 10,745 um2 of the 47 spare clusters that release 1.3's layout places (make spare-report).
 [[goal]]
 figure = "power_mw"
-max = 42.0
+max = 39.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 882568
+max = 875076
 
 [[goal]]
 figure = "synth_cells"
@@ -24,6 +25,10 @@ max = 38238
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
 
 [[goal]]
 figure = "bench_snapshot_cycles"
@@ -108,6 +113,12 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_core_hclk.stage1", "u_rst_core_hclk.stage2"]
 reason = "the core reset is asserted asynchronously and released through u_rst_core on clk_core, and through u_rst_core_hclk, which tells the bus side on HCLK that the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.core_reset_req"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2"]
+reason = "a CORE_RESET write holds this HCLK register high for four HCLK cycles, and with rst_core_n it clears u_rst_core, which releases the core on clk_core; into u_rst_core_hclk the path stays on HCLK and is timed"
 
 [[crossing]]
 scheme = "reset"
