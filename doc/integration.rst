@@ -436,3 +436,39 @@ The chains hold 8,053 registers.
 
 Release 1.2's views are built by ``make eco`` into ``build/eco/handoff``.
 Release 1.1's are still built by ``make handoff`` into ``build/handoff``.
+
+Release 1.3
+-----------
+
+Release 1.3 changes nothing at the block's edge. Ports, pin shapes, pin layers,
+pin order and the outline are release 1.2's: the flow places every signal pin
+from the table of release 1.2's abstract, and ``make pin-table`` compares the
+new abstract with that table. Registers, addresses, clocks, modes and the
+reset and scan ports are unchanged, so software and the chip's constraints
+need no change.
+
+The layout is new, built by the whole flow from synthesis of ``rtl/``, so every
+hand-off view except the abstract's pins and outline changes: the layout,
+netlist and parasitics with it, and the timing views with the new clock tree.
+The CORE_RESET request's bound into ``u_rst_core`` now stands in
+``constraints/gorgona_ifd_func.sdc``, and the hand-off constraints carry it as
+release 1.2's did. The views are built by ``make handoff`` into
+``build/handoff`` as for release 1.1.
+
+The layout holds 47 clusters of spare cells, 987 cells in all, for metal-only
+fixes (Gorgona-IFD specification, Spare cells). They are named ``spare_*``, fixed
+in place, and their inputs are held by their own tie cells. No output is read,
+so they add leakage only. The spare flops have no clock, belong to no chain and
+are left out of the clock tree. ``make spare-report`` lists every spare with its
+master, place and nearest control register, which a metal-only fix starts
+from. The chip's own checks must allow the spares' tied inputs and unread
+outputs by name, as the block's configuration does.
+
+The scan chains hold 8,054 registers. Chain 7 on HCLK grows by one, the
+slave's reset register, to 1,555 registers, which is the full load length (62
+us at 25 MHz). The other chains keep their lengths within a register.
+
+In the HCLK cycle after ``rst_core_n`` falls the slave still takes a START or
+stores a result word (Gorgona-IFD interface, Core reset timing). Software that
+asserts ``rst_core_n`` through the chip must expect a START issued in that cycle
+to end with ABORT, and a run whose word 44 is stored in it to end with DONE.

@@ -2,6 +2,159 @@
 Gorgona-IFD release notes
 =========================
 
+Release 1.3
+===========
+
+Release 1.3 is the block's next base-layer release. It holds release 1.2's
+function in ``rtl/``, so synthesis of the RTL gives the shipped block and the
+CORE_RESET request's constraint stands in the main mode constraints. It closes
+the reset-domain crossings into the bus slave and two more found with them, and
+it carries spare cells for later metal-only fixes. Ports, registers and
+addresses, clocks, modes, macros, the lane count, the outline, the pin shapes
+and the pin order are release 1.2's, and the LEF abstract's pins and outline
+equal release 1.2's (``make pin-table``). The layout is built by the whole flow
+from synthesis. The recorded run is R31 and the release run R32.
+
+Changes
+~~~~~~~
+
+- The result word and its index held by the core for the bus side
+  (``res_data``, ``res_index``) have no reset. They are loaded when a word is
+  requested and held through its handshake, so a word stored in the HCLK cycle
+  after a core reset is the aborted run's correct word. Release 1.2 kept 0 out
+  of RESULT 0 only by the order in which two reset paths arrived (DR17).
+- The bus slave sees the assertion of a core reset only through an HCLK
+  register (``core_reset_seen``), or through the CORE_RESET request, which is an
+  HCLK register already. Every register of the slave then takes the same
+  decision at each edge. In the HCLK cycle after ``rst_core_n`` falls a START
+  is still taken and then aborted, and a result word is still stored
+  (Gorgona-IFD interface, Core reset timing). CORE_RESET's timing by HCLK edge
+  is unchanged.
+- The register is cleared at once when the slave sees the core leave reset, so
+  a reset asserted again in the next cycle is also seen through it.
+- The snapshot phase (``u_capture.snap_phase``) has no reset, so a lone
+  ``rst_sample_n`` between the rise of ``full`` and the core's take of the
+  buffer no longer gives that snapshot code phase 0.
+- The specification lists every reset-domain crossing with the reason that the
+  source's reset cannot corrupt the load (Gorgona-IFD specification,
+  Reset-domain crossings). One path stays open (see below).
+- The layout carries 47 clusters of spare cells (987 cells, 10,745 um2), named
+  ``spare_*``, placed by the flow after global placement beside the control
+  registers of the sequencer, the bus slave, the capture control and the report
+  logic, and on a grid over the lanes and the accumulator (Gorgona-IFD
+  specification, Spare cells). ``make spare-report`` lists each with its master,
+  place and nearest control register.
+- The flow places every signal pin from a table of release 1.2's abstract
+  (``flow/pins_release_1_2.txt``). The pin placer of release 1.1's flow would
+  have moved the west pins by 4.2 um on the new netlist.
+- The request's one-period bound into ``u_rst_core`` and its hold false path
+  moved into ``constraints/gorgona_ifd_func.sdc``, and the ECO's constraints,
+  configuration, patches and scripts are gone.
+
+Testbench changes
+~~~~~~~~~~~~~~~~~
+
+The testbench is release 1.2's (release 1.1's with its CORE_RESET test) with
+these changes, described in the testbench notes. No check was removed or
+loosened.
+
+- A failed run ends with exit status 1 in both simulators, and every own target
+  that runs the bench takes the status as its verdict.
+- The lag-255 peak case is the generated case ``lag255`` in ``tests/cases``,
+  run inside a restart of the core reset run. ``make peak-probe`` checks that
+  it fails survivor 97.
+- The cycle stamp's origin follows both core reset sources in the main lines,
+  so every run's counters are checked against it.
+- The result-word sweeps accept exactly the outcome that the interface states
+  for each point, stored or not by its store edge, with STATUS read at every
+  edge. Word 44 is swept by ``rst_core_n`` over its whole handshake and by a
+  CORE_RESET write around its store edge.
+- ``rst_core_n`` falls in the address and the data phase of a START and in each
+  of 12 cycles behind it. A START whose address phase ends at the first edge
+  after the fall, refused in release 1.2's bench, is now expected to be taken
+  and aborted, as release 1.3 specifies.
+- The CORE_RESET phase cases restart into one-snapshot runs checked against the
+  model, and the peak case and the new sweeps ride inside them.
+- ``make sweep-faults`` shows the new sweeps failing on faulty copies of the
+  slave.
+
+Defect of releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.2 the slave's view of the core reset, asserted
+asynchronously by ``rst_core_n``, fed the START refusal, the response, the
+start request, RUN, DONE, ABORT, ``irq``, the store and the result-word gates
+directly. A fall of ``rst_core_n`` within the setup time of an HCLK edge could
+let these registers decide differently at that edge: a START answered OKAY that
+never runs and never sets DONE or ABORT, or DONE with a report that carries the
+previous run's RESULT 44 (DR19). A simulation without delays cannot show it,
+and no check of the sign-off command judges reset-domain crossings.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.2 (R23)
+     - Reference (R26)
+     - Release 1.3 (R31)
+   * - setup slack, func, slow corner
+     - at least +0.30 ns
+     - +0.796 ns
+     - +0.396 ns
+     - +0.718 ns
+   * - hold slack, every mode and corner
+     - 0 ns
+     - +0.069 ns
+     - +0.061 ns
+     - +0.071 ns
+   * - power, workload at typical
+     - at most 39.0 mW
+     - 38.66 mW
+     - 38.31 mW
+     - 39.02 mW, missed
+   * - cell area
+     - at most R26 plus the spares, 875,076 um2
+     - 870,469 um2
+     - 864,331 um2
+     - 878,825 um2, missed
+   * - standard cells after synthesis, spares apart
+     - at most 38,238
+     - 37,337
+     - 36,598
+     - 36,496
+   * - spare cells
+     -
+     -
+     -
+     - 987 in 47 clusters, 10,745 um2
+   * - snapshot, solve, read-modify-write
+     - at most 39,902, 8,383, 4 cycles
+     - 39,902, 8,383, 4
+     - 39,902, 8,383, 4
+     - 39,902, 8,383, 4
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The sign-off command's constrained check counts the spare flops, whose
+  clock is tied low by design, as registers with no clock, and nothing in its
+  configuration can list them. Its three items are pending as a tool limit,
+  and ``make endpoints`` checks the final layout's endpoints in both modes
+  with the spares set apart.
+- Workload power (39.02 mW) and cell area (878,825 um2) miss their goals by
+  0.06% and 0.4%. Both are pending with their cause.
+- The twelve testbench runs take more than 40 s of CPU time. They are pending
+  with their figures.
+- After a core reset during the processing of a snapshot other than the run's
+  last, ``smp_ready`` can be high for one sample cycle after the abort
+  (Gorgona-IFD specification, Reset-domain crossings, Open path).
+- Release 1.2's limitations on the race of DR17 are closed. Survivor 26 is
+  neither killed nor proved.
+
 Release 1.2
 ===========
 
