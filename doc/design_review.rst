@@ -318,3 +318,73 @@ result-word handshake, the other resets, the constraints and the locked bench.
        full.
      - ECO design and bench checks in CI; the bench time in R23 and R25,
        which is over 40 s on this machine
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for release 1.3 was reviewed before its RTL, flow and testbench
+changes. Each row names the change made and what covers it on release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR19
+     - ``core_in_reset``, asserted asynchronously by ``rst_core_n`` through
+       ``u_rst_core_hclk``, fed the START refusal, ``HREADYOUT``, ``HRESP``,
+       the start request, ABORT, ``irq``, the store, DONE, the report start
+       and the result-word gates directly. A fall just before the edge that
+       ends a START's address phase gives OKAY while RUN stays 0 and neither
+       DONE nor ABORT is set. On word 44's store edge the word's gate can close
+       while DONE and the report start take 1, so the report sends the
+       previous run's RESULT 44.
+     - high, in releases 1.0 to 1.2
+     - The slave sees the assertion only through ``core_reset_seen``, set at
+       the first HCLK edge of the reset and cleared with the release, or
+       through the CORE_RESET request. The interface states the one-cycle
+       window and its outcomes, and the reset-domain crossing table lists the
+       path. The same reading closed two more paths: the snapshot phase and a
+       reset asserted again in the cycle after a release.
+     - RTL reading against the table (specification, Reset-domain crossings);
+       core_reset run: ``rst_core_n`` in the address and data phase of a
+       START, in each of 12 cycles behind it and over each result-word
+       handshake with word 44, outcomes as stated; ``make sweep-faults``;
+       ``make equiv-release`` and ``equiv-release-differences``
+   * - DR20
+     - A spare scan flop with its inputs tied and no chain fails the floorplan
+       and scan check, the scan shift check and the flow's endpoint check, so
+       the first landing with spares fails.
+     - medium
+     - The three checks and the chain listing count ``spare_*`` apart by name
+       with the reason and still fail on any other unclocked or unchained flop.
+       The sign-off command's constrained check cannot list them, so its items
+       are pending as a tool limit and ``make endpoints`` stands in.
+     - ``make spare-faults`` in CI, each check failing on a spare flop renamed
+       as a design flop; the placed layout through the early run and the
+       equivalence, rtl and structure checks (R27)
+   * - DR21
+     - Bench time follows simulated time (29.6 s for 29.2 ms in R20). Release
+       1.2's bench simulates 39.8 ms, and the peak case and new sweeps would
+       bring it to about 43 ms, so 40 s cannot be met.
+     - high
+     - A budget of about 36 ms of simulated time, derived in the testbench
+       notes. The CORE_RESET phase cases restart into one-snapshot runs
+       checked against the model, and the peak case and the new sweeps ride
+       inside them.
+     - bench time and simulated time measured idle with pinned threads
+       (R30): 42.9 ms and 56 to 58 s, missed and pending
+   * - DR22
+     - The cell-area bar of release 1.2 (870,469 um2) is release 1.1's layout
+       plus the ECO's 22 cells. Resynthesis of the same RTL gives another
+       netlist, so the bar can fail before any spare is added.
+     - medium
+     - Release 1.2's RTL is taken through the full flow without spares first,
+       and its cell area and power are the reference. The bar is that area plus
+       the spares' area.
+     - reference run R26 (864,331 um2, 38.31 mW); release 1.3's cell area in
+       R31, which misses the bar by 0.4% and is pending
