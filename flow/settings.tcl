@@ -92,6 +92,8 @@ set spare_tie_fanout 8
 set spare_control_registers {u_core.u_sequencer.* u_ahb.* u_capture.* u_report.*}
 set spare_data_registers {u_ahb.g_result* u_core.u_sequencer.res_data* u_capture.port_i* u_capture.port_q* u_capture.write_data* u_report.rpt_data*}
 set spare_reach 100
+# registers still move a few um in legalization and repair, so the clusters are planned to a shorter reach
+set spare_reach_margin 10
 # the grid spans the cells of each pattern
 set spare_grid_modules {u_core.g_lane* u_core.u_accumulator*}
 set spare_grid_pitch 150

@@ -183,7 +183,7 @@ if {![llength $controls]} {
 # for the move to a free spot; a register counts as covered once a placed cluster lies within reach
 set clusters {}
 set cluster_boxes {}
-set reach [expr {$spare_reach * $dbu}]
+set reach [expr {($spare_reach - $spare_reach_margin) * $dbu}]
 set plan [expr {$reach - hypot($cluster_width, $cluster_height) / 2}]
 set open $controls
 while {[llength $open]} {
@@ -290,7 +290,8 @@ puts [format "spares: %d clusters, %d at %d control registers and %d on the grid
   [llength $clusters] $control_clusters [llength $controls] [expr {[llength $clusters] - $control_clusters}] $count $area]
 puts [format "spares: every control register within %.1f um of a cluster, the farthest %s" [expr {$farthest / $dbu}] $farthest_name]
 if {$farthest > $reach} {
-  error [format "spares: %s lies %.1f um from the nearest cluster, over %d um" $farthest_name [expr {$farthest / $dbu}] $spare_reach]
+  error [format "spares: %s lies %.1f um from the nearest cluster, over %d um" $farthest_name [expr {$farthest / $dbu}] \
+    [expr {$spare_reach - $spare_reach_margin}]]
 }
 
 check_endpoints $::env(RESULTS_DIR)/4_spares_unconstrained.rpt
