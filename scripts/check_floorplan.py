@@ -369,7 +369,10 @@ def main():
 
 
 def _driven_by(net, port, driver_of, net_of, design, lef_pins):
-    for _ in range(32):
+    # timing repair can string dozens of buffers on the scan enable, so the walk ends only at a port or a loop
+    seen = set()
+    while net not in seen:
+        seen.add(net)
         owner, pin = driver_of.get(net, (None, None))
         if owner == "PIN":
             return pin == port
