@@ -8,14 +8,14 @@ gds = "build/flow/gorgona_ifd.gds"
 
 # release 1.3 targets, against release 1.2 (run R23): power 38.66 mW, setup +0.796 ns, hold +0.069 ns, 37,337 cells
 # after synthesis. The cell-area bar is the reference run of release 1.2's RTL through the full flow without spares
-# (R26), 864,331 um2, plus the 10,745 um2 of the 47 spare clusters that release 1.3's layout places (make spare-report).
+# (R26), 864,331 um2, plus the 11,202 um2 of the 49 spare clusters that release 1.3's layout places (make spare-report).
 [[goal]]
 figure = "power_mw"
 max = 39.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 875076
+max = 875533
 
 [[goal]]
 figure = "synth_cells"
