@@ -387,4 +387,4 @@ changes. Each row names the change made and what covers it on release 1.3.
        and its cell area and power are the reference. The bar is that area plus
        the spares' area.
      - reference run R26 (864,331 um2, 38.31 mW); release 1.3's cell area in
-       R31, which misses the bar by 0.4% and is pending
+       R31, which misses the bar by 0.9% and is pending

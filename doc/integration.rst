@@ -455,7 +455,7 @@ The CORE_RESET request's bound into ``u_rst_core`` now stands in
 release 1.2's did. The views are built by ``make handoff`` into
 ``build/handoff`` as for release 1.1.
 
-The layout holds 47 clusters of spare cells, 987 cells in all, for metal-only
+The layout holds 49 clusters of spare cells, 1,029 cells in all, for metal-only
 fixes (Gorgona-IFD specification, Spare cells). They are named ``spare_*``, fixed
 in place, and their inputs are held by their own tie cells. No output is read,
 so they add leakage only. The spare flops have no clock, belong to no chain and

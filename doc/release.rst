@@ -38,7 +38,7 @@ Changes
 - The specification lists every reset-domain crossing with the reason that the
   source's reset cannot corrupt the load (Gorgona-IFD specification,
   Reset-domain crossings). One path stays open (see below).
-- The layout carries 47 clusters of spare cells (987 cells, 10,745 um2), named
+- The layout carries 49 clusters of spare cells (1,029 cells, 11,202 um2), named
   ``spare_*``, placed by the flow after global placement beside the control
   registers of the sequencer, the bus slave, the capture control and the report
   logic, and on a grid over the lanes and the accumulator (Gorgona-IFD
@@ -117,7 +117,7 @@ Figures
      - 38.31 mW
      - 39.02 mW, missed
    * - cell area
-     - at most R26 plus the spares, 875,076 um2
+     - at most R26 plus the spares, 875,533 um2
      - 870,469 um2
      - 864,331 um2
      - 878,825 um2, missed
@@ -130,7 +130,7 @@ Figures
      -
      -
      -
-     - 987 in 47 clusters, 10,745 um2
+     - 1,029 in 49 clusters, 11,202 um2
    * - snapshot, solve, read-modify-write
      - at most 39,902, 8,383, 4 cycles
      - 39,902, 8,383, 4

@@ -967,16 +967,18 @@ Clusters are placed where the control and state registers of the sequencer
 among them (the result words ``u_ahb.g_result``, ``res_data``, the capture port
 and write data, ``rpt_data``) are left out, which leaves 242 registers. Every
 such register has a cluster centre within 100 um, so that a fix needs no long
-new wire. Clusters are placed one at a time, each at
-the register with the most uncovered registers within the reach less the
-cluster's half diagonal, which is left for the move to a free spot. The lanes and
-the accumulator update get a sparse grid of clusters at a pitch of 150 um over
-the area that their cells span, so that every cell there has a cluster within
-about 106 um, half the diagonal. A grid point with a cluster within half a
-pitch gets none. No cluster stands in a placement blockage, so none is in a
+new wire. The clusters are planned to 90 um, since legalization and repair
+still move registers by a few um after the clusters are placed. Clusters are
+placed one at a time, each at the register with the most uncovered registers
+within the planned reach less the cluster's half diagonal, which is left for the
+move to a free spot. The lanes and the accumulator update get a sparse grid of
+clusters at a pitch of 150 um over the area that their cells span, so that every
+cell there has a cluster within about 106 um, half the diagonal. A grid point
+with a cluster within half a pitch gets none, and so does a grid square that
+holds none of their cells, such as one over a macro. No cluster stands in a placement blockage, so none is in a
 macro's pin halo, in the gaps between the macros of a row or behind the middle
-row, and each keeps 10 um from every macro edge. The first full layout of
-release 1.3 gives these figures (``make spare-report``).
+row, and each keeps 10 um from every macro edge. Release 1.3's layout gives
+these figures (``make spare-report``).
 
 .. list-table::
    :header-rows: 1
@@ -984,19 +986,17 @@ release 1.3 gives these figures (``make spare-report``).
    * - Item
      - Figure
    * - clusters at the control registers
-     - 18, farthest register 94 um from a cluster centre
+     - 16, farthest register 82.5 um from a cluster centre
    * - clusters on the grid
-     - 37
+     - 33
    * - spare cells
-     - 55 x 21 = 1,155, of them 55 flops
+     - 49 x 21 = 1,029, of them 49 flops
    * - spare cell area
-     - 55 x 228.6 = 12,574 um2
-   * - share of the synthesized cell area (681,084 um2)
-     - 1.85%
-   * - share of the placed cell area (849,357 um2, spares included)
-     - 1.48%
-   * - share of the final cell area (886,870 um2, spares included)
-     - 1.42%
+     - 49 x 228.6 = 11,202 um2
+   * - share of the synthesized cell area (670,941 um2)
+     - 1.67%
+   * - share of the final cell area (883,157 um2, spares included)
+     - 1.27%
 
 The cluster count follows the placement, since the clusters go where the
 registers land.
