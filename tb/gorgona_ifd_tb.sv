@@ -221,9 +221,11 @@ module gorgona_ifd_tb;
   // as the design's cycle stamps count them
   longint core_edges = 0;
   longint core_stamp = 0;
+  realtime last_core_edge = 0.0;
 
   always @(posedge clk_core) begin
     core_edges = core_edges + 1;
+    last_core_edge = $realtime;
     core_stamp = (rst_core_n && request_left == 0) ? core_stamp + 1 : 0;
   end
 
@@ -241,6 +243,7 @@ module gorgona_ifd_tb;
   longint start_edges [$];
   longint capture_end_edges = 0;
   longint capture_end_stamp = 0;
+  realtime capture_end_time = 0.0;
   bit ready_must_fall = 1'b0;
   bit ready_low_expected = 1'b1;
   bit ready_check_on = 1'b1;
@@ -280,6 +283,7 @@ module gorgona_ifd_tb;
             snapshots_captured++;
             capture_end_edges = core_edges;
             capture_end_stamp = core_stamp;
+            capture_end_time = $realtime;
             ready_must_fall = 1'b1;
             if (snapshots_captured >= run_snapshots) ready_low_expected = 1'b1;
           end
@@ -905,7 +909,91 @@ module gorgona_ifd_tb;
     join
   endtask
 
-  task automatic test_sample_reset(string single, string pair);
+  // Between the rise of full for the last snapshot and the core's take of the buffer, rst_sample_n falls once in
+  // each gap between two edges of clk_sample and clk_core, halfway through it. The run starts at the alignment
+  // point, so the gaps are the same in every run. Before the core's first edge after the rise, its synchronizer
+  // never sees full, the snapshot is lost and is captured again as the first after the reset, with code phase 0.
+  // From that edge on the core takes the buffer, and the code phase that travels with full must be kept.
+  task automatic sample_reset_before_take(string held, string restarted);
+    logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
+    int points = 1;
+    for (int point = 0; point < points; point++) begin
+      realtime edges [$];
+      realtime full_rise;
+      realtime first_core;
+      realtime take;
+      realtime sample_next;
+      realtime fall;
+      bit lost = (point == 0);
+      bit complete;
+      load_case(held);
+      if (case_snapshots != 2 || snapshot_phase(1) == 0) fail($sformatf("case %s has no second snapshot with a code phase", held));
+      program_case(ctrl);
+      arm_run(ctrl);
+      wait_for_alignment(0);
+      ahb_write(ADDR_START, 32'h1);
+      expect_status(STATUS_RUN, 32'h1F, "after START");
+      fork
+        begin
+          send_snapshot(0, complete);
+          if (complete) send_snapshot(1, complete);
+          if (!complete) fail($sformatf("snapshot %0d was cut off", snapshots_captured));
+        end
+        begin
+          while (snapshots_captured < 2) @(posedge clk_sample);
+
+          // full rises at the second sample edge after the one that takes the 512th sample, and the core
+          // takes the buffer at its third edge after that
+          full_rise = capture_end_time + 2 * sample_period;
+          edges.push_back(full_rise);
+          first_core = last_core_edge + core_period * $ceil((full_rise - last_core_edge) / core_period);
+          edges.push_back(first_core);
+          edges.push_back(first_core + core_period);
+          take = first_core + 2 * core_period;
+          sample_next = full_rise + sample_period;
+          while (sample_next < take) begin
+            edges.push_back(sample_next);
+            sample_next += sample_period;
+          end
+          edges.sort();
+          if (point == 0) points = edges.size();
+          else if (edges.size() != points) fail("the run at the alignment point met other clock edges");
+          fall = (edges[point] + (point + 1 < edges.size() ? edges[point + 1] : take)) / 2.0;
+          if ($realtime >= fall) fail("rst_sample_n is placed after its point");
+          note($sformatf("rst_sample_n %0.2f ns after full rises, the core's edges at %0.2f, %0.2f and %0.2f (take), point %0d of %0d",
+                         fall - full_rise, first_core - full_rise, first_core + core_period - full_rise, take - full_rise,
+                         point, points));
+          #(fall - $realtime);
+          if (lost) begin
+            snapshots_captured = 1;
+            ready_low_expected = 1'b0;
+          end
+          #0 rst_sample_n = 1'b0;
+          #(2 * sample_period);
+          sample_wait(1);
+          #0 rst_sample_n = 1'b1;
+        end
+      join
+
+      if (lost) begin
+        wait_ready(400, "after the last snapshot was lost to rst_sample_n");
+        load_case(restarted);
+        origin_valid = 1'b0;
+        fork
+          begin
+            send_snapshot(1, complete);
+            if (!complete) fail("snapshot 1 was cut off after it was lost to rst_sample_n");
+          end
+          wait_done(ctrl, 2);
+        join
+      end else begin
+        wait_done(ctrl, 2);
+      end
+      check_run();
+    end
+  endtask
+
+  task automatic test_sample_reset(string single, string pair, string held);
     logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
     bit complete;
     longint rise;
@@ -940,6 +1028,9 @@ module gorgona_ifd_tb;
       wait_done(ctrl, 2);
     join
     check_run();
+
+    // between the rise of full and the core's take
+    sample_reset_before_take(held, pair);
   endtask
 
   // core reset held while the bus looks at it, with START refused in it
@@ -2747,6 +2838,7 @@ module gorgona_ifd_tb;
       "sweep_capture": return 8500.0;
       "sweep_release": return 14000.0;
       "core_reset": return 33300.0;
+      "sample_reset": return 10000.0;
       "reset_all": return 6500.0;
       "bus_reset", "config": return 4500.0;
       default: return 4000.0;
@@ -2788,7 +2880,7 @@ module gorgona_ifd_tb;
     case (test_name)
       "results": test_results(names.size() > 0 ? names : '{"ds_p32_phase", "gain64", "gain100", "saturation", "ties", "faint"});
       "workload": test_workload(names.size() > 0 ? names[0] : "ds_p40");
-      "sample_reset": test_sample_reset("single", "sample_restart");
+      "sample_reset": test_sample_reset("single", "sample_restart", "gain64");
       "core_reset": test_core_reset("single");
       "bus_reset": test_bus_reset("single", "faint");
       "reset_all": test_reset_all("single", "zero");
