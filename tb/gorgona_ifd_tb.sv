@@ -1929,6 +1929,74 @@ module gorgona_ifd_tb;
     clear_flags();
   endtask
 
+  // rst_core_n asserted again, early or late in the HCLK cycle after the slave has seen the core leave reset, with
+  // START in the first cycle that takes it, so that its address phase ends at the first edge after the new fall.
+  // The slave's reset register is cleared with the release, so it sees the new fall one edge later, as any other:
+  // START is taken, RUN is set for one cycle and ABORT from the edge after. STATUS is read in every cycle.
+  task automatic register_start_reasserted(logic [31:0] ctrl, int source, int taken, string after);
+    bit by_pin = (source > 0);
+    for (int late = 0; late < 2; late++) begin
+      string when = $sformatf("with rst_core_n %s in the cycle after the core was seen to leave reset %s",
+                              late ? "late" : "early", after);
+      int unsigned load_edge;
+      int unsigned start_edge;
+      int start_slot = taken + 1;
+      arm_run(ctrl);
+      slot_count = 0;
+      slot_add(by_pin ? SLOT_IDLE : SLOT_WRITE, ADDR_CORE_RESET, 32'h0);
+      repeat (taken) slot_add(SLOT_READ, ADDR_STATUS);
+      slot_add(SLOT_START);
+      repeat (4) slot_add(SLOT_READ, ADDR_STATUS);
+      hclk_align();
+      load_edge = hclk_edges + 2;
+      start_edge = load_edge + taken;
+      fork
+        begin
+          if (by_pin) core_pin_at(load_edge, REQUEST_CYCLES * hclk_period, source == 2 ? hclk_period - 2.0 : 0.0);
+          if (hclk_edges >= start_edge - 1) fail($sformatf("the first core reset %s lasts into the cycle of the second", after));
+          core_pin_at(start_edge - 1, 2 * hclk_period, late ? hclk_period - 2.0 : 0.0);
+        end
+      join_none
+      bus_slots();
+      if (slot_edge[start_slot] != start_edge) fail("START slot off its cycle");
+      if (taken < 2 || taken > TRACE_READS || reset_trace[taken - 1] || !reset_trace[taken - 2])
+        fail($sformatf("the first START taken %0d cycles after %s is not in the cycle after the core is seen to leave reset",
+                       taken, after));
+
+      // the first reset, as the calibration traced it
+      for (int d = 0; d < taken; d++) begin
+        logic [4:0] expected = {1'b0, reset_trace[d] && !(by_pin && d == 0), 3'b000};
+        if (slot_rdata[1 + d][4:0] !== expected) begin
+          fail($sformatf("STATUS is 0x%02h %0d cycles after the load edge of a core reset %s, 0x%02h expected",
+                         slot_rdata[1 + d], d, when, expected));
+          break;
+        end
+      end
+
+      if (slot_error[start_slot]) begin
+        fail($sformatf("START %s, in its address phase, was refused", when));
+      end else begin
+        for (int i = start_slot + 1; i < slot_count; i++) begin
+          int unsigned e = slot_edge[i];
+          bit abort = e >= start_edge + 2;
+          logic [4:0] expected = {1'b0, 1'b1, abort, 1'b0, e == start_edge + 1};
+          logic [4:0] mask = (e <= start_edge + 2) ? 5'h1F : 5'h17;
+          if ((slot_rdata[i][4:0] & mask) !== (expected & mask) || slot_irq[i] !== (abort && ctrl[1])) begin
+            fail($sformatf("STATUS is 0x%02h and irq %0d %0d edges after START %s, 0x%02h expected under 0x%02h",
+                           slot_rdata[i], slot_irq[i], int'(e - start_edge), when, expected, mask));
+            break;
+          end
+        end
+      end
+      if (slot_ready[slot_count - 1] !== 1'b0) fail($sformatf("smp_ready is high after START %s", when));
+      ready_low_expected = 1'b1;
+      report_allowed = 1'b0;
+      wait_core_seen();
+      expect_status(STATUS_ABORT, 32'h1F, {"after START ", when});
+      clear_flags();
+    end
+  endtask
+
   // START d cycles after the write's data phase: refused in that data phase, while the request is held and while
   // the core is seen in reset. The slave sees rst_core_n one edge after it falls, so a START with the fall in its
   // data phase (d = 0) or its address phase (d = 1) is still taken: RUN for one cycle, then ABORT. rst_core_n falls
@@ -1985,6 +2053,10 @@ module gorgona_ifd_tb;
           if (d > first[source]) break;
         end
       end
+
+    // the same START with rst_core_n asserted again just ahead of it
+    for (int source = 0; source < 3; source++)
+      if (first[source] >= 0) register_start_reasserted(ctrl, source, first[source], {"after ", sources[source]});
     note($sformatf("START is first taken %0d cycles after the data phase of a CORE_RESET write, %0d and %0d after rst_core_n",
                    first[0], first[1], first[2]));
     if (first[0] < 0 || first[1] < 0) fail("START is never taken after a core reset");
