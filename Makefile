@@ -489,18 +489,19 @@ restart-probe: $(KIT)/manifest.txt
 	@grep -q '^BENCH PASS' $(PROBE_WORK)/design_phases.log
 	@echo "== design, restarts after aborts in the lag and covariance phases"; grep '^PROBE' $(PROBE_WORK)/design_phases.log
 
-# each exact outcome of the reset sweeps seen to fail once on a faulty copy of the slave; tests/own/sweep_faults.txt
-# lists each fault's patch, the parts of the core reset run that meet it and the message of its first failure
+# each exact outcome of the reset sweeps seen to fail once on a faulty copy of the RTL; tests/own/sweep_faults.txt
+# lists each fault's patch, the run and the parts of the core reset run that meet it, and the message of its first failure
 SWEEP_WORK = $(BUILD)/sweep_faults
 SWEEP_FAULTS = tests/own/sweep_faults.txt
 sweep-faults: $(KIT)/manifest.txt
 	@rm -rf $(SWEEP_WORK)
-	grep -v '^#' $(SWEEP_FAULTS) | while read -r fault parts message; do \
+	grep -v '^#' $(SWEEP_FAULTS) | while read -r fault run parts message; do \
 	  [ -n "$$fault" ] || continue; \
 	  mkdir -p $(SWEEP_WORK)/$$fault && cp -r rtl $(SWEEP_WORK)/$$fault/ && \
 	  patch -s -d $(SWEEP_WORK)/$$fault -p1 < tests/own/sweep_$$fault.patch || exit 1; \
-	  printf '+test=core_reset\n+register_parts=%s\n' $$parts > $(SWEEP_WORK)/$$fault/run.args; \
-	  echo "== $$fault in $$parts"; \
+	  printf '+test=%s\n' $$run > $(SWEEP_WORK)/$$fault/run.args; \
+	  [ "$$parts" = - ] || printf '+register_parts=%s\n' $$parts >> $(SWEEP_WORK)/$$fault/run.args; \
+	  echo "== $$fault in $$run $$parts"; \
 	  scripts/expect_failure.sh "$$message" \
 	    $(BENCH_SIM) --work $(SWEEP_WORK)/$$fault/sim --plusargs $(SWEEP_WORK)/$$fault/run.args \
 	    $(BENCH_MODELS) $(RTL_FILES:%=$(SWEEP_WORK)/$$fault/%) tb/$(DESIGN_TOP)_tb.sv || exit 1; \
