@@ -2910,7 +2910,7 @@ module gorgona_ifd_tb;
       "sweep_capture": return 8500.0;
       "sweep_release": return 14000.0;
       "core_reset": return 33300.0;
-      "sample_reset": return 10000.0;
+      "sample_reset": return 9900.0;
       "reset_all": return 6500.0;
       "bus_reset", "config": return 4500.0;
       default: return 4000.0;
