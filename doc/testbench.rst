@@ -58,7 +58,7 @@ check that, and that a peak search without lag 255 gives other peak words.
 Runs
 ----
 
-Simulated times are those of the sign-off command's bench check on commit c7c28aa.
+Simulated times are those of the sign-off command's bench check on commit 44794ff.
 
 .. list-table::
    :header-rows: 1
@@ -77,11 +77,12 @@ Simulated times are those of the sign-off command's bench check on commit c7c28a
      - 1.49
    * - ``sample_reset``
      - ``rst_sample_n`` in capture and in processing, with an access and a
-       sample in the first cycle after it
-     - 1.23
+       sample in the first cycle after it, and before the core takes a full
+       buffer, described below
+     - 4.41
    * - ``core_reset``
      - ``rst_core_n`` and the CORE_RESET register, described below
-     - 16.23
+     - 16.24
    * - ``bus_reset``
      - HRESETn in the solve with START as the first transfer after it, in
        capture and in a report
@@ -112,6 +113,57 @@ Simulated times are those of the sign-off command's bench check on commit c7c28a
        accepted word
      - 0.98
 
+Sample reset run
+----------------
+
+The run first sends ``rst_sample_n`` in the capture of a one-snapshot run and
+in the processing of the first snapshot of ``sample_restart``. It then sweeps
+the reset across the core's take of a full buffer, where the code phase must
+travel with ``full``. The case ``gain64`` has two snapshots, the second with
+code phase 1. ``full`` rises at the second sample edge after the one that takes
+the 512th sample, the core's synchronizer sees it at its next two edges, and
+the sequencer takes the buffer at the third. Each run starts at the alignment
+point, so every run meets the same edges after ``full`` rises on the second
+snapshot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Time after ``full`` rises (ns)
+   * - ``full`` rises (``clk_sample``)
+     - 0
+   * - first stage of the core's synchronizer (``clk_core``)
+     - 6.27
+   * - ``clk_sample``
+     - 12.50
+   * - second stage (``clk_core``)
+     - 14.97
+   * - the take (``clk_core``)
+     - 23.67
+
+``rst_sample_n`` falls halfway through each of the four gaps and is held for
+two sample cycles. Each point is a run of its own, checked against the model
+with its counters and its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fall (ns after ``full`` rises)
+     - Outcome
+   * - 3.14, before the core's first edge
+     - The core never sees ``full``, so the snapshot is lost. ``smp_ready``
+       rises again, and the snapshot sent again is the first after the reset,
+       with code phase 0. The words are those of ``sample_restart``
+   * - 9.38, 13.74 and 19.32
+     - The core takes the buffer with its code phase, ``smp_ready`` stays
+       low, and the words are those of ``gain64``
+
+A point needs a snapshot k of 1 or more, because the first snapshot of a run
+always has code phase 0. A longer case would not carry more points per
+snapshot, since the snapshot after each reset is again the first with code
+phase 0. The four runs of two snapshots take 3.18 ms.
+
 Core reset run
 --------------
 
@@ -119,7 +171,8 @@ The run first covers ``rst_core_n`` in a report, after a run, in the second of
 sixteen snapshots, in capture, in the lag phase and in the solve, each followed
 by a run checked in full. It then covers the CORE_RESET register: reads and
 refused sizes, the request as STATUS shows it after a write and after
-``rst_core_n`` alone, START at each cycle after either source, a second write
+``rst_core_n`` alone, START at each cycle after either source and with
+``rst_core_n`` asserted again just ahead of the first START taken, a second write
 in each cycle of a request, ``rst_core_n``, HRESETn and ``rst_sample_n``
 together with a write, and scan mode.
 
@@ -164,6 +217,13 @@ read back afterwards.
        phase, its address phase and each earlier cycle until START is taken,
        and the fall 0 to 11 cycles behind START
      - 30
+   * - START write into RUN and the start request
+     - ``rst_core_n`` again, 1 ns after an edge and 1 ns before the next, in
+       the cycle after the slave has seen the core leave a CORE_RESET write or
+       ``rst_core_n`` (either placement)
+     - the first START that the slave takes after the first reset, whose
+       address phase then ends at the first edge after the new fall
+     - 6
    * - result word 10 into RESULT 10
      - both
      - every cycle of one handshake, the longest interval between two words
@@ -196,7 +256,9 @@ slave sees the reset, and nothing else is accepted:
 
    * - Point
      - Outcome
-   * - ``rst_core_n`` falls in START's address phase or data phase
+   * - ``rst_core_n`` falls in START's address phase or data phase, also
+       when it falls again in the cycle after the slave has seen the core
+       leave reset
      - START is taken with OKAY. RUN is set at the edge that ends the data
        phase and cleared with ABORT set at the next edge. The core never sees
        the request, and ``smp_ready`` stays low
@@ -221,12 +283,20 @@ slave sees the reset, and nothing else is accepted:
 Faults
 ~~~~~~
 
-``make sweep-faults`` runs parts of the core reset run on two faulty copies of
-the slave and passes only when each fails with the expected message. A slave
+``make sweep-faults`` runs parts of the core reset run on three faulty copies of
+the slave, and the sample reset run on one of the capture stage, and passes
+only when each fails with the expected message. A slave
 that sees ``rst_core_n`` at once, as release 1.2 did, refuses a START whose
 address phase holds the fall. A slave that stores a result word while it sees
 the core in reset stores word 10 after ``rst_core_n`` two cycles into its
-handshake, where the word must not be stored. ``make peak-probe`` runs the core reset run on survivor 97 of the
+handshake, where the word must not be stored. A slave whose reset register
+samples the core reset view on HCLK without the asynchronous clear, as release
+1.3 first had it, still reads 1 in the cycle after a release and refuses the
+START behind a new fall. A capture stage whose snapshot phase ``rst_sample_n``
+clears, as in release 1.2, fails the sample reset run on a word of ``gain64``
+at the second point before the take.
+
+``make peak-probe`` runs the core reset run on survivor 97 of the
 mutant draw, which never takes lag 255 as a maximum, and passes only when the
 run fails on the peak words of ``lag255`` with exit status 1.
 
@@ -239,8 +309,12 @@ Bench time follows simulated time. In R20 the twelve runs simulated 29.2 ms in
 (38.1 and 41.1 s for release 1.1's bench in R25), so the budget keeps a tenth
 back: 36 ms of simulated time for the twelve runs.
 
-Release 1.2's bench simulated 39.8 ms. This bench simulates 42.9 ms, of which
-the core reset run takes 16.2 ms:
+Release 1.2's bench simulated 39.8 ms. This bench simulates 46.1 ms, of which
+the core reset run takes 16.2 ms and the sample reset run 4.4 ms. The sweep
+before the take adds 3.18 ms to the sample reset run, and the START behind a
+reset asserted again adds 3 us to the core reset run. The bench check of commit
+44794ff took 73 s of CPU time, 1.6 s per ms, on a machine shared with other
+runs. The core reset run's parts are:
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +323,8 @@ the core reset run takes 16.2 ms:
      - Simulated time (ms)
    * - ``rst_core_n`` cases of release 1.1
      - 2.54
-   * - register reads, request timing, START offsets, scan mode
+   * - register reads, request timing, START offsets with the reset asserted
+       again, scan mode
      - 0.02
    * - phase restarts, with the reference, ``lag255`` and four word-44 points
      - 3.77
@@ -264,7 +339,7 @@ A one-snapshot run takes 0.44 ms from START to its result words. Every sweep
 point at which the swept word is not stored, and every point on word 10, ends
 its run with ABORT, so it cannot ride in a restart that must be checked in full
 and takes a run of its own. The 20 such points take 9.7 ms, with the restart in
-the transfer and its report. The bench is therefore 6.9 ms over its budget
+the transfer and its report. The bench is therefore 10.1 ms over its budget
 without a weaker check.
 
 Own targets
@@ -298,6 +373,16 @@ Open points
 -----------
 
 The bench is over its simulated-time budget, as given above.
+
+The specification's crossing table says that the core takes the complete
+buffer after a lone ``rst_sample_n`` between the rise of ``full`` and the take.
+A fall before the core's first edge after the rise clears ``full`` before the
+synchronizer has seen it, so the snapshot is lost and is captured again with
+code phase 0. The bench accepts that outcome at that point alone, and the
+specification does not state it. The window of the sweep follows from the two
+synchronizer stages and the sequencer's take in the RTL, since the bench sees
+no internal signal. A later take would leave the points beyond the fourth
+unswept.
 
 Survivor 26 of the mutant draw clears bit 1 of the lane mode while a run waits
 for its first snapshot, so a run that follows a solve leaves the eigen mode
