@@ -221,9 +221,11 @@ module gorgona_ifd_tb;
   // as the design's cycle stamps count them
   longint core_edges = 0;
   longint core_stamp = 0;
+  realtime last_core_edge = 0.0;
 
   always @(posedge clk_core) begin
     core_edges = core_edges + 1;
+    last_core_edge = $realtime;
     core_stamp = (rst_core_n && request_left == 0) ? core_stamp + 1 : 0;
   end
 
@@ -241,6 +243,7 @@ module gorgona_ifd_tb;
   longint start_edges [$];
   longint capture_end_edges = 0;
   longint capture_end_stamp = 0;
+  realtime capture_end_time = 0.0;
   bit ready_must_fall = 1'b0;
   bit ready_low_expected = 1'b1;
   bit ready_check_on = 1'b1;
@@ -280,6 +283,7 @@ module gorgona_ifd_tb;
             snapshots_captured++;
             capture_end_edges = core_edges;
             capture_end_stamp = core_stamp;
+            capture_end_time = $realtime;
             ready_must_fall = 1'b1;
             if (snapshots_captured >= run_snapshots) ready_low_expected = 1'b1;
           end
@@ -905,7 +909,91 @@ module gorgona_ifd_tb;
     join
   endtask
 
-  task automatic test_sample_reset(string single, string pair);
+  // Between the rise of full for the last snapshot and the core's take of the buffer, rst_sample_n falls once in
+  // each gap between two edges of clk_sample and clk_core, halfway through it. The run starts at the alignment
+  // point, so the gaps are the same in every run. Before the core's first edge after the rise, its synchronizer
+  // never sees full, the snapshot is lost and is captured again as the first after the reset, with code phase 0.
+  // From that edge on the core takes the buffer, and the code phase that travels with full must be kept.
+  task automatic sample_reset_before_take(string held, string restarted);
+    logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
+    int points = 1;
+    for (int point = 0; point < points; point++) begin
+      realtime edges [$];
+      realtime full_rise;
+      realtime first_core;
+      realtime take;
+      realtime sample_next;
+      realtime fall;
+      bit lost = (point == 0);
+      bit complete;
+      load_case(held);
+      if (case_snapshots != 2 || snapshot_phase(1) == 0) fail($sformatf("case %s has no second snapshot with a code phase", held));
+      program_case(ctrl);
+      arm_run(ctrl);
+      wait_for_alignment(0);
+      ahb_write(ADDR_START, 32'h1);
+      expect_status(STATUS_RUN, 32'h1F, "after START");
+      fork
+        begin
+          send_snapshot(0, complete);
+          if (complete) send_snapshot(1, complete);
+          if (!complete) fail($sformatf("snapshot %0d was cut off", snapshots_captured));
+        end
+        begin
+          while (snapshots_captured < 2) @(posedge clk_sample);
+
+          // full rises at the second sample edge after the one that takes the 512th sample, and the core
+          // takes the buffer at its third edge after that
+          full_rise = capture_end_time + 2 * sample_period;
+          edges.push_back(full_rise);
+          first_core = last_core_edge + core_period * $ceil((full_rise - last_core_edge) / core_period);
+          edges.push_back(first_core);
+          edges.push_back(first_core + core_period);
+          take = first_core + 2 * core_period;
+          sample_next = full_rise + sample_period;
+          while (sample_next < take) begin
+            edges.push_back(sample_next);
+            sample_next += sample_period;
+          end
+          edges.sort();
+          if (point == 0) points = edges.size();
+          else if (edges.size() != points) fail("the run at the alignment point met other clock edges");
+          fall = (edges[point] + (point + 1 < edges.size() ? edges[point + 1] : take)) / 2.0;
+          if ($realtime >= fall) fail("rst_sample_n is placed after its point");
+          note($sformatf("rst_sample_n %0.2f ns after full rises, the core's edges at %0.2f, %0.2f and %0.2f (take), point %0d of %0d",
+                         fall - full_rise, first_core - full_rise, first_core + core_period - full_rise, take - full_rise,
+                         point, points));
+          #(fall - $realtime);
+          if (lost) begin
+            snapshots_captured = 1;
+            ready_low_expected = 1'b0;
+          end
+          #0 rst_sample_n = 1'b0;
+          #(2 * sample_period);
+          sample_wait(1);
+          #0 rst_sample_n = 1'b1;
+        end
+      join
+
+      if (lost) begin
+        wait_ready(400, "after the last snapshot was lost to rst_sample_n");
+        load_case(restarted);
+        origin_valid = 1'b0;
+        fork
+          begin
+            send_snapshot(1, complete);
+            if (!complete) fail("snapshot 1 was cut off after it was lost to rst_sample_n");
+          end
+          wait_done(ctrl, 2);
+        join
+      end else begin
+        wait_done(ctrl, 2);
+      end
+      check_run();
+    end
+  endtask
+
+  task automatic test_sample_reset(string single, string pair, string held);
     logic [31:0] ctrl = CTRL_IRQ_EN | CTRL_RPT_EN;
     bit complete;
     longint rise;
@@ -940,6 +1028,9 @@ module gorgona_ifd_tb;
       wait_done(ctrl, 2);
     join
     check_run();
+
+    // between the rise of full and the core's take
+    sample_reset_before_take(held, pair);
   endtask
 
   // core reset held while the bus looks at it, with START refused in it
@@ -1838,6 +1929,74 @@ module gorgona_ifd_tb;
     clear_flags();
   endtask
 
+  // rst_core_n asserted again, early or late in the HCLK cycle after the slave has seen the core leave reset, with
+  // START in the first cycle that takes it, so that its address phase ends at the first edge after the new fall.
+  // The slave's reset register is cleared with the release, so it sees the new fall one edge later, as any other:
+  // START is taken, RUN is set for one cycle and ABORT from the edge after. STATUS is read in every cycle.
+  task automatic register_start_reasserted(logic [31:0] ctrl, int source, int taken, string after);
+    bit by_pin = (source > 0);
+    for (int late = 0; late < 2; late++) begin
+      string when = $sformatf("with rst_core_n %s in the cycle after the core was seen to leave reset %s",
+                              late ? "late" : "early", after);
+      int unsigned load_edge;
+      int unsigned start_edge;
+      int start_slot = taken + 1;
+      arm_run(ctrl);
+      slot_count = 0;
+      slot_add(by_pin ? SLOT_IDLE : SLOT_WRITE, ADDR_CORE_RESET, 32'h0);
+      repeat (taken) slot_add(SLOT_READ, ADDR_STATUS);
+      slot_add(SLOT_START);
+      repeat (4) slot_add(SLOT_READ, ADDR_STATUS);
+      hclk_align();
+      load_edge = hclk_edges + 2;
+      start_edge = load_edge + taken;
+      fork
+        begin
+          if (by_pin) core_pin_at(load_edge, REQUEST_CYCLES * hclk_period, source == 2 ? hclk_period - 2.0 : 0.0);
+          if (hclk_edges >= start_edge - 1) fail($sformatf("the first core reset %s lasts into the cycle of the second", after));
+          core_pin_at(start_edge - 1, 2 * hclk_period, late ? hclk_period - 2.0 : 0.0);
+        end
+      join_none
+      bus_slots();
+      if (slot_edge[start_slot] != start_edge) fail("START slot off its cycle");
+      if (taken < 2 || taken > TRACE_READS || reset_trace[taken - 1] || !reset_trace[taken - 2])
+        fail($sformatf("the first START taken %0d cycles after %s is not in the cycle after the core is seen to leave reset",
+                       taken, after));
+
+      // the first reset, as the calibration traced it
+      for (int d = 0; d < taken; d++) begin
+        logic [4:0] expected = {1'b0, reset_trace[d] && !(by_pin && d == 0), 3'b000};
+        if (slot_rdata[1 + d][4:0] !== expected) begin
+          fail($sformatf("STATUS is 0x%02h %0d cycles after the load edge of a core reset %s, 0x%02h expected",
+                         slot_rdata[1 + d], d, when, expected));
+          break;
+        end
+      end
+
+      if (slot_error[start_slot]) begin
+        fail($sformatf("START %s, in its address phase, was refused", when));
+      end else begin
+        for (int i = start_slot + 1; i < slot_count; i++) begin
+          int unsigned e = slot_edge[i];
+          bit abort = e >= start_edge + 2;
+          logic [4:0] expected = {1'b0, 1'b1, abort, 1'b0, e == start_edge + 1};
+          logic [4:0] mask = (e <= start_edge + 2) ? 5'h1F : 5'h17;
+          if ((slot_rdata[i][4:0] & mask) !== (expected & mask) || slot_irq[i] !== (abort && ctrl[1])) begin
+            fail($sformatf("STATUS is 0x%02h and irq %0d %0d edges after START %s, 0x%02h expected under 0x%02h",
+                           slot_rdata[i], slot_irq[i], int'(e - start_edge), when, expected, mask));
+            break;
+          end
+        end
+      end
+      if (slot_ready[slot_count - 1] !== 1'b0) fail($sformatf("smp_ready is high after START %s", when));
+      ready_low_expected = 1'b1;
+      report_allowed = 1'b0;
+      wait_core_seen();
+      expect_status(STATUS_ABORT, 32'h1F, {"after START ", when});
+      clear_flags();
+    end
+  endtask
+
   // START d cycles after the write's data phase: refused in that data phase, while the request is held and while
   // the core is seen in reset. The slave sees rst_core_n one edge after it falls, so a START with the fall in its
   // data phase (d = 0) or its address phase (d = 1) is still taken: RUN for one cycle, then ABORT. rst_core_n falls
@@ -1894,6 +2053,10 @@ module gorgona_ifd_tb;
           if (d > first[source]) break;
         end
       end
+
+    // the same START with rst_core_n asserted again just ahead of it
+    for (int source = 0; source < 3; source++)
+      if (first[source] >= 0) register_start_reasserted(ctrl, source, first[source], {"after ", sources[source]});
     note($sformatf("START is first taken %0d cycles after the data phase of a CORE_RESET write, %0d and %0d after rst_core_n",
                    first[0], first[1], first[2]));
     if (first[0] < 0 || first[1] < 0) fail("START is never taken after a core reset");
@@ -2747,6 +2910,7 @@ module gorgona_ifd_tb;
       "sweep_capture": return 8500.0;
       "sweep_release": return 14000.0;
       "core_reset": return 33300.0;
+      "sample_reset": return 9900.0;
       "reset_all": return 6500.0;
       "bus_reset", "config": return 4500.0;
       default: return 4000.0;
@@ -2788,7 +2952,7 @@ module gorgona_ifd_tb;
     case (test_name)
       "results": test_results(names.size() > 0 ? names : '{"ds_p32_phase", "gain64", "gain100", "saturation", "ties", "faint"});
       "workload": test_workload(names.size() > 0 ? names[0] : "ds_p40");
-      "sample_reset": test_sample_reset("single", "sample_restart");
+      "sample_reset": test_sample_reset("single", "sample_restart", "gain64");
       "core_reset": test_core_reset("single");
       "bus_reset": test_bus_reset("single", "faint");
       "reset_all": test_reset_all("single", "zero");
