@@ -699,9 +699,12 @@ below the table.
      - in WAIT_FULL, on the synchronized ``full`` with ``busy`` low
      - Held data, fixed in release 1.3. Loaded at the sample edge that raises
        ``full``, and not loaded again before the core has released the buffer.
-       A lone ``rst_sample_n`` between the rise of ``full`` and the core's
-       take (about two core cycles) clears ``full`` while the core's copy has
-       already risen, so the core takes the complete buffer. Release 1.2
+       A lone ``rst_sample_n`` that clears ``full`` before the first stage of
+       ``u_sync_full`` has taken it loses the snapshot, which the sample side
+       captures again (with code phase 0, as after any lone sample reset). A
+       later one, up to the core's take (about two core cycles), leaves the
+       core's copy risen, so the core takes the complete buffer with its
+       phase. Release 1.2
        cleared ``snap_phase`` too, and the core then processed snapshot k with
        code phase 0 instead of d_k, which changed the covariance, the
        eigenvector words and the chip rate of word 0. A core reset only
