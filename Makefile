@@ -551,7 +551,7 @@ signoff: final gds handoff
 	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(FLOW_DIR)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory figures TREE_DEF=$(FLOW_DIR)/9_final.def || status=1; \
 	python3 scripts/check_withdrawn.py $(NETLIST) $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v || status=1; \
-	$(MAKE) --no-print-directory endpoints spare-report || status=1; \
+	$(MAKE) --no-print-directory endpoints spare-report pin-table || status=1; \
 	echo "signoff: command and own checks done, status $$status"; \
 	exit $$status
 
