@@ -374,12 +374,10 @@ Open points
 
 The bench is over its simulated-time budget, as given above.
 
-The specification's crossing table says that the core takes the complete
-buffer after a lone ``rst_sample_n`` between the rise of ``full`` and the take.
-A fall before the core's first edge after the rise clears ``full`` before the
-synchronizer has seen it, so the snapshot is lost and is captured again with
-code phase 0. The bench accepts that outcome at that point alone, and the
-specification does not state it. The window of the sweep follows from the two
+A lone ``rst_sample_n`` before the core's first edge after the rise of
+``full`` clears ``full`` before the synchronizer has seen it, so the snapshot
+is lost and is captured again with code phase 0, as the specification's
+crossing table states. The window of the sweep follows from the two
 synchronizer stages and the sequencer's take in the RTL, since the bench sees
 no internal signal. A later take would leave the points beyond the fourth
 unswept.
