@@ -13,7 +13,9 @@ it carries spare cells for later metal-only fixes. Ports, registers and
 addresses, clocks, modes, macros, the lane count, the outline, the pin shapes
 and the pin order are release 1.2's, and the LEF abstract's pins and outline
 equal release 1.2's (``make pin-table``). The layout is built by the whole flow
-from synthesis. The recorded run is R31 and the release run R32.
+from synthesis. The recorded run R31 and the release run R32 end SIGNOFF OPEN:
+every failing item is pending, the constrained check on the spare flops as a
+tool limit and the cell-area goal (see below). Release 1.3 is commit 78fc647.
 
 Changes
 ~~~~~~~
@@ -105,22 +107,22 @@ Figures
      - at least +0.30 ns
      - +0.796 ns
      - +0.396 ns
-     - +0.718 ns
+     - +0.647 ns
    * - hold slack, every mode and corner
      - 0 ns
      - +0.069 ns
      - +0.061 ns
-     - +0.071 ns
+     - +0.077 ns
    * - power, workload at typical
      - at most 39.0 mW
      - 38.66 mW
      - 38.31 mW
-     - 39.02 mW, missed
+     - 38.81 mW
    * - cell area
      - at most R26 plus the spares, 875,533 um2
      - 870,469 um2
      - 864,331 um2
-     - 878,825 um2, missed
+     - 883,157 um2, missed
    * - standard cells after synthesis, spares apart
      - at most 38,238
      - 37,337
@@ -131,6 +133,21 @@ Figures
      -
      -
      - 1,029 in 49 clusters, 11,202 um2
+   * - coverage, lines and branches
+     - 90%
+     - 99.7%, 98.2%
+     -
+     - 99.7%, 98.2%
+   * - mutants caught, all modules and control
+     - 26 of 30, 14 of 20
+     - 28 of 30, 18 of 20
+     -
+     - 28 of 30, 19 of 20
+   * - testbench, twelve runs
+     - 40 s
+     - 47.9 s
+     - 48.2 s
+     - 72.1 s (46.1 ms simulated), missed
    * - snapshot, solve, read-modify-write
      - at most 39,902, 8,383, 4 cycles
      - 39,902, 8,383, 4
@@ -145,15 +162,18 @@ Known limitations
   configuration can list them. Its three items are pending as a tool limit,
   and ``make endpoints`` checks the final layout's endpoints in both modes
   with the spares set apart.
-- Workload power (39.02 mW) and cell area (878,825 um2) miss their goals by
-  0.06% and 0.4%. Both are pending with their cause.
+- Cell area (883,157 um2) misses its goal of 875,533 um2 by 0.9%. The spare
+  clusters, fixed on the global placement, push the cells they cover aside. It
+  is pending with its cause (R28).
+- Workload power meets 39.0 mW by 0.19 mW only. An earlier layout of the same
+  RTL gave 39.02 mW (R28).
 - The twelve testbench runs take more than 40 s of CPU time. They are pending
   with their figures.
 - After a core reset during the processing of a snapshot other than the run's
   last, ``smp_ready`` can be high for one sample cycle after the abort
   (Gorgona-IFD specification, Reset-domain crossings, Open path).
-- Release 1.2's limitations on the race of DR17 are closed. Survivor 26 is
-  neither killed nor proved.
+- The lane-mode survivor of the mutant draw (survivor 26 of release 1.1's draw)
+  is neither killed nor proved.
 
 Release 1.2
 ===========
