@@ -299,3 +299,80 @@ area after scan and repair.
      - 45,955 placed (22 added)
      - 870,469
      - `release 1.2 <r24_release_1_2.rst>`_
+   * - R26
+     - a6f97e1
+     - GDS of release 1.2's RTL without spares, release 1.3's reference, 30 checks pass, record fails
+     - +0.396
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 44,695 placed
+     - 864,331
+     - `reference of release 1.3 <r26_reference_1_2.rst>`_
+   * - R27
+     - cd96f50
+     - detailed placement with 49 spare clusters, early run and equivalence, rtl and structure checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,029 spares
+     - 11,202 spares
+     - `first placement with spares <r27_spares_placed.rst>`_
+   * - R28
+     - 8087131 to cd96f50
+     - GDS, release 1.3 layout runs: pins, spare grid, macro clock slew, spare reach, scan enable walk
+     - +0.718 / +0.647
+     - 0.000
+     - +0.071 / +0.077
+     - 0
+     - 0
+     - 46,621 placed (1,029 spares)
+     - 878,825 / 883,157
+     - `layout runs of release 1.3 <r28_layout_1_3.rst>`_
+   * - R29
+     - 0f6e5c7, 1a971be
+     - the kit's extra DRC rules on the GDS of releases 1.2 and 1.3
+     - 
+     - 
+     - 
+     - 
+     - 0 / 0
+     - 
+     - 
+     - `extra DRC rules <r29_extra_drc.rst>`_
+   * - R30
+     - 44794ff
+     - release 1.3 testbench, bench, coverage and mutant runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `testbench of release 1.3 <r30_bench_1_3.rst>`_
+   * - R31
+     - 1a971be
+     - GDS, recorded sign-off of release 1.3, OPEN (pending items only)
+     - +0.647
+     - 0.000
+     - +0.077
+     - 0
+     - 0
+     - 46,621 placed (1,029 spares)
+     - 883,157
+     - `recorded sign-off of release 1.3 <r31_signoff_1_3.rst>`_
+   * - R32
+     - 78fc647
+     - GDS, release run 1.3, RELEASE_VERDICT
+     - +0.647
+     - 0.000
+     - +0.077
+     - 0
+     - 0
+     - 46,621 placed (1,029 spares)
+     - 883,157
+     - `release 1.3 <r32_release_1_3.rst>`_
