@@ -251,7 +251,7 @@ after ``HRESETn`` is released is served normally.
      - CORE_RESET
      - WO
      - 
-     - release 1.2 only. Any write resets the core domain, reads 0
+     - from release 1.2: any write resets the core domain, reads 0
    * - 0x100 + 4 k
      - RESULT k (k = 0 to 44)
      - RO
@@ -287,9 +287,9 @@ their reset values are the same in both releases. STATUS bits:
    * - write to START while CORE_RESET is 1
      - ERROR, ignored
    * - write to START while a CORE_RESET write is in its data phase or the
-       CORE_RESET request is high (release 1.2)
+       CORE_RESET request is high (from release 1.2)
      - ERROR, ignored
-   * - write to CORE_RESET (release 1.2), whatever the state of the run and
+   * - write to CORE_RESET (from release 1.2), whatever the state of the run and
        of the core
      - OKAY
    * - every other access

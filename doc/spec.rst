@@ -67,7 +67,7 @@ The core sees the HCLK domain in reset through a register that
 samples ``HRESETn`` on HCLK, followed by a two-stage synchronizer in the core
 domain. The register is there because the port's 9 ns input budget leaves no
 room for the one-period bound of a crossing.
-``scan_mode`` bypasses every reset synchronizer. In release 1.2 the input of
+``scan_mode`` bypasses every reset synchronizer. From release 1.2 the input of
 both core reset synchronizers is asserted while ``rst_core_n`` is low or the
 CORE_RESET request is high (see `Resets`_).
 
@@ -138,7 +138,7 @@ can be read over AHB and are sent once on the report stream.
      - ``ifd_ahb_slave``
      - HCLK
      - AHB-Lite registers, run flag, result registers, interrupt, CORE_RESET
-       request (release 1.2)
+       request (from release 1.2)
    * - report
      - ``ifd_report``
      - HCLK
@@ -354,7 +354,7 @@ Result words
 Words 0 to 41 follow from the arithmetic above and are reproduced exactly by the
 reference model. Words 42 to 44 follow from the pipeline. The cycle stamps come
 from a free-running 32-bit count of ``clk_core`` cycles that every core reset
-clears, by ``rst_core_n`` or, in release 1.2, by a CORE_RESET write.
+clears, by ``rst_core_n`` or, from release 1.2, by a CORE_RESET write.
 RMW_WRITE - RMW_ISSUE is 4 (see `Covariance store pipeline`_). SOLVE_CYCLES
 counts the core cycles from the first store read of the first iteration to the
 write of the last normalized entry, and is below 10,000.
@@ -376,7 +376,7 @@ with its index. The HCLK domain stores word k in result register k while the run
 flag is set, and sets DONE when word 44 arrives. The run flag clears when the last
 report word is accepted, or at DONE when the report is disabled.
 
-A core reset aborts the run (see `Resets`_). In release 1.2 a write to the
+A core reset aborts the run (see `Resets`_). From release 1.2 a write to the
 CORE_RESET register aborts a run exactly as ``rst_core_n`` does, because its
 request joins ``rst_core_n`` ahead of the core's reset synchronizers.
 
@@ -542,9 +542,9 @@ touches sees it.
    * - ``HRESETn``
      - 2 cycles of ``HCLK`` (40 ns)
      - registers, run flag, result registers, report stream, the CORE_RESET
-       request (release 1.2)
+       request (from release 1.2)
      - core: the run in progress is aborted
-   * - CORE_RESET write (release 1.2)
+   * - CORE_RESET write (from release 1.2)
      - 4 cycles of ``HCLK`` (80 ns), set by the request's count, twice the
        minimum of ``rst_core_n``
      - as ``rst_core_n``
@@ -572,7 +572,7 @@ edge is the aborted run's word for its index (release 1.1 has the exception
 given in `Run control`_). The covariance and accumulator macros are not cleared,
 and the next run overwrites them with its first snapshot.
 
-In release 1.2 a write to the CORE_RESET register raises a request in the HCLK
+From release 1.2 a write to the CORE_RESET register raises a request in the HCLK
 domain that holds the core in reset for the length given in the table. The
 request is combined with ``rst_core_n`` in front of both ``u_rst_core``
 (``clk_core``) and ``u_rst_core_hclk`` (HCLK), so the core is in reset while
