@@ -367,7 +367,7 @@ area after scan and repair.
      - `recorded sign-off of release 1.3 <r31_signoff_1_3.rst>`_
    * - R32
      - 78fc647
-     - GDS, release run 1.3, RELEASE_VERDICT
+     - GDS, release run 1.3, FAIL on the pending items alone, record 20 of 20
      - +0.647
      - 0.000
      - +0.077
