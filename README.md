@@ -11,181 +11,131 @@ search then give the results, read over an AHB-Lite slave and sent on a 32-bit
 report stream.
 
 The block is one flat level, `gorgona_ifd`, in IHP SG13G2 at 115 MHz, with eight
-SRAM macros and 36,682 standard cells after synthesis, on a die of 1952.16 x
-1505.70 um. Release 1.1 is release 1.0's function with 106 clock gates, data
-holds and idle macro enables, which bring the workload power from 48.7 to
-38.7 mW. Release 1.2 adds the software core reset register CORE_RESET as an ECO
-of 22 cells on release 1.1's routed layout.
+SRAM macros and 36,496 standard cells after synthesis, on a die of 1952.16 x
+1505.70 um. Release 1.1 cut the workload power from 48.7 to 38.7 mW with clock
+gates, data holds and idle macro enables. Release 1.2 added the software core
+reset register CORE_RESET as an ECO on release 1.1's layout. Release 1.3 is the
+next base-layer release: release 1.2's function in the RTL, the reset-domain
+crossings into the bus slave closed, spare cells for later metal-only fixes, and
+a repaired testbench, with release 1.2's pins and outline.
 
-![Routed layout](doc/images/routed.png)
+![Routed layout of release 1.3](doc/images/routed.png)
 
-The picture shows the routed block of run R20. The capture buffers and the
+The picture shows the routed block of run R31. The capture buffers and the
 covariance banks face band A from above and below, the accumulator row faces
 band B, and the sample bus enters from the west.
 
 ## Targets and results
 
-Release 1.1's figures come from the recorded sign-off run R20 (`make signoff
-SIGNOFF_ARGS=--record` on commit 5b886c9, from a clean checkout), which gave
-SIGNOFF PASS, and the release run R21 on commit 543f8dc gave SIGNOFF PASS with
-nothing open and the same figures. Release 1.2's come from the recorded run R23
-(`make signoff SIGNOFF_ARGS=--record` on commit b45d19e, from a clean
-checkout), which gave SIGNOFF PASS for both releases and the same release 1.1
-figures as R20. The release run R24 (`make eco-signoff
-ECO_SIGNOFF_ARGS=--release` on commit 0f6e5c7, from a clean checkout) gave
-SIGNOFF PASS on 31 checks with the recorded figures. Release 1.2 is commit
-0f6e5c7, and later commits add records and documents only.
+Release 1.3's figures come from the recorded sign-off run R31 (`make signoff
+SIGNOFF_ARGS=--record` on commit 1a971be, from a clean checkout), which ended
+SIGNOFF OPEN: 28 checks passed, and the items that failed are exactly the
+pending rows of `signoff/pending`, the constrained check on the spare flops (a
+tool limit) and the cell-area goal. The release run R32 (`make signoff
+SIGNOFF_ARGS=--release` on commit 78fc647, from a clean checkout) gave the same
+figures (record check 20 of 20) and, since nothing may be open at the release
+bars, SIGNOFF FAIL on those items alone. Release 1.3 is commit 78fc647 and is
+not signed off. Release 1.1's figures are those of R20 and release 1.2's those
+of R23.
 
-| Target (specification) | Limit | Release 1.0 (R14) | Release 1.1 (R20) | Release 1.2 (R23) |
+| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) |
 | --- | --- | --- | --- | --- |
-| Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +1.568 ns | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) |
-| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.086 ns | +0.070 ns | +0.069 ns |
-| Scan shift | 25 MHz, every gate open in shift | met | met; eight chains shift clean on the final netlist | met; chain 7 at 1,554 registers |
-| Power, workload at typical | at most 42.0 mW (1.1), 39.0 mW (1.2), aimed at 40 | 48.7 mW (72,315 nJ) | 38.65 mW (57,415 nJ) | 38.66 mW (57,427 nJ) |
+| Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) |
+| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns |
+| Scan shift | 25 MHz, every gate open in shift | met | met; chain 7 at 1,554 registers | met; chain 7 at 1,555 registers, spares off the chains |
+| Power, workload at typical | at most 42.0 mW (1.1), 39.0 mW (1.2, 1.3) | 38.65 mW (57,415 nJ) | 38.66 mW (57,427 nJ) | 38.81 mW (57,650 nJ) |
 | Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles, and no more than 1.0 | 39,902 cycles | 39,902 cycles | 39,902 cycles |
 | Eigen solve | below 10,000 cycles, and no more than 1.0 | 8,383 cycles | 8,383 cycles | 8,383 cycles |
 | Covariance read-modify-write | 5 cycles, and no more than 1.0 | 4 cycles | 4 cycles | 4 cycles |
-| Standard cells after synthesis | about 30,000 planned (bar 60,000), no more than 1.0 | 38,238 | 36,682 | 37,337 (patched RTL) |
-| Cell area after layout | no more than 1.0 | 882,568 um2 | 870,086 um2 | 870,469 um2 |
-| ECO cells added, moved | at most 100, 0 | | | 22, 0 (none removed or resized) |
-| Static IR drop | 3% per rail | 0.083% (fed every 120 um on TopMetal2) | 0.076% | 0.076% |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean (R13) | clean; the kit's extra DRC rules clean on the same GDS | clean; extra rules not run |
-| Coverage | 90% lines and branches | 99.2%, 98.6% (R15) | 99.7%, 98.2% | 99.7%, 98.2% |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (R15) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Outline | width to height 1.3 at 56%, die at most 2,939,400 um2 | die 2,939,367 um2 | the same | the same, and the same LEF abstract |
-| Testbench time | the twelve runs within 40 s | | 29.6 s | 47.9 s, missed (`signoff/pending`) |
+| Standard cells after synthesis | about 30,000 planned (bar 60,000), at most 38,238 | 36,682 | 37,337 (patched RTL) | 36,496, spares apart |
+| Cell area after layout | 1.1: no more than 1.0; 1.3: the reference R26 (864,331 um2) plus the spares | 870,086 um2 | 870,469 um2 | 883,157 um2 with the spares, missed (`signoff/pending`) |
+| Spare cells | about 1.5% of cell area | | | 1,029 cells in 49 clusters, 11,202 um2 (1.3%) |
+| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.088% |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) |
+| Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 |
+| Outline and pins | die at most 2,939,400 um2; 1.3: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) |
+| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) |
 
-The twelve testbench runs take 29.6 s together in R20, within the 40 s that the
-sign-off command allows them. Release 1.2's runs took 47.9 s in R23, with a
-mutant draw beside them that also slowed release 1.1's runs to 39.4 s, and 50
-to 62 s in R25. That miss is listed in `signoff/pending`.
+The reference run R26 took release 1.2's RTL through release 1.3's flow
+without spares (`runs/r26_reference_1_2.rst`). It gave 864,331 um2, 38.31 mW and
++0.396 ns, and its cell area plus the spares' area is release 1.3's area goal.
 
-The planned size of about 30,000 cells is exceeded by 22%. Three lanes are the
-smallest count that the specification accepts, and every unit is at the size
-its function needs.
+## Release 1.3
 
-## Release 1.2
+- `rtl/` is release 1.2's patched RTL with three changes, each closing a
+  reset-domain crossing of the specification's table (Gorgona-IFD
+  specification, Reset-domain crossings). The result word and its index that
+  the core holds for the bus side have no reset, so a word stored in the cycle
+  after a core reset is the correct one. The bus slave sees a core reset's
+  assertion only through an HCLK register, set at the first edge of the reset
+  and cleared with the release, so all its registers decide alike at each edge
+  (DR19). The snapshot phase has no reset, so a lone sample reset cannot take a
+  complete buffer's code phase away from the core.
+- `make equiv-release` proves `rtl/` equal to release 1.2's RTL (commit 0f6e5c7
+  with its CORE_RESET patch) with those changes applied
+  (`tests/own/release_1_3_differences.patch`). `make
+  equiv-release-differences` compares them without the changes and finds only
+  the 44 clear pins of the unreset registers and the new register, whose
+  downstream points rest on the testbench's reset sweeps.
+- Spare cells (`flow/spares.tcl`): 49 clusters of 21 cells (inverters, NAND2,
+  NOR2, AOI21, OAI21, MUX2, XOR2, a buffer, a scan flop with reset and their
+  tie cells), placed after global placement within 100 um of every control
+  register of the sequencer, the bus slave, the capture control and the report
+  logic, and on a 150 um grid over the lanes and the accumulator. `make
+  spare-report` lists each with its master, place and nearest control register.
+  The floorplan and scan check, the scan shift check and the flow's endpoint
+  check set `spare_*` apart by name and fail on any other unclocked or unchained
+  flop (`make spare-faults`).
+- The flow places every signal pin from the table of release 1.2's abstract
+  (`flow/pins_release_1_2.txt`, written by `scripts/pin_table.py`), and `make
+  pin-table` and CI's `make pin-table-placed` compare the abstract with it.
+- The testbench's changes are listed in the release notes (`doc/release.rst`)
+  and described in the testbench notes (`doc/testbench.rst`).
 
-Release 1.2 lets software stop a run: any write to CORE_RESET (0x01C) holds the
-core domain in reset for 4 HCLK cycles, exactly as a lone `rst_core_n` of the
-minimum length does (interface specification, Core reset register). START is
-refused from the write's data phase until the core is out of reset, and result
-words are stored only while the core is not seen in reset. That also fixes a
-known defect of release 1.1: a lone `rst_core_n` in the HCLK cycle after a
-result word's synchronized request rises stores 0 into RESULT 0.
+![Spare cells on the placed layout](doc/images/spares_placed.png)
 
-It is an ECO on release 1.1's routed layout, which stays as it was:
+The picture (`make spare-picture`, placed layout of R27) marks the spare
+clusters in yellow.
 
-- `eco/rtl.patch` and `eco/tb.patch` patch copies of `rtl/` and `tb/`, which
-  are release 1.1's. `make eco-cones` lists the 3 new and 1,488 changed
-  registers against release 1.1's netlist.
-- `eco/eco_place.tcl` edits release 1.1's final database at the points that the
-  patch changes, places 22 new cells (the request register and its count as
-  scan flops in chain 7, 18 gates, a tie cell) beside what they connect to in
-  band B with every start cell locked, and routes the touched nets globally.
-  `eco/eco_route.tcl` routes them in detail, checks antennas, timing and limits,
-  and puts fill back (`runs/r22_eco_layout.rst`).
-- `signoff/gorgona_ifd_eco.toml` signs it off with the same limits, the ECO's
-  mode constraints (which add the bound on the request's reset crossing), a
-  [frozen] table against release 1.1's layout and release 1.2's goals.
+## Open points
 
-![Release 1.2's cells](doc/images/eco_cells.png)
-
-The picture (`make eco-picture`, from the GDS of R22) shows the band B corner
-with the ECO's 22 cells filled red.
-
-How each release is rebuilt from a clean checkout: `make final gds handoff`
-builds release 1.1 into `build/flow` and `build/handoff`; `make eco` builds
-release 1.2 on it into `build/eco`; `make signoff` does both and signs off
-both configurations with their own checks (about 40 minutes on 8 threads).
-CI runs the ECO configuration's lock, design and bench checks, the register
-comparison and its fault. The ECO's layout stages, its sign-off and the
-comparison of the routed netlists run only in `make signoff`.
-
-## Release 1.1
-
-Release 1.1 cuts power without changing the function, the ports, the clocks,
-the modes, the macros, the lane count, the outline or the testbench, which is
-locked with the limits. The budget of release 1.0 (`runs/r16_power_budget.rst`)
-set the measures, and the layouts of `runs/r19_layouts_1_1.rst` measured them:
-
-- Register groups of eight bits or more that load in under about half of their
-  clock's cycles are clocked through gates whose enables are the old hold
-  multiplexers' selects. `make equiv-release` proved that step equal to release
-  1.0's RTL (commit 503945a) in the functional mode, on commit 20fa50e.
-- Lane stages, the lag chain, the macros' data-out registers, the capture
-  write port and the bus data-phase address hold in cycles in which nothing
-  reads them. Each hold has an RTL assertion, and `make assert-faults` makes
-  each fail once on a faulty copy of the RTL.
-- The macros' read and write enables follow their chip enables.
-- Setup repair aims at 0.86 ns, the largest estimate error measured on the worst
-  paths plus the 0.30 ns guard (`runs/r17_repair_target.rst`), in place of 1.6
-  ns, and a stage after routing sizes down cells with slack.
-
-Power by class, mW, typical corner, workload run:
-
-| Class | Release 1.0 (R14) | Release 1.1 (R20) |
-| --- | --- | --- |
-| Registers | 23.82 | 18.11 |
-| Clock tree | 7.49 | 6.63 |
-| Logic | 8.45 | 7.66 |
-| Macros | 8.92 | 6.25 |
-| Leakage | 0.013 | 0.013 |
-| Total | 48.68 | 38.65 |
-
-The power by unit is in `runs/r19_layouts_1_1.rst`. The release notes are in
-`doc/release.rst`. Release 1.0 is rebuilt from its commit: `git checkout
-503945a` and `make signoff` in a clean checkout.
-
-The hand-off views, built by `make handoff` into `build/handoff/` and checked
-there (`make handoff-faults` shows each check failing on a bad copy):
-
-| View | Files |
-| --- | --- |
-| layout | `gorgona_ifd.gds` |
-| abstract | `gorgona_ifd.lef`, pins in the order of the interface specification |
-| netlist | `gorgona_ifd.v` |
-| parasitics | `gorgona_ifd_slow.spef`, `_typ.spef`, `_fast.spef` |
-| timing | `gorgona_ifd_func_slow.lib`, `_func_typ.lib`, `_func_fast.lib`, `_shift_slow.lib`, `_shift_fast.lib` |
-| constraints | `gorgona_ifd_func_slow.sdc`, `_func_typ.sdc`, `_func_fast.sdc`, `_shift_slow.sdc`, `_shift_fast.sdc` |
-
-Closed: every check of the sign-off command on both releases (R23), every goal
-of release 1.1 and of release 1.2, and every own check on both final netlists
-and layouts (scan shift through all eight chains with every gate open,
-four-state reset simulation, layout figures, withdrawn shape, hand-off views,
-and for release 1.2 the identical LEF abstract and the register comparison of
-the routed netlists).
-
-Open points and known weaknesses:
-
-- Release 1.2's twelve testbench runs take more than the 40 s asked for them
-  (47.9 s in R23, 55 s in R24 beside CI), because the CORE_RESET cases add about 10 s to the core
-  reset run. It is listed in `signoff/pending`.
-- For `rst_core_n` asserted just before a store edge, release 1.2's store
-  condition relies on the HCLK side's copy of the reset arriving before the
-  core's cleared word and index, a race that no timing check covers.
-- The kit's extra DRC rules were not run on release 1.2's GDS.
-
-- The block has 36,682 cells against about 30,000 planned (bar 60,000), at the
+- The sign-off command's constrained check counts the 49 spare flops, whose
+  clock is tied low by design, as registers with no clock. No configuration
+  entry lists an unclocked register, so its three items are pending with a
+  reason that starts with 'tool:', for the whole run and for the early run.
+  `make endpoints` checks every endpoint of the final layout in both modes with
+  the spares set apart, and fails on any other (`make spare-faults` shows the
+  same check failing on a renamed spare flop).
+- Cell area (883,157 um2) misses its goal of 875,533 um2, R26's area plus the
+  spares', by 0.9%. The spare clusters, placed on the global placement and
+  fixed, push the cells they cover aside, and routed wire length rose by 12%
+  over R26. A second global placement round the fixed clusters made area and
+  power worse (`runs/r28_layout_1_3.rst`). It is pending. Workload power meets
+  its 39.0 mW, but with 0.19 mW to spare, and an earlier layout of the same RTL
+  gave 39.02 mW.
+- The twelve testbench runs simulate 46.1 ms against the 36 ms budget and took
+  72.1 s of CPU time in R31 against 40 s (`runs/r30_bench_1_3.rst`), on a
+  machine that other runs shared, since no idle measurement was possible. Each
+  result-word sweep point that aborts its run needs a one-snapshot run of its
+  own (9.7 ms in all), the sample reset sweep needs a two-snapshot run a point
+  (3.2 ms), and no check was dropped to fit. It is pending.
+- After a core reset during the processing of a snapshot other than the run's
+  last, `smp_ready` can be high for one sample cycle after the abort. It is the
+  one open path of the reset-domain crossing table.
+- The lane-mode survivor of the mutant draw (survivor 26 of release 1.1's
+  draw), which clears a bit of the lane mode while a run waits for its first
+  snapshot, is neither killed nor proved. Its proof
+  by `make mutant-equiv` ended undecided after 40 minutes, and the restart probe
+  finds the lanes empty 4 cycles before the mode changes at the specified
+  clocks.
+- The block has 36,496 cells against about 30,000 planned (bar 60,000), at the
   smallest lane count that the specification accepts.
-- The mutant draw on the release 1.1 RTL leaves four survivors
-  (`runs/r18_mutants_1_1.rst`). Two, one of which undoes a power measure, are
-  proved equal to the RTL by `make mutant-equiv`. Survivor 97, which never
-  inserts lag 255 as a peak, escapes the locked cases and is killed by
-  `make peak-probe`, which the draw does not run. Survivor 26 is release 1.0's
-  survivor 23, which clears a bit of the lane mode while a run waits for its
-  first snapshot. It is neither killed nor proved. The restart test drives the
-  one path that could show it, and `make restart-probe` finds the lanes empty at
-  least 4 cycles before the mode changes at the specified clocks
-  (`runs/r15_restart_and_bench.rst`).
-- The locked testbench lacks the peak case of `make peak-probe`, and its failed
-  runs end without an error exit, so own targets that run it read `BENCH PASS`
-  from the log.
 - The accumulator macros' write data moves while they are idle, because it is
   taken straight from the square datapath.
-- At N = 4 and -3 dB SNR the reference model, whose results do not depend on
-  the lane count, finds the symbol period for 18 of 50 random seeds. The
-  committed case uses one fixed seed, and no requirement sets a detection rate.
+- At N = 4 and -3 dB SNR the reference model finds the symbol period for 18 of
+  50 random seeds. The committed case uses one fixed seed, and no requirement
+  sets a detection rate.
 - The kit's density rules were not run on the block. Without fill it fails them
   by construction, and the chip fills on the merged layout (integration notes,
   Metal fill and density).
@@ -193,10 +143,6 @@ Open points and known weaknesses:
   for each rail, as the integration notes require.
 - The power figures leave out glitch power, since the activity comes from a
   simulation without cell delays.
-
-To rebuild and check both releases from a clean checkout: `make signoff` (the
-layouts, the views, the sign-off command and the own checks, about 40 minutes
-on 8 threads), then `make handoff` and `make eco` for the views alone.
 
 ## Building and testing
 
@@ -206,31 +152,34 @@ The test command, which CI runs, is
 
 It runs the reference model's checks, the sign-off command's lock, design,
 testbench, coverage and mutant checks, the RTL assertions on faulty copies of
-the RTL, the restart and peak probes, the flow from synthesis through detailed
-placement, the floorplan, scan, feed-point and withdrawn-macro checks, the
-faults of the checks that set spare cells apart, the equivalence check of the placed netlist against the RTL and the early sign-off
-run on the placed design, then release 1.2's lock, design and testbench checks
-and the register comparison of both releases' netlists with its fault. The
-equivalence proofs of the mutant survivors run beside these stages. It ends with a count of passed and failed stages.
+the RTL, the restart probe, the peak case on mutant 97, the reset sweeps on
+faulty copies of the slave, the flow from synthesis through detailed placement
+with the spare cells, the floorplan, scan, feed-point and withdrawn-macro
+checks, the spare checks on a renamed spare flop, the pin table of the placed
+abstract with a moved pin, the equivalence check of the placed netlist and the
+early sign-off run. The proofs of the mutant survivors and of release 1.3
+against release 1.2 run beside these stages. It ends with a count of passed and
+failed stages.
 
 `make signoff` rebuilds the block to GDS and the hand-off views, runs the
-sign-off command in full and then the own checks on the final layout.
-`make equiv-release` proves the RTL of a checkout equal to release 1.0's in the
-functional mode (it held on commit 20fa50e, before the data holds).
+sign-off command in full and then the own checks on the final layout (scan
+shift through all chains, four-state reset simulation, layout figures,
+withdrawn shape, endpoints with spares apart, and the spare report), about 25
+minutes on 8 threads. `make handoff` builds the views into `build/handoff`,
+`make drc-extra` runs the kit's extra DRC rules (about an hour), and `make
+picture`, `routed-picture` and `spare-picture` redraw the pictures in
+`doc/images/`.
+
+Earlier releases are rebuilt from their commits in a clean checkout: release
+1.2 with `git checkout 0f6e5c7` and `make eco-signoff` (release 1.1's layout,
+then the ECO), release 1.1 with `git checkout 543f8dc` and `make signoff`, and
+release 1.0 with `git checkout 503945a` and `make signoff`.
+
 `make duty` and `make budget` give the workload power by unit and register
 group from a sign-off run, `make slack-drift` the estimate error behind the
 setup repair target, and `make clock-records` the clock gates, levels,
 insertion and skew of the tree. `make scan-chains` prints each chain's ports,
-length and clock. `make spare-report` lists every spare cell with its master,
-place and nearest control register, and fails if the spares changed between
-placement and fill. `make placed-signoff` runs the sign-off command's
-equivalence, rtl and structure checks on the placed design with its spares. `make restart-probe` prints when the lanes empty after an
-abort in the solve, against the start of the next run, and checks runs started
-at once after aborts in the lag and covariance phases. `make peak-probe` runs a
-case with lag 255 among the peaks on the design and on mutant 97.
-`make picture`, `make spare-picture`, `make routed-picture` and
-`make eco-picture` redraw the pictures in `doc/images/`. The ECO targets are `make eco-sources`, `eco-synth`,
-`eco-cones`, `eco-start`, `eco-place`, `eco-route`, `eco` and `eco-signoff`.
+length and clock.
 
 Besides the tools that `tools/` names (synthesis, layout, simulation and
 equivalence, with their versions and the steps each runs), the project needs the
@@ -242,15 +191,14 @@ OpenROAD platform under `$FLOW_HOME`.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, integration notes, design review, release notes |
+| `doc/` | specification, interface, integration notes, testbench notes, design review, release notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level testbench, locked with the limits |
-| `eco/` | release 1.2: RTL and testbench patches, the ECO's stage scripts, design file, expected register list, picture script |
+| `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/cases/` | generated test cases; `tests/own/` faulty copies, mutants, probes and the peak probe case |
-| `constraints/` | SDC for the func and shift modes, and release 1.2's, which source them |
-| `flow/` | stage scripts and settings of the layout flow, hand-off view scripts |
+| `tests/cases/` | generated test cases; `tests/own/` faulty copies, mutants, probes and release 1.3's listed differences |
+| `constraints/` | SDC for the func and shift modes |
+| `flow/` | stage scripts and settings of the layout flow, the spare stage, release 1.2's pin table, hand-off view scripts |
 | `scripts/` | kit views and the own checks |
 | `tools/` | tool commands, synthesis script, tool notes |
-| `signoff/` | sign-off configurations of releases 1.1 and 1.2, the specification's limits, pending items |
+| `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `runs/` | table of runs, a record of each run that decided something, sign-off figures |
