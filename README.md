@@ -164,7 +164,7 @@ failed stages.
 `make signoff` rebuilds the block to GDS and the hand-off views, runs the
 sign-off command in full and then the own checks on the final layout (scan
 shift through all chains, four-state reset simulation, layout figures,
-withdrawn shape, endpoints with spares apart, and the spare report), about 25
+withdrawn shape, endpoints with spares apart, the spare report and the pin table), about 35
 minutes on 8 threads. `make handoff` builds the views into `build/handoff`,
 `make drc-extra` runs the kit's extra DRC rules (about an hour), and `make
 picture`, `routed-picture` and `spare-picture` redraw the pictures in
