@@ -10,6 +10,10 @@ RELEASE_EQUIV_RUN = tools/release_equiv.sh
 RELEASE_EQUIV_THREADS ?= 4
 export RELEASE_EQUIV_THREADS
 
+# the layout tool's timer stops a clock at a gate whose enable is tied low, so the endpoint check on a netlist runs
+# in OpenSTA, which propagates it as the sign-off command's timer does
+TIMER_RUN = sta -no_init -no_splash -exit
+
 # the router's database format is its own, so pictures are drawn from DEF by OpenROAD
 IMAGE_RUN = openroad -no_init -no_splash -exit
 # highlights need OpenROAD's GUI, which runs offscreen and is closed by the script
