@@ -15,6 +15,8 @@ KIT = $(BUILD)/kit
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
 STAMPS = $(FLOW_DIR)/stamps
+# the placed design as the checks read it: the spare stage's database, netlist and DEF
+PLACED = 5_spares
 
 include tools/tools.mk
 
@@ -41,7 +43,7 @@ export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place spares detail check power-sources equiv equiv-release equiv-release-differences equiv-release-faults clean-flow versions FORCE \
 	model-test bench mutant-equiv assert-faults restart-probe peak-probe sweep-faults early ci picture spare-picture routed-picture drc-extra cts groute route resize final gds signoff
-all: detail
+all: spares
 
 # each stage reruns only when the digest of its inputs changes
 $(STAMPS)/%.sum: FORCE
@@ -82,12 +84,16 @@ $(eval $(call stage,floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$
 $(eval $(call stage,grid,flow/grid.tcl,$(FLOW_DIR)/1_floorplan.odb,2_grid,FLOW_INPUT_DB=$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(FLOW_DIR)/2_grid.odb,3_scan,FLOW_INPUT_DB=$(FLOW_DIR)/2_grid.odb))
 $(eval $(call stage,place,flow/place.tcl flow/scan_stitch.tcl flow/procs.tcl,$(FLOW_DIR)/3_scan.odb,4_place,FLOW_INPUT_DB=$(FLOW_DIR)/3_scan.odb))
-$(eval $(call stage,spares,flow/spares.tcl flow/procs.tcl,$(FLOW_DIR)/4_place.odb,4_spares,FLOW_INPUT_DB=$(FLOW_DIR)/4_place.odb))
-$(eval $(call stage,detail,flow/detail.tcl flow/report.tcl,$(FLOW_DIR)/4_spares.odb,5_detail,FLOW_INPUT_DB=$(FLOW_DIR)/4_spares.odb))
+$(eval $(call stage,detail,flow/detail.tcl flow/report.tcl,$(FLOW_DIR)/4_place.odb,5_detail,FLOW_INPUT_DB=$(FLOW_DIR)/4_place.odb))
+# spare cells in free sites of the legal placement, every placed cell held; SPARES=skip passes the placement on unchanged,
+# for the reference layout without spares
+SPARES ?= place
+STAMP_SETTINGS_spares = SPARES=$(SPARES)
+$(eval $(call stage,spares,flow/spares.tcl flow/procs.tcl,$(FLOW_DIR)/5_detail.odb,5_spares,FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb SPARES=$(SPARES)))
 
 # clock tree to fill, timed in both modes at both corners
 SCENE_SCRIPTS = flow/load_scenes.tcl flow/libraries.tcl flow/procs.tcl $(PNR_HOOKS)
-$(eval $(call stage,cts,flow/cts.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/5_detail.odb,6_cts,FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb))
+$(eval $(call stage,cts,flow/cts.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/5_spares.odb,6_cts,FLOW_INPUT_DB=$(FLOW_DIR)/5_spares.odb))
 $(eval $(call stage,groute,flow/groute.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/6_cts.odb,7_groute,FLOW_INPUT_DB=$(FLOW_DIR)/6_cts.odb))
 $(eval $(call stage,route,flow/route.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/7_groute.odb,8_route,FLOW_INPUT_DB=$(FLOW_DIR)/7_groute.odb))
 $(eval $(call stage,resize,flow/resize.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_route.odb,8_resize,FLOW_INPUT_DB=$(FLOW_DIR)/8_route.odb))
@@ -117,8 +123,8 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 grid: $(FLOW_DIR)/2_grid.odb
 scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
-spares: $(FLOW_DIR)/4_spares.odb
-detail: $(FLOW_DIR)/5_detail.odb $(REPORTS)/5_detail_func.summary $(REPORTS)/5_detail_shift.summary $(FLOW_DIR)/placed.png
+detail: $(FLOW_DIR)/5_detail.odb $(REPORTS)/5_detail_func.summary $(REPORTS)/5_detail_shift.summary
+spares: $(FLOW_DIR)/5_spares.odb $(FLOW_DIR)/5_spares_endpoints.txt $(REPORTS)/5_detail_func.summary $(REPORTS)/5_detail_shift.summary $(FLOW_DIR)/placed.png
 cts: $(FLOW_DIR)/6_cts.odb
 groute: $(FLOW_DIR)/7_groute.odb
 route: $(FLOW_DIR)/8_route.odb
@@ -338,14 +344,14 @@ $(HANDOFF_GDS): $(GDS)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_detail.odb flow/image.tcl flow/libraries.tcl
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/$(PLACED).odb flow/image.tcl flow/libraries.tcl
 	QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
 
 # checks
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-check: $(FLOW_DIR)/5_detail.odb
-	python3 scripts/check_withdrawn.py $(NETLIST) $(FLOW_DIR)/5_detail.def $(FLOW_DIR)/5_detail.v
-	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/5_detail.def
+check: $(FLOW_DIR)/$(PLACED).odb
+	python3 scripts/check_withdrawn.py $(NETLIST) $(FLOW_DIR)/$(PLACED).def $(FLOW_DIR)/$(PLACED).v
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/$(PLACED).def
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/2_grid.def --config $(SIGNOFF_CONFIG) --check
 
 # sign-off feed points, written again after a change of the outline or the straps
@@ -354,8 +360,8 @@ power-sources: $(FLOW_DIR)/2_grid.odb
 
 # equivalence of the placed netlist with the RTL
 export EQUIV_DIR = $(BUILD)/equiv
-equiv: $(FLOW_DIR)/5_detail.odb
-	$(EQUIV_RUN) $(FLOW_DIR)/5_detail.v
+equiv: $(FLOW_DIR)/$(PLACED).odb
+	$(EQUIV_RUN) $(FLOW_DIR)/$(PLACED).v
 
 # the RTL against release 1.2's RTL (release 1.1's commit with the CORE_RESET patch) in the functional mode, register by
 # register, with release 1.3's listed differences applied to release 1.2: the unreset result word and index, and the
@@ -531,17 +537,27 @@ drc-extra: gds
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(BUILD)/$(DESIGN_TOP)_extra.toml
 	signoff run $(BUILD)/$(DESIGN_TOP)_extra.toml -j $(SIGNOFF_JOBS) --only drc --out $(BUILD)/signoff/extra
 
-# every endpoint of the final layout constrained in each mode, spare flops apart: it stands in for the sign-off
-# command's constrained check, which counts the unclocked spare flops as unclocked registers (signoff/pending)
-.PHONY: endpoints
-endpoints: $(FLOW_DIR)/9_final.odb flow/endpoint_check.tcl
-	@mkdir -p $(CHECKS)
+# every endpoint constrained and every register clock pin clocked in each mode, spare flops included, on a netlist
+ENDPOINT_CHECK = flow/endpoint_check.tcl flow/procs.tcl $(SDC_FILES)
+define check_endpoints
+	@mkdir -p $(2)
+	@rm -f $(3)
 	for mode in $(MODES); do \
-	  FLOW_INPUT_DB=$(FLOW_DIR)/9_final.odb SDC_FILE=constraints/$(DESIGN_TOP)_$$mode.sdc ENDPOINT_REPORT=$(CHECKS)/endpoints_$$mode.rpt \
-	    $(PNR_RUN) -log $(CHECKS)/endpoints_$$mode.log flow/endpoint_check.tcl > /dev/null 2>&1 || { grep -v '^\[' $(CHECKS)/endpoints_$$mode.log | tail -12; exit 1; }; \
-	  flow/check_log.sh $(CHECKS)/endpoints_$$mode.log || exit 1; \
-	  echo "endpoints $$mode: $$(grep '^endpoints:' $(CHECKS)/endpoints_$$mode.log)"; \
+	  ENDPOINT_NETLIST=$(1) SDC_FILE=constraints/$(DESIGN_TOP)_$$mode.sdc ENDPOINT_REPORT=$(2)/endpoints_$$mode.rpt \
+	    $(TIMER_RUN) flow/endpoint_check.tcl > $(2)/endpoints_$$mode.log 2>&1 \
+	    || { grep -v '^Warning: ' $(2)/endpoints_$$mode.log | tail -12; exit 1; }; \
+	  echo "endpoints $$mode: $$(grep '^endpoints:' $(2)/endpoints_$$mode.log)" | tee -a $(3); \
 	done
+endef
+
+# the spare stage's netlist, ahead of the clock tree
+$(FLOW_DIR)/5_spares_endpoints.txt: $(FLOW_DIR)/5_spares.odb $(ENDPOINT_CHECK)
+	$(call check_endpoints,$(FLOW_DIR)/5_spares.v,$(FLOW_DIR)/endpoints,$@)
+
+# the final layout's netlist
+.PHONY: endpoints
+endpoints: $(FLOW_DIR)/9_final.odb $(ENDPOINT_CHECK)
+	$(call check_endpoints,$(FLOW_DIR)/9_final.v,$(CHECKS),$(CHECKS)/endpoints.txt)
 
 # the own checks run on the final netlist and layout even when the command fails, so every miss is seen
 SIGNOFF_ARGS ?=
@@ -556,18 +572,18 @@ signoff: final gds handoff
 	exit $$status
 
 # constraints and taps on the placed design
-early: $(FLOW_DIR)/5_detail.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/5_detail.def --out $(BUILD)/signoff/early
+early: $(FLOW_DIR)/$(PLACED).odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/$(PLACED).def --out $(BUILD)/signoff/early
 
 # equivalence and structure of the placed design, with its spare cells, ahead of the clock tree
 PLACED_CHECKS = equiv,rtl,structure
 .PHONY: placed-signoff
-placed-signoff: $(FLOW_DIR)/5_detail.odb
-	sed 's|^def = .*|def = "$(FLOW_DIR)/5_detail.def"|' $(SIGNOFF_CONFIG) > $(BUILD)/$(DESIGN_TOP)_placed.toml
+placed-signoff: $(FLOW_DIR)/$(PLACED).odb
+	sed 's|^def = .*|def = "$(FLOW_DIR)/$(PLACED).def"|' $(SIGNOFF_CONFIG) > $(BUILD)/$(DESIGN_TOP)_placed.toml
 	signoff run $(BUILD)/$(DESIGN_TOP)_placed.toml -j $(SIGNOFF_JOBS) --only $(PLACED_CHECKS) --out $(BUILD)/signoff/spares
 
-# continuous integration: model, bench, mutant proofs, flow through placement, checks, equivalence, early sign-off
-CI_STAGES = model-test bench assert-faults restart-probe peak-probe sweep-faults detail check spare-faults pin-table-placed equiv early
+# continuous integration: model, bench, mutant proofs, flow through the spare stage, checks, equivalence, early sign-off
+CI_STAGES = model-test bench assert-faults restart-probe peak-probe sweep-faults spares check spare-faults pin-table-placed equiv early
 # the mutant proofs need only the RTL, so they run beside the other stages, and their log is shown at the end
 CI_BACKGROUND = mutant-equiv
 ci:
@@ -589,13 +605,13 @@ ci:
 	[ $$failed -eq 0 ]
 
 # layout picture for the documents, drawn from the placed DEF
-picture: $(FLOW_DIR)/5_detail.odb flow/image.tcl flow/libraries.tcl
+picture: $(FLOW_DIR)/$(PLACED).odb flow/image.tcl flow/libraries.tcl
 	IMAGE_OUT=doc/images/placed.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
 
 # the first placement with its spare cells highlighted, for the documents
-spare-picture: $(FLOW_DIR)/5_detail.odb flow/spare_image.tcl flow/libraries.tcl
+spare-picture: $(FLOW_DIR)/$(PLACED).odb flow/spare_image.tcl flow/libraries.tcl
 	rm -f doc/images/spares_placed.png
-	IMAGE_DEF=$(FLOW_DIR)/5_detail.def IMAGE_OUT=doc/images/spares_placed.png IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(FLOW_DIR)/$(PLACED).def IMAGE_OUT=doc/images/spares_placed.png IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  $(IMAGE_GUI_RUN) flow/spare_image.tcl > $(FLOW_DIR)/spare_picture.log 2>&1 || { tail $(FLOW_DIR)/spare_picture.log; exit 1; }
 	test -s doc/images/spares_placed.png || { tail $(FLOW_DIR)/spare_picture.log; exit 1; }
 
@@ -605,8 +621,8 @@ routed-picture: $(FLOW_DIR)/9_final.odb flow/image.tcl flow/libraries.tcl
 
 # own checks of netlists and layouts
 CHECKS = $(BUILD)/checks
-CHECK_NETLIST ?= $(FLOW_DIR)/5_detail.v
-PLACED_DEF ?= $(FLOW_DIR)/5_detail.def
+CHECK_NETLIST ?= $(FLOW_DIR)/$(PLACED).v
+PLACED_DEF ?= $(FLOW_DIR)/$(PLACED).def
 TREE_DEF ?= $(FLOW_DIR)/6_cts.def
 CELL_MODELS = $(STDCELL)/verilog/sg13g2_udp.v $(STDCELL)/verilog/sg13g2_stdcell.v \
 	$(KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -639,8 +655,8 @@ figures: $(KIT)/manifest.txt
 own-faults: $(KIT)/manifest.txt
 	@mkdir -p $(FAULTS)
 	for fault in scan_enable_cut reset_cut unparsed; do \
-	  sed -f tests/own/$$fault.sed $(FLOW_DIR)/5_detail.v > $(FAULTS)/$$fault.v; \
-	  ! cmp -s $(FLOW_DIR)/5_detail.v $(FAULTS)/$$fault.v || { echo "own-faults: $$fault.sed changed nothing"; exit 1; }; \
+	  sed -f tests/own/$$fault.sed $(FLOW_DIR)/$(PLACED).v > $(FAULTS)/$$fault.v; \
+	  ! cmp -s $(FLOW_DIR)/$(PLACED).v $(FAULTS)/$$fault.v || { echo "own-faults: $$fault.sed changed nothing"; exit 1; }; \
 	done
 	sed -f tests/own/outline.sed $(PLACED_DEF) > $(FAULTS)/outline.def
 	scripts/expect_failure.sh "SCAN chain 7 length .* errors [1-9]" \
@@ -667,12 +683,12 @@ pin-table: $(HANDOFF_LEF)
 	$(PIN_TABLE_RUN) check --lef $(HANDOFF_LEF) --table $(PIN_TABLE)
 
 # the abstract of the placed layout, for CI, and the check seen to fail on a copy with one pin moved by 2 um
-pin-table-placed: $(FLOW_DIR)/5_detail.odb flow/abstract.tcl flow/abstract.py
+pin-table-placed: $(FLOW_DIR)/$(PLACED).odb flow/abstract.tcl flow/abstract.py
 	@mkdir -p $(PLACED_ABSTRACT)
-	FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb ABSTRACT_LEF=$(PLACED_ABSTRACT)/abstract.lef \
+	FLOW_INPUT_DB=$(FLOW_DIR)/$(PLACED).odb ABSTRACT_LEF=$(PLACED_ABSTRACT)/abstract.lef \
 	  $(PNR_RUN) -log $(PLACED_ABSTRACT)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(PLACED_ABSTRACT)/abstract.log; exit 1; }
 	flow/check_log.sh $(PLACED_ABSTRACT)/abstract.log
-	python3 flow/abstract.py --abstract $(PLACED_ABSTRACT)/abstract.lef --def $(FLOW_DIR)/5_detail.def --tech-lef $(TECH_LEF) \
+	python3 flow/abstract.py --abstract $(PLACED_ABSTRACT)/abstract.lef --def $(FLOW_DIR)/$(PLACED).def --tech-lef $(TECH_LEF) \
 	  --interface doc/interface.rst --out $(PLACED_ABSTRACT)/$(DESIGN_TOP).lef
 	$(PIN_TABLE_RUN) check --lef $(PLACED_ABSTRACT)/$(DESIGN_TOP).lef --table $(PIN_TABLE)
 	awk '/^  PIN HSEL$$/ {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 2; $$4 = $$4 + 2; done = 1; $$0 = "      " $$0} {print}' \
@@ -686,7 +702,7 @@ pin-table-write:
 
 # every spare cell with its master, place and nearest control register, for a metal-only fix on the final layout,
 # and the spares held to their placed count, masters, places and tie nets at each later stage
-SPARE_STAGES = spares:4_spares detail:5_detail cts:6_cts groute:7_groute route:8_route resize:8_resize fill:9_final
+SPARE_STAGES = spares:5_spares cts:6_cts groute:7_groute route:8_route resize:8_resize fill:9_final
 SPARE_REPORT = python3 scripts/spare_report.py --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	--synthesized $(SYNTH_DIR)/$(DESIGN_TOP).cells.txt
 .PHONY: spare-report spare-faults
@@ -694,19 +710,21 @@ spare-report: $(FLOW_DIR)/9_final.odb
 	$(SPARE_REPORT) --out $(CHECKS)/spares.txt \
 	  --stage $(foreach entry,$(SPARE_STAGES),$(firstword $(subst :, ,$(entry)))=$(FLOW_DIR)/$(lastword $(subst :, ,$(entry))).def)
 
-# the checks that set spare cells apart, each seen to fail on a spare flop renamed as a flop of the design,
-# and the spare report on a placed layout with one spare moved
+# the checks that set spare flops apart as unchained, each seen to fail on a spare flop renamed as a flop of the
+# design; the endpoint check, which counts spare flops like any register, on a netlist with one spare flop's clock pin
+# cut; and the spare report on a placed layout with one spare moved
 SPARE_FAULTS = $(CHECKS)/spare_faults
-spare-faults: $(FLOW_DIR)/5_detail.odb $(KIT)/manifest.txt flow/endpoint_fault.tcl
+spare-faults: $(FLOW_DIR)/$(PLACED).odb $(KIT)/manifest.txt $(ENDPOINT_CHECK)
 	@mkdir -p $(SPARE_FAULTS)
-	sed -f tests/own/spare_renamed.sed $(FLOW_DIR)/5_detail.v > $(SPARE_FAULTS)/renamed.v
-	sed -f tests/own/spare_renamed.sed $(FLOW_DIR)/5_detail.def > $(SPARE_FAULTS)/renamed.def
-	sed -f tests/own/spare_moved.sed $(FLOW_DIR)/5_detail.def > $(SPARE_FAULTS)/moved.def
-	for copy in renamed.v:5_detail.v renamed.def:5_detail.def moved.def:5_detail.def; do \
+	sed -f tests/own/spare_renamed.sed $(FLOW_DIR)/$(PLACED).v > $(SPARE_FAULTS)/renamed.v
+	sed -f tests/own/spare_renamed.sed $(FLOW_DIR)/$(PLACED).def > $(SPARE_FAULTS)/renamed.def
+	sed -f tests/own/spare_moved.sed $(FLOW_DIR)/$(PLACED).def > $(SPARE_FAULTS)/moved.def
+	sed -f tests/own/spare_clock_cut.sed $(FLOW_DIR)/$(PLACED).v > $(SPARE_FAULTS)/clock_cut.v
+	for copy in renamed.v:$(PLACED).v renamed.def:$(PLACED).def moved.def:$(PLACED).def clock_cut.v:$(PLACED).v; do \
 	  ! cmp -s $(SPARE_FAULTS)/$${copy%%:*} $(FLOW_DIR)/$${copy#*:} || { echo "spare-faults: $${copy%%:*} changed nothing"; exit 1; }; \
 	done
-	FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb FAULT_DIR=$(SPARE_FAULTS) scripts/expect_failure.sh \
-	  "unconstrained endpoints: 1 pins that are not spare cells" $(PNR_RUN) -log $(SPARE_FAULTS)/endpoints.log flow/endpoint_fault.tcl
+	ENDPOINT_NETLIST=$(SPARE_FAULTS)/clock_cut.v SDC_FILE=$(FUNC_SDC) ENDPOINT_REPORT=$(SPARE_FAULTS)/endpoints.rpt \
+	  scripts/expect_failure.sh "unconstrained endpoints: 1 pins" $(TIMER_RUN) flow/endpoint_check.tcl
 	scripts/expect_failure.sh "FAIL  [0-9]+ of [0-9]+ scan flops on 8 chains, 1 off chain \['stray_sdfrbpq_0'\]" \
 	  $(CHECK_FLOORPLAN) --def $(SPARE_FAULTS)/renamed.def
 	scripts/expect_failure.sh "FAIL  every scan enable comes from scan_en: 1 do not \['stray_sdfrbpq_0'\]" \
@@ -716,7 +734,7 @@ spare-faults: $(FLOW_DIR)/5_detail.odb $(KIT)/manifest.txt flow/endpoint_fault.t
 	scripts/expect_failure.sh "scan_chains: FAIL, 1 flops are on no chain \(stray_sdfrbpq_0\)" \
 	  python3 scripts/scan_chains.py $(SPARE_FAULTS)/renamed.v --settings flow/settings.tcl --cells $(CELL_MODELS)
 	scripts/expect_failure.sh "stage moved .* 1 changed in master or place" \
-	  $(SPARE_REPORT) --out $(SPARE_FAULTS)/spares.txt --stage spares=$(FLOW_DIR)/4_spares.def moved=$(SPARE_FAULTS)/moved.def
+	  $(SPARE_REPORT) --out $(SPARE_FAULTS)/spares.txt --stage spares=$(FLOW_DIR)/$(PLACED).def moved=$(SPARE_FAULTS)/moved.def
 
 # enable duty of each register group on the workload, counted by a probe bound into the routed netlist
 DUTY_WORK = $(BUILD)/duty
@@ -741,7 +759,7 @@ BUDGET_WORK = $(BUILD)/budget
 BUDGET_POWER ?= $(BUILD)/signoff/$(DESIGN_TOP)/power/instances.tsv
 BUDGET_ACTIVITY ?= $(BUILD)/signoff/$(DESIGN_TOP)/activity/activity.tcl
 BUDGET_TOTAL_MW ?= 48.68
-BUDGET_STAGES = floorplan=$(FLOW_DIR)/1_floorplan.def scan=$(FLOW_DIR)/3_scan.def placement=$(FLOW_DIR)/5_detail.def \
+BUDGET_STAGES = floorplan=$(FLOW_DIR)/1_floorplan.def scan=$(FLOW_DIR)/3_scan.def placement=$(FLOW_DIR)/$(PLACED).def \
 	tree=$(FLOW_DIR)/6_cts.def global_route=$(FLOW_DIR)/7_groute.def routing=$(FLOW_DIR)/8_route.def fill=$(FLOW_DIR)/9_final.def
 .PHONY: budget budget-faults
 budget: $(DUTY_WORK)/duty.tsv

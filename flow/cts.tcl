@@ -25,6 +25,7 @@ set_mode func
 # the trunk must leave band A through the free east end of the macro walls, so its buffers stand far apart
 build_clock_trees $cts_cluster_size $cts_buffer_distance $cts_max_skew
 buffer_far_clock_sinks $clock_sink_reach $clock_sink_buffer
+hold_spare_flops
 
 # port budgets from the real mean arrival
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 read_libraries
 
-set layout $::env(RESULTS_DIR)/5_detail.def
+set layout $::env(RESULTS_DIR)/5_spares.def
 if {[info exists ::env(IMAGE_DEF)]} {
   set layout $::env(IMAGE_DEF)
 }

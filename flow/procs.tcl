@@ -260,27 +260,68 @@ proc cell_figures {} {
   return [list $count $area [expr {$leakage * 1e6}]]
 }
 
-# unconstrained endpoints and unclocked register pins, with the spare cells set apart by name
-# a spare flop has its clock tied low and nothing reads it, so its pins are counted but never fail the check
+# unconstrained endpoints and unclocked register pins; the spare flops are clocked below their domain's spare gate,
+# so they count like every other register
 proc check_endpoints {file} {
   check_setup -verbose -unconstrained_endpoints -no_clock > $file
   set in [open $file]
-  set spares 0
-  set others {}
+  set found {}
   foreach line [split [read $in] \n] {
     if {$line eq "" || [regexp {^Warning: There (is|are) \d+ } $line]} continue
-    if {[string match "  spare_*" $line]} {
-      incr spares
-    } else {
-      lappend others [string trim $line]
-    }
+    lappend found [string trim $line]
   }
   close $in
-  if {$spares} {
-    puts "endpoints: $spares pins of spare cells set apart, since a spare flop has no clock and nothing reads it"
+  if {[llength $found]} {
+    puts [join [lrange $found 0 19] \n]
+    error "unconstrained endpoints: [llength $found] pins, see [file tail $file]"
   }
-  if {[llength $others]} {
-    puts [join [lrange $others 0 19] \n]
-    error "unconstrained endpoints: [llength $others] pins that are not spare cells, see [file tail $file]"
+  puts "endpoints: every endpoint constrained and every register clock pin clocked"
+}
+
+# the clock source of a sink pin, through the tree's buffers and the spare gates: the chain of instances above it,
+# ending with the port's name, or with an empty element where the chain breaks
+proc clock_chain {iterm} {
+  set chain {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return [concat $chain {{}}] }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [concat $chain [list [$bterm getName]]] }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return [concat $chain {{}}] }
+    lappend chain [$driver getName]
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$driver findITerm A] }
+    if {$iterm eq "NULL"} { return [concat $chain {{}}] }
   }
+  return [concat $chain {{}}]
+}
+
+# DR23: once the tree and the far-sink buffering are built, each spare flop's clock pin must hang on a leaf of its
+# domain's tree, below the domain's spare gate, and only then is the flop held against change
+proc hold_spare_flops {} {
+  set block [ord::get_db_block]
+  set held 0
+  set faults {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match spare_*_gate_* $name] || ![[$inst getMaster] isSequential]} continue
+    set chain [clock_chain [$inst findITerm CLK]]
+    set port [lindex $chain end]
+    set gates [lsearch -all -inline -glob $chain spare_*_gate_*]
+    if {$port eq "" || [llength $gates] != 1 || [llength $chain] < 3} {
+      lappend faults "$name: $chain"
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr held
+  }
+  if {[llength $faults]} {
+    error "spares: [llength $faults] spare flops not on a leaf below their spare gate: [lrange $faults 0 4]"
+  }
+  puts "spares: $held spare flops on leaves below their spare gates, now held against change"
 }

@@ -72,7 +72,7 @@ set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set extraction_rules IHP_rcx_patterns.rules
 
-# spare cells, placed after global placement
+# spare cells, placed in free sites of the legal placement, ahead of the clock tree
 # one cluster: master and count, with tie cells of each level added for the inputs
 set spare_cluster {
   sg13g2_inv_1 4
@@ -88,17 +88,27 @@ set spare_cluster {
 set spare_tie_high sg13g2_tiehi
 set spare_tie_low sg13g2_tielo
 set spare_tie_fanout 8
+# one spare clock gate a domain, enable tied low and test enable on the scan enable: closed in the workload, open in shift
+set spare_gate sg13g2_slgcp_1
+set spare_scan_enable scan_en
+# the clock ports whose domains take spare flops; the grid's clusters serve the lanes and the accumulator on clk_core
+set spare_clock_ports {clk_core HCLK clk_sample}
+set spare_grid_clock clk_core
 # registers that get a cluster within reach, the result and sample words aside
 set spare_control_registers {u_core.u_sequencer.* u_ahb.* u_capture.* u_report.*}
 set spare_data_registers {u_ahb.g_result* u_core.u_sequencer.res_data* u_capture.port_i* u_capture.port_q* u_capture.write_data* u_report.rpt_data*}
+# reach: from a control register to the farthest cell of its nearest cluster
 set spare_reach 100
-# registers still move a few um in legalization and repair, so the clusters are planned to a shorter reach
-set spare_reach_margin 10
-# the grid spans the cells of each pattern
+# a cluster's cells lie in free sites within this distance of its planned centre
+set spare_spread 20
+# the farthest a control register moved after the spare stage in release 1.3's runs (R28): legalization and repair
+set spare_register_movement 2.2
+# clusters in all, release 1.3's count; the grid spans the cells of each pattern, and takes the clusters that the
+# control registers leave, at the pitch nearest to the set one that gives their number
+set spare_cluster_count 49
 set spare_grid_modules {u_core.g_lane* u_core.u_accumulator*}
 set spare_grid_pitch 150
-set spare_macro_clearance 10
-set spare_search 150
+set spare_grid_pitch_range 60
 
 # clock tree
 set cts_cluster_size 8
