@@ -23,9 +23,12 @@ set_mode func
 # clock trees
 # the libraries allow a fanout of 8, so leaf clusters hold 8 sinks at most
 # the trunk must leave band A through the free east end of the macro walls, so its buffers stand far apart
+# the spare gates and flops get their own trees after the domains' trees are built
+set spare_clock_pins [detach_spare_clock_pins]
 build_clock_trees $cts_cluster_size $cts_buffer_distance $cts_max_skew
+build_spare_clock_trees $spare_clock_pins $cts_cluster_size $cts_buffer_distance
 buffer_far_clock_sinks $clock_sink_reach $clock_sink_buffer
-hold_spare_flops
+hold_spare_clock_cells
 
 # port budgets from the real mean arrival
 set ::clock_tree_built 1

@@ -301,27 +301,65 @@ proc clock_chain {iterm} {
   return [concat $chain {{}}]
 }
 
-# DR23: once the tree and the far-sink buffering are built, each spare flop's clock pin must hang on a leaf of its
-# domain's tree, below the domain's spare gate, and only then is the flop held against change
-proc hold_spare_flops {} {
+# the spare flops and gates stay off the clock nets while the domains' trees are built, so that the trees are those of the
+# layout without spares; in the first layout with clocked spares the tree put each spare gate on a leaf and balanced every
+# clk_core register against the gate's branch to spare flops across the die: two more levels, 0.6 ns more insertion
+# and 5,400 um2 more clock buffers than the reference layout
+proc detach_spare_clock_pins {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || ![[$inst getMaster] isSequential]} continue
+    set clock [$inst findITerm CLK]
+    lappend detached [list $name [[$clock getNet] getName]]
+    $clock disconnect
+  }
+  puts "spares: [llength $detached] clock pins of spare flops and gates off the clock nets while the trees are built"
+  return $detached
+}
+
+# the spare gates back on their clock ports' nets and the spare flops on their gates' nets, with a tree of their own below
+# each gate, not balanced against the domain's registers, since no data path reaches a spare flop
+proc build_spare_clock_trees {detached cluster_size buffer_distance} {
   set block [ord::get_db_block]
-  set held 0
+  set nets {}
+  foreach entry $detached {
+    lassign $entry name net
+    [[$block findInst $name] findITerm CLK] connect [$block findNet $net]
+    if {[string match spare_clock_* $net] && $net ni $nets} { lappend nets $net }
+  }
+  clock_tree_synthesis -clk_nets $nets -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance
+}
+
+# DR23: once the trees are built, each spare gate's clock pin must be on its clock port's net and each spare flop's clock
+# pin on a leaf of its domain's tree below the domain's spare gate; only then are they held against change
+proc hold_spare_clock_cells {} {
+  set block [ord::get_db_block]
+  set flops 0
+  set gates 0
   set faults {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name] || [string match spare_*_gate_* $name] || ![[$inst getMaster] isSequential]} continue
+    if {![string match spare_* $name] || ![[$inst getMaster] isSequential]} continue
     set chain [clock_chain [$inst findITerm CLK]]
     set port [lindex $chain end]
-    set gates [lsearch -all -inline -glob $chain spare_*_gate_*]
-    if {$port eq "" || [llength $gates] != 1 || [llength $chain] < 3} {
+    if {[string match spare_gate_* $name]} {
+      set good [expr {$chain eq [list [string range $name 11 end]]}]
+      incr gates $good
+    } else {
+      set above [lsearch -all -inline -glob [lrange $chain 0 end-1] spare_gate_*]
+      set good [expr {$port ne "" && [llength $above] == 1 && [lindex $above 0] eq "spare_gate_$port" \
+        && [lsearch $chain [lindex $above 0]] >= 1}]
+      incr flops $good
+    }
+    if {!$good} {
       lappend faults "$name: $chain"
       continue
     }
     $inst setDoNotTouch 1
-    incr held
   }
   if {[llength $faults]} {
-    error "spares: [llength $faults] spare flops not on a leaf below their spare gate: [lrange $faults 0 4]"
+    error "spares: [llength $faults] spare flops or gates off their domain's clock: [lrange $faults 0 4]"
   }
-  puts "spares: $held spare flops on leaves below their spare gates, now held against change"
+  puts "spares: $flops spare flops on leaves below their spare gates, and $gates spare gates on their clock ports, held"
 }

@@ -31,33 +31,26 @@ proc clock_port {inst} {
   return ""
 }
 
-# one cluster's cells: the logic cells, the flop, the domain's gate where the cluster holds it, and the tie cells
-# the flop's data, scan input and scan enable are tied low and its reset is held asserted, so its output is 0
-# gate inputs take the two levels in turn, the spare gate's enable is tied low, and no tie cell drives more than
-# the library's fanout limit
-proc cluster_cells {with_gate} {
-  global db spare_cluster spare_gate spare_tie_high spare_tie_low spare_tie_fanout
+# one cluster's cells: the logic cells, the flop and the tie cells
+# the flop's data, scan input and scan enable are tied low and its reset is held asserted, so its output is 0; its clock
+# pin hangs below the domain's spare gate
+# gate inputs take the two levels in turn, and no tie cell drives more than the library's fanout limit
+proc cluster_cells {} {
+  global db spare_cluster spare_tie_high spare_tie_low spare_tie_fanout
   set cells {}
   set loads {high {} low {}}
   set turn 0
-  set masters $spare_cluster
-  if {$with_gate} { lappend masters $spare_gate 1 }
-  foreach {master_name count} $masters {
+  foreach {master_name count} $spare_cluster {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "spares: no master $master_name" }
-    set function [expr {$master_name eq $spare_gate ? "gate" : [regsub {^sg13g2_(.*)_\d+$} $master_name {\1}]}]
+    regsub {^sg13g2_(.*)_\d+$} $master_name {\1} function
     for {set k 0} {$k < $count} {incr k} {
       set cell ${function}_$k
       lappend cells [list $cell $master]
       foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
         set pin [$mterm getName]
-        if {$master_name eq $spare_gate} {
-          # the clock comes from the domain's port and the test enable from the scan enable
-          if {$pin ne "GATE"} continue
-          set level low
-        } elseif {[$master isSequential]} {
-          # the clock pin hangs below the domain's spare gate
+        if {[$master isSequential]} {
           if {$pin eq "CLK"} continue
           set level low
         } else {
@@ -181,7 +174,7 @@ if {$::env(SPARES) eq "skip"} {
 
   # the room a cluster wants about its centre: its cells' area, taken three times, within three quarters of the spread
   set cluster_area 0.0
-  foreach entry [lindex [cluster_cells 1] 0] {
+  foreach entry [lindex [cluster_cells] 0] {
     set master [lindex $entry 1]
     set cluster_area [expr {$cluster_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
@@ -340,25 +333,11 @@ if {$::env(SPARES) eq "skip"} {
     lappend centres [grid_centre $x $y [dict get $grid_points $square]]
   }
 
-  # each domain's spare gate goes into the cluster of that domain nearest to the middle of the domain's clusters
-  set gate_cluster {}
+  # each domain's spare gate, with its tie cell, stands beside the domain's clock port and takes the port's net, ahead
+  # of the domain's own gates, so that its branch starts at the root of the domain's tree; every domain has clusters
   foreach port $spare_clock_ports {
-    set members {}
-    for {set i 0} {$i < [llength $centres]} {incr i} {
-      if {[lindex $centres $i 3] eq $port} { lappend members $i }
-    }
-    if {![llength $members]} {
+    if {[lsearch -index 3 -exact $centres $port] < 0} {
       error "spares: no cluster serves the domain of $port"
-    }
-    set mx [expr {[tcl::mathop::+ {*}[lmap i $members {lindex $centres $i 0}]] / double([llength $members])}]
-    set my [expr {[tcl::mathop::+ {*}[lmap i $members {lindex $centres $i 1}]] / double([llength $members])}]
-    set nearest 1e30
-    foreach i $members {
-      set distance [expr {hypot([lindex $centres $i 0] - $mx, [lindex $centres $i 1] - $my)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        dict set gate_cluster $port $i
-      }
     }
   }
 
@@ -382,8 +361,7 @@ if {$::env(SPARES) eq "skip"} {
   for {set i 0} {$i < [llength $centres]} {incr i} {
     lassign [lindex $centres $i] cx cy kind port
     set prefix [format "spare_%02d" $i]
-    set with_gate [expr {[dict get $gate_cluster $port] == $i}]
-    lassign [cluster_cells $with_gate] cells ties
+    lassign [cluster_cells] cells ties
     set row [expr {$row_y + ($cy - $row_y) / $row_height * $row_height}]
     set names {}
     foreach entry $cells {
@@ -409,13 +387,39 @@ if {$::env(SPARES) eq "skip"} {
     }
     lassign [dict get $clock_nets $port] port_net spare_net
     [[$block findInst ${prefix}_sdfrbpq_0] findITerm CLK] connect $spare_net
-    if {$with_gate} {
-      set gate [$block findInst ${prefix}_gate_0]
-      [$gate findITerm CLK] connect $port_net
-      [$gate findITerm SCE] connect $scan_enable
-      [$gate findITerm GCLK] connect $spare_net
-    }
     lappend clusters [list $prefix $cx $cy $kind $port $names]
+  }
+
+  # the spare gates at the clock ports, in the core; the enable is tied low by a tie cell beside the gate
+  set core [$block getCoreArea]
+  set gates {}
+  foreach port $spare_clock_ports {
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set py [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+    set row [expr {$row_y + ($py - $row_y) / $row_height * $row_height}]
+    set names {}
+    foreach {cell master_name} [list gate_$port $spare_gate gate_${port}_tielo $spare_tie_low] {
+      set master [$db findMaster $master_name]
+      set inst [odb::dbInst_create $block $master spare_$cell]
+      set site_x [expr {$row_x + ($px - [$master getWidth] / 2 - $row_x) / $site_width * $site_width}]
+      if {[dict exists $row_orient $row]} { $inst setOrient [dict get $row_orient $row] }
+      $inst setLocation $site_x $row
+      $inst setPlacementStatus PLACED
+      lappend names spare_$cell
+    }
+    lassign [dict get $clock_nets $port] port_net spare_net
+    set gate [$block findInst spare_gate_$port]
+    set tie [odb::dbNet_create $block spare_gate_${port}_low]
+    foreach iterm [[$block findInst spare_gate_${port}_tielo] getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $tie }
+    }
+    [$gate findITerm GATE] connect $tie
+    [$gate findITerm CLK] connect $port_net
+    [$gate findITerm SCE] connect $scan_enable
+    [$gate findITerm GCLK] connect $spare_net
+    lappend gates [list spare_gate_$port $px $py gate $port $names]
   }
 
   detailed_placement -max_displacement [list $spare_spread $spare_spread] -use_diamond_legalizer
@@ -433,11 +437,12 @@ if {$::env(SPARES) eq "skip"} {
     error "spares: [llength $moved] placed cells moved, such as [lrange $moved 0 4]"
   }
 
-  # each cluster complete within its spread, its cells fixed, and gates, tie cells and tie nets held against change;
-  # the flops are held once the tree has put their clock pins on leaves (DR23)
+  # each cluster and gate complete within its spread, its cells fixed, and its logic cells, tie cells and tie nets held
+  # against change; the flops and the spare gates are held only once the clock trees are built (DR23), since the tree
+  # stage takes their clock pins off the nets while it builds the domains' trees
   set widest 0
   set over {}
-  foreach cluster $clusters {
+  foreach cluster [concat $clusters $gates] {
     lassign $cluster prefix cx cy kind port names
     set spread 0
     foreach name $names {
@@ -451,7 +456,7 @@ if {$::env(SPARES) eq "skip"} {
         set widest_name $name
       }
       $inst setPlacementStatus FIRM
-      if {![[$inst getMaster] isSequential] || [string match *_gate_* $name]} {
+      if {![[$inst getMaster] isSequential]} {
         $inst setDoNotTouch 1
       }
     }
@@ -463,7 +468,7 @@ if {$::env(SPARES) eq "skip"} {
     error "spares: [llength $over] clusters spread over $spare_spread um from their centres: $over"
   }
   foreach net [$block getNets] {
-    if {[regexp {^spare_\d+_(high|low)_\d+$} [$net getName]]} { $net setDoNotTouch 1 }
+    if {[regexp {^spare_(\d+_(high|low)_\d+|gate_.*_low)$} [$net getName]]} { $net setDoNotTouch 1 }
   }
 
   # reach of every control register, to the farthest cell of its nearest cluster
@@ -502,7 +507,7 @@ if {$::env(SPARES) eq "skip"} {
   }
   puts [format "spares: %d clusters, %d at %d control registers and %d on the grid, %d cells, %.0f um2" \
     [llength $clusters] $control_clusters [llength $controls] [expr {[llength $clusters] - $control_clusters}] $count $area]
-  puts "spares: flops by domain: $domains, one spare gate in each"
+  puts "spares: flops by domain: $domains, one spare gate in each, beside its clock port"
   puts [format "spares: every cell within %.1f um of its cluster's centre, the farthest %s" [expr {$widest / $dbu}] $widest_name]
   puts [format "spares: every control register within %.1f um of the farthest cell of its nearest cluster, the farthest %s" \
     [expr {$farthest / $dbu}] $farthest_name]

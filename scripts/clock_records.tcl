@@ -30,6 +30,12 @@ proc arrival {inst pin} {
   return [get_property [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/$pin"] arrival_max_rise]
 }
 
+# the layout tool's timer stops the clock at a gate whose enable is tied low, as the spare gates' are in this mode, so
+# the spare flops below them have no arrival here; any other sink without one is a fault
+proc timed {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e9}
+}
+
 proc spread {values} {
   if {![llength $values]} { return "none" }
   set low [tcl::mathfunc::min {*}$values]
@@ -85,9 +91,18 @@ foreach clock {clk_core clk_sample HCLK} {
   set levels {}
   set registers {}
   set macros {}
+  set untimed_spares 0
   foreach sink $sinks {
     lassign $sink inst pin level gate
     lappend levels $level
+    if {![timed [arrival $inst $pin]]} {
+      if {[string match spare_* [$inst getName]]} {
+        incr untimed_spares
+      } else {
+        lappend faults "$clock: [$inst getName]/$pin has no arrival"
+      }
+      continue
+    }
     if {[[$inst getMaster] isBlock]} {
       lappend macros [arrival $inst $pin]
     } else {
@@ -105,6 +120,10 @@ foreach clock {clk_core clk_sample HCLK} {
   if {[llength $macros]} {
     puts $out [format "clock %s: macro clock pins %s" $clock [spread $macros]]
   }
+  if {$untimed_spares} {
+    puts $out [format "clock %s: %d spare flops with no arrival in this timer, behind a spare gate with its enable tied low" \
+      $clock $untimed_spares]
+  }
 
   # each gate with the registers behind it, which must hang on its output tree alone
   dict for {name above} $gates {
@@ -113,7 +132,7 @@ foreach clock {clk_core clk_sample HCLK} {
     foreach sink [lsearch -all -inline -index 3 -exact $sinks $name] {
       lassign $sink inst pin level
       lappend below [expr {$level - $above}]
-      lappend times [arrival $inst $pin]
+      if {[timed [arrival $inst $pin]]} { lappend times [arrival $inst $pin] }
     }
     if {![llength $below]} {
       lappend faults "gate $name drives no register"

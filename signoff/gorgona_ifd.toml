@@ -6,16 +6,21 @@ synth = "build/synth/gorgona_ifd.v"
 def = "build/flow/9_final.def"
 gds = "build/flow/gorgona_ifd.gds"
 
-# release 1.3 targets, against release 1.2 (run R23): power 38.66 mW, setup +0.796 ns, hold +0.069 ns, 37,337 cells
-# after synthesis. The cell-area bar is the reference run of release 1.2's RTL through the full flow without spares
-# (R26), 864,331 um2, plus the 11,202 um2 of the 49 spare clusters that release 1.3's layout places (make spare-report).
+# release 1.4 targets. The reference layout (run R33: release 1.3's RTL through release 1.4's flow with the spare stage
+# skipped, equal to the release layout up to detailed placement) gave 868,753 um2 of cells and 3,578,192 um of routed
+# wire. The cell-area bar is that area plus the 11,316 um2 of spare cells that release 1.4's layout places (49 clusters
+# and 3 spare gates with their tie cells, make spare-report); routed wire length may lie at most 3% above the reference.
 [[goal]]
 figure = "power_mw"
 max = 39.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 875533
+max = 880069
+
+[[goal]]
+figure = "wire_length_um"
+max = 3685538
 
 [[goal]]
 figure = "synth_cells"
@@ -159,11 +164,6 @@ reason = "one result word and its index, held from the request until the acknowl
 what = "unread_input"
 names = ["HTRANS[0]", "HWDATA[13]", "HWDATA[14]", "HWDATA[15]", "HWDATA[16]", "HWDATA[17]", "HWDATA[18]", "HWDATA[19]", "HWDATA[20]", "HWDATA[21]", "HWDATA[22]", "HWDATA[23]", "HWDATA[24]", "HWDATA[25]", "HWDATA[26]", "HWDATA[27]", "HWDATA[28]", "HWDATA[29]", "HWDATA[30]", "HWDATA[31]"]
 reason = "HTRANS[0] only tells a sequential from a non-sequential transfer, which the slave treats alike, and no register is wider than 13 bits, so HWDATA[31:13] are not stored"
-
-[[allow]]
-what = "undriven"
-names = ["spare_*.CLK"]
-reason = "the spare flops that the layout flow places for metal-only fixes have their clock and reset tied low by tie cells of their own cluster, and nothing reads them"
 
 # the withdrawn 512x64 shape put back into the synthesized netlist must stop the withdrawn-shape check
 [[fault]]
