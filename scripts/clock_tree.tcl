@@ -23,6 +23,13 @@ foreach clock {clk_core clk_sample HCLK} {
   set macros {}
   set widest 0
   foreach pin [all_registers -clock $clock -clock_pins] {
+    # this timer stops the clock at the spare gates, whose enable is tied low in the workload, so the spare flops below
+    # them carry no clock here and are left out; any other register clock pin without one is an error
+    if {![llength [get_property $pin clocks]]} {
+      if {[string match spare_* [get_full_name [$pin instance]]]} continue
+      puts "clock_tree: ERROR, [get_full_name $pin] has no clock"
+      exit 1
+    }
     # a two-port macro has one clock pin of each domain
     if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
       continue
