@@ -328,6 +328,10 @@ proc build_spare_clock_trees {detached cluster_size buffer_distance} {
     [[$block findInst $name] findITerm CLK] connect [$block findNet $net]
     if {[string match spare_clock_* $net] && $net ni $nets} { lappend nets $net }
   }
+  if {![llength $nets]} {
+    puts "spares: no spare clock nets, no spare trees"
+    return
+  }
   clock_tree_synthesis -clk_nets $nets -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance
 }
 
