@@ -19,7 +19,7 @@ IMAGE_RUN = openroad -no_init -no_splash -exit
 # highlights need OpenROAD's GUI, which runs offscreen and is closed by the script
 IMAGE_GUI_RUN = openroad -gui -no_init -no_splash
 
-TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version; sta -version
 
 # gate-level simulation of the netlist checks
 GATE_SIM = tools/gate_sim.sh
