@@ -388,3 +388,82 @@ changes. Each row names the change made and what covers it on release 1.3.
        the spares' area.
      - reference run R26 (864,331 um2, 38.31 mW); release 1.3's cell area in
        R31, which misses the bar by 0.9% and is pending
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan for release 1.4 was reviewed before its flow and check changes. Each
+row names the change made and what covers it on release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR23
+     - The spare stage connects each spare flop's clock pin and marks the whole
+       cluster against change, as release 1.3's stage does. The tree must then
+       move those pins onto leaves, which the layout tool refuses on a marked
+       cell, so the run stops at the tree or the far-sink buffering, or leaves
+       the flops on an unbuffered net across the die.
+     - high
+     - The spare stage marks logic cells, tie cells and tie nets only. The
+       flops are marked after the trees, once each is seen on a leaf below its
+       gate. The first run with gates marked at the spare stage stopped in the
+       far-sink buffering on a marked gate's clock pin (RSZ-3017), so the gates
+       are marked with the flops, once each is seen on its port's net. The
+       spare report checks both on the final layout.
+     - the layout runs of R34; ``make spare-report`` on the final layout of
+       R35 (49 flops below their gates, 3 gates on their ports)
+   * - DR24
+     - CI runs the flow through detailed placement, so with the spare stage
+       after it CI's netlist and DEF hold no spare, the spare faults change
+       nothing, and equivalence and the early run never see a spare. A clocked
+       renamed spare no longer fails the endpoint check, whose ``spare_*``
+       filter would hide a spare flop whose clock was lost.
+     - medium
+     - CI runs through the spare stage, and its checks read that stage's
+       netlist and DEF. The endpoint check drops the filter, runs on the
+       netlist in both modes, and its fault disconnects one spare flop's clock
+       pin.
+     - CI on a clean clone with an empty HOME (R36); ``make spare-faults``, the endpoint
+       check failing with one unclocked pin
+   * - DR25
+     - The area and wire-length bars came from R26, release 1.2's RTL, while
+       release 1.4 synthesizes release 1.3's RTL, and full runs of nearly the
+       same RTL differ by 5% in wire length.
+     - medium
+     - A reference run of release 1.3's RTL through release 1.4's flow with the
+       spare stage skipped, equal to the release layout up to detailed
+       placement; the bars are its area plus the spares' and its wire length
+       plus 3%.
+     - reference run R33 (868,753 um2, 3.578 m, 38.63 mW); the release's
+       figures against it in R35
+   * - DR26
+     - A spare flop held in reset still takes about 2.8 uW of clock-pin power
+       at 115 MHz, so 49 ungated spare flops and their buffers take about
+       0.2 mW, all of release 1.3's margin under 39.0 mW.
+     - medium
+     - One spare clock gate a domain, enable tied low, test enable on
+       ``scan_en``, closed in the workload and open in shift. The sign-off
+       command's timer propagates the clock through it in both modes; the
+       layout tool's does not in the workload, so the flow's endpoint check
+       runs in OpenSTA.
+     - the early run on the first placement with clocked spares (constrained
+       19 of 19, R34); the workload power of R35, where the spares and their
+       trees take under 4 uW
+   * - DR27
+     - Reach was measured to the mean of a compact cluster and planned to
+       90 um; a cluster spread 20 um over free sites moves its mean by about
+       8 um, so a register can end over 100 um after repair.
+     - low
+     - Reach is measured to the farthest cell of the nearest cluster, by the
+       stage and by the spare report, and the centres are planned to 100 um
+       less the spread (20 um) and less the measured register movement
+       (2.2 um).
+     - the spare stage's own check and ``make spare-report`` on the final
+       layout of R35 (89.3 um)

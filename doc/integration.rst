@@ -472,3 +472,37 @@ In the HCLK cycle after ``rst_core_n`` falls the slave still takes a START or
 stores a result word (Gorgona-IFD interface, Core reset timing). Software that
 asserts ``rst_core_n`` through the chip must expect a START issued in that cycle
 to end with ABORT, and a run whose word 44 is stored in it to end with DONE.
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's RTL, constraints, floorplan, macros, pins and power
+grid, and changes nothing at the block's edge: ports, pin shapes, pin layers,
+pin order and the outline are release 1.2's (``make pin-table``), and
+registers, addresses, clocks, modes, the reset and scan ports and the scan
+chains are release 1.3's, so software and the chip's constraints need no change.
+
+The layout is new, since the spare stage now runs after detailed placement and
+places the spare cells in free sites, so every hand-off view except the
+abstract's pins and outline changes with it. The views are built by
+``make handoff`` into ``build/handoff`` as for release 1.3.
+
+Spare clocks. The 49 spare flops are clocked (Gorgona-IFD specification, Spare
+cells): 40 on ``clk_core``, 5 on ``HCLK`` and 4 on ``clk_sample``, each domain's
+below one spare clock gate, ``spare_gate_clk_core``, ``spare_gate_HCLK`` and
+``spare_gate_clk_sample``, which stands beside its clock port on the port's net.
+A gate's enable is tied low and its test enable is on ``scan_en``, so in the
+workload the spare flops take no clock edge and draw no clock power, and in
+shift they take the shift clock. The spare flops are on no chain, so chain
+lengths are release 1.3's. A chip's timer that propagates clocks through a
+clock gate whose enable is constant, as OpenSTA and the sign-off command's timer
+do, sees every spare flop clocked in both modes; one that stops the clock there
+sees them unclocked in the workload mode only. The spare gates and their trees
+add three clock gates on the clock ports' nets and 51 clock buffers below them,
+inside the block.
+
+The chip's structural checks need no entry for the spares: their inputs are
+tied by their own tie cells, their clock pins are driven, and nothing reads
+their outputs. ``make spare-report`` lists every spare with its master, place,
+cluster, clock domain and nearest control register, which a metal-only fix
+starts from. A fix that uses a spare flop ties its domain's gate enable high.

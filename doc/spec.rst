@@ -14,12 +14,14 @@ The block is one flat level, ``gorgona_ifd``, in IHP SG13G2. It holds eight SRAM
 macros and about 30,000 standard cells. There is one detector per ASIC. Ports and
 registers are given in the interface specification (Gorgona-IFD interface).
 
-This specification covers releases 1.1 to 1.3. Release 1.2 adds the CORE_RESET
+This specification covers releases 1.1 to 1.4. Release 1.2 adds the CORE_RESET
 register, with which software resets the core domain, and stores a result word
 only while the core is not seen in reset (see `Run control`_ and `Resets`_).
 Release 1.3 holds the result word and its index in the core without a reset, and
 the bus slave sees the assertion of a core reset only through an HCLK register
-(see `Reset-domain crossings`_). The ID register reads 0x49464401 in every
+(see `Reset-domain crossings`_). Release 1.4 has release 1.3's RTL; its layout
+places clocked spare cells in free sites (see `Spare cells`_). The ID register
+reads 0x49464401 in every
 release, because the chip's own revision register tells them apart.
 
 Clocks, resets and modes
@@ -800,7 +802,9 @@ Open path
 ~~~~~~~~~
 
 The path below can put a pulse on a port after an abort. It is in release
-1.3's RTL.
+1.3's RTL, which release 1.4 keeps; its fix is planned as a metal-only change on
+release 1.4's layout, with a ``clk_sample`` spare flop and gates of the capture
+control's clusters.
 
 **smp_ready after a core reset during processing.**
 
@@ -909,12 +913,14 @@ Spare cells
 -----------
 
 From release 1.3 the layout carries spare cells for metal-only fixes in later
-tape-outs. The flow places them after global placement, and the RTL does not
-name them. Each spare is named ``spare_NN_CELL_K``, where NN is its cluster and
-CELL the cell's function. A metal-only fix can only rewire cells that are
-already there, and the fixes that such a block needs are almost all in control
-logic: a changed condition, a term added to an enable or a clear, a held value,
-a missing or late register. Each cluster therefore holds the same mix.
+tape-outs; from release 1.4 they are placed in free sites of the legal placement
+and their flops are clocked. The RTL does not name them. Each spare of a cluster
+is named ``spare_NN_CELL_K``, where NN is its cluster and CELL the cell's
+function, and each domain's spare clock gate ``spare_gate_CLOCK``. A metal-only
+fix can only rewire cells that are already there, and the fixes that such a
+block needs are almost all in control logic: a changed condition, a term added
+to an enable or a clear, a held value, a missing or late register. Each cluster
+therefore holds the same mix.
 
 .. list-table::
    :header-rows: 1
@@ -949,7 +955,7 @@ a missing or late register. Each cluster therefore holds the same mix.
      - 2.40
    * - ``sg13g2_sdfrbpq_1``
      - 1
-     - a missing register, with reset, on a scan chain like every other
+     - a missing register, with reset, on its domain's clock
      - 16.80
    * - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - 2, 3
@@ -957,31 +963,75 @@ a missing or late register. Each cluster therefore holds the same mix.
      - 5 x 1.92
 
 The flop is the reset scan flop of the chains, so a spare register joins a reset
-domain and a chain as the others do. Every input of a cluster is held by the
-cluster's own tie cells, and nothing reads any output. The flop's five inputs
-are tied low, so its clock stands still and its reset is asserted. The gates'
-30 inputs are tied high and low in turn. The library allows a fanout of 8, so
-the 35 inputs take two tie-high and three tie-low cells. A cluster of 21 cells
-is 60.48 um of row, 228.6 um2, fixed in two rows as a block of 31.68 x 7.56 um.
+domain as the others do. Its data, scan input and scan enable are tied low and
+its reset is tied asserted, so its output is 0, and it is on no chain. The
+gates' 30 inputs are tied high and low in turn. With the flop's four, the
+library's fanout of 8 gives two tie-high and three tie-low cells. A cluster of
+21 cells is 60.48 um of row and 228.6 um2.
 
-Clusters are placed where the control and state registers of the sequencer
-(``u_core.u_sequencer``), the AHB slave (``u_ahb``), the capture control
-(``u_capture``) and the report logic (``u_report``) have landed. The data words
-among them (the result words ``u_ahb.g_result``, ``res_data``, the capture port
-and write data, ``rpt_data``) are left out, which leaves 242 registers. Every
-such register has a cluster centre within 100 um, so that a fix needs no long
-new wire. The clusters are planned to 90 um, since legalization and repair
-still move registers by a few um after the clusters are placed. Clusters are
-placed one at a time, each at the register with the most uncovered registers
-within the planned reach less the cluster's half diagonal, which is left for the
-move to a free spot. The lanes and the accumulator update get a sparse grid of
-clusters at a pitch of 150 um over the area that their cells span, so that every
-cell there has a cluster within about 106 um, half the diagonal. A grid point
-with a cluster within half a pitch gets none, and so does a grid square that
-holds none of their cells, such as one over a macro. No cluster stands in a placement blockage, so none is in a
-macro's pin halo, in the gaps between the macros of a row or behind the middle
-row, and each keeps 10 um from every macro edge. Release 1.3's layout gives
-these figures (``make spare-report``).
+Clocking. Each spare flop is clocked by the domain of the registers that its
+cluster serves, so that a fix that needs a register finds one on the right
+clock: a cluster at the control registers takes the clock of most of the
+control registers that have it as their nearest cluster, and the grid's clusters
+take ``clk_core``. In release 1.4's layout that gives 40 flops on
+``clk_core``, 5 on ``HCLK`` and 4 on ``clk_sample``. In each domain the spare
+flops hang below one spare clock gate (``sg13g2_slgcp_1``, 8.16 um, with its
+own tie-low cell). The gate stands beside the domain's clock port and takes the
+port's net, ahead of the domain's own gates; its enable is tied low and its test
+enable is on ``scan_en``. In the workload the gate is closed, so the spare flops
+and their tree draw no clock power; in shift it is open and they take the shift
+clock like every register. A metal-only fix that uses a spare flop ties its
+domain's gate enable high, which is a change of one tie connection.
+
+The sign-off command's timer, like OpenSTA, propagates the clock through the
+closed gate, so every spare flop's clock pin is clocked in both modes and the
+command's constrained check judges them like any register. The layout tool's own
+timer stops the clock at a gate whose enable and test enable are both constant
+0, as the spare gates' are in the workload mode. The flow's endpoint check
+therefore runs in OpenSTA, and the flow's clock records, tree figures and
+hand-off clock arrival leave the spare flops out in that mode, by name, and fail
+on any other register without a clock.
+
+The domains' clock trees are built with the spare gates' and flops' clock pins
+off their nets, so the spares do not shape them. Each gate then gets a tree of
+its own to its flops, which is not balanced against the domain's registers,
+since no data path reaches a spare flop; a fix that puts a spare flop on a data
+path times it where it stands. In release 1.4's layout these trees hold 51
+clock buffers (1,592 um2). The first layout with clocked spares let the tree
+take each gate as a sink: the gate landed on a leaf, the tree balanced every
+``clk_core`` register against its branch to flops across the die, and that cost
+two tree levels, 0.6 ns of insertion and 5,400 um2 of clock buffers.
+
+Placement. The spare stage runs after detailed placement and before the clock
+tree. Every placed cell is held in place; each cluster's cells start on its
+planned centre and the legalizer takes each, the largest first, to the nearest
+free legal sites, with the cluster's tie cells among them. The stage fails if
+any cell other than a spare has moved, or if a cell of a cluster lies more than
+20 um (the spread) from its centre. Each gate and its tie cell go into free
+sites beside the clock port in the same way.
+
+Centres. Clusters are placed where the control and state registers of the
+sequencer (``u_core.u_sequencer``), the AHB slave (``u_ahb``), the capture
+control (``u_capture``) and the report logic (``u_report``) have landed. The
+data words among them (the result words ``u_ahb.g_result``, ``res_data``, the
+capture port and write data, ``rpt_data``) are left out, which leaves 242
+registers. Reach is measured from each such register to the farthest cell of
+its nearest cluster and must be at most 100 um, so that a fix needs no long new
+wire. A cluster spread over free sites on one side moves its cells' middle by
+about 8 um, so the centres are planned to 100 um less the spread (20 um) and
+less the most that a control register moved after the spare stage in release
+1.3's runs (2.2 um, legalization and repair): 77.8 um. Each centre goes on the
+register with the most uncovered registers within that radius, until every
+register is covered. The lanes and the accumulator update get a sparse grid
+over the area that their cells span; a grid point with a cluster within half a
+pitch gets none, and so does a grid square that holds none of their cells, such
+as one over a macro. The cluster count stays release 1.3's 49: the grid takes
+the clusters that the control registers leave, at the pitch nearest to 150 um
+that gives their number. A grid centre goes on the served cell nearest to its
+square's middle that has three times a cluster's area free within 15 um, or
+else on the one of the 40 nearest with the most room, so that the cluster fits
+within its spread among dense lane logic. Release 1.4's layout gives these
+figures (``make spare-report``, run R35).
 
 .. list-table::
    :header-rows: 1
@@ -989,32 +1039,38 @@ these figures (``make spare-report``).
    * - Item
      - Figure
    * - clusters at the control registers
-     - 16, farthest register 82.5 um from a cluster centre
+     - 18, every register within 89.3 um of the farthest cell of its nearest
+       cluster
    * - clusters on the grid
-     - 33
+     - 31, at a pitch of 153 um
+   * - cluster spread
+     - every cell within 19.6 um of its cluster's centre
    * - spare cells
-     - 49 x 21 = 1,029, of them 49 flops
+     - 49 x 21 = 1,029 in clusters, of them 49 flops, and 3 gates with 3 tie
+       cells: 1,035
    * - spare cell area
-     - 49 x 228.6 = 11,202 um2
+     - 49 x 228.6 + 3 x 38.1 = 11,316 um2
    * - share of the synthesized cell area (670,941 um2)
-     - 1.67%
-   * - share of the final cell area (883,157 um2, spares included)
-     - 1.27%
+     - 1.69%
+   * - share of the final cell area (883,079 um2, spares included)
+     - 1.28%
 
-The cluster count follows the placement, since the clusters go where the
-registers land.
-
-The spares are fixed before detailed placement and marked as not to be
-touched, with their tie nets, so repair, resizing and the detailed placer leave
-them as placed. They come after scan stitching and their clock is a tie net, so they
-are on no chain and in no clock tree. ``make spare-report`` lists every spare
-with its master, place and nearest control register, and fails if the count,
-masters, places or tie nets of the spares differ at any stage from placement to
-fill. The spares' area is counted apart from the synthesized cells. The
-spare flops have no clock and belong to no chain, so the flow's check of
-unconstrained endpoints and unclocked registers, the floorplan and scan check
-and the scan shift check count ``spare_*`` apart by name, and fail on any other
-unclocked or unchained flop.
+Holds. The spare stage fixes the spares in place and marks the logic cells, tie
+cells and tie nets as not to be touched. The flops and the gates are marked only
+after the clock trees are built, once each flop's clock pin is seen on a leaf
+below its domain's gate and each gate's clock pin on its port's net, since the
+tree stage takes their clock pins off the nets and puts them back (DR23).
+Repair, resizing and routing then never resize, buffer or remove a spare.
+``make spare-report`` lists every spare with its master, place, cluster and the
+cluster's spread, clock domain (flops and gates) and nearest control register;
+it checks each spare flop's clock pin below its domain's gate with a tree cell
+between, each gate on its clock port's net, and the reach; and it fails if the
+count, masters, places or tie nets of the spares differ at any stage from the
+spare stage to fill. The spares' area is counted apart from the synthesized
+cells. The spare flops belong to no chain, so the floorplan and scan check and
+the scan shift check count ``spare_*`` apart as unchained by name, and fail on
+any other unchained flop; the endpoint check counts the spare flops like every
+register.
 
 Clock gates and holds
 ---------------------
