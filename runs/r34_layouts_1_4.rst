@@ -28,10 +28,10 @@ therefore runs in OpenSTA (``make endpoints``), and the flow's clock records
 leave out by name only the spare flops with no arrival in that timer.
 
 Marking (DR23). With the gates marked against change at the spare stage, the
-tree built, but the far-sink buffering stopped with error RSZ-3017 on a marked
-gate's clock pin, which it may not buffer. The gates are now marked with the
-flops, after the trees and the far-sink buffering, once each gate is seen on its
-clock port's net.
+tree built, but the far-sink buffering stopped with an error on a marked gate's
+clock pin, which it may not buffer. The gates are now marked with the flops,
+after the trees and the far-sink buffering, once each gate is seen on its clock
+port's net.
 
 Gates in the clusters. The first full layout placed the spare gates among the
 clusters and let the domain's tree take the gates as sinks. Each gate landed on a leaf and the tree balanced every ``clk_core`` register

@@ -376,3 +376,36 @@ area after scan and repair.
      - 46,621 placed (1,029 spares)
      - 883,157
      - `release 1.3 <r32_release_1_3.rst>`_
+   * - R33
+     - 5ee97c8
+     - GDS of release 1.3's RTL with the spare stage skipped, release 1.4's reference, 28 checks pass
+     - +0.690
+     - 0.000
+     - +0.088
+     - 0
+     - 0
+     - 45,223 placed
+     - 868,753
+     - `reference of release 1.4 <r33_reference_1_4.rst>`_
+   * - R34
+     - 4f6d223, fb1c42d
+     - release 1.4's layout runs: spare clocking, gates, trees; two final layouts against R33
+     - +0.698
+     - 0.000
+     - +0.093
+     - 0
+     - 0
+     - 46,313 placed (1,035 spares)
+     - 883,079
+     - `layouts of release 1.4 <r34_layouts_1_4.rst>`_
+   * - R35
+     - d00577d
+     - GDS, recorded sign-off of release 1.4, OPEN (cell-area goal only)
+     - +0.698
+     - 0.000
+     - +0.093
+     - 0
+     - 0
+     - 46,313 placed (1,035 spares)
+     - 883,079
+     - `recorded sign-off of release 1.4 <r35_signoff_1_4.rst>`_
