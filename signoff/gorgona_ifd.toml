@@ -160,6 +160,8 @@ from = ["u_core.u_sequencer.res_data", "u_core.u_sequencer.res_index"]
 reason = "one result word and its index, held from the request until the acknowledge returns, and taken on HCLK only after u_sync_res_req"
 
 # structure
+# the spare cells need no entry: since release 1.4 every spare flop's clock pin is driven through its domain's spare
+# gate, every spare input is held by the spares' own tie cells, and the spares' outputs drive nothing
 [[allow]]
 what = "unread_input"
 names = ["HTRANS[0]", "HWDATA[13]", "HWDATA[14]", "HWDATA[15]", "HWDATA[16]", "HWDATA[17]", "HWDATA[18]", "HWDATA[19]", "HWDATA[20]", "HWDATA[21]", "HWDATA[22]", "HWDATA[23]", "HWDATA[24]", "HWDATA[25]", "HWDATA[26]", "HWDATA[27]", "HWDATA[28]", "HWDATA[29]", "HWDATA[30]", "HWDATA[31]"]
