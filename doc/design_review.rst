@@ -414,7 +414,7 @@ row names the change made and what covers it on release 1.4.
      - The spare stage marks logic cells, tie cells and tie nets only. The
        flops are marked after the trees, once each is seen on a leaf below its
        gate. The first run with gates marked at the spare stage stopped in the
-       far-sink buffering on a marked gate's clock pin (RSZ-3017), so the gates
+       far-sink buffering on a marked gate's clock pin, so the gates
        are marked with the flops, once each is seen on its port's net. The
        spare report checks both on the final layout.
      - the layout runs of R34; ``make spare-report`` on the final layout of

@@ -2,6 +2,153 @@
 Gorgona-IFD release notes
 =========================
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with its spare cells placed and clocked again, so
+that the block can be signed off. Release 1.3 (commit 78fc647) is not signed
+off: its recorded run R31 ended SIGNOFF OPEN and its release run R32 failed the
+release bars on the constrained check, which found the 49 spare flops with
+their clock tied low, and on the cell-area goal, which the spare clusters
+missed by 0.9% because they were laid on the global placement on top of placed
+cells. RTL, constraints, floorplan, macros, pins, power grid, the spare mix and
+the cluster count are release 1.3's; the testbench and its cases are unchanged.
+The layout is built by the whole flow from synthesis.
+The recorded run R35 ended SIGNOFF OPEN, with the cell-area goal, missed by
+0.34%, its one open item; every other check of the sign-off command passed,
+the constrained check among them. Release 1.4 is not signed off while that
+goal is open.
+
+Changes
+~~~~~~~
+
+- Every spare flop is clocked by the domain of the registers its cluster
+  serves: 40 on ``clk_core``, 5 on ``HCLK`` and 4 on ``clk_sample``. In each
+  domain the spare flops hang below one spare clock gate
+  (``sg13g2_slgcp_1``), which stands beside the clock port on the port's net,
+  ahead of the domain's own gates, with its enable tied low and its test
+  enable on ``scan_en``: closed in the workload, open in shift (DR26). The
+  spares and their trees take under 4 uW of the workload power. A metal-only
+  fix that uses a spare flop ties its domain's gate enable high.
+- The spare stage runs after detailed placement and before the clock tree.
+  Every placed cell stays where it is; each spare goes into free legal sites
+  within 20 um of its cluster's planned centre, and the stage fails if any
+  other cell moved or a cluster does not fit its spread.
+- Reach is measured from each control register to the farthest cell of its
+  nearest cluster, at most 100 um, and the centres are planned to 100 um less
+  the spread and less the measured register movement (DR27). The cluster count
+  stays 49: the grid's pitch follows from it (153 um).
+- The domains' clock trees are built with the spares' clock pins off their
+  nets; each spare gate then gets a tree of its own to its flops (51 clock
+  buffers). The gates and flops are held against change once the trees have
+  put them in place (DR23).
+- CI's flow runs through the spare stage, and equivalence, the early run, the
+  floorplan and scan check, the pin table check and the spare checks read that
+  stage's netlist and DEF (DR24). The flow's endpoint check counts the spare
+  flops like every register, runs in OpenSTA, and fails when one spare flop's
+  clock pin is cut (``make spare-faults``).
+- The sign-off configuration's allowance for the spare flops' undriven clock
+  pins is gone, since they are driven now, and the constrained rows have left
+  the pending list.
+- The area and wire-length bars come from the reference run R33, release 1.3's
+  RTL through release 1.4's flow with the spare stage skipped, which equals the
+  release layout up to the spare stage (DR25).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.3 (R31)
+     - Reference (R33)
+     - Release 1.4 (R35)
+   * - setup slack, func, slow corner
+     - at least +0.30 ns
+     - +0.647 ns
+     - +0.690 ns
+     - +0.698 ns
+   * - hold slack, every mode and corner
+     - 0 ns
+     - +0.077 ns
+     - +0.088 ns
+     - +0.093 ns
+   * - power, workload at typical
+     - at most 39.0 mW
+     - 38.81 mW
+     - 38.63 mW
+     - 38.90 mW
+   * - cell area
+     - at most R33 plus the spares, 880,069 um2
+     - 883,157 um2
+     - 868,753 um2
+     - 883,079 um2, missed
+   * - routed wire length
+     - at most R33 plus 3%, 3,685,538 um
+     - 3.676 m
+     - 3,578,192 um
+     - 3,683,662 um
+   * - standard cells after synthesis, spares apart
+     - at most 38,238
+     - 36,496
+     - 36,496
+     - 36,496
+   * - spare cells
+     -
+     - 1,029 in 49 clusters, 11,202 um2
+     -
+     - 1,035: 49 clusters and 3 clock gates, 11,316 um2
+   * - constrained check
+     - every register clocked
+     - failed on 49 spare flops
+     - passed
+     - passed, spare flops clocked
+   * - coverage, lines and branches
+     - 90%
+     - 99.7%, 98.2%
+     -
+     - 99.7%, 98.2%
+   * - mutants caught, all modules and control
+     - 26 of 30, 14 of 20
+     - 28 of 30, 19 of 20
+     -
+     - 28 of 30, 19 of 20
+   * - testbench, twelve runs
+     - 40 s
+     - 72.1 s, missed
+     -
+     - 114 s beside another run, missed
+   * - snapshot, solve, read-modify-write
+     - at most 39,902, 8,383, 4 cycles
+     - 39,902, 8,383, 4
+     - 39,902, 8,383, 4
+     - 39,902, 8,383, 4
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Cell area (883,079 um2) misses its goal of 880,069 um2 by 0.34%. The spare
+  gates' trees take about 1,520 um2 of clock and far-sink buffers, which the
+  goal does not count as spares, and the rest is the repair after the tree,
+  which differs between layouts that share their placement up to the spare
+  stage (R34). It is pending, so the recorded run ends SIGNOFF OPEN and the
+  release bars fail on it alone.
+- Routed wire length meets its goal by 0.05% and workload power by 0.10 mW.
+- The spare trees are not balanced against the domains' registers; a fix that
+  uses a spare flop times it where it stands and ties its gate's enable high.
+- The spare gates are held against change after the clock trees rather than
+  at the spare stage, since the far-sink clock buffering may not touch a held
+  cell (R34). The spare report finds every spare unchanged at each stage.
+- The twelve testbench runs take more than 40 s of CPU time. They are pending
+  with their figures.
+- After a core reset during the processing of a snapshot other than the run's
+  last, ``smp_ready`` can be high for one sample cycle after the abort
+  (Gorgona-IFD specification, Reset-domain crossings, Open path).
+- The lane-mode survivor of the mutant draw (survivor 26 of release 1.1's draw)
+  is neither killed nor proved.
+
 Release 1.3
 ===========
 

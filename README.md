@@ -17,49 +17,91 @@ gates, data holds and idle macro enables. Release 1.2 added the software core
 reset register CORE_RESET as an ECO on release 1.1's layout. Release 1.3 is the
 next base-layer release: release 1.2's function in the RTL, the reset-domain
 crossings into the bus slave closed, spare cells for later metal-only fixes, and
-a repaired testbench, with release 1.2's pins and outline.
+a repaired testbench, with release 1.2's pins and outline. Release 1.4 is
+release 1.3 with its spare cells placed in free sites after detailed placement
+and its spare flops clocked below one spare clock gate a domain.
 
-![Routed layout of release 1.3](doc/images/routed.png)
+![Routed layout of release 1.4](doc/images/routed.png)
 
-The picture shows the routed block of run R31. The capture buffers and the
+The picture (`make routed-picture`) shows the routed block of release 1.4, the
+layout of runs R34 and R35. The capture buffers and the
 covariance banks face band A from above and below, the accumulator row faces
 band B, and the sample bus enters from the west.
 
 ## Targets and results
 
-Release 1.3's figures come from the recorded sign-off run R31 (`make signoff
-SIGNOFF_ARGS=--record` on commit 1a971be, from a clean checkout), which ended
-SIGNOFF OPEN: 28 checks passed, and the items that failed are exactly the
-pending rows of `signoff/pending`, the constrained check on the spare flops (a
-tool limit) and the cell-area goal. The release run R32 (`make signoff
-SIGNOFF_ARGS=--release` on commit 78fc647, from a clean checkout) gave the same
-figures (record check 20 of 20) and, since nothing may be open at the release
-bars, SIGNOFF FAIL on those items alone. Release 1.3 is commit 78fc647 and is
-not signed off. Release 1.1's figures are those of R20 and release 1.2's those
-of R23.
+No release is signed off. Release 1.4's figures come from the recorded sign-off
+run R35 (`make signoff SIGNOFF_ARGS=--record` on commit d00577d, from a clean
+checkout), which ended SIGNOFF OPEN: 29 checks passed, and the one item that
+failed is the pending cell-area goal, missed by 0.34%. Every other check of the
+command passed, the constrained check among them, with the spare flops clocked.
+Release 1.4 is signed off only if its release run (`make signoff
+SIGNOFF_ARGS=--release` from a clean checkout) gives SIGNOFF PASS, and the
+release bars admit nothing open, so the pending cell-area goal keeps it from
+that.
+Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
+spare flops' missing clock and on cell area) is not signed off either. Release
+1.1's figures are those of R20, release 1.2's those of R23 and release 1.3's
+those of R31.
 
-| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) |
-| --- | --- | --- | --- | --- |
-| Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) |
-| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns |
-| Scan shift | 25 MHz, every gate open in shift | met | met; chain 7 at 1,554 registers | met; chain 7 at 1,555 registers, spares off the chains |
-| Power, workload at typical | at most 42.0 mW (1.1), 39.0 mW (1.2, 1.3) | 38.65 mW (57,415 nJ) | 38.66 mW (57,427 nJ) | 38.81 mW (57,650 nJ) |
-| Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles, and no more than 1.0 | 39,902 cycles | 39,902 cycles | 39,902 cycles |
-| Eigen solve | below 10,000 cycles, and no more than 1.0 | 8,383 cycles | 8,383 cycles | 8,383 cycles |
-| Covariance read-modify-write | 5 cycles, and no more than 1.0 | 4 cycles | 4 cycles | 4 cycles |
-| Standard cells after synthesis | about 30,000 planned (bar 60,000), at most 38,238 | 36,682 | 37,337 (patched RTL) | 36,496, spares apart |
-| Cell area after layout | 1.1: no more than 1.0; 1.3: the reference R26 (864,331 um2) plus the spares | 870,086 um2 | 870,469 um2 | 883,157 um2 with the spares, missed (`signoff/pending`) |
-| Spare cells | about 1.5% of cell area | | | 1,029 cells in 49 clusters, 11,202 um2 (1.3%) |
-| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.088% |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) |
-| Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 |
-| Outline and pins | die at most 2,939,400 um2; 1.3: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) |
-| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) |
+| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R35) |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) | +0.698 ns (func), +13.53 ns (shift) |
+| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns | +0.093 ns |
+| Scan shift | 25 MHz, every gate open in shift | met | met; chain 7 at 1,554 registers | met; chain 7 at 1,555 registers, spares off the chains | met; chain 7 at 1,555 registers, spares off the chains |
+| Power, workload at typical | at most 42.0 mW (1.1), 39.0 mW (1.2 to 1.4) | 38.65 mW (57,415 nJ) | 38.66 mW (57,427 nJ) | 38.81 mW (57,650 nJ) | 38.90 mW (57,780 nJ) |
+| Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles, and no more than 1.0 | 39,902 cycles | 39,902 cycles | 39,902 cycles | 39,902 cycles |
+| Eigen solve | below 10,000 cycles, and no more than 1.0 | 8,383 cycles | 8,383 cycles | 8,383 cycles | 8,383 cycles |
+| Covariance read-modify-write | 5 cycles, and no more than 1.0 | 4 cycles | 4 cycles | 4 cycles | 4 cycles |
+| Standard cells after synthesis | about 30,000 planned (bar 60,000), at most 38,238 | 36,682 | 37,337 (patched RTL) | 36,496, spares apart | 36,496, spares apart |
+| Cell area after layout | 1.1: no more than 1.0; 1.3: the reference R26 (864,331 um2) plus the spares; 1.4: the reference R33 (868,753 um2) plus the spares | 870,086 um2 | 870,469 um2 | 883,157 um2 with the spares, missed (`signoff/pending`) | 883,079 um2 with the spares, missed by 0.34% (`signoff/pending`) |
+| Routed wire length | 1.4: within 3% of the reference R33 (3,578,192 um) | | | 3.676 m | 3,683,662 um (+2.9%) |
+| Spare cells | about 1.5% of cell area | | | 1,029 cells in 49 clusters, 11,202 um2 (1.3%) | 1,035 cells (49 clusters and 3 clock gates), 11,316 um2 (1.3%) |
+| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.088% | 0.078% |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules: R37 |
+| Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Outline and pins | die at most 2,939,400 um2; 1.3, 1.4: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) | the same die, pins and pin order (`make pin-table`) |
+| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 114 s beside another run, missed (`signoff/pending`) |
 
-The reference run R26 took release 1.2's RTL through release 1.3's flow
-without spares (`runs/r26_reference_1_2.rst`). It gave 864,331 um2, 38.31 mW and
-+0.396 ns, and its cell area plus the spares' area is release 1.3's area goal.
+The reference run R33 took release 1.3's RTL through release 1.4's flow with
+the spare stage skipped (`runs/r33_reference_1_4.rst`). It gave 868,753 um2,
+3,578,192 um of routed wire, 38.63 mW and +0.690 ns; its cell area plus the
+spares' area is release 1.4's area goal, and its wire length plus 3% the
+wire-length goal. The flow of R35 rebuilds it to the same final DEF. R26 played
+that part for release 1.3 (`runs/r26_reference_1_2.rst`).
+
+## Release 1.4
+
+- `rtl/`, constraints, floorplan, macros, pins, power grid, the spare mix and
+  the cluster count are release 1.3's; `tb/` and `tests/cases/` are unchanged.
+- The spare stage (`flow/spares.tcl`) runs after detailed placement and before
+  the clock tree. It holds every placed cell and puts each spare into free
+  legal sites within 20 um of its cluster's planned centre, and fails if any
+  other cell moves or a cluster does not fit. Reach is measured from each
+  control register to the farthest cell of its nearest cluster (at most
+  100 um; 89.3 um on the final layout), and the centres are planned to 100 um
+  less the spread and less the measured register movement.
+- Each spare flop is clocked by its cluster's domain (40 on `clk_core`, 5 on
+  `HCLK`, 4 on `clk_sample`), below one spare clock gate a domain, which stands
+  beside the clock port with its enable tied low and its test enable on
+  `scan_en`: closed in the workload, open in shift. The domains' trees are
+  built with the spares off their nets, and each gate then gets a tree of its
+  own (51 clock buffers). Gates and flops are held against change once the
+  trees have placed them.
+- `make spare-report` lists every spare with its master, place, cluster and
+  spread, clock domain and nearest control register, and checks each spare
+  flop's clock pin below its domain's gate and each gate on its port's net.
+- CI's flow runs through the spare stage, and its checks read that stage's
+  netlist and DEF. The endpoint check counts every register, the spare flops
+  among them, and runs in OpenSTA; `make spare-faults` shows it failing when one
+  spare flop's clock pin is cut, and the floorplan and scan check and the scan
+  shift check failing on an unchained flop that is not a spare.
+
+![Spare cells on the placed layout](doc/images/spares_placed.png)
+
+The picture (`make spare-picture`, the spare stage's layout of R34) marks the
+spare cells in yellow.
 
 ## Release 1.3
 
@@ -93,33 +135,37 @@ without spares (`runs/r26_reference_1_2.rst`). It gave 864,331 um2, 38.31 mW and
 - The testbench's changes are listed in the release notes (`doc/release.rst`)
   and described in the testbench notes (`doc/testbench.rst`).
 
-![Spare cells on the placed layout](doc/images/spares_placed.png)
-
-The picture (`make spare-picture`, placed layout of R27) marks the spare
-clusters in yellow.
-
 ## Open points
 
-- The sign-off command's constrained check counts the 49 spare flops, whose
-  clock is tied low by design, as registers with no clock. No configuration
-  entry lists an unclocked register, so its three items are pending with a
-  reason that starts with 'tool:', for the whole run and for the early run.
-  `make endpoints` checks every endpoint of the final layout in both modes with
-  the spares set apart, and fails on any other (`make spare-faults` shows the
-  same check failing on a renamed spare flop).
-- Cell area (883,157 um2) misses its goal of 875,533 um2, R26's area plus the
-  spares', by 0.9%. The spare clusters, placed on the global placement and
-  fixed, push the cells they cover aside, and routed wire length rose by 12%
-  over R26. A second global placement round the fixed clusters made area and
-  power worse (`runs/r28_layout_1_3.rst`). It is pending. Workload power meets
-  its 39.0 mW, but with 0.19 mW to spare, and an earlier layout of the same RTL
-  gave 39.02 mW.
-- The twelve testbench runs simulate 46.1 ms against the 36 ms budget and took
-  72.1 s of CPU time in R31 against 40 s (`runs/r30_bench_1_3.rst`), on a
-  machine that other runs shared, since no idle measurement was possible. Each
-  result-word sweep point that aborts its run needs a one-snapshot run of its
-  own (9.7 ms in all), the sample reset sweep needs a two-snapshot run a point
-  (3.2 ms), and no check was dropped to fit. It is pending.
+- Cell area (883,079 um2) misses its goal of 880,069 um2, R33's area plus the
+  spares', by 0.34%. The spare gates' trees take about 1,520 um2 of clock and
+  far-sink buffers, which the goal does not count as spares, and the rest is
+  the repair after the tree, which differs between layouts that share their
+  placement up to the spare stage (`runs/r34_layouts_1_4.rst`). It is pending,
+  so `make signoff` ends SIGNOFF OPEN and the release bars fail on it alone.
+- Routed wire length (3,683,662 um) meets its goal of 3,685,538 um with 0.05%
+  to spare, and workload power (38.90 mW) its 39.0 mW with 0.10 mW. A layout
+  that differed only in the spare trees' buffers missed the wire-length goal
+  (R34).
+- The spare trees are not balanced against their domains' registers. A fix
+  that puts a spare flop on a data path must time it where it stands, and tie
+  its domain's gate enable high.
+- The layout tool's own timer stops a clock at a gate whose enable is tied
+  low, so in the workload mode it sees the spare flops unclocked. The flow's
+  endpoint check therefore runs in OpenSTA, which propagates the clock as the
+  sign-off command does, and the flow's clock records leave out by name only
+  the spare flops with no arrival in that timer.
+- The spare gates are held against change after the clock trees, with the
+  flops, and not at the spare stage: the far-sink clock buffering may not
+  touch a cell so held, and stopped on a gate's clock pin when the gates were
+  held at the spare stage (R34). Nothing moves, resizes or removes them in
+  between; the spare report checks every spare at each stage.
+- The twelve testbench runs took 114 s in all in R35 against 40 s, beside
+  the extra DRC run, and 72.1 s in R31 (46.1 ms simulated against the 36 ms
+  budget; `runs/r30_bench_1_3.rst`). Each result-word sweep point that aborts
+  its run needs a one-snapshot run of its own (9.7 ms in all), the sample reset
+  sweep needs a two-snapshot run a point (3.2 ms), and no check was dropped to
+  fit. It is pending.
 - After a core reset during the processing of a snapshot other than the run's
   last, `smp_ready` can be high for one sample cycle after the abort. It is the
   one open path of the reset-domain crossing table.
@@ -153,8 +199,8 @@ The test command, which CI runs, is
 It runs the reference model's checks, the sign-off command's lock, design,
 testbench, coverage and mutant checks, the RTL assertions on faulty copies of
 the RTL, the restart probe, the peak case on mutant 97, the reset sweeps on
-faulty copies of the slave, the flow from synthesis through detailed placement
-with the spare cells, the floorplan, scan, feed-point and withdrawn-macro
+faulty copies of the slave, the flow from synthesis through the spare stage, the endpoint check on that
+stage's netlist, the floorplan, scan, feed-point and withdrawn-macro
 checks, the spare checks on a renamed spare flop, the pin table of the placed
 abstract with a moved pin, the equivalence check of the placed netlist and the
 early sign-off run. The proofs of the mutant survivors and of release 1.3
@@ -164,8 +210,9 @@ failed stages.
 `make signoff` rebuilds the block to GDS and the hand-off views, runs the
 sign-off command in full and then the own checks on the final layout (scan
 shift through all chains, four-state reset simulation, layout figures,
-withdrawn shape, endpoints with spares apart, the spare report and the pin table), about 35
-minutes on 8 threads. `make handoff` builds the views into `build/handoff`,
+withdrawn shape, endpoints with every register counted, the spare report and the
+pin table), 35 to 40 minutes on 8 threads (R33 took 38 beside other runs,
+R35 73 beside the extra DRC run). `make handoff` builds the views into `build/handoff`,
 `make drc-extra` runs the kit's extra DRC rules (about an hour), and `make
 picture`, `routed-picture` and `spare-picture` redraw the pictures in
 `doc/images/`.
