@@ -583,9 +583,28 @@ placed-signoff: $(FLOW_DIR)/$(PLACED).odb
 	signoff run $(BUILD)/$(DESIGN_TOP)_placed.toml -j $(SIGNOFF_JOBS) --only $(PLACED_CHECKS) --out $(BUILD)/signoff/spares
 
 # continuous integration: model, bench, mutant proofs, flow through the spare stage, checks, equivalence, early sign-off
-CI_STAGES = model-test bench assert-faults restart-probe peak-probe sweep-faults spares check spare-faults pin-table-placed equiv early
-# the mutant proofs need only the RTL, so they run beside the other stages, and their log is shown at the end
-CI_BACKGROUND = mutant-equiv
+CI_STAGES = model-test ci-bench assert-faults restart-probe peak-probe sweep-faults
+# the flow and the checks on the spare stage's netlist and DEF, one after the other
+CI_LAYOUT = spares check spare-faults pin-table-placed equiv early
+# the mutant proofs, the sign-off command's mutant check and the layout stages need nothing from the bench stages, so
+# they run beside them, and their logs are shown at the end: each simulator build of the bench takes one core for
+# many minutes, and with the mutant check's build after those of the bench and coverage the bench stage alone took
+# 28 minutes to its last build
+CI_BACKGROUND = mutant-equiv ci-mutants ci-layout
+
+# the bench checks of `make bench` in two runs, each with its own output folder
+.PHONY: ci-bench ci-mutants
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants
+
+.PHONY: ci-layout
+ci-layout:
+	@status=0; for stage in $(CI_LAYOUT); do \
+	  echo "== make $$stage"; \
+	  $(MAKE) --no-print-directory $$stage || { status=1; echo "ci: make $$stage failed"; }; \
+	done; exit $$status
 ci:
 	@$(MAKE) --no-print-directory kit
 	@passed=0; failed=0; \

@@ -197,22 +197,22 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's checks, the sign-off command's lock, design,
-testbench, coverage and mutant checks, the RTL assertions on faulty copies of
-the RTL, the restart probe, the peak case on mutant 97, the reset sweeps on
-faulty copies of the slave, the flow from synthesis through the spare stage, the endpoint check on that
-stage's netlist, the floorplan, scan, feed-point and withdrawn-macro
-checks, the spare checks on a renamed spare flop, the pin table of the placed
-abstract with a moved pin, the equivalence check of the placed netlist and the
-early sign-off run. The proofs of the mutant survivors and of release 1.3
-against release 1.2 run beside these stages. It ends with a count of passed and
-failed stages.
+testbench and coverage checks, the RTL assertions on faulty copies of the RTL,
+the restart probe, the peak case on mutant 97 and the reset sweeps on faulty
+copies of the slave. Beside these run the sign-off command's mutant check, the
+proofs of the mutant survivors and, one after the other, the flow from synthesis through the spare stage with
+the endpoint check on that stage's netlist, the floorplan, scan, feed-point and
+withdrawn-macro checks, the spare checks (a renamed spare flop, a moved spare,
+a spare flop's clock pin cut), the pin table of the placed abstract with a
+moved pin, the equivalence check of the placed netlist and the early sign-off
+run. It ends with a count of passed and failed stages.
 
 `make signoff` rebuilds the block to GDS and the hand-off views, runs the
-sign-off command in full and then the own checks on the final layout (scan
-shift through all chains, four-state reset simulation, layout figures,
-withdrawn shape, endpoints with every register counted, the spare report and the
-pin table), 35 to 40 minutes on 8 threads (R33 took 38 beside other runs,
-R35 73 beside the extra DRC run). `make handoff` builds the views into `build/handoff`,
+sign-off command in full and then the own checks on the final layout (scan shift
+through all chains, four-state reset simulation, layout figures, withdrawn
+shape, endpoints with every register counted, the spare report and the pin
+table), 35 to 40 minutes on 8 threads (R33 took 38 beside other runs, R35 73
+beside the extra DRC run). `make handoff` builds the views into `build/handoff`,
 `make drc-extra` runs the kit's extra DRC rules (about an hour), and `make
 picture`, `routed-picture` and `spare-picture` redraw the pictures in
 `doc/images/`.
