@@ -583,21 +583,19 @@ placed-signoff: $(FLOW_DIR)/$(PLACED).odb
 	signoff run $(BUILD)/$(DESIGN_TOP)_placed.toml -j $(SIGNOFF_JOBS) --only $(PLACED_CHECKS) --out $(BUILD)/signoff/spares
 
 # continuous integration: model, bench, mutant proofs, flow through the spare stage, checks, equivalence, early sign-off
-CI_STAGES = model-test ci-bench assert-faults restart-probe peak-probe sweep-faults
+CI_STAGES = model-test ci-bench
 # the flow and the checks on the spare stage's netlist and DEF, one after the other
 CI_LAYOUT = spares check spare-faults pin-table-placed equiv early
-# the mutant proofs, the sign-off command's mutant check and the layout stages need nothing from the bench stages, so
-# they run beside them, and their logs are shown at the end: each simulator build of the bench takes one core for
-# many minutes, and with the mutant check's build after those of the bench and coverage the bench stage alone took
-# 28 minutes to its last build
-CI_BACKGROUND = mutant-equiv ci-mutants ci-layout
+# the faulty copies, the probes, the mutant proofs and the layout stages need nothing from the bench stage, so they run
+# beside it, and their logs are shown at the end: the bench's two simulator builds each take one core for about
+# 15 minutes, and the stages after them took 6 minutes more (R36)
+CI_BACKGROUND = assert-faults restart-probe peak-probe sweep-faults mutant-equiv ci-layout
 
-# the bench checks of `make bench` in two runs, each with its own output folder
-.PHONY: ci-bench ci-mutants
+# the bench checks of `make bench` without the mutant check, which `make signoff` and `make bench` run: its simulator
+# build takes one core for another 15 minutes and its runs 9 more, which would hold CI past 20 minutes (R36)
+.PHONY: ci-bench
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
-ci-mutants:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants
 
 .PHONY: ci-layout
 ci-layout:
