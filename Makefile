@@ -421,8 +421,9 @@ model-test:
 # one that drops lag 255 from the peak list, which the case lag255 kills (make peak-probe)
 EQUAL_MUTANTS = run_nlog_in_idle accumulator_data_every_cycle eigen_chip_length_unreset
 export MUTANT_DIR = $(BUILD)/mutants
-# the chip-length proof takes four to five minutes alone, and longer beside the other CI stages
-export MUTANT_WALL ?= 900
+# the chip-length proof takes four to five minutes alone, and longer beside the other CI stages: 738 s in one CI run
+# of release 1.4, and undecided after 900 s in another with more stages beside it (R36)
+export MUTANT_WALL ?= 1200
 DIFFERENT_MUTANTS = eigen_length_im_bit11 peak_final_never
 MUTANT_LOGS = $(MUTANT_DIR)/logs
 # the proofs run side by side, one thread each, and every log is shown before the verdict
@@ -584,12 +585,12 @@ placed-signoff: $(FLOW_DIR)/$(PLACED).odb
 
 # continuous integration: model, bench, mutant proofs, flow through the spare stage, checks, equivalence, early sign-off
 CI_STAGES = model-test ci-bench
-# the flow and the checks on the spare stage's netlist and DEF, one after the other
-CI_LAYOUT = spares check spare-faults pin-table-placed equiv early
-# the faulty copies, the probes, the mutant proofs and the layout stages need nothing from the bench stage, so they run
-# beside it, and their logs are shown at the end: the bench's two simulator builds each take one core for about
-# 15 minutes, and the stages after them took 6 minutes more (R36)
-CI_BACKGROUND = assert-faults restart-probe peak-probe sweep-faults mutant-equiv ci-layout
+# the flow and the checks on the spare stage's netlist and DEF, then the faulty copies and probes, one after the other
+CI_SERIAL = spares check spare-faults pin-table-placed equiv early assert-faults restart-probe peak-probe sweep-faults
+# the mutant proofs and the serial stages need nothing from the bench stage, so they run beside it, and their logs are
+# shown at the end: the bench's two simulator builds each take one core for about 15 minutes; with the four fault and
+# probe stages side by side the machine was loaded so far that a mutant proof ran out of time (R36)
+CI_BACKGROUND = mutant-equiv ci-serial
 
 # the bench checks of `make bench` without the mutant check, which `make signoff` and `make bench` run: its simulator
 # build takes one core for another 15 minutes and its runs 9 more, which would hold CI past 20 minutes (R36)
@@ -597,9 +598,9 @@ CI_BACKGROUND = assert-faults restart-probe peak-probe sweep-faults mutant-equiv
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
-.PHONY: ci-layout
-ci-layout:
-	@status=0; for stage in $(CI_LAYOUT); do \
+.PHONY: ci-serial
+ci-serial:
+	@status=0; for stage in $(CI_SERIAL); do \
 	  echo "== make $$stage"; \
 	  $(MAKE) --no-print-directory $$stage || { status=1; echo "ci: make $$stage failed"; }; \
 	done; exit $$status

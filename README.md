@@ -197,15 +197,15 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's checks and the sign-off command's lock, design,
-testbench and coverage checks. Beside these run the RTL assertions on faulty
-copies of the RTL, the restart probe, the peak case on mutant 97, the reset
-sweeps on faulty copies of the slave, the proofs of the mutant survivors and,
-one after the other, the flow from synthesis through the spare stage with the
-endpoint check on that stage's netlist, the floorplan, scan, feed-point and
-withdrawn-macro checks, the spare checks (a renamed spare flop, a moved spare,
-a spare flop's clock pin cut), the pin table of the placed abstract with a
-moved pin, the equivalence check of the placed netlist and the early sign-off
-run. It ends with a count of passed and failed stages. The sign-off command's
+testbench and coverage checks. Beside these run the proofs of the mutant
+survivors and, one after the other, the flow from synthesis through the spare
+stage with the endpoint check on that stage's netlist, the floorplan, scan,
+feed-point and withdrawn-macro checks, the spare checks (a renamed spare flop,
+a moved spare, a spare flop's clock pin cut), the pin table of the placed
+abstract with a moved pin, the equivalence check of the placed netlist, the
+early sign-off run, the RTL assertions on faulty copies of the RTL, the restart
+probe, the peak case on mutant 97 and the reset sweeps on faulty copies of the
+slave. It ends with a count of passed and failed stages. The sign-off command's
 mutant check is left to `make bench` and `make signoff`: its simulator build
 and runs took 24 minutes in a CI run of their own (R36), over CI's 20.
 
