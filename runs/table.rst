@@ -409,3 +409,25 @@ area after scan and repair.
      - 46,313 placed (1,035 spares)
      - 883,079
      - `recorded sign-off of release 1.4 <r35_signoff_1_4.rst>`_
+   * - R36
+     - d00577d to 36a8940
+     - CI timing on clean clones (1,137 s as committed); release run of release 1.4 stopped at 51 minutes, 27 checks passed, no verdict
+     - +0.698
+     - 0.000
+     - +0.093
+     - 0
+     - 0
+     - 46,313 placed (1,035 spares)
+     - 883,079
+     - `CI and release 1.4 <r36_release_1_4.rst>`_
+   * - R37
+     - fb1c42d
+     - the kit's extra DRC rules on the GDS of release 1.4
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `extra DRC rules of release 1.4 <r37_extra_drc_1_4.rst>`_
