@@ -430,8 +430,8 @@ row names the change made and what covers it on release 1.4.
        netlist and DEF. The endpoint check drops the filter, runs on the
        netlist in both modes, and its fault disconnects one spare flop's clock
        pin.
-     - CI on a clean clone with an empty HOME (R36); ``make spare-faults``, the endpoint
-       check failing with one unclocked pin
+     - CI on a clean clone with an empty HOME, 1,137 s (R36); ``make
+       spare-faults``, the endpoint check failing with one unclocked pin
    * - DR25
      - The area and wire-length bars came from R26, release 1.2's RTL, while
        release 1.4 synthesizes release 1.3's RTL, and full runs of nearly the

@@ -16,8 +16,9 @@ the cluster count are release 1.3's; the testbench and its cases are unchanged.
 The layout is built by the whole flow from synthesis.
 The recorded run R35 ended SIGNOFF OPEN, with the cell-area goal, missed by
 0.34%, its one open item; every other check of the sign-off command passed,
-the constrained check among them. Release 1.4 is not signed off while that
-goal is open.
+the constrained check among them. The release run R36 was stopped after 51
+minutes, with 27 checks passed and no verdict. Release 1.4 is not signed off
+while that goal is open.
 
 Changes
 ~~~~~~~
@@ -50,6 +51,9 @@ Changes
 - The sign-off configuration's allowance for the spare flops' undriven clock
   pins is gone, since they are driven now, and the constrained rows have left
   the pending list.
+- CI runs the mutant proofs and the layout, fault and probe stages beside the
+  bench stage, and leaves the sign-off command's mutant check to ``make bench``
+  and ``make signoff``; it took 1,137 s (R36).
 - The area and wire-length bars come from the reference run R33, release 1.3's
   RTL through release 1.4's flow with the spare stage skipped, which equals the
   release layout up to the spare stage (DR25).
@@ -105,6 +109,11 @@ Figures
      - failed on 49 spare flops
      - passed
      - passed, spare flops clocked
+   * - DRC, LVS, antennas; the kit's extra DRC rules
+     - clean
+     - clean; extra rules clean (R29)
+     - clean
+     - clean; extra rules clean (R37)
    * - coverage, lines and branches
      - 90%
      - 99.7%, 98.2%
@@ -141,8 +150,11 @@ Known limitations
 - The spare gates are held against change after the clock trees rather than
   at the spare stage, since the far-sink clock buffering may not touch a held
   cell (R34). The spare report finds every spare unchanged at each stage.
-- The twelve testbench runs take more than 40 s of CPU time. They are pending
-  with their figures.
+- The twelve testbench runs take more than 40 s. They are pending with their
+  figures.
+- CI leaves the sign-off command's mutant check to ``make bench`` and ``make
+  signoff``, since it alone held CI at 24 minutes (R36); CI as committed takes
+  19 minutes.
 - After a core reset during the processing of a snapshot other than the run's
   last, ``smp_ready`` can be high for one sample cycle after the abort
   (Gorgona-IFD specification, Reset-domain crossings, Open path).

@@ -35,10 +35,12 @@ run R35 (`make signoff SIGNOFF_ARGS=--record` on commit d00577d, from a clean
 checkout), which ended SIGNOFF OPEN: 29 checks passed, and the one item that
 failed is the pending cell-area goal, missed by 0.34%. Every other check of the
 command passed, the constrained check among them, with the spare flops clocked.
-Release 1.4 is signed off only if its release run (`make signoff
-SIGNOFF_ARGS=--release` from a clean checkout) gives SIGNOFF PASS, and the
-release bars admit nothing open, so the pending cell-area goal keeps it from
-that.
+Release 1.4's release run R36 (`make signoff SIGNOFF_ARGS=--release` on commit
+36a8940, from a clean checkout) was stopped after 51 minutes with 27 checks
+passed and no verdict; it must be made again. The release bars admit nothing
+open, so the pending cell-area goal keeps release 1.4 from being signed off.
+The figures in this README come from R35 (commit d00577d) and R36's CI
+measurement (commit 36a8940).
 Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
 spare flops' missing clock and on cell area) is not signed off either. Release
 1.1's figures are those of R20, release 1.2's those of R23 and release 1.3's
@@ -58,7 +60,7 @@ those of R31.
 | Routed wire length | 1.4: within 3% of the reference R33 (3,578,192 um) | | | 3.676 m | 3,683,662 um (+2.9%) |
 | Spare cells | about 1.5% of cell area | | | 1,029 cells in 49 clusters, 11,202 um2 (1.3%) | 1,035 cells (49 clusters and 3 clock gates), 11,316 um2 (1.3%) |
 | Static IR drop | 3% per rail | 0.076% | 0.076% | 0.088% | 0.078% |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules: R37 |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules clean (R37) |
 | Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Outline and pins | die at most 2,939,400 um2; 1.3, 1.4: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) | the same die, pins and pin order (`make pin-table`) |
@@ -160,6 +162,9 @@ spare cells in yellow.
   touch a cell so held, and stopped on a gate's clock pin when the gates were
   held at the spare stage (R34). Nothing moves, resizes or removes them in
   between; the spare report checks every spare at each stage.
+- CI no longer runs the sign-off command's mutant check, which alone took 24
+  minutes there (R36); `make bench` and `make signoff` run it. The chip-length
+  mutant proof in CI took 980 s of its 1,200 s on a loaded machine.
 - The twelve testbench runs took 114 s in all in R35 against 40 s, beside
   the extra DRC run, and 72.1 s in R31 (46.1 ms simulated against the 36 ms
   budget; `runs/r30_bench_1_3.rst`). Each result-word sweep point that aborts
@@ -207,7 +212,8 @@ early sign-off run, the RTL assertions on faulty copies of the RTL, the restart
 probe, the peak case on mutant 97 and the reset sweeps on faulty copies of the
 slave. It ends with a count of passed and failed stages. The sign-off command's
 mutant check is left to `make bench` and `make signoff`: its simulator build
-and runs took 24 minutes in a CI run of their own (R36), over CI's 20.
+and runs took 24 minutes in a CI run of their own (R36), over CI's 20. CI as
+committed took 1,137 s on a clean clone with an empty HOME (R36).
 
 `make signoff` rebuilds the block to GDS and the hand-off views, runs the
 sign-off command in full and then the own checks on the final layout (scan shift
