@@ -91,6 +91,15 @@ SPARES ?= place
 STAMP_SETTINGS_spares = SPARES=$(SPARES)
 $(eval $(call stage,spares,flow/spares.tcl flow/procs.tcl,$(FLOW_DIR)/5_detail.odb,5_spares,FLOW_INPUT_DB=$(FLOW_DIR)/5_detail.odb SPARES=$(SPARES)))
 
+# trial of run R38, not part of the release flow: some spare cells taken out of the spare stage's database again, in
+# place, so that the next `make final` builds the tree and the rest on it; SPARE_DROP = all, gates or others
+SPARE_DROP ?= all
+.PHONY: spare-drop
+spare-drop: $(FLOW_DIR)/5_spares.odb scripts/drop_spares.tcl
+	IN_DB=$< OUT_DB=$< SPARE_DROP=$(SPARE_DROP) \
+	  $(PNR_RUN) -log $(FLOW_DIR)/spare_drop.log scripts/drop_spares.tcl > /dev/null 2>&1 || { tail -5 $(FLOW_DIR)/spare_drop.log; exit 1; }
+	grep '^drop_spares:' $(FLOW_DIR)/spare_drop.log
+
 # clock tree to fill, timed in both modes at both corners
 SCENE_SCRIPTS = flow/load_scenes.tcl flow/libraries.tcl flow/procs.tcl $(PNR_HOOKS)
 $(eval $(call stage,cts,flow/cts.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/5_spares.odb,6_cts,FLOW_INPUT_DB=$(FLOW_DIR)/5_spares.odb))
