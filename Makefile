@@ -600,6 +600,9 @@ CI_SERIAL = spares check spare-faults pin-table-placed equiv early assert-faults
 # shown at the end: the bench's two simulator builds each take one core for about 15 minutes; with the four fault and
 # probe stages side by side the machine was loaded so far that a mutant proof ran out of time (R36)
 CI_BACKGROUND = mutant-equiv ci-serial
+# the bench stage is CI's longest and the mutant proofs have a time limit, so the serial stages, which end well before
+# either, run at a lower priority and take only the cores that these leave free (CI's own run took 1,345 s, R36)
+CI_NICE = ci-serial
 
 # the bench checks of `make bench` without the mutant check, which `make signoff` and `make bench` run: its simulator
 # build takes one core for another 15 minutes and its runs 9 more, which would hold CI past 20 minutes (R36)
@@ -615,20 +618,24 @@ ci-serial:
 	done; exit $$status
 ci:
 	@$(MAKE) --no-print-directory kit
-	@passed=0; failed=0; \
+	@passed=0; failed=0; start=$$(date +%s); \
 	for stage in $(CI_BACKGROUND); do \
-	  { $(MAKE) --no-print-directory $$stage > $(BUILD)/ci_$$stage.log 2>&1; echo $$? > $(BUILD)/ci_$$stage.exit; } & \
+	  case " $(CI_NICE) " in *" $$stage "*) priority="nice -n 10";; *) priority="";; esac; \
+	  { $$priority $(MAKE) --no-print-directory $$stage > $(BUILD)/ci_$$stage.log 2>&1; echo $$? > $(BUILD)/ci_$$stage.exit; \
+	    echo $$(( $$(date +%s) - start )) > $(BUILD)/ci_$$stage.seconds; } & \
 	done; \
 	for stage in $(CI_STAGES); do \
 	  echo "== make $$stage"; \
 	  if $(MAKE) --no-print-directory $$stage; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: make $$stage failed"; fi; \
+	  echo "ci: make $$stage ended $$(( $$(date +%s) - start )) s after the start"; \
 	done; \
 	wait; \
 	for stage in $(CI_BACKGROUND); do \
 	  echo "== make $$stage (beside the other stages)"; cat $(BUILD)/ci_$$stage.log; \
 	  if [ "$$(cat $(BUILD)/ci_$$stage.exit 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: make $$stage failed"; fi; \
+	  echo "ci: make $$stage ended $$(cat $(BUILD)/ci_$$stage.seconds 2>/dev/null) s after the start"; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s; $$(nproc) cores"; \
 	[ $$failed -eq 0 ]
 
 # layout picture for the documents, drawn from the placed DEF
