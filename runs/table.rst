@@ -431,3 +431,14 @@ area after scan and repair.
      - 
      - 
      - `extra DRC rules of release 1.4 <r37_extra_drc_1_4.rst>`_
+   * - R38
+     - 7d209a2
+     - trials from R35's spare stage: every spare taken out again (gives R33 exactly), only the spare gates kept (2,997 um2 over R33 besides them)
+     - +0.676
+     - 0.000
+     - +0.097
+     - 
+     - 
+     - 
+     - 871,865 (gates kept)
+     - `layout movement on a small change <r38_perturbation_1_4.rst>`_
