@@ -263,14 +263,56 @@ SCRIPT
 
 yosys -q -l "$work/miter.log" "$work/miter.ys" > /dev/null 2>&1 || { tail -5 "$work/miter.log"; echo "mutant_equiv: $name, no miter"; exit 5; }
 
+# Two engines run side by side on the same miter, each within the wall: PDR on the miter as built, and PDR after
+# signal correspondence (scorr), which merges the signals that induction proves equal and keeps the outputs' behaviour
+# from the initial state. Neither is fastest on every miter: the chip-length miter took 1,003 s in PDR alone and 5 s
+# after scorr (44 registers left 24), the accumulator's 172 s alone and 471 s after it. Both are sound, so the first
+# verdict stands and the other engine is stopped; a proof in one and a counterexample in the other is an error.
+wall=${MUTANT_WALL:-300}
+yosys-abc -c "read_aiger $work/miter.aig; print_stats; pdr -T $wall" > "$work/pdr.log" 2>&1 &
+plain=$!
+yosys-abc -c "read_aiger $work/miter.aig; print_stats; scorr; print_stats; pdr -T $wall" > "$work/scorr_pdr.log" 2>&1 &
+reduced=$!
+verdict_of() {
+  if grep -q "Property proved" "$1"; then echo proved
+  elif grep -q "was asserted in frame" "$1"; then echo differs
+  fi
+}
 status=2
-yosys-abc -c "read_aiger $work/miter.aig; print_stats; pdr -T ${MUTANT_WALL:-300}" > "$work/pdr.log" 2>&1 || true
-grep -q "Property proved" "$work/pdr.log" && status=0
-grep -q "was asserted in frame" "$work/pdr.log" && status=1
+engine=""
+while :; do
+  for log in pdr scorr_pdr; do
+    case $(verdict_of "$work/$log.log") in
+      proved) status=0; engine=$log ;;
+      differs) status=1; engine=$log ;;
+    esac
+    [ $status -ne 2 ] && break
+  done
+  [ $status -ne 2 ] && break
+  kill -0 $plain 2>/dev/null || kill -0 $reduced 2>/dev/null || break
+  sleep 1
+done
+kill $plain $reduced 2>/dev/null || true
+wait $plain $reduced 2>/dev/null || true
+first=$(verdict_of "$work/pdr.log")
+second=$(verdict_of "$work/scorr_pdr.log")
+if [ -n "$first" ] && [ -n "$second" ] && [ "$first" != "$second" ]; then
+  echo "mutant_equiv: $name, the engines disagree (pdr: $first, scorr and pdr: $second)"
+  exit 3
+fi
+# an engine that ended between two looks at the logs
+if [ $status -eq 2 ]; then
+  for log in pdr scorr_pdr; do
+    case $(verdict_of "$work/$log.log") in
+      proved) status=0; engine=$log ;;
+      differs) status=1; engine=$log ;;
+    esac
+  done
+fi
 case $status in
-  0) verdict="proved equal" ;;
-  1) verdict="differs" ;;
-  *) verdict="no answer" ;;
+  0) verdict="proved equal by $engine" ;;
+  1) verdict="differs, found by $engine" ;;
+  *) verdict="no answer within ${wall} s" ;;
 esac
 echo "mutant_equiv: $name, $verdict ($(grep -m1 "i/o =" "$work/pdr.log" | sed 's/.*i\/o/i\/o/'))"
 exit $status
