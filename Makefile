@@ -430,8 +430,8 @@ model-test:
 # one that drops lag 255 from the peak list, which the case lag255 kills (make peak-probe)
 EQUAL_MUTANTS = run_nlog_in_idle accumulator_data_every_cycle eigen_chip_length_unreset
 export MUTANT_DIR = $(BUILD)/mutants
-# the chip-length proof takes four to five minutes alone, and longer beside the other CI stages: 738 s in one CI run
-# of release 1.4, and undecided after 900 s in another with more stages beside it (R36)
+# each engine's limit: with PDR alone the chip-length proof took up to 1,150 s beside the other CI stages (R36, R40);
+# with PDR after signal correspondence beside it, it ends in seconds and the five proofs in under five minutes (R40)
 export MUTANT_WALL ?= 1200
 DIFFERENT_MUTANTS = eigen_length_im_bit11 peak_final_never
 MUTANT_LOGS = $(MUTANT_DIR)/logs
