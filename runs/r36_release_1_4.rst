@@ -75,4 +75,5 @@ not run.
 
 At the release bars nothing may be open, so the pending cell-area goal alone
 would make the verdict SIGNOFF FAIL. Release 1.4 is not signed off; its
-release run must be made again from a clean checkout.
+release run was made again from a clean checkout of 0fb02a0 as R39, which ended
+SIGNOFF FAIL on that goal alone.
