@@ -442,3 +442,25 @@ area after scan and repair.
      - 
      - 871,865 (gates kept)
      - `layout movement on a small change <r38_perturbation_1_4.rst>`_
+   * - R39
+     - 0fb02a0
+     - release run of release 1.4 from a clean checkout: SIGNOFF FAIL, 30 checks passed, the pending cell-area goal the one failed item
+     - +0.698
+     - 0.000
+     - +0.093
+     - 0
+     - 0
+     - 46,313 placed (1,035 spares)
+     - 883,079
+     - `release run of release 1.4 <r39_release_1_4.rst>`_
+   * - R40
+     - a4ac9ca, 2767794
+     - CI on clean clones: 1,171 s with the serial stages at lower priority, 968 s with the mutant proofs' second engine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `CI after the mutant proofs' second engine <r40_ci_1_4.rst>`_
