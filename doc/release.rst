@@ -16,9 +16,11 @@ the cluster count are release 1.3's; the testbench and its cases are unchanged.
 The layout is built by the whole flow from synthesis.
 The recorded run R35 ended SIGNOFF OPEN, with the cell-area goal, missed by
 0.34%, its one open item; every other check of the sign-off command passed,
-the constrained check among them. The release run R36 was stopped after 51
-minutes, with 27 checks passed and no verdict. Release 1.4 is not signed off
-while that goal is open.
+the constrained check among them. Release 1.4 is commit 0fb02a0. Its release run
+R39, from a clean checkout of that commit, ended SIGNOFF FAIL with 30 checks
+passed and the pending cell-area goal as the one failed item, since the release
+bars admit nothing open; an earlier release run (R36) was stopped after 51
+minutes with no verdict. Release 1.4 is not signed off.
 
 Changes
 ~~~~~~~
@@ -53,7 +55,9 @@ Changes
   the pending list.
 - CI runs the mutant proofs and the layout, fault and probe stages beside the
   bench stage, and leaves the sign-off command's mutant check to ``make bench``
-  and ``make signoff``; it took 1,137 s (R36).
+  and ``make signoff``. The serial stages run at a lower priority, and the
+  mutant proofs run PDR with and without signal correspondence side by side;
+  CI took 968 s (R40).
 - The area and wire-length bars come from the reference run R33, release 1.3's
   RTL through release 1.4's flow with the spare stage skipped, which equals the
   release layout up to the spare stage (DR25).
@@ -140,10 +144,12 @@ Known limitations
 
 - Cell area (883,079 um2) misses its goal of 880,069 um2 by 0.34%. The spare
   gates' trees take about 1,520 um2 of clock and far-sink buffers, which the
-  goal does not count as spares, and the rest is the repair after the tree,
-  which differs between layouts that share their placement up to the spare
-  stage (R34). It is pending, so the recorded run ends SIGNOFF OPEN and the
-  release bars fail on it alone.
+  goal does not count as spares, and the rest is the repair after the tree.
+  The tree builder gives another tree on any change of the placement ahead of
+  it: with only the three spare gates and their tie cells in the layout, the
+  rest came out 2,997 um2 over the reference, and with every spare taken out
+  again it equals the reference (R38). It is pending, so the recorded run
+  ended SIGNOFF OPEN and the release run SIGNOFF FAIL on it alone (R35, R39).
 - Routed wire length meets its goal by 0.05% and workload power by 0.10 mW.
 - The spare trees are not balanced against the domains' registers; a fix that
   uses a spare flop times it where it stands and ties its gate's enable high.
@@ -153,8 +159,9 @@ Known limitations
 - The twelve testbench runs take more than 40 s. They are pending with their
   figures.
 - CI leaves the sign-off command's mutant check to ``make bench`` and ``make
-  signoff``, since it alone held CI at 24 minutes (R36); CI as committed takes
-  19 minutes.
+  signoff``, since it alone held CI at 24 minutes (R36). CI's own run of the
+  work's first landing took 1,345 s; after the mutant proofs got a second
+  engine, CI took 968 s on a clean clone here (R40).
 - After a core reset during the processing of a snapshot other than the run's
   last, ``smp_ready`` can be high for one sample cycle after the abort
   (Gorgona-IFD specification, Reset-domain crossings, Open path).

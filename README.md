@@ -35,18 +35,19 @@ run R35 (`make signoff SIGNOFF_ARGS=--record` on commit d00577d, from a clean
 checkout), which ended SIGNOFF OPEN: 29 checks passed, and the one item that
 failed is the pending cell-area goal, missed by 0.34%. Every other check of the
 command passed, the constrained check among them, with the spare flops clocked.
-Release 1.4's release run R36 (`make signoff SIGNOFF_ARGS=--release` on commit
-36a8940, from a clean checkout) was stopped after 51 minutes with 27 checks
-passed and no verdict; it must be made again. The release bars admit nothing
-open, so the pending cell-area goal keeps release 1.4 from being signed off.
-The figures in this README come from R35 (commit d00577d) and R36's CI
-measurement (commit 36a8940).
+Release 1.4 is commit 0fb02a0. Its release run R39 (`make signoff
+SIGNOFF_ARGS=--release` on that commit, from a clean checkout) ended SIGNOFF
+FAIL: 30 checks passed, the record check among them, and the one failed item is
+the pending cell-area goal, since the release bars admit nothing open. Release
+1.4 is therefore not signed off. The figures in this README come from R35
+(commit d00577d), which R39 repeated, and from the CI measurement R40
+(commit 2767794).
 Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
 spare flops' missing clock and on cell area) is not signed off either. Release
 1.1's figures are those of R20, release 1.2's those of R23 and release 1.3's
 those of R31.
 
-| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R35) |
+| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R35, R39) |
 | --- | --- | --- | --- | --- | --- |
 | Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) | +0.698 ns (func), +13.53 ns (shift) |
 | Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns | +0.093 ns |
@@ -64,7 +65,7 @@ those of R31.
 | Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Outline and pins | die at most 2,939,400 um2; 1.3, 1.4: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) | the same die, pins and pin order (`make pin-table`) |
-| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 114 s beside another run, missed (`signoff/pending`) |
+| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 114 s (R35) and 122 s (R39), each beside other runs, missed (`signoff/pending`) |
 
 The reference run R33 took release 1.3's RTL through release 1.4's flow with
 the spare stage skipped (`runs/r33_reference_1_4.rst`). It gave 868,753 um2,
@@ -142,9 +143,12 @@ spare cells in yellow.
 - Cell area (883,079 um2) misses its goal of 880,069 um2, R33's area plus the
   spares', by 0.34%. The spare gates' trees take about 1,520 um2 of clock and
   far-sink buffers, which the goal does not count as spares, and the rest is
-  the repair after the tree, which differs between layouts that share their
-  placement up to the spare stage (`runs/r34_layouts_1_4.rst`). It is pending,
-  so `make signoff` ends SIGNOFF OPEN and the release bars fail on it alone.
+  the repair after the tree. The tree builder gives another tree on any
+  change of the placement ahead of it: with only the three spare gates and
+  their tie cells in the layout the rest came out 2,997 um2 over the
+  reference, and with every spare taken out again it equals the reference
+  (`runs/r38_perturbation_1_4.rst`). It is pending, so `make signoff` ends
+  SIGNOFF OPEN and the release bars fail on it alone (R39).
 - Routed wire length (3,683,662 um) meets its goal of 3,685,538 um with 0.05%
   to spare, and workload power (38.90 mW) its 39.0 mW with 0.10 mW. A layout
   that differed only in the spare trees' buffers missed the wire-length goal
@@ -163,8 +167,11 @@ spare cells in yellow.
   held at the spare stage (R34). Nothing moves, resizes or removes them in
   between; the spare report checks every spare at each stage.
 - CI no longer runs the sign-off command's mutant check, which alone took 24
-  minutes there (R36); `make bench` and `make signoff` run it. The chip-length
-  mutant proof in CI took 980 s of its 1,200 s on a loaded machine.
+  minutes there (R36); `make bench` and `make signoff` run it. CI's own run of
+  the previous landing took 1,345 s, over 20 minutes, where 1,137 s had been
+  measured here; with the mutant proofs' second engine CI took 968 s here
+  (R40), and its bench stage, which the sign-off command builds, is the long
+  pole at about 16 minutes.
 - The twelve testbench runs took 114 s in all in R35 against 40 s, beside
   the extra DRC run, and 72.1 s in R31 (46.1 ms simulated against the 36 ms
   budget; `runs/r30_bench_1_3.rst`). Each result-word sweep point that aborts
@@ -210,10 +217,13 @@ a moved spare, a spare flop's clock pin cut), the pin table of the placed
 abstract with a moved pin, the equivalence check of the placed netlist, the
 early sign-off run, the RTL assertions on faulty copies of the RTL, the restart
 probe, the peak case on mutant 97 and the reset sweeps on faulty copies of the
-slave. It ends with a count of passed and failed stages. The sign-off command's
-mutant check is left to `make bench` and `make signoff`: its simulator build
-and runs took 24 minutes in a CI run of their own (R36), over CI's 20. CI as
-committed took 1,137 s on a clean clone with an empty HOME (R36).
+slave. Those serial stages run at a lower priority, since they end well before
+the bench stage. The mutant proofs run two engines side by side and take the
+first verdict. CI prints when each stage ended and ends with a count of passed
+and failed stages. The sign-off command's mutant check is left to `make bench`
+and `make signoff`: its simulator build and runs took 24 minutes in a CI run of
+their own (R36), over CI's 20. CI as committed took 968 s on a clean clone with
+an empty HOME, the bench stage its longest (R40).
 
 `make signoff` rebuilds the block to GDS and the hand-off views, runs the
 sign-off command in full and then the own checks on the final layout (scan shift
