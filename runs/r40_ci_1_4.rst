@@ -50,5 +50,9 @@ counterexample; it was not seen. With a limit of 2 s, the accumulator's proof
 gave no answer and ``make mutant-equiv`` failed, as it must.
 
 A longer proof of the lane-mode survivor (``make mutant-equiv
-EQUAL_MUTANTS=mode_lag_in_wait``, two processes) ran beside the second
-measurement; nothing else of the project did.
+EQUAL_MUTANTS=mode_lag_in_wait MUTANT_WALL=2400``, two processes) ran beside the
+second measurement; nothing else of the project did. Its miter has 3,030
+registers and 104,392 AND nodes. PDR gave no answer at its 2,400 s limit, and
+signal correspondence, which removed only 24 registers, had not handed its miter
+to PDR after 46 minutes, when the run was stopped. The survivor stays neither
+killed nor proved.

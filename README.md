@@ -184,7 +184,8 @@ spare cells in yellow.
 - The lane-mode survivor of the mutant draw (survivor 26 of release 1.1's
   draw), which clears a bit of the lane mode while a run waits for its first
   snapshot, is neither killed nor proved. Its proof
-  by `make mutant-equiv` ended undecided after 40 minutes, and the restart probe
+  by `make mutant-equiv` ended undecided after 40 minutes, and again with both
+  of its engines after 2,400 s (R40), and the restart probe
   finds the lanes empty 4 cycles before the mode changes at the specified
   clocks.
 - The block has 36,496 cells against about 30,000 planned (bar 60,000), at the
