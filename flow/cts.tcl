@@ -26,8 +26,8 @@ set_mode func
 # the spare gates and flops get their own trees after the domains' trees are built
 set spare_clock_pins [detach_spare_clock_pins]
 build_clock_trees $cts_cluster_size $cts_buffer_distance $cts_max_skew
-build_spare_clock_trees $spare_clock_pins $cts_cluster_size $cts_buffer_distance
-buffer_far_clock_sinks $clock_sink_reach $clock_sink_buffer
+build_spare_clock_trees $spare_clock_pins $cts_cluster_size $cts_buffer_distance $spare_clock_buffers
+buffer_far_clock_sinks $clock_sink_reach $clock_sink_buffer $spare_sink_buffer
 hold_spare_clock_cells
 
 # port budgets from the real mean arrival

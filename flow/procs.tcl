@@ -155,7 +155,7 @@ proc read_extraction {rules spef} {
 
 # a register that the tree left far from its leaf buffer gets a buffer of its own beside it
 # the tree can give a lone sink behind a macro row a leaf on the other side, and the long wire slows its edge
-proc buffer_far_clock_sinks {reach cell} {
+proc buffer_far_clock_sinks {reach cell spare_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set far {}
@@ -174,14 +174,15 @@ proc buffer_far_clock_sinks {reach cell} {
       lassign [$driver getAvgXY] found driver_x driver_y
       lassign [$sink getAvgXY] found sink_x sink_y
       if {abs($driver_x - $sink_x) + abs($driver_y - $sink_y) > $reach * $dbu} {
-        lappend far [list [$inst getName]/$pin_name [expr {$sink_x / double($dbu)}] [expr {$sink_y / double($dbu)}]]
+        set buffer [expr {[string match spare_* [$inst getName]] ? $spare_cell : $cell}]
+        lappend far [list [$inst getName]/$pin_name [expr {$sink_x / double($dbu)}] [expr {$sink_y / double($dbu)}] $buffer]
       }
     }
   }
   foreach entry $far {
-    lassign $entry name x y
+    lassign $entry name x y buffer
     set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+    insert_buffer -buffer_cell $buffer -load_pins $pin -location [list $x $y] \
       -buffer_name clock_reach -net_name clock_reach
   }
   puts "clock sinks over $reach um from their driver: [llength $far] buffered"
@@ -320,7 +321,7 @@ proc detach_spare_clock_pins {} {
 
 # the spare gates back on their clock ports' nets and the spare flops on their gates' nets, with a tree of their own below
 # each gate, not balanced against the domain's registers, since no data path reaches a spare flop
-proc build_spare_clock_trees {detached cluster_size buffer_distance} {
+proc build_spare_clock_trees {detached cluster_size buffer_distance buffers} {
   set block [ord::get_db_block]
   set nets {}
   foreach entry $detached {
@@ -332,7 +333,8 @@ proc build_spare_clock_trees {detached cluster_size buffer_distance} {
     puts "spares: no spare clock nets, no spare trees"
     return
   }
-  clock_tree_synthesis -clk_nets $nets -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance
+  clock_tree_synthesis -clk_nets $nets -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance \
+    -buf_list $buffers
 }
 
 # DR23: once the trees are built, each spare gate's clock pin must be on its clock port's net and each spare flop's clock

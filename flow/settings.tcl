@@ -117,6 +117,10 @@ set cts_max_skew 0.15
 set macro_clock_advance 0.6
 set clock_sink_reach 200
 set clock_sink_buffer sg13g2_buf_8
+# the spare trees carry no data path, so they only need to meet the slew and capacitance limits: small buffers, and a
+# small far-sink buffer beside a spare flop; with the domains' cells (up to sg13g2_buf_16) they took 1,591 um2 for 49 flops
+set spare_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set spare_sink_buffer sg13g2_buf_2
 
 # repair after the tree
 # setup repair aims at the guard of 0.30 ns plus the largest loss of slack from the estimate after the tree to extraction
