@@ -100,6 +100,24 @@ spare-drop: $(FLOW_DIR)/5_spares.odb scripts/drop_spares.tcl
 	  $(PNR_RUN) -log $(FLOW_DIR)/spare_drop.log scripts/drop_spares.tcl > /dev/null 2>&1 || { tail -5 $(FLOW_DIR)/spare_drop.log; exit 1; }
 	grep '^drop_spares:' $(FLOW_DIR)/spare_drop.log
 
+# probe of run R41, not part of the release flow: the tree stage's port buffering on the detailed placement, the spare
+# stage after it, and the domains' trees on that one placement without spares, with them, with them taken out again and
+# with placement blockages in their place
+TREE_PROBE_DIR = $(BUILD)/tree_probe
+TREE_PROBE_CASES = none:ports.odb keep:5_spares.odb drop:5_spares.odb block:5_spares.odb
+.PHONY: tree-probe
+tree-probe: $(FLOW_DIR)/5_detail.odb scripts/tree_probe.tcl flow/spares.tcl
+	@rm -rf $(TREE_PROBE_DIR) && mkdir -p $(TREE_PROBE_DIR)
+	FLOW_INPUT_DB=$< TREE_PROBE=ports TREE_PROBE_OUT=$(TREE_PROBE_DIR)/ports.odb \
+	  $(PNR_RUN) -log $(TREE_PROBE_DIR)/ports.log scripts/tree_probe.tcl > /dev/null 2>&1 || { tail -20 $(TREE_PROBE_DIR)/ports.log; exit 1; }
+	FLOW_INPUT_DB=$(TREE_PROBE_DIR)/ports.odb RESULTS_DIR=$(TREE_PROBE_DIR) SPARES=place \
+	  $(PNR_RUN) -log $(TREE_PROBE_DIR)/spares.log flow/spares.tcl > /dev/null 2>&1 || { tail -20 $(TREE_PROBE_DIR)/spares.log; exit 1; }
+	for entry in $(TREE_PROBE_CASES); do \
+	  FLOW_INPUT_DB=$(TREE_PROBE_DIR)/$${entry#*:} TREE_PROBE=tree TREE_PROBE_SPARES=$${entry%%:*} \
+	    $(PNR_RUN) -log $(TREE_PROBE_DIR)/tree_$${entry%%:*}.log scripts/tree_probe.tcl > /dev/null 2>&1 || { tail -20 $(TREE_PROBE_DIR)/tree_$${entry%%:*}.log; exit 1; }; \
+	  grep '^tree_probe:' $(TREE_PROBE_DIR)/tree_$${entry%%:*}.log || exit 1; \
+	done
+
 # clock tree to fill, timed in both modes at both corners
 SCENE_SCRIPTS = flow/load_scenes.tcl flow/libraries.tcl flow/procs.tcl $(PNR_HOOKS)
 $(eval $(call stage,cts,flow/cts.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/5_spares.odb,6_cts,FLOW_INPUT_DB=$(FLOW_DIR)/5_spares.odb))
