@@ -464,3 +464,14 @@ area after scan and repair.
      - 
      - 
      - `CI after the mutant proofs' second engine <r40_ci_1_4.rst>`_
+   * - R41
+     - ac39427
+     - spare trees from small buffers, full flow with and without the spare stage, and the tree probe
+     - +0.641
+     - 0.000
+     - +0.107
+     - 
+     - 
+     - 
+     - 881,695 (reference 868,753)
+     - `spare trees sized to their load <r41_spare_trees_1_4.rst>`_
