@@ -302,10 +302,11 @@ proc clock_chain {iterm} {
   return [concat $chain {{}}]
 }
 
-# the spare flops and gates stay off the clock nets while the domains' trees are built, so that the trees are those of the
-# layout without spares; in the first layout with clocked spares the tree put each spare gate on a leaf and balanced every
-# clk_core register against the gate's branch to spare flops across the die: two more levels, 0.6 ns more insertion
-# and 5,400 um2 more clock buffers than the reference layout
+# the spare flops and gates stay off the clock nets while the domains' trees are built, so that they are not the trees'
+# sinks; in the first layout with clocked spares the tree put each spare gate on a leaf and balanced every clk_core
+# register against the gate's branch to spare flops across the die: two more levels, 0.6 ns more insertion and 5,400 um2
+# more clock buffers than the reference layout. The trees still differ from the reference's, since the tree builder
+# puts its cells clear of the spares in their sites (make tree-probe, R41)
 proc detach_spare_clock_pins {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
