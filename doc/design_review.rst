@@ -417,8 +417,8 @@ row names the change made and what covers it on release 1.4.
        far-sink buffering on a marked gate's clock pin, so the gates
        are marked with the flops, once each is seen on its port's net. The
        spare report checks both on the final layout.
-     - the layout runs of R34; ``make spare-report`` on the final layout of
-       R35 (49 flops below their gates, 3 gates on their ports)
+     - the layout runs of R34; ``make spare-report`` on the final layouts of
+       R35 and R42 (49 flops below their gates, 3 gates on their ports)
    * - DR24
      - CI runs the flow through detailed placement, so with the spare stage
        after it CI's netlist and DEF hold no spare, the spare faults change
@@ -442,9 +442,11 @@ row names the change made and what covers it on release 1.4.
        spare stage skipped, equal to the release layout up to detailed
        placement; the bars are its area plus the spares' and its wire length
        plus 3%.
-     - reference run R33 (868,753 um2, 3.578 m, 38.63 mW); the release's
-       figures against it in R35 and R39; R38, in which the layout with every
-       spare taken out again equals R33
+     - reference run R33 (868,753 um2, 3.578 m, 38.63 mW), repeated by the
+       flow of R41; the release's figures against it in R35, R39 and R42;
+       R38, in which the layout with every spare taken out again equals R33;
+       R41's tree probe, in which the spares in their sites change the
+       domains' trees
    * - DR26
      - A spare flop held in reset still takes about 2.8 uW of clock-pin power
        at 115 MHz, so 49 ungated spare flops and their buffers take about
@@ -456,8 +458,8 @@ row names the change made and what covers it on release 1.4.
        layout tool's does not in the workload, so the flow's endpoint check
        runs in OpenSTA.
      - the early run on the first placement with clocked spares (constrained
-       19 of 19, R34); the workload power of R35, where the spares and their
-       trees take under 4 uW
+       19 of 19, R34); the workload power of R35 and R42, where the spares and
+       their trees take under 4 uW
    * - DR27
      - Reach was measured to the mean of a compact cluster and planned to
        90 um; a cluster spread 20 um over free sites moves its mean by about
@@ -468,4 +470,4 @@ row names the change made and what covers it on release 1.4.
        less the spread (20 um) and less the measured register movement
        (2.2 um).
      - the spare stage's own check and ``make spare-report`` on the final
-       layout of R35 (89.3 um)
+       layouts of R35 and R42 (89.3 um)

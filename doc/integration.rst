@@ -498,7 +498,7 @@ lengths are release 1.3's. A chip's timer that propagates clocks through a
 clock gate whose enable is constant, as OpenSTA and the sign-off command's timer
 do, sees every spare flop clocked in both modes; one that stops the clock there
 sees them unclocked in the workload mode only. The spare gates and their trees
-add three clock gates on the clock ports' nets and 51 clock buffers below them,
+add three clock gates on the clock ports' nets and 48 buffers below them,
 inside the block.
 
 The chip's structural checks need no entry for the spares: their inputs are

@@ -14,13 +14,14 @@ missed by 0.9% because they were laid on the global placement on top of placed
 cells. RTL, constraints, floorplan, macros, pins, power grid, the spare mix and
 the cluster count are release 1.3's; the testbench and its cases are unchanged.
 The layout is built by the whole flow from synthesis.
-The recorded run R35 ended SIGNOFF OPEN, with the cell-area goal, missed by
-0.34%, its one open item; every other check of the sign-off command passed,
-the constrained check among them. Release 1.4 is commit 0fb02a0. Its release run
-R39, from a clean checkout of that commit, ended SIGNOFF FAIL with 30 checks
-passed and the pending cell-area goal as the one failed item, since the release
-bars admit nothing open; an earlier release run (R36) was stopped after 51
-minutes with no verdict. Release 1.4 is not signed off.
+The first candidate, commit 0fb02a0, ended SIGNOFF OPEN in its recorded run R35
+and SIGNOFF FAIL in its release run R39 (an earlier release run, R36, was
+stopped after 51 minutes with no verdict), each with the cell-area goal, missed
+by 0.34%, as its one open or failed item. Commit ac39427 builds the spare
+flops' clock trees from small buffers (R41); its recorded run R42 ended SIGNOFF
+OPEN with 29 checks passed and the cell-area goal, now missed by 0.18%, as its
+one open item, every other check of the sign-off command passing, the
+constrained check among them. Release 1.4 is not signed off.
 
 Changes
 ~~~~~~~
@@ -42,9 +43,11 @@ Changes
   the spread and less the measured register movement (DR27). The cluster count
   stays 49: the grid's pitch follows from it (153 um).
 - The domains' clock trees are built with the spares' clock pins off their
-  nets; each spare gate then gets a tree of its own to its flops (51 clock
-  buffers). The gates and flops are held against change once the trees have
-  put them in place (DR23).
+  nets; each spare gate then gets a tree of its own to its flops, from buffers
+  up to ``sg13g2_buf_4``, with an ``sg13g2_buf_2`` beside a far spare flop (48
+  buffers, 631 um2; built like the domains' trees they took 1,591 um2, R41).
+  The gates and flops are held against change once the trees have put them in
+  place (DR23).
 - CI's flow runs through the spare stage, and equivalence, the early run, the
   floorplan and scan check, the pin table check and the spare checks read that
   stage's netlist and DEF (DR24). The flow's endpoint check counts the spare
@@ -72,32 +75,32 @@ Figures
      - Target
      - Release 1.3 (R31)
      - Reference (R33)
-     - Release 1.4 (R35)
+     - Release 1.4 (R42)
    * - setup slack, func, slow corner
      - at least +0.30 ns
      - +0.647 ns
      - +0.690 ns
-     - +0.698 ns
+     - +0.641 ns
    * - hold slack, every mode and corner
      - 0 ns
      - +0.077 ns
      - +0.088 ns
-     - +0.093 ns
+     - +0.107 ns
    * - power, workload at typical
      - at most 39.0 mW
      - 38.81 mW
      - 38.63 mW
-     - 38.90 mW
+     - 38.84 mW
    * - cell area
      - at most R33 plus the spares, 880,069 um2
      - 883,157 um2
      - 868,753 um2
-     - 883,079 um2, missed
+     - 881,695 um2, missed
    * - routed wire length
      - at most R33 plus 3%, 3,685,538 um
      - 3.676 m
      - 3,578,192 um
-     - 3,683,662 um
+     - 3,677,662 um
    * - standard cells after synthesis, spares apart
      - at most 38,238
      - 36,496
@@ -117,7 +120,7 @@ Figures
      - clean
      - clean; extra rules clean (R29)
      - clean
-     - clean; extra rules clean (R37)
+     - clean; extra rules in R43
    * - coverage, lines and branches
      - 90%
      - 99.7%, 98.2%
@@ -132,7 +135,7 @@ Figures
      - 40 s
      - 72.1 s, missed
      -
-     - 114 s beside another run, missed
+     - 119 s beside another run, missed
    * - snapshot, solve, read-modify-write
      - at most 39,902, 8,383, 4 cycles
      - 39,902, 8,383, 4
@@ -142,15 +145,18 @@ Figures
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- Cell area (883,079 um2) misses its goal of 880,069 um2 by 0.34%. The spare
-  gates' trees take about 1,520 um2 of clock and far-sink buffers, which the
-  goal does not count as spares, and the rest is the repair after the tree.
-  The tree builder gives another tree on any change of the placement ahead of
-  it: with only the three spare gates and their tie cells in the layout, the
-  rest came out 2,997 um2 over the reference, and with every spare taken out
-  again it equals the reference (R38). It is pending, so the recorded run
-  ended SIGNOFF OPEN and the release run SIGNOFF FAIL on it alone (R35, R39).
-- Routed wire length meets its goal by 0.05% and workload power by 0.10 mW.
+- Cell area (881,695 um2) misses its goal of 880,069 um2 by 0.18%. The spare
+  flops' trees and far-sink buffers take 631 um2, which the goal does not count
+  as spares, and the rest is the domains' trees and the repairs after them. The
+  tree builder places its cells clear of the cells already placed, so the
+  spares in their free sites change the domains' trees, and taking them out
+  again brings the trees back (R41); the repairs after another tree differ by
+  up to about 3,000 um2 (R38). It is pending, so the recorded runs ended
+  SIGNOFF OPEN and the release run SIGNOFF FAIL on it alone (R35, R39, R42).
+- Routed wire length meets its goal by 0.21% and workload power by 0.16 mW.
+- The downsizing stage's limit repair took setup under its guard on a probe of
+  the reference with another tree, and the stage stopped (R41); the release
+  flow does not meet it.
 - The spare trees are not balanced against the domains' registers; a fix that
   uses a spare flop times it where it stands and ties its gate's enable high.
 - The spare gates are held against change after the clock trees rather than

@@ -993,12 +993,18 @@ hand-off clock arrival leave the spare flops out in that mode, by name, and fail
 on any other register without a clock.
 
 The domains' clock trees are built with the spare gates' and flops' clock pins
-off their nets, so the spares do not shape them. Each gate then gets a tree of
-its own to its flops, which is not balanced against the domain's registers,
-since no data path reaches a spare flop; a fix that puts a spare flop on a data
-path times it where it stands. In release 1.4's layout these trees hold 51
-clock buffers (1,592 um2). The first layout with clocked spares let the tree
-take each gate as a sink: the gate landed on a leaf, the tree balanced every
+off their nets, so the spares are not their sinks. They still shape them: the
+tree builder puts its cells in legal places clear of placed cells, and the
+spares occupy free sites (run R41). Each gate then gets a tree of its own to its
+flops, which is not balanced against the domain's registers, since no data path
+reaches a spare flop; a fix that puts a spare flop on a data path times it where
+it stands. A spare tree only has to meet the slew and capacitance limits, so it
+is built from buffers up to ``sg13g2_buf_4``, and a spare flop far from its leaf
+gets an ``sg13g2_buf_2`` beside it. In release 1.4's layout these trees hold 48
+buffers (631 um2); built like the domains' trees, with cells up to
+``sg13g2_buf_16`` and ``sg13g2_buf_8`` far-sink buffers, they held 51 (1,591
+um2, runs R35 and R41). The first layout with clocked spares let the tree take
+each gate as a sink: the gate landed on a leaf, the tree balanced every
 ``clk_core`` register against its branch to flops across the die, and that cost
 two tree levels, 0.6 ns of insertion and 5,400 um2 of clock buffers.
 
@@ -1031,7 +1037,7 @@ that gives their number. A grid centre goes on the served cell nearest to its
 square's middle that has three times a cluster's area free within 15 um, or
 else on the one of the 40 nearest with the most room, so that the cluster fits
 within its spread among dense lane logic. Release 1.4's layout gives these
-figures (``make spare-report``, run R35).
+figures (``make spare-report``, run R42).
 
 .. list-table::
    :header-rows: 1
@@ -1052,7 +1058,7 @@ figures (``make spare-report``, run R35).
      - 49 x 228.6 + 3 x 38.1 = 11,316 um2
    * - share of the synthesized cell area (670,941 um2)
      - 1.69%
-   * - share of the final cell area (883,079 um2, spares included)
+   * - share of the final cell area (881,695 um2, spares included)
      - 1.28%
 
 Holds. The spare stage fixes the spares in place and marks the logic cells, tie

@@ -475,3 +475,14 @@ area after scan and repair.
      - 
      - 881,695 (reference 868,753)
      - `spare trees sized to their load <r41_spare_trees_1_4.rst>`_
+   * - R42
+     - ac39427
+     - recorded sign-off of release 1.4 with the spare trees of R41, clean checkout: SIGNOFF OPEN, 29 checks passed, the pending cell-area goal the one open item
+     - +0.641
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - 46,316 placed (1,035 spares)
+     - 881,695
+     - `recorded sign-off of release 1.4 <r42_signoff_1_4.rst>`_

@@ -24,54 +24,54 @@ and its spare flops clocked below one spare clock gate a domain.
 ![Routed layout of release 1.4](doc/images/routed.png)
 
 The picture (`make routed-picture`) shows the routed block of release 1.4, the
-layout of runs R34 and R35. The capture buffers and the
+layout of runs R41 and R42. The capture buffers and the
 covariance banks face band A from above and below, the accumulator row faces
 band B, and the sample bus enters from the west.
 
 ## Targets and results
 
 No release is signed off. Release 1.4's figures come from the recorded sign-off
-run R35 (`make signoff SIGNOFF_ARGS=--record` on commit d00577d, from a clean
+run R42 (`make signoff SIGNOFF_ARGS=--record` on commit ac39427, from a clean
 checkout), which ended SIGNOFF OPEN: 29 checks passed, and the one item that
-failed is the pending cell-area goal, missed by 0.34%. Every other check of the
+failed is the pending cell-area goal, missed by 0.18%. Every other check of the
 command passed, the constrained check among them, with the spare flops clocked.
-Release 1.4 is commit 0fb02a0. Its release run R39 (`make signoff
-SIGNOFF_ARGS=--release` on that commit, from a clean checkout) ended SIGNOFF
-FAIL: 30 checks passed, the record check among them, and the one failed item is
-the pending cell-area goal, since the release bars admit nothing open. Release
-1.4 is therefore not signed off. The figures in this README come from R35
-(commit d00577d), which R39 repeated, and from the CI measurement R40
-(commit 2767794).
+Commit ac39427 builds the spare flops' clock trees from small buffers, which
+took 960 um2 off the layout of the earlier candidate, commit 0fb02a0, whose
+release run R39 ended SIGNOFF FAIL on the same goal, then missed by 0.34%
+(R35). The release run of the new candidate is the next step; until it ends,
+release 1.4 is not signed off, and with the area goal pending it cannot end
+SIGNOFF PASS. The figures in this README come from R42 (commit ac39427) and from
+the CI measurement R40 (commit 2767794).
 Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
 spare flops' missing clock and on cell area) is not signed off either. Release
 1.1's figures are those of R20, release 1.2's those of R23 and release 1.3's
 those of R31.
 
-| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R35, R39) |
+| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R42) |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) | +0.698 ns (func), +13.53 ns (shift) |
-| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns | +0.093 ns |
+| Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) | +0.641 ns (func), +13.88 ns (shift) |
+| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns | +0.107 ns |
 | Scan shift | 25 MHz, every gate open in shift | met | met; chain 7 at 1,554 registers | met; chain 7 at 1,555 registers, spares off the chains | met; chain 7 at 1,555 registers, spares off the chains |
-| Power, workload at typical | at most 42.0 mW (1.1), 39.0 mW (1.2 to 1.4) | 38.65 mW (57,415 nJ) | 38.66 mW (57,427 nJ) | 38.81 mW (57,650 nJ) | 38.90 mW (57,780 nJ) |
+| Power, workload at typical | at most 42.0 mW (1.1), 39.0 mW (1.2 to 1.4) | 38.65 mW (57,415 nJ) | 38.66 mW (57,427 nJ) | 38.81 mW (57,650 nJ) | 38.84 mW (57,693 nJ) |
 | Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles, and no more than 1.0 | 39,902 cycles | 39,902 cycles | 39,902 cycles | 39,902 cycles |
 | Eigen solve | below 10,000 cycles, and no more than 1.0 | 8,383 cycles | 8,383 cycles | 8,383 cycles | 8,383 cycles |
 | Covariance read-modify-write | 5 cycles, and no more than 1.0 | 4 cycles | 4 cycles | 4 cycles | 4 cycles |
 | Standard cells after synthesis | about 30,000 planned (bar 60,000), at most 38,238 | 36,682 | 37,337 (patched RTL) | 36,496, spares apart | 36,496, spares apart |
-| Cell area after layout | 1.1: no more than 1.0; 1.3: the reference R26 (864,331 um2) plus the spares; 1.4: the reference R33 (868,753 um2) plus the spares | 870,086 um2 | 870,469 um2 | 883,157 um2 with the spares, missed (`signoff/pending`) | 883,079 um2 with the spares, missed by 0.34% (`signoff/pending`) |
-| Routed wire length | 1.4: within 3% of the reference R33 (3,578,192 um) | | | 3.676 m | 3,683,662 um (+2.9%) |
+| Cell area after layout | 1.1: no more than 1.0; 1.3: the reference R26 (864,331 um2) plus the spares; 1.4: the reference R33 (868,753 um2) plus the spares | 870,086 um2 | 870,469 um2 | 883,157 um2 with the spares, missed (`signoff/pending`) | 881,695 um2 with the spares, missed by 0.18% (`signoff/pending`) |
+| Routed wire length | 1.4: within 3% of the reference R33 (3,578,192 um) | | | 3.676 m | 3,677,662 um (+2.8%) |
 | Spare cells | about 1.5% of cell area | | | 1,029 cells in 49 clusters, 11,202 um2 (1.3%) | 1,035 cells (49 clusters and 3 clock gates), 11,316 um2 (1.3%) |
-| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.088% | 0.078% |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules clean (R37) |
+| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.088% | 0.077% |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules on this GDS in R43 |
 | Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Outline and pins | die at most 2,939,400 um2; 1.3, 1.4: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) | the same die, pins and pin order (`make pin-table`) |
-| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 114 s (R35) and 122 s (R39), each beside other runs, missed (`signoff/pending`) |
+| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 119 s (R42), beside another run, missed (`signoff/pending`) |
 
 The reference run R33 took release 1.3's RTL through release 1.4's flow with
 the spare stage skipped (`runs/r33_reference_1_4.rst`). It gave 868,753 um2,
 3,578,192 um of routed wire, 38.63 mW and +0.690 ns; its cell area plus the
 spares' area is release 1.4's area goal, and its wire length plus 3% the
-wire-length goal. The flow of R35 rebuilds it to the same final DEF. R26 played
+wire-length goal. The flow of R41 rebuilds it to the same final DEF. R26 played
 that part for release 1.3 (`runs/r26_reference_1_2.rst`).
 
 ## Release 1.4
@@ -90,8 +90,10 @@ that part for release 1.3 (`runs/r26_reference_1_2.rst`).
   beside the clock port with its enable tied low and its test enable on
   `scan_en`: closed in the workload, open in shift. The domains' trees are
   built with the spares off their nets, and each gate then gets a tree of its
-  own (51 clock buffers). Gates and flops are held against change once the
-  trees have placed them.
+  own from buffers up to `sg13g2_buf_4`, with an `sg13g2_buf_2` beside a far
+  spare flop (48 buffers, 631 um2; 1,591 um2 built like the domains' trees,
+  R41). Gates and flops are held against change once the trees have placed
+  them.
 - `make spare-report` lists every spare with its master, place, cluster and
   spread, clock domain and nearest control register, and checks each spare
   flop's clock pin below its domain's gate and each gate on its port's net.
@@ -140,19 +142,25 @@ spare cells in yellow.
 
 ## Open points
 
-- Cell area (883,079 um2) misses its goal of 880,069 um2, R33's area plus the
-  spares', by 0.34%. The spare gates' trees take about 1,520 um2 of clock and
-  far-sink buffers, which the goal does not count as spares, and the rest is
-  the repair after the tree. The tree builder gives another tree on any
-  change of the placement ahead of it: with only the three spare gates and
-  their tie cells in the layout the rest came out 2,997 um2 over the
-  reference, and with every spare taken out again it equals the reference
-  (`runs/r38_perturbation_1_4.rst`). It is pending, so `make signoff` ends
-  SIGNOFF OPEN and the release bars fail on it alone (R39).
-- Routed wire length (3,683,662 um) meets its goal of 3,685,538 um with 0.05%
-  to spare, and workload power (38.90 mW) its 39.0 mW with 0.10 mW. A layout
+- Cell area (881,695 um2) misses its goal of 880,069 um2, R33's area plus the
+  spares', by 0.18%. The spare flops' trees and far-sink buffers take 631 um2,
+  which the goal does not count as spares (1,591 um2 before R41), and the rest
+  is the domains' trees and the repairs after them. The tree builder puts its
+  cells in legal places clear of the cells already placed, so the spares in
+  their free sites change the domains' trees even with their clock pins off the
+  nets: on one saved placement, the spares changed the `clk_core` tree from
+  1,098 to 1,108 buffers and taking them out brought it back (`make
+  tree-probe`, R41), and the repairs after another tree differ by up to about
+  3,000 um2 (R38). It is pending, so `make signoff` ends SIGNOFF OPEN and the
+  release bars fail on it alone.
+- Routed wire length (3,677,662 um) meets its goal of 3,685,538 um with 0.21%
+  to spare, and workload power (38.84 mW) its 39.0 mW with 0.16 mW. A layout
   that differed only in the spare trees' buffers missed the wire-length goal
   (R34).
+- The downsizing stage's limit repair can take setup under its guard on
+  another tree: on R41's probe of the reference with its database saved ahead
+  of the tree, it took slow setup from +0.379 to -0.479 ns and the stage
+  stopped, as its check requires. The release flow does not meet it.
 - The spare trees are not balanced against their domains' registers. A fix
   that puts a spare flop on a data path must time it where it stands, and tie
   its domain's gate enable high.
@@ -172,7 +180,7 @@ spare cells in yellow.
   measured here; with the mutant proofs' second engine CI took 968 s here
   (R40), and its bench stage, which the sign-off command builds, is the long
   pole at about 16 minutes.
-- The twelve testbench runs took 114 s in all in R35 against 40 s, beside
+- The twelve testbench runs took 119 s in all in R42 against 40 s, beside
   the extra DRC run, and 72.1 s in R31 (46.1 ms simulated against the 36 ms
   budget; `runs/r30_bench_1_3.rst`). Each result-word sweep point that aborts
   its run needs a one-snapshot run of its own (9.7 ms in all), the sample reset
@@ -230,7 +238,7 @@ an empty HOME, the bench stage its longest (R40).
 sign-off command in full and then the own checks on the final layout (scan shift
 through all chains, four-state reset simulation, layout figures, withdrawn
 shape, endpoints with every register counted, the spare report and the pin
-table), 35 to 40 minutes on 8 threads (R33 took 38 beside other runs, R35 73
+table), 35 to 40 minutes on 8 threads (R33 took 38 beside other runs, R42 76
 beside the extra DRC run). `make handoff` builds the views into `build/handoff`,
 `make drc-extra` runs the kit's extra DRC rules (about an hour), and `make
 picture`, `routed-picture` and `spare-picture` redraw the pictures in
@@ -244,7 +252,8 @@ release 1.0 with `git checkout 503945a` and `make signoff`.
 `make duty` and `make budget` give the workload power by unit and register
 group from a sign-off run, `make slack-drift` the estimate error behind the
 setup repair target, and `make clock-records` the clock gates, levels,
-insertion and skew of the tree. `make scan-chains` prints each chain's ports,
+insertion and skew of the tree. `make spare-drop` and `make tree-probe` repeat
+the trials of R38 and R41 on the spares and the clock tree. `make scan-chains` prints each chain's ports,
 length and clock.
 
 Besides the tools that `tools/` names (synthesis, layout, simulation and
