@@ -120,7 +120,7 @@ Figures
      - clean
      - clean; extra rules clean (R29)
      - clean
-     - clean; extra rules in R43
+     - clean; extra rules clean (R43)
    * - coverage, lines and branches
      - 90%
      - 99.7%, 98.2%

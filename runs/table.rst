@@ -486,3 +486,14 @@ area after scan and repair.
      - 46,316 placed (1,035 spares)
      - 881,695
      - `recorded sign-off of release 1.4 <r42_signoff_1_4.rst>`_
+   * - R43
+     - ac39427
+     - the kit's extra DRC rules on the GDS of R42's layout: passed, no marker
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `extra DRC rules on release 1.4 <r43_extra_drc_1_4.rst>`_
