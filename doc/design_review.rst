@@ -430,8 +430,8 @@ row names the change made and what covers it on release 1.4.
        netlist and DEF. The endpoint check drops the filter, runs on the
        netlist in both modes, and its fault disconnects one spare flop's clock
        pin.
-     - CI on a clean clone with an empty HOME, 1,137 s (R36) and 968 s (R40;
-       CI's own run of the first landing took 1,345 s); ``make
+     - CI on a clean clone with an empty HOME, 1,137 s (R36), 968 s (R40;
+       CI's own run of the first landing took 1,345 s) and 930 s (R45); ``make
        spare-faults``, the endpoint check failing with one unclocked pin
    * - DR25
      - The area and wire-length bars came from R26, release 1.2's RTL, while
@@ -443,7 +443,7 @@ row names the change made and what covers it on release 1.4.
        placement; the bars are its area plus the spares' and its wire length
        plus 3%.
      - reference run R33 (868,753 um2, 3.578 m, 38.63 mW), repeated by the
-       flow of R41; the release's figures against it in R35, R39 and R42;
+       flow of R41; the release's figures against it in R35, R39, R42 and R44;
        R38, in which the layout with every spare taken out again equals R33;
        R41's tree probe, in which the spares in their sites change the
        domains' trees

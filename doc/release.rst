@@ -21,7 +21,11 @@ by 0.34%, as its one open or failed item. Commit ac39427 builds the spare
 flops' clock trees from small buffers (R41); its recorded run R42 ended SIGNOFF
 OPEN with 29 checks passed and the cell-area goal, now missed by 0.18%, as its
 one open item, every other check of the sign-off command passing, the
-constrained check among them. Release 1.4 is not signed off.
+constrained check among them. Release 1.4 is commit 85f0cf7. Its release run
+R44, from a clean checkout of that commit, ended SIGNOFF FAIL with 30 checks
+passed, the record check among them, and the pending cell-area goal as the one
+failed item, since the release bars admit nothing open. Release 1.4 is not
+signed off.
 
 Changes
 ~~~~~~~
@@ -60,7 +64,7 @@ Changes
   bench stage, and leaves the sign-off command's mutant check to ``make bench``
   and ``make signoff``. The serial stages run at a lower priority, and the
   mutant proofs run PDR with and without signal correspondence side by side;
-  CI took 968 s (R40).
+  CI took 968 s (R40) and 930 s (R45).
 - The area and wire-length bars come from the reference run R33, release 1.3's
   RTL through release 1.4's flow with the spare stage skipped, which equals the
   release layout up to the spare stage (DR25).
@@ -152,7 +156,8 @@ Known limitations
   spares in their free sites change the domains' trees, and taking them out
   again brings the trees back (R41); the repairs after another tree differ by
   up to about 3,000 um2 (R38). It is pending, so the recorded runs ended
-  SIGNOFF OPEN and the release run SIGNOFF FAIL on it alone (R35, R39, R42).
+  SIGNOFF OPEN and the release runs SIGNOFF FAIL on it alone (R35, R39, R42,
+  R44).
 - Routed wire length meets its goal by 0.21% and workload power by 0.16 mW.
 - The downsizing stage's limit repair took setup under its guard on a probe of
   the reference with another tree, and the stage stopped (R41); the release
@@ -167,7 +172,8 @@ Known limitations
 - CI leaves the sign-off command's mutant check to ``make bench`` and ``make
   signoff``, since it alone held CI at 24 minutes (R36). CI's own run of the
   work's first landing took 1,345 s; after the mutant proofs got a second
-  engine, CI took 968 s on a clean clone here (R40).
+  engine, CI took 968 s on a clean clone here (R40), and 930 s on release
+  1.4's final commits (R45).
 - After a core reset during the processing of a snapshot other than the run's
   last, ``smp_ready`` can be high for one sample cycle after the abort
   (Gorgona-IFD specification, Reset-domain crossings, Open path).

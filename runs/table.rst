@@ -497,3 +497,25 @@ area after scan and repair.
      - 
      - 
      - `extra DRC rules on release 1.4 <r43_extra_drc_1_4.rst>`_
+   * - R44
+     - 85f0cf7
+     - release run of release 1.4 from a clean checkout: SIGNOFF FAIL, 30 checks passed, the pending cell-area goal the one failed item
+     - +0.641
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - 46,316 placed (1,035 spares)
+     - 881,695
+     - `release run of release 1.4 <r44_release_1_4.rst>`_
+   * - R45
+     - ce93274
+     - CI on a clean clone with an empty HOME: 930 s, 4 of 4 stages passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `CI on release 1.4's final commits <r45_ci_1_4.rst>`_

@@ -30,24 +30,27 @@ band B, and the sample bus enters from the west.
 
 ## Targets and results
 
-No release is signed off. Release 1.4's figures come from the recorded sign-off
-run R42 (`make signoff SIGNOFF_ARGS=--record` on commit ac39427, from a clean
-checkout), which ended SIGNOFF OPEN: 29 checks passed, and the one item that
-failed is the pending cell-area goal, missed by 0.18%. Every other check of the
-command passed, the constrained check among them, with the spare flops clocked.
-Commit ac39427 builds the spare flops' clock trees from small buffers, which
-took 960 um2 off the layout of the earlier candidate, commit 0fb02a0, whose
-release run R39 ended SIGNOFF FAIL on the same goal, then missed by 0.34%
-(R35). The release run of the new candidate is the next step; until it ends,
-release 1.4 is not signed off, and with the area goal pending it cannot end
-SIGNOFF PASS. The figures in this README come from R42 (commit ac39427) and from
-the CI measurement R40 (commit 2767794).
+No release is signed off. Release 1.4 is commit 85f0cf7. Its release run R44
+(`make signoff SIGNOFF_ARGS=--release` on that commit, from a clean checkout)
+ended SIGNOFF FAIL: 30 checks passed, the record check among them, and the one
+failed item is the pending cell-area goal, missed by 0.18%, since the release
+bars admit nothing open. Release 1.4 is therefore not signed off. Its figures
+come from the recorded sign-off run R42 (`make signoff SIGNOFF_ARGS=--record`
+on commit ac39427, from a clean checkout), which ended SIGNOFF OPEN with 29
+checks passed and the same one open item; every other check of the command
+passed, the constrained check among them, with the spare flops clocked. R44
+repeated R42's final DEF byte for byte. Commit ac39427 builds the spare flops'
+clock trees from small buffers, which took 960 um2 off the layout of the
+earlier candidate, commit 0fb02a0, whose runs R35 and R39 ended the same way
+with the goal missed by 0.34%. The figures in this README come from R42 (commit
+ac39427) and R44 (commit 85f0cf7), and the CI figures from R45 (commit
+ce93274).
 Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
 spare flops' missing clock and on cell area) is not signed off either. Release
 1.1's figures are those of R20, release 1.2's those of R23 and release 1.3's
 those of R31.
 
-| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R42) |
+| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R42, R44) |
 | --- | --- | --- | --- | --- | --- |
 | Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) | +0.641 ns (func), +13.88 ns (shift) |
 | Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns | +0.107 ns |
@@ -65,7 +68,7 @@ those of R31.
 | Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Outline and pins | die at most 2,939,400 um2; 1.3, 1.4: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) | the same die, pins and pin order (`make pin-table`) |
-| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 119 s (R42), beside another run, missed (`signoff/pending`) |
+| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 119 s (R42) and 89 s (R44), each beside another run, missed (`signoff/pending`) |
 
 The reference run R33 took release 1.3's RTL through release 1.4's flow with
 the spare stage skipped (`runs/r33_reference_1_4.rst`). It gave 868,753 um2,
@@ -178,8 +181,9 @@ spare cells in yellow.
   minutes there (R36); `make bench` and `make signoff` run it. CI's own run of
   the previous landing took 1,345 s, over 20 minutes, where 1,137 s had been
   measured here; with the mutant proofs' second engine CI took 968 s here
-  (R40), and its bench stage, which the sign-off command builds, is the long
-  pole at about 16 minutes.
+  (R40), CI's own run of the last landing 1,010 s, and 930 s here on commit
+  ce93274 (R45). Its bench stage, which the sign-off command builds, is the
+  long pole at about 15 minutes.
 - The twelve testbench runs took 119 s in all in R42 against 40 s, beside
   the extra DRC run, and 72.1 s in R31 (46.1 ms simulated against the 36 ms
   budget; `runs/r30_bench_1_3.rst`). Each result-word sweep point that aborts
@@ -231,8 +235,8 @@ the bench stage. The mutant proofs run two engines side by side and take the
 first verdict. CI prints when each stage ended and ends with a count of passed
 and failed stages. The sign-off command's mutant check is left to `make bench`
 and `make signoff`: its simulator build and runs took 24 minutes in a CI run of
-their own (R36), over CI's 20. CI as committed took 968 s on a clean clone with
-an empty HOME, the bench stage its longest (R40).
+their own (R36), over CI's 20. CI as committed took 930 s on a clean clone with
+an empty HOME, the bench stage its longest (R45).
 
 `make signoff` rebuilds the block to GDS and the hand-off views, runs the
 sign-off command in full and then the own checks on the final layout (scan shift
