@@ -40,9 +40,9 @@ on commit ac39427, from a clean checkout), which ended SIGNOFF OPEN with 29
 checks passed and the same one open item; every other check of the command
 passed, the constrained check among them, with the spare flops clocked. R44
 repeated R42's final DEF byte for byte. Commit ac39427 builds the spare flops'
-clock trees from small buffers, which took 960 um2 off the layout of the
-earlier candidate, commit 0fb02a0, whose runs R35 and R39 ended the same way
-with the goal missed by 0.34%. The figures in this README come from R42 (commit
+clock trees from small buffers, which took 960 um2 off their clock cells and
+1,384 um2 off the layout of the earlier candidate, commit 0fb02a0, whose runs
+R35 and R39 ended the same way with the goal missed by 0.34%. The figures in this README come from R42 (commit
 ac39427) and R44 (commit 85f0cf7), and the CI figures from R45 (commit
 ce93274).
 Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
