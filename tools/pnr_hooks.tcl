@@ -18,3 +18,9 @@ proc repair_routed {setup_margin hold_margin rules seed} {
     -extract_args [list -ext_model_file $rules] -route_args [list -or_seed $seed] \
     -design_args [list -case_ports]
 }
+
+# hold repaired at the ends under the margin alone, aimed the given time past it; by default laypnr's hold repair
+# also keeps slack in hand at ends that meet the margin
+proc repair_hold_missed {hold_margin beyond} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -hold_beyond $beyond
+}
