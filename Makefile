@@ -118,12 +118,21 @@ tree-probe: $(FLOW_DIR)/5_detail.odb scripts/tree_probe.tcl flow/spares.tcl
 	  grep '^tree_probe:' $(TREE_PROBE_DIR)/tree_$${entry%%:*}.log || exit 1; \
 	done
 
+# probe of run R46, not part of the release flow: the hold buffers of a routed database and those with hold slack to
+# spare, on the extracted wires of its stage (HOLD_PROBE_STAGE = 8_route or 8_resize)
+HOLD_PROBE_STAGE ?= 8_route
+.PHONY: hold-probe
+hold-probe: $(FLOW_DIR)/$(HOLD_PROBE_STAGE).odb scripts/hold_probe.tcl flow/hold.tcl
+	FLOW_INPUT_DB=$< HOLD_PROBE_SPEF=$(FLOW_DIR)/$(HOLD_PROBE_STAGE).spef \
+	  $(PNR_RUN) -log $(FLOW_DIR)/hold_probe.log scripts/hold_probe.tcl > /dev/null 2>&1 || { tail -5 $(FLOW_DIR)/hold_probe.log; exit 1; }
+	grep '^hold_probe:' $(FLOW_DIR)/hold_probe.log
+
 # clock tree to fill, timed in both modes at both corners
 SCENE_SCRIPTS = flow/load_scenes.tcl flow/libraries.tcl flow/procs.tcl $(PNR_HOOKS)
 $(eval $(call stage,cts,flow/cts.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/5_spares.odb,6_cts,FLOW_INPUT_DB=$(FLOW_DIR)/5_spares.odb))
 $(eval $(call stage,groute,flow/groute.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/6_cts.odb,7_groute,FLOW_INPUT_DB=$(FLOW_DIR)/6_cts.odb))
 $(eval $(call stage,route,flow/route.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/7_groute.odb,8_route,FLOW_INPUT_DB=$(FLOW_DIR)/7_groute.odb))
-$(eval $(call stage,resize,flow/resize.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_route.odb,8_resize,FLOW_INPUT_DB=$(FLOW_DIR)/8_route.odb))
+$(eval $(call stage,resize,flow/resize.tcl flow/hold.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_route.odb,8_resize,FLOW_INPUT_DB=$(FLOW_DIR)/8_route.odb))
 $(eval $(call stage,fill,flow/fill.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_resize.odb,9_final,FLOW_INPUT_DB=$(FLOW_DIR)/8_resize.odb))
 
 # placed timing in both modes, each in its own session

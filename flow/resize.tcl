@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/load_scenes.tcl
 source flow/procs.tcl
+source flow/hold.tcl
 set reports $::env(RESULTS_DIR)/reports
 set rules $::env(PLATFORM_DIR)/$extraction_rules
 set block [ord::get_db_block]
@@ -184,8 +185,8 @@ proc undo_on_worst_paths {stop floors} {
   return $undone
 }
 
-# resized cells placed again with every other cell held, and the nets on them routed again
-proc eco_route {cells label} {
+# resized cells placed again with every other cell held, and the nets on them and the nets given routed again
+proc eco_route {cells label {extra_nets {}}} {
   set block [ord::get_db_block]
   set status {}
   foreach inst [$block getInsts] {
@@ -207,6 +208,10 @@ proc eco_route {cells label} {
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
     }
   }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets $name $net }
+  }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -214,6 +219,72 @@ proc eco_route {cells label} {
   global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/reports/8_resize_congestion.rpt
   route_clean 8_resize $label
 }
+
+# hold buffers that the repairs left with hold slack to spare on the extracted wires are taken out, most to spare first
+# the hold repairs keep slack in hand beyond the margin, and in the routed layouts of commit 4d928d3, 650 of 902 hold
+# buffers (release) and 532 of 818 (reference) had more hold slack at their output than their delay, the margin and the
+# allowance (make hold-probe, run R46)
+# a removal stands when hold at the buffer's loads keeps the hold margin and the allowance, with the wider margin into
+# the macros, and slow setup at the driver keeps the stop or its old value; else the buffer goes back in its place
+# the merged net has no extracted wire until it is routed again, so its hold reads early, on the safe side
+
+# one hold buffer out, or back in its place; returns what was done and the nets to route again
+proc remove_hold_buffer {name floor stop} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  if {[llength [$in_net getBTerms]] || [llength [$out_net getBTerms]]} { return {} }
+  set driver ""
+  foreach iterm [$in_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  if {$driver eq "" || ![llength $loads]} { return {} }
+  set master [[$inst getMaster] getName]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set setup_before [pin_slack [get_pins $driver] max]
+  remove_buffers [get_cells $name]
+  set load_pins [get_pins $loads]
+  set setup [pin_slack [get_pins $driver] max]
+  if {[pin_slack $load_pins min] >= $floor && ($setup >= $stop || $setup >= $setup_before)} {
+    return [list out {} [get_full_name [get_nets -of_objects [get_pins $driver]]]]
+  }
+  set back [insert_buffer -buffer_cell $master -load_pins $load_pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name hold_back -net_name hold_back]
+  return [list back [get_full_name $back] [get_full_name [get_nets -of_objects [get_pins $driver]]]]
+}
+
+set hold_floor [expr {$hold_margin + $hold_recovery_allowance}]
+set hold_out 0
+set hold_out_area 0.0
+set hold_back {}
+set hold_nets {}
+set dbu [$block getDbUnitsPerMicron]
+with_macro_hold_margin {
+  set hold_candidates [hold_buffer_candidates $hold_floor]
+  foreach entry $hold_candidates {
+    set name [lindex $entry 0]
+    set master [[$block findInst $name] getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    lassign [remove_hold_buffer $name $hold_floor [expr {$resize_guard + $resize_allowance}]] done cell net
+    if {$done eq "out"} {
+      incr hold_out
+      set hold_out_area [expr {$hold_out_area + $area}]
+    } elseif {$done eq "back"} {
+      dict set hold_back $cell 1
+    }
+    if {$net ne ""} { lappend hold_nets $net }
+  }
+}
+set hold_line [format "hold buffers out %d of %d with hold slack to spare, %.0f um2; %d put back" \
+  $hold_out [llength $hold_candidates] $hold_out_area [dict size $hold_back]]
+puts "resize: $hold_line"
+report_scenes "hold buffers out"
 
 # one drive smaller at a time, the cells with most slack first
 # a change stands when the slack through the cell keeps the stop and hold at its inputs' drivers and its output
@@ -271,7 +342,7 @@ report_scenes "resized"
 
 # rerouted, then the cells behind a broken limit or on the worst paths of the new wires undone and rerouted
 # the new wires moved the worst slow setup by -0.08 to +0.2 ns, more than the allowance
-eco_route $changed resized
+eco_route [dict merge $changed $hold_back] resized $hold_nets
 read_extraction $rules $::env(RESULTS_DIR)/8_resize.spef
 for {set round 1} {$round <= 3} {incr round} {
   set ::undone_cells {}
@@ -304,6 +375,30 @@ if {[llength [limit_violations $reports/8_resize_scratch.rpt]]} {
   report_scenes "limits repaired"
 }
 
+# the limit repair's faster drivers can take hold below its margin on paths whose hold buffers went, so the ends under
+# the margin, or the wider one into the macros, are repaired again, aimed the allowance past it, and the new cells are
+# placed and routed
+with_macro_hold_margin {
+  set hold_worst 1e30
+  foreach scene {slow fast shift_slow shift_fast} {
+    set hold_worst [expr {min($hold_worst, [worst_slack -min -scene $scene])}]
+  }
+}
+if {$hold_worst < $hold_margin} {
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  global_route -start_incremental
+  with_macro_hold_margin {repair_hold_missed $hold_margin $hold_recovery_allowance}
+  set repaired {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { dict set repaired $name 1 }
+  }
+  eco_route $repaired hold
+  read_extraction $rules $::env(RESULTS_DIR)/8_resize.spef
+  report_scenes "hold repaired"
+}
+
 # figures of the stage
 report_scenes "rerouted"
 set after [cell_figures]
@@ -311,7 +406,7 @@ set moves {}
 dict for {name master} $changed {
   dict incr moves "$master [[[$block findInst $name] getMaster] getName]"
 }
-set lines [list [format "cells resized %d" [dict size $changed]]]
+set lines [list [format "cells resized %d" [dict size $changed]] $hold_line]
 foreach {label index format} {cells 0 %.0f "cell area um2" 1 %.0f "leakage slow uW" 2 %.2f} {
   lappend lines [format "%-16s before $format after $format" $label [lindex $before $index] [lindex $after $index]]
 }
