@@ -220,6 +220,24 @@ proc eco_route {cells label {extra_nets {}}} {
   route_clean 8_resize $label
 }
 
+# a repair run at the top level on the routed layout; the cells it added or resized are placed and routed, and the
+# wires extracted again
+proc repair_and_route {label report script} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  global_route -start_incremental
+  uplevel #0 $script
+  set repaired {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { dict set repaired $name 1 }
+  }
+  eco_route $repaired $label
+  read_extraction $::rules $::env(RESULTS_DIR)/8_resize.spef
+  report_scenes $report
+}
+
 # hold buffers that the repairs left with hold slack to spare on the extracted wires are taken out, most to spare first
 # the hold repairs keep slack in hand beyond the margin, and in the routed layouts of commit 4d928d3, 650 of 902 hold
 # buffers (release) and 532 of 818 (reference) had more hold slack at their output than their delay, the margin and the
@@ -359,20 +377,11 @@ for {set round 1} {$round <= 3} {incr round} {
 # nets over a limit with no resized cell on them are repaired, the constant test-control trees among them
 # the routed stage leaves a few of those over their capacitance limit, so the repair runs with the cases off
 if {[llength [limit_violations $reports/8_resize_scratch.rpt]]} {
-  set masters {}
-  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  global_route -start_incremental
-  constant_cases off
-  repair_design -slew_margin $slew_margin
-  constant_cases on
-  set repaired {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { dict set repaired $name 1 }
+  repair_and_route limits "limits repaired" {
+    constant_cases off
+    repair_design -slew_margin $slew_margin
+    constant_cases on
   }
-  eco_route $repaired limits
-  read_extraction $rules $::env(RESULTS_DIR)/8_resize.spef
-  report_scenes "limits repaired"
 }
 
 # the limit repair's faster drivers can take hold below its margin on paths whose hold buffers went, so the ends under
@@ -385,18 +394,9 @@ with_macro_hold_margin {
   }
 }
 if {$hold_worst < $hold_margin} {
-  set masters {}
-  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  global_route -start_incremental
-  with_macro_hold_margin {repair_hold_missed $hold_margin $hold_recovery_allowance}
-  set repaired {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { dict set repaired $name 1 }
+  repair_and_route hold "hold repaired" {
+    with_macro_hold_margin {repair_hold_missed $hold_margin $hold_recovery_allowance}
   }
-  eco_route $repaired hold
-  read_extraction $rules $::env(RESULTS_DIR)/8_resize.spef
-  report_scenes "hold repaired"
 }
 
 # figures of the stage
