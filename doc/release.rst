@@ -18,14 +18,14 @@ The first candidate, commit 0fb02a0, ended SIGNOFF OPEN in its recorded run R35
 and SIGNOFF FAIL in its release run R39 (an earlier release run, R36, was
 stopped after 51 minutes with no verdict), each with the cell-area goal, missed
 by 0.34%, as its one open or failed item. Commit ac39427 builds the spare
-flops' clock trees from small buffers (R41); its recorded run R42 ended SIGNOFF
-OPEN with 29 checks passed and the cell-area goal, now missed by 0.18%, as its
-one open item, every other check of the sign-off command passing, the
-constrained check among them. Release 1.4 is commit 85f0cf7. Its release run
-R44, from a clean checkout of that commit, ended SIGNOFF FAIL with 30 checks
-passed, the record check among them, and the pending cell-area goal as the one
-failed item, since the release bars admit nothing open. Release 1.4 is not
-signed off.
+flops' clock trees from small buffers (R41). Its recorded run R42 ended SIGNOFF
+OPEN with 29 checks passed and the cell-area goal, then missed by 0.18%, as its
+one open item, and the release run R44 of commit 85f0cf7 ended SIGNOFF FAIL on
+that item alone. Commit 60a9d80 takes out, after routing, the hold buffers
+that hold no longer needs (R46). Its recorded run R48 ended SIGNOFF OPEN with 29
+checks passed, every check of the sign-off command passing except the goals
+check, whose one open item is the cell-area goal, now missed by 0.11%. The
+release bars admit nothing open, so release 1.4 is not signed off.
 
 Changes
 ~~~~~~~
@@ -65,9 +65,18 @@ Changes
   and ``make signoff``. The serial stages run at a lower priority, and the
   mutant proofs run PDR with and without signal correspondence side by side;
   CI took 968 s (R40) and 930 s (R45).
-- The area and wire-length bars come from the reference run R33, release 1.3's
+- The downsizing stage after routing first takes out hold buffers with hold
+  slack to spare: the hold repairs keep slack in hand beyond the margin, and
+  650 of the 902 hold buffers of commit 4d928d3's layout had more hold slack
+  than their delay and a floor of 0.08 ns (``make hold-probe``, R46). A buffer
+  stays out when hold at its loads keeps the floor (with the macros' wider
+  margin) and setup at its driver keeps the stage's stop. Ends that the stage's
+  limit repair takes under the margin are repaired again. This took 3,979 um2
+  out of the release layout and 3,424 um2 out of the reference.
+- The area and wire-length bars come from the reference run R47, release 1.3's
   RTL through release 1.4's flow with the spare stage skipped, which equals the
-  release layout up to the spare stage (DR25).
+  release layout up to the spare stage (DR25). The flow before R46 gave the
+  reference R33.
 
 Figures
 ~~~~~~~
@@ -78,33 +87,33 @@ Figures
    * - Figure
      - Target
      - Release 1.3 (R31)
-     - Reference (R33)
-     - Release 1.4 (R42)
+     - Reference (R47)
+     - Release 1.4 (R48)
    * - setup slack, func, slow corner
      - at least +0.30 ns
      - +0.647 ns
-     - +0.690 ns
-     - +0.641 ns
+     - +0.685 ns
+     - +0.642 ns
    * - hold slack, every mode and corner
      - 0 ns
      - +0.077 ns
-     - +0.088 ns
-     - +0.107 ns
+     - +0.045 ns
+     - +0.065 ns
    * - power, workload at typical
      - at most 39.0 mW
      - 38.81 mW
-     - 38.63 mW
-     - 38.84 mW
+     - 38.60 mW
+     - 38.81 mW
    * - cell area
-     - at most R33 plus the spares, 880,069 um2
+     - at most R47 plus the spares, 876,739 um2
      - 883,157 um2
-     - 868,753 um2
-     - 881,695 um2, missed
+     - 865,423 um2
+     - 877,725 um2, missed
    * - routed wire length
-     - at most R33 plus 3%, 3,685,538 um
+     - at most R47 plus 3%, 3,683,025 um
      - 3.676 m
-     - 3,578,192 um
-     - 3,677,662 um
+     - 3,575,753 um
+     - 3,672,624 um
    * - standard cells after synthesis, spares apart
      - at most 38,238
      - 36,496
@@ -124,7 +133,7 @@ Figures
      - clean
      - clean; extra rules clean (R29)
      - clean
-     - clean; extra rules clean (R43)
+     - clean; extra rules: R49
    * - coverage, lines and branches
      - 90%
      - 99.7%, 98.2%
@@ -139,7 +148,7 @@ Figures
      - 40 s
      - 72.1 s, missed
      -
-     - 119 s beside another run, missed
+     - 93 s beside other runs, missed
    * - snapshot, solve, read-modify-write
      - at most 39,902, 8,383, 4 cycles
      - 39,902, 8,383, 4
@@ -149,7 +158,7 @@ Figures
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- Cell area (881,695 um2) misses its goal of 880,069 um2 by 0.18%. The spare
+- Cell area (877,725 um2) misses its goal of 876,739 um2 by 0.11%. The spare
   flops' trees and far-sink buffers take 631 um2, which the goal does not count
   as spares, and the rest is the domains' trees and the repairs after them. The
   tree builder places its cells clear of the cells already placed, so the
@@ -157,11 +166,16 @@ Known limitations
   again brings the trees back (R41); the repairs after another tree differ by
   up to about 3,000 um2 (R38). It is pending, so the recorded runs ended
   SIGNOFF OPEN and the release runs SIGNOFF FAIL on it alone (R35, R39, R42,
-  R44).
-- Routed wire length meets its goal by 0.21% and workload power by 0.16 mW.
+  R44, R48).
+- Routed wire length meets its goal by 0.28% and workload power by 0.19 mW.
+- Worst hold is +0.065 ns (R42: +0.107 ns), on a path into an accumulator
+  SRAM's data input at the fast corner, once the hold buffers with slack to
+  spare are out. The sign-off timer reads that path 0.061 ns tighter than the
+  flow's extraction.
 - The downsizing stage's limit repair took setup under its guard on a probe of
-  the reference with another tree, and the stage stopped (R41); the release
-  flow does not meet it.
+  the reference with another tree (R41), and on a variant of the flow with the
+  hold repairs aimed at the margin alone (R46); both times the stage stopped.
+  The release flow does not meet it.
 - The spare trees are not balanced against the domains' registers; a fix that
   uses a spare flop times it where it stands and ties its gate's enable high.
 - The spare gates are held against change after the clock trees rather than

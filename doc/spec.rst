@@ -1037,7 +1037,7 @@ that gives their number. A grid centre goes on the served cell nearest to its
 square's middle that has three times a cluster's area free within 15 um, or
 else on the one of the 40 nearest with the most room, so that the cluster fits
 within its spread among dense lane logic. Release 1.4's layout gives these
-figures (``make spare-report``, run R42).
+figures (``make spare-report``, runs R42 and R48).
 
 .. list-table::
    :header-rows: 1
@@ -1058,8 +1058,8 @@ figures (``make spare-report``, run R42).
      - 49 x 228.6 + 3 x 38.1 = 11,316 um2
    * - share of the synthesized cell area (670,941 um2)
      - 1.69%
-   * - share of the final cell area (881,695 um2, spares included)
-     - 1.28%
+   * - share of the final cell area (877,725 um2, spares included)
+     - 1.29%
 
 Holds. The spare stage fixes the spares in place and marks the logic cells, tie
 cells and tie nets as not to be touched. The flops and the gates are marked only

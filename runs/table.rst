@@ -519,3 +519,36 @@ area after scan and repair.
      - 
      - 
      - `CI on release 1.4's final commits <r45_ci_1_4.rst>`_
+   * - R46
+     - 60a9d80
+     - hold buffers with hold slack to spare taken out after routing: hold probe on 4d928d3's routed layouts, both layouts rebuilt (flow's own figures)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 45,776 placed (1,035 spares)
+     - 877,725 (reference 865,423)
+     - `hold buffers taken out after routing <r46_hold_buffers_1_4.rst>`_
+   * - R47
+     - 60a9d80
+     - reference layout with hold buffers taken out after routing, spare stage skipped, clean checkout: 29 checks passed; goals and record failed on release 1.4's rows
+     - +0.632
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 44,762 placed
+     - 865,423
+     - `reference of release 1.4 after R46 <r47_reference_1_4.rst>`_
+   * - R48
+     - 60a9d80
+     - recorded sign-off of release 1.4 with hold buffers taken out after routing, clean checkout: SIGNOFF OPEN, 29 checks passed, the pending cell-area goal the one open item
+     - +0.642
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 45,776 placed (1,035 spares)
+     - 877,725
+     - `recorded sign-off of release 1.4 after R46 <r48_signoff_1_4.rst>`_
