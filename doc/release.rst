@@ -24,8 +24,11 @@ one open item, and the release run R44 of commit 85f0cf7 ended SIGNOFF FAIL on
 that item alone. Commit 60a9d80 takes out, after routing, the hold buffers
 that hold no longer needs (R46). Its recorded run R48 ended SIGNOFF OPEN with 29
 checks passed, every check of the sign-off command passing except the goals
-check, whose one open item is the cell-area goal, now missed by 0.11%. The
-release bars admit nothing open, so release 1.4 is not signed off.
+check, whose one open item is the cell-area goal, now missed by 0.11%. Release
+1.4 is commit 79571e2. Its release run R50, from a clean checkout of that
+commit, ended SIGNOFF FAIL with 30 checks passed, the record check among them,
+and the pending cell-area goal as the one failed item, since the release bars
+admit nothing open. Release 1.4 is not signed off.
 
 Changes
 ~~~~~~~
@@ -64,7 +67,7 @@ Changes
   bench stage, and leaves the sign-off command's mutant check to ``make bench``
   and ``make signoff``. The serial stages run at a lower priority, and the
   mutant proofs run PDR with and without signal correspondence side by side;
-  CI took 968 s (R40) and 930 s (R45).
+  CI took 968 s (R40), 930 s (R45) and 523 s (R51).
 - The downsizing stage after routing first takes out hold buffers with hold
   slack to spare: the hold repairs keep slack in hand beyond the margin, and
   650 of the 902 hold buffers of commit 4d928d3's layout had more hold slack
@@ -133,7 +136,7 @@ Figures
      - clean
      - clean; extra rules clean (R29)
      - clean
-     - clean; extra rules: R49
+     - clean; extra rules clean (R49)
    * - coverage, lines and branches
      - 90%
      - 99.7%, 98.2%
@@ -166,7 +169,7 @@ Known limitations
   again brings the trees back (R41); the repairs after another tree differ by
   up to about 3,000 um2 (R38). It is pending, so the recorded runs ended
   SIGNOFF OPEN and the release runs SIGNOFF FAIL on it alone (R35, R39, R42,
-  R44, R48).
+  R44, R48, R50).
 - Routed wire length meets its goal by 0.28% and workload power by 0.19 mW.
 - Worst hold is +0.065 ns (R42: +0.107 ns), on a path into an accumulator
   SRAM's data input at the fast corner, once the hold buffers with slack to
@@ -186,8 +189,8 @@ Known limitations
 - CI leaves the sign-off command's mutant check to ``make bench`` and ``make
   signoff``, since it alone held CI at 24 minutes (R36). CI's own run of the
   work's first landing took 1,345 s; after the mutant proofs got a second
-  engine, CI took 968 s on a clean clone here (R40), and 930 s on release
-  1.4's final commits (R45).
+  engine, CI took 968 s on a clean clone here (R40), 930 s on commit ce93274
+  (R45) and 523 s on release 1.4's commit 79571e2 (R51).
 - After a core reset during the processing of a snapshot other than the run's
   last, ``smp_ready`` can be high for one sample cycle after the abort
   (Gorgona-IFD specification, Reset-domain crossings, Open path).

@@ -1,5 +1,5 @@
 R47: the reference layout of release 1.4 with hold buffers taken out after routing
-=================================================================================
+==================================================================================
 
 R46 changed the downsizing stage, so the reference layout that sets release
 1.4's area and wire-length bars was built again (DR25). A clean checkout of

@@ -1,5 +1,5 @@
 R48: recorded sign-off of release 1.4 with hold buffers taken out after routing
-==============================================================================
+===============================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
 60a9d80 (R46's downsizing stage, which takes out hold buffers with hold slack to

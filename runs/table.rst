@@ -552,3 +552,36 @@ area after scan and repair.
      - 45,776 placed (1,035 spares)
      - 877,725
      - `recorded sign-off of release 1.4 after R46 <r48_signoff_1_4.rst>`_
+   * - R49
+     - 60a9d80
+     - the kit's extra DRC rules on the GDS of R48's layout: passed, no marker
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `extra DRC rules on release 1.4 after R46 <r49_extra_drc_1_4.rst>`_
+   * - R50
+     - 79571e2
+     - release run of release 1.4 from a clean checkout: SIGNOFF FAIL, 30 checks passed, the pending cell-area goal the one failed item
+     - +0.642
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 45,776 placed (1,035 spares)
+     - 877,725
+     - `release run of release 1.4 after R46 <r50_release_1_4.rst>`_
+   * - R51
+     - 79571e2
+     - CI on a clean clone with an empty HOME: 523 s, 4 of 4 stages passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `CI on release 1.4 after R46 <r51_ci_1_4.rst>`_

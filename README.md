@@ -30,25 +30,29 @@ band B, and the sample bus enters from the west.
 
 ## Targets and results
 
-No release is signed off. Release 1.4's recorded sign-off run R48 (`make signoff
-SIGNOFF_ARGS=--record` on commit 60a9d80, from a clean checkout) ended SIGNOFF
-OPEN with 29 checks passed. The one open item is the pending cell-area goal,
-missed by 0.11%. Every other check of the command passed, the constrained check
-among them, with the spare flops clocked. Commit 60a9d80's downsizing stage
-takes out the hold buffers that hold no longer needs on the routed wires (R46):
+No release is signed off. Release 1.4 is commit 79571e2. Its release run R50
+(`make signoff SIGNOFF_ARGS=--release` on that commit, from a clean checkout)
+ended SIGNOFF FAIL: 30 checks passed, the record check among them, and the one
+failed item is the pending cell-area goal, missed by 0.11%, since the release
+bars admit nothing open. Release 1.4 is therefore not signed off. Its figures
+come from the recorded sign-off run R48 (`make signoff SIGNOFF_ARGS=--record`
+on commit 60a9d80, from a clean checkout), which ended SIGNOFF OPEN with 29
+checks passed and the same one open item. Every other check of the command
+passed, the constrained check among them, with the spare flops clocked. R50
+repeated R48's final DEF byte for byte. Commit 60a9d80's downsizing stage takes
+out the hold buffers that hold no longer needs on the routed wires (R46):
 3,979 um2 of them in this layout and 3,424 um2 in the reference layout, whose
-area sets the goal. The miss fell from 1,626 um2 to 986 um2. The release bars
-admit nothing open, so release 1.4 is not signed off. The earlier candidates
-ended the same way: 85f0cf7 (R42 OPEN, release run R44 FAIL, missed by 0.18%)
-and 0fb02a0 (R35, R39, missed by 0.34%). The figures in this README come from
-R48 (commit 60a9d80) and the reference R47, and the CI figures from R45 (commit
-ce93274).
+area sets the goal. The miss fell from 1,626 um2 to 986 um2. The earlier
+candidates ended the same way: 85f0cf7 (R42 OPEN, release run R44 FAIL, missed
+by 0.18%) and 0fb02a0 (R35, R39, missed by 0.34%). The figures in this README
+come from R48 (commit 60a9d80), R50 (commit 79571e2) and the reference R47,
+and the CI figures from R51 (commit 79571e2).
 Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
 spare flops' missing clock and on cell area) is not signed off either. Release
 1.1's figures are those of R20, release 1.2's those of R23 and release 1.3's
 those of R31.
 
-| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R48) |
+| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R48, R50) |
 | --- | --- | --- | --- | --- | --- |
 | Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) | +0.642 ns (func), +13.88 ns (shift) |
 | Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns | +0.065 ns |
@@ -62,11 +66,11 @@ those of R31.
 | Routed wire length | 1.4: within 3% of the reference R47 (3,575,753 um) | | | 3.676 m | 3,672,624 um (+2.7%) |
 | Spare cells | about 1.5% of cell area | | | 1,029 cells in 49 clusters, 11,202 um2 (1.3%) | 1,035 cells (49 clusters and 3 clock gates), 11,316 um2 (1.3%) |
 | Static IR drop | 3% per rail | 0.076% | 0.076% | 0.088% | 0.078% |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules: R49 |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules clean (R49) |
 | Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Outline and pins | die at most 2,939,400 um2; 1.3, 1.4: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) | the same die, pins and pin order (`make pin-table`) |
-| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 93 s (R48), beside other runs, missed (`signoff/pending`) |
+| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 93 s (R48) and 83 s (R50), each beside other runs, missed (`signoff/pending`) |
 
 The reference run R47 took release 1.3's RTL through release 1.4's flow with
 the spare stage skipped (`runs/r47_reference_1_4.rst`). It gave 865,423 um2,
@@ -197,9 +201,10 @@ spare cells in yellow.
   minutes there (R36); `make bench` and `make signoff` run it. CI's own run of
   the previous landing took 1,345 s, over 20 minutes, where 1,137 s had been
   measured here; with the mutant proofs' second engine CI took 968 s here
-  (R40), CI's own run of the last landing 1,010 s, and 930 s here on commit
-  ce93274 (R45). Its bench stage, which the sign-off command builds, is the
-  long pole at about 15 minutes.
+  (R40), CI's own run of the last landing 1,010 s, 930 s here on commit
+  ce93274 (R45), CI's own run of the landing after it 898 s, and 523 s here on
+  commit 79571e2 (R51). Its bench stage, which the sign-off command builds, is
+  the long pole, at 8 to 15 minutes.
 - The twelve testbench runs took 93 s in all in R48 against 40 s, beside the
   reference run and the extra DRC run (119 s in R42), and 72.1 s in R31 (46.1 ms
   simulated against the 36 ms budget; `runs/r30_bench_1_3.rst`). Each
@@ -251,8 +256,8 @@ the bench stage. The mutant proofs run two engines side by side and take the
 first verdict. CI prints when each stage ended and ends with a count of passed
 and failed stages. The sign-off command's mutant check is left to `make bench`
 and `make signoff`: its simulator build and runs took 24 minutes in a CI run of
-their own (R36), over CI's 20. CI as committed took 930 s on a clean clone with
-an empty HOME, the bench stage its longest (R45).
+their own (R36), over CI's 20. CI as committed took 523 s on a clean clone with
+an empty HOME, the bench stage its longest (R51; 930 s in R45).
 
 `make signoff` rebuilds the block to GDS and the hand-off views, runs the
 sign-off command in full and then the own checks on the final layout (scan shift
@@ -273,8 +278,9 @@ release 1.0 with `git checkout 503945a` and `make signoff`.
 group from a sign-off run, `make slack-drift` the estimate error behind the
 setup repair target, and `make clock-records` the clock gates, levels,
 insertion and skew of the tree. `make spare-drop` and `make tree-probe` repeat
-the trials of R38 and R41 on the spares and the clock tree. `make scan-chains` prints each chain's ports,
-length and clock.
+the trials of R38 and R41 on the spares and the clock tree, and `make
+hold-probe` counts the hold buffers with hold slack to spare on a routed layout
+(R46). `make scan-chains` prints each chain's ports, length and clock.
 
 Besides the tools that `tools/` names (synthesis, layout, simulation and
 equivalence, with their versions and the steps each runs), the project needs the
