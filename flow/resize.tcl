@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 puts "resize: [dict size $kept] cells keep their size"
 
-# next smaller drive of each cell, among the cells that the flow may use
+# next smaller and next larger drive of each cell, among the cells that the flow may use
 set drives {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -43,10 +43,12 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set smaller {}
+set larger {}
 dict for {function sizes} $drives {
   set sizes [lsort -integer -unique $sizes]
   for {set i 1} {$i < [llength $sizes]} {incr i} {
     dict set smaller ${function}_[lindex $sizes $i] ${function}_[lindex $sizes [expr {$i - 1}]]
+    dict set larger ${function}_[lindex $sizes [expr {$i - 1}]] ${function}_[lindex $sizes $i]
   }
 }
 
@@ -183,6 +185,34 @@ proc undo_on_worst_paths {stop floors} {
   }
   if {$undone} { puts "resize: $undone resized cells on the worst paths take their size back" }
   return $undone
+}
+
+# the drivers of the nets with a pin over its limit, a drive larger a round, until no pin is over its limit; cells held
+# against change and cells at their largest drive stay as they are
+proc size_limit_drivers {file} {
+  set block [ord::get_db_block]
+  set sized {}
+  for {set round 1} {$round <= $::limit_sizing_rounds} {incr round} {
+    set pins [limit_violations $file]
+    if {![llength $pins]} break
+    set grown {}
+    foreach name $pins {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} continue
+      foreach driver [pin_drivers $pin] {
+        set cell_name [get_full_name $driver]
+        set master [get_property $driver ref_name]
+        if {[dict exists $grown $cell_name] || [[$block findInst $cell_name] isDoNotTouch] \
+          || ![dict exists $::larger $master]} continue
+        replace_cell $driver [dict get $::larger $master]
+        dict set grown $cell_name 1
+        dict set sized $cell_name 1
+      }
+    }
+    puts "resize limits round $round: [llength $pins] pins over a limit, [dict size $grown] drivers a drive larger"
+    if {![dict size $grown]} break
+  }
+  return [dict size $sized]
 }
 
 # resized cells placed again with every other cell held, and the nets on them and the nets given routed again
@@ -374,10 +404,15 @@ for {set round 1} {$round <= 3} {incr round} {
   report_scenes "rerouted again"
 }
 
-# nets over a limit with no resized cell on them are repaired, the constant test-control trees among them
-# the routed stage leaves a few of those over their capacitance limit, so the repair runs with the cases off
+# nets over a limit with no resized cell on them, the constant test-control trees among them (the limits are read with
+# the cases off too), get larger drivers; the design repair used here before also buffered the reset nets against
+# crosstalk, which no limit asks for, and in run R52 its 25 new buffers took the HRESETn recovery path from +0.385 to
+# -0.356 ns; it stays for limits that sizing leaves, and the guard below still holds
 if {[llength [limit_violations $reports/8_resize_scratch.rpt]]} {
-  repair_and_route limits "limits repaired" {
+  repair_and_route limits "limits sized" { size_limit_drivers $::reports/8_resize_scratch.rpt }
+}
+if {[llength [limit_violations $reports/8_resize_scratch.rpt]]} {
+  repair_and_route limits_left "limits repaired" {
     constant_cases off
     repair_design -slew_margin $slew_margin
     constant_cases on

@@ -149,6 +149,8 @@ set resize_allowance 0.05
 set resize_passes 3
 # a resized cell keeps its load under the limit with the capacitance of the kit's slow rules, 1.12 times the nominal
 set resize_cap_scale 1.12
+# rounds of the downsizing stage's limit repair by sizing, a drive larger each
+set limit_sizing_rounds 4
 # a hold buffer comes out where hold at its loads keeps the hold margin and this allowance for the new routes of the
 # merged nets, which moved hold by 0.006 ns at most in the first trial (run R46)
 set hold_recovery_allowance 0.03
