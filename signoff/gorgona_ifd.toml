@@ -6,22 +6,23 @@ synth = "build/synth/gorgona_ifd.v"
 def = "build/flow/9_final.def"
 gds = "build/flow/gorgona_ifd.gds"
 
-# release 1.4 targets. The reference layout (run R47: release 1.3's RTL through release 1.4's flow with the spare stage
-# skipped, equal to the release layout up to detailed placement) gave 865,423 um2 of cells and 3,575,753 um of routed
+# release 1.4 targets. The reference layout (run R53: release 1.3's RTL through release 1.4's flow with the spare stage
+# skipped, equal to the release layout up to detailed placement) gave 865,131 um2 of cells and 3,574,630 um of routed
 # wire. The cell-area bar is that area plus the 11,316 um2 of spare cells that release 1.4's layout places (49 clusters
 # and 3 spare gates with their tie cells, make spare-report); routed wire length may lie at most 3% above the reference.
-# The reference of the flow before the downsizing stage took hold buffers out (run R33) gave 868,753 um2 and 3,578,192 um.
+# Earlier references: 868,753 um2 and 3,578,192 um before the downsizing stage took hold buffers out (run R33), and
+# 865,423 um2 and 3,575,753 um before it repaired its last limits by sizing (run R47).
 [[goal]]
 figure = "power_mw"
 max = 39.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 876739
+max = 876447
 
 [[goal]]
 figure = "wire_length_um"
-max = 3683025
+max = 3681868
 
 [[goal]]
 figure = "synth_cells"
