@@ -585,3 +585,14 @@ area after scan and repair.
      - 
      - 
      - `CI on release 1.4 after R46 <r51_ci_1_4.rst>`_
+   * - R52
+     - c3b267d, 018a48c
+     - spare trees at a slew aim of 0.6 ns (not taken: area and wire length over their bars), the downsizing stage's limit repair by sizing, and both layouts again
+     - +0.359 (flow)
+     - 
+     - +0.074 (flow)
+     - 
+     - 
+     - 45,753 placed (1,035 spares)
+     - 877,224 (reference 865,131)
+     - `smaller spare trees, and the limit repair by sizing <r52_limit_repair_1_4.rst>`_
