@@ -418,7 +418,8 @@ row names the change made and what covers it on release 1.4.
        are marked with the flops, once each is seen on its port's net. The
        spare report checks both on the final layout.
      - the layout runs of R34; ``make spare-report`` on the final layouts of
-       R35, R42 and R48 (49 flops below their gates, 3 gates on their ports)
+       R35, R42, R48 and R54 (49 flops below their gates, 3 gates on their
+       ports)
    * - DR24
      - CI runs the flow through detailed placement, so with the spare stage
        after it CI's netlist and DEF hold no spare, the spare faults change
@@ -447,7 +448,9 @@ row names the change made and what covers it on release 1.4.
        flow of R41; the release's figures against it in R35, R39, R42 and R44;
        reference run R47 (865,423 um2, 3.576 m, 38.60 mW) of the flow that
        takes hold buffers out after routing (R46), and the release's figures
-       against it in R48 and R50;
+       against it in R48 and R50; reference run R53 (865,131 um2, 3.575 m,
+       38.60 mW) of the flow that sizes drivers for its last limits (R52), and
+       the release's figures against it in R54;
        R38, in which the layout with every spare taken out again equals R33;
        R41's tree probe, in which the spares in their sites change the
        domains' trees
@@ -463,7 +466,7 @@ row names the change made and what covers it on release 1.4.
        runs in OpenSTA.
      - the early run on the first placement with clocked spares (constrained
        19 of 19, R34); the workload power of R35 and R42, where the spares and
-       their trees take under 4 uW; constrained 19 of 19 in R48
+       their trees take under 4 uW; constrained 19 of 19 in R48 and R54
    * - DR27
      - Reach was measured to the mean of a compact cluster and planned to
        90 um; a cluster spread 20 um over free sites moves its mean by about
@@ -474,4 +477,4 @@ row names the change made and what covers it on release 1.4.
        less the spread (20 um) and less the measured register movement
        (2.2 um).
      - the spare stage's own check and ``make spare-report`` on the final
-       layouts of R35, R42 and R48 (89.3 um)
+       layouts of R35, R42, R48 and R54 (89.3 um)

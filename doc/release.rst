@@ -24,11 +24,12 @@ one open item, and the release run R44 of commit 85f0cf7 ended SIGNOFF FAIL on
 that item alone. Commit 60a9d80 takes out, after routing, the hold buffers
 that hold no longer needs (R46). Its recorded run R48 ended SIGNOFF OPEN with 29
 checks passed, every check of the sign-off command passing except the goals
-check, whose one open item is the cell-area goal, now missed by 0.11%. Release
-1.4 is commit 79571e2. Its release run R50, from a clean checkout of that
-commit, ended SIGNOFF FAIL with 30 checks passed, the record check among them,
-and the pending cell-area goal as the one failed item, since the release bars
-admit nothing open. Release 1.4 is not signed off.
+check, whose one open item is the cell-area goal, then missed by 0.11%, and the
+release run R50 of commit 79571e2 ended SIGNOFF FAIL on that item alone.
+Commit 018a48c repairs the downsizing stage's last limits by sizing drivers
+(R52). Its recorded run R54, on commit 52102a5, ended SIGNOFF OPEN with 29
+checks passed and the cell-area goal, now missed by 0.09%, as its one open
+item. The release bars admit nothing open, so release 1.4 is not signed off.
 
 Changes
 ~~~~~~~
@@ -76,10 +77,17 @@ Changes
   margin) and setup at its driver keeps the stage's stop. Ends that the stage's
   limit repair takes under the margin are repaired again. This took 3,979 um2
   out of the release layout and 3,424 um2 out of the reference.
-- The area and wire-length bars come from the reference run R47, release 1.3's
+- The downsizing stage's last limit repair sizes up the drivers of the nets
+  over a limit, a drive a round, and calls the layout tool's design repair only
+  for limits that sizing leaves. The design repair also buffers nets ahead of
+  reset pins against crosstalk, which no limit asks for, and on a layout with
+  other spare trees its new buffers took the ``HRESETn`` recovery path to
+  -0.356 ns (R52). Sizing took 501 um2 off the release layout and 292 um2 off
+  the reference.
+- The area and wire-length bars come from the reference run R53, release 1.3's
   RTL through release 1.4's flow with the spare stage skipped, which equals the
-  release layout up to the spare stage (DR25). The flow before R46 gave the
-  reference R33.
+  release layout up to the spare stage (DR25). The flow before R52 gave the
+  reference R47, and the flow before R46 the reference R33.
 
 Figures
 ~~~~~~~
@@ -90,8 +98,8 @@ Figures
    * - Figure
      - Target
      - Release 1.3 (R31)
-     - Reference (R47)
-     - Release 1.4 (R48)
+     - Reference (R53)
+     - Release 1.4 (R54)
    * - setup slack, func, slow corner
      - at least +0.30 ns
      - +0.647 ns
@@ -101,22 +109,22 @@ Figures
      - 0 ns
      - +0.077 ns
      - +0.045 ns
-     - +0.065 ns
+     - +0.064 ns
    * - power, workload at typical
      - at most 39.0 mW
      - 38.81 mW
      - 38.60 mW
      - 38.81 mW
    * - cell area
-     - at most R47 plus the spares, 876,739 um2
+     - at most R53 plus the spares, 876,447 um2
      - 883,157 um2
-     - 865,423 um2
-     - 877,725 um2, missed
+     - 865,131 um2
+     - 877,224 um2, missed
    * - routed wire length
-     - at most R47 plus 3%, 3,683,025 um
+     - at most R53 plus 3%, 3,681,868 um
      - 3.676 m
-     - 3,575,753 um
-     - 3,672,624 um
+     - 3,574,630 um
+     - 3,671,993 um
    * - standard cells after synthesis, spares apart
      - at most 38,238
      - 36,496
@@ -136,7 +144,7 @@ Figures
      - clean
      - clean; extra rules clean (R29)
      - clean
-     - clean; extra rules clean (R49)
+     - clean; extra rules on R48's layout clean (R49)
    * - coverage, lines and branches
      - 90%
      - 99.7%, 98.2%
@@ -151,7 +159,7 @@ Figures
      - 40 s
      - 72.1 s, missed
      -
-     - 93 s beside other runs, missed
+     - 112 s beside other runs, missed
    * - snapshot, solve, read-modify-write
      - at most 39,902, 8,383, 4 cycles
      - 39,902, 8,383, 4
@@ -161,24 +169,28 @@ Figures
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- Cell area (877,725 um2) misses its goal of 876,739 um2 by 0.11%. The spare
+- Cell area (877,224 um2) misses its goal of 876,447 um2 by 0.09%. The spare
   flops' trees and far-sink buffers take 631 um2, which the goal does not count
-  as spares, and the rest is the domains' trees and the repairs after them. The
+  as spares, and the rest is the domains' trees and the repairs after them.
+  Spare trees of 127 um2 gave a layout of 878,523 um2 that also missed the
+  wire-length goal, and were not taken (R52). The
   tree builder places its cells clear of the cells already placed, so the
   spares in their free sites change the domains' trees, and taking them out
   again brings the trees back (R41); the repairs after another tree differ by
   up to about 3,000 um2 (R38). It is pending, so the recorded runs ended
   SIGNOFF OPEN and the release runs SIGNOFF FAIL on it alone (R35, R39, R42,
-  R44, R48, R50).
-- Routed wire length meets its goal by 0.28% and workload power by 0.19 mW.
-- Worst hold is +0.065 ns (R42: +0.107 ns), on a path into an accumulator
+  R44, R48, R50, R54).
+- Routed wire length meets its goal by 0.27% and workload power by 0.19 mW.
+- Worst hold is +0.064 ns (R42: +0.107 ns), on a path into an accumulator
   SRAM's data input at the fast corner, once the hold buffers with slack to
-  spare are out. The sign-off timer reads that path 0.061 ns tighter than the
-  flow's extraction.
-- The downsizing stage's limit repair took setup under its guard on a probe of
-  the reference with another tree (R41), and on a variant of the flow with the
-  hold repairs aimed at the margin alone (R46); both times the stage stopped.
-  The release flow does not meet it.
+  spare are out. The sign-off timer read that path 0.061 ns tighter than the
+  flow's extraction in R48.
+- The layout tool's design repair took setup under the downsizing stage's
+  guard on a probe of the reference with another tree (R41), on a variant of
+  the flow with the hold repairs aimed at the margin alone (R46), and on R52's
+  trial with other spare trees; each time the stage stopped. The stage now
+  sizes drivers for its last limits and calls the design repair only for what
+  sizing leaves, which neither R53 nor R54 needed.
 - The spare trees are not balanced against the domains' registers; a fix that
   uses a spare flop times it where it stands and ties its gate's enable high.
 - The spare gates are held against change after the clock trees rather than

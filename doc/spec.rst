@@ -1037,7 +1037,7 @@ that gives their number. A grid centre goes on the served cell nearest to its
 square's middle that has three times a cluster's area free within 15 um, or
 else on the one of the 40 nearest with the most room, so that the cluster fits
 within its spread among dense lane logic. Release 1.4's layout gives these
-figures (``make spare-report``, runs R42 and R48).
+figures (``make spare-report``, runs R42, R48 and R54).
 
 .. list-table::
    :header-rows: 1
@@ -1058,7 +1058,7 @@ figures (``make spare-report``, runs R42 and R48).
      - 49 x 228.6 + 3 x 38.1 = 11,316 um2
    * - share of the synthesized cell area (670,941 um2)
      - 1.69%
-   * - share of the final cell area (877,725 um2, spares included)
+   * - share of the final cell area (877,224 um2, spares included)
      - 1.29%
 
 Holds. The spare stage fixes the spares in place and marks the logic cells, tie

@@ -48,7 +48,7 @@ among them. Two failed, on items that this layout cannot meet:
      - 6.53
    * - setup, func slow (ns)
      - +0.690
-     - +0.685
+     - +0.632
    * - hold, worst (ns)
      - +0.088
      - +0.045 (shift, fast corner)

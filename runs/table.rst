@@ -596,3 +596,25 @@ area after scan and repair.
      - 45,753 placed (1,035 spares)
      - 877,224 (reference 865,131)
      - `smaller spare trees, and the limit repair by sizing <r52_limit_repair_1_4.rst>`_
+   * - R53
+     - 52102a5
+     - reference of release 1.4 after R52 (spare stage skipped), clean checkout: 29 checks passed; goals and record failed as expected
+     - +0.685
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 44,747 placed
+     - 865,131
+     - `reference of release 1.4 after R52 <r53_reference_1_4.rst>`_
+   * - R54
+     - 52102a5
+     - recorded sign-off of release 1.4 with the limit repair by sizing, clean checkout: SIGNOFF OPEN, 29 checks passed, the pending cell-area goal the one open item
+     - +0.642
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 45,753 placed (1,035 spares)
+     - 877,224
+     - `recorded sign-off of release 1.4 after R52 <r54_signoff_1_4.rst>`_

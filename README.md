@@ -24,61 +24,58 @@ and its spare flops clocked below one spare clock gate a domain.
 ![Routed layout of release 1.4](doc/images/routed.png)
 
 The picture (`make routed-picture`) shows the routed block of release 1.4, the
-layout of runs R46 and R48. The capture buffers and the
+layout of runs R52 and R54. The capture buffers and the
 covariance banks face band A from above and below, the accumulator row faces
 band B, and the sample bus enters from the west.
 
 ## Targets and results
 
-No release is signed off. Release 1.4 is commit 79571e2. Its release run R50
-(`make signoff SIGNOFF_ARGS=--release` on that commit, from a clean checkout)
-ended SIGNOFF FAIL: 30 checks passed, the record check among them, and the one
-failed item is the pending cell-area goal, missed by 0.11%, since the release
-bars admit nothing open. Release 1.4 is therefore not signed off. Its figures
-come from the recorded sign-off run R48 (`make signoff SIGNOFF_ARGS=--record`
-on commit 60a9d80, from a clean checkout), which ended SIGNOFF OPEN with 29
-checks passed and the same one open item. Every other check of the command
-passed, the constrained check among them, with the spare flops clocked. R50
-repeated R48's final DEF byte for byte. Commit 60a9d80's downsizing stage takes
-out the hold buffers that hold no longer needs on the routed wires (R46):
-3,979 um2 of them in this layout and 3,424 um2 in the reference layout, whose
-area sets the goal. The miss fell from 1,626 um2 to 986 um2. The earlier
-candidates ended the same way: 85f0cf7 (R42 OPEN, release run R44 FAIL, missed
-by 0.18%) and 0fb02a0 (R35, R39, missed by 0.34%). The figures in this README
-come from R48 (commit 60a9d80), R50 (commit 79571e2) and the reference R47,
-and the CI figures from R51 (commit 79571e2).
+No release is signed off. Release 1.4's recorded sign-off run R54 (`make signoff
+SIGNOFF_ARGS=--record` on commit 52102a5, from a clean checkout) ended SIGNOFF
+OPEN with 29 checks passed. The one open item is the pending cell-area goal,
+missed by 0.09% (777 um2). Every other check of the command passed, the
+constrained check among them, with the spare flops clocked. Commit 018a48c's
+downsizing stage repairs its last limits by sizing up drivers, in place of the
+design repair that had broken setup on a layout with other spare trees (R52).
+This took 501 um2 off this layout and 292 um2 off the reference layout (R53),
+whose area sets the goal. The release bars admit nothing open, so release 1.4
+is not signed off. The earlier candidates ended the same way: 79571e2 (R48
+OPEN, release run R50 FAIL, missed by 0.11%), 85f0cf7 (R42, R44, missed by
+0.18%) and 0fb02a0 (R35, R39, missed by 0.34%). The figures in this README come
+from R54 (commit 52102a5) and the reference R53, and the CI figures from R51
+(commit 79571e2).
 Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
 spare flops' missing clock and on cell area) is not signed off either. Release
 1.1's figures are those of R20, release 1.2's those of R23 and release 1.3's
 those of R31.
 
-| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R48, R50) |
+| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R54) |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) | +0.642 ns (func), +13.88 ns (shift) |
-| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns | +0.065 ns |
+| Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) | +0.642 ns (func), +13.69 ns (shift) |
+| Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns | +0.064 ns |
 | Scan shift | 25 MHz, every gate open in shift | met | met; chain 7 at 1,554 registers | met; chain 7 at 1,555 registers, spares off the chains | met; chain 7 at 1,555 registers, spares off the chains |
 | Power, workload at typical | at most 42.0 mW (1.1), 39.0 mW (1.2 to 1.4) | 38.65 mW (57,415 nJ) | 38.66 mW (57,427 nJ) | 38.81 mW (57,650 nJ) | 38.81 mW (57,656 nJ) |
 | Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles, and no more than 1.0 | 39,902 cycles | 39,902 cycles | 39,902 cycles | 39,902 cycles |
 | Eigen solve | below 10,000 cycles, and no more than 1.0 | 8,383 cycles | 8,383 cycles | 8,383 cycles | 8,383 cycles |
 | Covariance read-modify-write | 5 cycles, and no more than 1.0 | 4 cycles | 4 cycles | 4 cycles | 4 cycles |
 | Standard cells after synthesis | about 30,000 planned (bar 60,000), at most 38,238 | 36,682 | 37,337 (patched RTL) | 36,496, spares apart | 36,496, spares apart |
-| Cell area after layout | 1.1: no more than 1.0; 1.3: the reference R26 (864,331 um2) plus the spares; 1.4: the reference R47 (865,423 um2) plus the spares | 870,086 um2 | 870,469 um2 | 883,157 um2 with the spares, missed (`signoff/pending`) | 877,725 um2 with the spares, missed by 0.11% (`signoff/pending`) |
-| Routed wire length | 1.4: within 3% of the reference R47 (3,575,753 um) | | | 3.676 m | 3,672,624 um (+2.7%) |
+| Cell area after layout | 1.1: no more than 1.0; 1.3: the reference R26 (864,331 um2) plus the spares; 1.4: the reference R53 (865,131 um2) plus the spares | 870,086 um2 | 870,469 um2 | 883,157 um2 with the spares, missed (`signoff/pending`) | 877,224 um2 with the spares, missed by 0.09% (`signoff/pending`) |
+| Routed wire length | 1.4: within 3% of the reference R53 (3,574,630 um) | | | 3.676 m | 3,671,993 um (+2.7%) |
 | Spare cells | about 1.5% of cell area | | | 1,029 cells in 49 clusters, 11,202 um2 (1.3%) | 1,035 cells (49 clusters and 3 clock gates), 11,316 um2 (1.3%) |
 | Static IR drop | 3% per rail | 0.076% | 0.076% | 0.088% | 0.078% |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules clean (R49) |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules on R48's layout clean (R49) |
 | Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Outline and pins | die at most 2,939,400 um2; 1.3, 1.4: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) | the same die, pins and pin order (`make pin-table`) |
-| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 93 s (R48) and 83 s (R50), each beside other runs, missed (`signoff/pending`) |
+| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 112 s (R54), beside other runs, missed (`signoff/pending`) |
 
-The reference run R47 took release 1.3's RTL through release 1.4's flow with
-the spare stage skipped (`runs/r47_reference_1_4.rst`). It gave 865,423 um2,
-3,575,753 um of routed wire, 38.60 mW and +0.685 ns. Its cell area plus the
+The reference run R53 took release 1.3's RTL through release 1.4's flow with
+the spare stage skipped (`runs/r53_reference_1_4.rst`). It gave 865,131 um2,
+3,574,630 um of routed wire, 38.60 mW and +0.685 ns. Its cell area plus the
 spares' area is release 1.4's area goal, and its wire length plus 3% is the
-wire-length goal. R33 played that part for the flow before R46 (868,753 um2,
-`runs/r33_reference_1_4.rst`), and R26 for release 1.3
-(`runs/r26_reference_1_2.rst`).
+wire-length goal. R47 played that part for the flow before R52 (865,423 um2,
+`runs/r47_reference_1_4.rst`), R33 for the flow before R46 (868,753 um2), and
+R26 for release 1.3 (`runs/r26_reference_1_2.rst`).
 
 ## Release 1.4
 
@@ -111,7 +108,9 @@ wire-length goal. R33 played that part for the flow before R46 (868,753 um2,
   wider margin applied, and setup at its driver keeps the stage's stop.
   Otherwise it goes back in its place. Ends that the stage's limit repair takes
   under the margin are repaired again. The stage took 3,979 um2 out of the
-  release layout and 3,424 um2 out of the reference.
+  release layout and 3,424 um2 out of the reference. Its last limit repair
+  sizes up the drivers of the nets over a limit, a drive a round, and calls the
+  layout tool's design repair only for limits that sizing leaves (R52).
 - CI's flow runs through the spare stage, and its checks read that stage's
   netlist and DEF. The endpoint check counts every register, the spare flops
   among them, and runs in OpenSTA; `make spare-faults` shows it failing when one
@@ -157,33 +156,37 @@ spare cells in yellow.
 
 ## Open points
 
-- Cell area (877,725 um2) misses its goal of 876,739 um2, the reference R47's
-  area plus the spares', by 0.11% (986 um2). The spare flops' trees and
+- Cell area (877,224 um2) misses its goal of 876,447 um2, the reference R53's
+  area plus the spares', by 0.09% (777 um2). The spare flops' trees and
   far-sink buffers take 631 um2, which the goal does not count as spares
-  (1,591 um2 before R41). The rest is the domains' trees and the repairs after
-  them. The tree builder puts its cells in legal places clear of the cells
+  (1,591 um2 before R41). Spare trees of 127 um2 gave a layout of 878,523 um2
+  that missed the wire-length goal too, so they were not taken (R52). The rest
+  is the domains' trees and the repairs after them. The tree builder puts its cells in legal places clear of the cells
   already placed, so the spares in their free sites change the domains' trees
   even with their clock pins off the nets. On one saved placement, the spares
   changed the `clk_core` tree from 1,098 to 1,108 buffers, and taking them out
   brought it back (`make tree-probe`, R41). The repairs after another tree
   differ by up to about 3,000 um2 (R38). The goal is pending, so `make signoff`
   ends SIGNOFF OPEN and the release bars fail on it alone.
-- Routed wire length (3,672,624 um) meets its goal of 3,683,025 um with 0.28%
-  to spare, and workload power (38.81 mW) meets its 39.0 mW with 0.19 mW. A
-  layout that differed only in the spare trees' buffers missed the wire-length
-  goal (R34).
-- Worst hold fell from +0.107 ns (R42) to +0.065 ns, on a path into an
+- Routed wire length (3,671,993 um) meets its goal of 3,681,868 um with 0.27%
+  to spare, and workload power (38.81 mW) meets its 39.0 mW with 0.19 mW.
+  Layouts that differed only in the spare trees' buffers missed the
+  wire-length goal (R34, R52).
+- Worst hold fell from +0.107 ns (R42) to +0.064 ns, on a path into an
   accumulator SRAM's data input at the fast corner, once the hold buffers with
-  slack to spare were out. On that path the sign-off timer reads 0.065 ns
-  where the flow's extraction reads 0.126 ns. The flow's repairs keep 0.1 ns of
+  slack to spare were out. On that path the sign-off timer read 0.065 ns in
+  R48 where the flow's extraction read 0.126 ns. The flow's repairs keep 0.1 ns of
   hold into the macros, against 0.05 ns elsewhere.
-- The downsizing stage's limit repair can take setup under its guard on
-  another layout. On R41's probe of the reference, with its database saved
-  ahead of the tree, it took slow setup from +0.379 to -0.479 ns. In R46's
-  variant with the hold repairs aimed at the margin alone, it put 31 buffers on
-  the `HRESETn` reset tree, and a recovery path fell to -1.223 ns. Both times
-  the stage stopped, as its check requires. The release flow does not meet
-  it.
+- The layout tool's design repair, which the downsizing stage ran for its last
+  limits, took setup under the stage's guard three times, since it also
+  buffers the nets ahead of reset pins against crosstalk: on R41's probe of the
+  reference (+0.379 to -0.479 ns), on R46's variant with the hold repairs aimed
+  at the margin alone (31 buffers on the `HRESETn` reset tree, a recovery path
+  at -1.223 ns), and in the flow itself on R52's trial with other spare trees
+  (the `HRESETn` recovery path at -0.356 ns). Each time the stage stopped, as
+  its check requires. Since commit 018a48c the stage sizes up the drivers of
+  the nets over a limit and calls the design repair only for limits that
+  sizing leaves; neither layout of R53 and R54 needed it.
 - The spare trees are not balanced against their domains' registers. A fix
   that puts a spare flop on a data path must time it where it stands, and tie
   its domain's gate enable high.
@@ -205,8 +208,8 @@ spare cells in yellow.
   ce93274 (R45), CI's own run of the landing after it 898 s, and 523 s here on
   commit 79571e2 (R51). Its bench stage, which the sign-off command builds, is
   the long pole, at 8 to 15 minutes.
-- The twelve testbench runs took 93 s in all in R48 against 40 s, beside the
-  reference run and the extra DRC run (119 s in R42), and 72.1 s in R31 (46.1 ms
+- The twelve testbench runs took 112 s in all in R54 against 40 s, beside the
+  reference run and the extra DRC run (93 s in R48, 119 s in R42), and 72.1 s in R31 (46.1 ms
   simulated against the 36 ms budget; `runs/r30_bench_1_3.rst`). Each
   result-word sweep point that aborts its run needs a one-snapshot run of its
   own (9.7 ms in all), the sample reset sweep needs a two-snapshot run a point
@@ -263,7 +266,7 @@ an empty HOME, the bench stage its longest (R51; 930 s in R45).
 sign-off command in full and then the own checks on the final layout (scan shift
 through all chains, four-state reset simulation, layout figures, withdrawn
 shape, endpoints with every register counted, the spare report and the pin
-table), 35 to 40 minutes on 8 threads (R33 took 38 beside other runs, R48 76
+table), 35 to 40 minutes on 8 threads (R33 took 38 beside other runs, R54 73
 beside the reference run and the extra DRC run). `make handoff` builds the views into `build/handoff`,
 `make drc-extra` runs the kit's extra DRC rules (about an hour), and `make
 picture`, `routed-picture` and `spare-picture` redraw the pictures in
