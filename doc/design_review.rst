@@ -432,8 +432,8 @@ row names the change made and what covers it on release 1.4.
        netlist in both modes, and its fault disconnects one spare flop's clock
        pin.
      - CI on a clean clone with an empty HOME, 1,137 s (R36), 968 s (R40;
-       CI's own run of the first landing took 1,345 s), 930 s (R45) and 523 s
-       (R51); ``make spare-faults``, the endpoint check failing with one
+       CI's own run of the first landing took 1,345 s), 930 s (R45), 523 s
+       (R51) and 992 s (R57); ``make spare-faults``, the endpoint check failing with one
        unclocked pin
    * - DR25
      - The area and wire-length bars came from R26, release 1.2's RTL, while
@@ -450,7 +450,7 @@ row names the change made and what covers it on release 1.4.
        takes hold buffers out after routing (R46), and the release's figures
        against it in R48 and R50; reference run R53 (865,131 um2, 3.575 m,
        38.60 mW) of the flow that sizes drivers for its last limits (R52), and
-       the release's figures against it in R54;
+       the release's figures against it in R54 and R56;
        R38, in which the layout with every spare taken out again equals R33;
        R41's tree probe, in which the spares in their sites change the
        domains' trees

@@ -29,7 +29,10 @@ release run R50 of commit 79571e2 ended SIGNOFF FAIL on that item alone.
 Commit 018a48c repairs the downsizing stage's last limits by sizing drivers
 (R52). Its recorded run R54, on commit 52102a5, ended SIGNOFF OPEN with 29
 checks passed and the cell-area goal, now missed by 0.09%, as its one open
-item. The release bars admit nothing open, so release 1.4 is not signed off.
+item. Release 1.4 is commit 15eab2b. Its release run R56, from a clean checkout
+of that commit, ended SIGNOFF FAIL with 30 checks passed, the record check
+among them, and the pending cell-area goal as the one failed item, since the
+release bars admit nothing open. Release 1.4 is not signed off.
 
 Changes
 ~~~~~~~
@@ -68,7 +71,7 @@ Changes
   bench stage, and leaves the sign-off command's mutant check to ``make bench``
   and ``make signoff``. The serial stages run at a lower priority, and the
   mutant proofs run PDR with and without signal correspondence side by side;
-  CI took 968 s (R40), 930 s (R45) and 523 s (R51).
+  CI took 968 s (R40), 930 s (R45), 523 s (R51) and 992 s (R57).
 - The downsizing stage after routing first takes out hold buffers with hold
   slack to spare: the hold repairs keep slack in hand beyond the margin, and
   650 of the 902 hold buffers of commit 4d928d3's layout had more hold slack
@@ -144,7 +147,7 @@ Figures
      - clean
      - clean; extra rules clean (R29)
      - clean
-     - clean; extra rules on R48's layout clean (R49)
+     - clean; extra rules clean (R55)
    * - coverage, lines and branches
      - 90%
      - 99.7%, 98.2%
@@ -159,7 +162,7 @@ Figures
      - 40 s
      - 72.1 s, missed
      -
-     - 112 s beside other runs, missed
+     - 112 s (R54) and 108 s (R56) beside other runs, missed
    * - snapshot, solve, read-modify-write
      - at most 39,902, 8,383, 4 cycles
      - 39,902, 8,383, 4
@@ -179,7 +182,7 @@ Known limitations
   again brings the trees back (R41); the repairs after another tree differ by
   up to about 3,000 um2 (R38). It is pending, so the recorded runs ended
   SIGNOFF OPEN and the release runs SIGNOFF FAIL on it alone (R35, R39, R42,
-  R44, R48, R50, R54).
+  R44, R48, R50, R54, R56).
 - Routed wire length meets its goal by 0.27% and workload power by 0.19 mW.
 - Worst hold is +0.064 ns (R42: +0.107 ns), on a path into an accumulator
   SRAM's data input at the fast corner, once the hold buffers with slack to
@@ -202,7 +205,9 @@ Known limitations
   signoff``, since it alone held CI at 24 minutes (R36). CI's own run of the
   work's first landing took 1,345 s; after the mutant proofs got a second
   engine, CI took 968 s on a clean clone here (R40), 930 s on commit ce93274
-  (R45) and 523 s on release 1.4's commit 79571e2 (R51).
+  (R45), 523 s on commit 79571e2 (R51) and 992 s on release 1.4's commit
+  15eab2b (R57), whose stages took nearly twice R51's time for reasons not
+  looked into.
 - After a core reset during the processing of a snapshot other than the run's
   last, ``smp_ready`` can be high for one sample cycle after the abort
   (Gorgona-IFD specification, Reset-domain crossings, Open path).

@@ -618,3 +618,36 @@ area after scan and repair.
      - 45,753 placed (1,035 spares)
      - 877,224
      - `recorded sign-off of release 1.4 after R52 <r54_signoff_1_4.rst>`_
+   * - R55
+     - 018a48c
+     - the kit's extra DRC rules on the GDS of R54's layout: passed, no marker
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `extra DRC rules on release 1.4 after R52 <r55_extra_drc_1_4.rst>`_
+   * - R56
+     - 15eab2b
+     - release run of release 1.4 from a clean checkout: SIGNOFF FAIL, 30 checks passed, the pending cell-area goal the one failed item
+     - +0.642
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 45,753 placed (1,035 spares)
+     - 877,224
+     - `release run of release 1.4 after R52 <r56_release_1_4.rst>`_
+   * - R57
+     - 15eab2b
+     - CI on a clean clone with an empty HOME: 992 s, 4 of 4 stages passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `CI on release 1.4 after R52 <r57_ci_1_4.rst>`_

@@ -30,26 +30,30 @@ band B, and the sample bus enters from the west.
 
 ## Targets and results
 
-No release is signed off. Release 1.4's recorded sign-off run R54 (`make signoff
-SIGNOFF_ARGS=--record` on commit 52102a5, from a clean checkout) ended SIGNOFF
-OPEN with 29 checks passed. The one open item is the pending cell-area goal,
-missed by 0.09% (777 um2). Every other check of the command passed, the
-constrained check among them, with the spare flops clocked. Commit 018a48c's
+No release is signed off. Release 1.4 is commit 15eab2b. Its release run R56
+(`make signoff SIGNOFF_ARGS=--release` on that commit, from a clean checkout)
+ended SIGNOFF FAIL: 30 checks passed, the record check among them, and the one
+failed item is the pending cell-area goal, missed by 0.09%, since the release
+bars admit nothing open. Release 1.4 is therefore not signed off. Its figures
+come from the recorded sign-off run R54 (`make signoff SIGNOFF_ARGS=--record`
+on commit 52102a5, from a clean checkout), which ended SIGNOFF OPEN with 29
+checks passed and the same one open item, missed by 777 um2. Every other check
+of the command passed, the constrained check among them, with the spare flops
+clocked. R56 repeated R54's final DEF byte for byte. Commit 018a48c's
 downsizing stage repairs its last limits by sizing up drivers, in place of the
 design repair that had broken setup on a layout with other spare trees (R52).
 This took 501 um2 off this layout and 292 um2 off the reference layout (R53),
-whose area sets the goal. The release bars admit nothing open, so release 1.4
-is not signed off. The earlier candidates ended the same way: 79571e2 (R48
-OPEN, release run R50 FAIL, missed by 0.11%), 85f0cf7 (R42, R44, missed by
+whose area sets the goal. The earlier candidates ended the same way: 79571e2
+(R48 OPEN, release run R50 FAIL, missed by 0.11%), 85f0cf7 (R42, R44, missed by
 0.18%) and 0fb02a0 (R35, R39, missed by 0.34%). The figures in this README come
-from R54 (commit 52102a5) and the reference R53, and the CI figures from R51
-(commit 79571e2).
+from R54 (commit 52102a5), R56 (commit 15eab2b) and the reference R53, and the
+CI figures from R57 (commit 15eab2b).
 Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
 spare flops' missing clock and on cell area) is not signed off either. Release
 1.1's figures are those of R20, release 1.2's those of R23 and release 1.3's
 those of R31.
 
-| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R54) |
+| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R54, R56) |
 | --- | --- | --- | --- | --- | --- |
 | Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) | +0.642 ns (func), +13.69 ns (shift) |
 | Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns | +0.064 ns |
@@ -63,11 +67,11 @@ those of R31.
 | Routed wire length | 1.4: within 3% of the reference R53 (3,574,630 um) | | | 3.676 m | 3,671,993 um (+2.7%) |
 | Spare cells | about 1.5% of cell area | | | 1,029 cells in 49 clusters, 11,202 um2 (1.3%) | 1,035 cells (49 clusters and 3 clock gates), 11,316 um2 (1.3%) |
 | Static IR drop | 3% per rail | 0.076% | 0.076% | 0.088% | 0.078% |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules on R48's layout clean (R49) |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules clean (R55) |
 | Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Outline and pins | die at most 2,939,400 um2; 1.3, 1.4: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) | the same die, pins and pin order (`make pin-table`) |
-| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 112 s (R54), beside other runs, missed (`signoff/pending`) |
+| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 112 s (R54) and 108 s (R56), each beside other runs, missed (`signoff/pending`) |
 
 The reference run R53 took release 1.3's RTL through release 1.4's flow with
 the spare stage skipped (`runs/r53_reference_1_4.rst`). It gave 865,131 um2,
@@ -157,25 +161,26 @@ spare cells in yellow.
 ## Open points
 
 - Cell area (877,224 um2) misses its goal of 876,447 um2, the reference R53's
-  area plus the spares', by 0.09% (777 um2). The spare flops' trees and
-  far-sink buffers take 631 um2, which the goal does not count as spares
-  (1,591 um2 before R41). Spare trees of 127 um2 gave a layout of 878,523 um2
-  that missed the wire-length goal too, so they were not taken (R52). The rest
-  is the domains' trees and the repairs after them. The tree builder puts its cells in legal places clear of the cells
-  already placed, so the spares in their free sites change the domains' trees
-  even with their clock pins off the nets. On one saved placement, the spares
-  changed the `clk_core` tree from 1,098 to 1,108 buffers, and taking them out
-  brought it back (`make tree-probe`, R41). The repairs after another tree
-  differ by up to about 3,000 um2 (R38). The goal is pending, so `make signoff`
-  ends SIGNOFF OPEN and the release bars fail on it alone.
+  area plus the spares', by 0.09% (777 um2). The spare flops' trees and far-sink
+  buffers take 631 um2, which the goal does not count as spares (1,591 um2
+  before R41). Spare trees of 127 um2 gave a layout of 878,523 um2 that missed
+  the wire-length goal too, so they were not taken (R52). The rest is the
+  domains' trees and the repairs after them. The tree builder puts its cells in
+  legal places clear of the cells already placed, so the spares in their free
+  sites change the domains' trees even with their clock pins off the nets. On
+  one saved placement, the spares changed the `clk_core` tree from 1,098 to
+  1,108 buffers, and taking them out brought it back (`make tree-probe`, R41).
+  The repairs after another tree differ by up to about 3,000 um2 (R38). The goal
+  is pending, so `make signoff` ends SIGNOFF OPEN and the release bars fail on
+  it alone.
 - Routed wire length (3,671,993 um) meets its goal of 3,681,868 um with 0.27%
   to spare, and workload power (38.81 mW) meets its 39.0 mW with 0.19 mW.
   Layouts that differed only in the spare trees' buffers missed the
   wire-length goal (R34, R52).
 - Worst hold fell from +0.107 ns (R42) to +0.064 ns, on a path into an
   accumulator SRAM's data input at the fast corner, once the hold buffers with
-  slack to spare were out. On that path the sign-off timer read 0.065 ns in
-  R48 where the flow's extraction read 0.126 ns. The flow's repairs keep 0.1 ns of
+  slack to spare were out. On that path the sign-off timer read 0.065 ns in R48
+  where the flow's extraction read 0.126 ns. The flow's repairs keep 0.1 ns of
   hold into the macros, against 0.05 ns elsewhere.
 - The layout tool's design repair, which the downsizing stage ran for its last
   limits, took setup under the stage's guard three times, since it also
@@ -206,14 +211,17 @@ spare cells in yellow.
   measured here; with the mutant proofs' second engine CI took 968 s here
   (R40), CI's own run of the last landing 1,010 s, 930 s here on commit
   ce93274 (R45), CI's own run of the landing after it 898 s, and 523 s here on
-  commit 79571e2 (R51). Its bench stage, which the sign-off command builds, is
-  the long pole, at 8 to 15 minutes.
+  commit 79571e2 (R51), CI's own run of the landing after that 593 s, and 992 s
+  here on commit 15eab2b (R57), 208 s under
+  the 20 minutes; why the same stages took nearly twice R51's time was not
+  looked into. Its bench stage, which the sign-off command builds, is the long
+  pole, at 8 to 17 minutes.
 - The twelve testbench runs took 112 s in all in R54 against 40 s, beside the
-  reference run and the extra DRC run (93 s in R48, 119 s in R42), and 72.1 s in R31 (46.1 ms
-  simulated against the 36 ms budget; `runs/r30_bench_1_3.rst`). Each
-  result-word sweep point that aborts its run needs a one-snapshot run of its
-  own (9.7 ms in all), the sample reset sweep needs a two-snapshot run a point
-  (3.2 ms), and no check was dropped to fit. It is pending.
+  reference run and the extra DRC run (93 s in R48, 119 s in R42), and 72.1 s in
+  R31 (46.1 ms simulated against the 36 ms budget; `runs/r30_bench_1_3.rst`).
+  Each result-word sweep point that aborts its run needs a one-snapshot run of
+  its own (9.7 ms in all), the sample reset sweep needs a two-snapshot run a
+  point (3.2 ms), and no check was dropped to fit. It is pending.
 - After a core reset during the processing of a snapshot other than the run's
   last, `smp_ready` can be high for one sample cycle after the abort. It is the
   one open path of the reset-domain crossing table.
@@ -259,18 +267,18 @@ the bench stage. The mutant proofs run two engines side by side and take the
 first verdict. CI prints when each stage ended and ends with a count of passed
 and failed stages. The sign-off command's mutant check is left to `make bench`
 and `make signoff`: its simulator build and runs took 24 minutes in a CI run of
-their own (R36), over CI's 20. CI as committed took 523 s on a clean clone with
-an empty HOME, the bench stage its longest (R51; 930 s in R45).
+their own (R36), over CI's 20. CI as committed took 992 s on a clean clone with
+an empty HOME, the bench stage its longest (R57; 523 s in R51, 930 s in R45).
 
 `make signoff` rebuilds the block to GDS and the hand-off views, runs the
 sign-off command in full and then the own checks on the final layout (scan shift
 through all chains, four-state reset simulation, layout figures, withdrawn
 shape, endpoints with every register counted, the spare report and the pin
 table), 35 to 40 minutes on 8 threads (R33 took 38 beside other runs, R54 73
-beside the reference run and the extra DRC run). `make handoff` builds the views into `build/handoff`,
-`make drc-extra` runs the kit's extra DRC rules (about an hour), and `make
-picture`, `routed-picture` and `spare-picture` redraw the pictures in
-`doc/images/`.
+beside the reference run and the extra DRC run). `make handoff` builds the views
+into `build/handoff`, `make drc-extra` runs the kit's extra DRC rules (about two
+hours beside other runs, R55), and `make picture`, `routed-picture` and
+`spare-picture` redraw the pictures in `doc/images/`.
 
 Earlier releases are rebuilt from their commits in a clean checkout: release
 1.2 with `git checkout 0f6e5c7` and `make eco-signoff` (release 1.1's layout,
