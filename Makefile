@@ -13,6 +13,12 @@ SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/$(DESIGN_TOP)_common.sdc
 BUILD = build
 KIT = $(BUILD)/kit
 SYNTH_DIR = $(BUILD)/synth
+# the base layers are release 1.4's: the layout starts from rtl/ without the smp_ready fix, which the ECO stage puts
+# into the finished layout with spare cells
+ECO_PATCH = eco/smp_ready.patch
+BASE = $(BUILD)/base
+BASE_RTL_FILES = $(RTL_FILES:%=$(BASE)/%)
+BASE_SYNTH_DIR = $(BASE)/synth
 FLOW_DIR = $(BUILD)/flow
 STAMPS = $(FLOW_DIR)/stamps
 # the placed design as the checks read it: the spare stage's database, netlist and DEF
@@ -36,13 +42,15 @@ export SLOW_MACRO_LIBS = $(MACROS:%=$(KIT)/lib/%_slow_1p08V_125C.lib)
 export SLOW_LIB_FILES = $(SLOW_STDCELL_LIB) $(SLOW_MACRO_LIBS)
 export FAST_LIB_FILES = $(STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACROS:%=$(KIT)/lib/%_fast_1p32V_m55C.lib)
 export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
-export NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+# the synthesized design, which sign-off compares with the final layout, and the netlist that the layout starts from
+DESIGN_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+export NETLIST = $(BASE_SYNTH_DIR)/$(DESIGN_TOP).v
 export RESULTS_DIR = $(FLOW_DIR)
 export SDC_FILE = $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: all kit synth floorplan grid scan place spares detail check power-sources equiv equiv-release equiv-release-differences equiv-release-faults clean-flow versions FORCE \
-	model-test bench mutant-equiv assert-faults restart-probe peak-probe sweep-faults early ci picture spare-picture routed-picture drc-extra cts groute route resize final gds signoff
+	model-test bench mutant-equiv assert-faults restart-probe ready-probe peak-probe sweep-faults early ci picture spare-picture routed-picture drc-extra cts groute route resize final gds signoff
 all: spares
 
 # each stage reruns only when the digest of its inputs changes
@@ -61,12 +69,28 @@ STAMP_FILES_synth = tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(KIT)/manifest.tx
 STAMP_SETTINGS_synth = LANES=$(LANES) $(SYNTH_DONT_USE)
 $(STAMPS)/synth.sum: $(KIT)/manifest.txt
 
-synth: $(NETLIST)
-$(NETLIST): $(STAMPS)/synth.sum
+synth: $(DESIGN_NETLIST) $(NETLIST)
+$(DESIGN_NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/check_withdrawn.py $@
 	cat $(SYNTH_DIR)/$(DESIGN_TOP).cells.txt
+
+# the base layers' RTL and its synthesis
+$(BASE)/rtl.applied: $(ECO_PATCH) $(RTL_FILES)
+	@rm -rf $(BASE)/rtl && mkdir -p $(BASE)
+	cp -r rtl $(BASE)/
+	patch -R -s -d $(BASE) -p1 < $(ECO_PATCH)
+	touch $@
+STAMP_FILES_base_synth = tools/synth.tcl $(BASE_RTL_FILES) $(SDC_FILES) $(KIT)/manifest.txt
+STAMP_SETTINGS_base_synth = LANES=$(LANES) $(SYNTH_DONT_USE)
+$(STAMPS)/base_synth.sum: $(KIT)/manifest.txt $(BASE)/rtl.applied
+$(NETLIST): $(STAMPS)/base_synth.sum
+	@mkdir -p $(BASE_SYNTH_DIR)
+	SYNTH_DIR=$(BASE_SYNTH_DIR) RTL_FILES="$(BASE_RTL_FILES)" $(SYNTH_RUN) > $(BASE_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(BASE_SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/check_withdrawn.py $@
+	cat $(BASE_SYNTH_DIR)/$(DESIGN_TOP).cells.txt
 
 # layout stages
 FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/load.tcl
@@ -133,7 +157,10 @@ $(eval $(call stage,cts,flow/cts.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/5_spares.odb,6
 $(eval $(call stage,groute,flow/groute.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/6_cts.odb,7_groute,FLOW_INPUT_DB=$(FLOW_DIR)/6_cts.odb))
 $(eval $(call stage,route,flow/route.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/7_groute.odb,8_route,FLOW_INPUT_DB=$(FLOW_DIR)/7_groute.odb))
 $(eval $(call stage,resize,flow/resize.tcl flow/hold.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_route.odb,8_resize,FLOW_INPUT_DB=$(FLOW_DIR)/8_route.odb))
-$(eval $(call stage,fill,flow/fill.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_resize.odb,9_final,FLOW_INPUT_DB=$(FLOW_DIR)/8_resize.odb))
+$(eval $(call stage,fill,flow/fill.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/8_resize.odb,9_filled,FLOW_INPUT_DB=$(FLOW_DIR)/8_resize.odb))
+# the smp_ready fix on the filled layout, in metal only; SPARES=skip passes the layout on unchanged
+STAMP_SETTINGS_eco = SPARES=$(SPARES)
+$(eval $(call stage,eco,flow/eco.tcl $(SCENE_SCRIPTS),$(FLOW_DIR)/9_filled.odb,9_final,FLOW_INPUT_DB=$(FLOW_DIR)/9_filled.odb SPARES=$(SPARES)))
 
 # placed timing in both modes, each in its own session
 REPORTS = $(FLOW_DIR)/reports
@@ -397,13 +424,14 @@ power-sources: $(FLOW_DIR)/2_grid.odb
 # equivalence of the placed netlist with the RTL
 export EQUIV_DIR = $(BUILD)/equiv
 equiv: $(FLOW_DIR)/$(PLACED).odb
-	$(EQUIV_RUN) $(FLOW_DIR)/$(PLACED).v
+	RTL_FILES="$(BASE_RTL_FILES)" SYNTH_DIR=$(BASE_SYNTH_DIR) $(EQUIV_RUN) $(FLOW_DIR)/$(PLACED).v
 
 # the RTL against release 1.2's RTL (release 1.1's commit with the CORE_RESET patch) in the functional mode, register by
 # register, with release 1.3's listed differences applied to release 1.2: the unreset result word and index, and the
-# slave's registered view of the core reset. The differences themselves rest on the testbench's reset sweeps.
+# slave's registered view of the core reset. The differences themselves rest on the testbench's reset sweeps. The
+# smp_ready fix is applied last; it rests on the split probe (make ready-probe).
 RELEASE_COMMIT = 0f6e5c7
-RELEASE_PATCHES = $(RELEASE_COMMIT):eco/rtl.patch tests/own/release_1_3_differences.patch
+RELEASE_PATCHES = $(RELEASE_COMMIT):eco/rtl.patch tests/own/release_1_3_differences.patch $(ECO_PATCH)
 RELEASE_RTL ?= rtl
 export RELEASE_COMMIT RELEASE_PATCHES
 export RELEASE_EQUIV_DIR = $(BUILD)/release_equiv
@@ -414,7 +442,7 @@ equiv-release: $(KIT)/manifest.txt
 # differences feed: the slave's decisions, which read the core reset view, and the result word and index
 RELEASE_DIFFERENCES_DIR = $(BUILD)/release_differences
 equiv-release-differences: $(KIT)/manifest.txt
-	RELEASE_PATCHES=$(RELEASE_COMMIT):eco/rtl.patch RELEASE_EQUIV_DIR=$(RELEASE_DIFFERENCES_DIR) \
+	RELEASE_PATCHES="$(RELEASE_COMMIT):eco/rtl.patch $(ECO_PATCH)" RELEASE_EQUIV_DIR=$(RELEASE_DIFFERENCES_DIR) \
 	  scripts/expect_failure.sh "against $(RELEASE_COMMIT), exit 1$$" $(RELEASE_EQUIV_RUN) $(RELEASE_RTL)
 	python3 scripts/release_points.py --report $(RELEASE_DIFFERENCES_DIR)/pairs/report.json --expect tests/own/release_1_3_points.txt
 	sed '/^unpaired/d' tests/own/release_1_3_points.txt > $(RELEASE_DIFFERENCES_DIR)/points_fault.txt
@@ -532,6 +560,40 @@ restart-probe: $(KIT)/manifest.txt
 	@grep -q '^BENCH PASS' $(PROBE_WORK)/design_phases.log
 	@echo "== design, restarts after aborts in the lag and covariance phases"; grep '^PROBE' $(PROBE_WORK)/design_phases.log
 
+# a core reset during processing, with the first stage of the cap_enable copy held at 1 for the sample edge at which
+# that of the busy copy takes the reset, as a late resolution would leave it. smp_ready must stay low on the design.
+# The probe must fail on the base layers' RTL, whose smp_ready does not wait for busy to be seen low at two edges, and
+# its split check must fail on a probe without the hold
+READY_WORK = $(BUILD)/ready_probe
+READY_FAILURE = BENCH FAIL ready_split: smp_ready rose [0-9]+ sample cycles after the core reset
+ready-probe: $(KIT)/manifest.txt
+	@rm -rf $(READY_WORK)
+	for copy in design unmended; do \
+	  mkdir -p $(READY_WORK)/$$copy && cp -r rtl tb $(READY_WORK)/$$copy/ && \
+	  patch -s -d $(READY_WORK)/$$copy -p1 < tests/own/ready_split_probe.patch || exit 1; \
+	done
+	patch -R -s -d $(READY_WORK)/unmended -p1 < $(ECO_PATCH)
+	printf '+test=ready_split\n' > $(READY_WORK)/design.args
+	printf '+test=ready_split\n+keep_going\n' > $(READY_WORK)/fault.args
+	$(BENCH_SIM) --work $(READY_WORK)/design/sim --plusargs $(READY_WORK)/design.args $(BENCH_MODELS) \
+	  $(RTL_FILES:%=$(READY_WORK)/design/%) $(READY_WORK)/design/tb/$(DESIGN_TOP)_tb.sv > $(READY_WORK)/design.log 2>&1 \
+	  || { grep 'FAIL' $(READY_WORK)/design.log; tail -3 $(READY_WORK)/design.log; exit 1; }
+	@grep -q '^BENCH PASS' $(READY_WORK)/design.log
+	@echo "== design"; grep '^PROBE' $(READY_WORK)/design.log
+	scripts/expect_failure.sh "$(READY_FAILURE)" sh -c '$(BENCH_SIM) --work $(READY_WORK)/unmended/sim \
+	  --plusargs $(READY_WORK)/fault.args $(BENCH_MODELS) $(RTL_FILES:%=$(READY_WORK)/unmended/%) \
+	  $(READY_WORK)/unmended/tb/$(DESIGN_TOP)_tb.sv > $(READY_WORK)/unmended.log 2>&1; status=$$?; \
+	  cat $(READY_WORK)/unmended.log; exit $$status'
+	@echo "== unmended copy"; grep '^PROBE\|^BENCH FAIL' $(READY_WORK)/unmended.log
+	mkdir -p $(READY_WORK)/unheld/tb
+	sed '/^ *\(force\|release\) dut\.u_sync_cap_enable\.stage1/d' $(READY_WORK)/design/tb/$(DESIGN_TOP)_tb.sv \
+	  > $(READY_WORK)/unheld/tb/$(DESIGN_TOP)_tb.sv
+	! cmp -s $(READY_WORK)/unheld/tb/$(DESIGN_TOP)_tb.sv $(READY_WORK)/design/tb/$(DESIGN_TOP)_tb.sv \
+	  || { echo "ready-probe: the hold was not taken out"; exit 1; }
+	scripts/expect_failure.sh "BENCH FAIL ready_split: no split after the rst_core_n" \
+	  $(BENCH_SIM) --work $(READY_WORK)/unheld/sim --plusargs $(READY_WORK)/fault.args $(BENCH_MODELS) \
+	  $(RTL_FILES:%=$(READY_WORK)/design/%) $(READY_WORK)/unheld/tb/$(DESIGN_TOP)_tb.sv
+
 # each exact outcome of the reset sweeps seen to fail once on a faulty copy of the RTL; tests/own/sweep_faults.txt
 # lists each fault's patch, the run and the parts of the core reset run that meet it, and the message of its first failure
 SWEEP_WORK = $(BUILD)/sweep_faults
@@ -598,7 +660,7 @@ endpoints: $(FLOW_DIR)/9_final.odb $(ENDPOINT_CHECK)
 
 # the own checks run on the final netlist and layout even when the command fails, so every miss is seen
 SIGNOFF_ARGS ?=
-signoff: final gds handoff
+signoff: synth final gds handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(FLOW_DIR)/9_final.v || status=1; \
@@ -622,7 +684,7 @@ placed-signoff: $(FLOW_DIR)/$(PLACED).odb
 # continuous integration: model, bench, mutant proofs, flow through the spare stage, checks, equivalence, early sign-off
 CI_STAGES = model-test ci-bench
 # the flow and the checks on the spare stage's netlist and DEF, then the faulty copies and probes, one after the other
-CI_SERIAL = spares check spare-faults pin-table-placed equiv early assert-faults restart-probe peak-probe sweep-faults
+CI_SERIAL = spares check spare-faults pin-table-placed equiv early assert-faults restart-probe ready-probe peak-probe sweep-faults
 # the mutant proofs and the serial stages need nothing from the bench stage, so they run beside it, and their logs are
 # shown at the end: the bench's two simulator builds each take one core for about 15 minutes; with the four fault and
 # probe stages side by side the machine was loaded so far that a mutant proof ran out of time (R36)
@@ -763,13 +825,18 @@ pin-table-write:
 
 # every spare cell with its master, place and nearest control register, for a metal-only fix on the final layout,
 # and the spares held to their placed count, masters, places and tie nets at each later stage
-SPARE_STAGES = spares:5_spares cts:6_cts groute:7_groute route:8_route resize:8_resize fill:9_final
+SPARE_STAGES = spares:5_spares cts:6_cts groute:7_groute route:8_route resize:8_resize fill:9_filled eco:9_final
 SPARE_REPORT = python3 scripts/spare_report.py --settings flow/settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	--synthesized $(SYNTH_DIR)/$(DESIGN_TOP).cells.txt
+	--synthesized $(BASE_SYNTH_DIR)/$(DESIGN_TOP).cells.txt
 .PHONY: spare-report spare-faults
+SPARE_REPORT_STAGES = --stage $(foreach entry,$(SPARE_STAGES),$(firstword $(subst :, ,$(entry)))=$(FLOW_DIR)/$(lastword $(subst :, ,$(entry))).def)
 spare-report: $(FLOW_DIR)/9_final.odb
-	$(SPARE_REPORT) --out $(CHECKS)/spares.txt \
-	  --stage $(foreach entry,$(SPARE_STAGES),$(firstword $(subst :, ,$(entry)))=$(FLOW_DIR)/$(lastword $(subst :, ,$(entry))).def)
+	$(SPARE_REPORT) --out $(CHECKS)/spares.txt --taken $(FLOW_DIR)/9_final_taken.txt $(SPARE_REPORT_STAGES)
+	@[ -s $(FLOW_DIR)/9_final_taken.txt ] || exit 0; \
+	sed '$$d' $(FLOW_DIR)/9_final_taken.txt > $(CHECKS)/taken_short.txt; \
+	echo "spare-report: with the last taken cell left off the list, the fix's rewiring must fail the report"; \
+	scripts/expect_failure.sh "spare_report: FAIL, eco: " \
+	  $(SPARE_REPORT) --out $(CHECKS)/spares_short.txt --taken $(CHECKS)/taken_short.txt $(SPARE_REPORT_STAGES)
 
 # the checks that set spare flops apart as unchained, each seen to fail on a spare flop renamed as a flop of the
 # design; the endpoint check, which counts spare flops like any register, on a netlist with one spare flop's clock pin

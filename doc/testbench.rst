@@ -300,6 +300,24 @@ at the second point before the take.
 mutant draw, which never takes lag 255 as a maximum, and passes only when the
 run fails on the peak words of ``lag255`` with exit status 1.
 
+``make ready-probe`` runs a probe on a copy of the testbench
+(``tests/own/ready_split_probe.patch``) that aborts a run of ``gain64`` while
+the core processes snapshot 0, once by ``rst_core_n`` and once by a CORE_RESET
+write, with a valid sample offered in every sample cycle. A simulation without
+delays takes the reset into the sample side's copies of ``busy`` and
+``cap_enable`` at the same edge. The probe therefore forces the first stage of
+``u_sync_cap_enable`` to 1 from just after the edge at which that of
+``u_sync_busy`` first takes 0 until half a cycle later, as a first stage that
+resolved late would hold it, and fails unless the busy copy is 0 with the
+cap_enable copy 1 in exactly one cycle. ``smp_ready`` must then stay low, with
+no sample accepted, for 20 sample cycles, and the sample bus monitor checks it
+from there until the next START. A third run must capture again. The target
+passes when the design passes, the RTL of the base layers, whose ``smp_ready``
+does not wait for ``busy`` to be seen low at two edges (``rtl/`` with
+``eco/smp_ready.patch`` taken out), fails with ``smp_ready rose 3 sample cycles
+after the core reset`` for both sources, and a copy of the probe without the
+hold fails its split check. The probe simulates 15.6 us.
+
 Simulated-time budget
 ---------------------
 
@@ -363,6 +381,11 @@ Own targets
      - a probe on a copy of the testbench that aborts runs in the solve, the
        lag phase and the covariance phase by HRESETn, for the design and for
        survivor 26
+   * - ``make ready-probe``
+     - a probe on a copy of the testbench that splits the sample side's copies
+       of ``busy`` and ``cap_enable`` by one edge after a core reset during
+       processing, for the design, the base layers' RTL and the probe
+       without its hold
    * - ``make duty``
      - the workload run on the routed netlist, for the enable duty of each
        register group

@@ -17,7 +17,7 @@ if {$open_pins} {
   error "unconnected supply: $open_pins pins after fill"
 }
 
-write_db $::env(RESULTS_DIR)/9_final.odb
-write_def $::env(RESULTS_DIR)/9_final.def
-write_verilog $::env(RESULTS_DIR)/9_final.v
-write_verilog -include_pwr_gnd -remove_cells $fill_cells $::env(RESULTS_DIR)/9_final_supplies.v
+write_db $::env(RESULTS_DIR)/9_filled.odb
+write_def $::env(RESULTS_DIR)/9_filled.def
+write_verilog $::env(RESULTS_DIR)/9_filled.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $::env(RESULTS_DIR)/9_filled_supplies.v

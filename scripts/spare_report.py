@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """List every spare cell with its master, place, cluster, clock domain and nearest control register, check each spare
 flop's clock pin on a leaf of its domain's tree below the domain's spare gate, check the reach of every control
-register to the farthest cell of its nearest cluster, and hold the spares unchanged through the stages."""
+register to the farthest cell of its nearest cluster, and hold the spares unchanged through the stages, but for the
+cells that a metal-only fix took in the last stage."""
 
 import argparse
 import fnmatch
@@ -107,13 +108,15 @@ def main():
     parser.add_argument("--stage", nargs="+", required=True, metavar="NAME=DEF",
                         help="layouts in flow order; the first is where the spares were placed, the last is listed")
     parser.add_argument("--synthesized", required=True, help="cell summary of synthesis")
+    parser.add_argument("--taken", help="spares that a fix took in the last stage, one a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     stages = [entry.split("=", 1) for entry in args.stage]
-    for path in [args.settings, args.synthesized, *args.lef, *(path for _, path in stages)]:
+    for path in [args.settings, args.synthesized, *args.lef, *(path for _, path in stages), *filter(None, [args.taken])]:
         if not Path(path).is_file():
             fail(f"missing file {path}")
+    taken = set(Path(args.taken).read_text().split()) if args.taken else set()
     settings = tcl_settings(args.settings)
     sizes, outputs = read_lef(args.lef)
     summary = dict(line.split(None, 1) for line in Path(args.synthesized).read_text().splitlines() if line.strip())
@@ -126,24 +129,37 @@ def main():
     placed = {name: component for name, component in placed.items() if fnmatch.fnmatchcase(name, SPARE)}
     if not placed:
         fail(f"no {SPARE} cell in {stages[0][1]}")
+    unknown = sorted(taken - set(placed))
+    if unknown:
+        fail(f"taken cells that are no spares: {unknown[:4]}")
     all_nets = {}
     for number, (stage, path) in enumerate(stages):
-        last, nets = read_layout(path, all_nets if number == len(stages) - 1 else None)
+        final = number == len(stages) - 1
+        last, nets = read_layout(path, all_nets if final else None)
         spares = {name: component for name, component in last.items() if fnmatch.fnmatchcase(name, SPARE)}
         changed = [name for name in placed if name in spares and
                    any(spares[name][key] != placed[name][key] for key in ("master", "at", "orient"))]
         loose = [name for name, component in spares.items() if component["status"] != "FIXED"]
         missing = sorted(set(placed) - set(spares))
         added = sorted(set(spares) - set(placed))
-        rewired = sorted(name for name in set(placed_nets) | set(nets) if placed_nets.get(name) != nets.get(name))
+        # the cells that the fix took stay in place, and the tie nets are compared on the other spares' pins
+        expected = placed_nets
+        if final and taken:
+            expected = {net: [pin for pin in pins if pin[0] not in taken] for net, pins in placed_nets.items()}
+            nets = {net: [pin for pin in pins if pin[0] not in taken] for net, pins in nets.items()}
+        rewired = sorted(name for name in set(expected) | set(nets) if expected.get(name) != nets.get(name))
         ok = not (changed or loose or missing or added or rewired)
         lines.append(f"stage {stage:<8} {len(spares)} spares, {len(missing)} missing, {len(added)} added, "
                      f"{len(changed)} changed in master or place, {len(loose)} not fixed, "
-                     f"{len(nets) - len(rewired)} of {len(placed_nets)} tie nets as placed{'' if ok else '  FAIL'}")
+                     f"{len(nets) - len(rewired)} of {len(expected)} tie nets as placed"
+                     + (f", {len(taken)} taken by the fix" if final and taken else "") + ('' if ok else '  FAIL'))
         if not placed_nets:
             misses.append(f"{stage}: no spare tie net")
         if not ok:
             misses.append(f"{stage}: " + ", ".join((missing + added + changed + loose + rewired)[:4]))
+
+    if taken:
+        lines.append(f"taken by the fix in stage {stages[-1][0]}: {' '.join(sorted(taken))}")
 
     # control registers, data words aside, where they ended
     controls = settings["spare_control_registers"].split()
@@ -167,7 +183,8 @@ def main():
         for pin in pins:
             nets_of_pin[pin] = net
     ports = tcl_list(settings["spare_clock_ports"])
-    spares = {name: component for name, component in last.items() if fnmatch.fnmatchcase(name, SPARE)}
+    spares = {name: component for name, component in last.items()
+              if fnmatch.fnmatchcase(name, SPARE) and name not in taken}
     domains, off_tree = {}, []
     for name in sorted(spares):
         if spares[name]["master"] not in flops:

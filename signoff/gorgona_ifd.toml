@@ -6,6 +6,12 @@ synth = "build/synth/gorgona_ifd.v"
 def = "build/flow/9_final.def"
 gds = "build/flow/gorgona_ifd.gds"
 
+# the smp_ready fix is a metal-only change on release 1.4's filled layout, with cells of a spare cluster
+[frozen]
+start = "build/flow/9_filled.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
+reason = "the base layers, fill and pins stay those of release 1.4; the fix rewires spare cells in metal and vias only"
+
 # release 1.4 targets. The reference layout (run R53: release 1.3's RTL through release 1.4's flow with the spare stage
 # skipped, equal to the release layout up to detailed placement) gave 865,131 um2 of cells and 3,574,630 um of routed
 # wire. The cell-area bar is that area plus the 11,316 um2 of spare cells that release 1.4's layout places (49 clusters
@@ -162,8 +168,9 @@ from = ["u_core.u_sequencer.res_data", "u_core.u_sequencer.res_index"]
 reason = "one result word and its index, held from the request until the acknowledge returns, and taken on HCLK only after u_sync_res_req"
 
 # structure
-# the spare cells need no entry: since release 1.4 every spare flop's clock pin is driven through its domain's spare
-# gate, every spare input is held by the spares' own tie cells, and the spares' outputs drive nothing
+# the spare cells need no entry: every spare flop that the smp_ready fix left is clocked through its domain's spare
+# gate, every spare input is held by the spares' own tie cells, and the spares' outputs drive nothing; the flop that the
+# fix took is clocked from smp_ready's leaf
 [[allow]]
 what = "unread_input"
 names = ["HTRANS[0]", "HWDATA[13]", "HWDATA[14]", "HWDATA[15]", "HWDATA[16]", "HWDATA[17]", "HWDATA[18]", "HWDATA[19]", "HWDATA[20]", "HWDATA[21]", "HWDATA[22]", "HWDATA[23]", "HWDATA[24]", "HWDATA[25]", "HWDATA[26]", "HWDATA[27]", "HWDATA[28]", "HWDATA[29]", "HWDATA[30]", "HWDATA[31]"]
