@@ -140,9 +140,10 @@ to = ["u_rst_sample.stage1", "u_rst_sample.stage2"]
 reason = "the sample reset is asserted asynchronously and released through u_rst_sample on clk_sample"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["hclk_active"]
-reason = "hclk_active samples HRESETn on HCLK and clears the synchronizer u_rst_hclk_core, so the core takes the release of the bus reset on clk_core"
+to = ["u_sync_hclk_active.stage1"]
+reason = "hclk_active is HRESETn sampled on HCLK, a level that stays low for at least the two HCLK cycles of HRESETn, and the core acts only on its copy through the two-stage u_sync_hclk_active"
 
 [[crossing]]
 scheme = "qualified"
@@ -183,6 +184,14 @@ build = "sed -i '0,/RM_IHPSG13_1P_512x32_c2_bm_bist/s//RM_IHPSG13_1P_512x64_c2_b
 command = "python3 scripts/check_withdrawn.py build/synth/gorgona_ifd.v"
 says = "withdrawn RM_IHPSG13_1P_512x64 shape is named"
 needs = ["build/synth/gorgona_ifd.v"]
+
+# logic ahead of the first stage of u_sync_hclk_active must stop the crossings check: its D pin goes to the gate that
+# joins hclk_active with the CORE_RESET count logic
+[[fault]]
+name = "logic_ahead_of_synchronizer"
+build = "sed -i -f tests/own/sync_logic.sed build/flow/9_final.def"
+fails = "crossings:synchroniser/hclk_active"
+needs = ["build/flow/9_final.def"]
 
 # an accumulator macro turned to face north must stop the floorplan check, which takes the facing from the LEF pin edge
 [[fault]]
