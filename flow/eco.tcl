@@ -57,6 +57,31 @@ proc spare_domain {flop} {
   return ""
 }
 
+# the net at the head of a chain of buffers and inverters, with the chain's polarity
+proc net_root {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list [$net getName] $inverted]
+}
+
+proc fanout {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+
 # pins moved from net to net, with every net they leave or join routed again
 set touched {}
 set moves {}
@@ -109,12 +134,30 @@ set taken [list $flop $inverter $nor]
 # the flop joins the leaf net of smp_ready's clock, so that the new paths stand between registers of one leaf; the
 # spare tree, unbalanced against the domain's, and its closed gate stay as they are
 set leaf [[$ready findITerm CLK] getNet]
-set sinks 0
-foreach iterm [$leaf getITerms] {
-  if {[$iterm isInputSignal]} { incr sinks }
+if {[fanout $leaf] >= $eco_max_fanout} {
+  error "eco: [$leaf getName] drives [fanout $leaf] pins already, the limit is $eco_max_fanout"
 }
-if {$sinks >= $cts_cluster_size} {
-  error "eco: [$leaf getName] drives $sinks clock pins already, the limit is $cts_cluster_size"
+
+# the flop's reset comes from the branch of smp_ready's reset tree nearest to it that has a load to spare
+set reset_root [net_root [[$ready findITerm RESET_B] getNet]]
+set reset_net ""
+foreach inst [$block getInsts] {
+  if {[distance $inst $flop] > $eco_reset_reach * $dbu} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [fanout $net] >= $eco_max_fanout} continue
+    if {[net_root $net] ne $reset_root} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set reach [distance [$driver getInst] $flop]
+    if {$reset_net eq "" || $reach < $reset_reach} {
+      set reset_net $net
+      set reset_reach $reach
+    }
+  }
+}
+if {$reset_net eq ""} {
+  error "eco: no branch of [lindex $reset_root 0] with a load to spare within $eco_reset_reach um of [$flop getName]"
 }
 
 global_route -start_incremental
@@ -127,7 +170,7 @@ set held_net [new_net eco_smp_ready_held]
 set before_net [new_net u_capture.busy_before]
 set next_net [new_net eco_smp_ready_next]
 reconnect $flop CLK $leaf
-reconnect $flop RESET_B [[$ready findITerm RESET_B] getNet]
+reconnect $flop RESET_B $reset_net
 reconnect $flop D $busy_net
 reconnect $flop Q $before_net
 reconnect $inverter A $old_term
@@ -138,6 +181,12 @@ reconnect $nor Y $next_net
 reconnect $ready D $next_net
 foreach inst $taken {
   $inst setDoNotTouch 1
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[fanout $net] > $eco_max_fanout} {
+    error "eco: $name drives [fanout $net] pins, over the limit of $eco_max_fanout"
+  }
 }
 
 # metal only: every cell stays where it stands, and only the touched nets are routed again

@@ -162,3 +162,9 @@ set constant_cases {
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# metal-only fix
+# the libraries' fanout limit, which no net that the fix touches may pass, and how far from the taken spare flop its
+# reset may be taken from a branch of the reset tree
+set eco_max_fanout 8
+set eco_reset_reach 60
