@@ -39,12 +39,11 @@ leaves over the block's figure.
 Power
 -----
 
-On the testbench's workload run the block draws 38.65 mW at the typical corner
-(1.20 V, 25 C), 57,415 nJ over 1.485 ms of four snapshots and one solve (run
-R20). Registers take 18.1 mW, the clock tree 6.6 mW, logic 7.7 mW
-and the macros 6.3 mW, most of it in the capture buffers' reads. Leakage is
-13 uW. The figures come from the routed netlist's activity without cell delays,
-so glitch power is not counted. Release 1.0 drew 48.7 mW on the same run.
+On the testbench's workload run the block draws 38.82 mW at the typical
+corner (1.20 V, 25 C), 57,662 nJ over 1.485 ms of four snapshots and one
+solve (run R61), of which the clock tree takes 6.72 mW. The figures come
+from the routed netlist's activity without cell delays, so glitch power is not
+counted. Release 1.0 drew 48.7 mW on the same run.
 
 Clocks and resets
 -----------------
@@ -72,8 +71,10 @@ gate open in shift. The gating checks are timed like any path in both modes at
 every corner. The specification (Clock gates and holds) lists the gated
 groups.
 
-Crossings inside the block go through two-stage synchronizers or handshakes,
-so the chip needs no relation between the clocks. ``rst_core_n`` and
+Crossings inside the block go through two-stage synchronizers or handshakes.
+Each clock may run at or below its listed rate, provided the HCLK period is at
+least 2.25 ``clk_core`` periods (Gorgona-IFD specification, Clocks, resets and
+modes). The listed rates give 2.30. ``rst_core_n`` and
 ``rst_sample_n`` can be asserted and released at any time. ``HRESETn`` must be
 released on an HCLK edge, as AHB-Lite requires, because it is timed as an HCLK
 input. The minimum reset lengths are given in the specification (Resets). In
@@ -104,7 +105,7 @@ conditions below.
      - horizontal TopMetal2 straps of the chip every 120 um for each rail, VDD
        from y = 60 um and VSS from y = 120 um of the layout, joined to the
        block's TopMetal1 straps at each crossing (300 VDD and 312 VSS points)
-     - static IR drop 0.076% per rail (run R20)
+     - static IR drop 0.078% per rail (run R61)
      - ``signoff/gorgona_ifd.toml``, power sources
    * - input drive
      - ``sg13g2_buf_4`` on each input, clock inputs included
@@ -123,7 +124,7 @@ conditions below.
      - the chip's clock arrival at the block may differ by up to 0.30 ns from
        the arrival that the block's views assume, and the block keeps at least
        +0.30 ns of functional setup slack at the slow corner for it
-     - setup slack +0.794 ns (run R20)
+     - setup slack +0.642 ns (run R61)
      - ``signoff/gorgona_ifd.toml``, goal on the slow-corner setup slack
    * - on-chip variation
      - derates of 0.95 early and 1.05 late on cells and nets
@@ -162,7 +163,7 @@ The block has full scan in eight chains. Chain k shifts from ``scan_in[k]`` to
 of one clock, so no chain needs a lock-up latch, and no chain inverts. The
 macros are not in the chains.
 
-.. list-table:: Scan chains of run R20
+.. list-table:: Scan chains of run R61
    :header-rows: 1
 
    * - Chain
@@ -189,13 +190,15 @@ macros are not in the chains.
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``HCLK``
-     - 1,551
+     - 1,555
 
-The chains hold 8,050 registers. Chain 7 is the longest, so a full load takes
-1,551 shift cycles (62 us at 25 MHz). The lengths follow from the final
-netlist. ``make scan-chains`` prints each chain's ports, length and clock, and
-fails when a chain's clock differs from the flow settings or a register is on
-no chain.
+The chains hold 8,054 registers. Chain 7 is the longest, so a full load takes
+1,555 shift cycles (62 us at 25 MHz). The lengths follow from the final netlist.
+The spare flops are on no chain, and neither is the spare flop that the
+``smp_ready`` fix took as ``busy_before``, so scan neither loads nor observes
+it. ``make scan-chains`` prints each chain's ports, length and clock, and fails
+when a chain's clock differs from the flow settings or a register is on no
+chain.
 
 Shift runs at 25 MHz (40 ns) on all three clock ports, with ``scan_mode`` and
 ``scan_en`` high. In shift each register loads its scan input, the clock gates
@@ -333,7 +336,7 @@ slow corner is more than twice the fast one, one set of numbers cannot serve
 both corners, and each corner has its own file. The arrivals are written at the
 head of the port delays in each file.
 
-.. list-table:: Mean clock arrival at the registers, ns, early and late, run R20
+.. list-table:: Mean clock arrival at the registers, ns, early and late, run R61
    :header-rows: 1
 
    * - Clock
@@ -343,19 +346,19 @@ head of the port delays in each file.
      - Fast
    * - ``clk_core``
      - 6,363
-     - 2.116, 2.409
-     - 1.318, 1.508
-     - 0.861, 0.991
+     - 1.548, 1.779
+     - 0.974, 1.125
+     - 0.650, 0.756
    * - ``clk_sample``
-     - 136
-     - 0.678, 0.773
-     - 0.427, 0.489
-     - 0.285, 0.328
+     - 137
+     - 0.773, 0.883
+     - 0.492, 0.566
+     - 0.334, 0.385
    * - ``HCLK``
-     - 1,551
-     - 1.073, 1.216
-     - 0.675, 0.769
-     - 0.455, 0.520
+     - 1,555
+     - 1.749, 1.968
+     - 1.086, 1.227
+     - 0.710, 0.806
 
 At chip level the block is timed from its Liberty views. Their setup, hold and
 clock-to-output arcs are measured from the clock pins with the block's clock
@@ -393,80 +396,28 @@ corner.
 Release 1.2
 -----------
 
-Release 1.2 adds the CORE_RESET register at 0x01C (Gorgona-IFD interface, Core
+Release 1.2 added the CORE_RESET register at 0x01C (Gorgona-IFD interface, Core
 reset register), through which software resets the core domain as a lone
-``rst_core_n`` of the minimum length does. It is an ECO on release 1.1's
-routed layout, so ports, pins, pin order, outline, macros, clocks and modes are
-release 1.1's, and so is every cell of release 1.1, in its place. The ECO adds
-22 cells beside the AHB-Lite slave and the core reset synchronizers in band B:
-the request register and its two-bit count, 18 gates and a tie cell.
-
-The request clears both core reset synchronizers, ``u_rst_core`` on
-``clk_core`` and ``u_rst_core_hclk`` on HCLK, together with ``rst_core_n``.
-Into ``u_rst_core`` it is a reset crossing from HCLK. The release is taken on
-``clk_core`` by the synchronizer as for ``rst_core_n``, and the path is bounded
-to one core period with no hold check, like the reset ports. Into
-``u_rst_core_hclk`` the path stays on HCLK, and its recovery and removal are
-timed. The ECO's mode constraints (``constraints/gorgona_ifd_eco_func.sdc``
-and ``_eco_shift.sdc``) source release 1.1's and add that bound, so the hand-off
-constraints of release 1.2 carry it. In scan mode the request is forced off,
-and the tester alone drives every reset.
-
-The three new registers are HCLK scan flops in chain 7, between
-``u_report.rpt_data[22]`` and ``u_report.rpt_data[10]``. Chain 7 grows from
-1,551 to 1,554 registers, which is now the full load length (62 us at 25 MHz).
-The chains hold 8,053 registers.
-
-.. list-table:: Hand-off views of release 1.2 against release 1.1
-   :header-rows: 1
-
-   * - View
-     - Release 1.2
-   * - abstract (``gorgona_ifd.lef``)
-     - identical to release 1.1's, byte for byte (``make eco-abstract``)
-   * - layout, netlist, parasitics
-     - changed by the 22 cells and the rerouted nets
-   * - timing views
-     - changed. The recovery and removal arcs of ``rst_core_n``, which now
-       passes the request's gate, move by up to 0.19 ns at the slow corner and
-       0.64 ns in shift at the fast corner. Other arcs move with the
-       re-extracted wires and the tables' load axes, by up to 0.11 ns
-   * - constraints
-     - release 1.1's with the request's bound and HCLK port delays 1 ps later
-
-Release 1.2's views are built by ``make eco`` into ``build/eco/handoff``.
-Release 1.1's are still built by ``make handoff`` into ``build/handoff``.
+``rst_core_n`` of the minimum length does. The request clears both core reset
+synchronizers, ``u_rst_core`` on ``clk_core`` and ``u_rst_core_hclk`` on HCLK,
+together with ``rst_core_n``. Into ``u_rst_core`` it is a reset crossing from
+HCLK. The release is taken on ``clk_core`` by the synchronizer as for
+``rst_core_n``, and the path is bounded to one core period with no hold check,
+like the reset ports. That bound stands in
+``constraints/gorgona_ifd_func.sdc``, and the hand-off constraints carry it.
+Into ``u_rst_core_hclk`` the path stays on HCLK, and its recovery and removal
+are timed. In scan mode the request is forced off, and the tester alone drives
+every reset.
 
 Release 1.3
 -----------
 
-Release 1.3 changes nothing at the block's edge. Ports, pin shapes, pin layers,
+Release 1.3 changed nothing at the block's edge. Ports, pin shapes, pin layers,
 pin order and the outline are release 1.2's: the flow places every signal pin
 from the table of release 1.2's abstract, and ``make pin-table`` compares the
-new abstract with that table. Registers, addresses, clocks, modes and the
-reset and scan ports are unchanged, so software and the chip's constraints
-need no change.
-
-The layout is new, built by the whole flow from synthesis of ``rtl/``, so every
-hand-off view except the abstract's pins and outline changes: the layout,
-netlist and parasitics with it, and the timing views with the new clock tree.
-The CORE_RESET request's bound into ``u_rst_core`` now stands in
-``constraints/gorgona_ifd_func.sdc``, and the hand-off constraints carry it as
-release 1.2's did. The views are built by ``make handoff`` into
-``build/handoff`` as for release 1.1.
-
-The layout holds 49 clusters of spare cells, 1,029 cells in all, for metal-only
-fixes (Gorgona-IFD specification, Spare cells). They are named ``spare_*``, fixed
-in place, and their inputs are held by their own tie cells. No output is read,
-so they add leakage only. The spare flops have no clock, belong to no chain and
-are left out of the clock tree. ``make spare-report`` lists every spare with its
-master, place and nearest control register, which a metal-only fix starts
-from. The chip's own checks must allow the spares' tied inputs and unread
-outputs by name, as the block's configuration does.
-
-The scan chains hold 8,054 registers. Chain 7 on HCLK grows by one, the
-slave's reset register, to 1,555 registers, which is the full load length (62
-us at 25 MHz). The other chains keep their lengths within a register.
+abstract with that table. Registers, addresses, clocks, modes and the reset and
+scan ports are unchanged, so software and the chip's constraints need no
+change.
 
 In the HCLK cycle after ``rst_core_n`` falls the slave still takes a START or
 stores a result word (Gorgona-IFD interface, Core reset timing). Software that
@@ -476,33 +427,39 @@ to end with ABORT, and a run whose word 44 is stored in it to end with DONE.
 Release 1.4
 -----------
 
-Release 1.4 has release 1.3's RTL, constraints, floorplan, macros, pins and power
+Release 1.4 keeps release 1.3's constraints, floorplan, macros, pins and power
 grid, and changes nothing at the block's edge: ports, pin shapes, pin layers,
 pin order and the outline are release 1.2's (``make pin-table``), and
 registers, addresses, clocks, modes, the reset and scan ports and the scan
 chains are release 1.3's, so software and the chip's constraints need no change.
+The views are built by ``make handoff`` into ``build/handoff``.
 
-The layout is new, since the spare stage now runs after detailed placement and
-places the spare cells in free sites, so every hand-off view except the
-abstract's pins and outline changes with it. The views are built by
-``make handoff`` into ``build/handoff`` as for release 1.3.
+``smp_ready``. After each buffer release ``smp_ready`` rises one ``clk_sample``
+cycle later than in release 1.3, and after a core reset during the processing
+of a snapshot it stays low until a run captures again (Gorgona-IFD
+specification, Reset-domain crossings). The fix is made in metal on the layout:
+one spare flop, an inverter and a NOR2 of the spare cluster beside
+``u_capture.smp_ready`` are wired in, and every cell, fill cell and pin stays
+where it is. The netlist, the layout's metal, the parasitics and the timing
+views change with the 12 nets routed again; the abstract does not.
 
-Spare clocks. The 49 spare flops are clocked (Gorgona-IFD specification, Spare
-cells): 40 on ``clk_core``, 5 on ``HCLK`` and 4 on ``clk_sample``, each domain's
-below one spare clock gate, ``spare_gate_clk_core``, ``spare_gate_HCLK`` and
+Spare clocks. The spare flops are clocked (Gorgona-IFD specification, Spare
+cells): 40 on ``clk_core``, 5 on ``HCLK`` and 3 on ``clk_sample`` below one
+spare clock gate a domain, ``spare_gate_clk_core``, ``spare_gate_HCLK`` and
 ``spare_gate_clk_sample``, which stands beside its clock port on the port's net.
 A gate's enable is tied low and its test enable is on ``scan_en``, so in the
 workload the spare flops take no clock edge and draw no clock power, and in
-shift they take the shift clock. The spare flops are on no chain, so chain
-lengths are release 1.3's. A chip's timer that propagates clocks through a
-clock gate whose enable is constant, as OpenSTA and the sign-off command's timer
-do, sees every spare flop clocked in both modes; one that stops the clock there
-sees them unclocked in the workload mode only. The spare gates and their trees
-add three clock gates on the clock ports' nets and 48 buffers below them,
-inside the block.
+shift they take the shift clock. The flop that the ``smp_ready`` fix took is
+clocked from the leaf of ``smp_ready``, like any register. The spare flops are
+on no chain, so chain lengths are release 1.3's. A chip's timer that propagates
+clocks through a clock gate whose enable is constant, as OpenSTA and the
+sign-off command's timer do, sees every spare flop clocked in both modes; one
+that stops the clock there sees them unclocked in the workload mode only. The
+spare gates and their trees add three clock gates on the clock ports' nets and
+48 buffers below them, inside the block.
 
 The chip's structural checks need no entry for the spares: their inputs are
 tied by their own tie cells, their clock pins are driven, and nothing reads
-their outputs. ``make spare-report`` lists every spare with its master, place,
-cluster, clock domain and nearest control register, which a metal-only fix
-starts from. A fix that uses a spare flop ties its domain's gate enable high.
+their outputs. ``make spare-report`` lists every spare left, 1,032 in 49
+clusters, with its master, place, cluster, clock domain and nearest control
+register, which a metal-only fix starts from.

@@ -166,8 +166,10 @@ Port timing
      - 10 ns in and out
 
 Budgets count from the mean clock arrival at the port registers. Every port is
-driven by ``sg13g2_buf_4`` and loads 10 fF. Every output is driven from a
-register.
+driven by ``sg13g2_buf_4`` and loads 10 fF. In ``func`` every output is driven
+from a register, and in ``shift`` every output but ``HRDATA[3]``, which
+``rst_core_n`` reaches through logic while ``scan_mode`` bypasses the reset
+synchronizers.
 
 Sample bus
 ----------
@@ -197,6 +199,11 @@ snapshot waits for the core. Once 512 samples of a snapshot are accepted,
      - ``smp_ready`` falls, the partial snapshot is discarded
    * - ``rst_sample_n`` asserted
      - ``smp_ready`` low, partial snapshot discarded
+   * - ``rst_sample_n`` asserted after the 512th sample of a snapshot is
+       accepted
+     - the snapshot is lost and captured again if the assertion comes before
+       the first ``clk_core`` edge after the second ``clk_sample`` edge that
+       follows the acceptance, and kept if it comes later
 
 AHB-Lite slave
 --------------
@@ -225,7 +232,7 @@ after ``HRESETn`` is released is served normally.
      - CTRL
      - RW
      - 0x00000004
-     - [1] IRQ_EN, [2] RPT_EN, other bits read 0
+     - [1] IRQ_EN, [2] RPT_EN
    * - 0x008
      - STATUS
      - RO, W1C
@@ -258,10 +265,11 @@ after ``HRESETn`` is released is served normally.
      - 0x00000000
      - result word k
 
-Other addresses read 0 and ignore writes, with an OKAY response. Writes to
-read-only registers are ignored. This holds for 0x018 in both releases and for
-0x01C in release 1.1, which has no CORE_RESET register. The other registers and
-their reset values are the same in both releases. STATUS bits:
+Bits outside the listed fields read 0 and ignore writes. Other addresses read 0
+and ignore writes, with an OKAY response. Writes to read-only registers are
+ignored. This holds for 0x018 in both releases and for 0x01C in release 1.1,
+which has no CORE_RESET register. The other registers and their reset values
+are the same in both releases. STATUS bits:
 
 - RUN is set by an accepted START. It clears when the last report word is
   accepted, at DONE when RPT_EN was 0 at START, or when the run is aborted.
@@ -270,7 +278,7 @@ their reset values are the same in both releases. STATUS bits:
   clear, and cleared by writing 1 or by START.
 - CORE_RESET is 1 while the HCLK domain sees the core in reset, after
   ``rst_core_n`` (see `Core reset timing`_) or, from release 1.2, a write to
-  the CORE_RESET register.
+  the CORE_RESET register (see `Core reset register`_).
 - REPORTING is 1 while the report stream sends the run's words.
 
 ``irq`` is high while IRQ_EN is 1 and DONE or ABORT is 1.
@@ -281,7 +289,9 @@ their reset values are the same in both releases. STATUS bits:
    * - Access
      - Response
    * - ``HSIZE`` not 2, or ``HADDR[1:0]`` not 0
-     - ERROR, write ignored, read data 0
+     - ERROR. The access has no effect, so a write is ignored, a read returns
+       0, and a START behind a refused CORE_RESET or START write is decoded as
+       if that write were absent
    * - write to START while RUN is 1
      - ERROR, ignored
    * - write to START while CORE_RESET is 1
@@ -371,9 +381,42 @@ The outcomes are the same for a fall in the HCLK cycle after the slave has seen
 the core leave reset, whether ``rst_core_n`` or a CORE_RESET write held it,
 because the slave's register is cleared with the release.
 
-Release 1.3 keeps this timing. The request register is an HCLK register and
-enters the slave's view of the core reset directly at edge 0, so only an
-assertion by ``rst_core_n`` passes the slave's extra register.
+Core reset register
+~~~~~~~~~~~~~~~~~~~
+
+Any 32-bit write to CORE_RESET, whatever its data, loads a request register
+that holds the core domain in reset. The request is combined with
+``rst_core_n`` ahead of both core reset synchronizers, so a write acts as a lone
+``rst_core_n``. Apart from RUN and ABORT the write changes no register of the
+slave. The request register is an HCLK register and enters the slave's view of
+the core reset directly, without the extra register that an assertion by
+``rst_core_n`` passes. Release 1.2 has the same timing.
+
+In the table, edge 0 is the HCLK rising edge that ends the write's data phase,
+and edge n the nth HCLK rising edge after it.
+
+.. list-table:: CORE_RESET timing
+   :header-rows: 1
+
+   * - Event
+     - HCLK edge
+   * - the request register loads, and the core enters reset just after
+     - 0
+   * - the start request drops. With RUN 1 and REPORTING 0, RUN clears and
+       ABORT is set. No result word is stored from this edge on
+     - 1
+   * - the request register falls
+     - 4
+   * - the core leaves reset
+     - second ``clk_core`` edge after edge 4
+   * - the HCLK side sees the core leave reset
+     - 6
+   * - a STATUS read returns CORE_RESET = 1
+     - data phase ending at edges 1 to 6
+   * - START is refused with ERROR
+     - address phase ending at edges 0 to 6
+   * - the first START is accepted
+     - address phase ending at edge 7
 
 The request register and its count have no asynchronous clear. ``HRESETn``
 clears them synchronously through ``hclk_active``, the register that samples
@@ -397,14 +440,17 @@ Ordering cases
      - IRQ_EN applies at once, RPT_EN at the next START
    * - START while RUN is 1 (a run or its report in progress)
      - ERROR, the run in progress is unchanged
+   * - START pipelined directly behind an accepted START, its address phase in
+       the first START's data phase
+     - ERROR, ignored. The first START runs
    * - AHB read of RESULT k while the core transfers results
      - each register changes in one HCLK edge, so the read returns either the
        previous run's word or the new one, never a mixture. Which of the two is
        returned is free. Results of a run are complete when DONE is 1
    * - report back-pressure while a new run would finish
      - cannot occur, because START is refused until the report ends
-   * - write 1 to DONE in the cycle DONE is set
-     - DONE ends set (the set wins)
+   * - write 1 to DONE or ABORT in the cycle it is set
+     - the bit ends set (the set wins)
    * - START while the core is in reset
      - ERROR while CORE_RESET is 1. A START whose address phase ends at the
        first HCLK edge after ``rst_core_n`` falls is still taken and then
@@ -429,7 +475,7 @@ Ordering cases
        after it
 
 The cases below exist from release 1.2 on. Edge numbers are those of the
-CORE_RESET timing table.
+CORE_RESET timing table (see `Core reset register`_).
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +502,7 @@ CORE_RESET timing table.
    * - CORE_RESET write during a report
      - the report goes on to its last word, RUN stays 1 until that word is
        accepted, DONE stays 1 and ABORT is not set. CORE_RESET reads 1 as in
-       the timing table
+       `Core reset register`_
    * - CORE_RESET write while the request is high, or while CORE_RESET is
        already 1 (data phase ending at edge 1 to 6)
      - the count restarts, and the later write becomes edge 0. After a write
@@ -485,21 +531,25 @@ CORE_RESET timing table.
        together. The request, STATUS and the AHB responses do not depend on
        ``rst_sample_n``
    * - CORE_RESET write with ``scan_mode`` high
-     - OKAY. The request register loads and counts as in the timing table but
-       is forced off at the core's reset synchronizers, so the core is not
-       reset and CORE_RESET follows ``rst_core_n`` alone. START is refused
+     - OKAY. The request register loads and counts as in
+       `Core reset register`_ but is forced off at the core's reset
+       synchronizers, so the core is not reset and CORE_RESET follows
+       ``rst_core_n`` alone. START is refused
        while the write is in its data phase and while the request is high
        (address phase ending at edge 0 to 4), and accepted from edge 5
 
 Report stream
 -------------
 
-After DONE, when RPT_EN was 1 at START, the block sends result words 0 to 44 in
-order. ``rpt_valid`` and ``rpt_data`` are registered. A word is accepted at an
-HCLK edge where ``rpt_valid`` and ``rpt_ready`` are high. Once ``rpt_valid`` is
-high, it and ``rpt_data`` hold until the word is accepted, however long
-``rpt_ready`` stays low. ``HRESETn`` drops ``rpt_valid`` and ends the report.
-A core reset does not affect a report in progress.
+When RPT_EN was 1 at START, the block sends result words 0 to 44 in order.
+``rpt_valid`` and ``rpt_data`` are registered. ``rpt_valid`` rises at the HCLK
+edge that stores result word 44 and sets DONE, and stays high until word 44 is
+accepted. A word is accepted at an HCLK edge where ``rpt_valid`` and
+``rpt_ready`` are high. Each accepting edge loads the next word, so a receiver
+that holds ``rpt_ready`` high takes a word every cycle. A word holds on
+``rpt_data`` until it is accepted, however long ``rpt_ready`` stays low.
+``HRESETn`` drops ``rpt_valid`` and ends the report. A core reset does not
+affect a report in progress.
 
 Scan
 ----
@@ -510,4 +560,9 @@ shift on ``clk_core``, chain 6 on ``clk_sample`` and chain 7 on ``HCLK``. In
 ``func`` both scan inputs are 0 and ``scan_out`` is 0. With ``scan_mode`` high
 and ``scan_en`` low (capture) the block works as in ``func``, except that each
 reset port asserts and releases the registers it clears directly, without a
-reset synchronizer, and that a CORE_RESET write does not reset the core.
+reset synchronizer, and that a CORE_RESET write does not reset the core. In
+capture the bus slave takes ``rst_core_n`` directly, without its synchronizer,
+and its extra register holds 1 from the first HCLK edge, so the slave acts on an
+assertion one edge earlier than in the ``rst_core_n`` timing table and on the
+release at once. STATUS.CORE_RESET on ``HRDATA`` then follows the port between
+HCLK edges.

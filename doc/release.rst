@@ -6,45 +6,72 @@ Release 1.4
 ===========
 
 Release 1.4 is release 1.3 with its spare cells placed and clocked again, so
-that the block can be signed off. Release 1.3 (commit 78fc647) is not signed
-off: its recorded run R31 ended SIGNOFF OPEN and its release run R32 failed the
-release bars on the constrained check, which found the 49 spare flops with
-their clock tied low, and on the cell-area goal, which the spare clusters
-missed by 0.9% because they were laid on the global placement on top of placed
-cells. RTL, constraints, floorplan, macros, pins, power grid, the spare mix and
-the cluster count are release 1.3's; the testbench and its cases are unchanged.
-The layout is built by the whole flow from synthesis.
-The first candidate, commit 0fb02a0, ended SIGNOFF OPEN in its recorded run R35
-and SIGNOFF FAIL in its release run R39 (an earlier release run, R36, was
-stopped after 51 minutes with no verdict), each with the cell-area goal, missed
-by 0.34%, as its one open or failed item. Commit ac39427 builds the spare
-flops' clock trees from small buffers (R41). Its recorded run R42 ended SIGNOFF
-OPEN with 29 checks passed and the cell-area goal, then missed by 0.18%, as its
-one open item, and the release run R44 of commit 85f0cf7 ended SIGNOFF FAIL on
-that item alone. Commit 60a9d80 takes out, after routing, the hold buffers
-that hold no longer needs (R46). Its recorded run R48 ended SIGNOFF OPEN with 29
-checks passed, every check of the sign-off command passing except the goals
-check, whose one open item is the cell-area goal, then missed by 0.11%, and the
-release run R50 of commit 79571e2 ended SIGNOFF FAIL on that item alone.
+that the block can be signed off, and with the ``smp_ready`` fix made in metal
+on that layout with spare cells. Release 1.3 (commit 78fc647) is not signed off:
+its recorded run R31 ended SIGNOFF OPEN and its release run R32 failed the
+release bars on the constrained check, which found the 49 spare flops with their
+clock tied low, and on the cell-area goal, which the spare clusters missed by
+0.9% because they were laid on the global placement on top of placed cells.
+Constraints, floorplan, macros, pins, power grid, the spare mix and the cluster
+count are release 1.3's, and the RTL is release 1.3's with the ``smp_ready``
+fix; the testbench and its cases are unchanged. The base layers are built by the
+whole flow from synthesis of the RTL without the fix, and the ECO stage adds the
+fix in metal. The first candidate, commit 0fb02a0, ended SIGNOFF OPEN in its
+recorded run R35 and SIGNOFF FAIL in its release run R39 (an earlier release
+run, R36, was stopped after 51 minutes with no verdict), each with the cell-area
+goal, missed by 0.34%, as its one open or failed item. Commit ac39427 builds the
+spare flops' clock trees from small buffers (R41). Its recorded run R42 ended
+SIGNOFF OPEN with 29 checks passed and the cell-area goal, then missed by 0.18%,
+as its one open item, and the release run R44 of commit 85f0cf7 ended SIGNOFF
+FAIL on that item alone. Commit 60a9d80 takes out, after routing, the hold
+buffers that hold no longer needs (R46). Its recorded run R48 ended SIGNOFF OPEN
+with 29 checks passed, every check of the sign-off command passing except the
+goals check, whose one open item is the cell-area goal, then missed by 0.11%,
+and the release run R50 of commit 79571e2 ended SIGNOFF FAIL on that item alone.
 Commit 018a48c repairs the downsizing stage's last limits by sizing drivers
 (R52). Its recorded run R54, on commit 52102a5, ended SIGNOFF OPEN with 29
-checks passed and the cell-area goal, now missed by 0.09%, as its one open
-item. Release 1.4 is commit 15eab2b. Its release run R56, from a clean checkout
-of that commit, ended SIGNOFF FAIL with 30 checks passed, the record check
-among them, and the pending cell-area goal as the one failed item, since the
-release bars admit nothing open. Release 1.4 is not signed off.
+checks passed and the cell-area goal, now missed by 0.09%, as its one open item,
+and the release run R56 of commit 15eab2b ended SIGNOFF FAIL on that item alone.
+Commit 1b368db adds the ``smp_ready`` fix as a metal-only change on that layout.
+Its recorded run R61, on commit 9f9b0ca, ended SIGNOFF OPEN with 30 checks
+passed, the frozen check among them, and the same cell-area item, since the fix
+adds no cell; the first recorded run of the fix, R59, had failed the electrical
+check on the taken flop's reset, one pin over the fanout limit. Release 1.4 is
+not signed off.
 
 Changes
 ~~~~~~~
 
+- ``smp_ready`` rises only once the sample side has seen ``busy`` low at two
+  edges in a row (``busy_before`` of ``u_capture``). A core reset while the
+  core processed a snapshot other than the run's last could otherwise raise it
+  for one sample cycle after the abort, when the two synchronizers took the
+  reset at edges one apart, and a sample offered then was accepted and dropped.
+  Each buffer release takes one sample cycle more. ``make ready-probe`` creates
+  the split in simulation and fails on the RTL without the fix.
+- The fix is made in metal (Gorgona-IFD specification, Spare cells, Fix in
+  metal). The layout's netlist comes from the RTL without the fix, which gives
+  release 1.4's synthesis and layout byte for byte, and the ECO stage after
+  fill takes the ``clk_sample`` spare flop nearest to ``smp_ready``, an
+  inverter and a NOR2 of its cluster, moves the flop's clock pin onto the leaf
+  of ``smp_ready``, and routes 12 nets again. The sign-off command's frozen
+  check holds the base layers, fill and pins to the filled layout. Built by the
+  whole flow instead, the fixed RTL gave a layout 24,095 um2 above its own
+  reference (R58).
+- The sign-off configuration judges ``hclk_active`` as a synchronizer crossing
+  into ``u_sync_hclk_active``, with a fault that puts logic ahead of its first
+  stage. It had been listed as a reset crossing, with a reason that named no
+  existing synchronizer, so the scheme's structure test did not run on it.
+- The specification states the allowed clock rates: each clock at or below its
+  listed rate, with the HCLK period at least 2.25 ``clk_core`` periods, derived
+  from the abort by ``HRESETn``.
 - Every spare flop is clocked by the domain of the registers its cluster
   serves: 40 on ``clk_core``, 5 on ``HCLK`` and 4 on ``clk_sample``. In each
   domain the spare flops hang below one spare clock gate
   (``sg13g2_slgcp_1``), which stands beside the clock port on the port's net,
   ahead of the domain's own gates, with its enable tied low and its test
   enable on ``scan_en``: closed in the workload, open in shift (DR26). The
-  spares and their trees take under 4 uW of the workload power. A metal-only
-  fix that uses a spare flop ties its domain's gate enable high.
+  spares and their trees take under 4 uW of the workload power.
 - The spare stage runs after detailed placement and before the clock tree.
   Every placed cell stays where it is; each spare goes into free legal sites
   within 20 um of its cluster's planned centre, and the stage fails if any
@@ -102,7 +129,7 @@ Figures
      - Target
      - Release 1.3 (R31)
      - Reference (R53)
-     - Release 1.4 (R54)
+     - Release 1.4 (R61)
    * - setup slack, func, slow corner
      - at least +0.30 ns
      - +0.647 ns
@@ -117,7 +144,7 @@ Figures
      - at most 39.0 mW
      - 38.81 mW
      - 38.60 mW
-     - 38.81 mW
+     - 38.82 mW
    * - cell area
      - at most R53 plus the spares, 876,447 um2
      - 883,157 um2
@@ -127,17 +154,17 @@ Figures
      - at most R53 plus 3%, 3,681,868 um
      - 3.676 m
      - 3,574,630 um
-     - 3,671,993 um
+     - 3,672,037 um
    * - standard cells after synthesis, spares apart
      - at most 38,238
      - 36,496
      - 36,496
-     - 36,496
+     - 36,550 for the fixed RTL, 36,496 for the base layers
    * - spare cells
      -
      - 1,029 in 49 clusters, 11,202 um2
      -
-     - 1,035: 49 clusters and 3 clock gates, 11,316 um2
+     - 1,035: 49 clusters and 3 clock gates, 11,316 um2; 3 taken by the fix
    * - constrained check
      - every register clocked
      - failed on 49 spare flops
@@ -147,7 +174,7 @@ Figures
      - clean
      - clean; extra rules clean (R29)
      - clean
-     - clean; extra rules clean (R55)
+     - clean; extra rules clean (R62)
    * - coverage, lines and branches
      - 90%
      - 99.7%, 98.2%
@@ -162,7 +189,7 @@ Figures
      - 40 s
      - 72.1 s, missed
      -
-     - 112 s (R54) and 108 s (R56) beside other runs, missed
+     - 55 s (R61), missed
    * - snapshot, solve, read-modify-write
      - at most 39,902, 8,383, 4 cycles
      - 39,902, 8,383, 4
@@ -182,8 +209,13 @@ Known limitations
   again brings the trees back (R41); the repairs after another tree differ by
   up to about 3,000 um2 (R38). It is pending, so the recorded runs ended
   SIGNOFF OPEN and the release runs SIGNOFF FAIL on it alone (R35, R39, R42,
-  R44, R48, R50, R54, R56).
-- Routed wire length meets its goal by 0.27% and workload power by 0.19 mW.
+  R44, R48, R50, R54, R56, R61).
+- Routed wire length meets its goal by 0.27% and workload power by 0.18 mW.
+- The flop that the ``smp_ready`` fix took is on no scan chain, like every
+  spare flop, so scan neither loads nor observes it. The split that the fix
+  closes is shown in RTL simulation only (``make ready-probe``); the layout
+  rests on the sign-off command's equivalence and rtl checks against the fixed
+  RTL.
 - Worst hold is +0.064 ns (R42: +0.107 ns), on a path into an accumulator
   SRAM's data input at the fast corner, once the hold buffers with slack to
   spare are out. The sign-off timer read that path 0.061 ns tighter than the
@@ -195,7 +227,9 @@ Known limitations
   sizes drivers for its last limits and calls the design repair only for what
   sizing leaves, which neither R53 nor R54 needed.
 - The spare trees are not balanced against the domains' registers; a fix that
-  uses a spare flop times it where it stands and ties its gate's enable high.
+  uses a spare flop times it where it stands, and either ties its gate's
+  enable high or, as the ``smp_ready`` fix does, moves its clock pin onto a
+  leaf of the domain's tree.
 - The spare gates are held against change after the clock trees rather than
   at the spare stage, since the far-sink clock buffering may not touch a held
   cell (R34). The spare report finds every spare unchanged at each stage.
@@ -208,9 +242,6 @@ Known limitations
   (R45), 523 s on commit 79571e2 (R51) and 992 s on release 1.4's commit
   15eab2b (R57), whose stages took nearly twice R51's time for reasons not
   looked into.
-- After a core reset during the processing of a snapshot other than the run's
-  last, ``smp_ready`` can be high for one sample cycle after the abort
-  (Gorgona-IFD specification, Reset-domain crossings, Open path).
 - The lane-mode survivor of the mutant draw (survivor 26 of release 1.1's draw)
   is neither killed nor proved.
 
@@ -382,8 +413,9 @@ Known limitations
 - The twelve testbench runs take more than 40 s of CPU time. They are pending
   with their figures.
 - After a core reset during the processing of a snapshot other than the run's
-  last, ``smp_ready`` can be high for one sample cycle after the abort
-  (Gorgona-IFD specification, Reset-domain crossings, Open path).
+  last, ``smp_ready`` can be high for one sample cycle after the abort. Release
+  1.4 fixes it (Gorgona-IFD specification, Reset-domain crossings, Copies
+  decided together).
 - The lane-mode survivor of the mutant draw (survivor 26 of release 1.1's draw)
   is neither killed nor proved.
 

@@ -52,6 +52,38 @@ The three clocks are asynchronous to each other. Hold uncertainty is 50 ps on
 every clock, checked at the slow and fast corners. Timing is closed at the slow
 corner (1.08 V, 125 C) with 5% on-chip variation.
 
+Each clock may run at or below its listed rate, provided the HCLK period is at
+least 2.25 ``clk_core`` periods. The listed rates give 2.30. The limit comes
+from an abort by ``HRESETn`` of the minimum length, counted from the HCLK edge
+at which ``hclk_active`` first takes it (edge 0), with the crossings' wires
+short against a period:
+
+- The sequencer acts on the abort, and drops ``res_req``, at most three core
+  periods after edge 0. The first core edge takes ``hclk_active`` into
+  ``u_sync_hclk_active`` or misses it by its setup time, the second stage
+  follows one edge later, and the sequencer one edge after that.
+- Operands already issued reach the head of the lanes' holding chain, and start
+  one more job, up to 8 core cycles after that edge. The operand read and each
+  lane's multiply, sum and hold stages set this depth, the same for every
+  accepted LANES (3, 4 and 5, run R60). That is at most 11 core periods after
+  edge 0.
+- ``HRESETn`` is released at edge 1 at the earliest, so the slave's
+  synchronizers first sample at edge 2. A START in the first cycle after the
+  release raises the start request at edge 4, and the sequencer, behind two
+  synchronizer stages, begins to wait for the first snapshot no earlier than two
+  core periods after that.
+
+The request must be low when the slave first samples it, which needs three core
+periods to be less than two HCLK periods. Otherwise the slave stores a word of
+the aborted run into a result register that ``HRESETn`` has cleared, and a
+stale word 44 sets DONE and ends the new run before it has captured a sample.
+The stray job must start before the sequencer waits, which needs 11 core
+periods to be less than four HCLK periods and two core periods. Otherwise it
+starts in the wait (see `Sequencer`_). The second bound is the tighter one and
+gives the factor of 2.25. ``clk_sample`` only has to see ``cap_enable`` low
+between two runs, for at least 3.5 HCLK periods under this limit, so any
+``clk_sample`` period below three HCLK periods serves.
+
 The timing modes are ``func`` and ``shift``. In ``shift`` every clock runs at
 40 ns (25 MHz), ``scan_mode`` and ``scan_en`` are 1, and every clock gate is held
 open by ``scan_en``. In ``func`` both are 0.
@@ -244,7 +276,8 @@ the accepted ``smp_start`` sample of the run's first snapshot, whose count is 0.
 The count at the accepted ``smp_start`` sample of snapshot k is its code phase
 d_k (d_0 = 0). A snapshot restarted before the run's first snapshot is complete
 moves the origin to the restarting sample, and after a lone ``rst_sample_n`` the
-origin is the next accepted ``smp_start``. The count assumes that the
+origin is set as for a run's first snapshot, by each accepted ``smp_start`` up
+to the next complete snapshot. The count assumes that the
 channelizer delivers one sample per ``clk_sample`` cycle while it streams, so
 that cycles count sample times. The windows of snapshot k start at
 
@@ -373,10 +406,11 @@ during a run therefore takes effect at the next START, and a write in the cycle
 after START cannot reach the run being started.
 
 The core runs N snapshots, then the solve and the peak search, then sends the 45
-result words one at a time over a request and acknowledge handshake, each word
-with its index. The HCLK domain stores word k in result register k while the run
-flag is set, and sets DONE when word 44 arrives. The run flag clears when the last
-report word is accepted, or at DONE when the report is disabled.
+result words in index order, 0 to 44, one at a time over a request and
+acknowledge handshake, each word with its index. The HCLK domain stores word k
+in result register k while the run flag is set, and sets DONE when word 44
+arrives. The run flag clears when the last report word is accepted, or at DONE
+when the report is disabled.
 
 A core reset aborts the run (see `Resets`_). From release 1.2 a write to the
 CORE_RESET register aborts a run exactly as ``rst_core_n`` does, because its
@@ -412,12 +446,12 @@ abort ends the jobs of every unit at once, but products that are still in the
 lanes' pipeline when it begins can arrive after it ends. They start one more job
 in the unit of the aborted phase: a lag job in the accumulator, or a row of
 read-modify-writes in the covariance store. The eigen solver, idle after an
-abort, drops them. At the specified clock rates they arrive before a new start
-request can reach the core, and the job ends within a few hundred cycles, long
-before a new run's first snapshot is captured. So no job starts while the
-sequencer waits for the first snapshot of a run, and none is under way when it
-takes that snapshot, which then writes every entry of both macro sets without
-using its old value (see `Resets`_).
+abort, drops them. Within the clock limit (see `Clocks, resets and modes`_) they
+arrive before a new start request can reach the core, and the job ends within a
+few hundred cycles, long before a new run's first snapshot is captured. So no
+job starts while the sequencer waits for the first snapshot of a run, and none
+is under way when it takes that snapshot, which then writes every entry of both
+macro sets without using its old value (see `Resets`_).
 
 Capture handshake
 ~~~~~~~~~~~~~~~~~
@@ -434,13 +468,14 @@ levels, each crossing through an ``ifd_sync``:
   low.
 
 The sample side raises ``smp_ready`` only when it sees ``cap_enable`` high,
-``busy`` low and ``full`` low. Its copy of ``busy`` resets to 1, so after a lone
-sample reset nothing is captured until the core is seen idle. When the sample
-side sees ``cap_enable`` rise it loads G and P from the core's run copy, which is
-stable while ``cap_enable`` is high. When it sees ``cap_enable`` low it drops
-``smp_ready`` and discards a partial snapshot. The snapshot's code phase d_k
-travels with ``full`` and is held while ``full`` or ``busy`` is high, also
-through a lone ``rst_sample_n`` from release 1.3 (see `Reset-domain crossings`_).
+``busy`` low at two edges in a row and ``full`` low. Its copy of ``busy`` resets
+to 1, so after a lone sample reset nothing is captured until the core is seen
+idle. When the sample side sees ``cap_enable`` rise it loads G and P from the
+core's run copy, which is stable while ``cap_enable`` is high. When it sees
+``cap_enable`` low it drops ``smp_ready`` and discards a partial snapshot. The
+snapshot's code phase d_k travels with ``full`` and is held while ``full`` or
+``busy`` is high, also through a lone ``rst_sample_n`` from release 1.3 (see
+`Reset-domain crossings`_).
 
 A core that is idle, aborting or outside a run takes any full buffer and releases
 it without reading. The core reads a buffer only while it holds ``busy``, so no
@@ -616,8 +651,8 @@ RTL, with the condition under which the destination loads and the reason why
 the source's reset cannot corrupt what is loaded and used. The reasons rest on
 reading the RTL. Edges of a core reset are numbered as in the interface
 specification (Gorgona-IFD interface, Core reset timing), where edge 1 is the
-first HCLK edge after ``rst_core_n`` falls. One path is open and is described
-below the table.
+first HCLK edge after ``rst_core_n`` falls. Decisions that combine the
+copies of two signals that one event changes are listed below the table.
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +688,8 @@ below the table.
        ``res_index`` and the state of the sequencer
      - in the states that wait for the acknowledge or for its end
      - ``HRESETn`` also aborts the core through ``hclk_active`` within two
-       HCLK cycles, clears the result registers and holds the
+       HCLK cycles under the clock limit (see `Clocks, resets and modes`_),
+       clears the result registers and holds the
        slave's copy of the request in reset. An acknowledge lost or seen late
        only moves the index of a run whose words are no longer stored. After a
        core reset the copy restarts at 0, and the core waits for an
@@ -665,7 +701,8 @@ below the table.
      - in IDLE, on the synchronized request without an acknowledge
      - ``HRESETn`` clears the request while the core can still see it for two
        core edges and begin a run. The same reset aborts that run through
-       ``hclk_active`` within two HCLK cycles, long before a snapshot of 512
+       ``hclk_active`` within two HCLK cycles under the clock limit (see
+       `Clocks, resets and modes`_), long before a snapshot of 512
        samples can be captured. After a core reset the slave
        drops the request by edge 2, while the core's copy is still held in
        reset (see `Resets`_).
@@ -730,8 +767,8 @@ below the table.
      - A core reset clears it, and two sample edges later the sample side
        drops ``smp_ready`` and gives up a partial snapshot. A snapshot that
        completes in those two cycles raises ``full``, and the core takes and
-       releases it unread once it leaves reset. Open together with ``busy``
-       (below).
+       releases it unread once it leaves reset. ``smp_ready`` combines this
+       copy with that of ``busy`` (see `Copies decided together`_).
    * - ``busy`` (``clk_core``, core reset)
      - ``u_sync_busy`` (``clk_sample``, ``rst_sample_n``, reset value 1), then
        ``smp_ready``, ``full`` and ``done``
@@ -740,7 +777,8 @@ below the table.
        written until the core is seen idle. A core reset clears ``busy``. If
        the sample side has seen the buffer taken, it has already dropped
        ``full``. If not, ``full`` stays high and the idle core takes and
-       releases the buffer. Open together with ``cap_enable`` (below).
+       releases the buffer. ``smp_ready`` combines this copy with that of
+       ``cap_enable`` (see `Copies decided together`_).
    * - capture buffer contents, written through ``write_en`` (``clk_sample``,
        ``rst_sample_n``), ``write_addr`` and ``write_data``
      - data-out registers of port B (``clk_core``, no reset), then the operand
@@ -798,34 +836,38 @@ split. It has the HCLK period less the slave's logic behind it to settle. The
 synchronizer's first stage drives only its second stage. In scan mode the clear
 is held off, so that the register shifts.
 
-Open path
-~~~~~~~~~
+Copies decided together
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The path below can put a pulse on a port after an abort. It is in release
-1.3's RTL, which release 1.4 keeps; its fix is planned as a metal-only change on
-release 1.4's layout, with a ``clk_sample`` spare flop and gates of the capture
-control's clusters.
+Two synchronizers can take one change of their sources at edges one apart, so a
+decision that combines their copies can see a state that never existed at the
+source. The block has one such decision, in ``smp_ready``, and the other
+handshakes decide on one copy at a time.
 
-**smp_ready after a core reset during processing.**
-
-1. A core reset while the core processes a snapshot other than the run's last
-   clears ``busy`` and ``cap_enable`` at the same moment.
-2. Sample edge S: the fall lies within the setup time of both first stages.
-   That of ``u_sync_busy`` takes 0, and that of ``u_sync_cap_enable``
-   resolves to 1.
-3. Edge S + 1: the copy of ``busy`` falls while the copy of ``cap_enable`` is
-   still 1.
-4. Edge S + 2: ``smp_ready`` rises, and the copy of ``cap_enable`` falls.
-5. Edge S + 3: ``smp_ready`` falls. A valid sample offered while it was high
-   is accepted at the port but not written, because acceptance inside the
-   block also needs the copy of ``cap_enable``.
-
-The port then shows ``smp_ready`` high for one sample cycle after the run has
-been aborted, against the rule that it is high only while a run captures, and
-the channelizer counts one sample as taken. An abort by ``HRESETn`` clears
-``cap_enable`` one core cycle before ``busy`` and cannot show it. The fix is to
-raise ``smp_ready`` only after ``busy`` has been seen low at two edges, one
-sample cycle more for each buffer release.
+- ``smp_ready`` needs the copy of ``cap_enable`` high and that of ``busy`` low,
+  and a core reset while the core processes a snapshot other than the run's
+  last clears both at one edge. When ``u_sync_busy`` takes the fall one sample
+  edge before ``u_sync_cap_enable``, the copies show the core idle in a run for
+  one cycle. ``smp_ready`` therefore rises only after ``busy`` has been seen
+  low at two edges in a row (``busy_before`` of ``u_capture``), which a
+  one-edge split cannot give, and a buffer release takes one sample cycle more.
+  Without that register the port showed ``smp_ready`` high for one sample
+  cycle after the abort, and a sample offered then was accepted and dropped
+  (``make ready-probe``).
+- The last snapshot's take raises ``busy`` and clears ``cap_enable`` at one
+  edge. ``smp_ready`` is already low on ``done`` until the sample side has
+  seen ``busy``, so either order of the two copies keeps it low.
+- An abort by ``HRESETn`` clears ``cap_enable`` one core cycle before ``busy``,
+  and the sample side's copies follow in that order or together.
+- On the core side ``full``, ``start_req``, ``res_ack`` and ``hclk_active``
+  each drive their own decisions. ``HRESETn`` clears ``start_req`` and
+  ``res_ack`` at once and ``hclk_active`` at the next HCLK edge, so the core
+  can see the request or the acknowledge low before the abort. A run it then
+  begins, or a word it then requests, is aborted and dropped within the clock
+  limit (see `Clocks, resets and modes`_).
+- On the HCLK side ``start_ack`` and ``res_req`` are decided together with the
+  slave's view of the core reset, which reaches the slave first, at edge 1, and
+  holds every decision from edge 2 (``core_reset_seen`` above).
 
 Floorplan
 ---------
@@ -980,8 +1022,10 @@ own tie-low cell). The gate stands beside the domain's clock port and takes the
 port's net, ahead of the domain's own gates; its enable is tied low and its test
 enable is on ``scan_en``. In the workload the gate is closed, so the spare flops
 and their tree draw no clock power; in shift it is open and they take the shift
-clock like every register. A metal-only fix that uses a spare flop ties its
-domain's gate enable high, which is a change of one tie connection.
+clock like every register. A metal-only fix that uses a spare flop either ties
+its domain's gate enable high, a change of one tie connection, or moves the
+flop's clock pin onto a leaf of the domain's tree beside it, as the
+``smp_ready`` fix does (below).
 
 The sign-off command's timer, like OpenSTA, propagates the clock through the
 closed gate, so every spare flop's clock pin is clocked in both modes and the
@@ -1056,6 +1100,10 @@ figures (``make spare-report``, runs R42, R48 and R54).
        cells: 1,035
    * - spare cell area
      - 49 x 228.6 + 3 x 38.1 = 11,316 um2
+   * - taken by the ``smp_ready`` fix
+     - the flop, an inverter and a NOR2 of cluster 01 (76 um2), which leaves
+       1,032 spares and 48 spare flops (40 on ``clk_core``, 5 on ``HCLK``, 3 on
+       ``clk_sample``)
    * - share of the synthesized cell area (670,941 um2)
      - 1.69%
    * - share of the final cell area (877,224 um2, spares included)
@@ -1077,6 +1125,47 @@ cells. The spare flops belong to no chain, so the floorplan and scan check and
 the scan shift check count ``spare_*`` apart as unchained by name, and fail on
 any other unchained flop; the endpoint check counts the spare flops like every
 register.
+
+Fix in metal. The ``smp_ready`` fix (see `Copies decided together`_) is made
+on release 1.4's filled layout by the ECO stage (``flow/eco.tcl``), with spare
+cells and new wires only. The layout's netlist comes from the RTL without the
+fix (``eco/smp_ready.patch`` taken out), so the base layers are release 1.4's.
+The stage takes the ``clk_sample`` spare flop nearest to
+``u_capture.smp_ready`` as ``busy_before``, and an inverter and a NOR2 of the
+same cluster for the new term:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Pin
+     - Net after the fix
+   * - flop
+     - D, RESET_B, CLK
+     - the copy of ``busy`` (``u_sync_busy``), the nearest branch of
+       ``smp_ready``'s reset tree with a load to spare, the clock leaf net of
+       ``smp_ready``
+   * - inverter
+     - A
+     - the old next state of ``smp_ready``
+   * - NOR2
+     - A, B, Y
+     - the inverter's output, the flop's output, the data input of
+       ``smp_ready``
+
+The flop's clock pin leaves the spare tree for the leaf that clocks
+``smp_ready``, so both new paths run between registers of one leaf, and the
+spare gate keeps its enable tied low. Tying the gate high would have taken a
+wire of about 300 um from the nearest tie-high cell to the gate, and left the
+new paths between an unbalanced spare tree and the domain's tree. The stage
+fails if a net that it touches would drive more than the libraries' 8 pins, if a
+new path misses setup or hold on extracted wires, or if a routed net breaks an
+antenna rule, since a metal-only change cannot add diodes. In release 1.4's
+layout it takes cluster 01, 4.0 um from ``smp_ready``, and routes 12 nets again;
+the new paths keep hold slack of 0.211 ns into the flop and 0.195 ns into
+``smp_ready`` and setup slack of 5.4 ns and more (run R61). The sign-off
+command's frozen check compares the final layout with the filled one, and ``make
+spare-report`` lists the taken cells and checks the others as before.
 
 Clock gates and holds
 ---------------------
