@@ -11,12 +11,12 @@ gorgona_ifd,exceptions,19
 gorgona_ifd,hold_slack_ns,0.064245
 gorgona_ifd,max_delays_ns,8.7
 gorgona_ifd,period_ns,8.7
-gorgona_ifd,power_mw,38.8148
+gorgona_ifd,power_mw,38.8187
 gorgona_ifd,setup_slack_ns,0.641583
 gorgona_ifd,snapshot_lane_cycles,119706
-gorgona_ifd,synth_cells,36496
-gorgona_ifd,timed_endpoints,37457
-gorgona_ifd,wire_length_um,3.67199e+06
+gorgona_ifd,synth_cells,36550
+gorgona_ifd,timed_endpoints,37461
+gorgona_ifd,wire_length_um,3.67204e+06
 gorgona_ifd_eco,bench_cov_rmw_cycles,4
 gorgona_ifd_eco,bench_eigen_cycles,8383
 gorgona_ifd_eco,bench_lanes,3

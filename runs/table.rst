@@ -651,3 +651,58 @@ area after scan and repair.
      - 
      - 
      - `CI on release 1.4 after R52 <r57_ci_1_4.rst>`_
+   * - R58
+     - 3caef31 with the fixed RTL
+     - the ``smp_ready`` fix through the whole flow, with and without spares: 24,095 um2 above its own reference, not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47,253 placed (reference 45,311)
+     - 892,541 (reference 868,446)
+     - `the smp_ready fix through the whole flow <r58_new_layout_1_4.rst>`_
+   * - R59
+     - 752d9a1
+     - recorded sign-off of the ``smp_ready`` fix in metal: SIGNOFF FAIL on one pin over the fanout limit (the taken flop's reset), goals open on the pending cell area; the extra DRC rules clean on its GDS
+     - +0.642
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 45,753 placed (1,035 spares, 3 taken)
+     - 877,224
+     - `recorded sign-off of the smp_ready fix in metal, failed on one fanout <r59_signoff_1_4.rst>`_
+   * - R60
+     - 3caef31 with the fixed RTL
+     - stray products after an ``HRESETn`` abort at 3, 4 and 5 lanes: the last job starts up to 8 core cycles after the abort edge
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `stray products after an abort, by lane count <r60_abort_depth_1_4.rst>`_
+   * - R61
+     - 9f9b0ca
+     - recorded sign-off of release 1.4 with the ``smp_ready`` fix in metal: SIGNOFF OPEN, 30 checks passed, the pending cell-area goal the one open item
+     - +0.642
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 45,753 placed (1,035 spares, 3 taken)
+     - 877,224
+     - `recorded sign-off of release 1.4 with the smp_ready fix in metal <r61_signoff_1_4.rst>`_
+   * - R62
+     - 9f9b0ca
+     - the kit's extra DRC rules on R61's layout: passed, no marker
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `extra DRC rules on release 1.4 with the smp_ready fix <r62_extra_drc_1_4.rst>`_

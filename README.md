@@ -19,59 +19,61 @@ next base-layer release: release 1.2's function in the RTL, the reset-domain
 crossings into the bus slave closed, spare cells for later metal-only fixes, and
 a repaired testbench, with release 1.2's pins and outline. Release 1.4 is
 release 1.3 with its spare cells placed in free sites after detailed placement
-and its spare flops clocked below one spare clock gate a domain.
+and its spare flops clocked below one spare clock gate a domain, and with one
+fix made in metal on that layout with spare cells: `smp_ready` now waits for
+`busy` to be seen low at two sample edges, so it can no longer rise for a
+cycle after a core reset during processing.
 
 ![Routed layout of release 1.4](doc/images/routed.png)
 
 The picture (`make routed-picture`) shows the routed block of release 1.4, the
-layout of runs R52 and R54. The capture buffers and the
-covariance banks face band A from above and below, the accumulator row faces
-band B, and the sample bus enters from the west.
+layout of run R61, with the `smp_ready` fix in metal. The capture buffers and
+the covariance banks face band A from above and below, the accumulator row
+faces band B, and the sample bus enters from the west.
 
 ## Targets and results
 
-No release is signed off. Release 1.4 is commit 15eab2b. Its release run R56
-(`make signoff SIGNOFF_ARGS=--release` on that commit, from a clean checkout)
-ended SIGNOFF FAIL: 30 checks passed, the record check among them, and the one
-failed item is the pending cell-area goal, missed by 0.09%, since the release
-bars admit nothing open. Release 1.4 is therefore not signed off. Its figures
-come from the recorded sign-off run R54 (`make signoff SIGNOFF_ARGS=--record`
-on commit 52102a5, from a clean checkout), which ended SIGNOFF OPEN with 29
-checks passed and the same one open item, missed by 777 um2. Every other check
-of the command passed, the constrained check among them, with the spare flops
-clocked. R56 repeated R54's final DEF byte for byte. Commit 018a48c's
-downsizing stage repairs its last limits by sizing up drivers, in place of the
-design repair that had broken setup on a layout with other spare trees (R52).
-This took 501 um2 off this layout and 292 um2 off the reference layout (R53),
-whose area sets the goal. The earlier candidates ended the same way: 79571e2
-(R48 OPEN, release run R50 FAIL, missed by 0.11%), 85f0cf7 (R42, R44, missed by
-0.18%) and 0fb02a0 (R35, R39, missed by 0.34%). The figures in this README come
-from R54 (commit 52102a5), R56 (commit 15eab2b) and the reference R53, and the
-CI figures from R57 (commit 15eab2b).
+No release is signed off. Release 1.4 is release 1.3's RTL with the
+`smp_ready` fix, on release 1.4's layout with the fix made in metal. Its figures
+come from the recorded sign-off run R61 (`make signoff SIGNOFF_ARGS=--record` on
+commit 9f9b0ca, from a clean checkout), which ended SIGNOFF OPEN with 30 checks
+passed. Every check of the command passed, the frozen, equivalence, rtl,
+electrical and crossings checks among them, except the goals check, whose one
+open item is the pending cell-area goal, missed by 777 um2 (0.09%) as before,
+since the fix adds no cell. The release bars admit nothing open, so release 1.4
+is not signed off. The first recorded run of the fix, R59 on commit 752d9a1,
+failed the electrical check on one pin over the fanout limit, the taken flop's
+reset, which commit 9f9b0ca mended in the ECO stage. Release 1.4's layout
+before the fix (commit 15eab2b, R54 OPEN, release run R56 FAIL) and the earlier
+candidates ended on the same pending item: 79571e2 (R48, R50, missed by 0.11%),
+85f0cf7 (R42, R44, missed by 0.18%) and 0fb02a0 (R35, R39, missed by 0.34%).
+The figures in this README come from R61 (commit 9f9b0ca), the extra DRC run
+R62 (commit 9f9b0ca) and the reference R53, and the CI figures from R57 (commit
+15eab2b).
 Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
 spare flops' missing clock and on cell area) is not signed off either. Release
 1.1's figures are those of R20, release 1.2's those of R23 and release 1.3's
 those of R31.
 
-| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R54, R56) |
+| Target (specification) | Limit | Release 1.1 (R20) | Release 1.2 (R23) | Release 1.3 (R31) | Release 1.4 (R61) |
 | --- | --- | --- | --- | --- | --- |
 | Core clock, setup, slow corner, extracted | 8.70 ns, and +0.30 ns kept for the chip's clock arrival | +0.794 ns (func), +17.24 ns (shift) | +0.796 ns (func), +15.93 ns (shift) | +0.647 ns (func), +13.03 ns (shift) | +0.642 ns (func), +13.69 ns (shift) |
 | Hold, every mode at slow, typical and fast | 0 ns, 50 ps uncertainty | +0.070 ns | +0.069 ns | +0.077 ns | +0.064 ns |
-| Scan shift | 25 MHz, every gate open in shift | met | met; chain 7 at 1,554 registers | met; chain 7 at 1,555 registers, spares off the chains | met; chain 7 at 1,555 registers, spares off the chains |
-| Power, workload at typical | at most 42.0 mW (1.1), 39.0 mW (1.2 to 1.4) | 38.65 mW (57,415 nJ) | 38.66 mW (57,427 nJ) | 38.81 mW (57,650 nJ) | 38.81 mW (57,656 nJ) |
+| Scan shift | 25 MHz, every gate open in shift | met | met; chain 7 at 1,554 registers | met; chain 7 at 1,555 registers, spares off the chains | met; chain 7 at 1,555 registers; the spares and the fix's flop off the chains |
+| Power, workload at typical | at most 42.0 mW (1.1), 39.0 mW (1.2 to 1.4) | 38.65 mW (57,415 nJ) | 38.66 mW (57,427 nJ) | 38.81 mW (57,650 nJ) | 38.82 mW (57,662 nJ) |
 | Snapshot period, gap-free stream | 147,456/LANES = 49,152 cycles, and no more than 1.0 | 39,902 cycles | 39,902 cycles | 39,902 cycles | 39,902 cycles |
 | Eigen solve | below 10,000 cycles, and no more than 1.0 | 8,383 cycles | 8,383 cycles | 8,383 cycles | 8,383 cycles |
 | Covariance read-modify-write | 5 cycles, and no more than 1.0 | 4 cycles | 4 cycles | 4 cycles | 4 cycles |
-| Standard cells after synthesis | about 30,000 planned (bar 60,000), at most 38,238 | 36,682 | 37,337 (patched RTL) | 36,496, spares apart | 36,496, spares apart |
+| Standard cells after synthesis | about 30,000 planned (bar 60,000), at most 38,238 | 36,682 | 37,337 (patched RTL) | 36,496, spares apart | 36,550 for the fixed RTL; the layout's 36,496, spares apart |
 | Cell area after layout | 1.1: no more than 1.0; 1.3: the reference R26 (864,331 um2) plus the spares; 1.4: the reference R53 (865,131 um2) plus the spares | 870,086 um2 | 870,469 um2 | 883,157 um2 with the spares, missed (`signoff/pending`) | 877,224 um2 with the spares, missed by 0.09% (`signoff/pending`) |
-| Routed wire length | 1.4: within 3% of the reference R53 (3,574,630 um) | | | 3.676 m | 3,671,993 um (+2.7%) |
-| Spare cells | about 1.5% of cell area | | | 1,029 cells in 49 clusters, 11,202 um2 (1.3%) | 1,035 cells (49 clusters and 3 clock gates), 11,316 um2 (1.3%) |
+| Routed wire length | 1.4: within 3% of the reference R53 (3,574,630 um) | | | 3.676 m | 3,672,037 um (+2.7%) |
+| Spare cells | about 1.5% of cell area | | | 1,029 cells in 49 clusters, 11,202 um2 (1.3%) | 1,035 cells (49 clusters and 3 clock gates), 11,316 um2 (1.3%); 3 taken by the fix |
 | Static IR drop | 3% per rail | 0.076% | 0.076% | 0.088% | 0.078% |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules clean (R55) |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules clean | clean; extra rules clean (R29) | clean; extra rules clean (R29) | clean; extra rules clean (R62) |
 | Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Outline and pins | die at most 2,939,400 um2; 1.3, 1.4: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) | the same die, pins and pin order (`make pin-table`) |
-| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 112 s (R54) and 108 s (R56), each beside other runs, missed (`signoff/pending`) |
+| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 55 s (R61), missed (`signoff/pending`) |
 
 The reference run R53 took release 1.3's RTL through release 1.4's flow with
 the spare stage skipped (`runs/r53_reference_1_4.rst`). It gave 865,131 um2,
@@ -83,8 +85,28 @@ R26 for release 1.3 (`runs/r26_reference_1_2.rst`).
 
 ## Release 1.4
 
-- `rtl/`, constraints, floorplan, macros, pins, power grid, the spare mix and
-  the cluster count are release 1.3's; `tb/` and `tests/cases/` are unchanged.
+- Constraints, floorplan, macros, pins, power grid, the spare mix and the
+  cluster count are release 1.3's; `tb/` and `tests/cases/` are unchanged.
+  `rtl/` is release 1.3's with the `smp_ready` fix (`eco/smp_ready.patch`):
+  `u_capture` holds `busy_before`, the copy of `busy` one sample edge earlier,
+  and raises `smp_ready` only when both are low. A core reset while the core
+  processed a snapshot other than the run's last cleared `busy` and
+  `cap_enable` together, and when the two synchronizers took the fall at edges
+  one apart, `smp_ready` rose for one sample cycle after the abort and a sample
+  offered then was accepted and dropped (Gorgona-IFD specification,
+  Reset-domain crossings, Copies decided together). `make ready-probe`, in CI,
+  creates that split in simulation and fails on the RTL without the fix.
+- The fix is made in metal on release 1.4's layout. The layout's netlist comes
+  from `rtl/` with the fix taken out, which gives release 1.4's synthesis and
+  layout byte for byte, and the ECO stage after fill (`flow/eco.tcl`) takes the
+  `clk_sample` spare flop nearest to `smp_ready`, an inverter and a NOR2 of its
+  cluster, moves the flop's clock pin onto the leaf of `smp_ready`, routes the
+  12 touched nets again, and fails on a missed setup or hold of the new paths,
+  an antenna fault or a full leaf. The sign-off command's frozen check holds
+  the ports, base layers, fill, pins and outline to the filled layout, and its
+  equivalence and rtl checks compare the fixed layout with the fixed RTL. The
+  fixed RTL through the whole flow gave a layout 24,095 um2 above its own
+  reference, so it was not taken (R58).
 - The spare stage (`flow/spares.tcl`) runs after detailed placement and before
   the clock tree. It holds every placed cell and puts each spare into free
   legal sites within 20 um of its cluster's planned centre, and fails if any
@@ -173,8 +195,8 @@ spare cells in yellow.
   The repairs after another tree differ by up to about 3,000 um2 (R38). The goal
   is pending, so `make signoff` ends SIGNOFF OPEN and the release bars fail on
   it alone.
-- Routed wire length (3,671,993 um) meets its goal of 3,681,868 um with 0.27%
-  to spare, and workload power (38.81 mW) meets its 39.0 mW with 0.19 mW.
+- Routed wire length (3,672,037 um) meets its goal of 3,681,868 um with 0.27%
+  to spare, and workload power (38.82 mW) meets its 39.0 mW with 0.18 mW.
   Layouts that differed only in the spare trees' buffers missed the
   wire-length goal (R34, R52).
 - Worst hold fell from +0.107 ns (R42) to +0.064 ns, on a path into an
@@ -193,8 +215,9 @@ spare cells in yellow.
   the nets over a limit and calls the design repair only for limits that
   sizing leaves; neither layout of R53 and R54 needed it.
 - The spare trees are not balanced against their domains' registers. A fix
-  that puts a spare flop on a data path must time it where it stands, and tie
-  its domain's gate enable high.
+  that puts a spare flop on a data path must time it where it stands, and
+  either tie its domain's gate enable high or, as the `smp_ready` fix does,
+  move its clock pin onto a leaf of the domain's tree.
 - The layout tool's own timer stops a clock at a gate whose enable is tied
   low, so in the workload mode it sees the spare flops unclocked. The flow's
   endpoint check therefore runs in OpenSTA, which propagates the clock as the
@@ -216,15 +239,28 @@ spare cells in yellow.
   the 20 minutes; why the same stages took nearly twice R51's time was not
   looked into. Its bench stage, which the sign-off command builds, is the long
   pole, at 8 to 17 minutes.
-- The twelve testbench runs took 112 s in all in R54 against 40 s, beside the
-  reference run and the extra DRC run (93 s in R48, 119 s in R42), and 72.1 s in
-  R31 (46.1 ms simulated against the 36 ms budget; `runs/r30_bench_1_3.rst`).
+- The twelve testbench runs took 55 s in all in R61 against 40 s, beside the
+  extra DRC run (112 s in R54, 93 s in R48, 119 s in R42, each beside other
+  runs), and 72.1 s in R31 (46.1 ms simulated against the 36 ms budget; `runs/r30_bench_1_3.rst`).
   Each result-word sweep point that aborts its run needs a one-snapshot run of
   its own (9.7 ms in all), the sample reset sweep needs a two-snapshot run a
   point (3.2 ms), and no check was dropped to fit. It is pending.
-- After a core reset during the processing of a snapshot other than the run's
-  last, `smp_ready` can be high for one sample cycle after the abort. It is the
-  one open path of the reset-domain crossing table.
+- The flop that the `smp_ready` fix took (`busy_before`) is on no scan chain,
+  like every spare flop, so scan neither loads nor observes it, and the new
+  term of `smp_ready` is not covered by a scan test.
+- The split of the two synchronizers is shown only in RTL simulation (`make
+  ready-probe`). The fixed layout rests on the sign-off command's equivalence
+  and rtl checks against the fixed RTL, and on the testbench's runs on the
+  final netlist, which cannot create the split.
+- The ECO stage picks its spares, the reset branch and the clock leaf by rule
+  on release 1.4's layout. On another base layout it runs the same rules and
+  stops on a missed limit or timing of the new paths, but its choices would
+  need reading again.
+- The clock limit of the specification (an HCLK period of at least 2.25
+  `clk_core` periods) is met by the listed rates with 2% to spare. It is
+  derived for the worst phases of the asynchronous clocks, which no simulation
+  sweeps; at the listed rates the runs of R60 left 2 to 3 core cycles between
+  the last stray job and the wait for the first snapshot.
 - The lane-mode survivor of the mutant draw (survivor 26 of release 1.1's
   draw), which clears a bit of the lane mode while a run waits for its first
   snapshot, is neither killed nor proved. Its proof
@@ -255,23 +291,25 @@ The test command, which CI runs, is
 
 It runs the reference model's checks and the sign-off command's lock, design,
 testbench and coverage checks. Beside these run the proofs of the mutant
-survivors and, one after the other, the flow from synthesis through the spare
-stage with the endpoint check on that stage's netlist, the floorplan, scan,
-feed-point and withdrawn-macro checks, the spare checks (a renamed spare flop,
-a moved spare, a spare flop's clock pin cut), the pin table of the placed
-abstract with a moved pin, the equivalence check of the placed netlist, the
-early sign-off run, the RTL assertions on faulty copies of the RTL, the restart
-probe, the peak case on mutant 97 and the reset sweeps on faulty copies of the
-slave. Those serial stages run at a lower priority, since they end well before
-the bench stage. The mutant proofs run two engines side by side and take the
-first verdict. CI prints when each stage ended and ends with a count of passed
-and failed stages. The sign-off command's mutant check is left to `make bench`
-and `make signoff`: its simulator build and runs took 24 minutes in a CI run of
+survivors and, one after the other, the flow from the base layers' synthesis
+through the spare stage with the endpoint check on that stage's netlist, the
+floorplan, scan, feed-point and withdrawn-macro checks, the spare checks (a
+renamed spare flop, a moved spare, a spare flop's clock pin cut), the pin table
+of the placed abstract with a moved pin, the equivalence check of the placed
+netlist against the base layers' RTL, the early sign-off run, the RTL assertions
+on faulty copies of the RTL, the restart probe, the `smp_ready` split probe, the
+peak case on mutant 97 and the reset sweeps on faulty copies of the slave. Those
+serial stages run at a lower priority, since they end well before the bench
+stage. The mutant proofs run two engines side by side and take the first
+verdict. CI prints when each stage ended and ends with a count of passed and
+failed stages. The sign-off command's mutant check is left to `make bench` and
+`make signoff`: its simulator build and runs took 24 minutes in a CI run of
 their own (R36), over CI's 20. CI as committed took 992 s on a clean clone with
 an empty HOME, the bench stage its longest (R57; 523 s in R51, 930 s in R45).
 
-`make signoff` rebuilds the block to GDS and the hand-off views, runs the
-sign-off command in full and then the own checks on the final layout (scan shift
+`make signoff` synthesizes `rtl/` for the sign-off command's comparison and
+the base layers' RTL for the layout, rebuilds the block through the metal-only
+fix to GDS and the hand-off views, runs the sign-off command in full and then the own checks on the final layout (scan shift
 through all chains, four-state reset simulation, layout figures, withdrawn
 shape, endpoints with every register counted, the spare report and the pin
 table), 35 to 40 minutes on 8 threads (R33 took 38 beside other runs, R54 73
@@ -305,6 +343,7 @@ OpenROAD platform under `$FLOW_HOME`.
 | --- | --- |
 | `doc/` | specification, interface, integration notes, testbench notes, design review, release notes |
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | the RTL change that the metal-only fix carries; taken out of `rtl/`, it gives the base layers' RTL |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases; `tests/own/` faulty copies, mutants, probes and release 1.3's listed differences |
