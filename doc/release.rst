@@ -37,7 +37,9 @@ Its recorded run R61, on commit 9f9b0ca, ended SIGNOFF OPEN with 30 checks
 passed, the frozen check among them, and the same cell-area item, since the fix
 adds no cell; the first recorded run of the fix, R59, had failed the electrical
 check on the taken flop's reset, one pin over the fanout limit. Release 1.4 is
-not signed off.
+commit 6699c38. Its release run R63 ended SIGNOFF FAIL with 31 checks passed,
+the record check among them, and the pending cell-area goal as the one failed
+item. Release 1.4 is not signed off.
 
 Changes
 ~~~~~~~
@@ -98,7 +100,8 @@ Changes
   bench stage, and leaves the sign-off command's mutant check to ``make bench``
   and ``make signoff``. The serial stages run at a lower priority, and the
   mutant proofs run PDR with and without signal correspondence side by side;
-  CI took 968 s (R40), 930 s (R45), 523 s (R51) and 992 s (R57).
+  CI took 968 s (R40), 930 s (R45), 523 s (R51), 992 s (R57) and 413 s
+  (R64).
 - The downsizing stage after routing first takes out hold buffers with hold
   slack to spare: the hold repairs keep slack in hand beyond the margin, and
   650 of the 902 hold buffers of commit 4d928d3's layout had more hold slack
@@ -239,9 +242,9 @@ Known limitations
   signoff``, since it alone held CI at 24 minutes (R36). CI's own run of the
   work's first landing took 1,345 s; after the mutant proofs got a second
   engine, CI took 968 s on a clean clone here (R40), 930 s on commit ce93274
-  (R45), 523 s on commit 79571e2 (R51) and 992 s on release 1.4's commit
-  15eab2b (R57), whose stages took nearly twice R51's time for reasons not
-  looked into.
+  (R45), 523 s on commit 79571e2 (R51), 992 s on commit 15eab2b (R57) and
+  413 s on release 1.4's commit 6699c38 (R64); why the same stages vary so was
+  not looked into.
 - The lane-mode survivor of the mutant draw (survivor 26 of release 1.1's draw)
   is neither killed nor proved.
 

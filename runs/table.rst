@@ -706,3 +706,25 @@ area after scan and repair.
      - 
      - 
      - `extra DRC rules on release 1.4 with the smp_ready fix <r62_extra_drc_1_4.rst>`_
+   * - R63
+     - 6699c38
+     - release run of release 1.4 from a clean checkout: SIGNOFF FAIL, 31 checks passed, record 20 of 20, the pending cell-area goal the one failed item
+     - +0.642
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 45,753 placed (1,035 spares, 3 taken)
+     - 877,224
+     - `release run of release 1.4 with the smp_ready fix <r63_release_1_4.rst>`_
+   * - R64
+     - 6699c38
+     - CI on a clean clone with an empty HOME: 413 s, 4 of 4 stages passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `CI on release 1.4 with the smp_ready fix <r64_ci_1_4.rst>`_

@@ -33,23 +33,26 @@ faces band B, and the sample bus enters from the west.
 
 ## Targets and results
 
-No release is signed off. Release 1.4 is release 1.3's RTL with the
-`smp_ready` fix, on release 1.4's layout with the fix made in metal. Its figures
-come from the recorded sign-off run R61 (`make signoff SIGNOFF_ARGS=--record` on
-commit 9f9b0ca, from a clean checkout), which ended SIGNOFF OPEN with 30 checks
-passed. Every check of the command passed, the frozen, equivalence, rtl,
-electrical and crossings checks among them, except the goals check, whose one
-open item is the pending cell-area goal, missed by 777 um2 (0.09%) as before,
-since the fix adds no cell. The release bars admit nothing open, so release 1.4
-is not signed off. The first recorded run of the fix, R59 on commit 752d9a1,
-failed the electrical check on one pin over the fanout limit, the taken flop's
-reset, which commit 9f9b0ca mended in the ECO stage. Release 1.4's layout
+No release is signed off. Release 1.4 is commit 6699c38: release 1.3's RTL with
+the `smp_ready` fix, on release 1.4's layout with the fix made in metal. Its
+release run R63 (`make signoff SIGNOFF_ARGS=--release` on that commit, from a
+clean checkout) ended SIGNOFF FAIL: 31 checks passed, the record check among
+them, and the one failed item is the pending cell-area goal, since the release
+bars admit nothing open. Its figures come from the recorded sign-off run R61
+(`make signoff SIGNOFF_ARGS=--record` on commit 9f9b0ca, from a clean checkout),
+which ended SIGNOFF OPEN with 30 checks passed. Every check of the command
+passed, the frozen, equivalence, rtl, electrical and crossings checks among
+them, except the goals check, whose one open item is the pending cell-area goal,
+missed by 777 um2 (0.09%) as before, since the fix adds no cell. Release 1.4 is
+therefore not signed off. The first recorded run of the fix, R59 on commit
+752d9a1, failed the electrical check on one pin over the fanout limit, the taken
+flop's reset, which commit 9f9b0ca mended in the ECO stage. Release 1.4's layout
 before the fix (commit 15eab2b, R54 OPEN, release run R56 FAIL) and the earlier
 candidates ended on the same pending item: 79571e2 (R48, R50, missed by 0.11%),
-85f0cf7 (R42, R44, missed by 0.18%) and 0fb02a0 (R35, R39, missed by 0.34%).
-The figures in this README come from R61 (commit 9f9b0ca), the extra DRC run
-R62 (commit 9f9b0ca) and the reference R53, and the CI figures from R57 (commit
-15eab2b).
+85f0cf7 (R42, R44, missed by 0.18%) and 0fb02a0 (R35, R39, missed by 0.34%). The
+figures in this README come from R61 (commit 9f9b0ca), R63 (commit 6699c38), the
+extra DRC run R62 (commit 9f9b0ca) and the reference R53, and the CI figures
+from R64 (commit 6699c38).
 Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
 spare flops' missing clock and on cell area) is not signed off either. Release
 1.1's figures are those of R20, release 1.2's those of R23 and release 1.3's
@@ -73,7 +76,7 @@ those of R31.
 | Coverage | 90% lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% | 99.7%, 98.2% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Outline and pins | die at most 2,939,400 um2; 1.3, 1.4: release 1.2's pins | die 2,939,367 um2 | the same LEF abstract | the same die, pins and pin order (`make pin-table`) | the same die, pins and pin order (`make pin-table`) |
-| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 55 s (R61), missed (`signoff/pending`) |
+| Testbench time | the twelve runs within 40 s | 29.6 s | 47.9 s, missed | 72.1 s (46.1 ms simulated), missed (`signoff/pending`) | 55 s (R61) and 83 s (R63), missed (`signoff/pending`) |
 
 The reference run R53 took release 1.3's RTL through release 1.4's flow with
 the spare stage skipped (`runs/r53_reference_1_4.rst`). It gave 865,131 um2,
@@ -231,20 +234,21 @@ spare cells in yellow.
 - CI no longer runs the sign-off command's mutant check, which alone took 24
   minutes there (R36); `make bench` and `make signoff` run it. CI's own run of
   the previous landing took 1,345 s, over 20 minutes, where 1,137 s had been
-  measured here; with the mutant proofs' second engine CI took 968 s here
-  (R40), CI's own run of the last landing 1,010 s, 930 s here on commit
-  ce93274 (R45), CI's own run of the landing after it 898 s, and 523 s here on
-  commit 79571e2 (R51), CI's own run of the landing after that 593 s, and 992 s
-  here on commit 15eab2b (R57), 208 s under
-  the 20 minutes; why the same stages took nearly twice R51's time was not
+  measured here; with the mutant proofs' second engine CI took 968 s here (R40),
+  CI's own run of the last landing 1,010 s, 930 s here on commit ce93274 (R45),
+  CI's own run of the landing after it 898 s, and 523 s here on commit 79571e2
+  (R51), CI's own run of the landing after that 593 s, 992 s here on commit
+  15eab2b (R57), CI's own run of the last landing 888 s, and 413 s here on
+  commit 6699c38 (R64); why the same stages vary so on this machine was not
   looked into. Its bench stage, which the sign-off command builds, is the long
-  pole, at 8 to 17 minutes.
+  pole, at 7 to 17 minutes.
 - The twelve testbench runs took 55 s in all in R61 against 40 s, beside the
-  extra DRC run (112 s in R54, 93 s in R48, 119 s in R42, each beside other
-  runs), and 72.1 s in R31 (46.1 ms simulated against the 36 ms budget; `runs/r30_bench_1_3.rst`).
-  Each result-word sweep point that aborts its run needs a one-snapshot run of
-  its own (9.7 ms in all), the sample reset sweep needs a two-snapshot run a
-  point (3.2 ms), and no check was dropped to fit. It is pending.
+  extra DRC run, and 83 s in R63 with nothing else running (112 s in R54, 93 s
+  in R48, 119 s in R42, each beside other runs), and 72.1 s in R31 (46.1 ms
+  simulated against the 36 ms budget; `runs/r30_bench_1_3.rst`). Each
+  result-word sweep point that aborts its run needs a one-snapshot run of its
+  own (9.7 ms in all), the sample reset sweep needs a two-snapshot run a point
+  (3.2 ms), and no check was dropped to fit. It is pending.
 - The flop that the `smp_ready` fix took (`busy_before`) is on no scan chain,
   like every spare flop, so scan neither loads nor observes it, and the new
   term of `smp_ready` is not covered by a scan test.
@@ -304,19 +308,20 @@ stage. The mutant proofs run two engines side by side and take the first
 verdict. CI prints when each stage ended and ends with a count of passed and
 failed stages. The sign-off command's mutant check is left to `make bench` and
 `make signoff`: its simulator build and runs took 24 minutes in a CI run of
-their own (R36), over CI's 20. CI as committed took 992 s on a clean clone with
-an empty HOME, the bench stage its longest (R57; 523 s in R51, 930 s in R45).
+their own (R36), over CI's 20. CI as committed took 413 s on a clean clone with
+an empty HOME, the bench stage its longest (R64; 992 s in R57, 523 s in R51).
 
-`make signoff` synthesizes `rtl/` for the sign-off command's comparison and
-the base layers' RTL for the layout, rebuilds the block through the metal-only
-fix to GDS and the hand-off views, runs the sign-off command in full and then the own checks on the final layout (scan shift
-through all chains, four-state reset simulation, layout figures, withdrawn
-shape, endpoints with every register counted, the spare report and the pin
-table), 35 to 40 minutes on 8 threads (R33 took 38 beside other runs, R54 73
-beside the reference run and the extra DRC run). `make handoff` builds the views
-into `build/handoff`, `make drc-extra` runs the kit's extra DRC rules (about two
-hours beside other runs, R55), and `make picture`, `routed-picture` and
-`spare-picture` redraw the pictures in `doc/images/`.
+`make signoff` synthesizes `rtl/` for the sign-off command's comparison and the
+base layers' RTL for the layout, rebuilds the block through the metal-only fix
+to GDS and the hand-off views, runs the sign-off command in full and then the
+own checks on the final layout (scan shift through all chains, four-state reset
+simulation, layout figures, withdrawn shape, endpoints with every register
+counted, the spare report and the pin table), 35 to 40 minutes on 8 threads (R33
+took 38 beside other runs, R54 73 beside the reference run and the extra DRC
+run, R61 35 beside the extra DRC run). `make handoff` builds the views into
+`build/handoff`, `make drc-extra` runs the kit's extra DRC rules (about two
+hours beside other runs in R55, 31 minutes in R62), and `make picture`,
+`routed-picture` and `spare-picture` redraw the pictures in `doc/images/`.
 
 Earlier releases are rebuilt from their commits in a clean checkout: release
 1.2 with `git checkout 0f6e5c7` and `make eco-signoff` (release 1.1's layout,
