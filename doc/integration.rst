@@ -72,13 +72,14 @@ every corner. The specification (Clock gates and holds) lists the gated
 groups.
 
 Crossings inside the block go through two-stage synchronizers or handshakes.
-Each clock may run at or below its listed rate, provided the HCLK period is at
-least 2.25 ``clk_core`` periods (Gorgona-IFD specification, Clocks, resets and
-modes). The listed rates give 2.30. ``rst_core_n`` and
-``rst_sample_n`` can be asserted and released at any time. ``HRESETn`` must be
-released on an HCLK edge, as AHB-Lite requires, because it is timed as an HCLK
-input. The minimum reset lengths are given in the specification (Resets). In
-scan mode the reset ports reach the registers directly.
+In ``func`` each clock may run at or below its listed rate, provided the HCLK
+period is more than 2.25 ``clk_core`` periods and the ``clk_sample`` period is
+less than three HCLK periods (Gorgona-IFD specification, Clocks, resets and
+modes). ``rst_core_n`` and ``rst_sample_n`` can be asserted and released at
+any time. ``HRESETn`` must be released on an HCLK edge, as AHB-Lite requires,
+because it is timed as an HCLK input. The minimum reset lengths are given in
+the specification (Resets). In scan mode the reset ports reach the registers
+directly.
 
 Port timing
 -----------

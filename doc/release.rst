@@ -64,9 +64,10 @@ Changes
   into ``u_sync_hclk_active``, with a fault that puts logic ahead of its first
   stage. It had been listed as a reset crossing, with a reason that named no
   existing synchronizer, so the scheme's structure test did not run on it.
-- The specification states the allowed clock rates: each clock at or below its
-  listed rate, with the HCLK period at least 2.25 ``clk_core`` periods, derived
-  from the abort by ``HRESETn``.
+- The specification states the allowed clock rates, derived from the abort by
+  ``HRESETn``: in ``func`` each clock at or below its listed rate, with the HCLK
+  period more than 2.25 ``clk_core`` periods and the ``clk_sample`` period less
+  than three HCLK periods.
 - Every spare flop is clocked by the domain of the registers its cluster
   serves: 40 on ``clk_core``, 5 on ``HCLK`` and 4 on ``clk_sample``. In each
   domain the spare flops hang below one spare clock gate

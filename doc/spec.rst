@@ -52,10 +52,12 @@ The three clocks are asynchronous to each other. Hold uncertainty is 50 ps on
 every clock, checked at the slow and fast corners. Timing is closed at the slow
 corner (1.08 V, 125 C) with 5% on-chip variation.
 
-Each clock may run at or below its listed rate, provided the HCLK period is at
-least 2.25 ``clk_core`` periods. The listed rates give 2.30. The limit comes
-from an abort by ``HRESETn`` of the minimum length, counted from the HCLK edge
-at which ``hclk_active`` first takes it (edge 0), with the crossings' wires
+In ``func`` each clock may run at or below its listed rate, provided the HCLK
+period is more than 2.25 ``clk_core`` periods and the ``clk_sample`` period is
+less than three HCLK periods. The listed rates give an HCLK period of 2.30
+``clk_core`` periods and a ``clk_sample`` period of 0.63 HCLK periods. The limit
+comes from an abort by ``HRESETn`` of the minimum length, counted from the HCLK
+edge at which ``hclk_active`` first takes it (edge 0), with the crossings' wires
 short against a period:
 
 - The sequencer acts on the abort, and drops ``res_req``, at most three core
@@ -80,9 +82,17 @@ stale word 44 sets DONE and ends the new run before it has captured a sample.
 The stray job must start before the sequencer waits, which needs 11 core
 periods to be less than four HCLK periods and two core periods. Otherwise it
 starts in the wait (see `Sequencer`_). The second bound is the tighter one and
-gives the factor of 2.25. ``clk_sample`` only has to see ``cap_enable`` low
-between two runs, for at least 3.5 HCLK periods under this limit, so any
-``clk_sample`` period below three HCLK periods serves.
+gives the factor of 2.25. At exactly 2.25 the last stray job and the wait can
+fall on the same core edge, so the ratio must exceed it.
+
+``cap_enable`` falls when the sequencer acts on the abort and rises when it
+begins to wait, so it is low for at least four HCLK periods less one core
+period, more than 3.5 HCLK periods under this limit. The capture stage must take
+it low at a sample edge inside that gap, which a ``clk_sample`` period below
+three HCLK periods ensures with a quarter of an HCLK period to spare at either
+end for the synchronizer's setup and hold. Otherwise the capture stage does not
+see the new run begin. It keeps the gain, the symbol period and the code-phase
+origin of the aborted run, and does not drop ``smp_ready``.
 
 The timing modes are ``func`` and ``shift``. In ``shift`` every clock runs at
 40 ns (25 MHz), ``scan_mode`` and ``scan_en`` are 1, and every clock gate is held

@@ -52,7 +52,8 @@ candidates ended on the same pending item: 79571e2 (R48, R50, missed by 0.11%),
 85f0cf7 (R42, R44, missed by 0.18%) and 0fb02a0 (R35, R39, missed by 0.34%). The
 figures in this README come from R61 (commit 9f9b0ca), R63 (commit 6699c38), the
 extra DRC run R62 (commit 9f9b0ca) and the reference R53, and the CI figures
-from R64 (commit 6699c38).
+from R64 (commit 6699c38). The commits after 6699c38 change only documents and
+run records, so the figures hold for the last commit.
 Release 1.3 (commit 78fc647, R31 OPEN, R32 FAIL at the release bars on the
 spare flops' missing clock and on cell area) is not signed off either. Release
 1.1's figures are those of R20, release 1.2's those of R23 and release 1.3's
@@ -260,8 +261,9 @@ spare cells in yellow.
   on release 1.4's layout. On another base layout it runs the same rules and
   stops on a missed limit or timing of the new paths, but its choices would
   need reading again.
-- The clock limit of the specification (an HCLK period of at least 2.25
-  `clk_core` periods) is met by the listed rates with 2% to spare. It is
+- The clock limit of the specification (in `func`, an HCLK period of more
+  than 2.25 `clk_core` periods and a `clk_sample` period of less than three
+  HCLK periods) is met by the listed rates, the first with 2% to spare. It is
   derived for the worst phases of the asynchronous clocks, which no simulation
   sweeps; at the listed rates the runs of R60 left 2 to 3 core cycles between
   the last stray job and the wait for the first snapshot.
